@@ -1,0 +1,133 @@
+// Asynchronous FIFO with Gray pointers and three-flop pointer synchronizers.
+// Each side clears on its own reset and, synchronously, on the far side's
+// reset, so a reset of either domain alone empties the FIFO on both sides.
+module async_fifo #(
+    parameter int WIDTH = 8,
+    parameter int ADDR_BITS = 3
+) (
+    input  logic             wr_clk,
+    input  logic             wr_rst_n,
+    input  logic             wr_valid,
+    input  logic [WIDTH-1:0] wr_data,
+    output logic             wr_ready,
+    input  logic             rd_clk,
+    input  logic             rd_rst_n,
+    output logic             rd_valid,
+    output logic [WIDTH-1:0] rd_data,
+    input  logic             rd_ready
+);
+
+    localparam int DEPTH = 1 << ADDR_BITS;
+
+    logic [WIDTH-1:0] storage [DEPTH];
+
+    logic [ADDR_BITS:0] wr_bin;
+    logic [ADDR_BITS:0] wr_bin_next;
+    logic [ADDR_BITS:0] wr_gray;
+    logic [ADDR_BITS:0] wr_gray_next;
+    logic [ADDR_BITS:0] wr_rd_gray_meta;
+    logic [ADDR_BITS:0] wr_rd_gray;
+    logic               wr_far_in_reset;
+    logic               wr_full;
+    logic               wr_push;
+
+    logic [ADDR_BITS:0] rd_bin;
+    logic [ADDR_BITS:0] rd_bin_next;
+    logic [ADDR_BITS:0] rd_gray;
+    logic [ADDR_BITS:0] rd_gray_next;
+    logic [ADDR_BITS:0] rd_wr_gray_meta;
+    logic [ADDR_BITS:0] rd_wr_gray;
+    logic               rd_far_in_reset;
+    logic               rd_empty;
+    logic               rd_pop;
+
+    // Write side
+    far_reset_sync u_wr_far (
+        .clk         (wr_clk),
+        .rst_n       (wr_rst_n),
+        .far_rst_n   (rd_rst_n),
+        .far_in_reset(wr_far_in_reset)
+    );
+
+    sync_cell #(
+        .WIDTH(ADDR_BITS + 1)
+    ) u_wr_sync (
+        .clk  (wr_clk),
+        .rst_n(wr_rst_n),
+        .d    (rd_gray),
+        .q    (wr_rd_gray_meta)
+    );
+
+    assign wr_full = (wr_gray == {~wr_rd_gray[ADDR_BITS:ADDR_BITS-1], wr_rd_gray[ADDR_BITS-2:0]});
+    assign wr_ready = ~wr_full & ~wr_far_in_reset;
+    assign wr_push = wr_valid & wr_ready;
+    assign wr_bin_next = wr_bin + 1'b1;
+    assign wr_gray_next = wr_bin_next ^ (wr_bin_next >> 1);
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_bin <= '0;
+            wr_gray <= '0;
+            wr_rd_gray <= '0;
+        end else if (wr_far_in_reset) begin
+            wr_bin <= '0;
+            wr_gray <= '0;
+            wr_rd_gray <= '0;
+        end else begin
+            wr_rd_gray <= wr_rd_gray_meta;
+            if (wr_push) begin
+                wr_bin <= wr_bin_next;
+                wr_gray <= wr_gray_next;
+            end
+        end
+    end
+
+    always_ff @(posedge wr_clk) begin
+        if (wr_push) begin
+            storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
+        end
+    end
+
+    // Read side
+    far_reset_sync u_rd_far (
+        .clk         (rd_clk),
+        .rst_n       (rd_rst_n),
+        .far_rst_n   (wr_rst_n),
+        .far_in_reset(rd_far_in_reset)
+    );
+
+    sync_cell #(
+        .WIDTH(ADDR_BITS + 1)
+    ) u_rd_sync (
+        .clk  (rd_clk),
+        .rst_n(rd_rst_n),
+        .d    (wr_gray),
+        .q    (rd_wr_gray_meta)
+    );
+
+    assign rd_empty = (rd_gray == rd_wr_gray);
+    assign rd_valid = ~rd_empty & ~rd_far_in_reset;
+    assign rd_pop = rd_valid & rd_ready;
+    assign rd_bin_next = rd_bin + 1'b1;
+    assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
+    assign rd_data = storage[rd_bin[ADDR_BITS-1:0]];
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            rd_bin <= '0;
+            rd_gray <= '0;
+            rd_wr_gray <= '0;
+        end else if (rd_far_in_reset) begin
+            rd_bin <= '0;
+            rd_gray <= '0;
+            rd_wr_gray <= '0;
+        end else begin
+            rd_wr_gray <= rd_wr_gray_meta;
+            if (rd_pop) begin
+                rd_bin <= rd_bin_next;
+                rd_gray <= rd_gray_next;
+            end
+        end
+    end
+
+endmodule

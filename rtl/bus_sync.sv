@@ -1,0 +1,50 @@
+// Held-value crossing: the source holds the bus and sends an event after each
+// load; the destination copies the bus when the event arrives.
+module bus_sync #(
+    parameter int WIDTH = 8
+) (
+    input  logic             src_clk,
+    input  logic             src_rst_n,
+    input  logic             src_load,
+    input  logic [WIDTH-1:0] src_data,
+    input  logic             dst_clk,
+    input  logic             dst_rst_n,
+    output logic [WIDTH-1:0] dst_data,
+    output logic             dst_update
+);
+
+    logic [WIDTH-1:0] src_held;
+    logic             dst_event;
+
+    always_ff @(posedge src_clk or negedge src_rst_n) begin
+        if (!src_rst_n) begin
+            src_held <= '0;
+        end else if (src_load) begin
+            src_held <= src_data;
+        end
+    end
+
+    pulse_sync u_event (
+        .src_clk  (src_clk),
+        .src_rst_n(src_rst_n),
+        .src_pulse(src_load),
+        .dst_clk  (dst_clk),
+        .dst_rst_n(dst_rst_n),
+        .dst_pulse(dst_event)
+    );
+
+    // The held bus has been stable for at least three destination cycles
+    // when the event arrives, because the source loads it with the toggle.
+    always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+        if (!dst_rst_n) begin
+            dst_data <= '0;
+            dst_update <= 1'b0;
+        end else begin
+            dst_update <= dst_event;
+            if (dst_event) begin
+                dst_data <= src_held;
+            end
+        end
+    end
+
+endmodule
