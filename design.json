@@ -1,0 +1,46 @@
+{
+  "top": "kalij_bridge",
+  "files": [
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/far_reset_sync.sv",
+    "rtl/pulse_sync.sv",
+    "rtl/bus_sync.sv",
+    "rtl/async_fifo.sv",
+    "rtl/rx_pixel_fifo.sv",
+    "rtl/link_pixel_fifo.sv",
+    "rtl/clock_gate.sv",
+    "rtl/root_clock_gate.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/kalij_bridge.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "rx0_clk", "period_ns": 14.8976, "target_ns": 14.8976},
+    {"port": "rx1_clk", "period_ns": 14.8976, "target_ns": 14.8976},
+    {"port": "link_clk", "period_ns": 14.8148, "target_ns": 14.8148}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rx0_rst_n", "active": "low", "sync": false},
+    {"port": "rx1_rst_n", "active": "low", "sync": false},
+    {"port": "link_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "kalij_bridge_tb",
+    "files": ["tb/kalij_bridge_tb.sv"],
+    "inc": [],
+    "data": ["tb/vectors"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pixel_pipe.py",
+  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_mpixels_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,153 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, at ordinary operation, at limits, errors and mode changes, and
+against the budgets. A second reading of the plan added cases S1 to S6. Each
+row gives the failing case, its severity, the fix now in the specification,
+and the test or run that covers it. The bench runs are those of the
+top-level testbench (tb/README.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bank 3 flush with the north core edge puts its outer face on the
+       boundary, with no room for capture or write registers and a long
+       read-data wire.
+     - serious
+     - Five channels, one outside bank 0 and one outside bank 3 below the
+       north edge.
+     - floorplan check in CI; routed layout
+   * - R2
+     - A first synthesis of about 108,000 cells would pick two pixels per
+       cycle, which carries 200 Mpixel/s, and the receive FIFO overflows
+       about 31 clocks into a 2560-pixel line.
+     - serious
+     - Build at four pixels per cycle; count cells at both settings; go to
+       two only if four does not fit the machine's sign-off.
+     - recorded cell counts (runs/); bench run ``workload``
+   * - R3
+     - 67.125 MHz at four characters per clock is 268.5 M characters/s with
+       blanking, so active pixels over a legal 2560-wide line can never
+       reach 268.5 Mpixel/s.
+     - serious
+     - The workload drives 2,720-pixel lines and reports the carried source
+       pixel clock over whole frames, only when every active pixel reached
+       the lanes intact.
+     - bench run ``workload`` (FIGURE mpixels_per_s)
+   * - R4
+     - A receive reset mid-line sends the write Gray pointer from 0101 to
+       0000 at once, and a toggle falling from 1 to 0 gives a false frame
+       start.
+     - serious
+     - Every crossing wrapper takes both domains' resets, each synchronized
+       into the other side, and holds valid and ready low until the other
+       side is out of reset.
+     - bench runs ``reset_rx``, ``reset_core``, ``reset_link``
+   * - R5
+     - A switch to a stopped input or to a 50 Hz source beside a 60 Hz panel
+       leaves the sequencer waiting forever with the panel frozen.
+     - serious
+     - Source and lock time-outs return to self-refresh with status and
+       ``sb_irq``; switch requests are taken in both states.
+     - bench run ``switch_fail``
+   * - R6
+     - A reset of the selected input mid-line shifts every later line by the
+       missing words, and the phase loop sees no error.
+     - serious
+     - The write side records each source frame start, and the read address
+       is loaded with it at the matching panel frame start.
+     - bench run ``reset_rx``
+   * - R7
+     - An SRAM read clock scheduled 1.0 ns early moves capture past the end
+       of valid read data, which static timing does not see.
+     - serious
+     - No early offset on the SRAM read clock; an own check measures that
+       each macro's read clock arrives no earlier than its capture
+       registers' clock.
+     - clock check on the built tree (first full pass); gate-level
+       simulation of the routed netlist
+   * - R8
+     - A matrix change spans six writes, and a vertical blank between them
+       applies a mixed matrix for one frame.
+     - minor
+     - Shadow registers with a commit written last; the copy happens at the
+       next vertical blank after the commit.
+     - bench run ``matrix_commit``
+   * - R9
+     - A scan flop and seven gates take 9.67 ns against 9.22 ns available.
+     - minor
+     - Five complex gates per core stage, six only between neighbouring
+       registers.
+     - placed timing at ss (runs/)
+   * - R10
+     - Utilization sized at synthesis reads about 59% once tree, repair and
+       hold buffers and taps are placed.
+     - minor
+     - Core sized as (macros + 1.15 x cells after scan + taps) / 0.55, and
+       utilization measured on the final placement.
+     - utilization in the floorplan check
+   * - R11
+     - 128 short-edge macro pins have no room between adjacent macros.
+     - minor
+     - Macros stand at least 60 um apart and from the row ends, with the
+       address and control registers there.
+     - floorplan check in CI; routed layout
+   * - S1
+     - A source 1% slow locks in the wide range, and the narrow range
+       centred on the nominal line length then clamps the trim, so the FIFO
+       underflows within about 180 lines of streaming.
+     - serious
+     - The narrow range is centred on the line length held when the link
+       starts streaming, and that centre stays until the next
+       self-refresh.
+     - bench run ``phase_range``
+   * - S2
+     - A source with 1,630 total lines beside a 1,646-line panel shows zero
+       phase error at every frame start and is reported locked, while the
+       reader drifts 16 lines a frame.
+     - serious
+     - In source change the panel's total line count is loaded from the
+       source's measured count; lock also needs the two counts equal.
+     - bench run ``phase_range``
+   * - S3
+     - A foreign reset asserted asynchronously clears crossing registers that
+       running logic in the other domain samples inside its setup window.
+     - serious
+     - The far reset is synchronized at both edges and used as a
+       synchronous clear. Its synchronizer is one stage shorter than the
+       data synchronizers, so the clear arrives first.
+     - bench runs ``reset_rx``, ``reset_core``, ``reset_link``; crossing
+       check
+   * - S4
+     - A packet from one input commits the sideband's half-written matrix,
+       and a writer's commit copies changes it started after committing.
+     - serious
+     - Each writer has its own pending set with changed flags, a commit
+       applies only that writer's changes, and its later writes wait until
+       the copy.
+     - bench runs ``packets``, ``matrix_commit``
+   * - S5
+     - Port budgets counted from the mean clock arrival hide a hold risk at
+       the HDMI inputs when the PHY changes data 0 ns after its clock at the
+       pin.
+     - serious
+     - Open. The specification states the reference of every interface
+       (the mean arrival at the port registers, as the locked limits time
+       it), and the integration notes give the PHY the resulting window.
+     - listed in signoff/pending
+   * - S6
+     - After a link reset alone the sequencer stays in normal and sends
+       pixels to a receiver that has lost symbol lock.
+     - serious
+     - Every link reset is reported to the sequencer, which goes through
+       link resume (TPS1, TPS2) before pixels restart.
+     - bench run ``reset_link`` (the sink requires training)
