@@ -49,10 +49,6 @@ module kalij_bridge #(
 
     localparam int PPC = PIXELS_PER_CYCLE;
 
-    if (PPC != 4 && PPC != 2) begin : g_bad_size
-        $error("PIXELS_PER_CYCLE must be 2 or 4");
-    end
-
     // Resets
     logic core_rst_sync_n;
     logic rx0_rst_sync_n;
