@@ -1,0 +1,229 @@
+Phase compare and phase lock
+============================
+
+The vertical phase loop keeps the selected source a fixed distance ahead of
+the panel. Each input has a ``phase_compare``, which measures where the panel
+is when the source starts a frame. The ``phase_lock`` takes the error of the
+selected input and trims the panel line length, so that over a few frames the
+panel frame period matches the source and the source frame start lands on the
+set point. All of it runs on the ungated ``core_clk``.
+
+Phase compare
+-------------
+
+At each source frame start pulse the unit samples ``panel_line`` and
+``panel_slot`` and forms the panel position p = line × ``h_total_slots`` +
+slot and the frame length F = ``v_total`` × ``h_total_slots``, both in slots.
+The two products come from one shift-and-add multiply over the twelve bits of
+``h_total_slots``, one bit a cycle, because the sample is rare and a 12 by
+12 bit product does not fit one stage. The error is
+
+  e = p − (F − setpoint), wrapped into [−F/2, F/2),
+
+signed 24 bits, in slots. The wrap compares 2e with F, so the half is exact for
+an odd F. ``error_valid`` is high for one cycle, 15 cycles after the frame
+start pulse, and ``error`` holds until the next sample. A new frame start
+during the multiply starts it again with the new sample. The set point must be
+less than F.
+
+A positive error means that the source frame started later than the set point,
+so the panel runs early and the loop lengthens the line. The set point is the
+number of slots by which the panel frame start follows the source frame start
+when locked. With 1,088 slots (1.6 lines) of 2560x1600, the source has sent
+4,352 pixel times, that is 4,096 active pixels or 1,024 words, when the panel
+starts reading the frame, so the FIFO is about half full.
+
+``frame_period`` counts core cycles from one source frame start to the next,
+saturating at 2^24 − 1. It reads 0 after reset until the second frame start.
+
+Loop
+----
+
+The loop works on absolute Q16.16 line lengths. It keeps an estimate E of the
+line length that matches the source, and each error sample e does the
+following, where P = e × 2^kp_shift and I = e × 2^ki_shift.
+
+1. If E + P lies inside the window, E becomes E + I, clamped to the window.
+   Otherwise E stays.
+2. ``line_length`` becomes E + P, clamped to the window.
+
+The window is ``line_length_nominal`` ± ``wide_range`` × 256 while ``wide`` is
+1. When ``wide`` falls, the line length of that moment is held as the centre,
+and the window becomes that centre ± ``narrow_range`` × 256 until ``wide``
+rises again. A source that locked 1% slow therefore keeps its line length
+when the link starts streaming.
+
+We let the integrator move only while the proportional term alone keeps the
+output inside the window. During a long slew at the window edge the estimate
+then stays where it was, and the loop does not overshoot by a frame of slew
+when it arrives. The more usual rule, to hold the integrator while the output
+is clamped, can stall: near lock a large I and P together push the output out
+of the window on every other sample, and the estimate never moves.
+
+``locked`` rises when ``lock_frames`` samples in a row have ``|e|`` <
+``h_total_slots`` (within one line), and any larger error clears it. A
+``lock_frames`` of 0 counts as 1. ``last_error`` holds the last sample.
+``restart`` sets the estimate and ``line_length`` to the nominal length,
+returns the centre to nominal, clears the lock count and drops a sample in
+flight.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after ``error_valid``
+     - Work
+     - Registers
+   * - 1
+     - P and I by shifts, each saturated to 27 bits, and the within-line test
+     - ``proportional``, ``integral_step``, ``within_line``,
+       ``last_error``
+   * - 2
+     - E + P tested against the window and E + I clamped to it, side by
+       side, and the lock count
+     - ``estimate``, ``lock_count``
+   * - 3
+     - E + P, clamped
+     - ``line_length``, ``locked``
+   * - 4
+     - the panel timing's own copy
+     - ``length_q`` in the panel timing
+
+Every comparison against a window bound is taken through one carry-save row,
+so each has a single carry chain. The window bounds are registered every
+cycle from the settings, one cycle after ``wide`` changes. A saturated term
+(±2^26 LSBs, ±1,024 cycles) is still wider than any window (below ±2^24
+LSBs), so the clamp gives the same line length as the exact term would. The
+datapath is 34 bits signed.
+
+Reset
+-----
+
+Reset clears the control registers and sets ``line_length`` to 0 for the first
+cycle. That first cycle then acts as a restart, so ``line_length`` is the
+nominal length from the second cycle, before any sample arrives.
+
+Gains
+-----
+
+The error is in slots and the line length in Q16.16 core cycles. A change of
+one LSB in the line length changes the panel frame by ``v_total`` / 65,536
+cycles, which moves the phase at the next sample by
+
+  G = ``v_total`` × ``h_total_slots`` / (65,536 × L) slots a frame,
+
+with L the line length in cycles (one slot is L / ``h_total_slots`` cycles).
+Between samples the error then moves as e' = e − G × (line length − matching
+length). With a = G × 2^kp_shift and b = G × 2^ki_shift, the loop without the
+clamp has the poles of z² + (a + b − 2)z + (1 − a). We set a close to 1, which
+corrects a phase error in one frame, and b to a/2. The loop is then stable for
+any a below 1.6, so rounding kp_shift to the nearest power of two (a from 0.71
+to 1.41) is always safe. The rule is
+
+  kp_shift = round(log2(65,536 × L / (``v_total`` × ``h_total_slots``))),
+  ki_shift = kp_shift − 1.
+
+For 2560x1600, G = 1,646 × 680 / (65,536 × 1013.0354) = 0.01686, so
+kp_shift = 6 (a = 1.08) and ki_shift = 5 (b = 0.54), with poles at 0.53 and
+−0.15. The proportional term is then 64 LSBs (about 0.001 cycles) a slot, and
+an error of one line trims the line by 0.66 cycles (0.066%), which is within
+the narrow range. The same rule gives 7 for 1920x1200 and 1920x1080 and 6 for
+2560x1440.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Recommended reset value
+     - Meaning for 2560x1600
+   * - ``kp_shift``
+     - 6
+     - 64 LSBs of line length a slot of error
+   * - ``ki_shift``
+     - 5
+     - 32 LSBs a slot, added to the estimate each sample
+   * - ``wide_range``
+     - 5,187 (0x1443)
+     - ±1,327,872 LSBs, ±20.26 cycles, ±2.0% of the line
+   * - ``narrow_range``
+     - 259 (0x0103)
+     - ±66,304 LSBs, ±1.01 cycles, ±0.1% of the line
+   * - ``lock_frames``
+     - 4
+     - four samples within a line
+
+Lock range and lock time
+------------------------
+
+A source locks when its frame period lies within the wide window of the
+panel frame period, ±2%. The 2560x1600 panel runs at 59.97 Hz, so sources from
+58.80 to 61.19 Hz lock, and any other rate is never locked (the sequencer's
+lock time-out ends the attempt).
+
+At the window edge the panel gains 2% of a frame (22,386 slots) on a source of
+its own rate each frame, and 2% − ``|d|`` on a source whose period is off by d.
+The error falls into the linear region (``|e|`` below the window divided by
+2^kp_shift, 20,748 slots or 1.9% of a frame) after that slew, and the loop
+settles there within about three frames. Lock then takes ``lock_frames`` more
+samples. From the worst phase, half a frame away, lock takes about 0.5 / (0.02
+− ``|d|``) + 7 frames: 32 frames at the panel's own rate and 57 frames at 1%
+off. Lock within about 10 frames from any phase would need a wide range of
+about ±6%. The sequencer's lock time-out must cover the slew, and 64 frames
+covers sources up to 1% off.
+
+The unit test ran the loop on a panel shortened to 68 slots by 52 lines at
+101.3035 cycles a line, with kp_shift 11 and ki_shift 10, which give the same
+a and b as the full panel at 6 and 5, so the frame counts carry over.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source period / panel period
+     - First frame start, fraction of a panel frame
+     - Frames to ``locked``
+   * - 1.000
+     - 0.50
+     - 27
+   * - 1.000
+     - 0.10
+     - 10
+   * - 1.000
+     - 0.90
+     - 7
+   * - 0.985
+     - 0.30
+     - 13
+   * - 0.990
+     - 0.45
+     - 20
+   * - 1.010
+     - 0.75
+     - 11
+   * - 1.010
+     - 0.40
+     - 46
+   * - 1.019
+     - 0.90
+     - 6
+   * - 1.030
+     - 0.30
+     - none in 120 frames (outside the range)
+
+Unit test
+---------
+
+``tests/unit/core_lock_tb.sv`` (file list ``core_lock.f``) connects the panel
+timing, one phase compare and the phase lock, and drives a frame start pulse
+generator with a programmable period and first pulse. For every sample it
+checks the error against the counters at the pulse and the wrap, the 15-cycle
+latency of the compare, ``frame_period``, ``last_error``, and that
+``line_length`` changes no later than three cycles after ``error_valid`` (four
+for the panel's copy). It checks ``locked`` against its own count of samples
+within a line and the line length against the wide window all the time. It
+runs the cases of the table above, then locks a source 1% slow, drops
+``wide`` and checks 30 more frames of lock inside the narrow window around the
+held length. A further step of the source by 0.5% must then leave the line
+length clamped at the edge of that window. Last, it checks that ``restart``
+gives the nominal length and clears the lock, and that the loop locks again.

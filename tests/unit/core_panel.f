@@ -1,0 +1,2 @@
+rtl/panel_timing.sv
+tests/unit/core_panel_tb.sv
