@@ -1,0 +1,304 @@
+Self-refresh sequencer
+======================
+
+``psr_sequencer`` keeps the panel showing a whole picture while the source is
+switched. It sends the panel into self-refresh, switches the pipe to the new
+input, waits until the lock loop has brought that source within a line of the
+panel timing, then trains the link again and resumes video at a panel frame
+start. It also drives the root clock gates of ``core_clk`` and the pixel gates
+of both receive clocks, and reports its state, status bits and events to the
+registers. It runs on the ungated ``core_clk``.
+
+Every output is a flop, loaded from the next state, so an input reaches the
+outputs one cycle later. ``status`` is the exception: it is wired from flops
+and from ``locked``.
+
+States
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 16 8 8 8 8 26
+
+   * - State
+     - Code
+     - Link mode
+     - Pipe gate
+     - Read gate
+     - Pixel gate
+     - Wide
+     - Stream at next frame start
+   * - normal
+     - 0
+     - video (4)
+     - on
+     - on
+     - selected
+     - 0
+     - on
+   * - self-refresh entry
+     - 1
+     - video, then the SDP (5)
+     - on
+     - on
+     - selected
+     - 0
+     - on
+   * - self-refresh
+     - 2
+     - off (0)
+     - off
+     - off
+     - off
+     - 1
+     - off
+   * - source change
+     - 3
+     - off (0)
+     - on
+     - off
+     - target
+     - 1
+     - off
+   * - phase lock
+     - 4
+     - off (0)
+     - on
+     - off
+     - target
+     - 1
+     - off
+   * - link resume
+     - 5
+     - off, TPS1, TPS2, idle (0 to 3)
+     - on
+     - on
+     - selected
+     - 0
+     - off
+
+The pipe gate stays on in self-refresh while a switch request waits, because
+the sequencer moves to source change at once. The pixel gate of an input is
+on when the pipe gate is on and the input is selected, so in self-refresh
+with one input live only its decoding, timing and packet logic run. ``wide``
+is ``wide_range`` to the lock loop. The read gate closes with the link when
+the SDP has been sent, a little before the stream stops at the next frame
+start, so the blank lines left in that frame write nothing into the link FIFO.
+
+Normal operation
+----------------
+
+A switch goes as follows. A write to ``SWITCH`` (or a packet's) gives
+``switch_request`` with ``switch_target``, which the sequencer keeps as a
+waiting switch. In normal it moves to self-refresh entry and the link mode
+becomes 5, so the transmitter sends the self-refresh SDP in the next vertical
+blank. ``sdp_sent`` moves it to self-refresh, the link goes off, and the stream
+stops at the next panel frame start.
+
+In self-refresh the waiting switch starts source change. On entry
+``select_input`` takes the target, ``lock_restart`` pulses for one cycle and
+the pipe and the target's pixel gate open. At each panel frame start the
+sequencer looks at the target's measured timing. When it is measured and
+supported (measured ``h_active`` equal to ``h_active_slots`` x 4 and measured
+``v_active`` equal to ``v_active``), ``panel_v_total`` is loaded with the
+target's measured ``v_total``. Once that is done and a frame start of the
+target has been seen since entry, the sequencer moves to phase lock.
+
+Phase lock waits until all of these hold: ``locked`` is 1, a frame start of
+the target has come since entry to phase lock, the target is measured and
+its ``v_total`` equals ``panel_v_total``, and the pipe passes the target (see
+Neighbours). The sequencer then goes to link resume, or to self-refresh if
+``psr_request`` is 1.
+
+Link resume sends TPS1 for ``tps1_cycles`` core cycles and TPS2 for
+``tps2_cycles`` (a value of 0 counts as 1), then the idle pattern. At the first
+panel frame start that follows a frame start of the selected input, it goes
+to normal and the stream starts at that frame start. If the selected input is
+not present, it does not wait for its frame start. That wait keeps the
+first frame after the resume from reading the FIFO before the pipe has
+written a frame start of its own, which can happen when the pipe restarts
+between the source's frame start and the panel's.
+
+For self-refresh without a switch, ``psr_request`` (``CONTROL`` bit 0) at 1
+moves normal to self-refresh entry, and at 0 moves self-refresh to link
+resume.
+
+Timing of the outputs
+---------------------
+
+``stream_enable`` changes only at the edge that ends a ``panel_frame_start``
+cycle, so panel timing, which reads one cycle after its frame start, counts
+it for that frame. ``panel_v_total`` also changes only at that edge, so the
+line counter is at line 0 when the frame length changes. From reset until
+the first switch loads a measured value, ``panel_v_total`` follows ``PANEL_V``
+at every panel frame start (and in the first cycle after reset).
+
+``link_mode_load`` pulses at every change of ``link_mode`` and at every panel
+frame start, so a link that comes out of reset gets the mode back within a
+frame. Two loads are always at least eight core cycles apart, and a load that
+comes sooner is put off until then and carries the mode of that cycle. The
+mode crosses to ``link_clk`` as a toggle, which takes one event per four link
+cycles (59 ns), and two loads closer than that could cancel out.
+
+Time-outs and failure
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Failure
+     - Detected
+     - Status bit, event
+   * - source time-out
+     - at the third panel frame start after entry to source change, if the
+       target is not yet loaded with a frame start seen. So the source always
+       gets two whole panel frames.
+     - ``STATUS`` [8], event 1
+   * - unsupported source
+     - at a panel frame start in source change, when the target is measured
+       and its active size differs from the panel's
+     - ``STATUS`` [10], event 3
+   * - lock time-out
+     - at the ``lock_timeout``-th panel frame start in phase lock (0 counts as
+       256)
+     - ``STATUS`` [9], event 2
+
+A failure returns to self-refresh. ``select_input`` and ``panel_v_total`` go
+back to their values from before the switch, and ``lock_restart`` pulses so
+the lock loop follows the input shown again. The sequencer then holds
+self-refresh, even with ``psr_request`` at 0, until the next switch request,
+or until ``psr_request`` has been 1 and falls again. The panel keeps showing
+its stored frame meanwhile, and software decides whether to switch back. The
+three status bits are cleared when the next source change starts.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Switch request in source change or phase lock
+     - Source change restarts with the new target (one cycle later), with a
+       new ``lock_restart``. The values to return to on failure stay those
+       from before the first switch.
+   * - Switch request in self-refresh entry or link resume
+     - Kept, with the latest target, and taken in self-refresh or normal
+   * - ``psr_request`` at 1 during a switch
+     - The switch completes to self-refresh (event 0), which holds
+   * - Link reset (``link_in_reset``) in normal, self-refresh entry or link
+       resume
+     - Link resume, which waits with the link off until the reset ends and
+       then starts again with TPS1 (event 4)
+   * - Link reset in self-refresh, source change or phase lock
+     - The state is kept, because the link is off already. Event 4 and
+       ``STATUS`` [11] still follow the reset.
+   * - Link reset in self-refresh entry with a switch or self-refresh
+       request waiting
+     - Link resume, then normal, which starts the entry again
+
+Events and status
+-----------------
+
+Events are one-cycle pulses on ``events``, registered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Event
+   * - 0
+     - switch done: normal reached at the end of a switch's link resume, or a
+       switch completed into self-refresh
+   * - 1
+     - source time-out
+   * - 2
+     - lock time-out
+   * - 3
+     - unsupported source
+   * - 4
+     - link reset seen (rising edge of ``link_in_reset``)
+   * - 5
+     - resume done: normal reached from link resume, also after a core reset
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``status`` bit
+     - Meaning
+   * - 4
+     - ``locked``
+   * - 7
+     - link streaming, link mode 4 or 5
+   * - 8, 9, 10
+     - source time-out, lock time-out, unsupported source of the last switch
+   * - 11
+     - link trained: set when TPS2 ends, cleared while ``link_in_reset`` is 1
+
+Bits 3:0, 6:5 and 15:12 are 0, and ``config_regs`` fills in the state, the
+input shown and the present bits.
+
+Reset
+-----
+
+In reset the state is normal with input 0 selected, every gate enable is 0,
+the link mode is off and ``panel_v_total`` is 0. In the first cycle after the
+reset the sequencer starts link resume, as from self-refresh, and reaches
+normal at a panel frame start after TPS1, TPS2 and idle. ``link_in_reset``
+reads 1 for two cycles after a core reset, because the far-reset synchronizer
+starts in reset. Link resume simply waits for it, and the edge detector for
+event 4 starts high so that this does not count as a link reset.
+
+Neighbours
+----------
+
+The sequencer relies on these behaviours of the units around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Expected behaviour
+   * - ``select_switched``
+     - A one-cycle pulse from ``source_select`` when it starts passing
+       ``select_input`` at that input's frame start. The sequencer keeps the
+       input the pipe passes from these pulses and waits for it to equal the
+       target before it leaves phase lock. A switch to the input already
+       passed needs no pulse.
+   * - ``locked``
+     - Falls within a cycle of ``lock_restart``. The sequencer also requires a
+       target frame start in phase lock, so a stale ``locked`` cannot end it.
+   * - ``source_timing_update``
+     - Comes with the new ``source{0,1}_timing``. An input counts as measured
+       from its first update while ``source_present`` is 1, until
+       ``source_present`` falls.
+   * - ``sdp_sent``
+     - Comes once after link mode 5. Without it (and without a link reset)
+       self-refresh entry waits.
+
+``h_total`` of the source timing and ``panel_vblank_start`` are not used.
+
+Verification
+------------
+
+``tests/unit/ctrl_sequencer_tb.sv`` runs the sequencer with behavioural panel
+frames (300 cycles), two sources, a lock loop that locks after three target
+frames, a transmitter that sends the SDP in the next vertical blank and a
+source select model. On every cycle it checks that ``stream_enable`` and
+``panel_v_total`` change only after a panel frame start, that
+``link_mode_load`` pulses are at least eight cycles apart and follow every
+change and frame start within nine, and that the gates, ``wide_range`` and the
+link mode agree with the state. The cases are: training after reset, normal
+to self-refresh and back, a switch with lock, a source time-out (with its
+length of two to three panel frames), a switch request during a switch, a
+request held in self-refresh entry, a lock time-out (after exactly
+``lock_timeout`` frames), an unsupported source, leaving the hold after a
+failure, a self-refresh request during a switch, a link reset in normal, a
+link reset during link resume, and a resume whose source frame starts just
+after the panel's. Each resume is checked for TPS1, TPS2, idle and video with
+the programmed training times, and for a source frame start before video. It
+passes in the simulator and in Verilator, and each of twelve deliberate faults
+in the RTL, tried alone, made it fail.
+The neighbours are models, so their timing against the real units is left
+to the top-level testbench.

@@ -1,0 +1,725 @@
+// Unit testbench for sideband_port and config_regs: read latency, reset
+// values, RW1C, immediate registers, counters and the commit rules.
+module ctrl_config_tb;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #5 clk = ~clk;
+
+    // Pins and inputs
+    logic         sb_valid = 1'b0;
+    logic         sb_ready;
+    logic         sb_write = 1'b0;
+    logic [11:0]  sb_addr = '0;
+    logic [31:0]  sb_wdata = '0;
+    logic         sb_rvalid;
+    logic [31:0]  sb_rdata;
+    logic         sb_irq;
+
+    logic         req_valid;
+    logic         req_ready;
+    logic         req_write;
+    logic [11:0]  req_addr;
+    logic [31:0]  req_wdata;
+    logic         resp_valid;
+    logic [31:0]  resp_rdata;
+    logic         irq;
+
+    logic         cfg0_valid;
+    logic [44:0]  cfg0_word;
+    logic         cfg0_ready;
+    logic         cfg1_valid;
+    logic [44:0]  cfg1_word;
+    logic         cfg1_ready;
+    logic         vblank_start = 1'b0;
+
+    logic [2:0]   seq_state = 3'd2;
+    logic [15:0]  seq_status = 16'h0000;
+    logic [5:0]   seq_events = 6'd0;
+    logic         active_input = 1'b0;
+    logic [1:0]   source_present = 2'b00;
+    logic [1:0]   packet_error = 2'b00;
+    logic [1:0]   pixel_overflow = 2'b00;
+    logic [1:0]   fifo_errors = 2'b00;
+    logic [23:0]  phase_error = 24'h000000;
+    logic [31:0]  line_length = 32'h03F5_090F;
+    logic [51:0]  source0_timing = '0;
+    logic [51:0]  source1_timing = '0;
+    logic [23:0]  source0_period = '0;
+    logic [23:0]  source1_period = '0;
+
+    logic [11:0]  h_active_slots;
+    logic [11:0]  h_total_slots;
+    logic [11:0]  v_active;
+    logic [11:0]  v_total;
+    logic [31:0]  line_length_nominal;
+    logic [23:0]  setpoint;
+    logic [3:0]   kp_shift;
+    logic [3:0]   ki_shift;
+    logic [7:0]   lock_timeout;
+    logic [7:0]   lock_frames;
+    logic [15:0]  narrow_range;
+    logic [15:0]  wide_range;
+    logic [15:0]  tps1_cycles;
+    logic [15:0]  tps2_cycles;
+    logic [125:0] matrix;
+    logic [41:0]  offsets;
+    logic         dither_enable;
+    logic [191:0] msa;
+    logic         psr_request;
+    logic         switch_request;
+    logic         switch_target;
+
+    sideband_port u_sideband (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .sb_valid  (sb_valid),
+        .sb_ready  (sb_ready),
+        .sb_write  (sb_write),
+        .sb_addr   (sb_addr),
+        .sb_wdata  (sb_wdata),
+        .sb_rvalid (sb_rvalid),
+        .sb_rdata  (sb_rdata),
+        .sb_irq    (sb_irq),
+        .req_valid (req_valid),
+        .req_ready (req_ready),
+        .req_write (req_write),
+        .req_addr  (req_addr),
+        .req_wdata (req_wdata),
+        .resp_valid(resp_valid),
+        .resp_rdata(resp_rdata),
+        .irq       (irq)
+    );
+
+    config_regs u_config (
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .req_valid          (req_valid),
+        .req_ready          (req_ready),
+        .req_write          (req_write),
+        .req_addr           (req_addr),
+        .req_wdata          (req_wdata),
+        .resp_valid         (resp_valid),
+        .resp_rdata         (resp_rdata),
+        .cfg0_valid         (cfg0_valid),
+        .cfg0_word          (cfg0_word),
+        .cfg0_ready         (cfg0_ready),
+        .cfg1_valid         (cfg1_valid),
+        .cfg1_word          (cfg1_word),
+        .cfg1_ready         (cfg1_ready),
+        .vblank_start       (vblank_start),
+        .seq_state          (seq_state),
+        .seq_status         (seq_status),
+        .seq_events         (seq_events),
+        .active_input       (active_input),
+        .source_present     (source_present),
+        .source_in_reset    (2'b00),
+        .packet_error       (packet_error),
+        .pixel_overflow     (pixel_overflow),
+        .fifo_errors        (fifo_errors),
+        .phase_error        (phase_error),
+        .line_length        (line_length),
+        .source0_timing     (source0_timing),
+        .source1_timing     (source1_timing),
+        .source0_period     (source0_period),
+        .source1_period     (source1_period),
+        .h_active_slots     (h_active_slots),
+        .h_total_slots      (h_total_slots),
+        .v_active           (v_active),
+        .v_total            (v_total),
+        .line_length_nominal(line_length_nominal),
+        .setpoint           (setpoint),
+        .kp_shift           (kp_shift),
+        .ki_shift           (ki_shift),
+        .lock_timeout       (lock_timeout),
+        .lock_frames        (lock_frames),
+        .narrow_range       (narrow_range),
+        .wide_range         (wide_range),
+        .tps1_cycles        (tps1_cycles),
+        .tps2_cycles        (tps2_cycles),
+        .matrix             (matrix),
+        .offsets            (offsets),
+        .dither_enable      (dither_enable),
+        .msa                (msa),
+        .psr_request        (psr_request),
+        .switch_request     (switch_request),
+        .switch_target      (switch_target),
+        .irq                (irq)
+    );
+
+    // Register addresses
+    localparam logic [11:0] ID            = 12'h000;
+    localparam logic [11:0] CONTROL       = 12'h001;
+    localparam logic [11:0] SWITCH        = 12'h002;
+    localparam logic [11:0] STATUS        = 12'h003;
+    localparam logic [11:0] IRQ_STATUS    = 12'h004;
+    localparam logic [11:0] IRQ_ENABLE    = 12'h005;
+    localparam logic [11:0] PACKET_ERRORS = 12'h006;
+    localparam logic [11:0] PHASE_ERROR   = 12'h007;
+    localparam logic [11:0] SOURCE0_H     = 12'h008;
+    localparam logic [11:0] SOURCE0_V     = 12'h009;
+    localparam logic [11:0] SOURCE1_H     = 12'h00A;
+    localparam logic [11:0] SOURCE1_V     = 12'h00B;
+    localparam logic [11:0] SOURCE0_PERIOD = 12'h00C;
+    localparam logic [11:0] SOURCE1_PERIOD = 12'h00D;
+    localparam logic [11:0] LINE_LENGTH   = 12'h00E;
+    localparam logic [11:0] COMMIT        = 12'h00F;
+    localparam logic [11:0] PANEL_H       = 12'h010;
+    localparam logic [11:0] PANEL_V       = 12'h011;
+    localparam logic [11:0] LOCK          = 12'h014;
+    localparam logic [11:0] MATRIX0       = 12'h020;
+    localparam logic [11:0] MATRIX1       = 12'h021;
+    localparam logic [11:0] MATRIX2       = 12'h022;
+    localparam logic [11:0] MATRIX4       = 12'h024;
+    localparam logic [11:0] MATRIX5       = 12'h025;
+    localparam logic [11:0] PIPE          = 12'h026;
+    localparam logic [11:0] MSA_H         = 12'h030;
+    localparam logic [11:0] MSA_MISC      = 12'h036;
+
+    // Copy sequence length after a vertical-blank start, with margin
+    localparam int COPY_WAIT = 32;
+
+    int cycle = 0;
+    int errors = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    task automatic check(input string what, input logic [31:0] got, input logic [31:0] expected);
+        if (got !== expected) begin
+            $error("%s: got %h, expected %h (cycle %0d)", what, got, expected, cycle);
+            errors++;
+        end
+    endtask
+
+    // Read latency monitor: every read accepted at edge N answers in the
+    // cycle after edge N+3, and sb_rdata is 0 outside a response
+    int accept_edges [$];
+    int reads_checked = 0;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (sb_rvalid) begin
+                if (accept_edges.size() == 0 || accept_edges[0] != cycle - 4) begin
+                    $error("sb_rvalid without a read accepted four edges before (cycle %0d)", cycle);
+                    errors++;
+                end
+                if (accept_edges.size() != 0) begin
+                    void'(accept_edges.pop_front());
+                end
+                reads_checked++;
+            end else begin
+                if (accept_edges.size() != 0 && accept_edges[0] == cycle - 4) begin
+                    $error("read accepted at cycle %0d got no response", accept_edges[0]);
+                    errors++;
+                    void'(accept_edges.pop_front());
+                end
+                if (sb_rdata !== 32'h0) begin
+                    $error("sb_rdata %h while sb_rvalid is low", sb_rdata);
+                    errors++;
+                end
+            end
+            if (sb_valid && sb_ready && !sb_write) begin
+                accept_edges.push_back(cycle);
+            end
+        end
+    end
+
+    // Sideband requests
+    task automatic sb_request(input logic write, input logic [11:0] address, input logic [31:0] data);
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = write;
+        sb_addr = address;
+        sb_wdata = data;
+        do begin
+            @(posedge clk);
+        end while (!sb_ready);
+        @(negedge clk);
+        sb_valid = 1'b0;
+        sb_write = 1'b0;
+    endtask
+
+    task automatic sb_write_reg(input logic [11:0] address, input logic [31:0] data);
+        sb_request(1'b1, address, data);
+    endtask
+
+    task automatic sb_read_reg(input logic [11:0] address, output logic [31:0] data);
+        sb_request(1'b0, address, 32'h0);
+        while (!sb_rvalid) begin
+            @(posedge clk);
+            #1;
+        end
+        data = sb_rdata;
+    endtask
+
+    task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected);
+        logic [31:0] data;
+        sb_read_reg(address, data);
+        check($sformatf("register %h", address), data, expected);
+    endtask
+
+    // Packet FIFOs: a word leaves when the model releases it and ready is high
+    logic [44:0] input0_fifo [$];
+    logic [44:0] input1_fifo [$];
+    logic        fifo_hold = 1'b0;
+    int          input0_count = 0;
+    int          input1_count = 0;
+    logic [44:0] input0_head = '0;
+    logic [44:0] input1_head = '0;
+
+    assign cfg0_valid = !fifo_hold && (input0_count != 0);
+    assign cfg0_word = input0_head;
+    assign cfg1_valid = !fifo_hold && (input1_count != 0);
+    assign cfg1_word = input1_head;
+
+    task automatic update_heads();
+        input0_count = input0_fifo.size();
+        input1_count = input1_fifo.size();
+        input0_head = (input0_count != 0) ? input0_fifo[0] : 45'd0;
+        input1_head = (input1_count != 0) ? input1_fifo[0] : 45'd0;
+    endtask
+
+    // Pops are decided at the edge and applied just after it, so the
+    // registers never see the next word at the edge that takes this one
+    always @(posedge clk) begin
+        automatic logic pop0 = cfg0_valid && cfg0_ready;
+        automatic logic pop1 = cfg1_valid && cfg1_ready;
+        #1;
+        if (pop0) begin
+            void'(input0_fifo.pop_front());
+        end
+        if (pop1) begin
+            void'(input1_fifo.pop_front());
+        end
+        update_heads();
+    end
+
+    task automatic packet_word(input int source, input logic last, input logic [11:0] address,
+                               input logic [31:0] data);
+        if (source == 0) begin
+            input0_fifo.push_back({last, address, data});
+        end else begin
+            input1_fifo.push_back({last, address, data});
+        end
+        update_heads();
+    endtask
+
+    task automatic wait_fifos_empty();
+        while (input0_fifo.size() != 0 || input1_fifo.size() != 0) begin
+            @(posedge clk);
+        end
+        @(posedge clk);
+    endtask
+
+    task automatic pulse_vblank();
+        @(negedge clk);
+        vblank_start = 1'b1;
+        @(negedge clk);
+        vblank_start = 1'b0;
+        repeat (COPY_WAIT) @(posedge clk);
+    endtask
+
+    // Reset values
+    typedef struct {
+        logic [11:0] address;
+        logic [31:0] value;
+    } register_value_t;
+
+    register_value_t reset_table [] = '{
+        '{12'h000, 32'h4B42_0001}, '{12'h001, 32'h0000_0000}, '{12'h002, 32'h0000_0000},
+        '{12'h004, 32'h0000_0000}, '{12'h005, 32'h0000_0000}, '{12'h006, 32'h0000_0000},
+        '{12'h00E, 32'h03F5_090F}, '{12'h00F, 32'h0000_0000},
+        '{12'h010, 32'h02A8_0280}, '{12'h011, 32'h066E_0640}, '{12'h012, 32'h03F5_090F},
+        '{12'h013, 32'h0000_0440}, '{12'h014, 32'h0004_4056}, '{12'h015, 32'h1443_0103},
+        '{12'h016, 32'h03E8_03E8},
+        '{12'h020, 32'h04A8_072C}, '{12'h021, 32'h3DDE_0000}, '{12'h022, 32'h3F26_04A8},
+        '{12'h023, 32'h04A8_0000}, '{12'h024, 32'h307E_0873}, '{12'h025, 32'h2DF0_04CE},
+        '{12'h026, 32'h0000_0001},
+        '{12'h030, 32'h0070_0AA0}, '{12'h031, 32'h002B_066E}, '{12'h032, 32'h8006_0020},
+        '{12'h033, 32'h0640_0A00}, '{12'h034, 32'h0000_7F4A}, '{12'h035, 32'h0000_8000},
+        '{12'h036, 32'h0000_0020},
+        '{12'h017, 32'h0000_0000}, '{12'h03F, 32'h0000_0000}, '{12'h410, 32'h0000_0000}
+    };
+
+    // Checks of the active-set outputs against register fields
+    task automatic check_outputs();
+        logic [31:0] data;
+        sb_read_reg(PANEL_H, data);
+        check("h_active_slots", {20'd0, h_active_slots}, {20'd0, data[11:0]});
+        check("h_total_slots", {20'd0, h_total_slots}, {20'd0, data[27:16]});
+        sb_read_reg(PANEL_V, data);
+        check("v_active", {20'd0, v_active}, {20'd0, data[11:0]});
+        check("v_total", {20'd0, v_total}, {20'd0, data[27:16]});
+        sb_read_reg(LOCK, data);
+        check("lock fields", {8'd0, kp_shift, ki_shift, lock_timeout, lock_frames},
+              {8'd0, data[3:0], data[7:4], data[15:8], data[23:16]});
+        for (int n = 0; n < 12; n++) begin
+            logic [13:0] field;
+            sb_read_reg(MATRIX0 + 12'(n / 2), data);
+            field = (n % 2 == 0) ? data[13:0] : data[29:16];
+            if (n < 9) begin
+                check($sformatf("coefficient %0d", n), {18'd0, matrix[14*n+:14]}, {18'd0, field});
+            end else begin
+                check($sformatf("offset %0d", n - 9), {18'd0, offsets[14*(n-9)+:14]}, {18'd0, field});
+            end
+        end
+        sb_read_reg(PIPE, data);
+        check("dither_enable", {31'd0, dither_enable}, data);
+        for (int k = 0; k < 4; k++) begin
+            sb_read_reg(MSA_H + 12'(k), data);
+            check($sformatf("msa word %0d", k), msa[32*k+:32], data);
+        end
+        sb_read_reg(MSA_H + 12'd4, data);
+        check("msa Mvid", {8'd0, msa[151:128]}, data);
+        sb_read_reg(MSA_H + 12'd5, data);
+        check("msa Nvid", {8'd0, msa[175:152]}, data);
+        sb_read_reg(MSA_MISC, data);
+        check("msa MISC", {16'd0, msa[191:176]}, data);
+    endtask
+
+    logic [31:0] data;
+    int          ready_low_cycles;
+
+    initial begin
+        // Reset: sb_ready low in reset and high at the first edge after
+        repeat (5) @(posedge clk);
+        check("sb_ready in reset", {31'd0, sb_ready}, 32'd0);
+        @(negedge clk);
+        rst_n = 1'b1;
+        sb_valid = 1'b1;
+        sb_write = 1'b0;
+        sb_addr = ID;
+        @(posedge clk);
+        #1;
+        check("sb_ready one edge after reset", {31'd0, sb_ready}, 32'd1);
+        @(posedge clk);
+        @(negedge clk);
+        sb_valid = 1'b0;
+        repeat (4) @(posedge clk);
+
+        // Reset values
+        foreach (reset_table[i]) begin
+            expect_reg(reset_table[i].address, reset_table[i].value);
+        end
+        check_outputs();
+
+        // Back-to-back reads keep the fixed latency
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b0;
+        for (int i = 0; i < 6; i++) begin
+            sb_addr = (i % 2 == 0) ? ID : PANEL_H;
+            @(negedge clk);
+        end
+        sb_valid = 1'b0;
+        repeat (6) @(posedge clk);
+
+        // Status read-back
+        seq_state = 3'd4;
+        seq_status = 16'h0A90;
+        active_input = 1'b1;
+        source_present = 2'b10;
+        phase_error = 24'hFFFF_F0;
+        source0_timing = {12'd1600, 12'd1646, 14'd2560, 14'd2720};
+        source1_timing = {12'd1080, 12'd1125, 14'd1920, 14'd2200};
+        source0_period = 24'h196E6A;
+        source1_period = 24'hFFFFFF;
+        line_length = 32'h03F5_1234;
+        expect_reg(STATUS, 32'h0000_0ADC);
+        expect_reg(PHASE_ERROR, 32'h00FF_FFF0);
+        expect_reg(SOURCE0_H, {2'd0, 14'd2560, 2'd0, 14'd2720});
+        expect_reg(SOURCE0_V, {4'd0, 12'd1600, 4'd0, 12'd1646});
+        expect_reg(SOURCE1_H, {2'd0, 14'd1920, 2'd0, 14'd2200});
+        expect_reg(SOURCE1_V, {4'd0, 12'd1080, 4'd0, 12'd1125});
+        expect_reg(SOURCE0_PERIOD, 32'h0019_6E6A);
+        expect_reg(SOURCE1_PERIOD, 32'h00FF_FFFF);
+        expect_reg(LINE_LENGTH, 32'h03F5_1234);
+
+        // Immediate registers
+        sb_write_reg(CONTROL, 32'h0000_0001);
+        @(posedge clk);
+        #1;
+        check("psr_request", {31'd0, psr_request}, 32'd1);
+        expect_reg(CONTROL, 32'h0000_0001);
+        fork
+            sb_write_reg(SWITCH, 32'h0000_0001);
+            begin
+                automatic int pulses = 0;
+                repeat (6) begin
+                    @(posedge clk);
+                    #1;
+                    if (switch_request) begin
+                        pulses++;
+                        check("switch_target", {31'd0, switch_target}, 32'd1);
+                    end
+                end
+                check("switch_request pulses", pulses, 1);
+            end
+        join
+        expect_reg(SWITCH, 32'h0);
+
+        // A packet writes immediate registers at once; IRQ_STATUS and COMMIT
+        // from a packet are ignored
+        packet_word(0, 1'b0, CONTROL, 32'h0);
+        packet_word(0, 1'b0, IRQ_ENABLE, 32'h0000_00A5);
+        packet_word(0, 1'b1, COMMIT, 32'h1);
+        wait_fifos_empty();
+        check("psr_request from packet", {31'd0, psr_request}, 32'd0);
+        expect_reg(IRQ_ENABLE, 32'h0000_00A5);
+        expect_reg(COMMIT, 32'h0);
+
+        // Sideband and packet write CONTROL in one cycle: the sideband wins
+        fifo_hold = 1'b1;
+        packet_word(1, 1'b1, CONTROL, 32'h0);
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b1;
+        sb_addr = CONTROL;
+        sb_wdata = 32'h1;
+        @(negedge clk);
+        sb_valid = 1'b0;
+        fifo_hold = 1'b0;
+        repeat (3) @(posedge clk);
+        check("sideband wins CONTROL", {31'd0, psr_request}, 32'd1);
+
+        // IRQ_STATUS: set by events, cleared by writing 1, events win
+        sb_write_reg(IRQ_ENABLE, 32'h0000_0000);
+        @(negedge clk);
+        seq_events = 6'b10_0101;
+        @(negedge clk);
+        seq_events = 6'd0;
+        pixel_overflow = 2'b10;
+        @(negedge clk);
+        pixel_overflow = 2'b00;
+        fifo_errors = 2'b10;
+        @(negedge clk);
+        fifo_errors = 2'b00;
+        expect_reg(IRQ_STATUS, 32'h0000_00E5);
+        check("sb_irq with no enable", {31'd0, sb_irq}, 32'd0);
+        sb_write_reg(IRQ_ENABLE, 32'h0000_0004);
+        repeat (3) @(posedge clk);
+        check("sb_irq enabled", {31'd0, sb_irq}, 32'd1);
+        sb_write_reg(IRQ_STATUS, 32'h0000_0044);
+        repeat (3) @(posedge clk);
+        check("sb_irq after clear", {31'd0, sb_irq}, 32'd0);
+        expect_reg(IRQ_STATUS, 32'h0000_00A1);
+        // A clear and a set of one bit in the same cycle leave it set
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b1;
+        sb_addr = IRQ_STATUS;
+        sb_wdata = 32'h0000_0001;
+        @(negedge clk);
+        sb_valid = 1'b0;
+        seq_events = 6'b00_0001;
+        @(negedge clk);
+        seq_events = 6'd0;
+        expect_reg(IRQ_STATUS, 32'h0000_00A1);
+        sb_write_reg(IRQ_STATUS, 32'hFFFF_FFFF);
+        expect_reg(IRQ_STATUS, 32'h0);
+
+        // Saturating counters, three overflow sources at once count three
+        @(negedge clk);
+        fifo_errors = 2'b01;
+        pixel_overflow = 2'b11;
+        @(negedge clk);
+        fifo_errors = 2'b00;
+        pixel_overflow = 2'b00;
+        expect_reg(PACKET_ERRORS, {8'd1, 8'd4, 8'd0, 8'd0});
+        for (int i = 0; i < 300; i++) begin
+            @(negedge clk);
+            packet_error = 2'b01;
+            fifo_errors = 2'b10;
+            @(negedge clk);
+            packet_error = (i < 20) ? 2'b10 : 2'b00;
+            fifo_errors = 2'b00;
+        end
+        packet_error = 2'b00;
+        expect_reg(PACKET_ERRORS, {8'd255, 8'd4, 8'd20, 8'd255});
+
+        // Unused addresses: writes ignored, reads 0
+        sb_write_reg(12'h017, 32'hFFFF_FFFF);
+        sb_write_reg(12'h810, 32'hFFFF_FFFF);
+        expect_reg(12'h017, 32'h0);
+        expect_reg(PANEL_H, 32'h02A8_0280);
+
+        // Shadowed write: read returns the active value until the copy
+        sb_write_reg(MATRIX0, 32'h1111_2222);
+        expect_reg(MATRIX0, 32'h04A8_072C);
+        pulse_vblank();
+        expect_reg(MATRIX0, 32'h04A8_072C);
+        sb_write_reg(COMMIT, 32'h1);
+        expect_reg(COMMIT, 32'h1);
+        expect_reg(MATRIX0, 32'h04A8_072C);
+        pulse_vblank();
+        expect_reg(MATRIX0, 32'h1111_2222);
+        expect_reg(COMMIT, 32'h0);
+
+        // Two writers: the sideband's half-written matrix stays out of a
+        // packet's commit
+        sb_write_reg(MATRIX0, 32'h0101_0101);
+        sb_write_reg(MATRIX1, 32'h0202_0202);
+        packet_word(0, 1'b0, MATRIX2, 32'h0303_0303);
+        packet_word(0, 1'b1, MATRIX0, 32'h0404_0404);
+        wait_fifos_empty();
+        pulse_vblank();
+        expect_reg(MATRIX0, 32'h0404_0404);
+        expect_reg(MATRIX1, 32'h3DDE_0000);
+        expect_reg(MATRIX2, 32'h0303_0303);
+        // The sideband commits later, so its MATRIX0 wins at the next copy
+        sb_write_reg(COMMIT, 32'h1);
+        pulse_vblank();
+        expect_reg(MATRIX0, 32'h0101_0101);
+        expect_reg(MATRIX1, 32'h0202_0202);
+        expect_reg(MATRIX2, 32'h0303_0303);
+
+        // Later commit wins: the sideband before input 1
+        sb_write_reg(MATRIX4, 32'h0005_0005);
+        sb_write_reg(COMMIT, 32'h1);
+        packet_word(1, 1'b1, MATRIX4, 32'h0006_0006);
+        wait_fifos_empty();
+        pulse_vblank();
+        expect_reg(MATRIX4, 32'h0006_0006);
+        // Input 0 before the sideband; input 0's other register still lands
+        packet_word(0, 1'b0, MATRIX0 + 12'd3, 32'h000D_000D);
+        packet_word(0, 1'b1, MATRIX4, 32'h0007_0007);
+        wait_fifos_empty();
+        sb_write_reg(MATRIX4, 32'h0008_0008);
+        sb_write_reg(COMMIT, 32'h1);
+        pulse_vblank();
+        expect_reg(MATRIX4, 32'h0008_0008);
+        expect_reg(MATRIX0 + 12'd3, 32'h000D_000D);
+
+        // Commits in one cycle: input 1 over input 0
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b1, MATRIX5, 32'h0009_0009);
+        packet_word(1, 1'b1, MATRIX5, 32'h000A_000A);
+        @(negedge clk);
+        fifo_hold = 1'b0;
+        wait_fifos_empty();
+        pulse_vblank();
+        expect_reg(MATRIX5, 32'h000A_000A);
+        // Input 0 over the sideband: the sideband's commit meets input 0's
+        // last word in the cycle after the accepting edge
+        sb_write_reg(MATRIX5, 32'h000B_000B);
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b1, MATRIX5, 32'h000C_000C);
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b1;
+        sb_addr = COMMIT;
+        sb_wdata = 32'h1;
+        @(negedge clk);
+        sb_valid = 1'b0;
+        fifo_hold = 1'b0;
+        wait_fifos_empty();
+        pulse_vblank();
+        expect_reg(MATRIX5, 32'h000C_000C);
+
+        // Commit in the cycle of the vertical-blank start: next copy
+        fifo_hold = 1'b1;
+        packet_word(1, 1'b1, PIPE, 32'h0);
+        @(negedge clk);
+        fifo_hold = 1'b0;
+        vblank_start = 1'b1;
+        @(negedge clk);
+        vblank_start = 1'b0;
+        repeat (COPY_WAIT) @(posedge clk);
+        expect_reg(PIPE, 32'h1);
+        check("input 1 fifo drained", input1_fifo.size(), 0);
+        pulse_vblank();
+        expect_reg(PIPE, 32'h0);
+        // The same for the sideband: its commit reaches the registers in
+        // the cycle after the accepting edge
+        sb_write_reg(PIPE, 32'h1);
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b1;
+        sb_addr = COMMIT;
+        sb_wdata = 32'h1;
+        @(negedge clk);
+        sb_valid = 1'b0;
+        vblank_start = 1'b1;
+        @(negedge clk);
+        vblank_start = 1'b0;
+        repeat (COPY_WAIT) @(posedge clk);
+        expect_reg(PIPE, 32'h0);
+        expect_reg(COMMIT, 32'h1);
+        pulse_vblank();
+        expect_reg(PIPE, 32'h1);
+
+        // Writes after a commit wait until the copy. The sideband: a read
+        // right behind the held write is still answered on time, then
+        // sb_ready stays low until the copy.
+        sb_write_reg(PANEL_H, 32'h0100_00F0);
+        sb_write_reg(COMMIT, 32'h1);
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b1;
+        sb_addr = PANEL_H;
+        sb_wdata = 32'h0200_01E0;
+        do begin
+            @(posedge clk);
+        end while (!sb_ready);
+        @(negedge clk);
+        sb_write = 1'b0;
+        sb_addr = ID;
+        do begin
+            @(posedge clk);
+        end while (!sb_ready);
+        @(negedge clk);
+        sb_valid = 1'b0;
+        repeat (3) @(posedge clk);
+        ready_low_cycles = 0;
+        for (int i = 0; i < 40; i++) begin
+            @(posedge clk);
+            if (!sb_ready) begin
+                ready_low_cycles++;
+            end
+        end
+        check("sb_ready low while a write waits", ready_low_cycles, 40);
+        pulse_vblank();
+        check("sb_ready after the copy", {31'd0, sb_ready}, 32'd1);
+        expect_reg(PANEL_H, 32'h0100_00F0);
+        expect_reg(COMMIT, 32'h0);
+        sb_write_reg(COMMIT, 32'h1);
+        pulse_vblank();
+        expect_reg(PANEL_H, 32'h0200_01E0);
+        // Packets: the next packet waits in its FIFO
+        packet_word(0, 1'b1, PANEL_V, 32'h0100_00A0);
+        packet_word(0, 1'b1, PANEL_V, 32'h0200_00B0);
+        repeat (10) @(posedge clk);
+        check("second packet waits", input0_fifo.size(), 1);
+        check("cfg0_ready low", {31'd0, cfg0_ready}, 32'd0);
+        pulse_vblank();
+        expect_reg(PANEL_V, 32'h0100_00A0);
+        check("second packet taken after the copy", input0_fifo.size(), 0);
+        pulse_vblank();
+        expect_reg(PANEL_V, 32'h0200_00B0);
+
+        // A commit with nothing changed is not pending
+        sb_write_reg(COMMIT, 32'h1);
+        expect_reg(COMMIT, 32'h0);
+
+        check_outputs();
+
+        repeat (10) @(posedge clk);
+        check("every read answered", accept_edges.size(), 0);
+        if (errors == 0) begin
+            $display("ctrl_config_tb PASS (%0d reads checked)", reads_checked);
+        end else begin
+            $error("ctrl_config_tb FAIL: %0d errors", errors);
+        end
+        $finish;
+    end
+
+    initial begin
+        repeat (200000) @(posedge clk);
+        $error("ctrl_config_tb timed out");
+        $finish;
+    end
+
+endmodule

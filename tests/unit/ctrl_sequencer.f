@@ -1,0 +1,2 @@
+rtl/psr_sequencer.sv
+tests/unit/ctrl_sequencer_tb.sv

@@ -1,0 +1,705 @@
+// Unit testbench for psr_sequencer with behavioural panel, sources, lock
+// loop, transmitter and source select around it.
+module ctrl_sequencer_tb;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b0;
+
+    always #5 clk = ~clk;
+
+    localparam logic [2:0] NORMAL        = 3'd0;
+    localparam logic [2:0] PSR_ENTRY     = 3'd1;
+    localparam logic [2:0] SELF_REFRESH  = 3'd2;
+    localparam logic [2:0] SOURCE_CHANGE = 3'd3;
+    localparam logic [2:0] PHASE_LOCK    = 3'd4;
+    localparam logic [2:0] LINK_RESUME   = 3'd5;
+
+    localparam int EVENT_SWITCH_DONE    = 0;
+    localparam int EVENT_SOURCE_TIMEOUT = 1;
+    localparam int EVENT_LOCK_TIMEOUT   = 2;
+    localparam int EVENT_UNSUPPORTED    = 3;
+    localparam int EVENT_LINK_RESET     = 4;
+    localparam int EVENT_RESUME_DONE    = 5;
+
+    // Short frames keep the run short; the sequencer counts frames, not lines
+    localparam int PANEL_FRAME  = 300;
+    localparam int PANEL_VBLANK = 250;
+    localparam int TPS_CYCLES   = 20;
+    localparam int LOCK_FRAMES  = 3;
+
+    logic        psr_request = 1'b0;
+    logic        switch_request = 1'b0;
+    logic        switch_target = 1'b0;
+    logic [1:0]  source_present;
+    logic [1:0]  source_frame_start;
+    logic [1:0]  source_timing_update;
+    logic [51:0] source0_timing;
+    logic [51:0] source1_timing;
+    logic [11:0] h_active_slots = 12'd640;
+    logic [11:0] v_active = 12'd1600;
+    logic [11:0] v_total_config = 12'd1646;
+    logic [7:0]  lock_timeout = 8'd6;
+    logic [15:0] tps1_cycles = 16'(TPS_CYCLES);
+    logic [15:0] tps2_cycles = 16'(TPS_CYCLES);
+    logic        panel_frame_start;
+    logic        panel_vblank_start;
+    logic        locked;
+    logic        link_in_reset;
+    logic        sdp_sent;
+    logic        select_switched;
+
+    logic        select_input;
+    logic        pipe_enable;
+    logic        read_enable;
+    logic [1:0]  rx_pixel_enable;
+    logic        stream_enable;
+    logic        wide_range;
+    logic        lock_restart;
+    logic [11:0] panel_v_total;
+    logic [2:0]  link_mode;
+    logic        link_mode_load;
+    logic [2:0]  state;
+    logic [15:0] status;
+    logic [5:0]  events;
+
+    psr_sequencer u_sequencer (
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .psr_request         (psr_request),
+        .switch_request      (switch_request),
+        .switch_target       (switch_target),
+        .source_present      (source_present),
+        .source_frame_start  (source_frame_start),
+        .source_timing_update(source_timing_update),
+        .source0_timing      (source0_timing),
+        .source1_timing      (source1_timing),
+        .h_active_slots      (h_active_slots),
+        .v_active            (v_active),
+        .v_total_config      (v_total_config),
+        .lock_timeout        (lock_timeout),
+        .tps1_cycles         (tps1_cycles),
+        .tps2_cycles         (tps2_cycles),
+        .panel_frame_start   (panel_frame_start),
+        .panel_vblank_start  (panel_vblank_start),
+        .locked              (locked),
+        .link_in_reset       (link_in_reset),
+        .sdp_sent            (sdp_sent),
+        .select_switched     (select_switched),
+        .select_input        (select_input),
+        .pipe_enable         (pipe_enable),
+        .read_enable         (read_enable),
+        .rx_pixel_enable     (rx_pixel_enable),
+        .stream_enable       (stream_enable),
+        .wide_range          (wide_range),
+        .lock_restart        (lock_restart),
+        .panel_v_total       (panel_v_total),
+        .link_mode           (link_mode),
+        .link_mode_load      (link_mode_load),
+        .state               (state),
+        .status              (status),
+        .events              (events)
+    );
+
+    int cycle = 0;
+    int errors = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+    end
+
+    task automatic check(input string what, input int got, input int expected);
+        if (got != expected) begin
+            $error("%s: got %0d, expected %0d (cycle %0d)", what, got, expected, cycle);
+            errors++;
+        end
+    endtask
+
+    // Panel timing
+    int panel_count = 0;
+
+    always @(posedge clk) begin
+        panel_count <= (panel_count == PANEL_FRAME - 1) ? 0 : panel_count + 1;
+    end
+
+    assign panel_frame_start = rst_n && (panel_count == 0);
+    assign panel_vblank_start = rst_n && (panel_count == PANEL_VBLANK);
+
+    // Sources: each runs a frame of its own period while it is running, and
+    // its timing arrives with every frame start
+    logic [1:0]  source_running = 2'b11;
+    int          source_period [2] = '{PANEL_FRAME + 3, PANEL_FRAME - 2};
+    int          source_count [2] = '{17, 140};
+    logic [51:0] timing_set [2];
+    logic [1:0]  lockable = 2'b11;
+
+    // A realigned source starts its frames 20 cycles after the panel's
+    logic [1:0]  realign = 2'b00;
+
+    always @(posedge clk) begin
+        for (int n = 0; n < 2; n++) begin
+            if (realign[n] && panel_count == 0) begin
+                source_count[n] <= source_period[n] - 20;
+            end else if (source_running[n]) begin
+                source_count[n] <= (source_count[n] >= source_period[n] - 1) ? 0 : source_count[n] + 1;
+            end
+        end
+    end
+
+    for (genvar n = 0; n < 2; n++) begin : g_source
+        assign source_frame_start[n] = source_running[n] && (source_count[n] == 0);
+        assign source_timing_update[n] = source_running[n] && (source_count[n] == 0);
+    end
+
+    assign source_present = source_running;
+    assign source0_timing = timing_set[0];
+    assign source1_timing = timing_set[1];
+
+    function automatic logic [51:0] timing(input int h_total, input int h_active, input int v_total,
+                                            input int v_active_lines);
+        return {12'(v_active_lines), 12'(v_total), 14'(h_active), 14'(h_total)};
+    endfunction
+
+    // Lock loop: locks after a few frame starts of a lockable input
+    int lock_count = 0;
+
+    always @(posedge clk) begin
+        if (lock_restart) begin
+            lock_count <= 0;
+        end else if (source_frame_start[select_input] && lockable[select_input]) begin
+            lock_count <= lock_count + 1;
+        end else if (!lockable[select_input]) begin
+            lock_count <= 0;
+        end
+    end
+
+    assign locked = (lock_count >= LOCK_FRAMES) && lockable[select_input];
+
+    // Transmitter: sends the self-refresh packet in the first vertical blank
+    // after it has mode 5, unless the link is in reset
+    logic sdp_armed = 1'b0;
+    logic link_reset_drive = 1'b0;
+    logic sdp_sent_drive = 1'b0;
+    int   startup = 0;
+
+    always @(posedge clk) begin
+        if (link_mode_load) begin
+            sdp_armed <= (link_mode == 3'd5);
+        end
+        sdp_sent_drive <= 1'b0;
+        if (sdp_armed && panel_vblank_start && !link_in_reset) begin
+            sdp_sent_drive <= 1'b1;
+            sdp_armed <= 1'b0;
+        end
+        if (rst_n && startup < 3) begin
+            startup <= startup + 1;
+        end
+    end
+
+    assign sdp_sent = sdp_sent_drive;
+
+    // The far-reset synchronizer reads as in reset for two cycles after a
+    // core reset
+    assign link_in_reset = link_reset_drive || (rst_n && startup < 2);
+
+    // Source select: starts passing the selected input at its frame start
+    logic pipe_passing = 1'b0;
+    logic pipe_active = 1'b0;
+    logic switched_drive = 1'b0;
+
+    always @(posedge clk) begin
+        switched_drive <= 1'b0;
+        if (pipe_enable) begin
+            if (pipe_passing && pipe_active != select_input) begin
+                pipe_passing <= 1'b0;
+            end else if (!pipe_passing && source_frame_start[select_input]) begin
+                pipe_passing <= 1'b1;
+                pipe_active <= select_input;
+                switched_drive <= 1'b1;
+            end
+        end
+    end
+
+    assign select_switched = switched_drive;
+
+    // Event counts
+    int event_count [6] = '{0, 0, 0, 0, 0, 0};
+
+    always @(posedge clk) begin
+        for (int b = 0; b < 6; b++) begin
+            if (events[b]) begin
+                event_count[b] <= event_count[b] + 1;
+            end
+        end
+    end
+
+    // Rules checked on every cycle
+    logic       frame_start_before = 1'b0;
+    logic       stream_before = 1'b0;
+    logic [2:0] mode_before = 3'd0;
+    logic [11:0] v_total_before = 12'd0;
+    int         last_load = -100;
+    int         change_pending_since = -1;
+    int         frame_pending_since = -1;
+
+    // The state reads normal in reset and for the first cycle after it,
+    // before the sequencer starts link training
+    logic started = 1'b0;
+
+    always @(posedge clk) begin
+        if (state == LINK_RESUME) begin
+            started <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && started) begin
+            // stream_enable and panel_v_total change only after a frame start
+            if (stream_enable != stream_before && !frame_start_before) begin
+                $error("stream_enable changed outside a panel frame start (cycle %0d)", cycle);
+                errors++;
+            end
+            if (panel_v_total != v_total_before && !frame_start_before && v_total_before != 12'd0) begin
+                $error("panel_v_total changed outside a panel frame start (cycle %0d)", cycle);
+                errors++;
+            end
+
+            // Loads at least eight cycles apart, after every change and
+            // every frame start
+            if (link_mode_load) begin
+                if (cycle - last_load < 8) begin
+                    $error("link_mode_load %0d cycles after the last (cycle %0d)", cycle - last_load, cycle);
+                    errors++;
+                end
+                last_load = cycle;
+                change_pending_since = -1;
+                frame_pending_since = -1;
+            end
+            if (link_mode != mode_before && change_pending_since < 0 && !link_mode_load) begin
+                change_pending_since = cycle;
+            end
+            if (panel_frame_start && frame_pending_since < 0) begin
+                frame_pending_since = cycle;
+            end
+            if ((change_pending_since >= 0 && cycle - change_pending_since > 9)
+                || (frame_pending_since >= 0 && cycle - frame_pending_since > 9)) begin
+                $error("no link_mode_load after a mode change or frame start (cycle %0d)", cycle);
+                errors++;
+                change_pending_since = -1;
+                frame_pending_since = -1;
+            end
+
+            // Clock gates, range and link mode follow the state
+            if (!pipe_enable && state != SELF_REFRESH) begin
+                $error("pipe gate off in state %0d (cycle %0d)", state, cycle);
+                errors++;
+            end
+            if (read_enable != ((state != SELF_REFRESH) || stream_enable)) begin
+                $error("read gate %b in state %0d (cycle %0d)", read_enable, state, cycle);
+                errors++;
+            end
+            if (rx_pixel_enable != (pipe_enable ? (select_input ? 2'b10 : 2'b01) : 2'b00)) begin
+                $error("rx_pixel_enable %b with pipe %b select %b (cycle %0d)",
+                       rx_pixel_enable, pipe_enable, select_input, cycle);
+                errors++;
+            end
+            if (wide_range != (state inside {SELF_REFRESH, SOURCE_CHANGE, PHASE_LOCK})) begin
+                $error("wide_range %b in state %0d (cycle %0d)", wide_range, state, cycle);
+                errors++;
+            end
+            case (state)
+                NORMAL:       if (link_mode != 3'd4) begin $error("mode %0d in normal", link_mode); errors++; end
+                PSR_ENTRY:    if (link_mode != 3'd5) begin $error("mode %0d in entry", link_mode); errors++; end
+                LINK_RESUME:  if (link_mode > 3'd3) begin $error("mode %0d in resume", link_mode); errors++; end
+                default:      if (link_mode != 3'd0) begin $error("mode %0d with link off", link_mode); errors++; end
+            endcase
+            if (state == NORMAL && stream_before && !stream_enable) begin
+                $error("stream fell in normal (cycle %0d)", cycle);
+                errors++;
+            end
+        end
+        frame_start_before = panel_frame_start;
+        stream_before = stream_enable;
+        mode_before = link_mode;
+        v_total_before = panel_v_total;
+    end
+
+    // Link mode history, for the resume sequence check
+    logic [2:0] mode_history [$];
+    int         mode_since = 0;
+    int         mode_length [$];
+
+    always @(posedge clk) begin
+        if (rst_n && (mode_history.size() == 0 || mode_history[$] != link_mode)) begin
+            if (mode_history.size() != 0) begin
+                mode_length.push_back(cycle - mode_since);
+            end
+            mode_history.push_back(link_mode);
+            mode_since = cycle;
+        end
+    end
+
+    task automatic clear_history();
+        mode_history.delete();
+        mode_length.delete();
+    endtask
+
+    task automatic check_resume_modes(input string what);
+        // The last TPS1, TPS2, idle, video run, with the training times as set
+        int start;
+        start = -1;
+        for (int i = 0; i + 3 < mode_history.size(); i++) begin
+            if (mode_history[i] == 3'd1 && mode_history[i+1] == 3'd2 && mode_history[i+2] == 3'd3
+                && mode_history[i+3] == 3'd4) begin
+                start = i;
+            end
+        end
+        if (start < 0) begin
+            $error("%s: no TPS1, TPS2, idle, video sequence", what);
+            errors++;
+        end else begin
+            check({what, ": TPS1 cycles"}, mode_length[start], TPS_CYCLES);
+            check({what, ": TPS2 cycles"}, mode_length[start + 1], TPS_CYCLES);
+        end
+    endtask
+
+    // Length of the last visit to each state, in cycles and panel frame starts
+    logic [2:0] state_before = 3'd0;
+    int         state_entered = 0;
+    int         frames_in_state = 0;
+    int         visit_cycles [6];
+    int         visit_frames [6];
+
+    always @(posedge clk) begin
+        if (state != state_before) begin
+            visit_cycles[state_before] = cycle - state_entered;
+            visit_frames[state_before] = frames_in_state;
+            state_entered = cycle;
+            frames_in_state = 0;
+        end
+        if (panel_frame_start) begin
+            frames_in_state++;
+        end
+        state_before = state;
+    end
+
+    // Video resumes only after a frame start of the shown input
+    logic       source_since_resume = 1'b0;
+    logic [2:0] resume_state_before = 3'd0;
+
+    always @(posedge clk) begin
+        if (state == LINK_RESUME && resume_state_before != LINK_RESUME) begin
+            source_since_resume = 1'b0;
+        end else if (source_frame_start[select_input]) begin
+            source_since_resume = 1'b1;
+        end
+        if (rst_n && started && state == NORMAL && resume_state_before == LINK_RESUME
+            && source_present[select_input] && !source_since_resume) begin
+            $error("video resumed with no source frame start since link resume (cycle %0d)", cycle);
+            errors++;
+        end
+        resume_state_before = state;
+    end
+
+    task automatic wait_state(input logic [2:0] wanted, input int limit, input string what);
+        int waited;
+        waited = 0;
+        while (state != wanted && waited < limit) begin
+            @(posedge clk);
+            #1;
+            waited++;
+        end
+        if (state != wanted) begin
+            $error("%s: state %0d, expected %0d after %0d cycles", what, state, wanted, limit);
+            errors++;
+        end
+    endtask
+
+    task automatic request_switch(input logic target);
+        @(negedge clk);
+        switch_request = 1'b1;
+        switch_target = target;
+        @(negedge clk);
+        switch_request = 1'b0;
+    endtask
+
+    task automatic expect_events(input string what, input int earlier [6], input logic [5:0] mask);
+        for (int b = 0; b < 6; b++) begin
+            check($sformatf("%s: event %0d", what, b), event_count[b] - earlier[b], mask[b] ? 1 : 0);
+        end
+    endtask
+
+    int  earlier [6];
+    int  restarts;
+    int  stay;
+
+    always @(posedge clk) begin
+        if (lock_restart) begin
+            restarts <= restarts + 1;
+        end
+    end
+
+    initial begin
+        timing_set[0] = timing(2720, 2560, 1646, 1600);
+        timing_set[1] = timing(2720, 2560, 1650, 1600);
+        restarts = 0;
+
+        // After reset: link resume from self-refresh, then normal
+        repeat (3) @(posedge clk);
+        check("state in reset", int'(state), int'(NORMAL));
+        check("link mode in reset", int'(link_mode), 0);
+        @(negedge clk);
+        rst_n = 1'b1;
+        earlier = event_count;
+        wait_state(LINK_RESUME, 2, "training after reset");
+        wait_state(NORMAL, 3 * PANEL_FRAME, "after reset");
+        repeat (2) @(posedge clk);
+        check_resume_modes("after reset");
+        expect_events("after reset", earlier, 6'b10_0000);
+        check("stream after reset", int'(stream_enable), 1);
+        check("trained", int'(status[11]), 1);
+        check("panel_v_total from PANEL_V", int'(panel_v_total), 1646);
+        check("select after reset", int'(select_input), 0);
+
+        // Normal to self-refresh and back
+        repeat (PANEL_FRAME) @(posedge clk);
+        earlier = event_count;
+        clear_history();
+        @(negedge clk);
+        psr_request = 1'b1;
+        wait_state(PSR_ENTRY, 4, "self-refresh request");
+        wait_state(SELF_REFRESH, 2 * PANEL_FRAME, "self-refresh packet sent");
+        check("link off in self-refresh", int'(link_mode), 0);
+        wait (panel_frame_start);
+        repeat (3) @(posedge clk);
+        #1;
+        check("stream off in self-refresh", int'(stream_enable), 0);
+        check("pipe gate off in self-refresh", int'(pipe_enable), 0);
+        check("read gate off in self-refresh", int'(read_enable), 0);
+        check("rx pixel gates off in self-refresh", int'(rx_pixel_enable), 0);
+        check("wide range in self-refresh", int'(wide_range), 1);
+        repeat (2 * PANEL_FRAME) @(posedge clk);
+        check("holds self-refresh", int'(state), int'(SELF_REFRESH));
+        @(negedge clk);
+        psr_request = 1'b0;
+        wait_state(LINK_RESUME, 4, "self-refresh released");
+        wait_state(NORMAL, 3 * PANEL_FRAME, "resume");
+        repeat (2) @(posedge clk);
+        check_resume_modes("self-refresh exit");
+        expect_events("self-refresh and back", earlier, 6'b10_0000);
+
+        // Switch with lock to input 1, whose total lines differ
+        repeat (PANEL_FRAME) @(posedge clk);
+        earlier = event_count;
+        clear_history();
+        restarts = 0;
+        request_switch(1'b1);
+        wait_state(PSR_ENTRY, 4, "switch request");
+        wait_state(SELF_REFRESH, 2 * PANEL_FRAME, "switch entry");
+        wait_state(SOURCE_CHANGE, 4, "switch pending in self-refresh");
+        @(posedge clk);
+        #1;
+        check("target selected", int'(select_input), 1);
+        check("pipe on in source change", int'(pipe_enable), 1);
+        check("rx pixel gate of the target", int'(rx_pixel_enable), int'(2'b10));
+        check("lock restarted", int'(restarts), 1);
+        wait_state(PHASE_LOCK, 3 * PANEL_FRAME, "source change");
+        check("panel_v_total from the target", int'(panel_v_total), 1650);
+        wait_state(LINK_RESUME, 6 * PANEL_FRAME, "phase lock");
+        check("pipe passes the target", int'(pipe_active), 1);
+        wait_state(NORMAL, 3 * PANEL_FRAME, "resume after switch");
+        repeat (2) @(posedge clk);
+        check_resume_modes("switch");
+        expect_events("switch with lock", earlier, 6'b10_0001);
+        check("status after switch", int'(status[10:8]), 0);
+
+        // Source time-out: input 0 stops, switch to it
+        repeat (PANEL_FRAME) @(posedge clk);
+        source_running[0] = 1'b0;
+        earlier = event_count;
+        restarts = 0;
+        request_switch(1'b0);
+        wait_state(SOURCE_CHANGE, 2 * PANEL_FRAME + 10, "switch to a stopped input");
+        wait_state(SELF_REFRESH, 4 * PANEL_FRAME, "source time-out");
+        repeat (2) @(posedge clk);
+        expect_events("source time-out", earlier, 6'b00_0010);
+        if (visit_cycles[SOURCE_CHANGE] < 2 * PANEL_FRAME || visit_cycles[SOURCE_CHANGE] > 3 * PANEL_FRAME + 2) begin
+            $error("source time-out after %0d cycles, not within two to three panel frames",
+                   visit_cycles[SOURCE_CHANGE]);
+            errors++;
+        end
+        check("source time-out status", int'(status[10:8]), int'(3'b001));
+        check("input restored", int'(select_input), 1);
+        check("panel_v_total restored", int'(panel_v_total), 1650);
+        check("lock restarted on entry and failure", int'(restarts), 2);
+        stay = 0;
+        repeat (3 * PANEL_FRAME) begin
+            @(posedge clk);
+            stay += (state == SELF_REFRESH);
+        end
+        check("stays in self-refresh after a failure", int'(stay), 3 * PANEL_FRAME);
+
+        // Switch request during a switch: restart with the new target
+        earlier = event_count;
+        request_switch(1'b0);
+        wait_state(SOURCE_CHANGE, 4, "second switch to the stopped input");
+        repeat (PANEL_FRAME / 2) @(posedge clk);
+        restarts = 0;
+        request_switch(1'b1);
+        repeat (3) @(posedge clk);
+        #1;
+        check("restart selects the new target", int'(select_input), 1);
+        check("restart restarts the lock loop", int'(restarts), 1);
+        check("still in source change", int'(state), int'(SOURCE_CHANGE));
+        wait_state(NORMAL, 12 * PANEL_FRAME, "switch after restart");
+        repeat (2) @(posedge clk);
+        expect_events("restarted switch", earlier, 6'b10_0001);
+        check("status cleared by the new switch", int'(status[10:8]), 0);
+
+        // A request during self-refresh entry is held, and the latest wins
+        source_running[0] = 1'b1;
+        lockable[0] = 1'b0;
+        repeat (PANEL_FRAME) @(posedge clk);
+        earlier = event_count;
+        request_switch(1'b0);
+        wait_state(PSR_ENTRY, 4, "switch request");
+        request_switch(1'b1);
+        wait_state(SOURCE_CHANGE, 2 * PANEL_FRAME, "held switch");
+        #1;
+        check("latest target taken", int'(select_input), 1);
+        wait_state(NORMAL, 12 * PANEL_FRAME, "held switch completes");
+        repeat (2) @(posedge clk);
+        expect_events("held switch", earlier, 6'b10_0001);
+
+        // Lock time-out: input 0 runs but never locks
+        repeat (PANEL_FRAME) @(posedge clk);
+        earlier = event_count;
+        request_switch(1'b0);
+        wait_state(PHASE_LOCK, 4 * PANEL_FRAME, "switch to an input that does not lock");
+        check("panel_v_total from input 0", int'(panel_v_total), 1646);
+        wait_state(SELF_REFRESH, (int'(lock_timeout) + 2) * PANEL_FRAME, "lock time-out");
+        repeat (2) @(posedge clk);
+        expect_events("lock time-out", earlier, 6'b00_0100);
+        check("panel frames in phase lock", visit_frames[PHASE_LOCK], int'(lock_timeout));
+        check("lock time-out status", int'(status[10:8]), int'(3'b010));
+        check("input restored after lock time-out", int'(select_input), 1);
+        check("panel_v_total restored after lock time-out", int'(panel_v_total), 1650);
+
+        // Unsupported source: input 0 with a narrower picture
+        timing_set[0] = timing(2200, 1920, 1646, 1600);
+        lockable[0] = 1'b1;
+        repeat (2 * PANEL_FRAME) @(posedge clk);
+        earlier = event_count;
+        request_switch(1'b0);
+        wait_state(SOURCE_CHANGE, 4, "switch to an unsupported input");
+        wait_state(SELF_REFRESH, 2 * PANEL_FRAME, "unsupported");
+        repeat (2) @(posedge clk);
+        expect_events("unsupported", earlier, 6'b00_1000);
+        check("unsupported status", int'(status[10:8]), int'(3'b100));
+        check("panel_v_total kept", int'(panel_v_total), 1650);
+        check("input restored after unsupported", int'(select_input), 1);
+
+        // A failed switch is left by CONTROL asking for self-refresh again
+        @(negedge clk);
+        psr_request = 1'b1;
+        repeat (5) @(posedge clk);
+        check("held by the request", int'(state), int'(SELF_REFRESH));
+        @(negedge clk);
+        psr_request = 1'b0;
+        wait_state(NORMAL, 3 * PANEL_FRAME, "resume after a failure");
+
+        // Self-refresh requested during a switch: it completes to self-refresh
+        timing_set[0] = timing(2720, 2560, 1646, 1600);
+        repeat (PANEL_FRAME) @(posedge clk);
+        earlier = event_count;
+        request_switch(1'b0);
+        wait_state(SOURCE_CHANGE, 2 * PANEL_FRAME, "switch earlier the request");
+        @(negedge clk);
+        psr_request = 1'b1;
+        wait_state(SELF_REFRESH, 8 * PANEL_FRAME, "switch completes to self-refresh");
+        repeat (2) @(posedge clk);
+        expect_events("switch into self-refresh", earlier, 6'b00_0001);
+        check("new input selected", int'(select_input), 0);
+        repeat (PANEL_FRAME) @(posedge clk);
+        check("holds self-refresh after the switch", int'(state), int'(SELF_REFRESH));
+        earlier = event_count;
+        @(negedge clk);
+        psr_request = 1'b0;
+        wait_state(NORMAL, 3 * PANEL_FRAME, "resume after switch into self-refresh");
+        repeat (2) @(posedge clk);
+        expect_events("resume after switch into self-refresh", earlier, 6'b10_0000);
+
+        // Link reset in normal
+        repeat (PANEL_FRAME) @(posedge clk);
+        earlier = event_count;
+        clear_history();
+        @(negedge clk);
+        link_reset_drive = 1'b1;
+        repeat (3) @(posedge clk);
+        #1;
+        check("link resume on a link reset", int'(state), int'(LINK_RESUME));
+        check("link off during the reset", int'(link_mode), 0);
+        check("trained cleared", int'(status[11]), 0);
+        repeat (30) @(posedge clk);
+        @(negedge clk);
+        link_reset_drive = 1'b0;
+        wait_state(NORMAL, 3 * PANEL_FRAME, "resume after link reset");
+        repeat (2) @(posedge clk);
+        check_resume_modes("link reset");
+        expect_events("link reset", earlier, 6'b11_0000);
+        check("trained again", int'(status[11]), 1);
+
+        // Link reset during link resume restarts training
+        @(negedge clk);
+        psr_request = 1'b1;
+        wait_state(SELF_REFRESH, 3 * PANEL_FRAME, "self-refresh");
+        clear_history();
+        @(negedge clk);
+        psr_request = 1'b0;
+        wait_state(LINK_RESUME, 4, "resume");
+        repeat (TPS_CYCLES + 5) @(posedge clk);
+        @(negedge clk);
+        link_reset_drive = 1'b1;
+        repeat (10) @(posedge clk);
+        @(negedge clk);
+        link_reset_drive = 1'b0;
+        wait_state(NORMAL, 3 * PANEL_FRAME, "resume after a reset in resume");
+        repeat (2) @(posedge clk);
+        check_resume_modes("reset in resume");
+
+        // A source frame start just after the panel's: the resume waits a
+        // frame for it
+        source_period[select_input] = PANEL_FRAME;
+        realign[select_input] = 1'b1;
+        repeat (2) @(posedge clk);
+        realign = 2'b00;
+        @(negedge clk);
+        psr_request = 1'b1;
+        wait_state(SELF_REFRESH, 3 * PANEL_FRAME, "self-refresh before the late source");
+        wait (source_frame_start[select_input]);
+        repeat (5) @(posedge clk);
+        @(negedge clk);
+        psr_request = 1'b0;
+        wait_state(LINK_RESUME, 4, "resume before the late source");
+        wait_state(NORMAL, 3 * PANEL_FRAME, "resume with the late source");
+        if (visit_cycles[LINK_RESUME] <= PANEL_FRAME) begin
+            $error("link resume took %0d cycles, so video started before the source frame",
+                   visit_cycles[LINK_RESUME]);
+            errors++;
+        end
+
+        repeat (PANEL_FRAME) @(posedge clk);
+        if (errors == 0) begin
+            $display("ctrl_sequencer_tb PASS");
+        end else begin
+            $error("ctrl_sequencer_tb FAIL: %0d errors", errors);
+        end
+        $finish;
+    end
+
+    initial begin
+        repeat (200000) @(posedge clk);
+        $error("ctrl_sequencer_tb timed out");
+        $finish;
+    end
+
+endmodule
