@@ -417,7 +417,7 @@ returns the active value.
      - RO, saturating
      - [7:0] input 0 dropped packets, [15:8] input 1 dropped packets,
        [23:16] FIFO overflows (receive and alignment), [31:24] FIFO
-       underflows
+       underflows, both counted only while the link streams video
      - 0
    * - 0x007
      - PHASE_ERROR
@@ -475,7 +475,7 @@ returns the active value.
      - RW, shadowed
      - [3:0] proportional shift, [7:4] integral shift, [15:8] lock time-out
        in panel frames, [23:16] frames within one line for lock
-     - see the specification, Phase lock
+     - 0x0004_4056
    * - 0x015
      - TRIM_RANGE
      - RW, shadowed

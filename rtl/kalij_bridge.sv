@@ -383,6 +383,22 @@ module kalij_bridge #(
         .q    (source_present)
     );
 
+    logic [1:0]  source_in_reset;
+
+    far_reset_sync u_rx0_reset_seen (
+        .clk         (core_clk),
+        .rst_n       (core_rst_sync_n),
+        .far_rst_n   (rx0_rst_sync_n),
+        .far_in_reset(source_in_reset[0])
+    );
+
+    far_reset_sync u_rx1_reset_seen (
+        .clk         (core_clk),
+        .rst_n       (core_rst_sync_n),
+        .far_rst_n   (rx1_rst_sync_n),
+        .far_in_reset(source_in_reset[1])
+    );
+
     // Configuration and sideband
     logic        req_valid;
     logic        req_ready;
@@ -469,6 +485,7 @@ module kalij_bridge #(
         .seq_events       (seq_events),
         .active_input     (active_input),
         .source_present   (source_present),
+        .source_in_reset  (source_in_reset),
         .packet_error     (source_packet_error),
         .pixel_overflow   (source_pixel_overflow),
         .fifo_errors      (fifo_errors),
