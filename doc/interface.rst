@@ -186,7 +186,7 @@ Each lane carries four 8b/10b symbols per ``link_clk``, symbol 0 first. A
 10-bit symbol is ``{j,h,g,f,i,e,d,c,b,a}`` in bits [9:0], so bit 0 is the
 first bit on the wire. The running disparity of each lane starts negative
 after reset and chains from symbol 0 to symbol 3 and from one clock to the
-next.
+next, also across a time with the link off.
 
 Control symbols
 ---------------
@@ -293,7 +293,9 @@ the next active line.
      - Meaning
    * - 0
      - vertical blanking: 1 in the sequence after the last active line and
-       in every vertical-blank line
+       in every vertical-blank line; the transmitter finds the last active
+       line by counting lines against the MSA's Vheight, so MSA_SIZE must
+       match PANEL_V
    * - 1, 2
      - field and interlace, 0
    * - 3
