@@ -4,3 +4,8 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include model/model.mk
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -100,9 +100,9 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_4`` and every output loads
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - chain clock
-     - 40 ns shift
+     - 40 ns shift, 10 ns on each side
      - chains 1:0 ``rx0_clk``, 3:2 ``rx1_clk``, 5:4 ``link_clk``, 15:6
-       ``core_clk``
+       ``core_clk``. ``scan_in`` is held 0 in functional mode.
 
 The HDMI and sideband budgets count from the mean clock arrival at the port
 registers of their domain. The eDP budget counts from the mean arrival at the
@@ -174,7 +174,10 @@ Configuration writes arrive in vendor-specific InfoFrames on either input.
 A packet is applied only when its header passes BCH(32,24), all four
 subpackets pass BCH(64,56) and the checksum is right. A packet that fails any
 of these, or has n outside 1 to 3, is dropped whole and counted in
-``PACKET_ERRORS``. A packet with another identifier or type is ignored. Each
+``PACKET_ERRORS``. A valid packet is also dropped whole and counted when the
+input's earlier writes are held back (see Configuration commit) and the
+receive path has no room left for it. A packet with another identifier or
+type is ignored. Each
 packet counts as one commit of its input's writes (see Configuration
 commit). The identifier is the project's own value and is not a registered
 IEEE OUI. The chip team must replace it with an OUI that it owns.
@@ -272,13 +275,13 @@ symbols R, G, B, so every word of four pixels adds three symbols to each
 lane and the lanes stay symbol-aligned.
 
 An active line begins with BE at symbol 3 of a clock. The pixels follow in
-transfer units of 64 symbols (16 clocks) per lane. A transfer unit starts
-with its data symbols, as many as the transmitter has, always a multiple of
-three, and ends with fill: one symbol of fill is FE, more is FS, scrambled
-0x00 data, FE. The last transfer unit of the line ends after its last pixel
-symbol with fill up to the end of that clock, and the next clock starts
-with the blanking sequence. At 268.5 Mpixel/s a transfer unit carries about
-48 data symbols.
+transfer units of 64 symbols (16 clocks) per lane. A transfer unit starts with
+its data symbols, three for each word that the transmitter holds at the unit's
+first clock, and ends with fill. One symbol of fill is FE, and more is FS,
+scrambled 0x00 data and FE. The last transfer unit of the line ends after its
+last pixel symbol with fill up to the end of that clock, and the next clock
+starts with the blanking sequence. At 268.5 Mpixel/s a transfer unit carries
+about 48 data symbols.
 
 Every line, active or blank, has one blanking sequence, which starts at
 symbol 0 of a clock: BS (or SR), VB-ID, Mvid[7:0], Maud[7:0]. For an active
@@ -339,8 +342,10 @@ of four data bytes on a lane followed by its parity byte, then SE. The header
 is HB0 0x00, HB1 0x07, HB2 0x02, HB3 0x08. DB0 is 0x01 (self-refresh active
 with the main link turned off after this frame) and the other data bytes are
 0x00. The parity bytes use the packet ECC that the transmitter section of the
-specification defines. After the packet the link goes off at the end of that
-line.
+specification defines. After the packet the lanes carry scrambled 0x00 until
+the sequencer's mode off arrives, which turns the link off at once. If the
+mode has not arrived when the next line would start, the link goes off
+then.
 
 Sideband
 ========
@@ -353,8 +358,16 @@ one response, in order, with ``sb_rvalid`` high for one cycle and the data on
 ``sb_rdata``, three cycles after the edge that transferred the read
 (``sb_rdata`` is 0 when ``sb_rvalid`` is 0). ``sb_ready`` is 0 in reset and
 rises at the first edge after the core reset ends, so a request in the first
-cycle after reset waits at most one cycle. ``sb_ready`` also falls while the
-sideband's committed changes wait for vertical blank (see below).
+cycle after reset waits at most one cycle.
+
+Reads and immediate writes go on while a sideband commit is pending. A write
+to a shadowed register or a commit transferred then is held. ``sb_ready``
+falls at the next edge, and the request transferred at that edge is still
+accepted, as it sees ``sb_ready`` high. A read accepted then is answered in
+three cycles as usual, and a write waits behind the held one. ``sb_ready``
+stays low until the copy at vertical blank has ended and the held writes have
+been taken, one or two cycles after the copy. Writes keep their order.
+
 ``sb_irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` are both
 set.
 
@@ -387,7 +400,8 @@ returns the active value.
      - CONTROL
      - RW, immediate
      - [0] self-refresh request: 1 holds the panel in self-refresh, 0 lets
-       it resume
+       it resume. After a failed switch the panel stays in self-refresh
+       until the next switch, or until this bit has been 1 and returns to 0.
      - 0
    * - 0x002
      - SWITCH
@@ -398,7 +412,8 @@ returns the active value.
      - STATUS
      - RO
      - [2:0] sequencer state, [3] input being shown, [4] locked, [5] input
-       0 present, [6] input 1 present, [7] link streaming, [8] source
+       0 present, [6] input 1 present, [7] link streaming video (link mode
+       4 or 5), [8] source
        time-out, [9] lock time-out, [10] unsupported source, [11] link
        trained since the last link reset
      - 0
@@ -407,7 +422,13 @@ returns the active value.
      - RW1C
      - [0] switch done, [1] source time-out, [2] lock time-out, [3]
        unsupported source, [4] link reset seen, [5] resume done, [6] FIFO
-       overflow, [7] FIFO underflow
+       overflow (receive or alignment), [7] FIFO underflow. Bits 6 and 7
+       are set only while the link streams video. Switch done is set when
+       video resumes after a switch, and also when a switch completes into
+       self-refresh. Source time-out comes two to three panel frames after
+       the switch reached source change, when the target has not yet been
+       measured and shown a frame start. Lock time-out comes at the
+       ``LOCK`` time-out's panel frame start in phase lock.
      - 0
    * - 0x005
      - IRQ_ENABLE
@@ -424,7 +445,8 @@ returns the active value.
    * - 0x007
      - PHASE_ERROR
      - RO
-     - [23:0] last phase error of the shown input, in slots, signed
+     - [23:0] last phase error of the selected input (the target during a
+       switch), in slots, signed
      - 0
    * - 0x008, 0x00A
      - SOURCE0_H, SOURCE1_H
@@ -449,7 +471,8 @@ returns the active value.
    * - 0x00F
      - COMMIT
      - WO; read: [0] sideband commit pending
-     - [0] commit the sideband's pending changes
+     - [0] commit the sideband's pending changes. A commit with no changes
+       is ignored and reads back 0.
      - 0
    * - 0x010
      - PANEL_H
@@ -476,7 +499,8 @@ returns the active value.
      - LOCK
      - RW, shadowed
      - [3:0] proportional shift, [7:4] integral shift, [15:8] lock time-out
-       in panel frames, [23:16] frames within one line for lock
+       in panel frames (0 means 256), [23:16] frames within one line for
+       lock (0 counts as 1)
      - 0x0004_4056
    * - 0x015
      - TRIM_RANGE
@@ -487,24 +511,25 @@ returns the active value.
    * - 0x016
      - LINK_TRAIN
      - RW, shadowed
-     - [15:0] TPS1 time, [31:16] TPS2 time, in core cycles
+     - [15:0] TPS1 time, [31:16] TPS2 time, in core cycles (0 counts as 1)
      - 0x03E8_03E8
    * - 0x020 to 0x023
      - MATRIX0 to MATRIX3
      - RW, shadowed
      - [13:0] and [29:16]: C00, C01 / C02, C10 / C11, C12 / C20, C21;
        signed Q3.10
-     - BT.709 limited range to full-range RGB (specification, Pixel pipe)
+     - 0x04A8_072C, 0x3DDE_0000, 0x3F26_04A8, 0x04A8_0000: BT.709 limited
+       range to full-range RGB (specification, Pixel pipe)
    * - 0x024
      - MATRIX4
      - RW, shadowed
      - [13:0] C22, [29:16] offset R, signed
-     - 
+     - 0x307E_0873
    * - 0x025
      - MATRIX5
      - RW, shadowed
      - [13:0] offset G, [29:16] offset B, signed
-     - 
+     - 0x2DF0_04CE
    * - 0x026
      - PIPE
      - RW, shadowed
@@ -554,14 +579,26 @@ Configuration commit
 ====================
 
 Three writers change shadowed registers: the sideband, packets from input 0
-and packets from input 1. Each writer has its own pending set with a changed
-flag per register, so one writer's partial change is never applied by
-another writer's commit. A commit (a sideband write of 1 to ``COMMIT`` bit 0,
-or the end of a valid packet) marks that writer's pending changes for the
-next vertical-blank start, which copies every committed change into the
-active set at once. Until that copy, the writer's later writes wait: the
-sideband holds ``sb_ready`` low for a shadowed-register write or a commit,
-and packets wait in their FIFO.
+and packets from input 1. Each writer has its own pending set, so one
+writer's partial change is never applied by another writer's commit. The
+sideband keeps a pending copy of every shadowed register with a changed
+flag. A packet input keeps a list of its last three shadowed writes, which
+holds a whole packet.
+
+A commit (a sideband write of 1 to ``COMMIT`` bit 0, or the last write of a
+valid packet) marks that writer's pending changes for the next vertical-blank
+start. A commit with no changes is ignored. From the vertical-blank start a
+copy of 27 cycles applies the committed writers' changes to the active set, at
+most one register a cycle, in commit order, so a later commit overwrites an
+earlier one. A read answered during those cycles may return the old or the new
+value. From its commit until the copy ends, a writer's later writes to
+shadowed registers and its commits wait. The sideband holds them as Sideband
+describes, and packets wait in their FIFO. Writes to immediate registers pass.
+
+A reset of a receive path clears that input's packet writes that were not
+yet committed, so a later packet never applies them. A packet's writes to
+immediate registers that were already made stay, and a committed packet is
+applied at the copy.
 
 Where requests meet
 ===================
@@ -576,16 +613,27 @@ Where requests meet
        committed later wins. Commits in the same cycle: input 1 wins over
        input 0, which wins over the sideband.
    * - Sideband and packet writes to one immediate register in one cycle
-     - The sideband write wins; the packet write is lost.
-   * - A commit in the cycle of the vertical-blank start
+     - The sideband write wins, then input 1, then input 0. The other
+       writes are lost.
+   * - A commit in the cycle of the vertical-blank start, or during the copy
+       by a writer not in it
      - The commit is applied at the next vertical-blank start.
+   * - A read of a shadowed register during the copy
+     - It returns the value from before or after the copy.
+   * - A receive reset in the middle of a configuration packet
+     - The packet's writes to shadowed registers are dropped, and its
+       writes to immediate registers that were already made stay.
+   * - A sideband write of 1 to an ``IRQ_STATUS`` bit in the cycle its
+       event fires
+     - The bit stays set.
    * - A sideband read and a write to one register in one cycle
      - They are one port, so they cannot meet. A read after a write returns
        the new value for an immediate register and the active value for a
        shadowed one.
    * - A FIFO read and write of one word in one cycle
-     - Cannot happen: a word becomes readable the cycle after it is written.
-       A read of an empty FIFO is an underflow.
+     - Cannot happen. A word becomes readable in the alignment FIFO two
+       cycles after it is presented at the write side, the cycle after the
+       macro's write edge. An earlier read is an underflow.
    * - A switch request during a switch
      - In source change or phase lock it restarts source change with the
        new target. In self-refresh entry and link resume it is held and

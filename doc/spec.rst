@@ -3,34 +3,247 @@ Kalij-Bridge specification
 ==========================
 
 Kalij-Bridge is the digital core of a dual-input HDMI-to-eDP bridge for
-hybrid-graphics laptops. Two HDMI 1.4 receive paths feed one pixel pipe, which
-writes an alignment FIFO of twelve SRAMs. A panel timing generator reads the
-FIFO and an eDP transmitter sends the pixels to the panel on four HBR lanes. A
-vertical phase-lock loop trims the panel line length so that the selected
-source lands within one line of the panel timing, and a sequencer holds the
-panel in self-refresh while the source is switched, so the picture never
-tears or blanks during a switch.
+hybrid-graphics laptops. Two HDMI 1.4 inputs are decoded and measured, each on
+its own receive clock. The selected input passes through a pixel pipe into an
+alignment FIFO of twelve SRAMs, a panel timing generator reads the FIFO at the
+panel's pace, and an eDP transmitter sends the pixels to the panel on four HBR
+lanes. A vertical phase-lock loop trims the panel line length until the
+selected source starts its frames a fixed distance ahead of the panel. While
+the source is switched, a sequencer holds the panel in self-refresh, so the
+picture never tears or blanks.
 
-The block is one flat level, ``kalij_bridge``, implemented on sky130hd with
+The block is one flat level, ``kalij_bridge``, built on sky130hd with
 ``sky130_fd_sc_hd`` cells and twelve ``sky130_sram_2kbyte_1rw1r_32x512_8``
-macros. The HDMI and eDP PHYs and the PLL are outside the block.
-Port-level behaviour and the register map are in the interface document
-(Kalij-Bridge interface). This document describes the units, their pipelines,
-the clocks and resets, and the physical plan.
+macros. The HDMI and eDP PHYs and the PLL are outside it. The ports and the
+register map are specified in the interface document (Kalij-Bridge
+interface), and what the chip must provide is in the integration notes
+(Kalij-Bridge integration notes).
 
-.. contents::
-   :local:
-   :depth: 1
+Normal operation
+================
+
+We follow a 2560x1600 source at 60 Hz with reduced blanking, the panel that
+the reset values of the registers describe. A frame is 2,720 by 1,646 pixels
+at 268.5 Mpixel/s, or 59.97 frames a second.
+
+HDMI sends one 10-bit character per pixel on each of its three channels. The
+PHY hands over four characters per channel on every receive clock, so the
+receive clock runs at 268.5 / 4 = 67.125 MHz. The receive path decodes the
+characters, lines the channels up, measures the source's line and frame, and
+packs the active pixels four to a word. A 2,560-pixel line is 640 words, one
+per receive clock. It also checks the data-island packets, which carry the
+colour format and configuration writes.
+
+The words cross to ``core_clk`` in a receive FIFO of eight words. The pixel
+pipe takes a word every core cycle, half again as fast as the words arrive, so
+that FIFO stays nearly empty. The pipe keeps the selected input, converts
+YCbCr to RGB, dithers to 8 bits and writes each group of four pixels as one
+96-bit word into the alignment FIFO, 12 core cycles after reading it.
+
+The panel timing counts the panel line in 680 slots of four pixels and reads
+one FIFO word in each of the 640 active slots. The line period is a Q16.16
+number of core cycles, here 2,720 / 2.685 = 1,013.035. The words, and a marker
+for each vertical-blank line, cross to ``link_clk`` in the link FIFO. The
+transmitter sends pixel 4m + k of a line as three 8-bit symbols on lane k. An
+HBR lane carries 270 Msymbols/s, four per link clock of 67.5 MHz, so the four
+lanes can carry 360 Mpixel/s and a transfer unit of 64 symbols holds about 48
+data symbols at 268.5 Mpixel/s. The panel learns that ratio from Mvid / Nvid =
+32,586 / 32,768.
+
+At every source frame start the phase compare notes where the panel is in its
+frame. The phase lock trims the line length so that the panel frame start
+follows the source frame start by the set point, 1,088 slots (1.6 lines). By
+then the source has written line 0 and 408 words of line 1, 1,048 words less
+the few still in the receive path and the pipe, so the alignment FIFO is about
+half full. Both sides move 640 words a line and differ only in where their
+horizontal blanking falls, so through the frame the fill stays between 1,008
+and 1,048 words. The loop holds the source within one line of the set point,
+and an error of a whole line moves the fill by 640 words, to between 368 and
+408 or between 1,648 and 1,688 words. That still leaves 360 words at either
+end, which sets the FIFO at 2,048 words (8,192 pixels, 3.2 lines).
+
+Source switch
+-------------
+
+A write of the target input to ``SWITCH``, from the sideband or a packet,
+starts a switch. The transmitter sends the self-refresh packet in the next
+vertical blank and the link goes off, and the panel keeps showing the frame it
+stored. The pipe takes the target input from its next frame start, the panel
+takes the source's total line count, and the lock loop, now with a range of
+±2%, pulls the new source to the set point. The panel keeps reading the FIFO
+meanwhile, so the fill is at the set point when the link comes back. Once the
+source has stayed within a line for four frames, the link is trained again
+(TPS1 and TPS2, 10 us each at reset) and video resumes at a panel frame start.
+From the worst phase a source at the panel's own rate locks in about 32
+frames, or half a second.
 
 Size parameter
-==============
+--------------
 
 ``PIXELS_PER_CYCLE`` on the top sets how many pixels the core side (source
-select, pixel pipe and FIFO write packing) handles per core cycle. The block is
-built at 4. At 2 the core carries 200 Mpixel/s, which serves panels up to
-1920x1200, and the receive FIFOs overflow on a 2560-pixel line. Any other
-value stops elaboration. The FIFO word is four pixels at both settings, so at
-2 the write side completes a word every second cycle.
+select, pixel pipe and FIFO write packing) handles per core cycle. The block
+is built at 4, which carries 400 Mpixel/s. At 2 the core carries 200 Mpixel/s,
+which serves panels up to 1920x1200, and the receive FIFOs overflow on a
+2,560-pixel line (see Receive FIFOs). Any other value stops elaboration. The
+FIFO word is four pixels at both settings, so at 2 the write side completes a
+word every second cycle. The cell counts at both settings are recorded with
+the runs.
+
+Widths and formats
+==================
+
+These are the words that pass between units. Pixel n of a word, with n = 0
+for the pixel that comes first on the line, always stands at bits
+[24n+23:24n] of the word's pixel field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Word
+     - Bits
+     - Fields
+   * - raw pixel
+     - 24
+     - [23:16] channel 2, [15:8] channel 1, [7:0] channel 0, the decoded
+       bytes of one character position. Their meaning in each colour format
+       is in the interface document (HDMI inputs, Pixels).
+   * - receive word (``pix_word``, ``in0_word``, ``in1_word``)
+     - 101
+     - [95:0] four raw pixels, [96] sof, [97] sol, [98] eol, [100:99] colour
+       format
+   * - configuration write (``cfg_word``)
+     - 45
+     - [31:0] data, [43:32] register address, [44] last write of its packet
+   * - source timing (``timing``)
+     - 52
+     - [13:0] h_total and [27:14] h_active in pixels, [39:28] v_total and
+       [51:40] v_active in lines, measured as the HDMI receive path
+       describes
+   * - component pixel
+     - 36
+     - [35:24] c2, [23:12] c1, [11:0] c0, 12 bits each, in the places of the
+       raw pixel's channels 2, 1 and 0 (R, G, B or Cr, Y, Cb)
+   * - output pixel
+     - 24
+     - [23:16] R, [15:8] G, [7:0] B
+   * - FIFO word
+     - 96
+     - four output pixels
+   * - link FIFO word (``lf_word``)
+     - 100
+     - a pixel word or a blank-line marker, in the next table
+
+In a receive word, sof marks the first word of a frame, which is the first
+word of its first active line. sol marks the first word of every active line
+(with sof too) and eol the last. The colour format is 0 for RGB, 1 for YCbCr
+4:2:2 and 2 for YCbCr 4:4:4, as AVI Y1:Y0 gives it, latched for the whole frame
+at its first active pixel. A line whose width is not a multiple of four ends
+with a word padded with zero pixels, and that word carries eol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``lf_word`` bits
+     - Pixel word
+     - Blank-line marker
+   * - [95:0]
+     - four output pixels
+     - 0
+   * - [96]
+     - sof, first word of the panel frame
+     - 1 on the first line of vertical blank
+   * - [97]
+     - sol
+     - 0
+   * - [98]
+     - eol
+     - 0
+   * - [99]
+     - 0
+     - 1
+
+One marker starts every vertical-blank line. Active lines have no marker,
+because their sol word starts them.
+
+.. include:: units/hdmi_rx.rst
+
+Receive FIFOs
+=============
+
+Each receive path hands its pixel words to ``core_clk`` through an
+``rx_pixel_fifo``, an ``async_fifo`` of eight 101-bit words. The write side
+runs on the input's gated pixel clock and the read side on ``pipe_clk``. Its
+configuration writes cross in their own ``async_fifo`` of four 45-bit words,
+from the ungated receive clock to the ungated ``core_clk``, so packets still
+arrive while the pixel branches are stopped. A packet carries at most three
+writes, so one packet always fits.
+
+At four pixels per cycle the pipe reads a word in every core cycle, 100
+Mwords/s against the 67.125 Mwords/s that a receive path writes during a line,
+and the FIFO never holds more than the words crossing its synchronizers. At
+two pixels per cycle the pipe reads a word every second cycle, 50 Mwords/s.
+During a 2,560-pixel line the FIFO then gains 17.1 Mwords/s and is full after
+about 8 / (1 - 50 / 67.125) = 31 receive clocks. A 1920x1200 source at 154
+Mpixel/s writes 38.5 Mwords/s, which the pipe keeps up with.
+
+When the FIFO is full the packer drops the word and pulses
+``pixel_overflow``. The input that is not selected is read and dropped in
+every cycle (see Source select), so its FIFO never backs up.
+
+The other signals of a receive path cross as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Crossing
+     - Use on ``core_clk``
+   * - ``frame_start``
+     - ``pulse_sync``
+     - phase compare, sequencer
+   * - ``packet_error``, ``pixel_overflow``
+     - ``pulse_sync``, events spaced by the receive path's pacer
+     - ``PACKET_ERRORS``, ``IRQ_STATUS``
+   * - ``timing``
+     - ``bus_sync`` (held register and ``pulse_sync``)
+     - sequencer, ``SOURCE*_H``, ``SOURCE*_V``
+   * - ``source_present``
+     - ``sync_cell``
+     - sequencer, ``STATUS``
+   * - receive reset
+     - ``far_reset_sync``
+     - configuration registers (clears the input's uncommitted packet
+       writes)
+
+.. include:: units/pixel_pipe.rst
+
+.. include:: units/alignment_fifo.rst
+
+.. include:: units/panel_timing.rst
+
+.. include:: units/phase_lock.rst
+
+.. include:: units/sequencer.rst
+
+.. include:: units/config_regs.rst
+
+Link FIFO
+=========
+
+``link_pixel_fifo`` is an ``async_fifo`` of sixteen 100-bit words. The panel
+timing writes it on ``read_clk``, and the transmitter reads it on the ungated
+``link_clk``, one word per link clock at most. That is only a little faster
+than the panel timing writes during a line, and the eDP transmitter section
+derives and measures the FIFO level (Link buffer and FIFO level). If the FIFO
+is full when the panel timing writes, the word is dropped and not counted,
+which does not happen at the rated pixel rate.
+
+The transmitter reads and drops words while it sends no video (off, TPS1,
+TPS2, and idle until a word with sof), so the FIFO keeps draining while the
+stream runs during a switch.
+
+.. include:: units/edp_tx.rst
 
 Clocks
 ======
@@ -62,10 +275,10 @@ the crossing wrappers described under `Crossings and resets`_.
 Clock gates
 -----------
 
-All clock gates are ``clock_gate`` wrappers around the kit's
+Every clock gate is a ``clock_gate`` wrapper around the kit's
 ``sky130_fd_sc_hd__sdlclkp_4``, with the test enable tied to ``scan_mode``.
-The enable of a root gate is a flop placed beside the gate, with no logic
-between them.
+Each sits in a ``root_clock_gate``, whose enable flop stands beside the gate
+with no logic between them.
 
 .. list-table::
    :header-rows: 1
@@ -76,25 +289,27 @@ between them.
      - Enabled when
    * - ``u_gate_pipe``
      - ``core_clk``
-     - source select, pixel pipe, FIFO write side
-     - sequencer not in self-refresh, or a switch or lock in progress
+     - receive FIFO read sides, source select, pixel pipe, FIFO write side
+     - sequencer in any state but self-refresh, or a switch waiting
    * - ``u_gate_read``
      - ``core_clk``
      - FIFO read side, link FIFO write side
-     - sequencer in link resume or normal
+     - sequencer in any state but self-refresh, and in self-refresh until
+       the stream stops at the next panel frame start
    * - (none)
      - ``core_clk``
      - panel timing, phase compare and lock, sequencer, configuration,
-       sideband
+       sideband, synchronizers
      - always
    * - ``u_gate_tx``
      - ``link_clk``
-     - transmitter datapath (packer, scrambler, encoder)
+     - transmitter datapath (link buffer, framer, scrambler, encoder)
      - link mode other than off
-   * - ``u_gate_pixel`` in each receive path
+   * - ``u_gate_rx0_pixel``, ``u_gate_rx1_pixel``
      - ``rx0_clk``, ``rx1_clk``
      - pixel packer and receive FIFO write side
-     - the input is selected and the pixel branch of ``core_clk`` runs
+     - the input is selected and ``u_gate_pipe`` is on, through a
+       ``sync_cell``
 
 Crossings and resets
 ====================
@@ -123,27 +338,28 @@ Crossing wrappers
      - asynchronous assertion, release after two flops, bypassed in scan mode
    * - ``pulse_sync``
      - a toggle in the source domain and a three-flop synchronizer with an
-       edge detector in the destination; one event per four destination
+       edge detector in the destination, one event per four destination
        cycles at most
    * - ``async_fifo``
      - Gray-coded pointers with three-flop synchronizers
        (``rx_pixel_fifo``, ``link_pixel_fifo``, the configuration write FIFOs)
 
 Every ``pulse_sync`` and ``async_fifo`` takes the resets of both its domains.
-Each side brings the other side's reset in through a two-flop synchronizer
-that is synchronized at both assertion and release, and uses it as a
-synchronous clear. Because that synchronizer is one stage shorter than the
-three-flop data path, the clear always arrives no later than the first data
-bit that the far reset disturbed: a toggle that falls from 1 to 0 or a Gray
-pointer that jumps to 0 never reaches the destination logic as an event or a
-word count. A side keeps its valid and ready low while its own reset or the
-synchronized far reset is active, so no transfer is accepted while the logic
-behind either end is in reset.
+Each side brings the other side's reset in through a ``far_reset_sync``, a
+two-flop synchronizer that is synchronized at both assertion and release, and
+uses it as a synchronous clear. Because that synchronizer is one stage shorter
+than the three-flop data path, the clear always arrives no later than the
+first data bit that the far reset disturbed. A toggle that falls from 1 to 0
+or a Gray pointer that jumps to 0 therefore never reaches the destination
+logic as an event or a word count. A side keeps its valid and ready low while
+its own reset or the synchronized far reset is active, so no transfer is
+accepted while the logic behind either end is in reset.
 
-Quasi-static values (a measured line count, the colour format, a link mode)
-cross as a register held in the source domain and a ``pulse_sync`` event after
-each change. The destination copies the register one cycle after the event,
-which is at least three destination cycles after the value settled.
+Quasi-static values (a measured source timing, a link mode, the stream
+attributes) cross in a ``bus_sync``, a register held in the source domain and
+a ``pulse_sync`` event after each load. The destination copies the register
+one cycle after the event, which is at least three destination cycles after
+the value settled.
 
 Reset of one domain alone
 -------------------------
@@ -155,42 +371,51 @@ Reset of one domain alone
      - What happens to traffic in flight
    * - ``rx0_rst_n`` or ``rx1_rst_n``
      - The receive path clears its decoders, packets and packer. Words in its
-       ``rx_pixel_fifo`` are discarded on both sides and a half-sent packet
-       is dropped. If the input was selected, the alignment FIFO stops being
-       written mid-frame. The reader keeps its pace and shows the stale part
-       of the FIFO until the next panel frame start, when the read address is
-       loaded with the next source frame start, so the picture is displaced
-       for one frame at most. After release the input reports no source until
-       a full frame has been measured.
+       ``rx_pixel_fifo`` and configuration FIFO are discarded on both sides.
+       The configuration registers drop the input's packet writes that were
+       not yet committed, and keep a committed packet's writes for the copy.
+       Immediate writes already made stay. If the input was selected, the
+       alignment FIFO stops being written mid-frame. The reader keeps its
+       pace and shows the stale part of the FIFO until the next panel frame
+       start, when the read address is loaded with the latest recorded
+       source frame start, so the picture is displaced for one frame at most.
+       After release the input reports no source until a full frame has been
+       measured.
    * - ``core_rst_n``
      - Everything on ``core_clk`` returns to its reset value: configuration,
-       sequencer (normal, input 0 selected, link mode off), panel timing and
-       both FIFOs' core sides. The receive paths drop their pixel words while
-       the core is in reset. The transmitter sees link mode off and drives
-       ``edp_tx_enable`` low. After release the sequencer starts link
-       training as from self-refresh.
+       sequencer (self-refresh, link mode off), panel timing and
+       the core sides of every FIFO. The receive paths drop their pixel words
+       while the core is in reset. A configuration packet waits in its
+       receive path's write slots until the reset ends, and a further packet
+       is dropped. The transmitter sees
+       link mode off and drives ``edp_tx_enable`` low. After release the
+       sequencer switches to input 0 as from self-refresh: phase lock, link
+       training, then video at a locked phase.
    * - ``link_rst_n``
-     - The transmitter and the link side of ``link_pixel_fifo`` clear, and
-       ``edp_tx_enable`` falls. The sequencer sees the reset through a
-       ``pulse_sync`` and, from any state that drives the link, goes to link
-       resume: the link restarts with TPS1 and TPS2 before any pixel is sent.
+     - The transmitter and both sides of ``link_pixel_fifo`` clear, and
+       ``edp_tx_enable`` falls. The sequencer sees the reset as a level
+       through a ``far_reset_sync`` and, from any state that drives the link,
+       goes to link resume, so the link restarts with TPS1 and TPS2 before
+       any pixel is sent.
 
 An access in the first cycle after a reset ends is accepted or refused as the
 interface document states for each port.
 
-Modes
-=====
+Modes and scan
+==============
 
 ``func`` is the mission mode. In ``shift`` mode, ``scan_mode`` and ``scan_en``
 are 1, every clock runs at 25 MHz, the reset synchronizers pass their pin
 straight through so that resets held inactive at the pins stay inactive, and
 every clock gate's test enable is on. Capture mode is not signed off.
 
-Every flop is a scan flop. Sixteen chains stay inside one clock domain each:
+Every flop is a scan flop. Sixteen chains stay inside one clock domain each,
 two for each receive clock, two for ``link_clk`` and ten for ``core_clk``,
-balanced within a domain. No chain ends on the first stage of a synchronizer.
-The scan ports stand in the RTL with ``scan_out`` tied low, and the chains are
-stitched after the first global placement.
+balanced within a domain, so no lockup latch is needed. No chain ends on the
+first stage of a synchronizer. The scan ports stand in the RTL with
+``scan_out`` tied low, and the chains are stitched after the first global
+placement. Each chain port has a quarter of the 40 ns shift period on its side
+of the block, timed on its chain's clock.
 
 Budgets
 =======
@@ -208,7 +433,7 @@ and 0.5 ns of setup, and a full adder or a mux4 about 1.2 to 1.4 ns.
    * - core stage
      - 10.0 - 0.3 (uncertainty) - 0.48 (setup)
      - 9.22 ns, about five complex gates after the 0.8 ns clock-to-output
-       and the derate; six only between neighbouring registers
+       and the derate, six only between neighbouring registers
    * - receive and link stage
      - 14.9 - 0.45 - 0.48
      - 13.97 ns, about nine complex gates
@@ -226,37 +451,49 @@ and 0.5 ns of setup, and a full adder or a mux4 about 1.2 to 1.4 ns.
        0.53 plus 10%) - 0.3 - 0.48
      - 3.6 ns of wire and buffering
 
-The budgets count from the mean clock arrival of each domain at its port
-registers, which is how the limits time the ports. The HDMI PHY must
-therefore present data within its window relative to the clock as it
-arrives at those registers, one insertion delay after the clock pin. The
-integration notes give the measured insertion delay. A PHY that changes data
-at its clock pin without that allowance breaks hold at the input registers,
-which the sign-off timing does not show; this stays an open item.
+The port budgets count from the mean clock arrival of each domain at its port
+registers, which is how the limits time the ports. The HDMI PHY must therefore
+present data relative to the clock as it arrives at those registers, about one
+insertion delay after the clock pin. A PHY that changes data at its clock pin
+without that allowance breaks hold at the input registers, which the sign-off
+timing does not show. This stays open, and the integration notes give the
+window that the chip must meet.
 
 Floorplan
 =========
 
 The outline is a rectangle of 1.4:1. Its core area is sized as
-(macros + 1.15 x cells after scan + taps) / 0.55, where the 15% allows for
-the tree, repair and hold buffers, and utilization is measured on the final
-placement as every standard cell but fill and decap, plus taps and macros,
-over the core area, within 53 to 57%. The twelve macros take 3.41 mm2
-(683.1 x 416.54 um each). With the planned 5.5 mm2 placed, the core is about
-10.7 mm2, 3,870 x 2,765 um. The first synthesis replaces that estimate, and
-the floorplan script computes the outline from the synthesized area.
+(macros + 1.15 x cells after scan + taps) / 0.55, where the 15% allows for the
+tree, repair and hold buffers. Utilization is measured on the final placement
+as every standard cell but fill and decap, plus taps and macros, over the core
+area, and must lie within 53 to 57%. The twelve macros take 3.41 mm2 (683.1 x
+416.54 um each). The floorplan script computes the outline from the
+synthesized netlist. For the placement in the runs table (63,105 cells), the
+cells take 0.97 mm2 after scan, so the core is 8.40 mm2, 3,428 x 2,451 um, and
+the placement measured 54.7%.
 
 The four banks are rows of three macros in the north part of the core. Bank 0
 is unflipped and the rows alternate, so the read faces of banks 0 and 1 share
 one channel and those of banks 2 and 3 another. There are five horizontal
 channels: below bank 0 (its write face), between banks 0 and 1 (reads),
 between banks 1 and 2 (writes), between banks 2 and 3 (reads), and above bank
-3 (its write face), below the north core edge. Channels are about 100 um high
-and at least 14 um, so their rows get taps. Macros stand at least 60 um apart
-and from the row ends, where each port's address and control registers sit.
-Four rows and five channels take about 2,170 um of height. Write data comes
-from the pixel pipe on the west and read data leaves to the bank select on
-the east.
+3 (its write face), below the north core edge. Each channel is as high as the
+wires along it need, counting on 70% of the met3 tracks and 20% of the met1
+tracks:
+
+* a read channel carries two 96-bit read words and two ports' 11 control
+  and address bits, 214 wires or 132 um,
+* the inner write channel carries one write word and two ports' controls,
+  118 wires or 73 um,
+* an outer write channel carries one write word and one port's controls,
+  107 wires or 66 um.
+
+Every channel is well above the 14 um at which its rows get taps. Macros stand
+at least 60 um apart and from the row ends, where each port's address and
+control registers sit. Four rows and five channels take about 2,136 um of
+height. Write data comes from the pixel pipe on the west and read data leaves
+to the bank select on the east. The strips west and east of the array share
+the remaining width in proportion to the registers of their units.
 
 .. code-block:: text
 
@@ -279,7 +516,9 @@ the east.
 
 Signals route on met1 to met4 only, so nothing crosses a macro. The placement
 scripts find the capture, write and port registers by name and place them
-beside their macros and pins.
+beside their macros and pins. During global placement the channels and the
+gaps between macros are held to 25% density, so that other logic does not
+settle in them.
 
 Power
 =====
@@ -290,34 +529,34 @@ cell rows on met1. Over the macros, met5 straps join their met4 ``vccd1`` and
 The chip feeds the block at the ends of the met5 straps on the east and west
 edges, and those points are the sign-off power sources. Static IR drop must
 stay within 3% of the supply on each rail with 5 mW in every macro. The block
-is one level of the chip, so the chip's own drop to these feed points comes
-on top and is budgeted by the chip team.
+is one level of the chip, so the chip's own drop to these feed points comes on
+top and is budgeted by the chip team.
 
 The idle limit is met by the clock gates of the Clocks section. In
-self-refresh with one input live, the pixel pipe, the FIFO, the link FIFO,
-the transmitter datapath and both receive pixel paths stop, and only
-decoding, timing and packet logic of the live input, panel timing, phase
-logic, sequencer and configuration run.
+self-refresh with one input live, the pixel pipe, the alignment FIFO, the link
+FIFO write side, the transmitter datapath and both receive pixel paths stop.
+Only the decoding, timing and packet logic of the live input, the panel
+timing, phase logic, sequencer and configuration run.
 
 Clock trees
 ===========
 
-Each clock has one tree from its pin. The limits are an insertion delay of
-at most 4.0 ns on ``core_clk`` and 3.5 ns on the others, skew of at most
-0.6 ns among unscheduled flops, and scheduled offsets within 1.0 ns of
-nominal, all at the slow corner. The farthest core sinks lie about 4.5 mm of
-wire from the south-centre pin. With a ``clkbuf_16`` every millimetre (about
-0.6 ns per mm at ss), the root gate and three leaf levels, insertion comes
-to 3.5 to 4.3 ns, so the core tree has little margin. Its trunk runs on wide
-met3 and met4 from a root at the centre of the core sinks.
+Each clock has one tree from its pin. The limits are an insertion delay of at
+most 4.0 ns on ``core_clk`` and 3.5 ns on the others, skew of at most 0.6 ns
+among unscheduled flops, and scheduled offsets within 1.0 ns of nominal, all
+at the slow corner. The farthest core sinks lie about 4.5 mm of wire from the
+south-centre pin. With a ``clkbuf_16`` every millimetre (about 0.6 ns per mm at
+ss), the root gate and three leaf levels, insertion comes to 3.5 to 4.3 ns, so
+the core tree has little margin. Its trunk runs on wide met3 and met4 from a
+root at the centre of the core sinks.
 
 The only planned offsets are the root-gate enable flops, which are clocked
 early so that the enable meets the gate's setup. The SRAM read clock gets no
 early offset. Read data is launched by the falling edge, and the macro model
-drives it unknown shortly after the next rising edge, an arc that the
-Liberty does not state, so static timing would pass a capture register
-clocked after the macro. Each macro's read clock therefore arrives no earlier
-than its capture registers' clock, and an own check measures that difference
-on the built tree. Every offset goes into the offsets table with its
-register group, the offset, the setup slack it buys at ss and the hold it
-costs at ff. Hold is met at ff with hold buffers under 2% of cell area.
+drives it unknown shortly after the next rising edge, an arc that the Liberty
+does not state, so static timing would pass a capture register clocked after
+the macro. Each macro's read clock therefore arrives no earlier than its
+capture registers' clock, and a check of our own measures that difference on
+the built tree. Every offset goes into the offsets table with its register
+group, the offset, the setup slack it buys at ss and the hold it costs at ff.
+Hold is met at ff with hold buffers under 2% of cell area.

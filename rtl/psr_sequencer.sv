@@ -263,7 +263,10 @@ module psr_sequencer (
                             end
                         end
                         default: begin
-                            if (panel_frame_start && (fresh_frame || !source_present[select_input])) begin
+                            // A receive clock that stopped leaves its present
+                            // flag stale, so the wait ends after three frames
+                            if (panel_frame_start && (fresh_frame || !source_present[select_input]
+                                                      || (frame_count >= 8'd3))) begin
                                 state_next = NORMAL;
                                 resume_done = 1'b1;
                             end
@@ -297,10 +300,12 @@ module psr_sequencer (
     // Sequence registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= NORMAL;
+            // Out of reset the sequencer switches to input 0 as from
+            // self-refresh, so the link resumes only at a locked phase
+            state <= SELF_REFRESH;
             step <= STEP_WAIT;
             starting <= 1'b1;
-            switch_pending <= 1'b0;
+            switch_pending <= 1'b1;
             pending_target <= 1'b0;
             hold <= 1'b0;
             switch_resume <= 1'b0;
@@ -347,7 +352,7 @@ module psr_sequencer (
             end
 
             // Panel frames and target frames in source change and phase lock
-            if (enter_source_change || enter_phase_lock) begin
+            if (enter_source_change || enter_phase_lock || enter_resume) begin
                 frame_count <= 8'd0;
                 target_seen <= 1'b0;
             end else begin

@@ -80,8 +80,10 @@ dropped and ``overflow`` pulses in the next cycle. A dropped word with
 A word is readable when the level ``written_ptr`` minus its pointer lies
 between 1 and 2,048. With ``wr_valid`` in cycle t, the write registers load at
 the end of t, the macro writes at the end of t+1, and a ``rd_req`` in cycle t+2
-or later reads the word. A read in cycle t+1 would meet the write on the same
-macro edge, and is an underflow instead.
+or later reads the word. A word therefore becomes readable two cycles after it
+is presented at the write side, in the cycle after the macro's write edge. A
+read in cycle t+1 would meet the write on the same macro edge, and is an
+underflow instead.
 
 Write side
 ----------
@@ -169,15 +171,15 @@ Decisions and corner cases
      - Behaviour
    * - ``rd_req`` while ``read_clk`` is stopped
      - Not allowed. The full check counts the read whatever the read clock
-       does. The panel timing only reads while streaming, and the stream must
-       stop before the read branch does.
+       does. The panel timing only reads while streaming, and the sequencer
+       keeps the read branch running whenever the stream runs.
    * - Write side running, read side stopped
      - The FIFO fills to 2,048 words and then drops every word with an
        ``overflow`` pulse. Dropped sof words leave ``frame_ptr`` as it was.
    * - A pulse at the last edge before its branch stops
      - ``overflow`` or ``underflow`` stays high until the branch runs again.
-       A consumer on ``core_clk`` that counts pulses must qualify them with the
-       branch enable.
+       The configuration registers count the pulses only while the link
+       streams video, when both branches run.
    * - ``fill``
      - Combinational from both sides' pointers, for a status register that
        registers it.

@@ -46,8 +46,9 @@ that accepted it, as the interface document asks. Reads never wait inside the
 block, so back-to-back reads are answered back to back. ``sb_rdata`` is forced
 to 0 when ``sb_rvalid`` is 0.
 
+Reads and immediate writes go on while the sideband's own commit is pending.
 ``config_regs`` refuses a sideband write to a shadowed register, and a write
-of 1 to ``COMMIT`` bit 0, while the sideband's own commit is pending. The port
+of 1 to ``COMMIT`` bit 0, while that commit is pending. The port
 has already accepted such a write at its pins, so it keeps it in a two-entry
 queue and drops ``sb_ready`` at the next edge. The request that the pins
 accept at that edge is still taken: a read goes past the waiting write and is
@@ -160,13 +161,17 @@ clears a bit. An event wins over a clear in the same cycle.
      - ``seq_events`` bits 5:0 from the sequencer
    * - 6
      - ``fifo_errors[0]`` (alignment FIFO overflow) or ``pixel_overflow`` of
-       either input
+       either input, while the link streams video
    * - 7
-     - ``fifo_errors[1]`` (alignment FIFO underflow)
+     - ``fifo_errors[1]`` (alignment FIFO underflow), while the link streams
+       video
 
 The four ``PACKET_ERRORS`` counters count events and stop at 255. Only a core
 reset clears them. The overflow counter adds every source that fires in a
-cycle, up to three at once.
+cycle, up to three at once. FIFO errors are counted, and set bits 6 and 7,
+only while the link streams video (link mode 4 or 5, ``STATUS`` bit 7).
+Outside it the writer and reader run apart on purpose, during a switch and in
+self-refresh, and a pulse of a branch that has just stopped stays high.
 
 ``STATUS`` bits 2:0, 3, 5 and 6 come from ``seq_state``, ``active_input`` and
 ``source_present``. The sequencer drives those bits of ``seq_status`` as 0,
@@ -218,15 +223,12 @@ The active set drives the output ports directly from its flops.
      - ``PIPE`` [0]
    * - ``msa``
      - 192
-     - Htotal [15:0], Hstart [31:16], Vtotal [47:32], Vstart [63:48],
-       HSW [78:64], HSP [79], VSW [94:80], VSP [95], Hwidth [111:96],
-       Vheight [127:112], Mvid [151:128], Nvid [175:152], MISC0 [183:176],
-       MISC1 [191:184]
+     - ``MSA_H`` to ``MSA_MISC``, packed as the eDP transmitter's ``msa``
+       table shows
 
-The ``LOCK`` reset value is 0x0004_4056: proportional shift 6, integral shift
-5, a lock time-out of 64 panel frames and 4 frames for lock, as the phase
-lock section derives for 2560x1600. The four fields are set in one place at
-the top of ``config_regs``.
+The ``LOCK`` reset value, 0x0004_4056, holds the settings that the phase lock
+section derives for 2560x1600. Its four fields are set in one place at the top
+of ``config_regs``.
 
 Reset
 -----
@@ -252,8 +254,10 @@ Corner cases
    * - Sideband and packet writes to one immediate register in one cycle
      - Sideband, then input 1, then input 0
    * - Receive reset in the middle of a packet
-     - The words already taken stay in the list and are applied with the next
-       packet's commit, unless three newer words push them out
+     - The input's list is cleared unless the input is committed, so the
+       words already taken are never applied by a later packet. Immediate
+       writes of the packet that were already made stay. A committed packet
+       keeps its list and is applied at the copy.
    * - Read during the copy
      - Value before or after the copy
    * - IRQ event and clear of one bit in one cycle

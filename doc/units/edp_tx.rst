@@ -50,8 +50,8 @@ from the link FIFO at up to one word a clock.
    * - ``lf_valid``, ``lf_word[99:0]``, ``lf_ready``
      - in, in, out
      - ``clk``
-     - read side of the link FIFO, word format in the specification, Widths
-       and formats
+     - read side of the link FIFO, in the link FIFO word format (see Widths
+       and formats)
    * - ``lane0_data`` to ``lane3_data[39:0]``
      - out
      - ``clk``

@@ -266,30 +266,12 @@ changes format part way.
 Configuration VSIF
 ^^^^^^^^^^^^^^^^^^
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
-
-   * - Byte
-     - Content
-   * - HB0, HB1, HB2
-     - 0x81, 0x01, 0x1B
-   * - PB0
-     - checksum
-   * - PB1, PB2, PB3
-     - identifier 0x42, 0x4A, 0x4B
-   * - PB4
-     - number of writes n, 1 to 3
-   * - PB5 + 6k
-     - write k address [7:0]
-   * - PB6 + 6k
-     - write k address [11:8] in bits 3:0
-   * - PB7 + 6k to PB10 + 6k
-     - write k data [7:0], [15:8], [23:16], [31:24]
-
-A VSIF with other header bytes or another identifier is not ours and is
-ignored. Unused payload bytes are not checked. The n writes of a good
-configuration VSIF are loaded together into three write slots, and leave one
+The byte layout of a configuration VSIF is given in the interface document
+(HDMI inputs, Configuration packets). A VSIF with other header bytes or
+another identifier is not ours and is ignored. The identifier is compared in
+one place, the ``is_config`` term of ``packet_receiver``. Unused payload bytes
+are not checked. The n writes of a good configuration VSIF are loaded
+together into three write slots, and leave one
 per clock as ``cfg_word`` = ``{last, address[11:0], data[31:0]}`` with ``last``
 on the final write. While ``cfg_ready`` is low the remaining writes wait. A new
 configuration VSIF is taken when the slots are empty or their last write is
@@ -317,9 +299,9 @@ forms each word from a window of eight pixels, starting at the lane where the
 line began, so word n holds pixels 4n to 4n+3 in ``[95:0]``. Positions past the
 end of the line are zero. A word is sent when its first pixel is active, one
 clock after the group that holds that pixel. ``pix_word`` is ``{format, eol,
-sol, sof, pixels}`` in the receive word format of the specification (Widths
-and formats). When ``pix_ready`` is low at a
-clock with a word, the word is dropped and an overflow event is raised.
+sol, sof, pixels}`` in the receive word format (see Widths and formats). When
+``pix_ready`` is low at a clock with a word, the word is dropped and an
+overflow event is raised.
 
 Gated pixel clock
 ^^^^^^^^^^^^^^^^^

@@ -126,31 +126,11 @@ why the reads wait one cycle after the decode.
 In a streamed frame every slot with ``line < v_active`` and
 ``slot < h_active_slots`` issues one ``rd_req``. The read at line 0 slot 0 also
 carries ``rd_frame_start``. Three cycles later the FIFO returns the word, and
-the next cycle writes it to the link FIFO. At slot 0 of every line from
-``v_active`` to ``v_total - 1`` a blank-line marker goes through the same delay
-line, so markers and words reach the link FIFO in panel order.
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``lf_word`` bits
-     - Pixel word
-     - Blank-line marker
-   * - [95:0]
-     - four pixels from the FIFO
-     - 0
-   * - [96]
-     - sof, line 0 slot 0
-     - first line of vertical blank
-   * - [97]
-     - sol, slot 0
-     - 0
-   * - [98]
-     - eol, slot ``h_active_slots - 1``
-     - 0
-   * - [99]
-     - 0
-     - 1
+the next cycle writes it to the link FIFO in the link FIFO word format (see
+Widths and formats), with sof at line 0 slot 0, sol at slot 0 and eol at slot
+``h_active_slots - 1``. At slot 0 of every line from ``v_active`` to
+``v_total - 1`` a blank-line marker goes through the same delay line, so
+markers and words reach the link FIFO in panel order.
 
 ``lf_valid`` is a one-cycle pulse. If ``lf_ready`` is low in that cycle the
 word is dropped and nothing is counted. The link FIFO is deep enough that this
@@ -181,9 +161,9 @@ Decisions and corner cases
    * - ``v_active`` equal to ``v_total``
      - No vertical blank, no marker and no ``vblank_start``.
    * - Stream switched off while the read branch stops
-     - The stream decision of a frame is taken before a branch stopped at
-       that frame start stops, so no read meets a stopped FIFO. A branch
-       stopped in the middle of a streamed frame loses the rest of it.
+     - The sequencer stops the read branch only at the frame start where the
+       stream stops, and starts the stream only once the branch's enable has
+       been on for three cycles, so no read meets a stopped FIFO.
    * - ``lf_ready`` low
      - The word is dropped.
 

@@ -1,5 +1,5 @@
-Phase compare and phase lock
-============================
+Phase compare and lock
+======================
 
 The vertical phase loop keeps the selected source a fixed distance ahead of
 the panel. Each input has a ``phase_compare``, which measures where the panel
@@ -29,15 +29,14 @@ less than F.
 A positive error means that the source frame started later than the set point,
 so the panel runs early and the loop lengthens the line. The set point is the
 number of slots by which the panel frame start follows the source frame start
-when locked. With 1,088 slots (1.6 lines) of 2560x1600, the source has sent
-4,352 pixel times, that is 4,096 active pixels or 1,024 words, when the panel
-starts reading the frame, so the FIFO is about half full.
+when locked. Its reset value, 1,088 slots (1.6 lines), keeps the alignment
+FIFO about half full, as Normal operation derives.
 
 ``frame_period`` counts core cycles from one source frame start to the next,
 saturating at 2^24 − 1. It reads 0 after reset until the second frame start.
 
-Loop
-----
+Phase lock
+----------
 
 The loop works on absolute Q16.16 line lengths. It keeps an estimate E of the
 line length that matches the source, and each error sample e does the
@@ -136,7 +135,7 @@ the narrow range. The same rule gives 7 for 1920x1200 and 1920x1080 and 6 for
    :header-rows: 1
 
    * - Setting
-     - Recommended reset value
+     - Reset value
      - Meaning for 2560x1600
    * - ``kp_shift``
      - 6
@@ -153,6 +152,9 @@ the narrow range. The same rule gives 7 for 1920x1200 and 1920x1080 and 6 for
    * - ``lock_frames``
      - 4
      - four samples within a line
+   * - ``lock_timeout`` (sequencer)
+     - 64
+     - covers the slew from any phase of a source up to 1% off (below)
 
 Lock range and lock time
 ------------------------
@@ -170,8 +172,8 @@ settles there within about three frames. Lock then takes ``lock_frames`` more
 samples. From the worst phase, half a frame away, lock takes about 0.5 / (0.02
 − ``|d|``) + 7 frames: 32 frames at the panel's own rate and 57 frames at 1%
 off. Lock within about 10 frames from any phase would need a wide range of
-about ±6%. The sequencer's lock time-out must cover the slew, and 64 frames
-covers sources up to 1% off.
+about ±6%. The sequencer's lock time-out must cover the slew, so its reset
+value is 64 frames, which covers sources up to 1% off.
 
 The unit test ran the loop on a panel shortened to 68 slots by 52 lines at
 101.3035 cycles a line, with kp_shift 11 and ki_shift 10, which give the same

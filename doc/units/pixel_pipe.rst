@@ -160,9 +160,40 @@ Each output k of a pixel is::
     out_k = clamp(((C_k0 x0 + C_k1 x1 + C_k2 x2 + 512) >>> 10) + OFF_k, 0, 4095)
 
 with x0, x1, x2 the components c2, c1, c0, signed 14-bit coefficients C (Q3.10)
-and signed 14-bit offsets. For RGB beats (``in_ycbcr`` = 0) the matrix is the
+and signed 14-bit offsets. The outputs k = 0, 1, 2 are R, G and B, and the
+shift is arithmetic. For RGB beats (``in_ycbcr`` = 0) the matrix is the
 identity (C_kk = 1024, offsets 0), whatever set is programmed. The identity is
 chosen per beat, so a frame of each kind can follow the other without a gap.
+
+The reset set converts BT.709 limited-range YCbCr to full-range RGB. With the
+inputs in the order (Cr, Y, Cb):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - C_k0 (Cr)
+     - C_k1 (Y)
+     - C_k2 (Cb)
+     - OFF_k
+   * - R
+     - 1836
+     - 1192
+     - 0
+     - -3970
+   * - G
+     - -546
+     - 1192
+     - -218
+     - 1230
+   * - B
+     - 0
+     - 1192
+     - 2163
+     - -4624
+
+For example, 1192 is 1.164 x 1024, and OFF_R = -(1192 x 256 + 1836 x 2048) /
+1024 removes the offsets of 16 and 128 at 12 bits.
 
 We build the three products of an output with radix-4 Booth digits of the
 coefficients, because the coefficients are quasi-static. The digits are formed
@@ -185,11 +216,14 @@ shifted result. For the RGB identity K is 512.
 
 Configuration path. ``coefficients`` and ``offsets`` are registered at the
 matrix input. The Booth digits are decoded from that register, and K takes two
-more register stages. Both are chosen against the identity per beat. Because
-the constant term lags the digits by one stage, for one beat after a change of
-the set the digits are new and the term is old. The configuration changes the
-active set only at the panel's vertical blank start, when the locked source is
-in its own vertical blank and no beat is in flight.
+more register stages. Both are chosen against the identity per beat.
+
+This is a known limitation. The constant term lags the Booth digits by one
+stage, so for one beat after the active set changes the digits are new and
+the term is old, and that beat is computed with mixed coefficients. The set
+changes only in the copy that follows a panel vertical-blank start. A locked
+source is then in its own vertical blank, so no beat is in flight, and during
+a switch the pipe output is not shown.
 
 Datapath. Stage 1 forms the 21 rows and reduces them in four levels of 3:2
 carry-save adders to five rows. Stage 2 adds K as a sixth row and reduces to

@@ -10,15 +10,15 @@ of both receive clocks, and reports its state, status bits and events to the
 registers. It runs on the ungated ``core_clk``.
 
 Every output is a flop, loaded from the next state, so an input reaches the
-outputs one cycle later. ``status`` is the exception: it is wired from flops
-and from ``locked``.
+outputs one cycle later. ``status`` is the exception, wired from flops and
+from ``locked``.
 
 States
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 8 16 8 8 8 8 26
+   :widths: 18 8 16 8 12 8 8 22
 
    * - State
      - Code
@@ -27,7 +27,7 @@ States
      - Read gate
      - Pixel gate
      - Wide
-     - Stream at next frame start
+     - Stream
    * - normal
      - 0
      - video (4)
@@ -35,7 +35,7 @@ States
      - on
      - selected
      - 0
-     - on
+     - runs
    * - self-refresh entry
      - 1
      - video, then the SDP (5)
@@ -43,31 +43,31 @@ States
      - on
      - selected
      - 0
-     - on
+     - runs
    * - self-refresh
      - 2
      - off (0)
      - off
-     - off
+     - on until the stream stops
      - off
      - 1
-     - off
+     - stops at the next panel frame start
    * - source change
      - 3
      - off (0)
      - on
-     - off
+     - on
      - target
      - 1
-     - off
+     - runs
    * - phase lock
      - 4
      - off (0)
      - on
-     - off
+     - on
      - target
      - 1
-     - off
+     - runs
    * - link resume
      - 5
      - off, TPS1, TPS2, idle (0 to 3)
@@ -75,18 +75,28 @@ States
      - on
      - selected
      - 0
-     - off
+     - runs
 
 The pipe gate stays on in self-refresh while a switch request waits, because
 the sequencer moves to source change at once. The pixel gate of an input is
 on when the pipe gate is on and the input is selected, so in self-refresh
 with one input live only its decoding, timing and packet logic run. ``wide``
-is ``wide_range`` to the lock loop. The read gate closes with the link when
-the SDP has been sent, a little before the stream stops at the next frame
-start, so the blank lines left in that frame write nothing into the link FIFO.
+is ``wide_range`` to the lock loop.
 
-Normal operation
-----------------
+The stream runs in every state but self-refresh. Through source change and
+phase lock the panel therefore keeps reading the alignment FIFO and writing
+the link FIFO, so the FIFO fill settles at the set point before the link
+resumes. The transmitter reads and drops those words while it sends no video.
+``stream_enable`` rises at a panel frame start only once ``read_enable`` has
+been 1 for three cycles, which covers the root gate's enable flop and latch,
+and the read gate stays open whenever the stream runs. In self-refresh the
+stream stops at the next panel frame start and the read gate closes with it.
+The pipe gate closes at once, so the last reads of that frame may underflow.
+The transmitter drops those words, and the configuration registers count FIFO
+errors only while the link sends video.
+
+Switch sequence
+---------------
 
 A switch goes as follows. A write to ``SWITCH`` (or a packet's) gives
 ``switch_request`` with ``switch_target``, which the sequencer keeps as a
@@ -96,10 +106,11 @@ blank. ``sdp_sent`` moves it to self-refresh, the link goes off, and the stream
 stops at the next panel frame start.
 
 In self-refresh the waiting switch starts source change. On entry
-``select_input`` takes the target, ``lock_restart`` pulses for one cycle and
-the pipe and the target's pixel gate open. At each panel frame start the
-sequencer looks at the target's measured timing. When it is measured and
-supported (measured ``h_active`` equal to ``h_active_slots`` x 4 and measured
+``select_input`` takes the target, ``lock_restart`` pulses for one cycle, and
+the pipe, the read branch and the target's pixel gate open, so the stream
+starts again at a panel frame start. At each panel frame start the sequencer
+looks at the target's measured timing. When it is measured and supported
+(measured ``h_active`` equal to ``h_active_slots`` x 4 and measured
 ``v_active`` equal to ``v_active``), ``panel_v_total`` is loaded with the
 target's measured ``v_total``. Once that is done and a frame start of the
 target has been seen since entry, the sequencer moves to phase lock.
@@ -112,12 +123,14 @@ Neighbours). The sequencer then goes to link resume, or to self-refresh if
 
 Link resume sends TPS1 for ``tps1_cycles`` core cycles and TPS2 for
 ``tps2_cycles`` (a value of 0 counts as 1), then the idle pattern. At the first
-panel frame start that follows a frame start of the selected input, it goes
-to normal and the stream starts at that frame start. If the selected input is
-not present, it does not wait for its frame start. That wait keeps the
-first frame after the resume from reading the FIFO before the pipe has
-written a frame start of its own, which can happen when the pipe restarts
-between the source's frame start and the panel's.
+panel frame start that follows a frame start of the input shown, it goes to
+normal, and the link mode becomes video at that frame start. If the input
+shown is not present, it does not wait for its frame start, and it never
+waits past the third panel frame start of link resume, because a receive
+clock that stops leaves the present flag at its last value. The wait keeps the
+first video frame from starting before the pipe has written a frame start of
+its own, which can happen when the pipe restarts between the source's frame
+start and the panel's.
 
 For self-refresh without a switch, ``psr_request`` (``CONTROL`` bit 0) at 1
 moves normal to self-refresh entry, and at 0 moves self-refresh to link
@@ -151,8 +164,8 @@ Time-outs and failure
      - Status bit, event
    * - source time-out
      - at the third panel frame start after entry to source change, if the
-       target is not yet loaded with a frame start seen. So the source always
-       gets two whole panel frames.
+       target is not yet loaded with a frame start seen. That is two to three
+       panel frames after entry, so the source always gets two whole frames.
      - ``STATUS`` [8], event 1
    * - unsupported source
      - at a panel frame start in source change, when the target is measured
@@ -220,7 +233,7 @@ Events are one-cycle pulses on ``events``, registered.
    * - 4
      - link reset seen (rising edge of ``link_in_reset``)
    * - 5
-     - resume done: normal reached from link resume, also after a core reset
+     - resume done: normal reached from link resume
 
 .. list-table::
    :header-rows: 1
@@ -242,13 +255,17 @@ input shown and the present bits.
 Reset
 -----
 
-In reset the state is normal with input 0 selected, every gate enable is 0,
-the link mode is off and ``panel_v_total`` is 0. In the first cycle after the
-reset the sequencer starts link resume, as from self-refresh, and reaches
-normal at a panel frame start after TPS1, TPS2 and idle. ``link_in_reset``
-reads 1 for two cycles after a core reset, because the far-reset synchronizer
-starts in reset. Link resume simply waits for it, and the edge detector for
-event 4 starts high so that this does not count as a link reset.
+In reset the state is self-refresh with a switch to input 0 pending, every
+gate enable is 0, the link mode is off and ``panel_v_total`` is 0. In the
+first cycle after the reset the sequencer takes that switch as from
+self-refresh: source change, phase lock in the wide range, then link resume
+and normal at a locked phase, so the first frame shown is whole and in place.
+If input 0 has no source, the source time-out leaves the panel in
+self-refresh with the link off until a write to ``SWITCH``. ``link_in_reset``
+reads 1 for two cycles after a core reset, because the far-reset
+synchronizer starts in reset, and the edge detector for event 4 starts high
+so that this does not count as a link reset. The switch after reset raises
+the switch done and resume done events like any other switch.
 
 Neighbours
 ----------
@@ -289,7 +306,7 @@ source select model. On every cycle it checks that ``stream_enable`` and
 ``panel_v_total`` change only after a panel frame start, that
 ``link_mode_load`` pulses are at least eight cycles apart and follow every
 change and frame start within nine, and that the gates, ``wide_range`` and the
-link mode agree with the state. The cases are: training after reset, normal
+link mode agree with the state. The cases are: the switch to input 0 after reset, normal
 to self-refresh and back, a switch with lock, a source time-out (with its
 length of two to three panel frames), a switch request during a switch, a
 request held in self-refresh entry, a lock time-out (after exactly

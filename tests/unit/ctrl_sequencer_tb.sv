@@ -241,8 +241,7 @@ module ctrl_sequencer_tb;
     int         change_pending_since = -1;
     int         frame_pending_since = -1;
 
-    // The state reads normal in reset and for the first cycle after it,
-    // before the sequencer starts link training
+    // The rules below hold from the first link training on
     logic started = 1'b0;
 
     always @(posedge clk) begin
@@ -443,18 +442,19 @@ module ctrl_sequencer_tb;
         timing_set[1] = timing(2720, 2560, 1650, 1600);
         restarts = 0;
 
-        // After reset: link resume from self-refresh, then normal
+        // After reset: a switch to input 0 from self-refresh, then normal
         repeat (3) @(posedge clk);
-        check("state in reset", int'(state), int'(NORMAL));
+        check("state in reset", int'(state), int'(SELF_REFRESH));
         check("link mode in reset", int'(link_mode), 0);
         @(negedge clk);
         rst_n = 1'b1;
         earlier = event_count;
-        wait_state(LINK_RESUME, 2, "training after reset");
+        wait_state(SOURCE_CHANGE, 3, "switch to input 0 after reset");
+        wait_state(LINK_RESUME, 80 * PANEL_FRAME, "training after reset");
         wait_state(NORMAL, 3 * PANEL_FRAME, "after reset");
         repeat (2) @(posedge clk);
         check_resume_modes("after reset");
-        expect_events("after reset", earlier, 6'b10_0000);
+        expect_events("after reset", earlier, 6'b10_0001);
         check("stream after reset", int'(stream_enable), 1);
         check("trained", int'(status[11]), 1);
         check("panel_v_total from PANEL_V", int'(panel_v_total), 1646);

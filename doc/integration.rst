@@ -1,0 +1,316 @@
+==============================
+Kalij-Bridge integration notes
+==============================
+
+Kalij-Bridge is the digital core of the dual-input HDMI-to-eDP bridge. It is
+handed over as one hard block, ``kalij_bridge``, on sky130hd, with twelve
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside. It takes two HDMI 1.4
+streams as TMDS characters from two HDMI PHYs, and sends four eDP lanes of
+8b/10b symbols to an eDP PHY. A register port on the core clock (the
+sideband) controls it. The HDMI and eDP PHYs, the PLL, HDMI hot plug,
+DDC and EDID, and the eDP AUX channel are the chip's.
+
+What the block does is in the specification (Kalij-Bridge specification),
+and every port and register is in the interface document (Kalij-Bridge
+interface). These notes give what the chip must provide and what it gets.
+Figures marked *sign-off* are not measured yet and will be filled from the
+sign-off run.
+
+Outline and pins
+================
+
+The outline is a rectangle of about 1.4:1 that the flow sizes from the
+synthesized netlist. The current placement has a core of 3,428 x 2,451 um and
+a die of 3,449 x 2,472 um. The final outline is fixed at RTL freeze and
+measured in the sign-off run (*sign-off*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``hdmi0_ch{0,1,2}_data[39:0]``, ``rx0_clk``, ``rx0_rst_n``
+   * - south, west half
+     - ``hdmi1_ch{0,1,2}_data[39:0]``, ``rx1_clk``, ``rx1_rst_n``
+   * - south, centre
+     - ``core_clk``, ``core_rst_n``
+   * - east
+     - ``edp_lane{0,1,2,3}_data[39:0]``, ``edp_tx_enable``, ``link_clk``,
+       ``link_rst_n``
+   * - north
+     - sideband (``sb_*``), test (``scan_*``)
+   * - east and west
+     - power feed points on met5 (see Power)
+
+Signals use met1 to met4 only, so the chip may route over the block on met5
+between the supply straps.
+
+Clocks
+======
+
+The chip provides four clocks, which need no relation to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Source
+     - Setup uncertainty in the block
+   * - ``core_clk``
+     - 100 MHz
+     - chip PLL
+     - 0.3 ns
+   * - ``rx0_clk``, ``rx1_clk``
+     - up to 67.125 MHz (a quarter of the TMDS character rate)
+     - HDMI PHY 0 and 1
+     - 0.45 ns
+   * - ``link_clk``
+     - 67.5 MHz (a quarter of 270 Msymbols/s, HBR)
+     - eDP PHY
+     - 0.45 ns
+
+Jitter of the chip's clocks must stay within those uncertainties, and hold
+is timed with 50 ps. The SRAM read data leaves the macros after the falling
+edge of ``core_clk``, and its 5 ns budget to the next rising edge assumes a
+duty cycle of 50%, so the PLL's duty-cycle error comes out of that budget. In
+shift mode every clock runs at 25 MHz.
+
+An input whose PHY stops its receive clock (no source, or a cable pulled)
+leaves the input's ``source_present`` at its last value, because the time-out
+that clears it counts receive clocks. The chip should hold that input's reset
+while its PHY has no clock. The reset clears ``source_present``, and the
+sequencer then treats the input as absent.
+
+Resets
+======
+
+Each domain has its own active-low reset pin, ``core_rst_n``, ``rx0_rst_n``,
+``rx1_rst_n`` and ``link_rst_n``. A pin asserts its domain asynchronously, and
+the block releases it through a two-flop synchronizer on the domain's clock,
+so that clock must run for the release. A reset pin must stay low for at
+least four cycles of the slowest running clock, about 60 ns with every clock
+at speed.
+
+The resets need no order. At power-up the chip should hold all four low until
+their clocks are stable. After that, any one of them may be asserted alone at
+any time, for example a receive reset when a source is unplugged or a link
+reset when the eDP PHY is restarted. The specification (Crossings and resets)
+says what each one does to the traffic in flight.
+
+After ``core_rst_n`` is released, the block switches to input 0 as it
+would from self-refresh: it locks the panel timing to the source in the wide
+range, trains the link and starts video at a panel frame start, so the first
+frame shown is whole. The panel must therefore be powered and set up over
+AUX before the link training starts. With no source on input 0, the link
+stays off until software writes ``SWITCH``. Software can train the link again
+later by setting ``CONTROL`` bit 0 to 1 and back to 0, which takes the panel
+through self-refresh and link resume, or by a link reset.
+
+eDP link
+========
+
+The block has no AUX channel. It sends TPS1 and then TPS2 for the times in
+``LINK_TRAIN`` (10 us each at reset), with no feedback from the panel, and
+then the idle pattern and video. The chip must set the panel up over its own
+AUX channel before that (four lanes, HBR, self-refresh enabled), and the
+panel must accept training without an AUX handshake. ``edp_tx_enable`` is 1
+while the main link is on, and the PHY can use it to power the lanes down.
+
+Port timing
+===========
+
+Every port budget counts from the mean clock arrival at the port registers of
+its domain, not from the clock pin. The port registers sit beside their pins,
+and the clock reaches them one insertion delay after the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget against the clock at the port registers
+   * - ``hdmi0_*``, ``hdmi1_*``
+     - ``rx0_clk``, ``rx1_clk``
+     - data may change from 0 ns after the edge and must be valid 6.7 ns
+       after it, until the next edge
+   * - ``edp_*``
+     - ``link_clk``
+     - 5.9 ns of setup and 0 ns of hold left for the PHY
+   * - ``sb_valid``, ``sb_write``, ``sb_addr``, ``sb_wdata``
+     - ``core_clk``
+     - 5.0 ns input delay, 0 ns hold
+   * - ``sb_ready``, ``sb_rvalid``, ``sb_rdata``, ``sb_irq``
+     - ``core_clk``
+     - 5.0 ns output delay, 0 ns hold
+
+Seen from the pins, each window moves later by the insertion delay of its
+clock.
+
+* The HDMI PHY must present data relative to the receive clock as it arrives
+  at the port registers, so its data must not change before about one
+  insertion delay after its clock edge at the pin. A PHY that changes data at
+  its clock edge breaks hold at the input registers by up to that delay, and
+  the block's sign-off timing does not show it, because it times from the
+  mean arrival. This is an open item for the chip, which must delay the data
+  or the PHY's launch by the insertion delay below.
+* An eDP PHY that samples the lanes at its own clock edge at the pin has
+  5.9 ns less one insertion delay of setup, and gains that delay as hold.
+* The chip's sideband logic must see ``core_clk`` at about the block's mean
+  arrival, so the chip's clock tree is balanced against the block's
+  insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay limit at ss
+     - Measured mean arrival at the port registers
+   * - ``core_clk``
+     - 4.0 ns
+     - *sign-off*
+   * - ``rx0_clk``, ``rx1_clk``
+     - 3.5 ns
+     - *sign-off*
+   * - ``link_clk``
+     - 3.5 ns
+     - *sign-off*
+
+The block is timed with every input driven by a ``sky130_fd_sc_hd__buf_4``
+and every output loading 20 fF, so the chip's drivers and loads must be no
+weaker and no heavier. Both constraint files source the sign-off
+installation's ``sdc.tcl`` for the mean arrival. At chip level the budgets
+become pin budgets by the insertion delays above.
+
+PHY data formats
+================
+
+Each HDMI PHY delivers whole, word-aligned 10-bit characters, four per
+channel per receive clock, with the first character in bits [9:0] and bit 0
+of a character first on the wire. Character alignment is the PHY's job. The
+block deskews the three channels by up to seven characters.
+
+The eDP PHY gets four 10-bit symbols per lane per link clock, symbol 0 (sent
+first) in bits [9:0] and bit 0 of a symbol first on the wire. The lanes are 0
+while the link is off and in reset.
+
+Configuration identifier
+========================
+
+Configuration writes can arrive in vendor-specific InfoFrames on either HDMI
+input. They are recognized by the identifier 0x42, 0x4A, 0x4B in PB1 to PB3
+(as an OUI sent least significant byte first, 0x4B4A42). This is the
+project's own value and not a registered IEEE OUI. The chip team must replace
+it with an OUI that it owns before the chip is released. The value is compared
+in one place, the ``is_config`` term of ``packet_receiver``. The reference
+model (``CONFIG_IDENTIFIER`` in ``model/packets.py``) and the testbenches that
+build packets (``tb/tb_pkg.sv``, ``tests/unit/hdmi_rx_tb.sv``) must change
+with it.
+
+Power
+=====
+
+The block has one supply pair, ``VPWR`` and ``VGND``, which are also the
+macros' ``vccd1`` and ``vssd1``. Straps run on met4 (vertical) and met5
+(horizontal, 1.6 um wide, one ``VPWR`` and one ``VGND`` in every 27.2 um). The
+met5 straps reach the east and west edges, and their ends are the feed points,
+about 90 of each net on each edge at the current outline. The chip must
+connect every one of them.
+
+The block's static IR drop is held to 3% of the supply on each rail, measured
+from the feed points with 5 mW in every macro, in functional mode at the slow
+corner. The drops of the levels add, so the chip's own drop from its pads to
+the feed points comes on top of this and must be budgeted by the chip team.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+   * - static drop on ``VPWR`` from the feed points
+     - 3% of the supply
+     - *sign-off*
+   * - static drop on ``VGND`` from the feed points
+     - 3% of the supply
+     - *sign-off*
+   * - power at full load (2560x1600 workload)
+     -
+     - *sign-off*
+   * - standard-cell power in self-refresh with one input live
+     - 15% of full load
+     - *sign-off*
+
+Scan
+====
+
+Every flop is a scan flop on one of sixteen chains. A chain stays in one clock
+domain, so each shifts on its own clock and needs no lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``rx0_clk``
+     - *sign-off*
+   * - ``scan_in[3:2]``, ``scan_out[3:2]``
+     - ``rx1_clk``
+     - *sign-off*
+   * - ``scan_in[5:4]``, ``scan_out[5:4]``
+     - ``link_clk``
+     - *sign-off*
+   * - ``scan_in[15:6]``, ``scan_out[15:6]``
+     - ``core_clk``
+     - *sign-off*
+
+In shift mode ``scan_mode`` and ``scan_en`` are 1, all four clocks run at 25
+MHz, and the four reset pins are held high. The reset synchronizers then pass
+their pins straight through and every clock gate is open. A chain port has a
+quarter of the 40 ns period, 10 ns, on the chip's side, against its chain's
+clock at the port registers. Only shift is signed off. Capture mode is not,
+so the chip's test plan must time capture itself.
+
+In functional mode ``scan_mode``, ``scan_en`` and every ``scan_in`` must be
+held at 0, as the functional constraints assume. ``scan_out`` is not timed in
+functional mode.
+
+Hand-off views
+==============
+
+The flow builds the views from the routed database. It reaches placement
+today, so only the constraints exist yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - State
+   * - GDS
+     - the block with the SRAM macros merged
+     - *sign-off*
+   * - LEF
+     - outline, signal pins, obstructions on met1 to met4, met5 power pins
+       on the east and west edges
+     - *sign-off*
+   * - Liberty
+     - timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+     - *sign-off*
+   * - netlist
+     - Verilog gate netlist with the scan chains stitched
+     - *sign-off*
+   * - SPEF
+     - parasitics at the max, nominal and min RC corners
+     - *sign-off*
+   * - SDC
+     - ``constraints/func.sdc`` (functional) and ``constraints/shift.sdc``
+       (scan shift)
+     - in the repository
+   * - clock offsets table
+     - every scheduled clock offset with its register group, the setup slack
+       it buys at ss and the hold it costs at ff
+     - *sign-off*

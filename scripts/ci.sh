@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Runs every check of a landing in turn and prints one closing line of
+# passes and failures. A step that can't run counts as failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+logs=$build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL $name ($((SECONDS - start)) s)"
+        tail -40 "$logs/$name.log"
+    fi
+}
+
+# A sign-off run exits 0 on PASS, OPEN and PARTIAL, and 1 or 2 otherwise
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/kalij_bridge.toml "$@" --out "$out"
+}
+
+step model make model-test
+step vectors python3 model/make_vectors.py --check
+step function signoff_step "$build/signoff/ci-function" --only lock,design,bench${CI_MUTANTS:+,mutants}
+step flow make flow
+step floorplan make check-floorplan
+step early make early
+step flow-report python3 scripts/check_flow_report.py --build "$build"
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
