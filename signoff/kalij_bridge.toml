@@ -52,6 +52,43 @@ output_ns = [0.0, 10.0]
 name = ["*u_macro/addr0[*]", "*u_macro/addr1[*]", "*u_macro/wmask0[*]"]
 reason = "the SRAM's 0.04 ns slew limit on address and mask pins is met by no cell of the kit; these pins are held to the constraints' 0.75 ns instead"
 
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx0_rst_n", "rx1_rst_n", "link_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_rx0_reset.stage1", "u_rx0_reset.stage2", "u_rx1_reset.stage1", "u_rx1_reset.stage2", "u_link_reset.stage1", "u_link_reset.stage2"]
+reason = "each reset pin asserts its own domain asynchronously and is released through that domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2", "u_link_reset.stage2", "u_rx0_reset.stage2", "u_rx1_reset.stage2"]
+reason = "a domain's synchronized reset enters every other domain that shares a crossing with it through a two-flop far-reset synchronizer, used there as a synchronous clear"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fifo.u_fifo.rd_gray", "u_link_fifo.u_fifo.wr_gray", "u_rx0_fifo.u_fifo.rd_gray", "u_rx0_fifo.u_fifo.wr_gray", "u_rx1_fifo.u_fifo.rd_gray", "u_rx1_fifo.u_fifo.wr_gray", "u_rx0_cfg_fifo.rd_gray", "u_rx0_cfg_fifo.wr_gray", "u_rx1_cfg_fifo.rd_gray", "u_rx1_cfg_fifo.wr_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per push or pop, into three-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mode_sync.u_event.src_toggle", "u_msa_sync.u_event.src_toggle", "u_rx0_timing_sync.u_event.src_toggle", "u_rx1_timing_sync.u_event.src_toggle", "u_rx0_error_sync.src_toggle", "u_rx1_error_sync.src_toggle", "u_rx0_frame_sync.src_toggle", "u_rx1_frame_sync.src_toggle", "u_rx0_overflow_sync.src_toggle", "u_rx1_overflow_sync.src_toggle", "u_sdp_sync.src_toggle"]
+reason = "event toggles into three-flop synchronizers with an edge detector"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx0.u_timing.measured", "u_rx1.u_timing.measured", "u_sequencer.rx_pixel_enable"]
+reason = "levels that change at most once per frame or per state change: source present into the core, and each receive pixel-path enable into its receive clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx0_timing_sync.src_held", "u_rx1_timing_sync.src_held", "u_msa_sync.src_held", "u_mode_sync.src_held"]
+reason = "held buses, loaded with the source toggle and copied at the destination only on the synchronized event, three or more cycles after they settled"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.u_fifo.storage", "u_rx0_fifo.u_fifo.storage", "u_rx1_fifo.u_fifo.storage", "u_rx0_cfg_fifo.storage", "u_rx1_cfg_fifo.storage"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
