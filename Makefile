@@ -4,6 +4,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 include model/model.mk
 
 .PHONY: ci
