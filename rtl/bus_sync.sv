@@ -15,6 +15,7 @@ module bus_sync #(
 
     logic [WIDTH-1:0] src_held;
     logic             dst_event;
+    logic             dst_far_in_reset;
 
     always_ff @(posedge src_clk or negedge src_rst_n) begin
         if (!src_rst_n) begin
@@ -33,10 +34,22 @@ module bus_sync #(
         .dst_pulse(dst_event)
     );
 
+    // A reset of the source side returns the copy to its reset value, so a
+    // mode or setting never outlives the logic that chose it
+    far_reset_sync u_dst_far (
+        .clk         (dst_clk),
+        .rst_n       (dst_rst_n),
+        .far_rst_n   (src_rst_n),
+        .far_in_reset(dst_far_in_reset)
+    );
+
     // The held bus has been stable for at least three destination cycles
     // when the event arrives, because the source loads it with the toggle.
     always_ff @(posedge dst_clk or negedge dst_rst_n) begin
         if (!dst_rst_n) begin
+            dst_data <= '0;
+            dst_update <= 1'b0;
+        end else if (dst_far_in_reset) begin
             dst_data <= '0;
             dst_update <= 1'b0;
         end else begin
