@@ -24,10 +24,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Every cell keeps the top's instance name of its unit as the first part of
+# its name (u_tx.*), so that placement can guide each unit to its strip. The
+# units are still optimised across their borders and written flat.
+set_keep_hierarchy -all -across
+
 read_sdc -read_dir $env(SIGNOFF_SDC_DIR) $env(SDC_FILE)
 
 synthesize
-write_netlist $env(SYNTH_NETLIST)
+write_netlist -flat -paths $env(SYNTH_NETLIST)
 
 # Reports
 write_cell_counts -netlist $env(SYNTH_NETLIST) -top $design -macro_lib $env(SRAM_LIB) $env(REPORTS)/synth_counts.txt
