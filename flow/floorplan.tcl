@@ -203,6 +203,49 @@ foreach box $channel_boxes {
     $blockage setMaxDensity $channel_density
 }
 
+# Unit regions
+# Global placement spreads the transmitter over the east strip and the
+# south-east corner, and the configuration registers, which feed every unit,
+# over the west strip. Both are held to their part of a strip while it runs.
+# The receivers and the pixel pipe settle beside their pins and the array
+# without help, and holding them to strips as well gave longer wires than no
+# regions at all. Placement removes the regions before legalization, so
+# tree, repair and hold buffers are never kept out of them.
+set core_bottom $margin_y
+set core_right [expr {$core_left + $core_width}]
+set east_left [expr {$array_end + $row_end}]
+set unit_regions [list \
+    control [list $core_left [expr {$core_bottom + 0.70 * $core_height}] $array_left $core_top] \
+        {u_sideband u_config u_sequencer u_lock u_compare0 u_compare1} \
+    transmit [list $east_left [expr {$core_bottom + 0.20 * $core_height}] $core_right [expr {$core_bottom + 0.70 * $core_height}]] \
+        {u_tx u_link_fifo u_msa_sync u_mode_sync u_sdp_sync}]
+
+set unit_of {}
+foreach {region box units} $unit_regions {
+    foreach unit $units {
+        dict set unit_of $unit $region
+    }
+}
+set groups {}
+foreach {region box units} $unit_regions {
+    set fence [odb::dbRegion_create $block $region]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    odb::dbBox_create $fence $x1 $y1 $x2 $y2
+    dict set groups $region [odb::dbGroup_create $fence $region]
+}
+set grouped [dict create]
+foreach inst [$block getInsts] {
+    set unit [lindex [split [$inst getName] "."] 0]
+    if {[dict exists $unit_of $unit]} {
+        set region [dict get $unit_of $unit]
+        [dict get $groups $region] addInst $inst
+        dict incr grouped $region
+    }
+}
+dict for {region count} $grouped {
+    puts "Floorplan: $count cells in region $region"
+}
+
 # Pins
 source $::env(FLOW_DIR)/pins.tcl
 

@@ -25,6 +25,48 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# The unit regions go too, since buffers of no unit must be free to stand
+# in them from legalization on.
+foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+# SRAM capture registers
+# Global placement pulls the registers that capture each macro's read data
+# toward their readers at the bank select, up to millimetres from the macro.
+# The read has only half a cycle, so each one goes back beside its data pin,
+# just outside the macro's read face.
+set capture_gap [expr {round(8.0 * [ord::microns_to_dbu 1])}]
+set moved 0
+foreach sram [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
+    set macro [sta::sta_to_db_inst $sram]
+    set box [$macro getBBox]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach data_pin [get_pins [get_full_name $sram]/dout1*] {
+        lassign [[sta::sta_to_db_pin $data_pin] getAvgXY] found pin_x pin_y
+        if {!$found} {
+            error "place: no shape for [get_full_name $data_pin]"
+        }
+        foreach end [get_fanout -from $data_pin -endpoints_only] {
+            set flop [sta::sta_to_db_inst [get_cells -of_objects $end]]
+            if {$pin_y > $middle_y} {
+                set y [expr {[$box yMax] + $capture_gap}]
+            } else {
+                set y [expr {[$box yMin] - $capture_gap - [[$flop getMaster] getHeight]}]
+            }
+            $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $y
+            incr moved
+        }
+    }
+}
+puts "Place: $moved capture registers moved beside their SRAM read data pins"
+
 # Scan chains
 source $::env(FLOW_DIR)/scan_stitch.tcl
 

@@ -30,7 +30,7 @@ PIN_SIDES = [
 
 # Cells that pass a clock or a scan bit from one pin to another
 THROUGH = {"clkbuf": ("A", "X"), "buf": ("A", "X"), "bufbuf": ("A", "X"), "dlygate": ("A", "X"),
-           "dlymetal": ("A", "X"), "clkdlybuf": ("A", "X"), "clkinv": ("A", "Y"), "inv": ("A", "Y"),
+           "dlymetal": ("A", "X"), "clkdlybuf": ("A", "X"), "clkinv": ("A", "Y"), "clkinvlp": ("A", "Y"), "inv": ("A", "Y"),
            "bufinv": ("A", "Y"), "dlclkp": ("CLK", "GCLK"), "sdlclkp": ("CLK", "GCLK")}
 
 

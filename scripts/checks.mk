@@ -4,8 +4,8 @@
 include tools/checks.mk
 
 CHECKS = $(RESULTS)/checks
-CHECK_NETLIST ?= $(PLACE_DEF:.def=.v)
-CHECK_DB ?= $(PLACE_DB)
+CHECK_NETLIST ?= $(FINAL)/$(DESIGN).v
+CHECK_DB ?= $(FINAL_DEF)
 SCAN_REPORT ?= $(RESULTS)/logs/3_place.log
 
 CLOCK_PORTS := $(shell python3 -c 'import json; print(*(clock["port"] for clock in json.load(open("design.json"))["clocks"]))')

@@ -39,8 +39,11 @@ step vectors python3 model/make_vectors.py --check
 step function signoff_step "$build/signoff/ci-function" --only lock,design,bench${CI_MUTANTS:+,mutants}
 step flow make flow
 step floorplan make check-floorplan
+step layout make check-layout
 step early make early
-step flow-report python3 scripts/check_flow_report.py --build "$build"
+step equivalence make equiv
+step xcheck make xcheck
+step scan-shift make scan-shift
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

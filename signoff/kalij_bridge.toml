@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/kalij_bridge/synth/kalij_bridge.v"
-def = "build/kalij_bridge/place/kalij_bridge.def"
+def = "build/kalij_bridge/final/kalij_bridge.def"
+gds = "build/kalij_bridge/final/kalij_bridge.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,95 @@
+# Clock trees, and setup and hold repair at both corners
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(PLACE_DB)
+
+set ::clock_tree_built 0
+set ::scan_pins_free 1
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+
+# Trees
+# Each clock gets one tree from its pin, with its root gates among the first
+# sinks. The builder moves each gate to the middle of the sinks behind it and
+# balances that branch against the ungated one. Skew is bounded to half the
+# limit among unscheduled flops, which leaves the rest to routing and repair
+# and keeps the builder from spending skew on timing. Leaf clusters of 30
+# sinks, against the builder's own choice, take a level out of the core
+# tree, whose insertion delay is otherwise over its limit once extracted.
+clock_tree_synthesis -max_skew 0.3 -sink_clustering_size 30
+
+# Root-gate enable flops
+# The tree builder moves each root gate to the middle of its own sinks. Its
+# enable flop follows it and moves onto the gate's own clock net, so it
+# launches with the gate and the enable has the whole cycle to the gate's
+# latch. These are the planned early offsets.
+foreach gate [get_cells -filter "ref_name =~ *__sdlclkp_*" *] {
+    set gate_name [get_full_name $gate]
+    set unit [lindex [split $gate_name "."] 0]
+    set gate_inst [sta::sta_to_db_inst $gate]
+    set gate_clock [[$gate_inst findITerm CLK] getNet]
+    lassign [$gate_inst getLocation] gate_x gate_y
+    foreach flop [get_cells $unit.enable_q*] {
+        set flop_inst [sta::sta_to_db_inst $flop]
+        $flop_inst setLocation [expr {$gate_x - [[$flop_inst getMaster] getWidth]}] $gate_y
+        set clock_pin [$flop_inst findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $gate_clock
+        puts "Clock: [get_full_name $flop] clocked from [$gate_clock getName], the clock of $gate_name"
+    }
+}
+detailed_placement
+
+# SRAM read clocks
+# Read data leaves the macro after the falling edge and turns unknown soon
+# after the next rising edge, which Liberty does not state. A capture
+# register clocked after the macro would take that unknown value although
+# static timing passes it, so every read clock gets a buffer that makes it
+# later than its capture registers.
+foreach sram [get_cells -filter "ref_name == sky130_sram_2kbyte_1rw1r_32x512_8" *] {
+    set read_clock [get_pins [get_full_name $sram]/clk1]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s15_1 -load_pins $read_clock \
+        -buffer_name read_clock_delay -net_name read_clock_delayed
+}
+
+# Port budgets now follow the mean arrival of the built trees.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Slew and load repair, for the enable nets that now start at the gates
+repair_design
+
+# Setup repair
+repair_timing -setup -setup_margin 0.05
+
+# Hold repair
+# The cells that hold repair adds are listed for the hold-buffer budget.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.1
+set hold_list [open $::env(HOLD_BUFFERS) w]
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        puts $hold_list "[$inst getName] [[$inst getMaster] getName]"
+    }
+}
+close $hold_list
+
+# Legalization
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+source $::env(FLOW_DIR)/report.tcl
+
+write_db $::env(CTS_DB)
+write_def $::env(CTS_DEF)
