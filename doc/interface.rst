@@ -411,7 +411,8 @@ returns the active value.
    * - 0x003
      - STATUS
      - RO
-     - [2:0] sequencer state, [3] input being shown, [4] locked, [5] input
+     - [2:0] sequencer state, [3] input shown (the input whose pixels the link sent last, so after a
+       failed switch still the earlier input), [4] locked, [5] input
        0 present, [6] input 1 present, [7] link streaming video (link mode
        4 or 5), [8] source
        time-out, [9] lock time-out, [10] unsupported source, [11] link
@@ -587,7 +588,9 @@ holds a whole packet.
 
 A commit (a sideband write of 1 to ``COMMIT`` bit 0, or the last write of a
 valid packet) marks that writer's pending changes for the next vertical-blank
-start. A commit with no changes is ignored. From the vertical-blank start a
+start. While the link sends no video (link off, training or idle), nothing on
+the panel can tear, so the copy starts in the cycle after the commit instead.
+A commit with no changes is ignored. From the vertical-blank start a
 copy of 27 cycles applies the committed writers' changes to the active set, at
 most one register a cycle, in commit order, so a later commit overwrites an
 earlier one. A read answered during those cycles may return the old or the new

@@ -223,10 +223,18 @@ module config_regs (
     logic       input1_after_sideband;
     logic       input1_after_input0;
 
+    // While the link sends no video nothing on the panel can tear, so a
+    // commit is copied at once instead of at the next vertical blank
+    logic streaming;
+    logic copy_start;
+
+    assign streaming = seq_status[7];
+    assign copy_start = vblank_start || !streaming;
+
     config_copy_sequence u_copy (
         .clk                  (clk),
         .rst_n                (rst_n),
-        .start                (vblank_start),
+        .start                (copy_start),
         .committed            (committed),
         .input0_after_sideband(input0_after_sideband),
         .input1_after_sideband(input1_after_sideband),
@@ -442,11 +450,9 @@ module config_regs (
     // FIFO errors count only while the link streams video. Outside it the
     // reader and writer run apart on purpose (phase lock, self-refresh),
     // and a pulse on a branch that has just stopped stays high.
-    logic       streaming;
     logic [1:0] stream_fifo_errors;
     logic [1:0] stream_pixel_overflow;
 
-    assign streaming = seq_status[7];
     assign stream_fifo_errors = streaming ? fifo_errors : 2'b00;
     assign stream_pixel_overflow = streaming ? pixel_overflow : 2'b00;
 

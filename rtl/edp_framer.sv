@@ -139,6 +139,7 @@ module edp_framer (
     logic                 run_start;
     logic                 mode_start;
     logic                 keep_buffer;
+    logic [5:0]           idle_full_count;
     video_state_t         state_now;
     logic                 blanking;
     logic [7:0]           vbid;
@@ -284,6 +285,14 @@ module edp_framer (
             end
 
             CLASS_IDLE: begin
+                // The stream may run for several frames before video starts.
+                // A buffer that stays full in idle for longer than the video
+                // mode takes to follow its frame start holds a frame that has
+                // gone, so it is emptied and waits for the next sof, and the
+                // link FIFO stops backing up into the panel.
+                if (idle_full_count == 6'd40) begin
+                    buffer_clear = 1'b1;
+                end
                 store_enable = !buffer_clear;
                 if (mode_start || idle_count == 11'd0) begin
                     blanking = 1'b1;
@@ -485,6 +494,7 @@ module edp_framer (
             sdp_due <= 1'b0;
             sdp_done <= 1'b0;
             idle_count <= 11'd0;
+            idle_full_count <= 6'd0;
             pattern_phase <= 3'd0;
             bs_count <= 9'd0;
             accepting <= 1'b0;
@@ -505,6 +515,11 @@ module edp_framer (
             sdp_due <= sdp_due_next;
             sdp_done <= (link_mode == 3'd5) && (sdp_done || sdp_scheduled);
             idle_count <= idle_count_next;
+            if ((class_now == CLASS_IDLE) && (held_words == 5'd21) && (idle_full_count != 6'd40)) begin
+                idle_full_count <= idle_full_count + 6'd1;
+            end else if (held_words != 5'd21) begin
+                idle_full_count <= 6'd0;
+            end
             pattern_phase <= pattern_phase_next;
             bs_count <= bs_count_next;
             accepting <= !buffer_clear && (accepting || sof_stored);

@@ -457,6 +457,7 @@ module kalij_bridge #(
     logic [15:0]  seq_status;
     logic [5:0]   seq_events;
     logic         active_input;
+    logic         shown_input;
     logic [1:0]   fifo_errors;
     logic [23:0]  phase_error_selected;
     logic [31:0]  line_length;
@@ -483,7 +484,7 @@ module kalij_bridge #(
         .seq_state        (seq_state),
         .seq_status       (seq_status),
         .seq_events       (seq_events),
-        .active_input     (active_input),
+        .active_input     (shown_input),
         .source_present   (source_present),
         .source_in_reset  (source_in_reset),
         .packet_error     (source_packet_error),
@@ -821,6 +822,7 @@ module kalij_bridge #(
         .panel_v_total     (panel_v_total),
         .link_mode         (link_mode),
         .link_mode_load    (link_mode_load),
+        .shown_input       (shown_input),
         .state             (seq_state),
         .status            (seq_status),
         .events            (seq_events)

@@ -47,6 +47,7 @@ module psr_sequencer (
     output logic [11:0] panel_v_total,
     output logic [2:0]  link_mode,
     output logic        link_mode_load,
+    output logic        shown_input,
 
     // Status
     output logic [2:0]  state,
@@ -401,7 +402,8 @@ module psr_sequencer (
         end else if (load_v_total) begin
             panel_v_total_next = target_v_total;
             from_source_next = 1'b1;
-        end else if ((starting || panel_frame_start) && !from_source) begin
+        end else if ((starting || panel_frame_start || !link_mode[2]) && !from_source) begin
+            // Without video on the link a new frame length applies at once
             panel_v_total_next = v_total_config;
         end
     end
@@ -488,6 +490,16 @@ module psr_sequencer (
                           || (state_next == PHASE_LOCK);
             lock_restart <= enter_source_change || fail;
             link_mode <= link_mode_next;
+        end
+    end
+
+    // The input on the panel: the one the link streamed last, so a failed
+    // switch leaves it at the input whose frame the panel still refreshes
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            shown_input <= 1'b0;
+        end else if (link_mode_next[2]) begin
+            shown_input <= select_next;
         end
     end
 

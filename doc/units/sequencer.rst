@@ -141,10 +141,17 @@ Timing of the outputs
 
 ``stream_enable`` changes only at the edge that ends a ``panel_frame_start``
 cycle, so panel timing, which reads one cycle after its frame start, counts
-it for that frame. ``panel_v_total`` also changes only at that edge, so the
-line counter is at line 0 when the frame length changes. From reset until
-the first switch loads a measured value, ``panel_v_total`` follows ``PANEL_V``
-at every panel frame start (and in the first cycle after reset).
+it for that frame. While the link sends video, ``panel_v_total`` also changes only at that
+edge, so the line counter is at line 0 when the frame length changes. Until
+a switch loads a measured value, ``panel_v_total`` follows ``PANEL_V`` at
+every panel frame start, and at once while the link sends no video; panel
+timing wraps any line at or past the new last line, so a shorter frame takes
+effect within a line.
+
+``shown_input`` is the input whose pixels the link sent last. It follows
+``select_input`` while the link mode is video and holds otherwise, so after
+a failed switch it still names the input whose frame the panel refreshes.
+``STATUS`` bit 3 reads it.
 
 ``link_mode_load`` pulses at every change of ``link_mode`` and at every panel
 frame start, so a link that comes out of reset gets the mode back within a
