@@ -96,6 +96,10 @@
   "bench": {
     "top": "kalij_bridge_tb",
     "files": [
+      "tb/tb_pkg.sv",
+      "tb/hdmi_source.sv",
+      "tb/edp_sink.sv",
+      "tb/sideband_host.sv",
       "tb/kalij_bridge_tb.sv"
     ],
     "inc": [],
@@ -105,7 +109,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=switch",
+      "+test=reset_rx",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=switch_fail",
+      "+test=formats",
+      "+test=packets",
+      "+test=matrix_commit",
+      "+test=fifo_link",
+      "+test=phase_range",
+      "+test=requests"
     ]
   },
   "spec": "doc/spec.rst",
