@@ -60,7 +60,8 @@ module packet_receiver (
     logic [7:0]  checksum_next;
     logic [7:0]  header_sum;
     logic        format_bad;
-    logic [7:0]  payload [1:22];
+    // Indexed by payload byte number; PB0 is the checksum and is not kept
+    logic [7:0]  payload [23];
 
     logic        header_ok;
     logic        sub_ok;
@@ -212,7 +213,11 @@ module packet_receiver (
             format_bad <= ((taken_index == 3'd0) ? 1'b0 : format_bad) | ~taken_ok;
 
             if (taken_index < 3'd6) begin
-                header[4*taken_index +: 4] <= taken_header;
+                for (int nibble = 0; nibble < 6; nibble++) begin
+                    if (taken_index == 3'(nibble)) begin
+                        header[4*nibble +: 4] <= taken_header;
+                    end
+                end
                 header_bch <= header_bch_next;
             end
             if (taken_index == 3'd6) begin
