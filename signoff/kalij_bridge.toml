@@ -95,3 +95,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# The kit's SRAM model gives read data a delay after the falling edge and
+# drives it unknown after the next rising edge; read without its delays, the
+# capture register races that edge
+[[mutants.keep]]
+module = "sram_512x32"
+reason = "wraps the kit's SRAM model, whose read timing needs its delays"
