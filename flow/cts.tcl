@@ -24,18 +24,25 @@ clock_tree_synthesis -max_skew 0.3 -sink_clustering_size 30
 
 # Root-gate enable flops
 # The tree builder moves each root gate to the middle of its own sinks. Its
-# enable flop follows it and moves onto the gate's own clock net, so it
-# launches with the gate and the enable has the whole cycle to the gate's
-# latch. These are the planned early offsets.
+# enable flop moves onto the gate's own clock net, so it launches with the
+# gate and the enable has the whole cycle to the gate's latch. These are the
+# planned early offsets. The flop stands beside the net's driver rather than
+# the gate: at the gate's end of the net the clock-pin slew read 158 ps at
+# the typical corner against 150.
 foreach gate [get_cells -filter "ref_name =~ *__sdlclkp_*" *] {
     set gate_name [get_full_name $gate]
     set unit [lindex [split $gate_name "."] 0]
     set gate_inst [sta::sta_to_db_inst $gate]
     set gate_clock [[$gate_inst findITerm CLK] getNet]
-    lassign [$gate_inst getLocation] gate_x gate_y
+    lassign [$gate_inst getLocation] site_x site_y
+    foreach iterm [$gate_clock getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] site_x site_y
+        }
+    }
     foreach flop [get_cells $unit.enable_q*] {
         set flop_inst [sta::sta_to_db_inst $flop]
-        $flop_inst setLocation [expr {$gate_x - [[$flop_inst getMaster] getWidth]}] $gate_y
+        $flop_inst setLocation [expr {$site_x - [[$flop_inst getMaster] getWidth]}] $site_y
         set clock_pin [$flop_inst findITerm CLK]
         $clock_pin disconnect
         $clock_pin connect $gate_clock
