@@ -26,3 +26,18 @@ define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells $sram_master
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen
+
+# Feed points
+# The chip feeds the block at the east and west ends of the met5 straps
+# only. Pin shapes that run the whole length of a strap would let the drop
+# analysis feed it everywhere, so only the end shapes stay.
+foreach net_name {VPWR VGND} {
+    set bterm [[ord::get_db_block] findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getDX] > [$box getDY] * 4} {
+                odb::dbBox_destroy $box
+            }
+        }
+    }
+}

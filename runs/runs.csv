@@ -1,9 +1,10 @@
-run,stage,pixels_per_cycle,synth_cells,logic_cells,registers,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,utilization_pct
-synth_ppc4,synth,4,62087,57122,20347,,,,,,4261334,
-synth_ppc2,synth,2,53899,49796,19036,,,,,,4166215,
-place_ppc4,place,4,62087,57122,20347,0.558,0.000,0.273,,,4615156,54.9
-place_regions_ppc4,place,4,62337,57211,20355,1.406,0.000,0.281,,,4596281,54.7
-cts_ppc4,cts,4,62337,57211,20355,0.706,0.000,0.099,,,4609065,54.8
-first_route_ppc4,final,4,62337,57211,20355,0.502,0.000,0.071,0,0,4615868,55.0
-route_ppc4,route,4,62337,57211,20355,0.878,0.000,0.101,0,0,4622932,55.0
-final_ppc4,final,4,62337,57211,20355,0.721,0.000,0.086,0,0,4622932,55.0
+run,commit,stage,pixels_per_cycle,synth_cells,logic_cells,registers,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2,utilization_pct
+synth_ppc4,78066ea,synth,4,62087,57122,20347,,,,,,4261334,
+synth_ppc2,78066ea,synth,2,53899,49796,19036,,,,,,4166215,
+place_ppc4,78066ea,place,4,62087,57122,20347,0.558,0.000,0.273,,,4615156,54.9
+place_regions_ppc4,before 1ce3ab1,place,4,62337,57211,20355,1.406,0.000,0.281,,,4596281,54.7
+cts_ppc4,before 1ce3ab1,cts,4,62337,57211,20355,0.706,0.000,0.099,,,4609065,54.8
+first_route_ppc4,before 1ce3ab1,final,4,62337,57211,20355,0.502,0.000,0.071,0,0,4615868,55.0
+route_ppc4,before 1ce3ab1,route,4,62337,57211,20355,0.878,0.000,0.101,0,0,4622932,55.0
+final_ppc4,1ce3ab1,final,4,62337,57211,20355,0.721,0.000,0.086,0,0,4622932,55.0
+signoff_layout1,1ce3ab1,signoff,4,62337,61534,20355,1.001,0.000,0.077,0,0,4542084,55.0

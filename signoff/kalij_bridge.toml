@@ -2,10 +2,13 @@ include = "signoff/kalij_bridge.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/kalij_bridge/synth/kalij_bridge.v"
-def = "build/kalij_bridge/final/kalij_bridge.def"
-gds = "build/kalij_bridge/final/kalij_bridge.gds"
+synth = "$build/kalij_bridge/synth/kalij_bridge.v"
+def = "$build/kalij_bridge/final/kalij_bridge.def"
+gds = "$build/kalij_bridge/final/kalij_bridge.gds"
 
 [[mode]]
 name = "func"

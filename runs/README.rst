@@ -1,0 +1,29 @@
+====
+Runs
+====
+
+``runs.csv`` is the table of layout and sign-off runs: the commit that was
+built (``before X`` for a working tree that led to commit X), the stage the
+run reached, setup WNS and TNS at the slow corner, hold WNS at the fast corner,
+global-route overflow, router DRC markers, area and utilization. Area is the
+flow's placed area (cells and macros) for flow runs and the sign-off
+command's cell plus macro area for sign-off runs. Each run that decided
+something has a short record beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What it decided
+   * - ``placement_channels.rst``
+     - density limits keep logic out of the SRAM channels
+   * - ``unit_regions.rst``
+     - only the transmitter and control groups are guided to their strips
+   * - ``clock_trees.rst``
+     - leaf clusters, enable flops and SRAM read-clock delays
+   * - ``routing.rst``
+     - layer adjustments, antenna repair and the first clean route
+   * - ``clock_offsets.rst``
+     - the offsets table
+   * - ``signoff_layout1.rst``
+     - the first whole-layout sign-off run and what it found
