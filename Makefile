@@ -5,6 +5,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/power.mk
 include model/model.mk
 
 .PHONY: ci
