@@ -1,0 +1,141 @@
+==========
+Idle power
+==========
+
+The idle target compares the standard-cell power of two windows of the
+testbench's workload run: full load, in which input 0 streams 2560-pixel lines
+to the panel, and self-refresh with input 0 live and input 1 stopped. Idle must
+stay under 15% of full load. The twelve SRAMs are left out of both figures,
+because sign-off counts them at 5 mW each.
+
+``make idle-power`` runs the workload on the final netlist with the kit's cell
+models. The run prints its windows and verdict, and two more runs of the same
+workload under ``tests/power/kalij_bridge_power_tb.sv`` dump the design's
+value changes over one window each and count each clock's edges in it. Static
+power analysis then reads the slow Liberty, the final netlist, the functional
+constraints with the clock trees built, the slow-corner SPEF (the kit's
+maximum extraction rules) and one dump, in a session for each window.
+``make idle-power-case`` repeats this on a copy of the netlist with
+``tests/cases/power_gate_tx_held.sed``, which ties the enable of
+``u_gate_tx`` high.
+
+Result
+======
+
+The check first ran on the final netlist of an earlier flow (83,168 cell
+instances without fill, decap and taps), whose workload did not pass on the
+netlist: 33.32% (99.29 mW full, 33.09 mW self-refresh). It then ran on the
+layout of commit 7d5615f, where the workload passes on the netlist, in
+12 minutes on four threads:
+
+::
+
+    full load     1337194 to 1765594 ns, 96.982 mW standard cells, clock tree 36.3%, 100.0% of pins annotated, stopped clocks: none
+    self-refresh  1823432 to 2005771 ns, 32.007 mW standard cells, clock tree 37.6%, 100.0% of pins annotated, stopped clocks: rx1_clk
+    idle_power_pct = 33.00
+    FAIL idle power: 33.00% of full load, limit 15%
+
+The miss stays listed in signoff/pending. The breakdown below is from the
+first run; the second moved each part by a few percent at most.
+
+The gates do their part. In self-refresh ``u_gate_pipe``, ``u_gate_tx`` and both
+receive pixel gates stay closed for the whole window, and ``u_gate_read`` runs
+for 770 cycles until the stream stops at the next panel frame start. What
+remains is logic that is never gated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Full load (mW)
+     - Self-refresh (mW)
+   * - ``core_clk`` tree above the gates and on the ungated branch
+     - 8.48
+     - 8.48
+   * - ``rx0_clk`` tree, ``link_clk`` tree above its gate
+     - 4.02
+     - 4.02
+   * - ``u_rx0`` and ``u_rx0_cfg_fifo``
+     - 6.53
+     - 6.04
+   * - ``u_config``
+     - 5.32
+     - 5.32
+   * - ``u_panel``, ``u_lock``, ``u_compare0``, ``u_compare1``
+     - 4.20
+     - 4.18
+   * - ``u_msa_sync``, ``u_sideband``, ``u_sequencer``, synchronizers
+     - 3.26
+     - 3.09
+   * - gated branches, transmitter datapath, input 1, the rest
+     - 67.47
+     - 1.94
+   * - standard cells in all
+     - 99.29
+     - 33.09
+
+Most of the idle power is clock-pin power of flops that see every edge. At
+ss_100C_1v60 a scan flop takes about 2.5 uW at 67 MHz with its data still,
+and ``u_config`` alone has 1,470 flops on the ungated branch of ``core_clk``.
+The rows above the last two hold the logic that the specification keeps
+running in self-refresh, and they come to 31.1 mW, about twice the 14.9 mW
+that 15% allows. Root gates alone can't meet the target, so the configuration
+storage and the ungated part of the ``core_clk`` tree are where the design
+must change. No such change is made here.
+
+Method
+======
+
+The simulator's own activity option (SAIF from a start time) made the whole
+run about ten times slower from time zero, and a run for one window had not
+ended after 40 minutes, so we dump value changes from the wrapper instead. A dump of
+the top level alone was as slow, so the wrapper dumps every level, which makes
+2.3 GB for the full-load window and 0.3 GB for self-refresh.
+
+The power analysis takes every pin of a clock tree above the gates at the
+clock's constrained rate and ignores the dump there. A clock that stands
+still is therefore counted as running. The first measurement did that with
+``rx1_clk`` and gave 42.77%, with 5.3 mW in ``u_rx1`` while its clock was
+stopped. The check now reads each window's edge counts, cuts a stopped clock
+at its port before the constraints are read, and fails on a clock that runs
+at any rate other than its constrained period (within 1%). Gated branches take
+their activity from the dump, so the gates count as they switched.
+
+Bad input
+=========
+
+With ``u_gate_tx`` held open the transmitter datapath keeps ``link_clk`` in
+self-refresh, and the check fails at a higher figure than on the clean
+netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Full load (mW)
+     - Self-refresh (mW)
+     - Idle (% of full)
+   * - final
+     - 99.29
+     - 33.09
+     - 33.32
+   * - ``u_gate_tx`` held open
+     - 99.29
+     - 43.07
+     - 43.37
+
+The power analysis of the case reads the unchanged SPEF, so it warns once
+about the tied pin. The case took 14 minutes and ended with these lines:
+
+::
+
+    FAIL idle power: 43.37% of full load, limit 15%
+    idle-power-case: tests/cases/power_gate_tx_held.sed took idle power over 15%, as it must
+
+Not checked
+===========
+
+Glitches are not counted, because the cell models run with zero gate delay
+and 1 ns from clock to output. The SRAM rows of the power report are not
+used. The design fails the idle target with the workload as it runs now, and
+a passing verdict of the check has not been seen yet.
