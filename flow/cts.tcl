@@ -13,22 +13,21 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
 # Trees
-# Each clock gets one tree from its pin, with its root gates among the first
-# sinks. The builder moves each gate to the middle of the sinks behind it and
-# balances that branch against the ungated one. Skew is bounded to half the
-# limit among unscheduled flops, which leaves the rest to routing and repair
-# and keeps the builder from spending skew on timing. Leaf clusters of 30
-# sinks, against the builder's own choice, take a level out of the core
-# tree, whose insertion delay is otherwise over its limit once extracted.
+# The builder builds every tree from its pin with the skew bounded to half
+# the limit among unscheduled flops, which leaves the rest to routing and
+# repair and keeps it from spending skew on timing. Its core tree is then
+# taken out and built again along the strips, because the builder puts the
+# core branch points inside the SRAM array.
 clock_tree_synthesis -max_skew 0.3 -sink_clustering_size 30
+source $::env(FLOW_DIR)/core_tree.tcl
 
 # Root-gate enable flops
-# The tree builder moves each root gate to the middle of its own sinks. Its
-# enable flop moves onto the gate's own clock net, so it launches with the
-# gate and the enable has the whole cycle to the gate's latch. These are the
-# planned early offsets. The flop stands beside the net's driver rather than
-# the gate: at the gate's end of the net the clock-pin slew read 158 ps at
-# the typical corner against 150.
+# Each enable flop moves onto its gate's own clock net, so it launches with
+# the gate and the enable has the whole cycle to the gate's latch. These are
+# the planned early offsets. The flop stands beside the net's driver and is
+# clocked through a buffer of its own, because on the gates' long nets, and
+# on a clock pin's net, its clock-pin slew read up to 207 ps at the typical
+# corner against 150.
 foreach gate [get_cells -filter "ref_name =~ *__sdlclkp_*" *] {
     set gate_name [get_full_name $gate]
     set unit [lindex [split $gate_name "."] 0]
@@ -46,6 +45,9 @@ foreach gate [get_cells -filter "ref_name =~ *__sdlclkp_*" *] {
         set clock_pin [$flop_inst findITerm CLK]
         $clock_pin disconnect
         $clock_pin connect $gate_clock
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins [get_full_name $flop]/CLK] \
+            -location [list [ord::dbu_to_microns $site_x] [ord::dbu_to_microns $site_y]] \
+            -buffer_name enable_clock -net_name enable_clock
         puts "Clock: [get_full_name $flop] clocked from [$gate_clock getName], the clock of $gate_name"
     }
 }

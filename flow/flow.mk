@@ -78,7 +78,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan place cts route finish picture flow check-floorplan check-layout \
-	check-clocks check-hold-buffers check-utilization layout-cases early FORCE
+	check-clocks offsets-table check-hold-buffers check-utilization layout-cases early FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -119,7 +119,7 @@ $(PLACE_DB): $(RESULTS)/place/inputs.sha256
 	$(call run_stage,3_place,$(PNR) flow/place.tcl)
 
 # Clock trees, and repair at both corners
-CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/report.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/core_tree.tcl flow/corners.tcl flow/report.tcl
 
 $(RESULTS)/cts/inputs.sha256: $(PLACE_DB) FORCE
 	$(call stamp,$< $(CTS_SCRIPTS) $(SDC_FILE) $(FAST_CELL_LIB),$(DONT_USE_CELLS))
@@ -168,7 +168,9 @@ check-floorplan: $(PLACE_DB)
 # Own checks of the final layout
 # Clock trees at the slow corner, with the table of scheduled offsets; the
 # hold-buffer budget; utilization, outline and scan on the final placement.
-OFFSETS_TABLE = runs/clock_offsets.rst
+# The offsets table stays in the build folder, and offsets-table copies it
+# to the run records when asked.
+OFFSETS_TABLE = $(RESULTS)/reports/clock_offsets.rst
 CLOCK_CHECK_ENV = $(FLOW_ENV) CHECK_DB=$(FINAL_DB) SPEF_SLOW=$(FINAL)/$(DESIGN)_slow.spef \
 	SPEF_FAST=$(FINAL)/$(DESIGN)_fast.spef
 
@@ -179,6 +181,9 @@ check-clocks: $(FINAL_DEF)
 	@$(CLOCK_CHECK_ENV) OFFSETS_TABLE=$(OFFSETS_TABLE) $(PNR) scripts/check_clocks.tcl > $(RESULTS)/logs/check_clocks.log 2>&1 \
 		|| { grep -E '^(PASS|FAIL)|check|Error' $(RESULTS)/logs/check_clocks.log; exit 1; }
 	@grep -E '^(PASS|FAIL)|^clock check' $(RESULTS)/logs/check_clocks.log
+
+offsets-table: check-clocks
+	cp $(OFFSETS_TABLE) runs/clock_offsets.rst
 
 check-hold-buffers: $(FINAL_DEF)
 	python3 scripts/check_hold_buffers.py $(FINAL_DEF) $(HOLD_BUFFERS) $(ROUTE_HOLD_BUFFERS)

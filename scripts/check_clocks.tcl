@@ -1,11 +1,17 @@
 # Clock-tree check at the slow corner, and the table of scheduled offsets
 
 source $::env(FLOW_DIR)/corners.tcl
-foreach name {CHECK_DB OFFSETS_TABLE} {
-    if {![info exists ::env($name)]} {
-        error "check_clocks: $name is not set"
-    }
+if {![info exists ::env(CHECK_DB)]} {
+    error "check_clocks: CHECK_DB is not set"
 }
+# The table goes to the build folder's reports unless a path is given.
+if {![info exists ::env(OFFSETS_TABLE)]} {
+    if {![info exists ::env(REPORTS)]} {
+        error "check_clocks: neither OFFSETS_TABLE nor REPORTS is set"
+    }
+    set ::env(OFFSETS_TABLE) $::env(REPORTS)/clock_offsets.rst
+}
+file mkdir [file dirname $::env(OFFSETS_TABLE)]
 if {![file exists $::env(CHECK_DB)]} {
     error "check_clocks: no database $::env(CHECK_DB)"
 }
