@@ -215,7 +215,8 @@ proc new_cell {name x y {kind buffer}} {
 
 proc drive {inst name {trunk 1}} {
     global block trunk_nets
-    set net [odb::dbNet_create $block $name]
+    # A net never takes its driver's name, which a netlist can't hold
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [output_of $inst] connect $net
     if {$trunk} {
