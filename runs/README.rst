@@ -20,7 +20,7 @@ something has a short record beside it.
    * - ``unit_regions.rst``
      - only the transmitter and control groups are guided to their strips
    * - ``clock_trees.rst``
-     - leaf clusters, enable flops and SRAM read-clock delays
+     - the core_clk trunk, taps and balance, the enable flops and the SRAM read-clock delays
    * - ``routing.rst``
      - layer adjustments, antenna repair and the first clean route
    * - ``clock_offsets.rst``

@@ -21,38 +21,38 @@ of the paths that each group launches, as built.
      - Worst setup slack at ss (ns)
      - Worst hold slack at ff (ns)
    * - u_gate_pipe enable flop
-     - -2.418
-     - 2.418
-     - 0.881
-     - 6.589
-     - 0.187
+     - -2.665
+     - 2.665
+     - 1.010
+     - 5.751
+     - 0.251
    * - u_gate_read enable flop
-     - -2.392
-     - 2.392
-     - 0.868
-     - 7.232
-     - 0.186
+     - -2.666
+     - 2.666
+     - 1.011
+     - 6.124
+     - 0.264
    * - u_gate_rx0_pixel enable flop
-     - -1.102
-     - 1.102
-     - 0.406
-     - 12.673
-     - 0.193
+     - -1.039
+     - 1.039
+     - 0.404
+     - 12.421
+     - 0.266
    * - u_gate_rx1_pixel enable flop
-     - -1.146
-     - 1.146
-     - 0.427
-     - 12.669
-     - 0.183
+     - -1.130
+     - 1.130
+     - 0.414
+     - 11.804
+     - 0.426
    * - u_gate_tx enable flop
-     - -1.645
-     - 1.645
-     - 0.614
-     - 11.757
-     - 0.208
+     - -1.311
+     - 1.311
+     - 0.497
+     - 11.457
+     - 0.229
    * - SRAM read clocks (12)
-     - 0.306
-     - -0.306
-     - -0.103
-     - 2.824
-     - 5.405
+     - 0.331
+     - -0.331
+     - -0.089
+     - 2.802
+     - 5.411

@@ -1,109 +1,168 @@
-============================
-First clock trees to routing
-============================
+===========
+Clock trees
+===========
 
-The clock-tree stage builds one tree from each clock pin with its skew
-bounded to 0.3 ns, moves the enable flop of each root gate onto the gate's
-own clock net, delays each SRAM read clock by one cell, and then repairs
-setup and hold at ss_100C_1v60 and ff_n40C_1v95 together, after sourcing the
-constraints again so that the port budgets follow the built trees. The
-figures below are from the clock check on the final layout, with the
-parasitics extracted at both corners, unless a line says otherwise.
+The clock-tree stage lets the tree builder build every tree from its pin,
+with the skew bounded to 0.3 ns, and then replaces the ``core_clk`` tree with
+our own (``flow/core_tree.tcl``). The two core root gates stand beside the
+south-centre pin, and a buffer there starts the ungated branch. Each of the
+three branches runs as an arm of 16x inverters, one every 1.2 mm, along the
+south strip to a riser in the row-end zone on each side of the SRAM array
+and up it. Ribs leave the risers along the tile rows of the strips and along
+the SRAM channels, and every rib carries taps, one for each branch in each
+300 um tile or 350 um channel segment. The builder then builds a leaf tree
+below each tap, and every tap is padded with delay cells up to the latest
+one, by wires estimated from the placement. The nets above the taps have a
+non-default rule of double width and spacing on met3 and met4. After the
+tree, each root-gate enable flop is clocked from its gate's own clock net
+through a buffer of its own, and each SRAM read clock gets a delay cell.
 
 Core insertion delay
 ====================
 
-The tree builder's own choices gave ``core_clk`` an insertion delay of 3.43
-to 3.50 ns by its estimate, but the latest arrival after extraction was
-4.06 ns, over the 4.0 ns limit. The late sinks were the FIFO write registers
-in the channels of the east macro column, behind the pipe gate:
+On the RTL of ``9614d08`` the builder's core tree measured 5.065 ns of
+insertion and 0.680 ns of skew after extraction, against 4.0 and 0.6 ns. Its
+own estimate was already 4.32 to 4.39 ns, over 13 to 14 levels:
 
 ::
 
-    1  0.022  0.142  0.481  11.347 ^ u_gate_pipe.u_gate.u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)
-    ...  ten tree levels ...
-   13  0.079  0.147  0.347  13.669 ^ clkbuf_leaf_240__6197_/X (sky130_fd_sc_hd__clkbuf_16)
-                  0.147  0.004  13.673 ^ u_fifo.frame_ptr[1]$_DFFE_PP0P_/CLK
+    [INFO CTS-0102]  Path depth 13 - 14
+    [INFO CTS-0901]  Latency 4320.2 - 4387.3 ps, skew 67.2 ps, largest slew at a register 195.2 ps, wire 176732 um
 
-Ten levels below the gate, several of them driving one or two loads, was the
-cost of the builder's small leaf clusters. Leaf clusters of 30 sinks took a
-level out and brought the extracted insertion to 3.93 ns. We also tried to
-place the root gates before the tree is built, at the centre of all core
-sinks (4.41 to 4.46 ns by the builder's estimate) and at the centre of each
-gate's own sinks (3.89 to 3.97 ns), and both were worse than leaving them
-where timing-driven placement put them, at the centre of the ungated sinks.
+The builder puts each branch point at the middle of the sinks below it, and
+for this floorplan that is inside the SRAM array. It moved the pipe gate from
+the west strip to the write channel of banks 1 and 2, and the read gate to
+the read channel of banks 0 and 1. The trunk wandered 3.5 mm through
+five inverter levels to reach a point 1.5 mm from the pin, so both gates were
+clocked at 2.0 ns, and the ungated branch was padded by about 1 ns to match
+them. Many tree nets then crossed a bank row in one of the 60 um column gaps,
+which signal routing leaves full, and global routing sent them round instead.
+The latest sinks (``u_panel.lf_word``, in the read channel of banks 0 and 1)
+hung below such a net:
+
+::
+
+    clknet_9_4_0_core_clk  half-perimeter 427 um, routed 1998 um, slew 0.58 ns at its load
+
+A later try with the gates held beside the pin gave a 5.7 mm route for a
+net of 1.3 mm half-perimeter. Which nets get through a gap depends on the
+congestion, so the extracted insertion came out 0.4 to 0.9 ns over the
+estimate, by an amount that changed from one netlist to the next. When the gaps were closed to the
+builder's own estimate as well, its tree rose to 18 levels and 5.7 ns.
+
+The tree that replaces it never crosses a bank row above a tap. Arms run in
+the south strip and the row-end zones, ribs along the channels, and only
+leaf trees enter a column gap. A rib longer than 600 um gets a second buffer
+there, because a long rib in a crowded channel is routed partly on met1 and
+extracted up to 0.25 ns slower than its estimate. Taps of the SRAM clock pins are
+kept apart from the flops beside them, since the builder padded a whole leaf
+tree to reach a macro pin.
+
+The balance is done on estimated wires, and these read the west side 0.10
+to 0.15 ns fast against the east after extraction. That error sets most of
+the skew left. Swapping pads after detailed routing by the extracted delays
+was tried and dropped: it came after hold repair, left a hold miss of
+38 ps on a scan path and raised the insertion by 0.06 ns.
 
 Enable flops
 ============
 
-The builder moves each clock gate to the middle of its own sinks, up to
-1 mm from its enable flop, which stays where placement put it. Clocking the
-flop from the gate's net then stretched that net to 0.19 pF, with a slew of
-0.57 ns at the flop and 0.51 ns of skew on ``rx0_clk``. The enable flop now
-moves to the gate before it is reconnected, so it stands beside the gate as
-planned.
+The enable flops of the core gates hang on the pin net beside the gates. On
+the other clocks they hang on the gate's clock net beside its driver. With
+the flop on the net itself, the clock-pin slew at the typical corner read
+200 ps at ``u_gate_rx1_pixel.enable_q`` and 182 ps at ``u_gate_tx.enable_q``
+before this change, against 150 ps. A ``clkbuf_4`` beside each flop brought
+every clock pin to 134 ps or less. It clocks the flop 0.24 to 0.33 ns later
+than its gate, well inside the 1.0 ns allowed.
 
 SRAM read clocks
 ================
 
-A ``clkbuf_2`` on each read clock left it only 0.014 ns after its latest
-capture register on one macro. A ``clkdlybuf4s15_1`` has left it 0.13 to
-0.30 ns after in every run since, at a cost of the same amount on the read
-paths, which keep over 2 ns of slack at ss.
+A ``clkdlybuf4s15_1`` on each read clock keeps it 0.25 ns after its latest
+capture register, at a cost of the same amount on the read paths, which keep
+2.8 ns of slack at ss.
 
-Capture registers
-=================
+Results
+=======
 
-Global placement had pulled some capture registers far from their macro
-toward the bank select, so the routed read path of one macro drove 0.5 pF
-(2.4 ns of slew at the register, against the 0.75 ns limit) and set the
-worst core slack. Placement now puts each capture register back beside its
-read-data pin, just outside the macro's read face. The worst core setup slack
-at ss rose from 0.50 to 0.72 ns and no slew limit fails, but the core tree
-changed with the sinks: its insertion delay went from 3.66 to 3.90 ns and its
-skew from 0.35 to 0.57 ns. Bounding the builder's skew to 0.2 or 0.25 ns
-gave 0.27 ns of skew but 4.31 ns of insertion, and estimating wires from the
-maximum extraction rules during the tree and repair steps gave 4.37 ns and
-0.71 ns. The bound of 0.3 ns stays.
+The figures are from the clock check on the final layout, extracted with
+the kit's maximum rules at ss_100C_1v60 and minimum rules at ff_n40C_1v95.
+Clock-pin slew at tt_025C_1v80 was measured in our own session with the
+nominal rules, not by sign-off.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Figure
+     - Before (``9614d08``)
+     - After
+   * - ``core_clk`` insertion (ns)
+     - 5.065
+     - 3.366
+   * - ``core_clk`` skew among unscheduled flops (ns)
+     - 0.680
+     - 0.358
+   * - ``core_clk`` levels, pin to flop
+     - 13 to 15
+     - 7 to 11
+   * - ``rx0_clk`` insertion and skew (ns)
+     - 2.212, 0.061
+     - 2.199, 0.058
+   * - ``rx1_clk`` insertion and skew (ns)
+     - 2.550, 0.165
+     - 2.566, 0.167
+   * - ``link_clk`` insertion and skew (ns)
+     - 2.031, 0.089
+     - 2.014, 0.083
+   * - Least read-clock margin (ns)
+     - 0.249
+     - 0.255
+   * - Worst clock-pin slew at tt (ps)
+     - 200
+     - 134
+   * - Worst core setup slack at ss (ns)
+     - 1.414
+     - 1.072
+   * - Worst hold slack at ff (ns)
+     - 0.060
+     - 0.094
+   * - Hold buffers, share of cell area
+     - 0.27%
+     - 0.18%
+   * - Utilization
+     - 55.0%
+     - 55.0%
+
+Worst setup slack at ss after extraction, by path group: ``core_clk``
+1.072 ns, ``rx0_clk`` 5.404 ns, ``rx1_clk`` 5.484 ns, ``link_clk`` 2.157 ns,
+resets 1.138 ns and crossings 1.517 ns, with no failing endpoint. Hold at ff
+is met everywhere, worst 0.094 ns on ``rx0_clk``. The router ends with 0
+violations and the antenna check with none. The flow took 2 min 27 s from a
+clean build folder on eight threads, 32 s of it for the clock-tree stage.
+
+To see how the tree stands up to small changes, we built it on two more
+layouts: a placement at a target density of 0.58 instead of 0.6, and the
+build at ``PIXELS_PER_CYCLE`` 2, whose netlist and outline both differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
      - ``core_clk`` insertion (ns)
      - ``core_clk`` skew (ns)
-     - Least read-clock margin (ns)
-     - Worst core setup slack at ss (ns)
-   * - builder's leaf clusters
-     - 4.060
-     - 0.369
-     - 0.056
-     - 1.221
-   * - leaf clusters of 30
-     - 3.932
-     - 0.355
-     - 0.045
-     - not recorded
-   * - enable flops beside their gates
-     - 3.661
-     - 0.381
-     - 0.014
-     - 0.840
-   * - delay cell on the read clocks
-     - 3.663
-     - 0.353
-     - 0.297
-     - 0.502
-   * - capture registers beside their macros
-     - 3.896
-     - 0.568
-     - 0.134
-     - 0.721
+   * - as built
+     - 3.366
+     - 0.358
+   * - placement density 0.58
+     - 3.419
+     - 0.456
+   * - ``PIXELS_PER_CYCLE`` 2
+     - 3.394
+     - 0.418
 
-The RTL changed under these runs (62,087 to 62,337 synthesized cells), so
-the rows are not a controlled series. The last row is the flow as it stands.
-Its insertion and skew margins on ``core_clk`` are 0.10 and 0.03 ns, which is
-too little for comfort, and the difference between the builder's estimate
-and extraction is the open problem. Shift mode and the typical corner were
-not timed here, and the clock-pin slew limit of sign-off (150 ps at
-typical) was not measured.
+Insertion keeps at least 0.58 ns in hand against its limit on all three.
+Skew keeps at least 0.14 ns, and on the placement at 0.58 it lands just over the 0.45 ns we aimed
+at. Variants of the balance tried on the way (rib lengths, riser places,
+pad sizes) gave 0.36 to 0.53 ns of skew on the same placement, so the
+estimate error, not the structure, sets the spread. Shift mode, and sign-off's own clock and timing checks,
+were not run on this layout.
