@@ -72,7 +72,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Slew and load repair, for the enable nets that now start at the gates
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 
 # Setup repair
 repair_timing -setup -setup_margin 0.05

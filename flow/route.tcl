@@ -31,11 +31,12 @@ check_placement
 
 # Repair on global routes
 # Wires now follow their routes, which lengthens some beyond the slew limit,
-# and the antenna diodes and repeaters add load. Hold cells added here are
-# listed with those of the clock-tree stage.
+# and the antenna diodes and repeaters add load. Extracted slews read up to
+# a third over these estimates, so repair keeps 30% of each slew limit in
+# hand. Hold cells added here are listed with those of the clock-tree stage.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 30 -cap_margin 10
 repair_timing -setup -setup_margin 0.05
 set before [dict create]
 foreach inst [$block getInsts] {
