@@ -547,11 +547,23 @@ among unscheduled flops, and scheduled offsets within 1.0 ns of nominal, all
 at the slow corner. The farthest core sinks lie about 4.5 mm of wire from the
 south-centre pin. With a ``clkbuf_16`` every millimetre (about 0.6 ns per mm at
 ss), the root gate and three leaf levels, insertion comes to 3.5 to 4.3 ns, so
-the core tree has little margin. Its trunk runs on wide met3 and met4 from a
-root at the centre of the core sinks.
+the core tree has little margin. Its trunk runs on wide met3 and met4
+(double width and spacing). The tree builder would put each branch point at
+the middle of its sinks, which on this floorplan lies inside the SRAM array,
+where tree nets crossing a bank row were routed round it. So the core trunk
+is built by script: both root gates and the start of the ungated branch sit
+beside the south-centre pin, each branch runs as a chain of 16x inverters
+along the south strip and up the row-end zones on both sides of the array,
+and ribs feed one tap per tile or channel segment, so no net above a tap
+crosses a bank row. The builder makes the leaf trees under the taps, and
+every tap is padded to the latest. The routed layout of commit 8d68566
+measures 3.379 ns of insertion and 0.383 ns of skew on ``core_clk`` at ss.
 
 The only planned offsets are the root-gate enable flops, which are clocked
-early so that the enable meets the gate's setup. The SRAM read clock gets no
+early so that the enable meets the gate's setup. An enable flop's nominal
+offset is the arrival of its gate's clock against the mean arrival of the
+unscheduled flops, since the flop takes its clock from the gate's own clock
+net through a small buffer of its own. The SRAM read clock gets no
 early offset. Read data is launched by the falling edge, and the macro model
 drives it unknown shortly after the next rising edge, an arc that the Liberty
 does not state, so static timing would pass a capture register clocked after
@@ -560,3 +572,14 @@ capture registers' clock, and a check of our own measures that difference on
 the built tree. Every offset goes into the offsets table with its register
 group, the offset, the setup slack it buys at ss and the hold it costs at ff.
 Hold is met at ff with hold buffers under 2% of cell area.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 16bb84f. At that point the block synthesizes to
+63,045 cells (57,257 logic cells, 20,362 flops) at four pixels per cycle,
+and the routed layout of commit 8d68566 places 1.133 mm2 of standard cells
+and 3.414 mm2 of macros in a core of 8.408 mm2 (3,450.9 x 2,472.5 um die).
+The plan's estimate of about 90,000 cells is replaced by this count. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and the outline stays as it is.

@@ -21,38 +21,38 @@ of the paths that each group launches, as built.
      - Worst setup slack at ss (ns)
      - Worst hold slack at ff (ns)
    * - u_gate_pipe enable flop
-     - -2.665
-     - 2.665
-     - 1.010
-     - 5.751
-     - 0.251
+     - -2.672
+     - 2.672
+     - 1.013
+     - 6.274
+     - 0.257
    * - u_gate_read enable flop
-     - -2.666
-     - 2.666
-     - 1.011
-     - 6.124
-     - 0.264
+     - -2.675
+     - 2.675
+     - 1.014
+     - 6.381
+     - 0.297
    * - u_gate_rx0_pixel enable flop
      - -1.039
      - 1.039
-     - 0.404
-     - 12.421
-     - 0.266
+     - 0.405
+     - 12.648
+     - 0.26
    * - u_gate_rx1_pixel enable flop
      - -1.130
      - 1.130
      - 0.414
-     - 11.804
-     - 0.426
+     - 12.366
+     - 0.359
    * - u_gate_tx enable flop
-     - -1.311
-     - 1.311
-     - 0.497
-     - 11.457
-     - 0.229
+     - -1.316
+     - 1.316
+     - 0.499
+     - 11.691
+     - 0.409
    * - SRAM read clocks (12)
-     - 0.331
-     - -0.331
-     - -0.089
-     - 2.802
-     - 5.411
+     - 0.307
+     - -0.307
+     - -0.080
+     - 2.786
+     - 5.413
