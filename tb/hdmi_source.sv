@@ -53,6 +53,7 @@ module hdmi_source (
     logic [3:0] island_ch1 [MAX_ISLAND];
     logic [3:0] island_ch2 [MAX_ISLAND];
     logic [1:0] island_kind [MAX_ISLAND];
+    bit guard_fault = 1'b0;
 
     initial begin
         ch0_data = 40'd0;
@@ -97,16 +98,20 @@ module hdmi_source (
         packet_t packets [$];
         int room;
         int position;
+        int length;
         logic [31:0] header_bits;
         logic [3:0][63:0] subpacket_bits;
 
         island_length = 0;
+        guard_fault = 1'b0;
         if (!video_enable || y < v_active) return;
 
         room = h_total - island_start - 12 - 14;
         if (y == v_active && avi_enable) packets.push_back(avi_packet(avi_format));
+        // A cut packet ends its island
         while (packet_queue.size() > 0 && (packets.size() + 1) * 32 <= room && packets.size() < 18) begin
             packets.push_back(packet_queue.pop_front());
+            if (packets[$].error_kind == 8'd3) break;
         end
         if (packets.size() == 0) return;
 
@@ -118,12 +123,15 @@ module hdmi_source (
             for (int k = 0; k < 4; k++) begin
                 subpacket_bits[k] = {bch_subpacket(packets[p].subpacket[k]), packets[p].subpacket[k]};
             end
+            length = 32;
             case (packets[p].error_kind)
                 8'd1: header_bits[packets[p].error_bit % 32] ^= 1'b1;
                 8'd2: subpacket_bits[packets[p].error_bit[7:6]][packets[p].error_bit[5:0]] ^= 1'b1;
+                8'd3: length = packets[p].error_bit;
+                8'd4: guard_fault = 1'b1;
                 default: ;
             endcase
-            for (int i = 0; i < 32; i++) begin
+            for (int i = 0; i < length; i++) begin
                 island_kind[position + i] = 2'd3;
                 island_ch0[position + i] = {(p != 0 || i != 0), header_bits[i], 2'b00};
                 for (int k = 0; k < 4; k++) begin
@@ -131,7 +139,7 @@ module hdmi_source (
                     island_ch2[position + i][k] = subpacket_bits[k][2 * i + 1];
                 end
             end
-            position += 32;
+            position += length;
             packets_sent++;
         end
         island_kind[position] = 2'd2;
@@ -186,6 +194,10 @@ module hdmi_source (
                         character[0] = TERC4_CODE[{2'b11, vsync, hsync}];
                         character[1] = ISLAND_GUARD;
                         character[2] = ISLAND_GUARD;
+                        if (guard_fault && island_index < 10) begin
+                            character[1] = TERC4_CODE[0];
+                            if (island_index == 9) character[0] = TERC4_CODE[{2'b01, vsync, hsync}];
+                        end
                     end
                     default: begin
                         character[0] = TERC4_CODE[{island_ch0[island_index][3:2], vsync, hsync}];

@@ -472,8 +472,8 @@ module kalij_bridge_tb;
         program_panel();
         write_register(REG_COMMIT, 32'h1);
 
-        // The first vertical blank of the reset panel is 16 ms away. The
-        // receive clocks stop meanwhile to save simulation time.
+        // With the link off the commit is copied at once. The receive
+        // clocks stop while the bench waits for it.
         #500;
         rx0_running = 1'b0;
         rx1_running = 1'b0;
@@ -862,6 +862,97 @@ module kalij_bridge_tb;
         #(20_000);
         check(edp_tx_enable == 1'b0 && u_sink.off_count == off_before + 1 && u_sink.trainings == trained_before,
               "link not off after a core reset (the reset panel cannot be locked yet)");
+
+        // Both bit patterns through every field of every shadowed register.
+        // The link is off, so each commit is copied at once.
+        for (int pattern = 0; pattern < 2; pattern++) begin
+            logic [31:0] value;
+            value = (pattern == 0) ? 32'h5555_5555 : 32'hAAAA_AAAA;
+            foreach (SHADOWED_ADDRESS[r]) write_register(SHADOWED_ADDRESS[r], value);
+            commit_now();
+            foreach (SHADOWED_ADDRESS[r]) begin
+                expect_register(SHADOWED_ADDRESS[r], SHADOWED_MASK[r], value,
+                                $sformatf("shadowed register %03h after a commit of %08h", SHADOWED_ADDRESS[r], value));
+            end
+        end
+
+        check_large_phase();
+    endtask
+
+    // Commit with the link off, copied at once
+    task automatic commit_now();
+        bit reached;
+        write_register(REG_COMMIT, 32'h1);
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 10_000.0, 100.0, reached);
+        check(reached, "commit with the link off not copied at once");
+    endtask
+
+    // Error of a panel position with set point 0, wrapped into half a frame
+    function automatic int wrap_error(input longint position, input longint frame);
+        longint error;
+        error = position - frame;
+        if (2 * error >= frame) error -= frame;
+        if (2 * error < -frame) error += frame;
+        return int'(error);
+    endfunction
+
+    // Phase error after the next frame start of input 0, and when the
+    // design sampled the panel for it
+    task automatic sample_phase(output longint error, output realtime sample_time);
+        logic [31:0] data;
+        wait_source_frame(0);
+        #(600);
+        read_register(REG_PHASE_ERROR, data);
+        error = longint'($signed(data[23:0]));
+        sample_time = u_source0.frame_time + 8.5 * rx0_period + 4.0 * core_period;
+    endtask
+
+    // Phase error at a panel position above 2^19 slots. A panel of 4,000
+    // lines runs with two-slot lines of just over two cycles until line
+    // 2,800. The line is then slowed to 4,096 cycles and widened to 4,095
+    // slots, so the next frame start of input 0 falls near slot 2800 x 4095
+    // without 11 ms of simulated time. Samples taken on two-slot lines stay
+    // below 8,000 slots and give the panel position.
+    task automatic check_large_phase();
+        localparam int LINES = 4000;
+        localparam int TARGET_LINE = 2800;
+        realtime sample_time;
+        realtime widen_time;
+        longint position;
+        longint line;
+        longint expected;
+        longint error;
+        int cycles;
+
+        write_register(REG_PANEL_V, {4'd0, 12'(LINES), 4'd0, 12'd8});
+        write_register(REG_PANEL_H, {4'd0, 12'd2, 4'd0, 12'd1});
+        write_register(REG_LINE_NOMINAL, 32'h0002_0001);
+        write_register(REG_SETPOINT, 32'h0);
+        write_register(REG_TRIM_RANGE, 32'h0);
+        commit_now();
+
+        // A switch restarts the lock loop at the nominal line length
+        write_register(REG_SWITCH, 32'h0);
+        wait_source_frame(0);
+        sample_phase(error, sample_time);
+        position = (error + 2 * LINES) % (2 * LINES);
+        cycles = int'(($realtime - sample_time) / core_period);
+        wait_core_cycles(int'(((2 * TARGET_LINE - position - cycles) % (2 * LINES) + 2 * LINES) % (2 * LINES)));
+        write_register(REG_LINE_NOMINAL, 32'h1000_0000);
+        commit_now();
+        write_register(REG_SWITCH, 32'h0);
+
+        sample_phase(error, sample_time);
+        line = ((error + 2 * LINES) % (2 * LINES)) / 2;
+        write_register(REG_PANEL_H, {4'd0, 12'd4095, 4'd0, 12'd1});
+        commit_now();
+        widen_time = $realtime;
+        sample_phase(error, sample_time);
+        expected = wrap_error(line * 4095 + longint'((sample_time - widen_time) / core_period * 4095.0 / 4096.0),
+                              longint'(LINES) * 4095);
+        $display("reset_core: phase error %0d at panel line %0d, expected %0d", error, line, expected);
+        check(line > 2500 && line < 3100 && error > expected - 8190 && error < expected + 8190,
+              $sformatf("phase error %0d at panel line %0d of 4,095-slot lines, expected %0d", error, line, expected));
     endtask
 
     // 5. Link reset alone
@@ -984,6 +1075,8 @@ module kalij_bridge_tb;
 
     // 7. Colour formats against the model
     task automatic run_formats();
+        check_pipe_formulas("ycc444_64x8");
+        check_pipe_formulas("ycc444_64x8_alt");
         small_panel();
         load_source(0, 0, "rgb_64x8");
         load_source(1, 0, "switch_b_64x8");
@@ -1023,6 +1116,63 @@ module kalij_bridge_tb;
         write_register(REG_COMMIT, 32'h1);
         wait_frames(4, 100_000.0);
         check(u_sink.match_count[3] >= 2 && u_sink.last_match[3], "frames with the alternative matrix not as the model");
+
+        // Eight coefficient sets on the same source. Coefficient n of set s
+        // repeats the three bits of (s + 3n) mod 8, so over the eight sets
+        // every Booth digit of every coefficient takes all eight bit triples.
+        // The offsets centre each output for components near 2040.
+        load_vector("ycc444_64x8_alt", "src");
+        for (int set = 0; set < 8; set++) begin
+            int coefficients [9];
+            int offsets [3];
+            int slot;
+            int count_before;
+            for (int n = 0; n < 9; n++) begin
+                logic [13:0] bits;
+                for (int m = 0; m < 14; m++) bits[m] = 1'(((set + 3 * n) % 8) >> (m % 3));
+                coefficients[n] = signed14(bits);
+            end
+            for (int k = 0; k < 3; k++) begin
+                offsets[k] = 2048 - ((coefficients[3 * k] + coefficients[3 * k + 1] + coefficients[3 * k + 2]) * 2040 >>> 10);
+                if (offsets[k] < -8192) offsets[k] = -8192;
+                if (offsets[k] > 8191) offsets[k] = 8191;
+            end
+            slot = set % 2;
+            for (int i = 0; i < 64 * 8; i++) begin
+                u_sink.reference_pixels[slot][i] = pipe_pixel(vector_data[i], 1'b1, coefficients, offsets, 1'b1, i % 64, i / 64);
+            end
+            count_before = u_sink.match_count[slot];
+            sink_expect(2, slot);
+            for (int r = 0; r < 6; r++) write_register(REG_MATRIX0 + 12'(r), matrix_word(coefficients, offsets, r));
+            write_register(REG_PIPE, 32'h1);
+            write_register(REG_COMMIT, 32'h1);
+            wait_frames(3, 100_000.0);
+            check(u_sink.match_count[slot] > count_before && u_sink.last_match[slot],
+                  $sformatf("frames with coefficient set %0d not as the pipe formulas", set));
+        end
+    endtask
+
+    // The bench's pipe formulas must reproduce a 4:4:4 vector of the model
+    task automatic check_pipe_formulas(input string name);
+        logic [23:0] source [512];
+        int coefficients [9];
+        int offsets [3];
+        int wrong;
+        load_vector(name, "cfg");
+        for (int n = 0; n < 12; n++) begin
+            logic [31:0] word;
+            word = vector_config[1 + n / 2];
+            if (n < 9) coefficients[n] = signed14(word[16 * (n % 2) +: 14]);
+            else offsets[n - 9] = signed14(word[16 * (n % 2) +: 14]);
+        end
+        load_vector(name, "src");
+        for (int i = 0; i < 512; i++) source[i] = vector_data[i];
+        load_vector(name, "exp");
+        wrong = 0;
+        for (int i = 0; i < 512; i++) begin
+            if (pipe_pixel(source[i], 1'b1, coefficients, offsets, vector_config[7][0], i % 64, i / 64) !== vector_data[i]) wrong++;
+        end
+        check(wrong == 0, $sformatf("the bench's pipe formulas differ from %s in %0d pixels", name, wrong));
     endtask
 
     // Configuration packet helpers
@@ -1154,6 +1304,46 @@ module kalij_bridge_tb;
         wait_source_frame(0);
         wait_source_line(0, 4);
         expect_register(REG_MATRIX0 + 12'd1, 32'h3FFF_3FFF, 32'h0202_0202, "MATRIX1 after the second of two packets");
+
+        // A packet cut after 20 characters by the end of its island
+        read_register(REG_PACKET_ERRORS, errors_before);
+        addresses = '{REG_MATRIX0 + 12'd2, 12'd0, 12'd0};
+        values = '{32'h0BAD_0BAD, 32'd0, 32'd0};
+        send_config(0, 1, addresses, values, 3, 20);
+        repeat (2) wait_source_frame(0);
+        read_register(REG_PACKET_ERRORS, errors_after);
+        check(errors_after[7:0] == errors_before[7:0] + 8'd1,
+              $sformatf("input 0 dropped packets %0d after a cut packet, expected %0d", errors_after[7:0], errors_before[7:0] + 8'd1));
+        expect_register(REG_MATRIX0 + 12'd2, 32'h3FFF_3FFF, 32'h0555_0666, "MATRIX2 after a cut packet");
+
+        // Islands whose guard band is whole on channels 0 and 2 only, in the
+        // first character, which falls on each of the four lanes in turn
+        for (int lane = 0; lane < 4; lane++) begin
+            wait_source_frame(0);
+            u_source0.island_start = 4 + lane;
+            values = '{32'h0246_0135 + 32'h0101_0101 * lane, 32'd0, 32'd0};
+            send_config(0, 1, addresses, values, 4, 0);
+            repeat (2) wait_source_frame(0);
+            expect_register(REG_MATRIX0 + 12'd2, 32'h3FFF_3FFF, values[0],
+                            $sformatf("MATRIX2 from an island with a one-character guard band on lane %0d", lane));
+        end
+        u_source0.island_start = 4;
+
+        // Three writes a packet from input 1, the packet starting on each of
+        // the four lanes in turn
+        for (int lane = 0; lane < 4; lane++) begin
+            wait_source_frame(1);
+            u_source1.island_start = 4 + lane;
+            addresses = '{REG_MATRIX0 + 12'd3, REG_MATRIX0 + 12'd4, REG_MATRIX0 + 12'd5};
+            for (int k = 0; k < 3; k++) values[k] = 32'h9E37_79B9 * (4 * lane + k + 1);
+            send_config(1, 3, addresses, values, 0, 0);
+            repeat (2) wait_source_frame(1);
+            for (int k = 0; k < 3; k++) begin
+                expect_register(addresses[k], 32'h3FFF_3FFF, values[k],
+                                $sformatf("MATRIX%0d from a packet of input 1 starting %0d characters later", 3 + k, lane));
+            end
+        end
+        u_source1.island_start = 4;
         check(u_sink.frames_bad == 0, "video disturbed by packets");
     endtask
 
@@ -1218,9 +1408,13 @@ module kalij_bridge_tb;
         logic [31:0] irq_status;
         int idle_before;
         int trained_before;
+        realtime resume_time;
+        realtime frame_ns;
+        realtime third_start;
         bit reached;
 
         small_panel();
+        frame_ns = 16 * source_line_ns(0);
         tps1_cycles = 150;
         tps2_cycles = 240;
         load_source(0, 0, "switch_a_64x8");
@@ -1299,8 +1493,23 @@ module kalij_bridge_tb;
         rx0_running = 1'b0;
         trained_before = u_sink.trainings;
         write_register(REG_CONTROL, 32'h0);
-        wait_register(REG_STATUS, 32'h7, 32'(STATE_NORMAL), 100_000.0, 500.0, reached);
+        resume_time = $realtime;
+        wait_register(REG_STATUS, 32'h7, 32'(STATE_NORMAL), 100_000.0, 100.0, reached);
         check(reached, "no video within three panel frames of link resume with the source stopped");
+
+        // Without a frame start of the shown input, link resume holds the
+        // idle pattern until its third panel frame start. The locked panel
+        // starts its frames the set point after the source's, which the
+        // design sees eight receive clocks and a pulse crossing late.
+        third_start = u_source0.frame_time + 8.5 * rx0_period + 4.0 * core_period
+                      + setpoint_slots * source_line_ns(0) / 20.0;
+        while (third_start <= resume_time) third_start += frame_ns;
+        third_start += 2.0 * frame_ns;
+        $display("fifo_link: normal %0.0f ns after the resume request, third panel frame start expected after %0.0f ns",
+                 $realtime - resume_time, third_start - resume_time);
+        check($realtime >= third_start - 1000.0,
+              $sformatf("video %0.0f ns after a resume with the shown source stopped, before the third panel frame start at %0.0f ns",
+                        $realtime - resume_time, third_start - resume_time));
         check(u_sink.trainings == trained_before + 1, "no training on resume");
         wait_frames(3, 100_000.0);
         rx0_running = 1'b1;
@@ -1378,6 +1587,8 @@ module kalij_bridge_tb;
     endtask
 
     // 12. Self-refresh requests, requests during a switch, skew and register rules
+    localparam int REQUEST_SKEWS [4][3] = '{'{1, 0, 5}, '{2, 6, 0}, '{0, 0, 0}, '{7, 0, 4}};
+
     task automatic run_requests();
         logic [31:0] data;
         logic [31:0] status;
@@ -1394,6 +1605,26 @@ module kalij_bridge_tb;
         u_sink.next_reference = 0;
         bring_up(0);
         wait_frames(2, 100_000.0);
+
+        // New skews in vertical blank. The latest channel sets the lane of
+        // the video guard band's second character, 2 so far, then 0, 1, 3
+        // and 2 again. The picture changes with each skew, so that a stale
+        // FIFO cannot pass for a whole frame.
+        load_source(0, 1, "switch_b_64x8");
+        foreach (REQUEST_SKEWS[i]) begin
+            int picture;
+            int whole_before;
+            picture = (i + 1) % 2;
+            wait_source_line(0, 12);
+            u_source0.skew = REQUEST_SKEWS[i];
+            stage_source(0, picture, 2'd0);
+            sink_expect(2, picture);
+            whole_before = u_sink.match_count[picture];
+            wait_frames(4, 100_000.0);
+            check(u_sink.match_count[picture] > whole_before && u_sink.last_match[picture],
+                  $sformatf("new input 0 frames not whole after its skew changed to %0d, %0d, %0d",
+                            REQUEST_SKEWS[i][0], REQUEST_SKEWS[i][1], REQUEST_SKEWS[i][2]));
+        end
 
         // Register access rules
         expect_register(12'h017, 32'hFFFF_FFFF, 32'h0, "unused address 0x017");

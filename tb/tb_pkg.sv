@@ -35,6 +35,18 @@ package tb_pkg;
     localparam logic [11:0] REG_MSA_NVID        = 12'h035;
     localparam logic [11:0] REG_MSA_MISC        = 12'h036;
 
+    // Shadowed registers and the bits their fields define
+    localparam logic [11:0] SHADOWED_ADDRESS [21] = '{
+        12'h010, 12'h011, 12'h012, 12'h013, 12'h014, 12'h015, 12'h016,
+        12'h020, 12'h021, 12'h022, 12'h023, 12'h024, 12'h025, 12'h026,
+        12'h030, 12'h031, 12'h032, 12'h033, 12'h034, 12'h035, 12'h036
+    };
+    localparam logic [31:0] SHADOWED_MASK [21] = '{
+        32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'hFFFF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+        32'h3FFF_3FFF, 32'h3FFF_3FFF, 32'h3FFF_3FFF, 32'h3FFF_3FFF, 32'h3FFF_3FFF, 32'h3FFF_3FFF, 32'h0000_0001,
+        32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h00FF_FFFF, 32'h00FF_FFFF, 32'h0000_FFFF
+    };
+
     // IRQ_STATUS bits
     localparam int IRQ_SWITCH_DONE    = 0;
     localparam int IRQ_SOURCE_TIMEOUT = 1;
@@ -264,7 +276,12 @@ package tb_pkg;
         return {low, high};
     endfunction
 
-    // Data island packet as sent, with an optional bit error after the parity
+    // Data island packet as sent. Error kinds 1 and 2 flip header or
+    // subpacket bit error_bit after the parity, and 3 cuts the packet after
+    // error_bit characters and ends its island there. Kind 4 replaces
+    // channel 1's leading guard band and channel 0's second guard character
+    // of the packet's island by other TERC4 codes, so the island opens on
+    // the first guard character of channels 0 and 2 alone.
     typedef struct packed {
         logic [7:0]       error_kind;
         logic [7:0]       error_bit;
@@ -311,6 +328,44 @@ package tb_pkg;
             end
         end
         return make_infoframe(24'h1B_01_81, payload);
+    endfunction
+
+    // Pixel pipe for RGB and YCbCr 4:4:4, from the formulas of the
+    // specification (Pixel pipe). Coefficients are C00 to C22, offsets R, G, B.
+    localparam int BAYER [4][4] = '{'{0, 8, 2, 10}, '{12, 4, 14, 6}, '{3, 11, 1, 9}, '{15, 7, 13, 5}};
+
+    function automatic logic [23:0] pipe_pixel(input logic [23:0] raw, input bit ycbcr, input int coefficients [9],
+                                               input int offsets [3], input bit dither, input int x, input int y);
+        int component [3];
+        int value;
+        longint total;
+        logic [23:0] pixel;
+        for (int c = 0; c < 3; c++) component[c] = 16 * int'(raw[23 - 8 * c -: 8]);
+        for (int k = 0; k < 3; k++) begin
+            value = component[k];
+            if (ycbcr) begin
+                total = 512;
+                for (int j = 0; j < 3; j++) total += longint'(coefficients[3 * k + j]) * longint'(component[j]);
+                value = int'(total >>> 10) + offsets[k];
+            end
+            if (value < 0) value = 0;
+            if (value > 4095) value = 4095;
+            value = (value + (dither ? BAYER[y % 4][x % 4] : 8)) >> 4;
+            pixel[23 - 8 * k -: 8] = 8'(value > 255 ? 255 : value);
+        end
+        return pixel;
+    endfunction
+
+    function automatic int signed14(input logic [13:0] field);
+        return int'($signed(field));
+    endfunction
+
+    // MATRIX0 to MATRIX5 hold two 14-bit fields each, C00 first
+    function automatic logic [31:0] matrix_word(input int coefficients [9], input int offsets [3], input int index);
+        int fields [12];
+        for (int n = 0; n < 9; n++) fields[n] = coefficients[n];
+        for (int n = 0; n < 3; n++) fields[9 + n] = offsets[n];
+        return {2'd0, 14'(fields[2 * index + 1]), 2'd0, 14'(fields[2 * index])};
     endfunction
 
     // Q16.16 from cycles
