@@ -27,3 +27,7 @@ something has a short record beside it.
      - the offsets table
    * - ``signoff_layout1.rst``
      - the first whole-layout sign-off run and what it found
+   * - ``signoff_layout2.rst``
+     - the whole sign-off run on the layout of 8d68566
+   * - ``idle_power.rst``
+     - the idle power runs and why idle is a third of full load
