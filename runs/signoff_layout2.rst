@@ -19,6 +19,9 @@ power all failed on that (fixed in f3d8b3e).
    FAIL  electrical  17 of 19 items passed
          fail slew/func/ss_100C_1v60: 16 pins over; worst load_slew34910/A 1.132 ns
                (at most 0.75), _7006_/S 0.9588 ns (at most 0.75)
+   FAIL  drc         3 of 4 items passed
+         fail rule/ct.1_b: 2 of 'ct.1_b : maximum length of mcon : 0.17um'
+               at (722.09, 1777.27), (722.09, 1777.43)
    FAIL  clocks      28 of 29 items passed
          fail pending/slew/*: nothing fails under the pending row
                kalij_bridge:clocks:slew/*: remove the row
@@ -34,7 +37,7 @@ power all failed on that (fixed in f3d8b3e).
      - +1.203 ns
    * - hold slack, ff (worst path reported)
      - +0.077 ns
-     - +0.102 ns (shift), +0.187 ns (func)
+     - +0.075 ns
    * - clock-pin slew at tt
      - 158 ps, 1 pin over 150 ps
      - all under 150 ps
@@ -50,7 +53,8 @@ clock through a buffer of its own; its pending row went in f3bc4ba. The
 signal slew misses sit on one chain of repair buffers that drives a
 high-fanout net and on two mux selects. Their routed wires read up to half
 again the global-route estimate, and the repair margins added in 8d68566 did
-not reach them. They stay listed in signoff/pending; a repair stage on the
+not reach them. They stay listed in signoff/pending, as do the two DRC markers, whose cause
+is not read yet; a repair stage on the
 routed layout with extracted parasitics is the next step. The mutant check of
 this run used the bench of 8d68566; the bench of f3bc4ba reaches the bars
 (28 of 30, 18 of 20 in control) in a separate sign-off run.
