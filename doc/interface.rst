@@ -446,8 +446,9 @@ returns the active value.
    * - 0x007
      - PHASE_ERROR
      - RO
-     - [23:0] last phase error of the selected input (the target during a
-       switch), in slots, signed
+     - [23:0] last phase error sampled, in slots, signed; it comes from
+       the selected input (the target during a switch) and holds the
+       earlier input's last sample until the new input's first one
      - 0
    * - 0x008, 0x00A
      - SOURCE0_H, SOURCE1_H

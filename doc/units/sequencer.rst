@@ -125,8 +125,9 @@ Link resume sends TPS1 for ``tps1_cycles`` core cycles and TPS2 for
 ``tps2_cycles`` (a value of 0 counts as 1), then the idle pattern. At the first
 panel frame start that follows a frame start of the input shown, it goes to
 normal, and the link mode becomes video at that frame start. If the input
-shown is not present, it does not wait for its frame start, and it never
-waits past the third panel frame start of link resume, because a receive
+shown is not present, it does not wait for its frame start, and it goes to
+normal at the fourth panel frame start of link resume at the latest (the
+count starts with TPS1 and is tested at a frame start before it advances), because a receive
 clock that stops leaves the present flag at its last value. The wait keeps the
 first video frame from starting before the pipe has written a frame start of
 its own, which can happen when the pipe restarts between the source's frame
