@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 180000
+cells = 126000
 
 [[corner]]
 name = "ss_100C_1v60"
@@ -63,11 +63,13 @@ uncertainty_ns = [0.05, 0.45]
 name = ["hdmi0_*", "hdmi1_*"]
 modes = ["func"]
 input_ns = [0.0, 6.7]
+against = "pin"
 
 [[timing.port]]
 name = ["edp_*"]
 modes = ["func"]
 output_ns = [0.0, 5.9]
+against = "pin"
 
 [[timing.port]]
 name = ["sb_*"]
@@ -83,3 +85,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_mpixels_per_s"
 min = 268.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 8600000
