@@ -14,6 +14,16 @@ create_clock -name rx0_clk -period 14.8976 [get_ports rx0_clk]
 create_clock -name rx1_clk -period 14.8976 [get_ports rx1_clk]
 set_clock_uncertainty -setup 0.45 [get_clocks {rx0_clk rx1_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {rx0_clk rx1_clk}]
+# The PHY gives a duty cycle of 45 to 55%, so the falling edge may come
+# 0.745 ns (5% of the period) either side of its ideal place. Every path
+# between a rising and a falling edge of one receive clock carries that on
+# top of its uncertainty, for setup and for hold.
+foreach clock {rx0_clk rx1_clk} {
+    set_clock_uncertainty -setup 1.195 -rise_from [get_clocks $clock] -fall_to [get_clocks $clock]
+    set_clock_uncertainty -setup 1.195 -fall_from [get_clocks $clock] -rise_to [get_clocks $clock]
+    set_clock_uncertainty -hold 0.795 -rise_from [get_clocks $clock] -fall_to [get_clocks $clock]
+    set_clock_uncertainty -hold 0.795 -fall_from [get_clocks $clock] -rise_to [get_clocks $clock]
+}
 
 # Link clock
 create_clock -name link_clk -period 14.8148 [get_ports link_clk]
@@ -52,21 +62,23 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # HDMI 0
-set rx0_reference [at_mean_arrival rx0_clk]
-set_input_delay {*}$rx0_reference -max 6.7 [get_ports hdmi0_*]
-set_input_delay {*}$rx0_reference -min 0.0 [get_ports hdmi0_*]
+# The PHYs launch and capture against the clock at our pin, so the HDMI and
+# eDP budgets count from the clock pin, and our own tree's insertion comes
+# out of them. The port registers capture on the falling edge.
+set_input_delay -clock rx0_clk -max 6.7 [get_ports hdmi0_*]
+set_input_delay -clock rx0_clk -min 0.0 [get_ports hdmi0_*]
 
 # HDMI 1
-set rx1_reference [at_mean_arrival rx1_clk]
-set_input_delay {*}$rx1_reference -max 6.7 [get_ports hdmi1_*]
-set_input_delay {*}$rx1_reference -min 0.0 [get_ports hdmi1_*]
+set_input_delay -clock rx1_clk -max 6.7 [get_ports hdmi1_*]
+set_input_delay -clock rx1_clk -min 0.0 [get_ports hdmi1_*]
 
 # eDP
-set link_reference [at_mean_arrival link_clk]
-set_output_delay {*}$link_reference -max 5.9 [get_ports edp_*]
-set_output_delay {*}$link_reference -min 0.0 [get_ports edp_*]
+set_output_delay -clock link_clk -max 5.9 [get_ports edp_*]
+set_output_delay -clock link_clk -min 0.0 [get_ports edp_*]
 
 # Sideband
+# The chip balances its own core_clk tree with ours, so the sideband counts
+# from the mean clock arrival at the port registers.
 set core_reference [at_mean_arrival core_clk]
 set sideband_inputs [get_ports {sb_valid sb_write sb_addr[*] sb_wdata[*]}]
 set sideband_outputs [get_ports {sb_ready sb_rvalid sb_rdata[*] sb_irq}]
@@ -82,6 +94,9 @@ if {![info exists ::scan_pins_free] || !$::scan_pins_free} {
 }
 # A chain output follows its chain's last flop, which mission mode never
 # reads there. It keeps its shift budget, on its chain's clock, untimed.
+set rx0_reference [at_mean_arrival rx0_clk]
+set rx1_reference [at_mean_arrival rx1_clk]
+set link_reference [at_mean_arrival link_clk]
 set_output_delay {*}$rx0_reference -max 10.0 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$rx0_reference -min 0.0 [get_ports {scan_out[0] scan_out[1]}]
 set_output_delay {*}$rx1_reference -max 10.0 [get_ports {scan_out[2] scan_out[3]}]

@@ -14,6 +14,15 @@ create_clock -name rx0_clk -period 40.0 [get_ports rx0_clk]
 create_clock -name rx1_clk -period 40.0 [get_ports rx1_clk]
 set_clock_uncertainty -setup 0.45 [get_clocks {rx0_clk rx1_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {rx0_clk rx1_clk}]
+# The falling-edge port registers head the receive chains. The tester's
+# clock is held to the same 45 to 55% duty cycle as the PHY's, so paths
+# between the two edges carry 5% of the period, 2.0 ns, on top.
+foreach clock {rx0_clk rx1_clk} {
+    set_clock_uncertainty -setup 2.45 -rise_from [get_clocks $clock] -fall_to [get_clocks $clock]
+    set_clock_uncertainty -setup 2.45 -fall_from [get_clocks $clock] -rise_to [get_clocks $clock]
+    set_clock_uncertainty -hold 2.05 -rise_from [get_clocks $clock] -fall_to [get_clocks $clock]
+    set_clock_uncertainty -hold 2.05 -fall_from [get_clocks $clock] -rise_to [get_clocks $clock]
+}
 
 # Link clock
 create_clock -name link_clk -period 40.0 [get_ports link_clk]
@@ -77,19 +86,20 @@ set_input_delay {*}$core_reference -min 0.0 $core_scan_in
 set_output_delay {*}$core_reference -max 10.0 $core_scan_out
 set_output_delay {*}$core_reference -min 0.0 $core_scan_out
 
-# Functional ports keep their mission budgets, so their hold checks stay.
+# Functional ports keep their mission budgets and references, so their
+# hold checks stay. HDMI and eDP count from the clock pin.
 
 # HDMI 0
-set_input_delay {*}$rx0_reference -max 6.7 [get_ports hdmi0_*]
-set_input_delay {*}$rx0_reference -min 0.0 [get_ports hdmi0_*]
+set_input_delay -clock rx0_clk -max 6.7 [get_ports hdmi0_*]
+set_input_delay -clock rx0_clk -min 0.0 [get_ports hdmi0_*]
 
 # HDMI 1
-set_input_delay {*}$rx1_reference -max 6.7 [get_ports hdmi1_*]
-set_input_delay {*}$rx1_reference -min 0.0 [get_ports hdmi1_*]
+set_input_delay -clock rx1_clk -max 6.7 [get_ports hdmi1_*]
+set_input_delay -clock rx1_clk -min 0.0 [get_ports hdmi1_*]
 
 # eDP
-set_output_delay {*}$link_reference -max 5.9 [get_ports edp_*]
-set_output_delay {*}$link_reference -min 0.0 [get_ports edp_*]
+set_output_delay -clock link_clk -max 5.9 [get_ports edp_*]
+set_output_delay -clock link_clk -min 0.0 [get_ports edp_*]
 
 # Sideband
 set sideband_inputs [get_ports {sb_valid sb_write sb_addr[*] sb_wdata[*]}]

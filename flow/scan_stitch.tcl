@@ -59,6 +59,11 @@ proc output_net {flop} {
     return $net
 }
 
+# A flop that clocks on the falling edge, by its kit cell
+proc falling_edge {flop} {
+    return [regexp {__s?df[a-z]*n_[0-9]+$} [[$flop getMaster] getName]]
+}
+
 proc port_net {name} {
     set bterm [$::block findBTerm $name]
     set net [$bterm getNet]
@@ -104,10 +109,23 @@ dict for {clock indexes} $chain_plan {
             set row [expr {$y / $band}]
             lappend column [list $row [expr {$row % 2 ? -$x : $x}] $inst]
         }
-        set chain [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $column]] {lindex $item 2}]
-        if {[string match "*stage1*" [[lindex $chain end] getName]]} {
-            set chain [lreverse $chain]
+        set walk [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $column]] {lindex $item 2}]
+
+        # Falling-edge flops head the chain, so no bit passes two flops in
+        # one shift cycle.
+        set falling {}
+        set rising {}
+        foreach flop $walk {
+            if {[falling_edge $flop]} {
+                lappend falling $flop
+            } else {
+                lappend rising $flop
+            }
         }
+        if {[llength $rising] && [string match "*stage1*" [[lindex $rising end] getName]]} {
+            set rising [lreverse $rising]
+        }
+        set chain [concat $falling $rising]
 
         set index [lindex $indexes $part]
         set previous [port_net "scan_in\[$index\]"]
@@ -150,5 +168,8 @@ dict for {clock indexes} $chain_plan {
         }
         $out_term connect $previous
         puts "Scan: chain $index on $clock, [llength $chain] flops"
+        if {[llength $falling]} {
+            puts "Scan: chain $index starts with [llength $falling] falling-edge flops"
+        }
     }
 }

@@ -226,6 +226,11 @@ def check_layers(design, flow_dir, results):
                  f"supply wires on {', '.join(sorted(supply)) or 'no layer'}, straps on met4 and met5 planned")
 
 
+def falling_edge(master):
+    """A flop that clocks on the falling edge, by its kit cell."""
+    return re.search(r"__s?df[a-z]*n_\d+$", master) is not None
+
+
 def trace_chains(design):
     """Chains from each scan_in port, through scan flops by their SCD pins, to a scan_out port."""
     loads = defaultdict(list)
@@ -301,9 +306,14 @@ def check_scan(design, results, need_chains):
                 problems.append(f"chain {index}: {len(chain)} flops on {', '.join(sorted(str(one) for one in domains)) or 'nothing'}")
             elif "stage1" in chain[-1][0]:
                 problems.append(f"chain {index} ends on the synchronizer stage {chain[-1][0]}")
+            edges = [falling_edge(design["components"][flop][0]) for flop, _ in chain]
+            behind = [flop for position, (flop, _) in enumerate(chain) if edges[position] and False in edges[:position]]
+            if behind:
+                problems.append(f"chain {index} has the falling-edge flop {behind[0]} behind a rising-edge flop")
+    falling = sum(falling_edge(design["components"][flop][0]) for chain in stitched.values() for flop, _ in chain)
     counted = sum(len(chain) for chain in stitched.values())
     results.item("chains", not problems and counted == len(scan_flops),
-                 f"{len(stitched)} chains hold {counted} of {len(scan_flops)} scan flops"
+                 f"{len(stitched)} chains hold {counted} of {len(scan_flops)} scan flops, {falling} of them on the falling edge"
                  + (f"; {'; '.join(problems[:4])}" if problems else ""))
 
 

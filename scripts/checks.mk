@@ -101,13 +101,15 @@ define scan_shift
 	@mkdir -p $(1)
 	@grep -E '^Scan: chain [0-9]+ on [a-z0-9_]+, [0-9]+ flops$$' $(SCAN_REPORT) \
 		| awk '{ sub(",", "", $$5); print "+chain_length" $$3 "=" $$6 }' | sort -u > $(1)/lengths.txt
+	@grep -E '^Scan: chain [0-9]+ starts with [0-9]+ falling-edge flops$$' $(SCAN_REPORT) \
+		| awk '{ print "+chain_falling" $$3 "=" $$6 }' | sort -u > $(1)/falling.txt
 	@test "$$(sed 's/=.*//' $(1)/lengths.txt | sort -u | wc -l) $$(wc -l < $(1)/lengths.txt)" = "$(SCAN_CHAINS) $(SCAN_CHAINS)" \
 		|| { echo "scan-shift: $(SCAN_REPORT) does not give the length of each of $(SCAN_CHAINS) chains"; exit 1; }
 	@printf '%s\n' $(2) $(SCAN_BENCH) > $(1)/sources.list
 	@printf '%s\n' $(CELL_MODELS) > $(1)/models.list
 	@start=$$(date +%s); \
 	$(SIMULATE) $(1)/sim.log kalij_bridge_scan_tb $(1)/sources.list $(1)/models.list \
-		$(SIM_TIMEOUT_S) $(CHECK_THREADS) $$(cat $(1)/lengths.txt); \
+		$(SIM_TIMEOUT_S) $(CHECK_THREADS) $$(cat $(1)/lengths.txt $(1)/falling.txt); \
 	echo $$? > $(1)/status; \
 	grep -h 'SCAN ' $(1)/sim.log; \
 	echo "$(notdir $(1)) $$(( $$(date +%s) - start )) s" >> $(CHECKS)/times.txt
@@ -126,3 +128,37 @@ scan-shift-case: $(CHECK_DB)
 	$(call scan_shift,$(CHECKS)/scan_case,$(CHECKS)/scan_case/netlist.v)
 	@grep -q 'SCAN FAIL: [0-9]* of' $(CHECKS)/scan_case/sim.log || { echo "scan-shift-case: $(SCAN_CASE) broke no chain"; exit 1; }
 	@echo "scan-shift-case: $(SCAN_CASE) broke a chain, as it must"
+
+# Scan order in the floorplan check
+# The case turns rising-edge flops into the falling-edge kind in a copy of
+# the placed design, so falling-edge flops stand behind rising-edge ones.
+FLOORPLAN_CASE = tests/cases/scan_falling_behind_rising.sed
+
+.PHONY: floorplan-case
+floorplan-case: $(PLACE_DB)
+	@mkdir -p $(CHECKS)/floorplan_case
+	sed -f $(FLOORPLAN_CASE) $(PLACE_DEF) > $(CHECKS)/floorplan_case/place.def
+	@python3 scripts/check_floorplan.py --chains $(CHECKS)/floorplan_case/place.def > $(CHECKS)/floorplan_case/check.log || true
+	@grep -E '^FAIL chains: .*behind a rising-edge flop' $(CHECKS)/floorplan_case/check.log \
+		|| { echo "floorplan-case: $(FLOORPLAN_CASE) passed the scan order check"; exit 1; }
+	@echo "floorplan-case: the scan order check failed on $(FLOORPLAN_CASE), as it must"
+
+# Port paths
+# Worst setup at ss and hold at ff through the HDMI inputs and the eDP
+# outputs, in each mode, one corner a session, for the run records
+PORT_REPORTS = $(RESULTS)/reports/ports
+
+.PHONY: port-paths
+port-paths: $(FINAL_DEF)
+	@mkdir -p $(PORT_REPORTS)
+	@for mode in func shift; do \
+		for corner in slow fast; do \
+			lib=$(CELL_LIB); test $$corner = fast && lib=$(FAST_CELL_LIB); \
+			$(FLOW_ENV) PORT_CELL_LIB=$$lib PORT_SPEF=$(FINAL)/$(DESIGN)_$$corner.spef PORT_SDC=constraints/$$mode.sdc \
+				openroad -no_splash -threads 2 -exit scripts/port_paths.tcl > $(PORT_REPORTS)/$${mode}_$$corner.txt 2>&1 & \
+		done; \
+	done; wait
+	@for report in $(PORT_REPORTS)/*.txt; do \
+		grep -q 'slack' $$report || { echo "port-paths: no path in $$report"; exit 1; }; \
+		echo "$$report: $$(grep -E 'slack \((MET|VIOLATED)\)' $$report | awk '{ print $$1 }' | tr '\n' ' ')"; \
+	done

@@ -63,6 +63,7 @@ step function signoff_step "$build/signoff/ci-function" --only lock,design,bench
 step flow make flow
 step flow-report python3 scripts/check_flow_report.py --logs "$build/kalij_bridge/logs"
 step floorplan make check-floorplan
+step floorplan-case make floorplan-case
 listed_step core_clock_tree clocks make check-clocks
 step hold-buffers make check-hold-buffers
 step utilization make check-utilization

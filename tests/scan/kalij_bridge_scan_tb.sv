@@ -7,8 +7,11 @@ module kalij_bridge_scan_tb;
     localparam realtime SHIFT_PERIOD = 40.0;
     localparam int MARGIN = 16;
 
-    // Chain lengths as stitched, one plusarg a chain (+chain_length3=1843)
+    // Chain lengths as stitched, one plusarg a chain (+chain_length3=1843),
+    // and the falling-edge flops at a chain's head (+chain_falling0=120)
     int expected_length [CHAINS];
+    int falling_length [CHAINS];
+    int expected_cycles [CHAINS];
     int longest = 0;
 
     logic shift_clk = 1'b0;
@@ -64,9 +67,12 @@ module kalij_bridge_scan_tb;
 
     // Patterns
     // Zeros fill every chain, a single one then walks through it, and an
-    // alternating pattern follows. Inputs change at the falling edge, and
-    // scan_out is sampled there before the next input, so the bit driven at
-    // sample k leaves a chain of length L at sample k + L.
+    // alternating pattern follows. Inputs change a quarter period after the
+    // rising edge, clear of both edges, and scan_out is sampled there before
+    // the next input, so the bit driven at sample k leaves a chain of length
+    // L at sample k + L. A chain that starts with falling-edge flops and goes
+    // on with rising-edge ones passes its bit on half a period early at each
+    // end of the falling part, so it takes L - 1 samples.
     int walk_start;
     int alternate_start;
     int total;
@@ -98,7 +104,7 @@ module kalij_bridge_scan_tb;
 
         // Unknowns once the chain is full
         unknown_at = -1;
-        for (int sample = expected_length[chain]; sample < total; sample++) begin
+        for (int sample = expected_cycles[chain]; sample < total; sample++) begin
             if (unknown_at < 0 && $isunknown(sampled[sample][chain])) unknown_at = sample;
         end
         if (unknown_at >= 0) begin
@@ -117,9 +123,9 @@ module kalij_bridge_scan_tb;
                 if (length == 0) length = sample - walk_start;
             end
         end
-        if (ones != 1 || length != expected_length[chain]) begin
-            $display("SCAN chain %0d: walking one seen %0d times, length %0d, expected %0d",
-                     chain, ones, length, expected_length[chain]);
+        if (ones != 1 || length != expected_cycles[chain]) begin
+            $display("SCAN chain %0d: walking one seen %0d times, after %0d samples, expected %0d",
+                     chain, ones, length, expected_cycles[chain]);
             failures++;
             return;
         end
@@ -139,7 +145,8 @@ module kalij_bridge_scan_tb;
             return;
         end
 
-        $display("SCAN chain %0d: length %0d%s, %0d bits compared", chain, length,
+        $display("SCAN chain %0d: length %0d, %0d falling-edge flops, %0d samples%s, %0d bits compared",
+                 chain, expected_length[chain], falling_length[chain], length,
                  polarity ? ", inverted" : "", total - length);
     endtask
 
@@ -147,6 +154,10 @@ module kalij_bridge_scan_tb;
         for (int chain = 0; chain < CHAINS; chain++) begin
             expected_length[chain] = 0;
             void'($value$plusargs($sformatf("chain_length%0d=%%d", chain), expected_length[chain]));
+            falling_length[chain] = 0;
+            void'($value$plusargs($sformatf("chain_falling%0d=%%d", chain), falling_length[chain]));
+            expected_cycles[chain] = expected_length[chain];
+            if (falling_length[chain] > 0 && falling_length[chain] < expected_length[chain]) expected_cycles[chain]--;
             if (expected_length[chain] > longest) longest = expected_length[chain];
         end
         walk_start = longest + MARGIN;
@@ -154,7 +165,8 @@ module kalij_bridge_scan_tb;
         total = alternate_start + walk_start;
 
         for (int sample = 0; sample < total; sample++) begin
-            @(negedge shift_clk);
+            @(posedge shift_clk);
+            #(SHIFT_PERIOD / 4.0);
             sampled.push_back(scan_out);
             scan_in = pattern(sample);
             driven.push_back(scan_in);
