@@ -270,7 +270,9 @@ Clocks
      - eDP transmitter
 
 The four clocks are mutually asynchronous. Every crossing goes through one of
-the crossing wrappers described under `Crossings and resets`_.
+the crossing wrappers described under `Crossings and resets`_. The receive
+clocks must have a duty cycle of 45 to 55%, because the HDMI port registers
+capture on their falling edge (see `Budgets`_).
 
 Clock gates
 -----------
@@ -411,8 +413,10 @@ every clock gate's test enable is on. Capture mode is not signed off.
 
 Every flop is a scan flop. Sixteen chains stay inside one clock domain each,
 two for each receive clock, two for ``link_clk`` and ten for ``core_clk``,
-balanced within a domain, so no lockup latch is needed. No chain ends on the
-first stage of a synchronizer. The scan ports stand in the RTL with
+balanced within a domain, so no lockup latch is needed. The falling-edge
+HDMI port registers stand at the head of their receive chains, ahead of
+every rising-edge flop, so a shift never passes a bit through two flops in
+one cycle. No chain ends on the first stage of a synchronizer. The scan ports stand in the RTL with
 ``scan_out`` tied low, and the chains are stitched after the first global
 placement. Each chain port has a quarter of the 40 ns shift period on its side
 of the block, timed on its chain's clock.
@@ -437,12 +441,26 @@ and 0.5 ns of setup, and a full adder or a mux4 about 1.2 to 1.4 ns.
    * - receive and link stage
      - 14.9 - 0.45 - 0.48
      - 13.97 ns, about nine complex gates
-   * - HDMI input to first register
-     - 14.8976 - 6.7 (input delay) - 0.45
-     - 7.75 ns for the input buffer, wire and setup
+   * - HDMI input to falling-edge port register
+     - 7.449 (half period) - 0.745 (45% duty cycle) + 0.95 x insertion
+       - 6.7 (input delay) - 0.45 - 0.3 (setup)
+     - about 1.5 ns at ss (insertion about 2.3 ns) and 0.3 ns at ff
+       (insertion about 1.0 ns, setup 0.15) for the input buffer and wire
+   * - HDMI hold at the port register
+     - 7.449 - 0.745 (55% duty cycle) - insertion - 0.05, the next word
+       arriving at the next rising edge at the pin
+     - about 4.4 ns at ss and 5.6 ns at ff
+   * - falling-edge port register to the next register
+     - 7.449 - 0.745 - 0.45 - 0.8 (clock to output) - 0.48 (setup)
+     - about 5.0 ns for the wire and the skew between the two
    * - eDP clock to output
-     - 14.8148 - 5.9 (output delay) - 0.45
-     - 8.46 ns from the lane register's clock
+     - 14.8148 - 5.9 (output delay) - 0.45, with the insertion inside
+     - 8.46 ns for the insertion (about 2.3 ns), the lane register's clock
+       to output and the wire to the east edge, about 5 ns to spare
+   * - eDP hold
+     - insertion + clock to output - 0.05, against a minimum output delay
+       of 0
+     - about 1.1 ns at ff
    * - sideband in and out
      - 10.0 - 5.0 - 0.3
      - 4.7 ns each way
@@ -451,13 +469,24 @@ and 0.5 ns of setup, and a full adder or a mux4 about 1.2 to 1.4 ns.
        0.53 plus 10%) - 0.3 - 0.48
      - 3.6 ns of wire and buffering
 
-The port budgets count from the mean clock arrival of each domain at its port
-registers, which is how the limits time the ports. The HDMI PHY must therefore
-present data relative to the clock as it arrives at those registers, about one
-insertion delay after the clock pin. A PHY that changes data at its clock pin
-without that allowance breaks hold at the input registers, which the sign-off
-timing does not show. This stays open, and the integration notes give the
-window that the chip must meet.
+The HDMI and eDP budgets count from the clock pin, because the PHYs launch
+and capture against the clock at our pin, so our own tree's insertion comes
+out of the budget. The sideband counts from the mean clock arrival at its
+port registers, because the chip balances its own ``core_clk`` tree with
+ours.
+
+A rising-edge HDMI port register would see its clock one insertion delay
+after the pin, while the next word may arrive right at the pin's rising
+edge, so hold would fail by about that insertion. The port registers
+therefore capture on the falling edge of their receive clock, and a
+rising-edge register follows with no logic between. The falling-edge
+register samples the word that the rising edge sampled before, so nothing
+downstream changes. The receive clocks' duty cycle is taken as 45 to 55%,
+which the PHYs must guarantee. The constraints add 5% of the period
+(0.745 ns) to the uncertainty of every path between the two edges of a
+receive clock, for setup and hold, so the half-cycle paths are timed at the
+worst duty cycle. At ff with a 45% duty cycle the input has about 0.3 ns
+left, so the port registers must sit beside their pins.
 
 Floorplan
 =========
