@@ -81,7 +81,11 @@ foreach inst [$block getInsts] {
     if {$scan_data eq "NULL"} {
         continue
     }
-    set clock_net [[$inst findITerm CLK] getNet]
+    set clock_term [$inst findITerm CLK]
+    if {$clock_term eq "NULL"} {
+        set clock_term [$inst findITerm CLK_N]
+    }
+    set clock_net [$clock_term getNet]
     set root [expr {$clock_net eq "NULL" ? "" : [clock_root $clock_net]}]
     if {![dict exists $chain_plan $root]} {
         error "scan: [$inst getName] is clocked from '$root', which has no chains"

@@ -283,7 +283,8 @@ def trace_chains(design):
             seen.add(flop)
             flops.append(flop)
             flop = next_flop(net_of.get((flop, "Q")) or net_of.get((flop, "Q_N")))
-        chains[int(match[1])] = [(flop, clock_root(flop)) for flop in flops]
+        chains[int(match[1])] = [(flop, clock_root(flop, "CLK_N" if falling_edge(masters.get(flop, "")) else "CLK"))
+                                 for flop in flops]
     return chains
 
 
