@@ -25,6 +25,9 @@ module hdmi_rx #(
     output logic         source_present
 );
 
+    logic [39:0]  port_fall_ch0;
+    logic [39:0]  port_fall_ch1;
+    logic [39:0]  port_fall_ch2;
     logic [39:0]  port_ch0;
     logic [39:0]  port_ch1;
     logic [39:0]  port_ch2;
@@ -49,10 +52,24 @@ module hdmi_rx #(
     logic [1:0]   avi_format;
 
     // Port registers
+    // The PHY launches against the clock pin, so the data is taken on the
+    // falling edge and moved to the rising edge with no logic between.
+    always_ff @(negedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            port_fall_ch0 <= '0;
+            port_fall_ch1 <= '0;
+            port_fall_ch2 <= '0;
+        end else begin
+            port_fall_ch0 <= ch0_data;
+            port_fall_ch1 <= ch1_data;
+            port_fall_ch2 <= ch2_data;
+        end
+    end
+
     always_ff @(posedge clk) begin
-        port_ch0 <= ch0_data;
-        port_ch1 <= ch1_data;
-        port_ch2 <= ch2_data;
+        port_ch0 <= port_fall_ch0;
+        port_ch1 <= port_fall_ch1;
+        port_ch2 <= port_fall_ch2;
     end
 
     // Decoders

@@ -19,6 +19,15 @@ module hdmi_rx_tb;
     localparam int TIMEOUT_BITS = 10;
     localparam logic [51:0] TIMING_EXPECTED = {12'd4, 12'd8, 14'd38, 14'd153};
 
+    // PHY timing at the pin: data valid from 6.7 ns after a rising edge until
+    // the next one, other data before. The receive clock reaches the port
+    // registers 2 ns after the pin, so a rising-edge capture would see the
+    // other data.
+    localparam realtime CLOCK_PERIOD_NS = 14.8976;
+    localparam realtime INSERTION_NS = 2.0;
+    localparam realtime VALID_NS = 6.7;
+    localparam realtime CHANGE_NS = 0.1;
+
     // An invalid character (balanced q_m with bit 9 equal to bit 8), which
     // decodes to 0xEF, sent once in a blank line and once as a pixel
     localparam logic [9:0] INVALID_CODE = 10'b0000001111;
@@ -49,7 +58,7 @@ module hdmi_rx_tb;
         pixel_enable = 1'b1;
     end
 
-    always #7.4488 clk = ~clk;
+    always #(CLOCK_PERIOD_NS / 2) clk = ~clk;
 
     always_latch begin
         if (!clk) begin
@@ -578,13 +587,40 @@ module hdmi_rx_tb;
         endcase
     endfunction
 
-    always @(negedge clk) begin
-        for (int lane = 0; lane < 4; lane++) begin
-            ch0_data[10*lane +: 10] <= stream_at(0, 4 * clock_index + lane);
-            ch1_data[10*lane +: 10] <= stream_at(1, 4 * clock_index + lane);
-            ch2_data[10*lane +: 10] <= stream_at(2, 4 * clock_index + lane);
+    // Times are counted from the rising edge at the port registers, which
+    // comes INSERTION_NS after the one at the pin.
+    logic [39:0] valid_word [3];
+    int          alignment_errors;
+    logic [2:0]  reset_history;
+
+    always @(posedge clk) begin
+        reset_history <= {reset_history[1:0], rst_n};
+
+        // The port register must hold the word that was valid before this edge
+        #(CHANGE_NS);
+        if ((&reset_history) && ({dut.port_ch2, dut.port_ch1, dut.port_ch0} !== {valid_word[2], valid_word[1], valid_word[0]})) begin
+            if (alignment_errors < 5) begin
+                $error("port registers hold %h, expected the word valid before the edge, %h",
+                       {dut.port_ch2, dut.port_ch1, dut.port_ch0}, {valid_word[2], valid_word[1], valid_word[0]});
+            end
+            alignment_errors++;
         end
-        clock_index <= clock_index + 1;
+
+        #(VALID_NS - INSERTION_NS - CHANGE_NS);
+        for (int lane = 0; lane < 4; lane++) begin
+            valid_word[0][10*lane +: 10] = stream_at(0, 4 * clock_index + lane);
+            valid_word[1][10*lane +: 10] = stream_at(1, 4 * clock_index + lane);
+            valid_word[2][10*lane +: 10] = stream_at(2, 4 * clock_index + lane);
+        end
+        ch0_data = valid_word[0];
+        ch1_data = valid_word[1];
+        ch2_data = valid_word[2];
+        clock_index = clock_index + 1;
+
+        #(CLOCK_PERIOD_NS - VALID_NS + CHANGE_NS);
+        ch0_data = {$urandom, $urandom};
+        ch1_data = {$urandom, $urandom};
+        ch2_data = {$urandom, $urandom};
     end
 
     // Checks on the receive clock
@@ -793,6 +829,9 @@ module hdmi_rx_tb;
         last_error_clock = -100;
         last_overflow_clock = -100;
         pixel_clocks = 0;
+        alignment_errors = 0;
+        reset_history = '0;
+        valid_word = '{default: '0};
         word_index = 0;
         last_frame = -1;
         skip_to_frame = 1'b0;
@@ -839,6 +878,10 @@ module hdmi_rx_tb;
         end
         if (frame_starts != FRAME_STARTS_EXPECTED) begin
             $error("%0d frame starts, expected %0d", frame_starts, FRAME_STARTS_EXPECTED);
+            errors++;
+        end
+        if (alignment_errors != 0) begin
+            $error("port registers off the PHY word at %0d clocks", alignment_errors);
             errors++;
         end
         if (present_drops != PRESENT_DROPS_EXPECTED) begin
