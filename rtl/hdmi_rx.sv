@@ -7,6 +7,7 @@ module hdmi_rx #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_mode,
     input  logic         pixel_clk,
     input  logic [39:0]  ch0_data,
     input  logic [39:0]  ch1_data,
@@ -118,6 +119,7 @@ module hdmi_rx #(
     ) u_timing (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_mode     (scan_mode),
         .aligned       (aligned),
         .avi_format    (avi_format),
         .video_de      (video_de),
@@ -139,6 +141,7 @@ module hdmi_rx #(
     packet_receiver u_packets (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_mode   (scan_mode),
         .island_valid(island_valid),
         .island_ok   (island_ok),
         .island_data (island_data),

@@ -174,6 +174,7 @@ module kalij_bridge #(
     hdmi_rx u_rx0 (
         .clk           (rx0_clk),
         .rst_n         (rx0_rst_sync_n),
+        .scan_mode     (scan_mode),
         .pixel_clk     (rx0_pixel_clk),
         .ch0_data      (hdmi0_ch0_data),
         .ch1_data      (hdmi0_ch1_data),
@@ -195,6 +196,7 @@ module kalij_bridge #(
     hdmi_rx u_rx1 (
         .clk           (rx1_clk),
         .rst_n         (rx1_rst_sync_n),
+        .scan_mode     (scan_mode),
         .pixel_clk     (rx1_pixel_clk),
         .ch0_data      (hdmi1_ch0_data),
         .ch1_data      (hdmi1_ch1_data),

@@ -3,9 +3,12 @@
 // taken as eight chunks of four characters, and the BCH parities and checksum
 // are formed chunk by chunk, so the verdict is ready before the next packet's
 // chunks overwrite the payload that the AVI and configuration decoders read.
+// The island window, the chunk register, the packet state and the write slots
+// each have a local clock gate that opens only in a clock that loads them.
 module packet_receiver (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
     input  logic [3:0]  island_valid,
     input  logic [3:0]  island_ok,
     input  logic [47:0] island_data,
@@ -85,6 +88,13 @@ module packet_receiver (
     logic        handshake;
     logic        error_event;
 
+    logic        window_clk;
+    logic        chunk_clk;
+    logic        packet_clk;
+    logic        slot_clk;
+    logic        chunk_load;
+    logic        slot_load;
+
     // Window over the previous and the current group
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -96,7 +106,14 @@ module packet_receiver (
         end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_gate_window (
+        .clk        (clk),
+        .enable     (|island_valid),
+        .test_enable(scan_mode),
+        .gclk       (window_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
         prev_data <= island_data;
     end
 
@@ -176,12 +193,21 @@ module packet_receiver (
             taken <= 1'b0;
             taken_index <= 3'd0;
         end else begin
-            taken <= active & chunk_present;
+            taken <= chunk_load;
             taken_index <= chunk;
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign chunk_load = active & chunk_present;
+
+    clock_gate u_gate_chunk (
+        .clk        (clk),
+        .enable     (chunk_load),
+        .test_enable(scan_mode),
+        .gclk       (chunk_clk)
+    );
+
+    always_ff @(posedge chunk_clk) begin
         taken_ok <= &char_ok;
         taken_header <= header_bits;
         for (int sub = 0; sub < 4; sub++) begin
@@ -208,35 +234,40 @@ module packet_receiver (
 
     assign checksum_next = ((taken_index == 3'd0) ? 8'd0 : checksum) + taken_sub[0] + taken_sub[1] + taken_sub[2] + taken_sub[3];
 
-    always_ff @(posedge clk) begin
-        if (taken) begin
-            format_bad <= ((taken_index == 3'd0) ? 1'b0 : format_bad) | ~taken_ok;
+    clock_gate u_gate_packet (
+        .clk        (clk),
+        .enable     (taken),
+        .test_enable(scan_mode),
+        .gclk       (packet_clk)
+    );
 
-            if (taken_index < 3'd6) begin
-                for (int nibble = 0; nibble < 6; nibble++) begin
-                    if (taken_index == 3'(nibble)) begin
-                        header[4*nibble +: 4] <= taken_header;
-                    end
-                end
-                header_bch <= header_bch_next;
-            end
-            if (taken_index == 3'd6) begin
-                header_parity_low_ok <= (taken_header == header_bch[3:0]);
-                header_sum <= header[7:0] + header[15:8] + header[23:16];
-            end
+    always_ff @(posedge packet_clk) begin
+        format_bad <= ((taken_index == 3'd0) ? 1'b0 : format_bad) | ~taken_ok;
 
-            if (taken_index != 3'd7) begin
-                checksum <= checksum_next;
-                for (int sub = 0; sub < 4; sub++) begin
-                    sub_bch[sub] <= sub_bch_next[sub];
+        if (taken_index < 3'd6) begin
+            for (int nibble = 0; nibble < 6; nibble++) begin
+                if (taken_index == 3'(nibble)) begin
+                    header[4*nibble +: 4] <= taken_header;
                 end
             end
+            header_bch <= header_bch_next;
+        end
+        if (taken_index == 3'd6) begin
+            header_parity_low_ok <= (taken_header == header_bch[3:0]);
+            header_sum <= header[7:0] + header[15:8] + header[23:16];
+        end
 
-            // Subpacket s byte c is PB(7s + c), kept for PB1 to PB22
-            for (int index = 1; index <= 22; index++) begin
-                if (taken_index == 3'(index % 7)) begin
-                    payload[index] <= taken_sub[index / 7];
-                end
+        if (taken_index != 3'd7) begin
+            checksum <= checksum_next;
+            for (int sub = 0; sub < 4; sub++) begin
+                sub_bch[sub] <= sub_bch_next[sub];
+            end
+        end
+
+        // Subpacket s byte c is PB(7s + c), kept for PB1 to PB22
+        for (int index = 1; index <= 22; index++) begin
+            if (taken_index == 3'(index % 7)) begin
+                payload[index] <= taken_sub[index / 7];
             end
         end
     end
@@ -294,7 +325,16 @@ module packet_receiver (
         end
     end
 
-    always_ff @(posedge clk) begin
+    assign slot_load = load | handshake;
+
+    clock_gate u_gate_slots (
+        .clk        (clk),
+        .enable     (slot_load),
+        .test_enable(scan_mode),
+        .gclk       (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
         if (load) begin
             for (int index = 0; index < 3; index++) begin
                 slot[index] <= {(payload[4][1:0] == 2'(index + 1)),

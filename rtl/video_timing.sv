@@ -2,12 +2,14 @@
 // and data-island periods by a two-of-three vote across the channels, HSYNC
 // and VSYNC are taken from channel 0, and DE marks the video data period. The
 // source's line and frame are measured between frame starts and handed on once
-// per frame with timing_load.
+// per frame with timing_load. Registers that load rarely sit behind local
+// clock gates.
 module video_timing #(
     parameter int PRESENT_TIMEOUT_BITS = 20
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_mode,
     input  logic [179:0] aligned,
     input  logic [1:0]   avi_format,
 
@@ -111,6 +113,11 @@ module video_timing #(
     logic [PRESENT_TIMEOUT_BITS-1:0] idle_count;
     logic        expire;
 
+    logic        island_clk;
+    logic        line_clk;
+    logic        frame_clk;
+    logic        line_load;
+
     // Symbol fields
     for (genvar channel = 0; channel < 3; channel++) begin : g_channel
         for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -181,7 +188,25 @@ module video_timing #(
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < 4; lane++) begin
             sync_value_r1[lane] <= value[0][lane][9:8];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < 4; lane++) begin
             pixels_r1[24*lane +: 24] <= {value[2][lane][7:0], value[1][lane][7:0], value[0][lane][7:0]};
+        end
+    end
+
+    // Island characters
+    clock_gate u_gate_island (
+        .clk        (clk),
+        .enable     (|island_next),
+        .test_enable(scan_mode),
+        .gclk       (island_clk)
+    );
+
+    always_ff @(posedge island_clk) begin
+        for (int lane = 0; lane < 4; lane++) begin
             island_data_r1[12*lane +: 12] <= {value[2][lane][11:8], value[1][lane][11:8], value[0][lane][11:8]};
         end
     end
@@ -297,21 +322,50 @@ module video_timing #(
         if (!rst_n) begin
             h_count <= 14'd0;
             line_pixels <= 14'd0;
-            h_total_last <= 14'd0;
-            h_active_last <= 14'd0;
         end else begin
             if (line_start_any) begin
                 h_count <= 14'd4 - {12'd0, line_lane};
-                if (line_in_frame && !frame_start_any) begin
-                    h_total_last <= h_total_sum[14] ? H_MAX : h_total_sum[13:0];
-                end
             end else begin
                 h_count <= h_count_sum[14] ? H_MAX : h_count_sum[13:0];
             end
-
             line_pixels <= line_pixels_next;
+        end
+    end
+
+    // Line and frame counts
+    // They load at line and frame marks and at HSYNC rises, so one gate
+    // opens for any of those.
+    assign line_load = line_start_any | line_end_any | frame_start_any | (rises != 2'd0);
+
+    clock_gate u_gate_line (
+        .clk        (clk),
+        .enable     (line_load),
+        .test_enable(scan_mode),
+        .gclk       (line_clk)
+    );
+
+    always_ff @(posedge line_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            h_total_last <= 14'd0;
+            h_active_last <= 14'd0;
+            v_active_count <= 12'd0;
+            v_total_count <= 12'd0;
+        end else begin
+            if (line_start_any && line_in_frame && !frame_start_any) begin
+                h_total_last <= h_total_sum[14] ? H_MAX : h_total_sum[13:0];
+            end
             if (line_end_any) begin
                 h_active_last <= line_pixels_next;
+            end
+
+            if (frame_start_any) begin
+                v_active_count <= 12'd1;
+                v_total_count <= 12'd0;
+            end else begin
+                if (line_start_any && (v_active_count != V_MAX)) begin
+                    v_active_count <= v_active_count + 12'd1;
+                end
+                v_total_count <= v_total_frame;
             end
         end
     end
@@ -322,15 +376,12 @@ module video_timing #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            v_active_count <= 12'd0;
-            v_total_count <= 12'd0;
             line_in_frame <= 1'b0;
             frame_error <= 1'b0;
             frame_open <= 1'b0;
             measured <= 1'b0;
             frame_start <= 1'b0;
             timing_load <= 1'b0;
-            timing <= '0;
         end else begin
             frame_start <= frame_start_any;
             timing_load <= frame_start_any & frame_open & ~frame_error;
@@ -343,20 +394,6 @@ module video_timing #(
                 frame_error <= 1'b1;
             end
 
-            if (frame_start_any) begin
-                v_active_count <= 12'd1;
-                v_total_count <= 12'd0;
-            end else begin
-                if (line_start_any && (v_active_count != V_MAX)) begin
-                    v_active_count <= v_active_count + 12'd1;
-                end
-                v_total_count <= v_total_frame;
-            end
-
-            if (frame_start_any) begin
-                timing <= {v_active_count, v_total_frame, h_active_last, h_total_last};
-            end
-
             if (expire) begin
                 line_in_frame <= 1'b0;
                 frame_open <= 1'b0;
@@ -366,6 +403,21 @@ module video_timing #(
                 frame_open <= 1'b1;
                 measured <= measured | (frame_open & ~frame_error);
             end
+        end
+    end
+
+    clock_gate u_gate_frame (
+        .clk        (clk),
+        .enable     (frame_start_any),
+        .test_enable(scan_mode),
+        .gclk       (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            timing <= '0;
+        end else begin
+            timing <= {v_active_count, v_total_frame, h_active_last, h_total_last};
         end
     end
 

@@ -4,12 +4,13 @@
 module hdmi_rx_tb;
 
     // Source format
-    localparam int H_TOTAL = 153;
-    localparam int H_ACTIVE = 38;
+    localparam int H_TOTAL = 253;
+    localparam int H_ACTIVE = 118;
     localparam int V_TOTAL = 8;
     localparam int V_ACTIVE = 4;
     localparam int ISLAND_START = 16;
-    localparam int VIDEO_PREAMBLE = 104;
+    localparam int SECOND_ISLAND_GAP = 4;
+    localparam int VIDEO_PREAMBLE = 124;
     localparam int HSYNC_START = 30;
     localparam int HSYNC_END = 62;
     localparam int WORDS_PER_LINE = (H_ACTIVE + 3) / 4;
@@ -17,7 +18,7 @@ module hdmi_rx_tb;
     localparam int GAP_FRAME = 8;
     localparam int GAP_CLOCKS = 1400;
     localparam int TIMEOUT_BITS = 10;
-    localparam logic [51:0] TIMING_EXPECTED = {12'd4, 12'd8, 14'd38, 14'd153};
+    localparam logic [51:0] TIMING_EXPECTED = {12'd4, 12'd8, 14'd118, 14'd253};
 
     // PHY timing at the pin: data valid from 6.7 ns after a rising edge until
     // the next one, other data before. The receive clock reaches the port
@@ -90,6 +91,7 @@ module hdmi_rx_tb;
     ) dut (
         .clk           (clk),
         .rst_n         (rst_n),
+        .scan_mode     (1'b0),
         .pixel_clk     (pixel_clk),
         .ch0_data      (ch0_data),
         .ch1_data      (ch1_data),
@@ -441,6 +443,19 @@ module hdmi_rx_tb;
         end else if (frame == 8 && line == 0) begin
             packet_avi(2'd2);
             emit_packet(line, x, -1, -1, 32, 1'b1);
+        end else if (frame == 9 && line == 0) begin
+            // First island after the long gap
+            address = '{12'h051, 12'h0, 12'h0};
+            data = '{32'hA5A50001, 32'h0, 32'h0};
+            packet_config(1, address, data);
+            emit_packet(line, x, -1, -1, 32, 1'b1);
+            expected_cfg.push_back({1'b1, 12'h051, 32'hA5A50001});
+        end else if (frame == 11 && line == 1) begin
+            address = '{12'h061, 12'h0, 12'h0};
+            data = '{32'h00C0FFEE, 32'h0, 32'h0};
+            packet_config(1, address, data);
+            emit_packet(line, x, -1, -1, 32, 1'b1);
+            expected_cfg.push_back({1'b1, 12'h061, 32'h00C0FFEE});
         end else if (frame >= 9 && line == 0) begin
             packet_clear(8'h00, 8'h00, 8'h00);
             emit_packet(line, x, -1, -1, 32, 1'b1);
@@ -450,8 +465,24 @@ module hdmi_rx_tb;
     function automatic logic has_island(input int frame, input int line);
         has_island = (frame == 0 && line <= 3) || (frame == 0 && line == 5) || (frame == 1 && line <= 2) ||
                      (frame == 2 && (line == 0 || line == 2 || line == 5)) || (frame >= 3 && frame <= 6 && line == 0) ||
-                     (frame == 7 && line == 1) || (frame >= 8 && line == 0);
+                     (frame == 7 && line == 1) || (frame >= 8 && line == 0) || (frame == 11 && line == 1);
     endfunction
+
+    // A second island four control characters and a preamble after the first
+    function automatic logic has_second_island(input int frame, input int line);
+        has_second_island = (frame == 11 && line == 1);
+    endfunction
+
+    task automatic emit_second_island_packets(input int frame, input int line, inout int x);
+        logic [11:0] address [3];
+        logic [31:0] data [3];
+
+        address = '{12'h0A0 + 12'(frame), 12'h0, 12'h0};
+        data = '{32'hB0B00000 + 32'(frame), 32'h0, 32'h0};
+        packet_config(1, address, data);
+        emit_packet(line, x, -1, -1, 32, 1'b1);
+        expected_cfg.push_back({1'b1, address[0], data[0]});
+    endtask
 
     function automatic logic [1:0] frame_format(input int frame);
         case (frame)
@@ -491,6 +522,26 @@ module hdmi_rx_tb;
                 x = x + 1;
             end
             emit_island_packets(frame, line, x);
+            for (int index = 0; index < 2; index++) begin
+                emit_island_guard(line, x);
+                x = x + 1;
+            end
+        end
+
+        if (has_second_island(frame, line)) begin
+            for (int index = 0; index < SECOND_ISLAND_GAP; index++) begin
+                emit_control(line, x, 2'd0, 2'd0);
+                x = x + 1;
+            end
+            for (int index = 0; index < 8; index++) begin
+                emit_control(line, x, 2'd1, 2'd1);
+                x = x + 1;
+            end
+            for (int index = 0; index < 2; index++) begin
+                emit_island_guard(line, x);
+                x = x + 1;
+            end
+            emit_second_island_packets(frame, line, x);
             for (int index = 0; index < 2; index++) begin
                 emit_island_guard(line, x);
                 x = x + 1;
