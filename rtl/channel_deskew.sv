@@ -3,8 +3,10 @@
 // channel keeps delay 0 while the others are delayed to meet it. New delays
 // apply two clocks after the window closes, while the symbols still ahead of
 // the measured guard band are preamble, so the measured period arrives whole.
+// The values of channels 1 and 2 move on value_clk, the kinds all on clk.
 module channel_deskew (
     input  logic         clk,
+    input  logic         value_clk,
     input  logic         rst_n,
     input  logic [11:0]  lead,
     input  logic [179:0] symbols,
@@ -25,7 +27,6 @@ module channel_deskew (
     logic       offsets_fit;
 
     logic [2:0]  kind_history [3][4][4];
-    logic [11:0] value_history [3][4][4];
 
     // First lead lane of each channel
     for (genvar channel = 0; channel < 3; channel++) begin : g_lead
@@ -139,30 +140,32 @@ module channel_deskew (
         end
     end
 
-    always_ff @(posedge clk) begin
-        for (int channel = 0; channel < 3; channel++) begin
-            for (int lane = 0; lane < 4; lane++) begin
-                value_history[channel][0][lane] <= symbols[60*channel + 15*lane +: 12];
-            end
-            for (int depth = 1; depth < 4; depth++) begin
-                value_history[channel][depth] <= value_history[channel][depth-1];
-            end
-        end
-    end
-
     // Alignment select
     // Output lane j takes character 8 + j - delay of the stream formed by the
     // three oldest groups, oldest first, which is eight characters plus the
     // delay behind the newest input group.
     for (genvar channel = 0; channel < 3; channel++) begin : g_align
+        logic        channel_clk;
+        logic [11:0] value_history [4][4];
         logic [2:0]  stream_kind [12];
         logic [11:0] stream_value [12];
         logic [2:0]  out_kind [4];
         logic [11:0] out_value [4];
 
+        assign channel_clk = (channel == 0) ? clk : value_clk;
+
+        always_ff @(posedge channel_clk) begin
+            for (int lane = 0; lane < 4; lane++) begin
+                value_history[0][lane] <= symbols[60*channel + 15*lane +: 12];
+            end
+            for (int depth = 1; depth < 4; depth++) begin
+                value_history[depth] <= value_history[depth-1];
+            end
+        end
+
         for (genvar index = 0; index < 12; index++) begin : g_stream
             assign stream_kind[index] = kind_history[channel][3 - index / 4][index % 4];
-            assign stream_value[index] = value_history[channel][3 - index / 4][index % 4];
+            assign stream_value[index] = value_history[3 - index / 4][index % 4];
         end
 
         for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -178,7 +181,7 @@ module channel_deskew (
                 end
             end
 
-            always_ff @(posedge clk) begin
+            always_ff @(posedge channel_clk) begin
                 out_value[lane] <= stream_value[select];
             end
 

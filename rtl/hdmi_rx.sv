@@ -1,13 +1,15 @@
 // HDMI 1.4 receive path for one input. The port registers feed one TMDS
 // decoder per channel, the deskew aligns the three channels, and video timing
 // splits the stream into pixels for the packer and island characters for the
-// packet receiver. Only the packer runs on the gated pixel clock.
+// packet receiver. Only the packer runs on the gated pixel clock. While the
+// pixel path is off, channels 1 and 2 stop decoding inside video data.
 module hdmi_rx #(
     parameter int PRESENT_TIMEOUT_BITS = 20
 ) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_mode,
+    input  logic         pixel_enable,
     input  logic         pixel_clk,
     input  logic [39:0]  ch0_data,
     input  logic [39:0]  ch1_data,
@@ -26,12 +28,26 @@ module hdmi_rx #(
     output logic         source_present
 );
 
+    localparam logic [3:0] QUIET_GROUPS = 4'd12;
+
     logic [39:0]  port_fall_ch0;
     logic [39:0]  port_fall_ch1;
     logic [39:0]  port_fall_ch2;
     logic [39:0]  port_ch0;
     logic [39:0]  port_ch1;
     logic [39:0]  port_ch2;
+
+    logic [3:0]   control0;
+    logic [3:0]   control1;
+    logic [3:0]   control2;
+    logic         control_seen;
+    logic [3:0]   quiet_count;
+    logic         in_video;
+    logic         decode_enable;
+    logic         value_clk;
+    logic         stage_a_decoded;
+    logic [1:0]   pixel_settle;
+    logic [3:0]   packer_sof;
 
     logic [3:0]   lead0;
     logic [3:0]   lead1;
@@ -73,44 +89,97 @@ module hdmi_rx #(
         port_ch2 <= port_fall_ch2;
     end
 
+    // Decode window of channels 1 and 2
+    // Inside video data only the pixels need the decoded values, so with the
+    // pixel path off the values stop once aligned DE is seen and no control
+    // token has reached the port register for QUIET_GROUPS clocks. That span
+    // covers the pipeline up to video_de and the largest deskew, so nothing
+    // before the stop can still open a period. The next control token on
+    // either channel restarts decoding in its own clock.
+    assign control_seen = (|control1) | (|control2);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quiet_count <= 4'd0;
+            in_video <= 1'b0;
+        end else begin
+            if (control_seen) begin
+                quiet_count <= 4'd0;
+            end else if (quiet_count != QUIET_GROUPS) begin
+                quiet_count <= quiet_count + 4'd1;
+            end
+            in_video <= ~control_seen & (in_video | ((quiet_count == QUIET_GROUPS) & (|video_de)));
+        end
+    end
+
+    assign decode_enable = pixel_enable | control_seen | ~in_video;
+
+    // The decoder values, the deskew history and its outputs of channels 1
+    // and 2 stop together. Groups that pass while they stop are video data,
+    // and their values are never used.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage_a_decoded <= 1'b1;
+        end else begin
+            stage_a_decoded <= decode_enable;
+        end
+    end
+
+    clock_gate u_gate_decode (
+        .clk        (clk),
+        .enable     (decode_enable),
+        .test_enable(scan_mode),
+        .gclk       (value_clk)
+    );
+
     // Decoders
     tmds_decoder #(
         .CHANNEL(0)
     ) u_decode0 (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .characters(port_ch0),
-        .lead      (lead0),
-        .symbols   (symbols0)
+        .clk            (clk),
+        .value_clk      (clk),
+        .rst_n          (rst_n),
+        .characters     (port_ch0),
+        .stage_a_decoded(1'b1),
+        .control        (control0),
+        .lead           (lead0),
+        .symbols        (symbols0)
     );
 
     tmds_decoder #(
         .CHANNEL(1)
     ) u_decode1 (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .characters(port_ch1),
-        .lead      (lead1),
-        .symbols   (symbols1)
+        .clk            (clk),
+        .value_clk      (value_clk),
+        .rst_n          (rst_n),
+        .characters     (port_ch1),
+        .stage_a_decoded(stage_a_decoded),
+        .control        (control1),
+        .lead           (lead1),
+        .symbols        (symbols1)
     );
 
     tmds_decoder #(
         .CHANNEL(2)
     ) u_decode2 (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .characters(port_ch2),
-        .lead      (lead2),
-        .symbols   (symbols2)
+        .clk            (clk),
+        .value_clk      (value_clk),
+        .rst_n          (rst_n),
+        .characters     (port_ch2),
+        .stage_a_decoded(stage_a_decoded),
+        .control        (control2),
+        .lead           (lead2),
+        .symbols        (symbols2)
     );
 
     // Deskew
     channel_deskew u_deskew (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .lead   ({lead2, lead1, lead0}),
-        .symbols({symbols2, symbols1, symbols0}),
-        .aligned(aligned)
+        .clk      (clk),
+        .value_clk(value_clk),
+        .rst_n    (rst_n),
+        .lead     ({lead2, lead1, lead0}),
+        .symbols  ({symbols2, symbols1, symbols0}),
+        .aligned  (aligned)
     );
 
     // Timing and periods
@@ -120,6 +189,7 @@ module hdmi_rx #(
         .clk           (clk),
         .rst_n         (rst_n),
         .scan_mode     (scan_mode),
+        .pixel_enable  (pixel_enable),
         .aligned       (aligned),
         .avi_format    (avi_format),
         .video_de      (video_de),
@@ -153,6 +223,19 @@ module hdmi_rx #(
     );
 
     // Pixel words
+    // The pixels reach stage 2 two clocks after the pixel enable rises, when
+    // the packer has just seen its first edge, so a frame start in that clock
+    // is held back and the packer starts at the next one.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pixel_settle <= 2'b00;
+        end else begin
+            pixel_settle <= {pixel_settle[0], pixel_enable};
+        end
+    end
+
+    assign packer_sof = video_sof & {4{pixel_settle[1]}};
+
     pixel_packer u_packer (
         .clk           (clk),
         .pixel_clk     (pixel_clk),
@@ -160,7 +243,7 @@ module hdmi_rx #(
         .video_de      (video_de),
         .video_sol     (video_sol),
         .video_eol     (video_eol),
-        .video_sof     (video_sof),
+        .video_sof     (packer_sof),
         .video_pixels  (video_pixels),
         .video_format  (video_format),
         .pix_valid     (pix_valid),

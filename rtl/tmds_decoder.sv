@@ -3,12 +3,18 @@
 // undoes the transition coding, and stage B gives each character its kind.
 // The lead flags (a guard-band code right after a control token) come straight
 // from the port register, two clocks ahead of the symbols, for the deskew.
+// Control and guard matching and the kinds run on clk. The TERC4 and data
+// decoding, and the values it gives, run on value_clk, and while stage A
+// holds characters that were not decoded every other character is video.
 module tmds_decoder #(
     parameter int CHANNEL = 0
 ) (
     input  logic        clk,
+    input  logic        value_clk,
     input  logic        rst_n,
     input  logic [39:0] characters,
+    input  logic        stage_a_decoded,
+    output logic [3:0]  control,
     output logic [3:0]  lead,
     output logic [59:0] symbols
 );
@@ -129,6 +135,8 @@ module tmds_decoder #(
         assign character_valid[lane] = (character[8] == xor_expected) & (~balanced | (character[9] != character[8]));
     end
 
+    assign control = match_control;
+
     // Lead flags
     assign lead[0] = match_guard[0] & a_control[3];
     assign lead[1] = match_guard[1] & match_control[0];
@@ -139,22 +147,28 @@ module tmds_decoder #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             a_control <= '0;
-            a_terc4 <= '0;
             a_guard <= '0;
             a_guard_island <= '0;
             a_lead <= '0;
-            a_valid <= '0;
         end else begin
             a_control <= match_control;
-            a_terc4 <= match_terc4;
             a_guard <= match_guard;
             a_guard_island <= match_guard_island;
             a_lead <= lead;
+        end
+    end
+
+    always_ff @(posedge value_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_terc4 <= '0;
+            a_valid <= '0;
+        end else begin
+            a_terc4 <= match_terc4;
             a_valid <= character_valid;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge value_clk) begin
         for (int lane = 0; lane < 4; lane++) begin
             a_control_value[lane] <= match_control_value[lane];
             a_terc4_value[lane] <= match_terc4_value[lane];
@@ -183,6 +197,8 @@ module tmds_decoder #(
                     b_kind[lane] <= KIND_CONTROL;
                 end else if (guard_position[lane]) begin
                     b_kind[lane] <= a_guard_island[lane] ? KIND_ISLAND_GUARD : KIND_VIDEO_GUARD;
+                end else if (!stage_a_decoded) begin
+                    b_kind[lane] <= KIND_VIDEO;
                 end else if (a_terc4[lane]) begin
                     b_kind[lane] <= KIND_TERC4;
                 end else if (a_valid[lane]) begin
@@ -194,7 +210,7 @@ module tmds_decoder #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge value_clk) begin
         for (int lane = 0; lane < 4; lane++) begin
             b_value[lane][7:0] <= a_byte[lane];
             b_value[lane][11:8] <= a_control[lane] ? {2'b00, a_control_value[lane]} : a_terc4_value[lane];

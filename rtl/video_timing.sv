@@ -2,14 +2,15 @@
 // and data-island periods by a two-of-three vote across the channels, HSYNC
 // and VSYNC are taken from channel 0, and DE marks the video data period. The
 // source's line and frame are measured between frame starts and handed on once
-// per frame with timing_load. Registers that load rarely sit behind local
-// clock gates.
+// per frame with timing_load. Registers that load rarely, and the pixels
+// while the pixel path is off, sit behind local clock gates.
 module video_timing #(
     parameter int PRESENT_TIMEOUT_BITS = 20
 ) (
     input  logic         clk,
     input  logic         rst_n,
     input  logic         scan_mode,
+    input  logic         pixel_enable,
     input  logic [179:0] aligned,
     input  logic [1:0]   avi_format,
 
@@ -113,6 +114,7 @@ module video_timing #(
     logic [PRESENT_TIMEOUT_BITS-1:0] idle_count;
     logic        expire;
 
+    logic        pixels_clk;
     logic        island_clk;
     logic        line_clk;
     logic        frame_clk;
@@ -191,7 +193,15 @@ module video_timing #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Pixels only while the pixel path runs
+    clock_gate u_gate_pixels (
+        .clk        (clk),
+        .enable     (pixel_enable),
+        .test_enable(scan_mode),
+        .gclk       (pixels_clk)
+    );
+
+    always_ff @(posedge pixels_clk) begin
         for (int lane = 0; lane < 4; lane++) begin
             pixels_r1[24*lane +: 24] <= {value[2][lane][7:0], value[1][lane][7:0], value[0][lane][7:0]};
         end
@@ -275,7 +285,7 @@ module video_timing #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pixels_clk) begin
         video_pixels <= pixels_r1;
     end
 

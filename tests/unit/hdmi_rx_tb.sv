@@ -9,12 +9,14 @@ module hdmi_rx_tb;
     localparam int V_TOTAL = 8;
     localparam int V_ACTIVE = 4;
     localparam int ISLAND_START = 16;
+    localparam int EARLY_ISLAND_START = 3;
     localparam int SECOND_ISLAND_GAP = 4;
     localparam int VIDEO_PREAMBLE = 124;
     localparam int HSYNC_START = 30;
     localparam int HSYNC_END = 62;
     localparam int WORDS_PER_LINE = (H_ACTIVE + 3) / 4;
-    localparam int FRAMES = 12;
+    localparam int CLOCKS_PER_FRAME = H_TOTAL * V_TOTAL / 4;
+    localparam int FRAMES = 21;
     localparam int GAP_FRAME = 8;
     localparam int GAP_CLOCKS = 1400;
     localparam int TIMEOUT_BITS = 10;
@@ -29,6 +31,17 @@ module hdmi_rx_tb;
     localparam realtime VALID_NS = 6.7;
     localparam realtime CHANGE_NS = 0.1;
 
+    // Pixel path off (self-refresh) for frames 12 to 16, back mid-line in
+    // frame 17 while channels 1 and 2 are not decoded, off again after frame
+    // 18 and back one clock before the frame start of frame 19
+    localparam int OFF_FIRST_FRAME = 12;
+    localparam int RETURN_FRAME = 17;
+    localparam int RETURN_DELAY = 76;
+    localparam int SECOND_OFF_FRAME = 19;
+    localparam int OFF_RESET_FRAME = 14;
+    localparam int OFF_RESET_DELAY = 76;
+    localparam int DECODE_OFF_MIN = 300;
+
     // An invalid character (balanced q_m with bit 9 equal to bit 8), which
     // decodes to 0xEF, sent once in a blank line and once as a pixel
     localparam logic [9:0] INVALID_CODE = 10'b0000001111;
@@ -40,10 +53,11 @@ module hdmi_rx_tb;
     localparam int PIXEL_ERROR_X = 7;
 
     // Expected totals
-    localparam int ERRORS_EXPECTED = 6;
+    localparam int ERRORS_EXPECTED = 7;
+    localparam int RELEASE_AFTER_ERRORS = 5;
     localparam int OVERFLOWS_EXPECTED = 3;
-    localparam int LOADS_EXPECTED = 8;
-    localparam int FRAME_STARTS_EXPECTED = 12;
+    localparam int LOADS_EXPECTED = 16;
+    localparam int FRAME_STARTS_EXPECTED = 21;
     localparam int PRESENT_DROPS_EXPECTED = 1;
 
     // Clocks and reset
@@ -92,6 +106,7 @@ module hdmi_rx_tb;
         .clk           (clk),
         .rst_n         (rst_n),
         .scan_mode     (1'b0),
+        .pixel_enable  (pixel_enable),
         .pixel_clk     (pixel_clk),
         .ch0_data      (ch0_data),
         .ch1_data      (ch1_data),
@@ -456,6 +471,43 @@ module hdmi_rx_tb;
             packet_config(1, address, data);
             emit_packet(line, x, -1, -1, 32, 1'b1);
             expected_cfg.push_back({1'b1, 12'h061, 32'h00C0FFEE});
+        end else if (frame == 12 && line == 1) begin
+            // Pixel path off from here
+            address = '{12'h071, 12'h072, 12'h0};
+            data = '{32'h71717171, 32'h72727272, 32'h0};
+            packet_config(2, address, data);
+            emit_packet(line, x, -1, -1, 32, 1'b1);
+            expected_cfg.push_back({1'b0, 12'h071, 32'h71717171});
+            expected_cfg.push_back({1'b1, 12'h072, 32'h72727272});
+        end else if (frame == 13 && line == 2) begin
+            address = '{12'h081, 12'h0, 12'h0};
+            data = '{32'h81818181, 32'h0, 32'h0};
+            packet_config(1, address, data);
+            emit_packet(line, x, -1, -1, 32, 1'b1);
+            expected_cfg.push_back({1'b1, 12'h081, 32'h81818181});
+        end else if (frame == 13 && line == 5) begin
+            // Island right after the video period of line 4
+            address = '{12'h0C1, 12'h0, 12'h0};
+            data = '{32'hC1C1C1C1, 32'h0, 32'h0};
+            packet_config(1, address, data);
+            emit_packet(line, x, -1, -1, 32, 1'b1);
+            expected_cfg.push_back({1'b1, 12'h0C1, 32'hC1C1C1C1});
+        end else if (frame == 14 && line == 1) begin
+            packet_avi(2'd2);
+            emit_packet(line, x, -1, 3 * 64 + 40, 32, 1'b1);
+        end else if (frame == 15 && line == 0) begin
+            // First configuration packet after the reset with the gates closed
+            address = '{12'h091, 12'h092, 12'h093};
+            data = '{32'h91919191, 32'h92929292, 32'h93939393};
+            packet_config(3, address, data);
+            emit_packet(line, x, -1, -1, 32, 1'b1);
+            expected_cfg.push_back({1'b0, 12'h091, 32'h91919191});
+            expected_cfg.push_back({1'b0, 12'h092, 32'h92929292});
+            expected_cfg.push_back({1'b1, 12'h093, 32'h93939393});
+        end else if (frame == 16 && line == 0) begin
+            // The reset set the format to RGB
+            packet_avi(2'd2);
+            emit_packet(line, x, -1, -1, 32, 1'b1);
         end else if (frame >= 9 && line == 0) begin
             packet_clear(8'h00, 8'h00, 8'h00);
             emit_packet(line, x, -1, -1, 32, 1'b1);
@@ -465,12 +517,20 @@ module hdmi_rx_tb;
     function automatic logic has_island(input int frame, input int line);
         has_island = (frame == 0 && line <= 3) || (frame == 0 && line == 5) || (frame == 1 && line <= 2) ||
                      (frame == 2 && (line == 0 || line == 2 || line == 5)) || (frame >= 3 && frame <= 6 && line == 0) ||
-                     (frame == 7 && line == 1) || (frame >= 8 && line == 0) || (frame == 11 && line == 1);
+                     (frame == 7 && line == 1) || (frame >= 8 && line == 0) || (frame == 11 && line == 1) ||
+                     (frame == 12 && line == 1) || (frame == 13 && (line == 2 || line == 5)) ||
+                     (frame == 14 && line == 1);
+    endfunction
+
+    // One island follows the video period of the line before after the
+    // shortest control period, 12 characters with the preamble
+    function automatic int island_start(input int frame, input int line);
+        island_start = (frame == 13 && line == 5) ? EARLY_ISLAND_START : ISLAND_START;
     endfunction
 
     // A second island four control characters and a preamble after the first
     function automatic logic has_second_island(input int frame, input int line);
-        has_second_island = (frame == 11 && line == 1);
+        has_second_island = (frame == 11 && line == 1) || (frame == 13 && line == 2);
     endfunction
 
     task automatic emit_second_island_packets(input int frame, input int line, inout int x);
@@ -483,6 +543,11 @@ module hdmi_rx_tb;
         emit_packet(line, x, -1, -1, 32, 1'b1);
         expected_cfg.push_back({1'b1, address[0], data[0]});
     endtask
+
+    // Pixel words are expected only from frames that the packer starts on
+    function automatic logic words_expected(input int frame);
+        words_expected = !((frame >= OFF_FIRST_FRAME && frame <= RETURN_FRAME) || frame == SECOND_OFF_FRAME);
+    endfunction
 
     function automatic logic [1:0] frame_format(input int frame);
         case (frame)
@@ -502,12 +567,19 @@ module hdmi_rx_tb;
         int x;
         x = 0;
 
-        // Skew change: channel 1 loses four control characters
+        // Skew changes: channel 1 loses four control characters, and later
+        // channel 0 falls seven behind channel 1, so that channels 1 and 2
+        // lead the deskew by as much as it takes
         if (frame == 3 && line == 0) begin
             drop_channel1 = 4;
         end
+        if (frame == 13 && line == 0) begin
+            for (int index = 0; index < 7; index++) begin
+                stream0.push_back(control_code({vsync_at(line, 0), hsync_at(0)}));
+            end
+        end
 
-        while (x < ISLAND_START) begin
+        while (x < island_start(frame, line)) begin
             emit_control(line, x, 2'd0, 2'd0);
             x = x + 1;
         end
@@ -580,7 +652,7 @@ module hdmi_rx_tb;
                 push(codes[0], codes[1], codes[2]);
                 x = x + 1;
             end
-            for (int word = 0; word < WORDS_PER_LINE; word++) begin
+            for (int word = 0; word < WORDS_PER_LINE && words_expected(frame); word++) begin
                 logic [95:0] pixels;
                 for (int slot = 0; slot < 4; slot++) begin
                     int pixel;
@@ -688,6 +760,7 @@ module hdmi_rx_tb;
     int   last_error_clock;
     int   last_overflow_clock;
     int   pixel_clocks;
+    int   decode_off_clocks;
 
     initial begin
         cfg_ready = 1'b1;
@@ -721,6 +794,66 @@ module hdmi_rx_tb;
             if (frame_starts == 1) begin
                 cfg_ready <= 1'b0;
             end
+
+            // Pixel path back mid-line while channels 1 and 2 are not decoded
+            if (frame_starts == RETURN_FRAME + 1) begin
+                fork
+                    begin
+                        repeat (RETURN_DELAY) @(negedge clk);
+                        if (dut.in_video !== 1'b1 || dut.decode_enable !== 1'b0) begin
+                            $error("decoding of channels 1 and 2 had not stopped when the pixel path returned");
+                            errors++;
+                        end
+                        pixel_enable = 1'b1;
+                    end
+                join_none
+            end
+
+            // Reset with the decode and packet gates closed
+            if (frame_starts == OFF_RESET_FRAME + 1) begin
+                fork
+                    begin
+                        repeat (OFF_RESET_DELAY) @(negedge clk);
+                        if (dut.decode_enable !== 1'b0 || dut.u_packets.chunk_load !== 1'b0 ||
+                            dut.u_packets.taken !== 1'b0 || dut.island_valid !== 4'd0) begin
+                            $error("gates not closed at the reset of frame %0d", OFF_RESET_FRAME);
+                            errors++;
+                        end
+                        reset_event = 1'b1;
+                        rst_n = 1'b0;
+                        repeat (4) @(negedge clk);
+                        rst_n = 1'b1;
+                        loads_since_reset = 0;
+                        @(negedge clk);
+                        reset_event = 1'b0;
+                    end
+                join_none
+            end
+
+            // Pixel path back so that the packer's first edge meets a frame
+            // start, which must wait for the pixels and be skipped
+            if (frame_starts == SECOND_OFF_FRAME) begin
+                fork
+                    begin
+                        repeat (CLOCKS_PER_FRAME - 3) @(posedge clk);
+                        @(negedge clk);
+                        pixel_enable = 1'b1;
+                        @(negedge clk);
+                        if (dut.video_sof === 4'd0) begin
+                            $error("the frame start missed the first pixel clock after the pixel path returned");
+                            errors++;
+                        end
+                    end
+                join_none
+            end
+        end
+
+        if (rst_n && pixel_enable && (dut.decode_enable !== 1'b1)) begin
+            $error("channels 1 and 2 not decoded while the pixel path runs");
+            errors++;
+        end
+        if (rst_n && !dut.decode_enable) begin
+            decode_off_clocks++;
         end
 
         if (timing_load) begin
@@ -755,7 +888,7 @@ module hdmi_rx_tb;
 
     // Release the writes once the dropped packet has been reported
     always @(posedge clk) begin
-        if (!cfg_ready && (error_pulses == ERRORS_EXPECTED - 1)) begin
+        if (!cfg_ready && (error_pulses == RELEASE_AFTER_ERRORS)) begin
             repeat (8) @(posedge clk);
             cfg_ready <= 1'b1;
         end
@@ -852,6 +985,18 @@ module hdmi_rx_tb;
                     join_none
                 end
 
+                // Pixel path off after the last word of frames 11 and 18
+                if ((expected_frame[word_index] == OFF_FIRST_FRAME - 1 ||
+                     expected_frame[word_index] == SECOND_OFF_FRAME - 1) &&
+                    line_of(word_index) == V_TOTAL - 1 && word_of(word_index) == WORDS_PER_LINE - 1) begin
+                    fork
+                        begin
+                            @(negedge clk);
+                            pixel_enable = 1'b0;
+                        end
+                    join_none
+                end
+
                 last_frame <= expected_frame[word_index];
                 word_index++;
             end
@@ -880,6 +1025,7 @@ module hdmi_rx_tb;
         last_error_clock = -100;
         last_overflow_clock = -100;
         pixel_clocks = 0;
+        decode_off_clocks = 0;
         alignment_errors = 0;
         reset_history = '0;
         valid_word = '{default: '0};
@@ -935,6 +1081,11 @@ module hdmi_rx_tb;
             $error("port registers off the PHY word at %0d clocks", alignment_errors);
             errors++;
         end
+        if (decode_off_clocks < DECODE_OFF_MIN) begin
+            $error("channels 1 and 2 undecoded for %0d clocks, expected at least %0d", decode_off_clocks,
+                   DECODE_OFF_MIN);
+            errors++;
+        end
         if (present_drops != PRESENT_DROPS_EXPECTED) begin
             $error("source_present fell %0d times without reset, expected %0d", present_drops,
                    PRESENT_DROPS_EXPECTED);
@@ -943,6 +1094,7 @@ module hdmi_rx_tb;
 
         $display("words %0d, writes %0d, packet errors %0d, overflows %0d, timing loads %0d, frame starts %0d",
                  word_index, cfg_index, error_pulses, overflow_pulses, loads, frame_starts);
+        $display("channels 1 and 2 undecoded for %0d clocks", decode_off_clocks);
         if (errors == 0) begin
             $display("PASS hdmi_rx_tb");
         end else begin
