@@ -8,7 +8,7 @@ and ``u_rx1`` on ``rx1_clk``. The PHY delivers whole, word-aligned 10-bit
 characters with the first character of a clock in bits [9:0] and bit 0 of a
 character first on the wire.
 
-The characters go through a port register into one ``tmds_decoder`` per
+The characters go through the port registers into one ``tmds_decoder`` per
 channel. ``channel_deskew`` lines the three channels up on the guard bands,
 ``video_timing`` sorts the aligned stream into control, video and data-island
 periods, recovers HSYNC, VSYNC and DE and measures the source, and
@@ -16,7 +16,9 @@ periods, recovers HSYNC, VSYNC and DE and measures the source, and
 far runs on the ungated receive clock, so a live input keeps its timing and
 packets while its pixel branch is gated off. Only ``pixel_packer``, which packs
 the active pixels four to a word, runs on ``pixel_clk``, the gated copy of the
-receive clock.
+receive clock. Inside the path, storage that loads rarely sits behind local
+clock gates, and while the pixel path is off channels 1 and 2 are decoded only
+outside video data (see `Clock gates`_).
 
 Ports
 -----
@@ -31,8 +33,17 @@ Ports
      - Meaning
    * - ``ch0_data``, ``ch1_data``, ``ch2_data`` [39:0]
      - in
+     - ``clk`` pin
+     - four characters per channel, first character in [9:0], valid from
+       6.7 ns after a rising edge at the pin until the next one
+   * - ``pixel_enable``
+     - in
      - ``clk``
-     - four characters per channel, first character in [9:0]
+     - level, the pixel path runs (the synchronized enable of the pixel gate)
+   * - ``scan_mode``
+     - in
+     - none
+     - test enable of every local clock gate
    * - ``pix_valid``, ``pix_word`` [100:0], ``pix_ready``
      - out, out, in
      - ``pixel_clk``
@@ -64,6 +75,23 @@ Ports
 
 ``hdmi_rx`` has one parameter, ``PRESENT_TIMEOUT_BITS`` (20). The top leaves it
 at 20, and the unit testbench sets 10 to keep the run short.
+
+Port registers
+--------------
+
+The PHY launches its characters against the clock at our pin, and the data
+is valid from 6.7 ns after one rising edge at the pin until the next. A
+rising-edge register sees its clock one insertion delay after the pin, when
+the next word may already be there, so hold would fail by about that delay.
+Each channel is therefore taken on the falling edge of ``clk`` by
+``port_fall_ch0`` to ``port_fall_ch2`` and moved on the next rising edge to
+``port_ch0`` to ``port_ch2``, with no logic between. The falling-edge register
+takes the same word that a rising-edge register at the pin would, so the
+cycle alignment of everything after it is unchanged. The falling-edge
+registers have an asynchronous reset from ``rst_n``, which maps them to the
+kit's ``dfrtn`` flop (scan twin ``sdfrtn``), and their clock pin takes
+``clk`` without an inverter. They stand at the head of the receive domain's
+scan chains.
 
 Character decoding
 ------------------
@@ -116,6 +144,97 @@ is the complement of bit 8. That leaves exactly the 460 characters that a DVI
 encoder can send. All sixteen TERC4 codes and both guard-band codes are among
 them, which is why the period decides how a TERC4 character is taken (see
 `Periods, sync and DE`_).
+
+Clock gates
+-----------
+
+Every gate is a ``clock_gate`` wrapper (``sky130_fd_sc_hd__sdlclkp_4``) on
+``clk`` with its test enable on ``scan_mode``. A gate's enable is the
+condition under which its registers load in that same clock, exactly what a
+load enable on the flops would be. It is never a registered copy, which would
+load one clock late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_packets.u_gate_window``
+     - island characters of the previous group (``prev_data``)
+     - any island character in the current group
+   * - ``u_packets.u_gate_chunk``
+     - chunk register (``taken_ok``, ``taken_header``, ``taken_sub``)
+     - framing active and a whole chunk present
+   * - ``u_packets.u_gate_packet``
+     - header, header and subpacket BCH state, checksum, header sum,
+       ``format_bad``, payload
+     - ``taken``, a chunk in the chunk register
+   * - ``u_packets.u_gate_slots``
+     - configuration write slots
+     - a packet's writes are loaded or a write is accepted
+   * - ``u_timing.u_gate_island``
+     - island characters of timing stage 1
+     - any island position in the group entering stage 1
+   * - ``u_timing.u_gate_line``
+     - h_total, h_active, active and total line counts
+     - line start, line end, frame start or an HSYNC rise
+   * - ``u_timing.u_gate_frame``
+     - ``timing``
+     - frame start
+   * - ``u_timing.u_gate_pixels``
+     - pixels of timing stages 1 and 2
+     - ``pixel_enable``
+   * - ``u_gate_decode``
+     - TERC4 and data decoding of channels 1 and 2 (stage A matches and
+       byte, stage B values), their deskew history and aligned values
+     - ``decode_enable``, see below
+
+In normal operation the packet gates open only inside data islands, the line
+gate about four times a line, the frame gate once a frame, and the pixel and
+decode gates stay open.
+
+Decoding while the pixel path is off
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In self-refresh, or while the input is not selected, ``pixel_enable`` is low
+and the packer's clock is stopped. The pixels are then unused, and channel 0
+carries every sync, so channels 1 and 2 need their decoded values only in
+data islands. Their control-token and guard-band matching, lead flags and
+kinds stay on ``clk``, because they find the preambles and guard bands and
+feed the period vote, the deskew and the blanking error check. Only the
+TERC4 and data decoding of the two channels and the values it produces run
+on the gated clock.
+
+``decode_enable`` is ``pixel_enable``, or a control token on channel 1 or 2 at
+the port register in this clock, or no stop since the last control token. A
+stop (``in_video``) is set when aligned DE is seen at timing stage 2 while no
+control token has reached the port register for ``QUIET_GROUPS`` (12)
+clocks, and cleared by the next control token. Stage 2 lags the port by
+seven clocks, a channel can lead the deskew by seven characters, and a
+control period is at least 12 characters, so the last control token before
+a data island lies at most six clocks back. Twelve leave margin for a
+deskew that has not yet caught up. After a stop every character of channels
+1 and 2 up to the next control token lies in the video data of the period
+that DE showed, because only a control or guard position, and so a control
+token on channel 1 or 2, can end a period. Decoding is therefore off for the
+active part of every line, less about 13 clocks, and on for all blanking, its
+preambles, guard bands and islands.
+
+While stage A holds characters that were not decoded
+(``stage_a_decoded`` low), stage B gives a character that is neither a
+control token nor a guard band the kind video, and its values hold. The
+groups that pass during a stop come out of the deskew with stale values,
+which are video data positions where only the unused pixels differ.
+
+When ``pixel_enable`` rises, decoding restarts at once, and the pixel
+registers of video timing load from the next clock. The packer's clock starts
+one or two clocks after the enable, depending on the gate in front of it,
+while the pixels at stage 2 are fresh only from the third clock. A frame
+start in the first two clocks after the enable is therefore kept from the
+packer (``pixel_settle``), which starts at the next frame instead. Any other
+frame start comes after a blanking period, in which decoding was on.
 
 Channel deskew
 --------------
@@ -331,6 +450,9 @@ the latest channel. An earlier channel adds its deskew delay in characters.
    * - Stage
      - Clock
      - Holds
+   * - falling-edge port register
+     - -0.5
+     - characters as received
    * - port register
      - 0
      - characters as received
@@ -371,11 +493,13 @@ control matches to the window registers.
 Reset
 -----
 
-``rst_n`` clears the decoder kinds, deskew delays and window, the period and
-sync state, all counters, the packet framing and verdicts, the write slots, the
-colour format (RGB), the pacers and the packer state. The port registers and
-the wide data registers (decoded bytes, history values, pixels, packet payload)
-are not reset, and every kind that qualifies them is. After release the packer
+``rst_n`` clears the falling-edge port registers, the decoder kinds, deskew
+delays and window, the period and sync state, all counters, the packet
+framing and verdicts, the write slots, the colour format (RGB), the pacers,
+the packer state and the decode stop. The rising-edge port registers and the
+wide data registers (decoded bytes, history values, pixels, packet payload)
+are not reset, and every kind that qualifies them is. Reset works with every
+local gate closed, and decoding is on after release. After release the packer
 waits for a frame start, ``source_present`` stays 0 until one complete frame
 has been measured, and the first period after release sets the deskew.
 
@@ -392,6 +516,11 @@ Decisions and limits
 * The packer restarts at a frame start after its clock stopped.
 * The deskew keeps its delays when a window does not see all three channels
   within seven characters.
+* While decoding of channels 1 and 2 is stopped, an invalid character on
+  them is taken as video. It could only matter at a position that the vote
+  takes as blanking, which needs a deskew that is off.
+* A frame start in the first two clocks after ``pixel_enable`` rises is not
+  packed, and the packer starts one frame later.
 
 Size
 ----
@@ -401,27 +530,63 @@ A trial synthesis of ``hdmi_rx`` alone at the slow corner (ss, 1.60 V,
 14.9 ns receive clock with 3.4 ns to spare by the synthesis estimate of wires.
 That figure rests on an estimate, not on a placed design.
 
+In the synthesis of the whole block, ``u_rx0`` has 6,688 cells and 2,718
+registers with the falling-edge port registers and the local clock gates,
+against 6,529 and 2,590 before them. The 240 falling-edge registers of both
+inputs map to ``sky130_fd_sc_hd__dfrtn_1`` with their clock pins on the
+receive clock ports, and no clock inverter is added.
+
 Unit testbench
 --------------
 
-``tests/unit/hdmi_rx_tb.sv`` (file list ``tests/unit/hdmi_rx_tb.f``, run from
-the repository root with ``hdmi_rx_tb`` as top and a default time scale of 1
-ns) encodes a small TMDS source: lines of 153 characters with 38 active pixels,
-so the line start moves through all four lanes, eight lines a frame with four
-active, and twelve frames. Channel 1 starts five characters and channel 2 two
-characters late, and channel 1 moves four characters earlier at frame 3. The
-islands carry AVI InfoFrames, configuration VSIFs, null packets, a header and a
-subpacket BCH error, a bad checksum, n = 0, a VSIF with another identifier, two
-packets in one island with bit 3 high on the second, and a packet cut short.
-The bench holds ``cfg_ready`` low so that a second configuration packet is
-dropped, stalls ``pix_ready`` for three words, stops ``pixel_clk`` for 20
-clocks mid-line, resets the path mid-line, stops the video for 1,400 clocks
-past the time-out, and sends an invalid character once in blanking and once as
-a pixel.
+``tests/unit/hdmi_rx_tb.sv`` (file list ``tests/unit/hdmi_rx_tb.f``, with the
+kit's cell models for the clock gate, run from the repository root with
+``hdmi_rx_tb`` as top and a default time scale of 1 ns) encodes a small TMDS
+source: lines of 253 characters with 118 active pixels, so the line start
+moves through all four lanes, eight lines a frame with four active, and 21
+frames. Channel 1 starts five characters and channel 2 two characters late,
+channel 1 moves four characters earlier at frame 3, and channel 0 falls seven
+characters behind channel 1 at frame 13.
 
-It checks every pixel word against a model, every configuration write, the
-timing at every load, the spacing of the error and overflow pulses, and the
-totals (480 words, 6 writes, 6 packet errors, 3 overflow pulses, 8 timing
-loads, 12 frame starts, one fall of ``source_present`` without reset). It
-passes on the simulator and in Verilator. Each check was seen to fail once on a
-fault seeded in a copy of the RTL.
+The ports are driven as a PHY would: each word is valid from 6.7 ns after a
+rising edge at the pin until the next rising edge, and random data fills the
+rest. The pin clock runs 2 ns ahead of ``clk``, so a rising-edge port
+register would take the random data. The bench checks after every edge that
+the port registers hold the word that was valid before it.
+
+The islands carry AVI InfoFrames, configuration VSIFs, null packets, a header
+and a subpacket BCH error, a bad checksum, n = 0, a VSIF with another
+identifier, two packets in one island with bit 3 high on the second, a packet
+cut short, a configuration packet as the first island after the long gap, two
+islands back to back (four control characters and a preamble apart), and an
+island after the shortest control period behind a video period. The bench
+holds ``cfg_ready`` low so that a second configuration packet is dropped,
+stalls ``pix_ready`` for three words, stops ``pixel_clk`` for 20 clocks
+mid-line, resets the path mid-line, stops the video for 1,400 clocks past the
+time-out, and sends an invalid character once in blanking and once as a
+pixel.
+
+``pixel_enable`` is low from the end of frame 11 to the middle of an active
+line of frame 17, which it enters while decoding is stopped, and from the end
+of frame 18 to one clock before the frame start of frame 19, so that the
+packer's second edge meets that frame start. In frame 14 the path is reset in
+the middle of an active line with the decode and packet gates closed.
+Configuration packets, AVI InfoFrames and a bad packet travel while the pixel
+path is off, and the timing must load as usual.
+
+It checks every pixel word against a model (none from frames 12 to 17 and 19),
+every configuration write, the timing at every load, the spacing of the error
+and overflow pulses, that decoding never stops while ``pixel_enable`` is high
+and stops for at least 300 clocks in all, and the totals (1,680 words, 17
+writes, 7 packet errors, 3 overflow pulses, 16 timing loads, 21 frame starts,
+one fall of ``source_present`` without reset).
+
+It passes on the simulator and in Verilator. Each of these faults, seeded in a copy of the RTL,
+made it fail: a rising-edge port register, no hold on the frame start after
+the enable, the packet gate enabled from a registered ``taken``, a stop
+threshold of 0 or 4 clocks, decoding that ignores ``pixel_enable``, the line
+gate without HSYNC rises, the island gate enabled one clock late, the window
+gate on lane 0 only, and the slot gate without accepted writes. Gates opened
+more often than needed (the chunk gate on ``active`` alone, the pixel gate
+always on) and a threshold of 5 or 6 clocks pass, as they should, since they
+change no output.
