@@ -277,8 +277,8 @@ Clock gates
 
 Every clock gate is a ``clock_gate`` wrapper around the kit's
 ``sky130_fd_sc_hd__sdlclkp_4``, with the test enable tied to ``scan_mode``.
-Each sits in a ``root_clock_gate``, whose enable flop stands beside the gate
-with no logic between them.
+A root gate sits in a ``root_clock_gate``, whose enable flop stands beside the
+gate with no logic between them. It cuts a whole branch near the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +310,39 @@ with no logic between them.
      - pixel packer and receive FIFO write side
      - the input is selected and ``u_gate_pipe`` is on, through a
        ``sync_cell``
+
+Local gates sit beside the storage that they clock and cut storage that
+changes rarely off the ungated branches. The enable of a local gate is the
+load condition of its flops in the same cycle, exactly what a load enable on
+each flop would be, and the flops keep their own load enables. It is never a
+registered copy of that condition, which would open the gate a cycle late
+and load the next cycle's data. Gates in front of flops with a reset value
+also open while the domain's reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enabled when
+   * - ``u_config.u_gate_pending``
+     - ``core_clk``
+     - sideband pending values
+     - a sideband write to a shadowed register is taken
+   * - ``u_config.u_gate_active``
+     - ``core_clk``
+     - active set of the shadowed registers
+     - a copy step applies a value
+   * - ``u_config.u_input0_list.u_gate_entries``,
+       ``u_config.u_input1_list.u_gate_entries``
+     - ``core_clk``
+     - packet list entries
+     - a packet write is pushed into the list
+   * - ``u_config.u_gate_read``
+     - ``core_clk``
+     - read address and read data
+     - a read request, the two cycles after it
 
 Crossings and resets
 ====================

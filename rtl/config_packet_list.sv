@@ -4,6 +4,7 @@
 module config_packet_list (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        push,
     input  logic [4:0]  push_index,
     input  logic [31:0] push_data,
@@ -23,7 +24,17 @@ module config_packet_list (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // Entries clocked only on a push
+    logic entry_clk;
+
+    clock_gate u_gate_entries (
+        .clk        (clk),
+        .enable     (push),
+        .test_enable(test_enable),
+        .gclk       (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
         if (push) begin
             entry_index[0] <= entry_index[1];
             entry_index[1] <= entry_index[2];

@@ -4,10 +4,13 @@
 // A commit marks the writer's changes, and from the next panel vertical-blank
 // start a short copy sequence applies them to the active set in commit
 // order, so the later commit wins. Immediate registers, status and counters
-// are kept here too, and a read answers two cycles after its request.
+// are kept here too, and a read answers two cycles after its request. The
+// pending sets, the active set and the read data sit behind clock gates that
+// open only in the cycles that load them.
 module config_regs (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_mode,
 
     // Sideband requests
     input  logic         req_valid,
@@ -258,6 +261,7 @@ module config_regs (
     config_packet_list u_input0_list (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_enable(scan_mode),
         .push       (input0_push),
         .push_index (shadow_index(input0_hit)),
         .push_data  (input0_data),
@@ -270,6 +274,7 @@ module config_regs (
     config_packet_list u_input1_list (
         .clk        (clk),
         .rst_n      (rst_n),
+        .test_enable(scan_mode),
         .push       (input1_push),
         .push_index (shadow_index(input1_hit)),
         .push_data  (input1_data),
@@ -321,6 +326,32 @@ module config_regs (
         apply_valid = apply_valid && copying;
     end
 
+    // Set clocks
+    // Each gate opens in exactly the cycle that loads its set, so a write
+    // takes the request of its own cycle. A registered enable would open one
+    // cycle late and load the next request's data. Gates in front of flops
+    // with a reset value also open during reset, because a simulator that
+    // starts with the reset already low sees no edge to reset them.
+    logic pending_load;
+    logic pending_clk;
+    logic value_clk;
+
+    assign pending_load = sideband_shadow_write && (|sideband_hit);
+
+    clock_gate u_gate_pending (
+        .clk        (clk),
+        .enable     (pending_load),
+        .test_enable(scan_mode),
+        .gclk       (pending_clk)
+    );
+
+    clock_gate u_gate_active (
+        .clk        (clk),
+        .enable     (apply_valid || !rst_n),
+        .test_enable(scan_mode),
+        .gclk       (value_clk)
+    );
+
     // Shadowed registers
     logic [31:0] shadow_value [NUM_SHADOW];
 
@@ -330,6 +361,8 @@ module config_regs (
             .RESET_VALUE(SHADOW_RESET[r])
         ) u_register (
             .clk          (clk),
+            .pending_clk  (pending_clk),
+            .value_clk    (value_clk),
             .rst_n        (rst_n),
             .write        (sideband_shadow_write && sideband_hit[r]),
             .write_data   (req_wdata),
@@ -517,8 +550,20 @@ module config_regs (
     assign status_word = seq_status
                        | {9'd0, source_present, 1'b0, active_input, seq_state};
 
-    // Read, first cycle: register the address
+    // Read clock
+    // The read data returns to 0 in the cycle after its answer, so the gate
+    // also opens while resp_valid is high.
     logic       read_valid;
+    logic       read_clk;
+
+    clock_gate u_gate_read (
+        .clk        (clk),
+        .enable     (sideband_read || read_valid || resp_valid || !rst_n),
+        .test_enable(scan_mode),
+        .gclk       (read_clk)
+    );
+
+    // Read, first cycle: register the address
     logic       read_in_map;
     logic [5:0] read_index;
 
@@ -530,7 +575,7 @@ module config_regs (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
         if (sideband_read) begin
             read_in_map <= (req_addr[11:6] == 6'd0);
             read_index <= req_addr[5:0];
@@ -571,9 +616,15 @@ module config_regs (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             resp_valid <= 1'b0;
-            resp_rdata <= 32'h0000_0000;
         end else begin
             resp_valid <= read_valid;
+        end
+    end
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            resp_rdata <= 32'h0000_0000;
+        end else begin
             resp_rdata <= (read_valid && read_in_map) ? read_data : 32'h0000_0000;
         end
     end

@@ -1,10 +1,13 @@
 // One shadowed register: the sideband's pending value with its changed flag,
-// and the active value that the vertical-blank copy loads
+// and the active value that the vertical-blank copy loads. The pending and
+// active values take the gated clocks of their sets.
 module config_shadow_register #(
     parameter logic [31:0] MASK        = 32'hFFFF_FFFF,
     parameter logic [31:0] RESET_VALUE = 32'h0000_0000
 ) (
     input  logic        clk,
+    input  logic        pending_clk,
+    input  logic        value_clk,
     input  logic        rst_n,
     input  logic        write,
     input  logic [31:0] write_data,
@@ -29,13 +32,13 @@ module config_shadow_register #(
     // Flops only for the bits that the mask implements
     for (genvar i = 0; i < 32; i++) begin : g_bit
         if (MASK[i]) begin : g_used
-            always_ff @(posedge clk) begin
+            always_ff @(posedge pending_clk) begin
                 if (write) begin
                     pending[i] <= write_data[i];
                 end
             end
 
-            always_ff @(posedge clk or negedge rst_n) begin
+            always_ff @(posedge value_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     value[i] <= RESET_VALUE[i];
                 end else if (apply) begin

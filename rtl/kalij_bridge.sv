@@ -467,6 +467,7 @@ module kalij_bridge #(
     config_regs u_config (
         .clk              (core_clk),
         .rst_n            (core_rst_sync_n),
+        .scan_mode        (scan_mode),
         .req_valid        (req_valid),
         .req_ready        (req_ready),
         .req_write        (req_write),

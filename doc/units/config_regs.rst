@@ -5,7 +5,8 @@ The register map of the interface document is held in ``config_regs``, which
 has three writers: the sideband, the configuration packets of input 0 and
 those of input 1. ``sideband_port`` sits at the north pins and turns the
 sideband pins into one request a cycle toward ``config_regs``. Both run on
-the ungated ``core_clk`` and reset with ``core_rst_sync_n``.
+the ungated ``core_clk`` and reset with ``core_rst_sync_n``, and the storage
+of ``config_regs`` that changes rarely sits behind local clock gates.
 
 Every writer has its own pending set, so a commit by one writer never applies
 another writer's half-written change. The sideband keeps a pending copy of
@@ -230,6 +231,45 @@ The ``LOCK`` reset value, 0x0004_4056, holds the settings that the phase lock
 section derives for 2560x1600. Its four fields are set in one place at the top
 of ``config_regs``.
 
+Clock gates
+-----------
+
+The pending sets, the active set and the read data take gated copies of
+``core_clk``. Each gate is a ``clock_gate`` with ``scan_mode`` as its test
+enable, and its enable is the load condition of the flops behind it in the
+same cycle. The flops keep their own load enables, so a gate only has to open
+in every cycle in which one of its flops loads. A registered enable would
+open a cycle late: after back-to-back writes of A to X and B to Y, X would
+load B.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_gate_pending``
+     - sideband pending values (553 bits)
+     - a sideband write to a shadowed register that is taken (not held by a
+       pending commit)
+   * - ``u_gate_active``
+     - active set (553 bits)
+     - a copy step that applies a value, or reset
+   * - ``u_input0_list.u_gate_entries``, ``u_input1_list.u_gate_entries``
+     - list entries, index and data (111 bits each)
+     - a push into the list
+   * - ``u_gate_read``
+     - read address, read data (39 bits)
+     - a read request, the two cycles after it, or reset
+
+The changed flags, the list valid bits, the commit and copy state, the
+immediate registers, the interrupt bits and the counters stay on
+``core_clk``. In self-refresh with nothing written every gate stays closed.
+The gates in front of flops with a reset value also open during reset, so
+that a simulator which starts with the reset already low still loads those
+values at a clock edge. The read data returns to 0 in the cycle after a
+response, which is why its gate stays open while ``resp_valid`` is high.
+
 Reset
 -----
 
@@ -289,7 +329,16 @@ the saturating counters, a sideband write held by a partial matrix against
 a packet commit, the later commit winning in both orders and within a cycle,
 a commit in the cycle of the vertical-blank start from each writer, and
 writes held after a commit on the sideband (with a read passing the held
-write) and on a packet input. It passes in the simulator and in Verilator.
+write) and on a packet input. For the clock gates it counts the edges of
+every gated clock: none in 100 idle cycles, three for one read, one for each
+of two back-to-back writes to ``SETPOINT`` and ``TRIM_RANGE`` (which must
+each hold their own data after the copy), and one for each applied copy step.
+It also copies a packet commit while a sideband write waits uncommitted, and
+resets the block with every gate closed, after which all shadowed registers
+read their reset values and a commit finds nothing pending. With the gates it
+passes in Verilator (166 reads). The run in the four-state simulator was made
+before the gates. With the pending gate's enable
+registered, the back-to-back writes fail.
 Ten deliberate faults in the RTL, each tried alone, all made it fail. It
 does not cover a receive reset in the middle of a packet, and the packet
 receiver and FIFO crossing are modelled, not instantiated.

@@ -95,6 +95,7 @@ module ctrl_config_tb;
     config_regs u_config (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_mode          (1'b0),
         .req_valid          (req_valid),
         .req_ready          (req_ready),
         .req_write          (req_write),
@@ -167,7 +168,9 @@ module ctrl_config_tb;
     localparam logic [11:0] COMMIT        = 12'h00F;
     localparam logic [11:0] PANEL_H       = 12'h010;
     localparam logic [11:0] PANEL_V       = 12'h011;
+    localparam logic [11:0] SETPOINT      = 12'h013;
     localparam logic [11:0] LOCK          = 12'h014;
+    localparam logic [11:0] TRIM_RANGE    = 12'h015;
     localparam logic [11:0] MATRIX0       = 12'h020;
     localparam logic [11:0] MATRIX1       = 12'h021;
     localparam logic [11:0] MATRIX2       = 12'h022;
@@ -378,6 +381,25 @@ module ctrl_config_tb;
         check("msa Nvid", {8'd0, msa[175:152]}, data);
         sb_read_reg(MSA_MISC, data);
         check("msa MISC", {16'd0, msa[191:176]}, data);
+    endtask
+
+    // Edges of the gated clocks
+    int pending_edges = 0;
+    int value_edges = 0;
+    int read_edges = 0;
+    int list_edges = 0;
+
+    always @(posedge u_config.pending_clk) pending_edges++;
+    always @(posedge u_config.value_clk) value_edges++;
+    always @(posedge u_config.read_clk) read_edges++;
+    always @(posedge u_config.u_input0_list.entry_clk) list_edges++;
+    always @(posedge u_config.u_input1_list.entry_clk) list_edges++;
+
+    task automatic clear_gate_edges();
+        pending_edges = 0;
+        value_edges = 0;
+        read_edges = 0;
+        list_edges = 0;
     endtask
 
     logic [31:0] data;
@@ -705,6 +727,85 @@ module ctrl_config_tb;
         expect_reg(COMMIT, 32'h0);
 
         check_outputs();
+
+        // Clock gates
+        // Every gated clock stands still while nothing is written or read
+        repeat (4) @(posedge clk);
+        clear_gate_edges();
+        repeat (100) @(posedge clk);
+        check("pending edges when idle", pending_edges, 0);
+        check("active edges when idle", value_edges, 0);
+        check("read edges when idle", read_edges, 0);
+        check("list edges when idle", list_edges, 0);
+
+        // The first read after a long idle, with its data back to 0 after
+        clear_gate_edges();
+        expect_reg(PANEL_V, 32'h0200_00B0);
+        repeat (4) @(posedge clk);
+        check("read edges for one read", read_edges, 3);
+
+        // Back-to-back writes to two registers, one accepting edge apart,
+        // each loaded with its own data
+        clear_gate_edges();
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b1;
+        sb_addr = SETPOINT;
+        sb_wdata = 32'h0000_0A5A;
+        @(negedge clk);
+        sb_addr = TRIM_RANGE;
+        sb_wdata = 32'h2222_0111;
+        @(negedge clk);
+        sb_valid = 1'b0;
+        sb_write = 1'b0;
+        repeat (4) @(posedge clk);
+        check("pending edges for two writes", pending_edges, 2);
+        sb_write_reg(COMMIT, 32'h1);
+        clear_gate_edges();
+        pulse_vblank();
+        check("active edges for two copied writes", value_edges, 2);
+        expect_reg(SETPOINT, 32'h0000_0A5A);
+        expect_reg(TRIM_RANGE, 32'h2222_0111);
+        check("setpoint output", {8'd0, setpoint}, 32'h0000_0A5A);
+        check("ranges", {wide_range, narrow_range}, 32'h2222_0111);
+
+        // A packet commit copied while a sideband write is pending: only
+        // the packet's register loads, and the sideband's waits for its own
+        // commit
+        sb_write_reg(PANEL_V, 32'h0333_0222);
+        packet_word(1, 1'b0, MATRIX0, 32'h0123_0456);
+        packet_word(1, 1'b1, MATRIX1, 32'h0789_0ABC);
+        wait_fifos_empty();
+        check("list edges for two packet writes", list_edges, 2);
+        clear_gate_edges();
+        pulse_vblank();
+        check("active edges for the packet's copy", value_edges, 2);
+        expect_reg(MATRIX0, 32'h0123_0456);
+        expect_reg(MATRIX1, 32'h0789_0ABC);
+        expect_reg(PANEL_V, 32'h0200_00B0);
+        sb_write_reg(COMMIT, 32'h1);
+        pulse_vblank();
+        expect_reg(PANEL_V, 32'h0333_0222);
+
+        // Reset while every gate is closed returns the active set to its
+        // reset values and drops the pending changes
+        sb_write_reg(PANEL_H, 32'h0444_0333);
+        repeat (20) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b1;
+        repeat (4) @(posedge clk);
+        foreach (reset_table[i]) begin
+            if (reset_table[i].address >= 12'h010 && reset_table[i].address <= 12'h036) begin
+                expect_reg(reset_table[i].address, reset_table[i].value);
+            end
+        end
+        sb_write_reg(COMMIT, 32'h1);
+        expect_reg(COMMIT, 32'h0);
+        pulse_vblank();
+        expect_reg(PANEL_H, 32'h02A8_0280);
 
         repeat (10) @(posedge clk);
         check("every read answered", accept_edges.size(), 0);
