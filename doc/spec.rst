@@ -343,6 +343,15 @@ also open while the domain's reset is asserted.
      - ``core_clk``
      - read address and read data
      - a read request, the two cycles after it
+   * - ``u_compare0.u_gate_storage``, ``u_compare1.u_gate_storage``
+     - ``core_clk``
+     - multiply, raw error, ``error``, ``frame_period``
+     - the input's frame start pulse until its error is out (15 cycles)
+   * - ``u_lock.u_gate_filter``
+     - ``core_clk``
+     - window, held centre, scaled terms, estimate, lock count,
+       ``line_length``, ``last_error``
+     - a sample and the two cycles after it, a restart, ``wide`` falling
 
 Crossings and resets
 ====================

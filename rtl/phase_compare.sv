@@ -2,10 +2,12 @@
 // line and slot are sampled, turned into a slot position by a shift-and-add
 // multiply over twelve cycles, and compared with the set point. The error is
 // wrapped into half a panel frame either way. The unit also measures the
-// source frame period in core cycles.
+// source frame period in core cycles. Its storage is clocked only from a
+// frame start pulse until the error is out.
 module phase_compare (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        source_frame_start,
     input  logic [11:0] panel_line,
     input  logic [11:0] panel_slot,
@@ -55,9 +57,19 @@ module phase_compare (
         end
     end
 
+    // Storage clock
+    logic storage_clk;
+
+    clock_gate u_gate_storage (
+        .clk        (clk),
+        .enable     (source_frame_start || busy || compare_due || wrap_due || !rst_n),
+        .test_enable(test_enable),
+        .gclk       (storage_clk)
+    );
+
     // Shift and add
     // position = line * h_total_slots + slot, frame_slots = v_total * h_total_slots
-    always_ff @(posedge clk) begin
+    always_ff @(posedge storage_clk) begin
         if (source_frame_start) begin
             multiplier <= h_total_slots;
             line_operand <= {12'b0, panel_line};
@@ -95,7 +107,7 @@ module phase_compare (
         | (raw_a[24:0] & raw_c[24:0])
         | (raw_b[24:0] & raw_c[24:0]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge storage_clk) begin
         if (compare_due) begin
             raw_error <= raw_sum + {raw_carry, 1'b1};
             frame_wide <= {2'b0, frame_slots};
@@ -132,12 +144,16 @@ module phase_compare (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             error_valid <= 1'b0;
-            error <= '0;
         end else begin
             error_valid <= wrap_due;
-            if (wrap_due) begin
-                error <= wrapped[23:0];
-            end
+        end
+    end
+
+    always_ff @(posedge storage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error <= '0;
+        end else if (wrap_due) begin
+            error <= wrapped[23:0];
         end
     end
 
@@ -151,17 +167,21 @@ module phase_compare (
         if (!rst_n) begin
             period_count <= '0;
             period_started <= 1'b0;
-            frame_period <= '0;
         end else begin
             if (source_frame_start) begin
                 period_count <= 24'd1;
                 period_started <= 1'b1;
-                if (period_started) begin
-                    frame_period <= period_count;
-                end
             end else if (period_count != '1) begin
                 period_count <= period_count + 24'd1;
             end
+        end
+    end
+
+    always_ff @(posedge storage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_period <= '0;
+        end else if (source_frame_start && period_started) begin
+            frame_period <= period_count;
         end
     end
 
