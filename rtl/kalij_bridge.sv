@@ -733,6 +733,7 @@ module kalij_bridge #(
     phase_compare u_compare0 (
         .clk               (core_clk),
         .rst_n             (core_rst_sync_n),
+        .test_enable       (scan_mode),
         .source_frame_start(source_frame_start[0]),
         .panel_line        (panel_line),
         .panel_slot        (panel_slot),
@@ -747,6 +748,7 @@ module kalij_bridge #(
     phase_compare u_compare1 (
         .clk               (core_clk),
         .rst_n             (core_rst_sync_n),
+        .test_enable       (scan_mode),
         .source_frame_start(source_frame_start[1]),
         .panel_line        (panel_line),
         .panel_slot        (panel_slot),
@@ -761,6 +763,7 @@ module kalij_bridge #(
     phase_lock u_lock (
         .clk                (core_clk),
         .rst_n              (core_rst_sync_n),
+        .test_enable        (scan_mode),
         .error_valid        (select_input ? error1_valid : error0_valid),
         .error              (select_input ? error1 : error0),
         .h_total_slots      (cfg_h_total_slots),

@@ -4,10 +4,12 @@
 // the nominal length (wide) or around the length held when the link starts
 // streaming (narrow). The integrator stands still while the proportional term
 // alone drives the output out of the window, so a long slew at the window edge
-// does not wind it up.
+// does not wind it up. The filter is clocked only around a sample, a restart
+// and a change of range, the cycles in which it loads.
 module phase_lock (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic        error_valid,
     input  logic [23:0] error,
     input  logic [11:0] h_total_slots,
@@ -78,8 +80,28 @@ module phase_lock (
 
     assign begin_loop = start_q || restart;
 
+    // Filter clock
+    // The window registers follow the settings only while the gate is open,
+    // and they are read only in the two cycles after a sample, each of which
+    // follows an open cycle. A restart opens the gate in its own cycle, so
+    // the filter never runs on a state from before it.
+    logic wide_q;
+    logic scaled_valid;
+    logic estimate_valid;
+    logic filter_load;
+    logic filter_clk;
+
+    assign filter_load = begin_loop || error_valid || scaled_valid || estimate_valid
+                         || (wide_q && !wide) || !rst_n;
+
+    clock_gate u_gate_filter (
+        .clk        (clk),
+        .enable     (filter_load),
+        .test_enable(test_enable),
+        .gclk       (filter_clk)
+    );
+
     // Trim window
-    logic             wide_q;
     logic [31:0]      held_centre;
     logic [31:0]      centre;
     logic [23:0]      half_width;
@@ -99,7 +121,7 @@ module phase_lock (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge filter_clk) begin
         if (begin_loop) begin
             held_centre <= line_length_nominal;
         end else if (wide_q && !wide) begin
@@ -113,7 +135,6 @@ module phase_lock (
     assign high_inverse = ~window_high;
 
     // Stage 1: scale the error
-    logic            scaled_valid;
     logic            within_line;
     logic [TERM-1:0] proportional;
     logic [TERM-1:0] integral_step;
@@ -121,10 +142,16 @@ module phase_lock (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scaled_valid <= 1'b0;
+        end else begin
+            scaled_valid <= error_valid && !begin_loop;
+        end
+    end
+
+    always_ff @(posedge filter_clk or negedge rst_n) begin
+        if (!rst_n) begin
             within_line <= 1'b0;
             last_error <= '0;
         end else begin
-            scaled_valid <= error_valid && !begin_loop;
             if (error_valid) begin
                 within_line <= ($signed(error) < $signed({12'b0, h_total_slots}))
                     && ($signed(error) > -$signed({12'b0, h_total_slots}));
@@ -133,7 +160,7 @@ module phase_lock (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge filter_clk) begin
         if (error_valid) begin
             proportional <= scaled(error, kp_shift);
             integral_step <= scaled(error, ki_shift);
@@ -150,7 +177,6 @@ module phase_lock (
     logic             hold_integrator;
     logic             integrated_above;
     logic             integrated_below;
-    logic             estimate_valid;
     logic [TERM-1:0]  proportional_late;
     logic [7:0]       lock_count;
 
@@ -162,7 +188,7 @@ module phase_lock (
     assign integrated_above = !sum_negative(estimate, step_wide, high_inverse, 1'b0);
     assign integrated_below = sum_negative(estimate, step_wide, low_inverse, 1'b1);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge filter_clk) begin
         if (begin_loop) begin
             estimate <= {2'b0, line_length_nominal};
         end else if (scaled_valid && !hold_integrator) begin
@@ -182,9 +208,15 @@ module phase_lock (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             estimate_valid <= 1'b0;
-            lock_count <= '0;
         end else begin
             estimate_valid <= scaled_valid && !begin_loop;
+        end
+    end
+
+    always_ff @(posedge filter_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lock_count <= '0;
+        end else begin
             if (begin_loop) begin
                 lock_count <= '0;
             end else if (scaled_valid) begin
@@ -212,22 +244,26 @@ module phase_lock (
     assign trimmed_below = sum_negative(estimate, late_wide, low_inverse, 1'b1);
     assign lock_threshold = (lock_frames == '0) ? 8'd1 : lock_frames;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge filter_clk or negedge rst_n) begin
         if (!rst_n) begin
             line_length <= '0;
+        end else if (begin_loop) begin
+            line_length <= line_length_nominal;
+        end else if (estimate_valid) begin
+            if (trimmed_below) begin
+                line_length <= window_low[31:0];
+            end else if (trimmed_above) begin
+                line_length <= window_high[31:0];
+            end else begin
+                line_length <= trimmed[31:0];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             locked <= 1'b0;
         end else begin
-            if (begin_loop) begin
-                line_length <= line_length_nominal;
-            end else if (estimate_valid) begin
-                if (trimmed_below) begin
-                    line_length <= window_low[31:0];
-                end else if (trimmed_above) begin
-                    line_length <= window_high[31:0];
-                end else begin
-                    line_length <= trimmed[31:0];
-                end
-            end
             locked <= !begin_loop && (lock_count >= lock_threshold);
         end
     end

@@ -6,7 +6,8 @@ the panel. Each input has a ``phase_compare``, which measures where the panel
 is when the source starts a frame. The ``phase_lock`` takes the error of the
 selected input and trims the panel line length, so that over a few frames the
 panel frame period matches the source and the source frame start lands on the
-set point. All of it runs on the ungated ``core_clk``.
+set point. Both units run on the ungated ``core_clk``, and their storage sits
+behind local clock gates that open only around a sample (see Clock gates).
 
 Phase compare
 -------------
@@ -66,6 +67,52 @@ of the window on every other sample, and the estimate never moves.
 returns the centre to nominal, clears the lock count and drops a sample in
 flight.
 
+Clock gates
+-----------
+
+A source frame comes every 16 ms or so, and between samples neither unit has
+anything to load except the period counter. Each unit therefore clocks its
+storage through a ``clock_gate`` (test enable ``scan_mode``) whose enable is
+the load condition of those flops in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_compare0.u_gate_storage``, ``u_compare1.u_gate_storage``
+     - multiply operands and products, raw error, frame length, ``error``,
+       ``frame_period`` (232 bits)
+     - the frame start pulse, the twelve multiply cycles, the compare and
+       wrap cycles, or reset
+   * - ``u_lock.u_gate_filter``
+     - window bounds, held centre, scaled terms, estimate, lock count,
+       ``line_length``, ``last_error``, within-line flag (281 bits)
+     - ``error_valid`` and the two pipeline cycles after it, a restart, the
+       cycle in which ``wide`` falls, or reset
+
+The compare of a stopped input never opens its gate, and a live input opens
+it for 15 cycles a frame. The period counter, the multiply control and
+``error_valid`` stay on ``core_clk``. In the loop, ``locked``, ``wide_q``, the
+start flag and the two pipeline valid bits stay on ``core_clk`` too, so
+``locked`` still follows a new ``lock_frames`` at once.
+
+The window bounds are registered from the settings only while the filter
+gate is open. They are read in the two cycles after a sample, and each of
+those follows a cycle in which the gate was open, so they always hold the
+bounds of the cycle before, exactly as when they were loaded every cycle.
+
+A restart is where a gated loop could go wrong. If the gate stayed closed
+through a source change and opened later, the first cycle would run on the
+estimate and lock count of the earlier input. Here ``restart`` itself opens
+the gate, and in that cycle the estimate, the line length and the held
+centre take the nominal length and the lock count is cleared, so the loop
+never takes a step from a state that belongs to the other input. The same
+holds for the first cycle after reset. The loop keeps following the selected
+input in every sequencer state, as before, and only its clock stops between
+samples.
+
 Pipeline
 --------
 
@@ -91,8 +138,8 @@ Pipeline
      - ``length_q`` in the panel timing
 
 Every comparison against a window bound is taken through one carry-save row,
-so each has a single carry chain. The window bounds are registered every
-cycle from the settings, one cycle after ``wide`` changes. A saturated term
+so each has a single carry chain. The window bounds are registered from the
+settings of the cycle before, in every cycle that the filter gate is open. A saturated term
 (±2^26 LSBs, ±1,024 cycles) is still wider than any window (below ±2^24
 LSBs), so the clamp gives the same line length as the exact term would. The
 datapath is 34 bits signed.
@@ -227,5 +274,17 @@ within a line and the line length against the wide window all the time. It
 runs the cases of the table above, then locks a source 1% slow, drops
 ``wide`` and checks 30 more frames of lock inside the narrow window around the
 held length. A further step of the source by 0.5% must then leave the line
-length clamped at the edge of that window. Last, it checks that ``restart``
+length clamped at the edge of that window. It checks that ``restart``
 gives the nominal length and clears the lock, and that the loop locks again.
+
+For the clock gates, it locks a source 1% slow, counts 30 edges of the filter
+clock and 150 of the compare's storage clock over ten samples, then switches
+to a source 1% fast at another phase and back, with a restart in the cycle of
+each change, as source change gives. After each switch the estimate and the
+line length must be nominal and the lock count 0, and the loop must lock on
+the new source (42 and 23 frames in the last run). Last, it resets both units
+between samples with both gates closed and checks the reset values of
+``line_length``, ``locked``, ``last_error``, ``error`` and ``frame_period``.
+With the restart left out of the filter gate's enable, the first switch
+fails. The frame counts of the table above are unchanged by the gates. The
+runs with the gates were made in Verilator.

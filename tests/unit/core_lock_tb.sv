@@ -73,6 +73,7 @@ module core_lock_tb;
     phase_compare u_compare (
         .clk               (clk),
         .rst_n             (rst_n),
+        .test_enable       (1'b0),
         .source_frame_start(source_frame_start),
         .panel_line        (line),
         .panel_slot        (slot),
@@ -87,6 +88,7 @@ module core_lock_tb;
     phase_lock u_lock (
         .clk                (clk),
         .rst_n              (rst_n),
+        .test_enable        (1'b0),
         .error_valid        (error_valid),
         .error              (error),
         .h_total_slots      (12'(TOTAL_SLOTS)),
@@ -367,6 +369,109 @@ module core_lock_tb;
         end
     endtask
 
+    // Gated clock edges
+    int filter_edges = 0;
+    int storage_edges = 0;
+
+    always @(posedge u_lock.filter_clk) filter_edges++;
+    always @(posedge u_compare.storage_clk) storage_edges++;
+
+    // Switch from a locked source to another and back. Each switch restarts
+    // the loop in the cycle of the change, as source change does, so the
+    // filter must start from the nominal length with a cleared lock count
+    // and never run on the other source's state. Between samples the gated
+    // clocks must stand still.
+    task automatic switch_to(input real ratio, input real phase, input string name);
+        int start;
+        @(negedge clk);
+        source_period = int'(PANEL_FRAME * ratio);
+        source_countdown = int'(PANEL_FRAME * phase);
+        pulses = 1;
+        restart = 1'b1;
+        near_samples = 0;
+        last_sample_cycle = cycle;
+        @(negedge clk);
+        restart = 1'b0;
+        checks += 2;
+        if (line_length != NOMINAL || u_lock.estimate != 34'(NOMINAL)) begin
+            fail($sformatf("line length %0d, estimate %0d after switching to %s", line_length, u_lock.estimate, name));
+        end
+        @(negedge clk);
+        if (locked || u_lock.lock_count != 0) begin
+            fail($sformatf("lock count %0d after switching to %s", u_lock.lock_count, name));
+        end
+        start = samples;
+        while (!locked && samples < start + 70) begin
+            @(negedge clk);
+        end
+        checks++;
+        if (!locked) begin
+            fail($sformatf("no lock on %s after the switch", name));
+        end else begin
+            $display("core_lock_tb: switched to %s, locked after %0d frames, line length %0d", name, samples - start, line_length);
+        end
+    endtask
+
+    task automatic switch_case();
+        int lock_samples;
+        int start;
+        int filter_before;
+        int storage_before;
+        run_source(1.01, 0.3, 80, lock_samples);
+        checks++;
+        if (lock_samples < 0) begin
+            fail("source 1.010 did not lock before the switch");
+        end
+
+        // Edges over ten whole sample periods
+        start = samples;
+        while (samples == start) @(negedge clk);
+        filter_before = filter_edges;
+        storage_before = storage_edges;
+        start = samples;
+        while (samples < start + 10) @(negedge clk);
+        checks += 2;
+        if (filter_edges - filter_before != 30) begin
+            fail($sformatf("%0d filter clock edges over ten samples, expected 30", filter_edges - filter_before));
+        end
+        if (storage_edges - storage_before != 150) begin
+            fail($sformatf("%0d compare storage edges over ten samples, expected 150", storage_edges - storage_before));
+        end
+        $display("core_lock_tb: %0d filter and %0d compare storage edges over ten samples",
+                 filter_edges - filter_before, storage_edges - storage_before);
+
+        switch_to(0.99, 0.6, "source 0.990");
+        switch_to(1.01, 0.2, "source 1.010");
+
+        // Reset between samples, with both gates closed
+        repeat (200) @(negedge clk);
+        checks++;
+        if (u_lock.filter_load || u_compare.u_gate_storage.enable) begin
+            fail("a gate open between samples");
+        end
+        rst_n = 1'b0;
+        source_on = 1'b0;
+        @(negedge clk);
+        checks++;
+        if (line_length != 0 || locked || last_error != 0 || error != 0 || frame_period != 0) begin
+            fail($sformatf("reset with the gates closed: line length %0d, locked %b, last error %0d, error %0d, period %0d",
+                           line_length, locked, last_error, error, frame_period));
+        end
+        @(negedge clk);
+        rst_n = 1'b1;
+        samples = 0;
+        pulses = 0;
+        expected_pending = 1'b0;
+        last_sample_cycle = 0;
+        near_samples = 0;
+        @(negedge clk);
+        @(negedge clk);
+        checks++;
+        if (line_length != NOMINAL) begin
+            fail($sformatf("line length %0d after the reset", line_length));
+        end
+    endtask
+
     // A source 3% slow is outside the wide range and never locks
     task automatic range_case();
         int lock_samples;
@@ -400,6 +505,7 @@ module core_lock_tb;
         lock_case(1.019, 0.90);
         narrow_case();
         restart_case();
+        switch_case();
         range_case();
 
         $display("core_lock_tb: %0d checks, %0d errors", checks, errors);
