@@ -298,13 +298,15 @@ gate with no logic between them. It cuts a whole branch near the clock pin.
        the stream stops at the next panel frame start
    * - (none)
      - ``core_clk``
-     - panel timing, phase compare and lock, sequencer, configuration,
-       sideband, synchronizers
+     - panel timing, sequencer, sideband, the control of the configuration
+       registers, phase compares and loop, synchronizer stages, and the local
+       gates below
      - always
    * - ``u_gate_tx``
      - ``link_clk``
-     - transmitter datapath (link buffer, framer, scrambler, encoder)
-     - link mode other than off
+     - the whole transmitter (link buffer, framer, scrambler, encoder, run
+       tag, disparity, port registers) but its packet-sent pulse
+     - link mode other than off, and one edge after
    * - ``u_gate_rx0_pixel``, ``u_gate_rx1_pixel``
      - ``rx0_clk``, ``rx1_clk``
      - pixel packer and receive FIFO write side
@@ -352,6 +354,11 @@ also open while the domain's reset is asserted.
      - window, held centre, scaled terms, estimate, lock count,
        ``line_length``, ``last_error``
      - a sample and the two cycles after it, a restart, ``wide`` falling
+   * - ``u_gate_source`` and ``u_gate_destination`` of ``u_rx0_timing_sync``,
+       ``u_rx1_timing_sync`` and ``u_msa_sync``
+     - the ``bus_sync``'s own clocks
+     - held source register, destination copy
+     - the source's load, the destination's event or far reset
 
 Crossings and resets
 ====================

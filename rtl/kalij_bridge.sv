@@ -351,27 +351,29 @@ module kalij_bridge #(
     bus_sync #(
         .WIDTH(52)
     ) u_rx0_timing_sync (
-        .src_clk   (rx0_clk),
-        .src_rst_n (rx0_rst_sync_n),
-        .src_load  (rx0_timing_load),
-        .src_data  (rx0_timing),
-        .dst_clk   (core_clk),
-        .dst_rst_n (core_rst_sync_n),
-        .dst_data  (source0_timing),
-        .dst_update(source_timing_update[0])
+        .test_enable(scan_mode),
+        .src_clk    (rx0_clk),
+        .src_rst_n  (rx0_rst_sync_n),
+        .src_load   (rx0_timing_load),
+        .src_data   (rx0_timing),
+        .dst_clk    (core_clk),
+        .dst_rst_n  (core_rst_sync_n),
+        .dst_data   (source0_timing),
+        .dst_update (source_timing_update[0])
     );
 
     bus_sync #(
         .WIDTH(52)
     ) u_rx1_timing_sync (
-        .src_clk   (rx1_clk),
-        .src_rst_n (rx1_rst_sync_n),
-        .src_load  (rx1_timing_load),
-        .src_data  (rx1_timing),
-        .dst_clk   (core_clk),
-        .dst_rst_n (core_rst_sync_n),
-        .dst_data  (source1_timing),
-        .dst_update(source_timing_update[1])
+        .test_enable(scan_mode),
+        .src_clk    (rx1_clk),
+        .src_rst_n  (rx1_rst_sync_n),
+        .src_load   (rx1_timing_load),
+        .src_data   (rx1_timing),
+        .dst_clk    (core_clk),
+        .dst_rst_n  (core_rst_sync_n),
+        .dst_data   (source1_timing),
+        .dst_update (source_timing_update[1])
     );
 
     sync_cell #(
@@ -842,29 +844,32 @@ module kalij_bridge #(
     logic         tx_clk;
 
     bus_sync #(
-        .WIDTH(3)
+        .WIDTH(3),
+        .GATED(1'b0)
     ) u_mode_sync (
-        .src_clk   (core_clk),
-        .src_rst_n (core_rst_sync_n),
-        .src_load  (link_mode_load),
-        .src_data  (link_mode),
-        .dst_clk   (link_clk),
-        .dst_rst_n (link_rst_sync_n),
-        .dst_data  (link_mode_link),
-        .dst_update(link_mode_update)
+        .test_enable(scan_mode),
+        .src_clk    (core_clk),
+        .src_rst_n  (core_rst_sync_n),
+        .src_load   (link_mode_load),
+        .src_data   (link_mode),
+        .dst_clk    (link_clk),
+        .dst_rst_n  (link_rst_sync_n),
+        .dst_data   (link_mode_link),
+        .dst_update (link_mode_update)
     );
 
     bus_sync #(
         .WIDTH(192)
     ) u_msa_sync (
-        .src_clk   (core_clk),
-        .src_rst_n (core_rst_sync_n),
-        .src_load  (panel_frame_start),
-        .src_data  (cfg_msa),
-        .dst_clk   (link_clk),
-        .dst_rst_n (link_rst_sync_n),
-        .dst_data  (msa_link),
-        .dst_update(msa_update)
+        .test_enable(scan_mode),
+        .src_clk    (core_clk),
+        .src_rst_n  (core_rst_sync_n),
+        .src_load   (panel_frame_start),
+        .src_data   (cfg_msa),
+        .dst_clk    (link_clk),
+        .dst_rst_n  (link_rst_sync_n),
+        .dst_data   (msa_link),
+        .dst_update (msa_update)
     );
 
     pulse_sync u_sdp_sync (
