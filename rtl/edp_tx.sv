@@ -1,8 +1,9 @@
-// eDP transmitter, four lanes of four 8b/10b symbols per link clock. The
-// buffer, framer and encoder run on the gated transmit clock. The run tag,
-// the disparity chooser and the port registers run on the ungated link clock,
-// so the lanes fall to zero as soon as the mode goes off and nothing left in
-// the stopped pipeline is sent when the link comes back.
+// eDP transmitter, four lanes of four 8b/10b symbols per link clock. Every
+// register but the packet-sent pulse runs on the gated transmit clock, which
+// passes one more edge after the mode goes off. At that edge the port
+// registers load zeros, so the lanes stay at zero while the clock stands
+// still, and the run tag keeps anything left in the stopped pipeline from
+// being sent when the link comes back.
 module edp_tx (
     input  logic         clk,
     input  logic         tx_clk,
@@ -27,7 +28,7 @@ module edp_tx (
 
     assign run_tag = (link_mode != 3'd0 && !link_on) ? run_tag_last + 2'd1 : run_tag_last;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge tx_clk or negedge rst_n) begin
         if (!rst_n) begin
             link_on <= 1'b0;
             run_tag_last <= 2'd0;
@@ -169,19 +170,28 @@ module edp_tx (
     logic [3:0][39:0] lane_data;
     logic             packet_sent;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge tx_clk or negedge rst_n) begin
         if (!rst_n) begin
             lane_data <= '0;
             tx_enable <= 1'b0;
             disparity <= 4'd0;
-            packet_sent <= 1'b0;
-            sdp_sent <= 1'b0;
         end else begin
             lane_data <= send ? lane_next : '0;
             tx_enable <= send;
             if (send) begin
                 disparity <= disparity_next;
             end
+        end
+    end
+
+    // The packet-sent pulse keeps the link clock, because it must fall
+    // again even if the mode goes off right after the packet, and its
+    // crossing toggles at every edge that it is high.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet_sent <= 1'b0;
+            sdp_sent <= 1'b0;
+        end else begin
             packet_sent <= send && code_packet_end;
             sdp_sent <= packet_sent;
         end

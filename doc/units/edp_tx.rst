@@ -27,13 +27,12 @@ from the link FIFO at up to one word a clock.
    * - ``clk``
      - in
      -
-     - ungated ``link_clk`` for the run tag, the FIFO read control and the
-       output stage
+     - ungated ``link_clk`` for the packet-sent pulse
    * - ``tx_clk``
      - in
      -
-     - gated ``link_clk`` for the buffer, framer, scrambler and encoder, on
-       while ``link_mode`` is not 0
+     - gated ``link_clk`` for every other register, on while ``link_mode``
+       is not 0 and for one edge after
    * - ``rst_n``
      - in
      - async
@@ -329,9 +328,10 @@ Pipeline and latency
      - key XOR, 8b/10b code for each running disparity, flip flags
      - 320 code bits, 16 flags, valid, run tag, packet end
    * - Output
-     - ``clk``
+     - ``tx_clk``, ``clk``
      - disparity chain through symbols 0 to 3, code choice
-     - lanes, ``tx_enable``, disparity, ``sdp_sent``
+     - lanes, ``tx_enable``, disparity on ``tx_clk``, ``sdp_sent`` on
+       ``clk``
 
 .. list-table::
    :header-rows: 1
@@ -363,12 +363,24 @@ about 4.8 ns to spare by the synthesis estimate.
 Clocks and reset
 ----------------
 
-The framer, scrambler, buffer and encoder run on ``tx_clk``, which stops
-while the mode is off. The output stage and the port registers run on the
-ungated ``clk``, so the lanes fall to zero one clock after the mode goes off
-whatever the gate does. A stopped pipeline still holds the clocks it was
-working on. To keep them off the lanes, a 2-bit run tag on ``clk`` advances
-each time the mode leaves off. Every planned clock carries the tag of its
+Every register of the transmitter runs on ``tx_clk``, which stops while the
+mode is off, except the packet-sent pulse. The root gate's enable flop takes
+the mode one edge late, so ``tx_clk`` passes one more edge after the mode goes
+off. The output stage sees the mode off at that edge and loads zeros, so the
+lanes and ``tx_enable`` fall one clock after the mode goes off and hold zero
+while the clock stands still. When the mode leaves off, the first two edges of ``link_clk``
+do not reach ``tx_clk``. The port registers would have loaded zeros there
+anyway, because the run tag of the new run does not match any planned clock
+yet, so the lanes are the same as with an ungated output stage.
+
+The packet-sent pulse (``packet_sent`` and ``sdp_sent``) stays on ``clk``. A
+pulse that met the last edge of ``tx_clk`` would stay high, and its
+``pulse_sync`` would toggle at every edge of ``link_clk``. With the link off,
+``link_clk`` then reaches only these two flops, the read side of the link
+FIFO, the crossings and the root gate's enable flop.
+
+A stopped pipeline still holds the clocks it was working on. To keep them
+off the lanes, a 2-bit run tag advances each time the mode leaves off. Every planned clock carries the tag of its
 run, and the output stage sends only clocks of the current run. The framer
 compares the tag with its own copy to find the first clock of a run, where
 it starts afresh. The FIFO read control stores a word only when the framer
@@ -416,7 +428,11 @@ MSA bytes, the packet bytes and their parity by the syndromes c(1) and
 c(alpha), the timing of ``sdp_sent``, the three-clock latency of a mode change,
 the lanes in reset and while off, the dropping of words before sof, a link
 reset in mid-line, a stop from video straight to off and the FIFO level
-table above. It passes in the four-state simulator and in Verilator. Each of
+table above. With the link off it counts no edge of ``tx_clk`` in 300
+clocks, nor through a link reset while off, and sees TPS1 from symbol 0
+when training starts again, and no edge after training stops. It passed in
+the four-state simulator and in Verilator with the output stage on ``clk``,
+and in Verilator with it on ``tx_clk``. Each of
 19 deliberate faults in the RTL (among them parity, disparity flag, K28
 codes, SR position, scrambler tap, MSA byte, VB-ID, unit size, FE position,
 BE position, packet line, sof handling, buffer banks, stale-clock

@@ -19,6 +19,8 @@ module edp_tx_tb;
     assign msa = {8'h5A, 8'h21, 24'h008000, 24'h0123AB, msa_vheight, 16'h0A00, 1'b1, 15'h0006, 1'b0, 15'h0020,
                   16'h002B, 16'h066E, 16'h0070, 16'h0AA0};
 
+    int tps1_count = 0;
+
     // Device under test
     logic [2:0]  link_mode = 3'd0;
     logic [2:0]  link_mode_request = 3'd0;
@@ -895,6 +897,7 @@ module edp_tx_tb;
                     lfsr = 16'hFFFF;
                     bs_total = 0;
                     parse = PARSE_START;
+                    tps1_count++;
                 end
 
                 3'd2: begin
@@ -978,6 +981,12 @@ module edp_tx_tb;
         end
         cycle++;
     end
+
+    // Transmit clock edges
+    int tx_edges = 0;
+    int tps1_before;
+
+    always @(posedge tx_clk) tx_edges++;
 
     // Sequencing helpers
     task automatic link_cycles(input int count);
@@ -1180,6 +1189,39 @@ module edp_tx_tb;
         // Rated rate: 2560-pixel lines of 640 words in 680 slots at 268.5 Mpixel/s
         set_mode(3'd0);
         stream_off();
+
+        // Gated transmitter: with the link off the transmit clock stands
+        // still and the lanes hold zero, also through a link reset. The
+        // first clocks after the gate opens must carry TPS1 from symbol 0,
+        // which the lane checks see.
+        tx_edges = 0;
+        link_cycles(300);
+        if (tx_edges != 0 || tx_enable !== 1'b0 || lane_data[0] !== '0 || lane_data[3] !== '0) begin
+            fail($sformatf("link off: %0d transmit clock edges, tx_enable %b", tx_edges, tx_enable));
+        end
+        @(negedge link_clk);
+        link_rst_n = 1'b0;
+        link_cycles(4);
+        @(negedge link_clk);
+        link_rst_n = 1'b1;
+        fifo_reads = fifo_writes;
+        link_cycles(50);
+        if (tx_edges != 0 || tx_enable !== 1'b0 || lane_data[1] !== '0 || lane_data[2] !== '0) begin
+            fail($sformatf("link reset while off: %0d transmit clock edges, tx_enable %b", tx_edges, tx_enable));
+        end
+        tps1_before = tps1_count;
+        train();
+        link_cycles(30);
+        if (tps1_count == tps1_before) begin
+            fail("no TPS1 after the gate opened");
+        end
+        set_mode(3'd0);
+        link_cycles(10);
+        tx_edges = 0;
+        link_cycles(50);
+        if (tx_edges != 0 || tx_enable !== 1'b0) begin
+            fail($sformatf("%0d transmit clock edges after training stopped", tx_edges));
+        end
         core_rst_n = 1'b0;
         link_rst_n = 1'b0;
         expected.delete();
