@@ -17,7 +17,20 @@ proc is_tree_cell {inst} {
     expr {[regexp {__(clk)?(buf|inv|bufbuf|clkdlybuf|dlygate|dlymetal)} $master] && ![string match *sdlclkp* $master]}
 }
 
-# Clock pins behind a tap, through the buffers and inverters of its tree
+# A root gate has its enable flop in the same unit. Local gates stand
+# among the flops that they clock and count as sinks of their branch.
+proc is_gate {inst} {
+    string match *sdlclkp* [[$inst getMaster] getName]
+}
+
+proc is_root_gate {inst} {
+    set unit [lindex [split [$inst getName] .] 0]
+    expr {[is_gate $inst] && [llength [get_cells -quiet $unit.enable_q*]] > 0}
+}
+
+# Clock pins behind a tap, through the buffers and inverters of its tree and
+# through local gates and their trees, so that the balance sees the flops
+# behind a local gate
 proc tap_sinks {tap} {
     set pins {}
     set todo [list [[output_of $tap] getNet]]
@@ -29,6 +42,8 @@ proc tap_sinks {tap} {
             set inst [$iterm getInst]
             if {[is_tree_cell $inst]} {
                 lappend todo [[output_of $inst] getNet]
+            } elseif {[is_gate $inst] && ![is_root_gate $inst]} {
+                lappend todo [[$inst findITerm GCLK] getNet]
             } else {
                 lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
             }
@@ -81,7 +96,7 @@ for {set index 0} {$index < [llength $root_nets]} {incr index} {
                 continue
             }
             lappend sinks $iterm
-            if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+            if {[is_root_gate $inst]} {
                 lappend root_nets [[$inst findITerm GCLK] getNet]
             }
         }
@@ -231,7 +246,7 @@ set root_y [expr {$core_y0 + 10}]
 set gates {}
 foreach iterm [$pin_net getITerms] {
     set inst [$iterm getInst]
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+    if {[is_root_gate $inst]} {
         lappend gates $inst
     }
 }

@@ -39,7 +39,7 @@ foreach gate [get_cells -filter "ref_name =~ *__sdlclkp_*" *] {
             lassign [[$iterm getInst] getLocation] site_x site_y
         }
     }
-    foreach flop [get_cells $unit.enable_q*] {
+    foreach flop [get_cells -quiet $unit.enable_q*] {
         set flop_inst [sta::sta_to_db_inst $flop]
         $flop_inst setLocation [expr {$site_x - [[$flop_inst getMaster] getWidth]}] $site_y
         set clock_pin [$flop_inst findITerm CLK]
