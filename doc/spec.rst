@@ -298,9 +298,9 @@ gate with no logic between them. It cuts a whole branch near the clock pin.
        the stream stops at the next panel frame start
    * - (none)
      - ``core_clk``
-     - panel timing, sequencer, sideband, the control of the configuration
-       registers, phase compares and loop, synchronizer stages, and the local
-       gates below
+     - panel timing counters, sequencer, sideband, the control of the
+       configuration registers, phase compares and loop, synchronizer
+       stages, and the local gates below
      - always
    * - ``u_gate_tx``
      - ``link_clk``
@@ -354,6 +354,14 @@ also open while the domain's reset is asserted.
      - window, held centre, scaled terms, estimate, lock count,
        ``line_length``, ``last_error``
      - a sample and the two cycles after it, a restart, ``wide`` falling
+   * - ``u_panel.u_gate_settings``
+     - ``core_clk``
+     - copies of the panel settings and line length
+     - a copy would take a new value
+   * - ``u_panel.u_gate_word``
+     - ``core_clk``
+     - link FIFO word
+     - a read or a marker is due at the word
    * - ``u_gate_source`` and ``u_gate_destination`` of ``u_rx0_timing_sync``,
        ``u_rx1_timing_sync`` and ``u_msa_sync``
      - the ``bus_sync``'s own clocks

@@ -686,6 +686,7 @@ module kalij_bridge #(
     panel_timing u_panel (
         .clk           (core_clk),
         .rst_n         (core_rst_sync_n),
+        .test_enable   (scan_mode),
         .h_active_slots(cfg_h_active_slots),
         .h_total_slots (cfg_h_total_slots),
         .v_active      (cfg_v_active),

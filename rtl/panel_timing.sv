@@ -2,10 +2,13 @@
 // h_total_slots each core cycle and advances the slot counter whenever it
 // passes the line length, so a line takes line_length cycles on average.
 // During active video of a streamed frame it reads the alignment FIFO once a
-// slot and forwards the words, with their marks, to the link FIFO.
+// slot and forwards the words, with their marks, to the link FIFO. The local
+// copies of the settings and the link FIFO word are clocked only when they
+// change or are sent.
 module panel_timing (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_enable,
     input  logic [11:0] h_active_slots,
     input  logic [11:0] h_total_slots,
     input  logic [11:0] v_active,
@@ -40,7 +43,25 @@ module panel_timing (
     logic [11:0] last_line_q;
     logic [11:0] last_active_slot_q;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The settings clock runs only in a cycle in which some copy would take
+    // a new value, so the copies load exactly as if clocked every cycle.
+    logic [104:0] settings_next;
+    logic [104:0] settings_q;
+    logic         settings_clk;
+
+    assign settings_next = {line_length, line_length != '0, h_total_slots, h_active_slots, v_active,
+                            h_total_slots - 12'd1, v_total - 12'd1, h_active_slots - 12'd1};
+    assign settings_q = {length_q, length_ready_q, total_slots_q, active_slots_q, active_lines_q,
+                         last_slot_q, last_line_q, last_active_slot_q};
+
+    clock_gate u_gate_settings (
+        .clk        (clk),
+        .enable     ((settings_next != settings_q) || !rst_n),
+        .test_enable(test_enable),
+        .gclk       (settings_clk)
+    );
+
+    always_ff @(posedge settings_clk or negedge rst_n) begin
         if (!rst_n) begin
             length_q <= '0;
             length_ready_q <= 1'b0;
@@ -244,7 +265,17 @@ module panel_timing (
         end
     end
 
-    always_ff @(posedge clk) begin
+    // The word is clocked only in the cycles that can send it
+    logic word_clk;
+
+    clock_gate u_gate_word (
+        .clk        (clk),
+        .enable     (due_read[READ_LATENCY] || due_marker[READ_LATENCY]),
+        .test_enable(test_enable),
+        .gclk       (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
         if (due_marker[READ_LATENCY]) begin
             lf_word <= {1'b1, 2'b00, due_first_blank[READ_LATENCY], 96'b0};
         end else begin

@@ -7,7 +7,8 @@ Q16.16 number of core cycles. While the stream is on, it reads the alignment
 FIFO once for every active slot and passes the words, with their line and
 frame marks, to the link FIFO. It runs on the ungated ``core_clk`` and always
 counts, also in self-refresh, because the phase loop and the sequencer follow
-its frame.
+its frame. Two local clock gates take the registers that change rarely off
+that clock (see Clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +139,35 @@ does not happen at the rated pixel rate. A pixel word is only written when the
 FIFO also returned ``rd_valid``, so a stale ``rd_valid`` from a stopped read
 branch never reaches the link FIFO.
 
+Clock gates
+-----------
+
+The copies of the settings and the link FIFO word are the two wide registers
+that do not need every edge. Each takes a gated ``core_clk`` from a
+``clock_gate`` with ``scan_mode`` as its test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable
+   * - ``u_gate_settings``
+     - ``length_q``, ``length_ready_q``, the other five copies (105 bits)
+     - any copy differs from the value it would load, or reset
+   * - ``u_gate_word``
+     - ``lf_word`` (100 bits)
+     - a read or a marker is due at the link FIFO word, the only cycles in
+       which ``lf_valid`` can rise
+
+The settings copies used to load in every cycle. They now load only in a
+cycle in which the 105-bit value that they would load differs from what they
+hold, which gives the same register contents in every cycle. The comparator
+stands still with the settings, so in self-refresh the gate stays closed
+until the loop trims the line length. ``lf_word`` is read only while
+``lf_valid`` is high, so its value in other cycles does not matter. The
+accumulator, counters, decode and the short delay line stay on ``core_clk``.
+
 Reset
 -----
 
@@ -182,3 +212,10 @@ stand-in, is compared with the expected sequence of pixel words and markers.
 The test also checks that no read comes outside the streamed frames or active
 video, the frame-start read, the four cycles from read to link word, ``vblank``
 and the position of every ``frame_start`` and ``vblank_start``.
+
+For the clock gates it counts exactly one edge of the word clock for every
+link FIFO word, none of the settings clock in 3,000 cycles with the settings
+still and none of the word clock with the stream off. A new line length and a
+new ``v_total`` each give one edge and reach their copies at the next edge,
+and a reset with the gate closed clears the copies, which load again in the
+first cycle after it. These runs were made in Verilator.

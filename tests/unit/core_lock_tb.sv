@@ -50,6 +50,7 @@ module core_lock_tb;
     panel_timing u_panel (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_enable   (1'b0),
         .h_active_slots(12'(ACTIVE_SLOTS)),
         .h_total_slots (12'(TOTAL_SLOTS)),
         .v_active      (12'(ACTIVE_LINES)),

@@ -39,6 +39,7 @@ module core_panel_tb;
     panel_timing dut (
         .clk           (clk),
         .rst_n         (rst_n),
+        .test_enable   (1'b0),
         .h_active_slots(h_active_slots),
         .h_total_slots (h_total_slots),
         .v_active      (v_active),
@@ -327,6 +328,46 @@ module core_panel_tb;
         sequencer_on = 1'b0;
     endtask
 
+    // Gated clocks: the settings copies are clocked only when a setting
+    // changes, the link FIFO word only while the stream sends
+    int settings_edges = 0;
+    int word_edges = 0;
+    int words_sent = 0;
+
+    always @(posedge dut.settings_clk) settings_edges++;
+    always @(posedge dut.word_clk) word_edges++;
+    always @(posedge clk) if (lf_valid) words_sent++;
+
+    task automatic gate_case();
+        restart(680, 640, 8, 6, PANEL_LENGTH);
+        repeat (4) @(negedge clk);
+        settings_edges = 0;
+        word_edges = 0;
+        repeat (3000) @(negedge clk);
+        check("settings clock edges with the settings still", settings_edges, 0);
+        check("word clock edges with the stream off", word_edges, 0);
+
+        // A new line length and a new frame height each load at the next edge
+        line_length = PANEL_LENGTH + 32'd4096;
+        @(negedge clk);
+        check("panel length copy", longint'(dut.length_q), longint'(PANEL_LENGTH + 32'd4096));
+        v_total = 12'd10;
+        @(negedge clk);
+        check("last line copy", longint'(dut.last_line_q), 9);
+        repeat (10) @(negedge clk);
+        check("settings clock edges for two changes", settings_edges, 2);
+
+        // Reset with the gate closed returns the copies to 0 and then
+        // loads them again
+        rst_n = 1'b0;
+        @(negedge clk);
+        check("length copy in reset", longint'(dut.length_q), 0);
+        rst_n = 1'b1;
+        @(negedge clk);
+        check("length copy after reset", longint'(dut.length_q), longint'(PANEL_LENGTH + 32'd4096));
+        check("last slot copy after reset", longint'(dut.last_slot_q), 679);
+    endtask
+
     initial begin
         errors = 0;
         checks = 0;
@@ -335,8 +376,13 @@ module core_panel_tb;
         sequencer_on = 1'b0;
         frame_count = 0;
 
+        words_sent = 0;
+        word_edges = 0;
         rate_case();
         stream_case();
+        check("word clock edges no fewer than words sent", longint'(word_edges >= words_sent), 1);
+        check("word clock edges beyond the words sent", longint'(word_edges - words_sent), 0);
+        gate_case();
 
         $display("core_panel_tb: %0d checks, %0d errors", checks, errors);
         if (errors != 0) begin
