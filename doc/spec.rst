@@ -590,10 +590,15 @@ is one level of the chip, so the chip's own drop to these feed points comes on
 top and is budgeted by the chip team.
 
 The idle limit is met by the clock gates of the Clocks section. In
-self-refresh with one input live, the pixel pipe, the alignment FIFO, the link
-FIFO write side, the transmitter datapath and both receive pixel paths stop.
-Only the decoding, timing and packet logic of the live input, the panel
-timing, phase logic, sequencer and configuration run.
+self-refresh with one input live, the root gates stop the pixel pipe, the
+alignment FIFO, the link FIFO write side, the whole transmitter and both
+receive pixel paths. The local gates then stop the configuration storage,
+the panel timing's copies and link word, the loop filter and the compares'
+storage between samples, and the held buses of the crossings between loads.
+Clocked every cycle remain the decoding, timing and packet logic of the live
+input, the panel timing's accumulator and counters, the sequencer, the
+sideband port, the control flops of the gated units and the synchronizer
+stages.
 
 Clock trees
 ===========
@@ -613,7 +618,9 @@ beside the south-centre pin, each branch runs as a chain of 16x inverters
 along the south strip and up the row-end zones on both sides of the array,
 and ribs feed one tap per tile or channel segment, so no net above a tap
 crosses a bank row. The builder makes the leaf trees under the taps, and
-every tap is padded to the latest. The routed layout of commit 8d68566
+every tap is padded to the latest. A local gate is a sink of its branch like
+a flop, placed among the flops that it clocks, with the builder's tree behind
+it, and the padding measures a tap at the flops behind its local gates. The routed layout of commit 8d68566
 measures 3.379 ns of insertion and 0.383 ns of skew on ``core_clk`` at ss.
 
 The only planned offsets are the root-gate enable flops, which are clocked
