@@ -345,6 +345,14 @@ also open while the domain's reset is asserted.
      - ``core_clk``
      - read address and read data
      - a read request, the two cycles after it
+   * - ``u_sideband.u_gate_queue``
+     - ``core_clk``
+     - queue of refused writes
+     - a write is accepted at the pins
+   * - ``u_sideband.u_gate_rdata``
+     - ``core_clk``
+     - ``sb_rdata``
+     - a response, and the cycle after it
    * - ``u_compare0.u_gate_storage``, ``u_compare1.u_gate_storage``
      - ``core_clk``
      - multiply, raw error, ``error``, ``frame_period``

@@ -414,6 +414,7 @@ module kalij_bridge #(
     sideband_port u_sideband (
         .clk       (core_clk),
         .rst_n     (core_rst_sync_n),
+        .scan_mode (scan_mode),
         .sb_valid  (sb_valid),
         .sb_ready  (sb_ready),
         .sb_write  (sb_write),

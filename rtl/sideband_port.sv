@@ -1,10 +1,12 @@
 // Sideband register port. Every pin goes to or comes from a flop beside it,
 // and a request reaches the registers in the cycle after the edge that
 // accepted it. Writes that the registers refuse (shadowed writes behind a
-// pending commit) wait in a two-entry queue, while reads pass them.
+// pending commit) wait in a two-entry queue, while reads pass them. The queue
+// entries and the read data are clocked only in the cycles that load them.
 module sideband_port (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_mode,
 
     // Pins
     input  logic        sb_valid,
@@ -98,7 +100,16 @@ module sideband_port (
         end
     end
 
-    always_ff @(posedge clk) begin
+    logic queue_clk;
+
+    clock_gate u_gate_queue (
+        .clk        (clk),
+        .enable     (accepted_write),
+        .test_enable(scan_mode),
+        .gclk       (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
         if (accepted_write) begin
             queue_addr[queue_write_pointer] <= pin_addr;
             queue_wdata[queue_write_pointer] <= pin_wdata;
@@ -111,13 +122,31 @@ module sideband_port (
         if (!rst_n) begin
             sb_ready <= 1'b0;
             sb_rvalid <= 1'b0;
-            sb_rdata <= 32'h0000_0000;
             sb_irq <= 1'b0;
         end else begin
             sb_ready <= (queue_count_next == 2'd0);
             sb_rvalid <= resp_valid;
-            sb_rdata <= resp_valid ? resp_rdata : 32'h0000_0000;
             sb_irq <= irq;
+        end
+    end
+
+    // The read data falls back to 0 in the cycle after a response, so its
+    // gate stays open while sb_rvalid is high. It also opens in reset, for a
+    // simulator that starts with the reset already low.
+    logic rdata_clk;
+
+    clock_gate u_gate_rdata (
+        .clk        (clk),
+        .enable     (resp_valid || sb_rvalid || !rst_n),
+        .test_enable(scan_mode),
+        .gclk       (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sb_rdata <= 32'h0000_0000;
+        end else begin
+            sb_rdata <= resp_valid ? resp_rdata : 32'h0000_0000;
         end
     end
 

@@ -6,7 +6,7 @@ has three writers: the sideband, the configuration packets of input 0 and
 those of input 1. ``sideband_port`` sits at the north pins and turns the
 sideband pins into one request a cycle toward ``config_regs``. Both run on
 the ungated ``core_clk`` and reset with ``core_rst_sync_n``, and the storage
-of ``config_regs`` that changes rarely sits behind local clock gates.
+of both that changes rarely sits behind local clock gates.
 
 Every writer has its own pending set, so a commit by one writer never applies
 another writer's half-written change. The sideband keeps a pending copy of
@@ -261,8 +261,15 @@ load B.
    * - ``u_gate_read``
      - read address, read data (39 bits)
      - a read request, the two cycles after it, or reset
+   * - ``u_sideband.u_gate_queue``
+     - queue entries, address and data (88 bits)
+     - an accepted write, each of which is captured at the write pointer
+   * - ``u_sideband.u_gate_rdata``
+     - ``sb_rdata`` (32 bits)
+     - ``resp_valid``, ``sb_rvalid``, or reset
 
-The changed flags, the list valid bits, the commit and copy state, the
+The sideband's pin registers sample every edge and stay on ``core_clk``, as
+do the changed flags, the list valid bits, the commit and copy state, the
 immediate registers, the interrupt bits and the counters stay on
 ``core_clk``. In self-refresh with nothing written every gate stays closed.
 The gates in front of flops with a reset value also open during reset, so
@@ -330,14 +337,14 @@ a packet commit, the later commit winning in both orders and within a cycle,
 a commit in the cycle of the vertical-blank start from each writer, and
 writes held after a commit on the sideband (with a read passing the held
 write) and on a packet input. For the clock gates it counts the edges of
-every gated clock: none in 100 idle cycles, three for one read, one for each
-of two back-to-back writes to ``SETPOINT`` and ``TRIM_RANGE`` (which must
+every gated clock: none in 100 idle cycles, three for one read in
+``config_regs`` and two in the port, one for each of two back-to-back writes
+in the port's queue and to ``SETPOINT`` and ``TRIM_RANGE`` (which must
 each hold their own data after the copy), and one for each applied copy step.
 It also copies a packet commit while a sideband write waits uncommitted, and
 resets the block with every gate closed, after which all shadowed registers
 read their reset values and a commit finds nothing pending. With the gates it
-passes in Verilator (166 reads). The run in the four-state simulator was made
-before the gates. With the pending gate's enable
+passes in Verilator and in the four-state simulator (166 reads). With the pending gate's enable
 registered, the back-to-back writes fail.
 Ten deliberate faults in the RTL, each tried alone, all made it fail. It
 does not cover a receive reset in the middle of a packet, and the packet

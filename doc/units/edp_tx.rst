@@ -430,9 +430,8 @@ the lanes in reset and while off, the dropping of words before sof, a link
 reset in mid-line, a stop from video straight to off and the FIFO level
 table above. With the link off it counts no edge of ``tx_clk`` in 300
 clocks, nor through a link reset while off, and sees TPS1 from symbol 0
-when training starts again, and no edge after training stops. It passed in
-the four-state simulator and in Verilator with the output stage on ``clk``,
-and in Verilator with it on ``tx_clk``. Each of
+when training starts again, and no edge after training stops. It passes in
+the four-state simulator and in Verilator. Each of
 19 deliberate faults in the RTL (among them parity, disparity flag, K28
 codes, SR position, scrambler tap, MSA byte, VB-ID, unit size, FE position,
 BE position, packet line, sof handling, buffer banks, stale-clock

@@ -286,5 +286,5 @@ the new source (42 and 23 frames in the last run). Last, it resets both units
 between samples with both gates closed and checks the reset values of
 ``line_length``, ``locked``, ``last_error``, ``error`` and ``frame_period``.
 With the restart left out of the filter gate's enable, the first switch
-fails. The frame counts of the table above are unchanged by the gates. The
-runs with the gates were made in Verilator.
+fails. The frame counts of the table above are unchanged by the gates. With the
+gates it passes in Verilator and in the four-state simulator.

@@ -74,6 +74,7 @@ module ctrl_config_tb;
     sideband_port u_sideband (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_mode (1'b0),
         .sb_valid  (sb_valid),
         .sb_ready  (sb_ready),
         .sb_write  (sb_write),
@@ -389,6 +390,11 @@ module ctrl_config_tb;
     int read_edges = 0;
     int list_edges = 0;
 
+    int queue_edges = 0;
+    int rdata_edges = 0;
+
+    always @(posedge u_sideband.queue_clk) queue_edges++;
+    always @(posedge u_sideband.rdata_clk) rdata_edges++;
     always @(posedge u_config.pending_clk) pending_edges++;
     always @(posedge u_config.value_clk) value_edges++;
     always @(posedge u_config.read_clk) read_edges++;
@@ -396,6 +402,8 @@ module ctrl_config_tb;
     always @(posedge u_config.u_input1_list.entry_clk) list_edges++;
 
     task automatic clear_gate_edges();
+        queue_edges = 0;
+        rdata_edges = 0;
         pending_edges = 0;
         value_edges = 0;
         read_edges = 0;
@@ -737,12 +745,16 @@ module ctrl_config_tb;
         check("active edges when idle", value_edges, 0);
         check("read edges when idle", read_edges, 0);
         check("list edges when idle", list_edges, 0);
+        check("queue edges when idle", queue_edges, 0);
+        check("read data edges when idle", rdata_edges, 0);
 
         // The first read after a long idle, with its data back to 0 after
         clear_gate_edges();
         expect_reg(PANEL_V, 32'h0200_00B0);
         repeat (4) @(posedge clk);
         check("read edges for one read", read_edges, 3);
+        check("read data edges for one read", rdata_edges, 2);
+        check("queue edges for one read", queue_edges, 0);
 
         // Back-to-back writes to two registers, one accepting edge apart,
         // each loaded with its own data
@@ -760,6 +772,7 @@ module ctrl_config_tb;
         sb_write = 1'b0;
         repeat (4) @(posedge clk);
         check("pending edges for two writes", pending_edges, 2);
+        check("queue edges for two writes", queue_edges, 2);
         sb_write_reg(COMMIT, 32'h1);
         clear_gate_edges();
         pulse_vblank();
