@@ -279,8 +279,8 @@ Clock gates
 
 Every clock gate is a ``clock_gate`` wrapper around the kit's
 ``sky130_fd_sc_hd__sdlclkp_4``, with the test enable tied to ``scan_mode``.
-Each sits in a ``root_clock_gate``, whose enable flop stands beside the gate
-with no logic between them.
+A root gate sits in a ``root_clock_gate``, whose enable flop stands beside the
+gate with no logic between them. It cuts a whole branch near the clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -300,18 +300,83 @@ with no logic between them.
        the stream stops at the next panel frame start
    * - (none)
      - ``core_clk``
-     - panel timing, phase compare and lock, sequencer, configuration,
-       sideband, synchronizers
+     - panel timing counters, sequencer, sideband, the control of the
+       configuration registers, phase compares and loop, synchronizer
+       stages, and the local gates below
      - always
    * - ``u_gate_tx``
      - ``link_clk``
-     - transmitter datapath (link buffer, framer, scrambler, encoder)
-     - link mode other than off
+     - the whole transmitter (link buffer, framer, scrambler, encoder, run
+       tag, disparity, port registers) but its packet-sent pulse
+     - link mode other than off, and one edge after
    * - ``u_gate_rx0_pixel``, ``u_gate_rx1_pixel``
      - ``rx0_clk``, ``rx1_clk``
      - pixel packer and receive FIFO write side
      - the input is selected and ``u_gate_pipe`` is on, through a
        ``sync_cell``
+
+Local gates sit beside the storage that they clock and cut storage that
+changes rarely off the ungated branches. The enable of a local gate is the
+load condition of its flops in the same cycle, exactly what a load enable on
+each flop would be, and the flops keep their own load enables. It is never a
+registered copy of that condition, which would open the gate a cycle late
+and load the next cycle's data. Gates in front of flops with a reset value
+also open while the domain's reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Registers
+     - Enabled when
+   * - ``u_config.u_gate_pending``
+     - ``core_clk``
+     - sideband pending values
+     - a sideband write to a shadowed register is taken
+   * - ``u_config.u_gate_active``
+     - ``core_clk``
+     - active set of the shadowed registers
+     - a copy step applies a value
+   * - ``u_config.u_input0_list.u_gate_entries``,
+       ``u_config.u_input1_list.u_gate_entries``
+     - ``core_clk``
+     - packet list entries
+     - a packet write is pushed into the list
+   * - ``u_config.u_gate_read``
+     - ``core_clk``
+     - read address and read data
+     - a read request, the two cycles after it
+   * - ``u_sideband.u_gate_queue``
+     - ``core_clk``
+     - queue of refused writes
+     - a write is accepted at the pins
+   * - ``u_sideband.u_gate_rdata``
+     - ``core_clk``
+     - ``sb_rdata``
+     - a response, and the cycle after it
+   * - ``u_compare0.u_gate_storage``, ``u_compare1.u_gate_storage``
+     - ``core_clk``
+     - multiply, raw error, ``error``, ``frame_period``
+     - the input's frame start pulse until its error is out (15 cycles)
+   * - ``u_lock.u_gate_filter``
+     - ``core_clk``
+     - window, held centre, scaled terms, estimate, lock count,
+       ``line_length``, ``last_error``
+     - a sample and the two cycles after it, a restart, ``wide`` falling
+   * - ``u_panel.u_gate_settings``
+     - ``core_clk``
+     - copies of the panel settings and line length
+     - a copy would take a new value
+   * - ``u_panel.u_gate_word``
+     - ``core_clk``
+     - link FIFO word
+     - a read or a marker is due at the word
+   * - ``u_gate_source`` and ``u_gate_destination`` of ``u_rx0_timing_sync``,
+       ``u_rx1_timing_sync`` and ``u_msa_sync``
+     - the ``bus_sync``'s own clocks
+     - held source register, destination copy
+     - the source's load, the destination's event or far reset
 
 Crossings and resets
 ====================
@@ -562,10 +627,15 @@ is one level of the chip, so the chip's own drop to these feed points comes on
 top and is budgeted by the chip team.
 
 The idle limit is met by the clock gates of the Clocks section. In
-self-refresh with one input live, the pixel pipe, the alignment FIFO, the link
-FIFO write side, the transmitter datapath and both receive pixel paths stop.
-Only the decoding, timing and packet logic of the live input, the panel
-timing, phase logic, sequencer and configuration run.
+self-refresh with one input live, the root gates stop the pixel pipe, the
+alignment FIFO, the link FIFO write side, the whole transmitter and both
+receive pixel paths. The local gates then stop the configuration storage,
+the panel timing's copies and link word, the loop filter and the compares'
+storage between samples, and the held buses of the crossings between loads.
+Clocked every cycle remain the decoding, timing and packet logic of the live
+input, the panel timing's accumulator and counters, the sequencer, the
+sideband port, the control flops of the gated units and the synchronizer
+stages.
 
 Clock trees
 ===========
@@ -585,7 +655,9 @@ beside the south-centre pin, each branch runs as a chain of 16x inverters
 along the south strip and up the row-end zones on both sides of the array,
 and ribs feed one tap per tile or channel segment, so no net above a tap
 crosses a bank row. The builder makes the leaf trees under the taps, and
-every tap is padded to the latest. The routed layout of commit 8d68566
+every tap is padded to the latest. A local gate is a sink of its branch like
+a flop, placed among the flops that it clocks, with the builder's tree behind
+it, and the padding measures a tap at the flops behind its local gates. The routed layout of commit 8d68566
 measures 3.379 ns of insertion and 0.383 ns of skew on ``core_clk`` at ss.
 
 The only planned offsets are the root-gate enable flops, which are clocked

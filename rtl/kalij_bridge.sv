@@ -355,27 +355,29 @@ module kalij_bridge #(
     bus_sync #(
         .WIDTH(52)
     ) u_rx0_timing_sync (
-        .src_clk   (rx0_clk),
-        .src_rst_n (rx0_rst_sync_n),
-        .src_load  (rx0_timing_load),
-        .src_data  (rx0_timing),
-        .dst_clk   (core_clk),
-        .dst_rst_n (core_rst_sync_n),
-        .dst_data  (source0_timing),
-        .dst_update(source_timing_update[0])
+        .test_enable(scan_mode),
+        .src_clk    (rx0_clk),
+        .src_rst_n  (rx0_rst_sync_n),
+        .src_load   (rx0_timing_load),
+        .src_data   (rx0_timing),
+        .dst_clk    (core_clk),
+        .dst_rst_n  (core_rst_sync_n),
+        .dst_data   (source0_timing),
+        .dst_update (source_timing_update[0])
     );
 
     bus_sync #(
         .WIDTH(52)
     ) u_rx1_timing_sync (
-        .src_clk   (rx1_clk),
-        .src_rst_n (rx1_rst_sync_n),
-        .src_load  (rx1_timing_load),
-        .src_data  (rx1_timing),
-        .dst_clk   (core_clk),
-        .dst_rst_n (core_rst_sync_n),
-        .dst_data  (source1_timing),
-        .dst_update(source_timing_update[1])
+        .test_enable(scan_mode),
+        .src_clk    (rx1_clk),
+        .src_rst_n  (rx1_rst_sync_n),
+        .src_load   (rx1_timing_load),
+        .src_data   (rx1_timing),
+        .dst_clk    (core_clk),
+        .dst_rst_n  (core_rst_sync_n),
+        .dst_data   (source1_timing),
+        .dst_update (source_timing_update[1])
     );
 
     sync_cell #(
@@ -416,6 +418,7 @@ module kalij_bridge #(
     sideband_port u_sideband (
         .clk       (core_clk),
         .rst_n     (core_rst_sync_n),
+        .scan_mode (scan_mode),
         .sb_valid  (sb_valid),
         .sb_ready  (sb_ready),
         .sb_write  (sb_write),
@@ -471,6 +474,7 @@ module kalij_bridge #(
     config_regs u_config (
         .clk              (core_clk),
         .rst_n            (core_rst_sync_n),
+        .scan_mode        (scan_mode),
         .req_valid        (req_valid),
         .req_ready        (req_ready),
         .req_write        (req_write),
@@ -687,6 +691,7 @@ module kalij_bridge #(
     panel_timing u_panel (
         .clk           (core_clk),
         .rst_n         (core_rst_sync_n),
+        .test_enable   (scan_mode),
         .h_active_slots(cfg_h_active_slots),
         .h_total_slots (cfg_h_total_slots),
         .v_active      (cfg_v_active),
@@ -736,6 +741,7 @@ module kalij_bridge #(
     phase_compare u_compare0 (
         .clk               (core_clk),
         .rst_n             (core_rst_sync_n),
+        .test_enable       (scan_mode),
         .source_frame_start(source_frame_start[0]),
         .panel_line        (panel_line),
         .panel_slot        (panel_slot),
@@ -750,6 +756,7 @@ module kalij_bridge #(
     phase_compare u_compare1 (
         .clk               (core_clk),
         .rst_n             (core_rst_sync_n),
+        .test_enable       (scan_mode),
         .source_frame_start(source_frame_start[1]),
         .panel_line        (panel_line),
         .panel_slot        (panel_slot),
@@ -764,6 +771,7 @@ module kalij_bridge #(
     phase_lock u_lock (
         .clk                (core_clk),
         .rst_n              (core_rst_sync_n),
+        .test_enable        (scan_mode),
         .error_valid        (select_input ? error1_valid : error0_valid),
         .error              (select_input ? error1 : error0),
         .h_total_slots      (cfg_h_total_slots),
@@ -842,29 +850,32 @@ module kalij_bridge #(
     logic         tx_clk;
 
     bus_sync #(
-        .WIDTH(3)
+        .WIDTH(3),
+        .GATED(1'b0)
     ) u_mode_sync (
-        .src_clk   (core_clk),
-        .src_rst_n (core_rst_sync_n),
-        .src_load  (link_mode_load),
-        .src_data  (link_mode),
-        .dst_clk   (link_clk),
-        .dst_rst_n (link_rst_sync_n),
-        .dst_data  (link_mode_link),
-        .dst_update(link_mode_update)
+        .test_enable(scan_mode),
+        .src_clk    (core_clk),
+        .src_rst_n  (core_rst_sync_n),
+        .src_load   (link_mode_load),
+        .src_data   (link_mode),
+        .dst_clk    (link_clk),
+        .dst_rst_n  (link_rst_sync_n),
+        .dst_data   (link_mode_link),
+        .dst_update (link_mode_update)
     );
 
     bus_sync #(
         .WIDTH(192)
     ) u_msa_sync (
-        .src_clk   (core_clk),
-        .src_rst_n (core_rst_sync_n),
-        .src_load  (panel_frame_start),
-        .src_data  (cfg_msa),
-        .dst_clk   (link_clk),
-        .dst_rst_n (link_rst_sync_n),
-        .dst_data  (msa_link),
-        .dst_update(msa_update)
+        .test_enable(scan_mode),
+        .src_clk    (core_clk),
+        .src_rst_n  (core_rst_sync_n),
+        .src_load   (panel_frame_start),
+        .src_data   (cfg_msa),
+        .dst_clk    (link_clk),
+        .dst_rst_n  (link_rst_sync_n),
+        .dst_data   (msa_link),
+        .dst_update (msa_update)
     );
 
     pulse_sync u_sdp_sync (
