@@ -26,6 +26,7 @@ PICTURE = runs/$(DESIGN).png
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LEF = $(RESULTS)/views/sky130_fd_sc_hd_merged.lef
 CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 CELL_GDS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
@@ -48,7 +49,7 @@ RTL_FILES := $(shell python3 flow/design_files.py files)
 RTL_INCLUDES := $(shell python3 flow/design_files.py inc)
 
 FLOW_ENV = DESIGN=$(DESIGN) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
 	FAST_CELL_LIB=$(FAST_CELL_LIB) RC_MAX=$(RC_MAX) RC_MIN=$(RC_MIN) \
 	SDC_FILE=$(SDC_FILE) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	PIXELS_PER_CYCLE=$(PIXELS_PER_CYCLE) SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -100,11 +101,22 @@ $(SYNTH_NETLIST): $(RESULTS)/synth/inputs.sha256
 	$(call run_stage,1_synth,$(SYNTH))
 	python3 flow/cell_counts.py $@ | tee $(RESULTS)/reports/synth_cells.txt
 
+# Cell LEF for the layout
+# A few cells draw an mcon in their GDS that their LEF leaves out. The run-time
+# copy shows each one to the router as an obstruction, so that no via of its
+# own lands on it.
+$(RESULTS)/views/cell_lef.sha256: FORCE
+	$(call stamp,$(SC_LEF) $(CELL_GDS) flow/cell_lef.py,)
+
+$(CELL_LEF): $(RESULTS)/views/cell_lef.sha256
+	python3 flow/cell_lef.py $(SC_LEF) $(CELL_GDS) $@ > $(RESULTS)/views/cell_lef.log
+	@tail -1 $(RESULTS)/views/cell_lef.log
+
 # Floorplan, scan flops, pins, taps and power grid
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/pins.tcl flow/power.tcl
 
-$(RESULTS)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(SRAM_LEF),$(DONT_USE_CELLS))
+$(RESULTS)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(CELL_LEF) FORCE
+	$(call stamp,$< $(CELL_LEF) $(FLOORPLAN_SCRIPTS) $(SRAM_LEF),$(DONT_USE_CELLS))
 
 $(FLOORPLAN_DB): $(RESULTS)/floorplan/inputs.sha256
 	$(call run_stage,2_floorplan,$(PNR) flow/floorplan.tcl)
