@@ -72,7 +72,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Slew and load repair, for the enable nets that now start at the gates
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 
 # Setup repair
 repair_timing -setup -setup_margin 0.05

@@ -75,7 +75,14 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 # case analysis, keeps its loads.
 estimate_parasitics -placement
 buffer_ports
+
+# The constraints hold scan_mode at 0, and a constant net gets no slew, so
+# repair would leave its long nets to the mux selects and clock-gate test
+# enables unbuffered. It is freed for the electrical repairs of every stage,
+# since the pin does switch on a tester.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 # Setup repair
 # Ideal clocks make this an estimate, but it already rebuilds the reset trees,

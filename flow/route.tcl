@@ -36,7 +36,9 @@ check_placement
 # hand. Hold cells added here are listed with those of the clock-tree stage.
 estimate_parasitics -global_routing
 global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 30 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0.05
 set before [dict create]
 foreach inst [$block getInsts] {
