@@ -1,7 +1,7 @@
 # Final views: database, DEF, netlist, and parasitics at both corners
 
 source $::env(FLOW_DIR)/corners.tcl
-read_db $::env(ROUTE_DB)
+read_db $::env(ECO_DB)
 
 set ::clock_tree_built 1
 set ::scan_pins_free 1
@@ -52,4 +52,10 @@ read_spef -corner fast $::env(FINAL)/$::env(DESIGN)_fast.spef
 
 # Reports
 source $::env(FLOW_DIR)/report.tcl
+
+# Electrical misses with scan_mode free, as sign-off checks its nets
+unset_case_analysis [get_ports scan_mode]
+puts "Report: slew, capacitance and fanout misses with scan_mode free"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+set_case_analysis 0 [get_ports scan_mode]
 report_wire_length -summary -detailed_route

@@ -17,6 +17,10 @@ HOLD_BUFFERS = $(RESULTS)/cts/hold_buffers.txt
 ROUTE_HOLD_BUFFERS = $(RESULTS)/route/hold_buffers.txt
 ROUTE_DB = $(RESULTS)/route/$(DESIGN).odb
 ROUTE_DEF = $(RESULTS)/route/$(DESIGN).def
+ECO = $(RESULTS)/eco
+ECO_DB = $(ECO)/$(DESIGN).odb
+ECO_DEF = $(ECO)/$(DESIGN).def
+ECO_HOLD_BUFFERS = $(ECO)/hold_buffers.txt
 FINAL = $(RESULTS)/final
 FINAL_DB = $(FINAL)/$(DESIGN).odb
 FINAL_DEF = $(FINAL)/$(DESIGN).def
@@ -56,6 +60,7 @@ FLOW_ENV = DESIGN=$(DESIGN) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	RTL_LIST=$(RESULTS)/synth/rtl.list RTL_INCLUDES="$(RTL_INCLUDES)" \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOORPLAN_DB=$(FLOORPLAN_DB) PLACE_DB=$(PLACE_DB) PLACE_DEF=$(PLACE_DEF) \
 	CTS_DB=$(CTS_DB) CTS_DEF=$(CTS_DEF) HOLD_BUFFERS=$(HOLD_BUFFERS) ROUTE_HOLD_BUFFERS=$(ROUTE_HOLD_BUFFERS) ROUTE_DB=$(ROUTE_DB) ROUTE_DEF=$(ROUTE_DEF) \
+	ECO=$(ECO) ECO_DB=$(ECO_DB) ECO_DEF=$(ECO_DEF) ECO_HOLD_BUFFERS=$(ECO_HOLD_BUFFERS) \
 	FINAL=$(FINAL) FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) REPORTS=$(RESULTS)/reports
 
 # Stamp $@ with the hash of files $(1) and settings $(2); its date changes
@@ -78,7 +83,7 @@ endef
 # A stage that fails leaves no target behind, so that make runs it again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route finish picture flow check-floorplan check-layout \
+.PHONY: synth floorplan place cts route eco finish picture flow check-floorplan check-layout \
 	check-clocks offsets-table check-hold-buffers check-utilization layout-cases early FORCE
 FORCE:
 
@@ -87,6 +92,7 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 finish: $(FINAL_GDS)
 flow: finish
 
@@ -148,11 +154,21 @@ $(RESULTS)/route/inputs.sha256: $(CTS_DB) FORCE
 $(ROUTE_DB): $(RESULTS)/route/inputs.sha256
 	$(call run_stage,5_route,$(PNR) flow/route.tcl)
 
+# Repair on the routed layout, with parasitics extracted at both corners,
+# and incremental routing of the changed nets
+ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/report.tcl
+
+$(ECO)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$< $(ECO_SCRIPTS) $(SDC_FILE) $(RC_MAX) $(RC_MIN),$(DONT_USE_CELLS))
+
+$(ECO_DB): $(ECO)/inputs.sha256
+	$(call run_stage,5_eco,$(PNR) flow/eco.tcl)
+
 # Final views: DEF, database, netlist, SPEF at both corners, and the GDS
 # with the cells' and the SRAM's own layout
 FINISH_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/report.tcl
 
-$(RESULTS)/final/inputs.sha256: $(ROUTE_DB) FORCE
+$(RESULTS)/final/inputs.sha256: $(ECO_DB) FORCE
 	$(call stamp,$< $(FINISH_SCRIPTS) $(SDC_FILE) $(RC_MAX) $(RC_MIN),)
 
 $(FINAL_DEF): $(RESULTS)/final/inputs.sha256
@@ -198,7 +214,7 @@ offsets-table: check-clocks
 	cp $(OFFSETS_TABLE) runs/clock_offsets.rst
 
 check-hold-buffers: $(FINAL_DEF)
-	python3 scripts/check_hold_buffers.py $(FINAL_DEF) $(HOLD_BUFFERS) $(ROUTE_HOLD_BUFFERS)
+	python3 scripts/check_hold_buffers.py $(FINAL_DEF) $(HOLD_BUFFERS) $(ROUTE_HOLD_BUFFERS) $(ECO_HOLD_BUFFERS)
 
 check-utilization: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --final --chains $(FINAL_DEF)

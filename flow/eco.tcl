@@ -1,0 +1,176 @@
+# Repair on the routed layout with extracted parasitics
+
+source $::env(FLOW_DIR)/corners.tcl
+read_db $::env(ROUTE_DB)
+
+set ::clock_tree_built 1
+set ::scan_pins_free 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_dont_use $::env(DONT_USE_CELLS)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+file mkdir $::env(ECO)
+
+# Parasitics
+# The kit's extraction rules at their maximum and minimum give the slow and
+# the fast corner.
+extract_parasitics -ext_model_file $::env(RC_MAX)
+write_spef $::env(ECO)/slow.spef
+extract_parasitics -ext_model_file $::env(RC_MIN)
+write_spef $::env(ECO)/fast.spef
+read_spef -corner slow $::env(ECO)/slow.spef
+read_spef -corner fast $::env(ECO)/fast.spef
+
+# Electrical misses before repair
+# scan_mode is freed here as for the repair below (see the placement stage).
+unset_case_analysis [get_ports scan_mode]
+puts "Report: slew, capacitance and fanout misses before repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+set_case_analysis 0 [get_ports scan_mode]
+
+# Layout before repair
+# Each cell's master and place, and each net's pins, so that only what
+# repair touched is legalized and routed again.
+set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set fills 0
+foreach inst [$block getInsts] {
+    if {[$inst getSourceType] eq "DIST" && [[$inst getMaster] getName] in $fill_masters} {
+        odb::dbInst_destroy $inst
+        incr fills
+    }
+}
+puts "ECO: $fills fill and decap cells removed"
+
+proc pin_places {net} {
+    set places {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend places [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient]]
+    }
+    lsort $places
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set net_pins [$net getName] [pin_places $net]
+    }
+}
+
+global_route -start_incremental
+
+# Slew, capacitance and fanout
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+
+# Setup and hold
+repair_timing -setup -setup_margin 0.05
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.05
+
+# Cell lists
+# Hold cells are counted with those of the earlier stages for the hold-buffer
+# budget. Every added and resized cell is listed.
+set hold_list [open $::env(ECO_HOLD_BUFFERS) w]
+set added_list [open $::env(ECO)/added_cells.txt w]
+set resized_list [open $::env(ECO)/resized_cells.txt w]
+set new_cells {}
+set added 0
+set hold_added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+        lappend new_cells $inst
+        incr added
+        puts $added_list "$name $master"
+        if {![dict exists $before_hold $name]} {
+            puts $hold_list "$name $master"
+            incr hold_added
+        }
+    } elseif {[dict get $masters $name] ne $master} {
+        lappend new_cells $inst
+        incr resized
+        puts $resized_list "$name [dict get $masters $name] $master"
+    }
+}
+close $hold_list
+close $added_list
+close $resized_list
+puts "ECO: $added cells added ($hold_added for hold), $resized resized"
+
+# Legalization of the new and resized cells
+# Every other cell is locked for the legalizer and released after it, so
+# that none of the routed cells moves.
+set moving [dict create]
+foreach inst $new_cells {
+    dict set moving [$inst getName] 1
+}
+set statuses [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $moving [$inst getName]]} {
+        dict set statuses [$inst getName] [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+
+# Wires of the changed nets
+# A net whose pins changed, or whose cells moved or changed master, loses its
+# wires and is routed again. New nets have none yet.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pin_places $net]} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "ECO: wires of $rerouted nets removed for routing again"
+global_route -end_incremental
+
+# Decap and fill
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# Detailed route
+detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bridge_antennas -verbose 1
+check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+
+write_db $::env(ECO_DB)
+write_def $::env(ECO_DEF)
+
+# A route with violations left stops the flow, after the database is written.
+set violations 0
+set report [open $::env(REPORTS)/eco_drc.rpt]
+foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+        incr violations
+    }
+}
+close $report
+puts "ECO: $violations router violations"
+if {$violations} {
+    error "$violations router violations, listed in $::env(REPORTS)/eco_drc.rpt"
+}
