@@ -17,6 +17,10 @@ HOLD_BUFFERS = $(RESULTS)/cts/hold_buffers.txt
 ROUTE_HOLD_BUFFERS = $(RESULTS)/route/hold_buffers.txt
 ROUTE_DB = $(RESULTS)/route/$(DESIGN).odb
 ROUTE_DEF = $(RESULTS)/route/$(DESIGN).def
+ECO = $(RESULTS)/eco
+ECO_DB = $(ECO)/$(DESIGN).odb
+ECO_DEF = $(ECO)/$(DESIGN).def
+ECO_HOLD_BUFFERS = $(ECO)/hold_buffers.txt
 FINAL = $(RESULTS)/final
 FINAL_DB = $(FINAL)/$(DESIGN).odb
 FINAL_DEF = $(FINAL)/$(DESIGN).def
@@ -26,6 +30,7 @@ PICTURE = runs/$(DESIGN).png
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 SC_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LEF = $(RESULTS)/views/sky130_fd_sc_hd_merged.lef
 CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 FAST_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 CELL_GDS = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
@@ -48,13 +53,14 @@ RTL_FILES := $(shell python3 flow/design_files.py files)
 RTL_INCLUDES := $(shell python3 flow/design_files.py inc)
 
 FLOW_ENV = DESIGN=$(DESIGN) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(SRAM_LEF) CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) CELL_LIB=$(CELL_LIB) SRAM_LIB=$(SRAM_LIB) \
 	FAST_CELL_LIB=$(FAST_CELL_LIB) RC_MAX=$(RC_MAX) RC_MIN=$(RC_MIN) \
 	SDC_FILE=$(SDC_FILE) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	PIXELS_PER_CYCLE=$(PIXELS_PER_CYCLE) SYNTH_THREADS=$(SYNTH_THREADS) \
 	RTL_LIST=$(RESULTS)/synth/rtl.list RTL_INCLUDES="$(RTL_INCLUDES)" \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOORPLAN_DB=$(FLOORPLAN_DB) PLACE_DB=$(PLACE_DB) PLACE_DEF=$(PLACE_DEF) \
 	CTS_DB=$(CTS_DB) CTS_DEF=$(CTS_DEF) HOLD_BUFFERS=$(HOLD_BUFFERS) ROUTE_HOLD_BUFFERS=$(ROUTE_HOLD_BUFFERS) ROUTE_DB=$(ROUTE_DB) ROUTE_DEF=$(ROUTE_DEF) \
+	ECO=$(ECO) ECO_DB=$(ECO_DB) ECO_DEF=$(ECO_DEF) ECO_HOLD_BUFFERS=$(ECO_HOLD_BUFFERS) \
 	FINAL=$(FINAL) FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) REPORTS=$(RESULTS)/reports
 
 # Stamp $@ with the hash of files $(1) and settings $(2); its date changes
@@ -77,7 +83,7 @@ endef
 # A stage that fails leaves no target behind, so that make runs it again.
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place cts route finish picture flow check-floorplan check-layout \
+.PHONY: synth floorplan place cts route eco finish picture flow check-floorplan check-layout \
 	check-clocks offsets-table check-hold-buffers check-utilization layout-cases early FORCE
 FORCE:
 
@@ -86,6 +92,7 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 finish: $(FINAL_GDS)
 flow: finish
 
@@ -100,11 +107,22 @@ $(SYNTH_NETLIST): $(RESULTS)/synth/inputs.sha256
 	$(call run_stage,1_synth,$(SYNTH))
 	python3 flow/cell_counts.py $@ | tee $(RESULTS)/reports/synth_cells.txt
 
+# Cell LEF for the layout
+# A few cells draw an mcon in their GDS that their LEF leaves out. The run-time
+# copy shows each one to the router as an obstruction, so that no via of its
+# own lands on it.
+$(RESULTS)/views/cell_lef.sha256: FORCE
+	$(call stamp,$(SC_LEF) $(CELL_GDS) flow/cell_lef.py,)
+
+$(CELL_LEF): $(RESULTS)/views/cell_lef.sha256
+	python3 flow/cell_lef.py $(SC_LEF) $(CELL_GDS) $@ > $(RESULTS)/views/cell_lef.log
+	@tail -1 $(RESULTS)/views/cell_lef.log
+
 # Floorplan, scan flops, pins, taps and power grid
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/pins.tcl flow/power.tcl
 
-$(RESULTS)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$< $(FLOORPLAN_SCRIPTS) $(SRAM_LEF),$(DONT_USE_CELLS))
+$(RESULTS)/floorplan/inputs.sha256: $(SYNTH_NETLIST) $(CELL_LEF) FORCE
+	$(call stamp,$< $(CELL_LEF) $(FLOORPLAN_SCRIPTS) $(SRAM_LEF),$(DONT_USE_CELLS))
 
 $(FLOORPLAN_DB): $(RESULTS)/floorplan/inputs.sha256
 	$(call run_stage,2_floorplan,$(PNR) flow/floorplan.tcl)
@@ -136,11 +154,21 @@ $(RESULTS)/route/inputs.sha256: $(CTS_DB) FORCE
 $(ROUTE_DB): $(RESULTS)/route/inputs.sha256
 	$(call run_stage,5_route,$(PNR) flow/route.tcl)
 
+# Repair on the routed layout, with parasitics extracted at both corners,
+# and incremental routing of the changed nets
+ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/report.tcl
+
+$(ECO)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$< $(ECO_SCRIPTS) $(SDC_FILE) $(RC_MAX) $(RC_MIN),$(DONT_USE_CELLS))
+
+$(ECO_DB): $(ECO)/inputs.sha256
+	$(call run_stage,5_eco,$(PNR) flow/eco.tcl)
+
 # Final views: DEF, database, netlist, SPEF at both corners, and the GDS
 # with the cells' and the SRAM's own layout
 FINISH_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/report.tcl
 
-$(RESULTS)/final/inputs.sha256: $(ROUTE_DB) FORCE
+$(RESULTS)/final/inputs.sha256: $(ECO_DB) FORCE
 	$(call stamp,$< $(FINISH_SCRIPTS) $(SDC_FILE) $(RC_MAX) $(RC_MIN),)
 
 $(FINAL_DEF): $(RESULTS)/final/inputs.sha256
@@ -186,7 +214,7 @@ offsets-table: check-clocks
 	cp $(OFFSETS_TABLE) runs/clock_offsets.rst
 
 check-hold-buffers: $(FINAL_DEF)
-	python3 scripts/check_hold_buffers.py $(FINAL_DEF) $(HOLD_BUFFERS) $(ROUTE_HOLD_BUFFERS)
+	python3 scripts/check_hold_buffers.py $(FINAL_DEF) $(HOLD_BUFFERS) $(ROUTE_HOLD_BUFFERS) $(ECO_HOLD_BUFFERS)
 
 check-utilization: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --final --chains $(FINAL_DEF)
