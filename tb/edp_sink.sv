@@ -24,6 +24,9 @@ module edp_sink (
     int height = 8;
     int blank_lines = 4;
     logic [7:0] msa_expected [4][9];
+    logic [7:0] msa_previous [4][9];
+    bit msa_either = 1'b0;
+    bit keep_disparity = 1'b0;
     int tps1_expected = 0;
     int tps2_expected = 0;
     int train_tolerance = 8;
@@ -47,6 +50,9 @@ module edp_sink (
     int off_count = 0;
     int idle_bs_count = 0;
     int sr_count = 0;
+    int msa_count = 0;
+    int msa_new_count = 0;
+    bit msa_last_new = 1'b0;
     int tps1_clocks = 0;
     int tps2_clocks = 0;
     int last_tps1_clocks = 0;
@@ -121,6 +127,7 @@ module edp_sink (
         end
         for (int l = 0; l < 4; l++) begin
             for (int i = 0; i < 9; i++) msa_expected[l][i] = 8'h00;
+            for (int i = 0; i < 9; i++) msa_previous[l][i] = 8'h00;
             for (int i = 0; i < 12; i++) packet_bytes[l][i] = 8'h00;
             for (int i = 0; i < 3; i++) begin
                 blank_bytes[l][i] = 8'h00;
@@ -346,7 +353,9 @@ module edp_sink (
             return;
         end
         if (vbid[7:1] !== 7'b0001000) fail($sformatf("VB-ID %02h in video", vbid));
-        if (mvid !== msa_expected[0][2]) fail($sformatf("Mvid[7:0] %02h in blanking, expected %02h", mvid, msa_expected[0][2]));
+        if (mvid !== msa_expected[0][2] && !(msa_either && mvid === msa_previous[0][2])) begin
+            fail($sformatf("Mvid[7:0] %02h in blanking, expected %02h", mvid, msa_expected[0][2]));
+        end
         if (maud !== 8'h00) fail($sformatf("Maud %02h, expected 00", maud));
         if (blank_of_active) begin
             if (frame_open && vbid[0] !== (line_index == height - 1)) begin
@@ -372,6 +381,15 @@ module edp_sink (
         end
     endfunction
 
+    function automatic bit msa_matches(input logic [7:0] expected [4][9]);
+        for (int l = 0; l < 4; l++) begin
+            for (int i = 0; i < 9; i++) begin
+                if (packet_bytes[l][i] !== expected[l][i]) return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
     function automatic void end_packet();
         int symbols;
         symbols = packet_symbols;
@@ -380,11 +398,18 @@ module edp_sink (
             if (vblank_counting && (!msa_due || line_context != AFTER_BLANK_LINE || vblank_count != 1)) begin
                 fail("main stream attributes outside the first vertical-blank line");
             end
-            for (int l = 0; l < 4; l++) begin
-                for (int i = 0; i < 9; i++) begin
-                    if (packet_bytes[l][i] !== msa_expected[l][i]) begin
-                        fail($sformatf("MSA lane %0d byte %0d is %02h, expected %02h", l, i, packet_bytes[l][i],
-                                       msa_expected[l][i]));
+            // While a register change is on its way, the old attributes pass too
+            msa_count++;
+            msa_last_new = msa_matches(msa_expected);
+            if (msa_last_new) begin
+                msa_new_count++;
+            end else if (!(msa_either && msa_matches(msa_previous))) begin
+                for (int l = 0; l < 4; l++) begin
+                    for (int i = 0; i < 9; i++) begin
+                        if (packet_bytes[l][i] !== msa_expected[l][i]) begin
+                            fail($sformatf("MSA lane %0d byte %0d is %02h, expected %02h", l, i, packet_bytes[l][i],
+                                           msa_expected[l][i]));
+                        end
                     end
                 end
             end
@@ -633,7 +658,7 @@ module edp_sink (
                 off_count++;
                 last_off_time = $realtime;
             end
-            if (link_on) begin
+            if (link_on && !keep_disparity) begin
                 for (int l = 0; l < 4; l++) rd_known[l] = 1'b0;
             end
             link_on = 1'b0;

@@ -21,6 +21,12 @@ module hdmi_source (
     int vsync_line = 9;
     int vsync_lines = 2;
     int island_start = 4;
+    int island_split = 0;
+
+    // Launch: a PHY changes its data shortly after the rising edge at the
+    // pin. The falling-edge launch of the first bench is kept as an option.
+    bit launch_at_rise = 1'b1;
+    realtime launch_ns = 0.3;
 
     // Content
     bit video_enable = 1'b0;
@@ -101,12 +107,14 @@ module hdmi_source (
         int length;
         logic [31:0] header_bits;
         logic [3:0][63:0] subpacket_bits;
+        int first;
 
         island_length = 0;
         guard_fault = 1'b0;
         if (!video_enable || y < v_active) return;
 
         room = h_total - island_start - 12 - 14;
+        if (island_split > 0) room -= 16;
         if (y == v_active && avi_enable) packets.push_back(avi_packet(avi_format));
         // A cut packet ends its island
         while (packet_queue.size() > 0 && (packets.size() + 1) * 32 <= room && packets.size() < 18) begin
@@ -115,10 +123,24 @@ module hdmi_source (
         end
         if (packets.size() == 0) return;
 
-        for (int i = 0; i < 8; i++) island_kind[i] = 2'd1;
-        for (int i = 8; i < 10; i++) island_kind[i] = 2'd2;
-        position = 10;
+        // With island_split set, a second island starts after that many
+        // packets, behind the shortest control period (four control
+        // characters and the preamble)
+        position = 0;
         foreach (packets[p]) begin
+            if (p == 0 || (island_split > 0 && p == island_split)) begin
+                if (p != 0) begin
+                    island_kind[position] = 2'd2;
+                    island_kind[position + 1] = 2'd2;
+                    for (int i = 2; i < 6; i++) island_kind[position + i] = 2'd0;
+                    position += 6;
+                end
+                first = p;
+                for (int i = 0; i < 8; i++) island_kind[position + i] = 2'd1;
+                island_kind[position + 8] = 2'd2;
+                island_kind[position + 9] = 2'd2;
+                position += 10;
+            end
             header_bits = {bch_header(packets[p].header), packets[p].header};
             for (int k = 0; k < 4; k++) begin
                 subpacket_bits[k] = {bch_subpacket(packets[p].subpacket[k]), packets[p].subpacket[k]};
@@ -133,7 +155,7 @@ module hdmi_source (
             endcase
             for (int i = 0; i < length; i++) begin
                 island_kind[position + i] = 2'd3;
-                island_ch0[position + i] = {(p != 0 || i != 0), header_bits[i], 2'b00};
+                island_ch0[position + i] = {(p != first || i != 0), header_bits[i], 2'b00};
                 for (int k = 0; k < 4; k++) begin
                     island_ch1[position + i][k] = subpacket_bits[k][2 * i];
                     island_ch2[position + i][k] = subpacket_bits[k][2 * i + 1];
@@ -186,6 +208,7 @@ module hdmi_source (
                 character[2] = VIDEO_GUARD[2];
             end else if (island_index >= 0 && island_index < island_length) begin
                 case (island_kind[island_index])
+                    2'd0: ;
                     2'd1: begin
                         character[1] = CONTROL_TOKEN[1];
                         character[2] = CONTROL_TOKEN[1];
@@ -240,10 +263,9 @@ module hdmi_source (
     endtask
 
     // Four characters a clock, channel c delayed by skew[c]
-    always @(negedge clk) begin
+    task automatic next_word(output logic [39:0] lane [3]);
         logic [29:0] characters;
         logic [9:0] delayed;
-        logic [39:0] lane [3];
         for (int i = 0; i < 4; i++) begin
             characters = next_character();
             advance();
@@ -254,9 +276,27 @@ module hdmi_source (
                 lane[c][10 * i +: 10] = delayed;
             end
         end
-        ch0_data <= lane[0];
-        ch1_data <= lane[1];
-        ch2_data <= lane[2];
+    endtask
+
+    always @(posedge clk) begin
+        logic [39:0] lane [3];
+        if (launch_at_rise) begin
+            next_word(lane);
+            #(launch_ns);
+            ch0_data = lane[0];
+            ch1_data = lane[1];
+            ch2_data = lane[2];
+        end
+    end
+
+    always @(negedge clk) begin
+        logic [39:0] lane [3];
+        if (!launch_at_rise) begin
+            next_word(lane);
+            ch0_data <= lane[0];
+            ch1_data <= lane[1];
+            ch2_data <= lane[2];
+        end
     end
 
 endmodule

@@ -77,6 +77,14 @@ module kalij_bridge_tb;
         return $floor(period * 500.0) / 1000.0;
     endfunction
 
+    // Receive clock duty cycle, 45 to 55%
+    real rx_duty_pct = 50.0;
+    bit rx_duty_given = 1'b0;
+
+    function automatic realtime rx_high_time(input realtime period);
+        return $floor(period * rx_duty_pct * 10.0) / 1000.0;
+    endfunction
+
     initial begin
         #0.3;
         forever begin
@@ -96,9 +104,9 @@ module kalij_bridge_tb;
         forever begin
             if (rx0_running) begin
                 rx0_clk = 1'b1;
-                #(high_time(rx0_period));
+                #(rx_high_time(rx0_period));
                 rx0_clk = 1'b0;
-                #(rx0_period - high_time(rx0_period));
+                #(rx0_period - rx_high_time(rx0_period));
             end else begin
                 #(rx0_period);
             end
@@ -110,9 +118,9 @@ module kalij_bridge_tb;
         forever begin
             if (rx1_running) begin
                 rx1_clk = 1'b1;
-                #(high_time(rx1_period));
+                #(rx_high_time(rx1_period));
                 rx1_clk = 1'b0;
-                #(rx1_period - high_time(rx1_period));
+                #(rx1_period - rx_high_time(rx1_period));
             end else begin
                 #(rx1_period);
             end
@@ -1682,6 +1690,629 @@ module kalij_bridge_tb;
         check(u_sink.last_match[1], "input 1 frames with channel skew not whole");
     endtask
 
+    // Helpers of the clock-gating runs
+    function automatic void run_duty(input real percent);
+        if (!rx_duty_given) rx_duty_pct = percent;
+    endfunction
+
+    function automatic int source_frame_count(input int index);
+        return (index == 0) ? u_source0.frame_count : u_source1.frame_count;
+    endfunction
+
+    function automatic realtime source_frame_time(input int index);
+        return (index == 0) ? u_source0.frame_time : u_source1.frame_time;
+    endfunction
+
+    function automatic realtime source_frame_ns(input int index);
+        return ((index == 0) ? u_source0.v_total : u_source1.v_total) * source_line_ns(index);
+    endfunction
+
+    function automatic realtime panel_frame_ns();
+        return panel_v_total * source_line_ns(0);
+    endfunction
+
+    function automatic int line_slots();
+        return panel_h_total / 4;
+    endfunction
+
+    // Hold a source's clock so that its frame start follows the other
+    // source's by the given number of lines
+    task automatic place_source(input int index, input int other, input real lag_lines);
+        realtime pause;
+        wait_source_frame(other);
+        wait_source_frame(index);
+        pause = lag_lines * source_line_ns(index) - (source_frame_time(index) - source_frame_time(other));
+        while (pause < 0.0) pause += source_frame_ns(index);
+        while (pause >= source_frame_ns(index)) pause -= source_frame_ns(index);
+        if (index == 0) rx0_running = 1'b0;
+        else rx1_running = 1'b0;
+        #(pause);
+        if (index == 0) rx0_running = 1'b1;
+        else rx1_running = 1'b1;
+    endtask
+
+    // Main stream attributes as program_panel writes them, in register order
+    // (MSA_H, MSA_V, MSA_SYNC, MSA_SIZE, MSA_MVID, MSA_NVID, MSA_MISC)
+    function automatic logic [31:0] panel_msa(input int index);
+        case (index)
+            0: return {16'(panel_h_total - panel_width), 16'(panel_h_total)};
+            1: return {16'(panel_v_total - panel_height), 16'(panel_v_total)};
+            2: return {1'b1, 15'd1, 1'b1, 15'((panel_h_total - panel_width) / 5)};
+            3: return {16'(panel_height), 16'(panel_width)};
+            4: return msa_mvid;
+            5: return msa_nvid;
+            default: return msa_misc;
+        endcase
+    endfunction
+
+    logic [31:0] msa_now [7];
+
+    task automatic msa_from_panel();
+        for (int i = 0; i < 7; i++) msa_now[i] = panel_msa(i);
+    endtask
+
+    // New attributes for the sink. With either set, the sink also takes the
+    // ones it expected so far, because the change reaches the lanes at a
+    // vertical blank that the ports cannot time.
+    task automatic sink_msa(input bit either);
+        u_sink.msa_previous = u_sink.msa_expected;
+        u_sink.msa_either = either;
+        set_sink_msa(msa_now[0], msa_now[1], msa_now[2], msa_now[3], msa_now[4], msa_now[5], msa_now[6]);
+    endtask
+
+    // Every register of program_panel, for one burst
+    task automatic panel_writes(output logic [11:0] addresses [$], output logic [31:0] values [$]);
+        addresses.delete();
+        values.delete();
+        addresses.push_back(REG_PANEL_H);
+        values.push_back({4'd0, 12'(panel_h_total / 4), 4'd0, 12'(panel_width / 4)});
+        addresses.push_back(REG_PANEL_V);
+        values.push_back({4'd0, 12'(panel_v_total), 4'd0, 12'(panel_height)});
+        addresses.push_back(REG_LINE_NOMINAL);
+        values.push_back(line_nominal);
+        addresses.push_back(REG_SETPOINT);
+        values.push_back(32'(setpoint_slots));
+        addresses.push_back(REG_LOCK);
+        values.push_back(lock_register());
+        addresses.push_back(REG_TRIM_RANGE);
+        values.push_back(trim_range_value());
+        addresses.push_back(REG_LINK_TRAIN);
+        values.push_back({16'(tps2_cycles), 16'(tps1_cycles)});
+        for (int i = 0; i < 7; i++) begin
+            addresses.push_back(REG_MSA_H + 12'(i));
+            values.push_back(panel_msa(i));
+        end
+    endtask
+
+    // Burst of writes in consecutive cycles, then a check that no write waited
+    task automatic burst(input logic [11:0] addresses [$], input logic [31:0] values [$], input string name);
+        u_host.write_burst(addresses, values);
+        check(u_host.last_transfer - u_host.burst_first == longint'(addresses.size() - 1),
+              $sformatf("%s: %0d writes took %0d cycles, expected consecutive cycles", name, addresses.size(),
+                        u_host.last_transfer - u_host.burst_first + 1));
+    endtask
+
+    task automatic expect_all(input logic [11:0] addresses [$], input logic [31:0] values [$], input string name);
+        foreach (addresses[i]) begin
+            if (addresses[i] == REG_COMMIT) continue;
+            expect_register(addresses[i], 32'hFFFF_FFFF, values[i], $sformatf("%s, register %03h", name, addresses[i]));
+        end
+    endtask
+
+    // Panel frame start behind the shown source, corrected by the phase
+    // error that the design reports for that frame, in source lines. A
+    // locked panel gives the same figure for either input.
+    task automatic landing(input int index, output real corrected, output int error);
+        logic [31:0] phase;
+        real delay;
+        wait_frames(1, 100_000.0);
+        delay = panel_delay_lines(index);
+        read_register(REG_PHASE_ERROR, phase);
+        error = int'($signed(phase[23:0]));
+        while (delay < -0.5 * panel_v_total) delay += panel_v_total;
+        while (delay >= 0.5 * panel_v_total) delay -= panel_v_total;
+        corrected = delay + real'(error) / real'(line_slots());
+    endtask
+
+    task automatic check_landing(input int index, input real reference, input string name);
+        real corrected;
+        int error;
+        landing(index, corrected, error);
+        $display("%s: input %0d lands %0.2f lines behind its source with phase error %0d slots, %0.2f corrected (%0.2f before)",
+                 test_name, index, panel_delay_lines(index), error, corrected, reference);
+        check(error > -line_slots() && error < line_slots(),
+              $sformatf("%s: phase error %0d slots, expected within one line", name, error));
+        check(corrected > reference - 1.0 && corrected < reference + 1.0,
+              $sformatf("%s: panel frame %0.2f lines behind the source after correction, %0.2f on the first input",
+                        name, corrected, reference));
+    endtask
+
+    // 13. Sideband writes in consecutive cycles to gated registers
+    task automatic run_gate_writes();
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        bit reached;
+        int count_before;
+
+        run_duty(45.0);
+        small_panel();
+        load_source(0, 0, "ycc444_64x8");
+        load_source(0, 1, "ycc444_64x8_alt");
+        load_source(1, 0, "switch_b_64x8");
+        u_source0.avi_format = 2'd2;
+        load_reference(0, "ycc444_64x8");
+        load_reference(1, "ycc444_64x8_alt");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        msa_from_panel();
+        wait_frames(2, 100_000.0);
+
+        // Two registers and the commit in three cycles
+        msa_now[4] = 32'h00A5_5A3C;
+        msa_now[6] = 32'h0000_C381;
+        sink_msa(1'b1);
+        count_before = u_sink.msa_new_count;
+        addresses = {REG_MSA_MVID, REG_MSA_MISC, REG_COMMIT};
+        values = {msa_now[4], msa_now[6], 32'h1};
+        burst(addresses, values, "MSA_MVID, MSA_MISC and COMMIT");
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 20_000.0, 200.0, reached);
+        check(reached, "commit after two back-to-back writes not applied within a frame");
+        expect_all(addresses, values, "back-to-back writes to MSA_MVID and MSA_MISC");
+        wait_frames(2, 100_000.0);
+        u_sink.msa_either = 1'b0;
+        wait_frames(1, 100_000.0);
+        check(u_sink.msa_new_count > count_before && u_sink.msa_last_new,
+              "main stream attributes on the lanes do not carry MSA_MVID and MSA_MISC of the burst");
+
+        // Four registers in the other order of the map
+        msa_now[5] = 32'h0000_7E81;
+        msa_now[0] = 32'h1234_0050;
+        msa_now[1] = 32'h0909_0F10;
+        msa_now[2] = 32'h8003_0204;
+        sink_msa(1'b1);
+        count_before = u_sink.msa_new_count;
+        addresses = {REG_MSA_NVID, REG_MSA_SYNC, REG_MSA_V, REG_MSA_H, REG_COMMIT};
+        values = {msa_now[5], msa_now[2], msa_now[1], msa_now[0], 32'h1};
+        burst(addresses, values, "MSA_NVID, MSA_SYNC, MSA_V, MSA_H and COMMIT");
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 20_000.0, 200.0, reached);
+        check(reached, "commit after four back-to-back writes not applied within a frame");
+        expect_all(addresses, values, "back-to-back writes to four MSA registers");
+        wait_frames(2, 100_000.0);
+        u_sink.msa_either = 1'b0;
+        wait_frames(1, 100_000.0);
+        check(u_sink.msa_new_count > count_before && u_sink.msa_last_new,
+              "main stream attributes on the lanes do not carry the four registers of the burst");
+
+        // The whole alternative matrix, dither and the commit in eight
+        // cycles, in the frame before the content that needs them
+        load_vector("ycc444_64x8_alt", "cfg");
+        addresses.delete();
+        values.delete();
+        for (int i = 0; i < 6; i++) begin
+            addresses.push_back(REG_MATRIX0 + 12'(i));
+            values.push_back(vector_config[1 + i]);
+        end
+        addresses.push_back(REG_PIPE);
+        values.push_back(vector_config[7]);
+        addresses.push_back(REG_COMMIT);
+        values.push_back(32'h1);
+        sink_expect(2, 1);
+        wait_source_frame(0);
+        stage_source(0, 1, 2'd2);
+        burst(addresses, values, "MATRIX0 to MATRIX5, PIPE and COMMIT");
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 20_000.0, 200.0, reached);
+        check(reached, "commit after the matrix burst not applied within a frame");
+        foreach (addresses[i]) begin
+            if (addresses[i] == REG_COMMIT) continue;
+            expect_register(addresses[i], addresses[i] == REG_PIPE ? 32'h1 : 32'h3FFF_3FFF, values[i],
+                            $sformatf("register %03h after the matrix burst", addresses[i]));
+        end
+        wait_frames(4, 100_000.0);
+        check(u_sink.match_count[1] >= 2 && u_sink.last_match[1], "frames after the matrix burst not as the model");
+    endtask
+
+    // Next vertical-blank start of the panel, from the phase error of the
+    // shown input's last sample and the line length
+    task automatic predict_vblank(input int index, output realtime when);
+        logic [31:0] phase;
+        logic [31:0] length;
+        longint frame_slots;
+        longint position;
+        longint slots_to_go;
+        real slot_ns;
+        realtime sample_time;
+
+        wait_source_frame(index);
+        sample_time = source_frame_time(index) + 9.0 * (index == 0 ? rx0_period : rx1_period) + 4.0 * core_period;
+        #(600);
+        read_register(REG_PHASE_ERROR, phase);
+        read_register(REG_LINE_LENGTH, length);
+        frame_slots = longint'(panel_v_total) * line_slots();
+        position = ((longint'($signed(phase[23:0])) + frame_slots - setpoint_slots) % frame_slots + frame_slots) % frame_slots;
+        slot_ns = real'(length) / 65536.0 * core_period / real'(line_slots());
+        slots_to_go = ((longint'(panel_height) * line_slots() - position) % frame_slots + frame_slots) % frame_slots;
+        when = sample_time + real'(slots_to_go) * slot_ns;
+        while (when < $realtime + 1000.0) when += real'(frame_slots) * slot_ns;
+    endtask
+
+    // 14. Commits at the vertical-blank start with a held write, and a core
+    // reset with every gate closed
+    localparam int COMMIT_OFFSETS [13] = '{-12, -8, -5, -3, -2, -1, 0, 1, 2, 3, 5, 8, 12};
+
+    task automatic run_gate_commit();
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        logic [31:0] status;
+        longint release_cycle;
+        realtime vblank;
+        realtime held_time;
+        int early;
+        int late;
+        bit reached;
+
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        msa_from_panel();
+        wait_frames(2, 100_000.0);
+
+        // A commit swept across the vertical-blank start, one cycle apart
+        // near it. The shadowed write after it is held until the copy ends
+        // and must then stay pending.
+        early = 0;
+        late = 0;
+        foreach (COMMIT_OFFSETS[i]) begin
+            logic [31:0] mvid;
+            logic [31:0] misc;
+            mvid = 32'h0010_0001 + 32'h0003_0107 * i;
+            misc = 32'h0000_2001 + 32'h0000_0102 * i;
+            predict_vblank(0, vblank);
+            msa_now[4] = mvid;
+            sink_msa(1'b1);
+            write_register(REG_MSA_MVID, mvid);
+            #(vblank + COMMIT_OFFSETS[i] * core_period - 10.0 - $realtime);
+            write_register(REG_COMMIT, 32'h1);
+            write_register(REG_MSA_MISC, misc);
+            held_time = $realtime;
+            if (held_time - vblank < 0.5 * panel_frame_ns()) early++;
+            else late++;
+            $display("gate_commit: commit %0d cycles from the predicted vertical-blank start, held write taken %0.0f ns after it",
+                     COMMIT_OFFSETS[i], held_time - vblank);
+            check(held_time - vblank < panel_frame_ns() + 1000.0,
+                  $sformatf("write after a commit %0d cycles from the vertical-blank start held for %0.0f ns",
+                            COMMIT_OFFSETS[i], held_time - vblank));
+            expect_register(REG_COMMIT, 32'h1, 32'h0, $sformatf("COMMIT after the copy, offset %0d", COMMIT_OFFSETS[i]));
+            expect_register(REG_MSA_MVID, 32'hFFFF_FFFF, mvid, $sformatf("MSA_MVID committed at offset %0d", COMMIT_OFFSETS[i]));
+            expect_register(REG_MSA_MISC, 32'hFFFF_FFFF, msa_now[6],
+                            $sformatf("MSA_MISC written after the commit at offset %0d (must stay pending)", COMMIT_OFFSETS[i]));
+
+            // Its own commit applies it at the next vertical blank
+            msa_now[6] = misc;
+            sink_msa(1'b1);
+            write_register(REG_COMMIT, 32'h1);
+            wait_register(REG_COMMIT, 32'h1, 32'h0, 2.0 * panel_frame_ns(), 200.0, reached);
+            check(reached, "commit of the held write not applied within a frame");
+            expect_register(REG_MSA_MISC, 32'hFFFF_FFFF, misc, $sformatf("MSA_MISC after its own commit, offset %0d", COMMIT_OFFSETS[i]));
+        end
+        check(early > 0 && late > 0,
+              $sformatf("the commits did not straddle the vertical-blank start (%0d before, %0d after)", early, late));
+        wait_frames(2, 100_000.0);
+        u_sink.msa_either = 1'b0;
+        wait_frames(1, 100_000.0);
+        check(u_sink.msa_last_new, "main stream attributes on the lanes differ from the last committed MSA_MVID and MSA_MISC");
+
+        // Self-refresh with input 1 stopped: pipe, read, pixel and link
+        // gates closed
+        sink_expect(0, 0);
+        rx1_running = 1'b0;
+        write_register(REG_CONTROL, 32'h1);
+        wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
+        check(reached && edp_tx_enable == 1'b0, "self-refresh not reached with the link off");
+        repeat (2) wait_source_frame(0);
+
+        // Core reset, then the whole panel and a commit from the first cycle
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        #300;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        release_cycle = u_host.cycle;
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        msa_from_panel();
+        sink_msa(1'b0);
+        panel_writes(addresses, values);
+        addresses.push_back(REG_COMMIT);
+        values.push_back(32'h1);
+        burst(addresses, values, "panel registers and COMMIT after a core reset");
+        $display("gate_commit: first write transferred %0d edges after the core reset", u_host.burst_first - release_cycle);
+        check(u_host.burst_first - release_cycle <= 4,
+              $sformatf("a write in the first cycle after the core reset waited %0d edges", u_host.burst_first - release_cycle));
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 10_000.0, 100.0, reached);
+        check(reached, "commit after the core reset not copied at once with the link off");
+        expect_all(addresses, values, "panel written in the first cycles after a core reset");
+        expect_register(REG_CONTROL, 32'h1, 32'h0, "CONTROL after the core reset");
+
+        // The switch to input 0 that follows a core reset resumes whole
+        wait_register(REG_IRQ_STATUS, 32'h1, 32'h1, 600_000.0, 1000.0, reached);
+        read_register(REG_STATUS, status);
+        check(reached, $sformatf("no switch done after the core reset (STATUS %08h)", status));
+        sink_expect(1, 0);
+        wait_frames(3, 100_000.0);
+        check(u_sink.last_match[0], "frames after the core reset not whole");
+        read_register(REG_STATUS, status);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[3] == 1'b0 && status[4] && status[7],
+              $sformatf("STATUS %08h after the core reset, expected normal, input 0, locked and streaming", status));
+        rx1_running = 1'b1;
+    endtask
+
+    // Switch with the lock watched. Counts the target's frame starts from
+    // source change to the first locked reading, and reads the line length
+    // before the target's first sample, which must be the nominal one.
+    task automatic switch_watching_lock(input int target, output int frames_seen);
+        logic [31:0] status;
+        logic [31:0] length;
+        realtime limit;
+        realtime seen_time;
+        int start_count;
+        bit reached;
+
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        write_register(REG_SWITCH, 32'(target));
+        limit = $realtime + 200_000.0;
+        do begin
+            read_register(REG_STATUS, status);
+        end while (status[2:0] != 3'(STATE_SOURCE) && status[2:0] != 3'(STATE_LOCK) && $realtime < limit);
+        check(status[2:0] == 3'(STATE_SOURCE), $sformatf("STATUS %08h, source change not seen after a switch", status));
+        seen_time = $realtime;
+        start_count = source_frame_count(target);
+
+        // The restart at source change sets the nominal length
+        read_register(REG_LINE_LENGTH, length);
+        if (source_frame_count(target) == start_count && source_frame_time(target) < seen_time - 600.0) begin
+            check(length == line_nominal, $sformatf("LINE_LENGTH %08h in source change before a sample of input %0d, expected the nominal %08h",
+                                                    length, target, line_nominal));
+        end else begin
+            $display("%s: line length not judged, a frame start of input %0d came too close to source change", test_name, target);
+        end
+
+        // The loop drops its lock within a cycle of the restart
+        wait_core_cycles(10);
+        frames_seen = -1;
+        limit = $realtime + 400_000.0;
+        while ($realtime < limit) begin
+            read_register(REG_STATUS, status);
+            if (status[4]) begin
+                frames_seen = source_frame_count(target) - start_count;
+                break;
+            end
+        end
+        check(frames_seen >= 0, $sformatf("input %0d never locked after the switch", target));
+        wait_register(REG_IRQ_STATUS, 32'h1, 32'h1, 400_000.0, 500.0, reached);
+        read_register(REG_STATUS, status);
+        check(reached, $sformatf("switch to input %0d not done (STATUS %08h)", target, status));
+    endtask
+
+    // 15. Relock on the other input and back
+    task automatic run_relock();
+        real reference;
+        int error;
+        int frames_seen;
+        int limit;
+
+        run_duty(45.0);
+        small_panel();
+        rx1_period = 14.8976 * 1.003;
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        load_reference(1, "switch_b_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(4, 100_000.0);
+        landing(0, reference, error);
+        $display("relock: input 0 lands %0.2f lines behind its source after correction, phase error %0d", reference, error);
+
+        // Input 1 a third of a line behind input 0, so within a line from its
+        // first sample. The lock count must start again from zero.
+        place_source(1, 0, 0.3);
+        sink_expect(2, 1);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 1;
+        switch_watching_lock(1, frames_seen);
+        $display("relock: input 1 locked after %0d of its frames", frames_seen);
+        check(frames_seen >= lock_frames - 1 && frames_seen <= lock_frames + 2,
+              $sformatf("input 1, in phase with input 0, locked after %0d of its frames, expected %0d", frames_seen, lock_frames));
+        check_landing(1, reference, "relock on input 1");
+        wait_frames(2, 100_000.0);
+        check(u_sink.match_count[1] >= 3 && u_sink.last_match[1], "input 1 frames not whole after the relock");
+
+        // Input 0 half a frame away from input 1: the lock slews from that
+        // phase, at most 6% of a frame each frame
+        place_source(0, 1, 0.5 * panel_v_total);
+        sink_expect(2, 0);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        switch_watching_lock(0, frames_seen);
+        limit = int'($ceil(0.5 / wide_fraction)) + lock_frames + 6;
+        $display("relock: input 0 locked after %0d of its frames from half a frame away", frames_seen);
+        check(frames_seen >= lock_frames - 1 && frames_seen <= limit,
+              $sformatf("input 0, half a frame away, locked after %0d of its frames, expected %0d to %0d",
+                        frames_seen, lock_frames, limit));
+        check_landing(0, reference, "relock on input 0");
+        wait_frames(2, 100_000.0);
+        check(u_sink.last_match[0], "input 0 frames not whole after the relock");
+    endtask
+
+    // 16. Self-refresh with the link gated, a link reset in it, and a
+    // trained resume
+    task automatic run_link_gate();
+        logic [31:0] status;
+        logic [31:0] irq_status;
+        real reference;
+        int error;
+        int tps1_before;
+        int trained_before;
+        int match_before;
+        int bad_before;
+        bit reached;
+
+        run_duty(55.0);
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        u_sink.keep_disparity = 1'b1;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+        landing(0, reference, error);
+
+        rx1_running = 1'b0;
+        sink_expect(0, 0);
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        write_register(REG_CONTROL, 32'h1);
+        wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
+        check(reached, "self-refresh not reached");
+        wait (edp_tx_enable == 1'b0);
+        tps1_before = u_sink.tps1_starts;
+        trained_before = u_sink.trainings;
+
+        // Twenty source frames with the link off, a link reset after eight
+        repeat (8) wait_source_frame(0);
+        @(negedge link_clk);
+        link_rst_n = 1'b0;
+        repeat (6) @(negedge link_clk);
+        link_rst_n = 1'b1;
+        wait_core_cycles(20);
+        read_register(REG_STATUS, status);
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(status[2:0] == 3'(STATE_PSR) && status[11] == 1'b0,
+              $sformatf("STATUS %08h after a link reset in self-refresh, expected self-refresh, not trained", status));
+        check(irq_status[IRQ_LINK_RESET], $sformatf("IRQ_STATUS %08h, link reset in self-refresh not seen", irq_status));
+        repeat (12) wait_source_frame(0);
+        check(u_sink.tps1_starts == tps1_before && u_sink.link_on == 1'b0 && edp_tx_enable == 1'b0,
+              "link came on in self-refresh");
+        expect_register(REG_STATUS, 32'h7, 32'(STATE_PSR), "STATUS state after twenty frames of self-refresh");
+
+        // Resume: TPS1, TPS2, then video equal to the model
+        match_before = u_sink.match_count[0];
+        bad_before = u_sink.frames_bad;
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        write_register(REG_CONTROL, 32'h0);
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 200_000.0, 500.0, reached);
+        check(reached, "no resume done after the gated self-refresh");
+        check(u_sink.tps1_starts == tps1_before + 1 && u_sink.trainings == trained_before + 1,
+              "resume without exactly one TPS1 and TPS2");
+        check(u_sink.last_tps1_time > u_sink.last_off_time, "TPS1 before the link went off");
+        check_landing(0, reference, "resume after the gated self-refresh");
+        wait_frames(3, 100_000.0);
+        check(u_sink.match_count[0] >= match_before + 4 && u_sink.frames_bad == bad_before,
+              "frames after the gated self-refresh not equal to the model");
+        read_register(REG_STATUS, status);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[11], $sformatf("STATUS %08h after the resume", status));
+        rx1_running = 1'b1;
+    endtask
+
+    // 17. Packets on the live input in self-refresh
+    task automatic run_island_gap();
+        logic [11:0] addresses [3];
+        logic [31:0] values [3];
+        logic [31:0] errors_before;
+        logic [31:0] errors_after;
+        logic [31:0] train;
+        logic [11:0] pair_address [4];
+        logic [31:0] pair_value [4];
+        int sent_before;
+        bit reached;
+
+        run_duty(55.0);
+        small_panel();
+        panel_h_total = 112;
+        set_source_timing(0, 112, 64, 16, 8);
+        set_source_timing(1, 112, 64, 16, 8);
+        line_nominal = line_length_of(rx0_period, 112);
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_source0.avi_enable = 1'b0;
+        u_source1.avi_enable = 1'b0;
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        msa_from_panel();
+        wait_frames(2, 100_000.0);
+        read_register(REG_PACKET_ERRORS, errors_before);
+
+        // Self-refresh with input 0 live and no data island for twelve frames
+        rx1_running = 1'b0;
+        sink_expect(0, 0);
+        write_register(REG_CONTROL, 32'h1);
+        wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
+        check(reached && edp_tx_enable == 1'b0, "self-refresh not reached with the link off");
+        sent_before = u_source0.packets_sent;
+        repeat (12) wait_source_frame(0);
+        check(u_source0.packets_sent == sent_before, "a data island went out during the gap");
+
+        // First packet after the gap, applied at once with the link off
+        msa_now[4] = 32'h0031_4159;
+        msa_now[5] = 32'h0000_8001;
+        msa_now[6] = 32'h0000_4321;
+        addresses = '{REG_MSA_MVID, REG_MSA_NVID, REG_MSA_MISC};
+        values = '{msa_now[4], msa_now[5], msa_now[6]};
+        send_config(0, 3, addresses, values, 0, 0);
+        repeat (2) wait_source_frame(0);
+        for (int k = 0; k < 3; k++) begin
+            expect_register(addresses[k], 32'hFFFF_FFFF, values[k],
+                            $sformatf("register %03h from the first packet after twelve frames without islands", addresses[k]));
+        end
+
+        // Two islands a line, the shortest control period apart, on two
+        // lines in a row
+        u_source0.island_split = 1;
+        msa_now[0] = 32'h0030_0070;
+        msa_now[1] = 32'h0007_0011;
+        msa_now[2] = 32'h8002_0003;
+        tps1_cycles = 130;
+        tps2_cycles = 170;
+        train = {16'(tps2_cycles), 16'(tps1_cycles)};
+        pair_address = '{REG_MSA_H, REG_MSA_V, REG_MSA_SYNC, REG_LINK_TRAIN};
+        pair_value = '{msa_now[0], msa_now[1], msa_now[2], train};
+        wait_source_frame(0);
+        for (int k = 0; k < 4; k++) send_write(0, pair_address[k], pair_value[k]);
+        repeat (2) wait_source_frame(0);
+        for (int k = 0; k < 4; k++) begin
+            expect_register(pair_address[k], 32'hFFFF_FFFF, pair_value[k],
+                            $sformatf("register %03h from back-to-back islands", pair_address[k]));
+        end
+        read_register(REG_PACKET_ERRORS, errors_after);
+        check(errors_after[15:0] == errors_before[15:0],
+              $sformatf("packets counted as dropped on the live input (PACKET_ERRORS %08h, %08h before)", errors_after, errors_before));
+        u_source0.island_split = 0;
+
+        // Resume with the new training times and attributes on the lanes
+        u_sink.tps1_expected = link_clocks(tps1_cycles);
+        u_sink.tps2_expected = link_clocks(tps2_cycles);
+        sink_msa(1'b0);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        write_register(REG_CONTROL, 32'h0);
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 200_000.0, 500.0, reached);
+        check(reached, "no resume done after the packets in self-refresh");
+        wait_frames(3, 100_000.0);
+        check(u_sink.last_match[0] && u_sink.msa_last_new, "frames or attributes after the resume not as written by the packets");
+        rx1_running = 1'b1;
+    endtask
+
     // Sequencer state changes, for debugging a run
     initial begin
         logic [31:0] status;
@@ -1713,8 +2344,22 @@ module kalij_bridge_tb;
         if ($value$plusargs("test=%s", test_name)) ;
         if ($value$plusargs("period_ns=%f", period)) core_period = period;
         if ($value$plusargs("watchdog_ns=%f", period)) watchdog_ns = period;
+        if ($value$plusargs("rx_duty_pct=%f", period)) begin
+            rx_duty_pct = period;
+            rx_duty_given = 1'b1;
+        end
+        if ($value$plusargs("rx_launch_ns=%f", period)) begin
+            u_source0.launch_ns = period;
+            u_source1.launch_ns = period;
+        end
+        if ($test$plusargs("rx_launch_falling")) begin
+            u_source0.launch_at_rise = 1'b0;
+            u_source1.launch_at_rise = 1'b0;
+        end
         u_host.half_period = core_period / 2.0;
-        $display("kalij_bridge_tb: test %s, core_clk %0.3f ns", test_name, core_period);
+        $display("kalij_bridge_tb: test %s, core_clk %0.3f ns, receive clock duty %0.1f%%, HDMI data %s",
+                 test_name, core_period, rx_duty_pct,
+                 u_source0.launch_at_rise ? $sformatf("%0.2f ns after the rising edge", u_source0.launch_ns) : "at the falling edge");
 
         case (test_name)
             "workload": run_workload();
@@ -1729,6 +2374,11 @@ module kalij_bridge_tb;
             "fifo_link": run_fifo_link();
             "phase_range": run_phase_range();
             "requests": run_requests();
+            "gate_writes": run_gate_writes();
+            "gate_commit": run_gate_commit();
+            "relock": run_relock();
+            "link_gate": run_link_gate();
+            "island_gap": run_island_gap();
             default: fail({"unknown test ", test_name});
         endcase
 

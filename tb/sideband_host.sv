@@ -27,6 +27,8 @@ module sideband_host (
     int reset_edges = 0;
     int ready_wait = 0;
     longint last_transfer = 0;
+    longint burst_first = 0;
+    int burst_waits = 0;
 
     // IRQ monitor
     int irq_rises = 0;
@@ -122,6 +124,36 @@ module sideband_host (
         while (busy) @(negedge clk);
         busy = 1'b1;
         request(1'b1, address, data);
+        busy = 1'b0;
+    endtask
+
+    // Writes in consecutive cycles, each held only while sb_ready is low
+    task automatic write_burst(input logic [11:0] address [$], input logic [31:0] data [$]);
+        while (busy) @(negedge clk);
+        busy = 1'b1;
+        burst_waits = 0;
+        @(negedge clk);
+        foreach (address[i]) begin
+            sb_valid = 1'b1;
+            sb_write = 1'b1;
+            sb_addr = address[i];
+            sb_wdata = data[i];
+            ready_wait = 0;
+            forever begin
+                #(half_period - 0.5);
+                if (sb_ready === 1'b1 && rst_n === 1'b1) break;
+                @(negedge clk);
+                ready_wait++;
+            end
+            burst_waits += ready_wait;
+            last_transfer = cycle + 1;
+            if (i == 0) burst_first = last_transfer;
+            @(negedge clk);
+        end
+        sb_valid = 1'b0;
+        sb_write = 1'b0;
+        sb_addr = 12'd0;
+        sb_wdata = 32'd0;
         busy = 1'b0;
     endtask
 
