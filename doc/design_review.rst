@@ -4,7 +4,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements, at ordinary operation, at limits, errors and mode changes, and
-against the budgets. A second reading of the plan added cases S1 to S6. Each
+against the budgets. A second reading of the plan added cases S1 to S6, and
+a reading of the change to pin-referenced ports and local clock gates added
+R12 to R18. Each
 row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. The bench runs are those of the
 top-level testbench (tb/README.rst).
@@ -140,10 +142,10 @@ top-level testbench (tb/README.rst).
        the HDMI inputs when the PHY changes data 0 ns after its clock at the
        pin.
      - serious
-     - Open. The specification states the reference of every interface
-       (the mean arrival at the port registers, as the locked limits time
-       it), and the integration notes give the PHY the resulting window.
-     - listed in signoff/pending
+     - Fixed. HDMI and eDP budgets count from the clock pin, and the HDMI
+       port registers capture on the falling edge of their receive clock.
+     - setup and hold through the HDMI inputs at ss and ff in both modes
+       (runs/port_timing.rst); whole sign-off run
    * - S6
      - After a link reset alone the sequencer stays in normal and sends
        pixels to a receiver that has lost symbol lock.
@@ -151,3 +153,49 @@ top-level testbench (tb/README.rst).
      - Every link reset is reported to the sequencer, which goes through
        link resume (TPS1, TPS2) before pixels restart.
      - bench run ``reset_link`` (the sink requires training)
+   * - R12
+     - The idle plan did not add up: root gates and the named groups leave
+       18 to 20 mW in self-refresh against the 14.5 mW that 15% allows.
+     - serious
+     - A budget for each class that sums to 14.5 mW, local gates on rarely
+       loaded storage, channels 1 and 2 decoded only around data islands
+       while the pixel path is off, each class measured before the next.
+     - idle check (runs/idle_power.rst)
+   * - R13
+     - Gating all of ``link_clk`` would freeze a link left on in
+       self-refresh with one 40-bit word and no BS.
+     - serious as written
+     - The main link is always off in self-refresh and every resume trains
+       (TPS1, TPS2).
+     - bench run ``link_gate``; ``reset_link``
+   * - R14
+     - A compact always-on region cannot shorten the ``core_clk`` trunk,
+       which the north sideband pins and the skew limit set.
+     - moderate
+     - The tree saves only through the leaves that go behind gates.
+     - tree share in the idle check
+   * - R15
+     - A registered gate enable loads the wrong data on back-to-back
+       sideband writes to two gated registers.
+     - minor
+     - The enable of a local gate is the same-cycle load condition.
+     - bench run ``gate_writes``; configuration unit test
+   * - R16
+     - A loop filter gated through source change restarts on the previous
+       input's integrator and lock count.
+     - minor
+     - The gate opens on the transition into locking, and that cycle
+       reloads the filter and clears the lock count.
+     - bench run ``relock``; phase-lock unit test
+   * - R17
+     - Falling-edge capture depends on an unstated duty cycle, and a 50%
+       waveform hides the 0.75 ns that 45% takes.
+     - minor
+     - The specification states 45 to 55%, and the constraints add 5% of
+       the period to every path between the two edges of a receive clock.
+     - setup and hold through the HDMI inputs (runs/port_timing.rst)
+   * - R18
+     - The plan's outline did not match the frozen one.
+     - minor
+     - The plan gives the frozen outline, 3,450.9 x 2,472.5 um.
+     - die-area goal in the whole sign-off run
