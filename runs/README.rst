@@ -31,3 +31,7 @@ something has a short record beside it.
      - the whole sign-off run on the layout of 8d68566
    * - ``idle_power.rst``
      - the idle power runs and why idle is a third of full load
+   * - ``signal_slew.rst``
+     - scan_mode is freed for every repair, and the post-route stage
+   * - ``drc_mcon.rst``
+     - the cell LEF copy with the cuts that the kit's LEF leaves out

@@ -10,3 +10,5 @@ final_ppc4,1ce3ab1,final,4,62337,57211,20355,0.721,0.000,0.086,0,0,4622932,55.0
 signoff_layout1,1ce3ab1,signoff,4,62337,61534,20355,1.001,0.000,0.077,0,0,4542084,55.0
 core_trunk_ppc4,976a7de,final,4,63045,57257,20362,1.072,0.000,0.094,0,0,4627729,55.0
 signoff_layout2,8d68566,signoff,4,63045,57257,20362,1.203,0.000,0.075,0,2,4547384,55.0
+eco_only_8d68566,8d68566 + a071291 post-route stage,final,4,63045,57257,20362,1.028,0.000,0.094,,0,,
+scan_mode_eco_ppc4,a071291,final,4,63045,57257,20362,0.619,0.000,0.107,,0,,55.2

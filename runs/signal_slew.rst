@@ -1,0 +1,59 @@
+======================
+Signal slew after routing
+======================
+
+The whole sign-off run on the layout of 8d68566 found 16 pins over the
+0.75 ns slew limit at ss, all on the scan_mode tree. scan_mode drives the
+select of the four reset-bypass muxes (``_6818_``, ``_7005_``, ``_7006_``,
+``_7007_``) and the test enables of the root clock gates. The constraints
+hold it at 0 by case analysis, so every repair of the flow saw its nets as
+constant, with no slew, and never sized or buffered them. Sign-off checks
+them, because the pin switches on a tester.
+
+The worst net is ``_6335_``, driven by ``_6813_`` (clkinv_8 at 637.6,
+1672.8 um) to ``_7005_/S`` (736.0, 1561.3), ``_7006_/S`` (791.7, 1077.1) and
+``load_slew34910/A`` (2586.6, 1403.5). The routed wire is not longer than
+the estimate, so detours were not the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Global route (um)
+     - Detailed route (um)
+   * - ``_6335_`` (``_6813_`` to three mux selects)
+     - 2,863.5
+     - 2,671.8
+   * - ``net32187`` (``load_slew34925`` to ``load_slew34926``)
+     - 510.6
+     - 511.8
+   * - ``net32178`` (``load_slew34916`` to ``load_slew34917``)
+     - 558.9
+     - 507.8
+
+With scan_mode freed, our own extraction of that layout reads
+``load_slew34910/A`` at 1.058 ns and ``_7006_/S`` at 0.918 ns, against
+sign-off's 1.132 and 0.959 ns. Every repair_design (placement, clock tree,
+routing and the new post-route stage) now runs with scan_mode free, and the
+case analysis is set again before timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off ``--only electrical``
+     - Pins over 0.75 ns at ss
+     - Worst signal slew at ss
+   * - layout of 8d68566 (rebuilt here, same figures)
+     - 16
+     - 1.132 ns (``load_slew34910/A``)
+   * - same routed layout, post-route stage only
+     - 0
+     - 0.534 ns (an SRAM address pin)
+   * - a071291 (free scan_mode in every repair, post-route stage)
+     - 0
+     - 0.508 ns (an SRAM address pin)
+
+The flow's own setup slack on a071291 is +0.795 ns for core_clk and +0.619 ns
+for the resets, against +1.028 and +1.233 ns before. The placement changed
+with the new buffers. Sign-off slack, clocks and the other checks were not
+run on this layout.
