@@ -1,5 +1,4 @@
 """Finish the block's LEF abstract: header line and met5 straps as obstructions."""
-"""
 import argparse
 import re
 import sys
