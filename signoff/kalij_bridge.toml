@@ -18,6 +18,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Hand-off views, committed from make handoff
+[[rebuilt]]
+committed = "views/kalij_bridge.lef"
+built = "$build/kalij_bridge/handoff/kalij_bridge.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$build/kalij_bridge/handoff/*.lib"
+
 # The kit ships the SRAM's Liberty at the typical corner only, so the same
 # view serves every role and the constraints derate it by 10%.
 [[macro]]
