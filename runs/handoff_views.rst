@@ -17,7 +17,7 @@ RTL and flow are final.
 How the views are made
 ======================
 
-Each Liberty view is written in a laypnr session of its own with one corner
+Each Liberty view is written in a router session of its own with one corner
 loaded (``flow/timing_model.tcl``), from the routed database and that
 corner's SPEF, with ``write_timing_model``. That command sets the port
 delays and derates aside, so every arc counts from the block's clock pins,
