@@ -67,8 +67,8 @@ FLOW_ENV = DESIGN=$(DESIGN) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 # only with its content.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Run stage $(1) with command $(2), logged and timed
