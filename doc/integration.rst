@@ -13,16 +13,13 @@ DDC and EDID, and the eDP AUX channel are the chip's.
 What the block does is in the specification (Kalij-Bridge specification),
 and every port and register is in the interface document (Kalij-Bridge
 interface). These notes give what the chip must provide and what it gets.
-Figures marked *sign-off* are not measured yet and will be filled from the
-sign-off run.
 
 Outline and pins
 ================
 
-The outline is a rectangle of about 1.4:1 that the flow sizes from the
-synthesized netlist. The current placement has a core of 3,428 x 2,451 um and
-a die of 3,449 x 2,472 um. The final outline is fixed at RTL freeze and
-measured in the sign-off run (*sign-off*).
+The outline is a rectangle of about 1.4:1. The die of
+the layout of commit 57af102 measures 3,453.7 x 2,475.2 um (8.549 mm2) in
+the sign-off run, with 8.424 mm2 of core.
 
 .. list-table::
    :header-rows: 1
@@ -121,67 +118,84 @@ while the main link is on, and the PHY can use it to power the lanes down.
 Port timing
 ===========
 
-Every port budget counts from the mean clock arrival at the port registers of
-its domain, not from the clock pin. The port registers sit beside their pins,
-and the clock reaches them one insertion delay after the pin.
+The HDMI and eDP budgets count from the clock pin, as the PHYs launch and
+capture against the clock at our pin. The sideband budgets count from the
+mean clock arrival at the sideband port registers, because the chip's own
+sideband logic sits on a tree balanced against ours.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Budget against the clock at the port registers
+     - Reference
+     - Budget
    * - ``hdmi0_*``, ``hdmi1_*``
      - ``rx0_clk``, ``rx1_clk``
-     - data may change from 0 ns after the edge and must be valid 6.7 ns
-       after it, until the next edge
+     - clock pin
+     - data may change from 0 ns after the rising edge and must be valid
+       6.7 ns after it, until the next rising edge
    * - ``edp_*``
      - ``link_clk``
+     - clock pin
      - 5.9 ns of setup and 0 ns of hold left for the PHY
    * - ``sb_valid``, ``sb_write``, ``sb_addr``, ``sb_wdata``
      - ``core_clk``
+     - mean arrival
      - 5.0 ns input delay, 0 ns hold
    * - ``sb_ready``, ``sb_rvalid``, ``sb_rdata``, ``sb_irq``
      - ``core_clk``
+     - mean arrival
      - 5.0 ns output delay, 0 ns hold
 
-Seen from the pins, each window moves later by the insertion delay of its
-clock.
-
-* The HDMI PHY must present data relative to the receive clock as it arrives
-  at the port registers, so its data must not change before about one
-  insertion delay after its clock edge at the pin. A PHY that changes data at
-  its clock edge breaks hold at the input registers by up to that delay, and
-  the block's sign-off timing does not show it, because it times from the
-  mean arrival. This is an open item for the chip, which must delay the data
-  or the PHY's launch by the insertion delay below.
-* An eDP PHY that samples the lanes at its own clock edge at the pin has
-  5.9 ns less one insertion delay of setup, and gains that delay as hold.
-* The chip's sideband logic must see ``core_clk`` at about the block's mean
-  arrival, so the chip's clock tree is balanced against the block's
-  insertion delay.
+The HDMI data is captured on the falling edge of the receive clock, so the
+receive clocks must have a duty cycle between 45% and 55% at the pin. The
+worst slacks on the layout of commit 57af102 are 0.785 ns of setup at ss and
+5.634 ns of hold at ff through the HDMI inputs, and 4.390 ns of setup at ss
+and 1.147 ns of hold at ff through the eDP outputs (the port timing record in
+runs/). The chip's sideband logic must see ``core_clk`` within 0.5 ns of the
+block's mean arrival in the table below.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Insertion delay limit at ss
-     - Measured mean arrival at the port registers
+     - Insertion limit at ss
+     - Mean arrival at the port registers, ss
+     - Mean arrival at the port registers, ff
+     - Tree
    * - ``core_clk``
      - 4.0 ns
-     - *sign-off*
-   * - ``rx0_clk``, ``rx1_clk``
+     - 3.822 ns
+     - 1.458 ns
+     - scripted trunk and ribs from the south-centre pin, root gates beside
+       the pin, local gates among their flops, SRAM clocks
+   * - ``rx0_clk``
      - 3.5 ns
-     - *sign-off*
+     - 2.316 ns
+     - 0.878 ns
+     - input 0's receiver, its pixel gate and the receive side of its FIFOs
+   * - ``rx1_clk``
+     - 3.5 ns
+     - 2.709 ns
+     - 1.041 ns
+     - the same for input 1
    * - ``link_clk``
      - 3.5 ns
-     - *sign-off*
+     - 2.644 ns
+     - 0.949 ns
+     - the transmitter behind its gate, the link FIFO's read side, the
+       synchronizers and the resume watch
+
+The arrivals are sign-off's on the layout of commit 57af102 (partial run,
+clocks check). The latest ``core_clk`` arrival is 4.225 ns at ss, over the
+specification's 4.0 ns, and the skew among unscheduled flops is 0.622 ns
+against 0.6 ns. Both are listed as misses.
 
 The block is timed with every input driven by a ``sky130_fd_sc_hd__buf_4``
 and every output loading 20 fF, so the chip's drivers and loads must be no
-weaker and no heavier. Both constraint files source the sign-off
-installation's ``sdc.tcl`` for the mean arrival. At chip level the budgets
-become pin budgets by the insertion delays above.
+weaker and no heavier. The hand-off Liberty views give the port arcs from the
+clock pins.
 
 PHY data formats
 ================
@@ -231,16 +245,16 @@ the feed points comes on top of this and must be budgeted by the chip team.
      - Measured
    * - static drop on ``VPWR`` from the feed points
      - 3% of the supply
-     - *sign-off*
+     - 0.60%
    * - static drop on ``VGND`` from the feed points
      - 3% of the supply
-     - *sign-off*
-   * - power at full load (2560x1600 workload)
+     - 0.58%
+   * - power at full load (workload run, ss, SRAMs at 5 mW each)
      -
-     - *sign-off*
+     - 173.9 mW
    * - standard-cell power in self-refresh with one input live
      - 15% of full load
-     - *sign-off*
+     - 16.75% (13.74 mW against 82.02 mW), a listed miss
 
 Scan
 ====
@@ -253,19 +267,19 @@ domain, so each shifts on its own clock and needs no lockup latch.
 
    * - Chains
      - Clock
-     - Length
+     - Length (flops)
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - ``rx0_clk``
-     - *sign-off*
+     - 1,907 each, the first 120 on the falling edge
    * - ``scan_in[3:2]``, ``scan_out[3:2]``
      - ``rx1_clk``
-     - *sign-off*
+     - 1,907 each, the first 120 on the falling edge
    * - ``scan_in[5:4]``, ``scan_out[5:4]``
      - ``link_clk``
-     - *sign-off*
+     - 1,620 each
    * - ``scan_in[15:6]``, ``scan_out[15:6]``
      - ``core_clk``
-     - *sign-off*
+     - 975 each
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, all four clocks run at 25
 MHz, and the four reset pins are held high. The reset synchronizers then pass
@@ -281,36 +295,38 @@ functional mode.
 Hand-off views
 ==============
 
-The flow builds the views from the routed database. It reaches placement
-today, so only the constraints exist yet.
+``make handoff`` builds the views from the routed database, and the LEF and
+Liberty files are committed under ``views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Contents
-     - State
    * - GDS
-     - the block with the SRAM macros merged
-     - *sign-off*
+     - the block with the cell and SRAM layouts merged
    * - LEF
-     - outline, signal pins, obstructions on met1 to met4, met5 power pins
-       on the east and west edges
-     - *sign-off*
+     - outline, signal pins, obstructions on met1 to met4, met5 supply straps
+       as power pins on the east and west edges
    * - Liberty
-     - timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - *sign-off*
+     - ``func`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, ``shift`` at
+       ss and ff, each written in a session with one corner loaded
    * - netlist
-     - Verilog gate netlist with the scan chains stitched
-     - *sign-off*
+     - Verilog gate netlist with the scan chains stitched, with and without
+       supply pins
    * - SPEF
-     - parasitics at the max, nominal and min RC corners
-     - *sign-off*
+     - parasitics at each of the three corners
    * - SDC
-     - ``constraints/func.sdc`` (functional) and ``constraints/shift.sdc``
-       (scan shift)
-     - in the repository
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - clock offsets table
-     - every scheduled clock offset with its register group, the setup slack
-       it buys at ss and the hold it costs at ff
-     - *sign-off*
+     - runs/clock_offsets.rst, written from the final layout by ``make signoff``
+
+Open items
+==========
+
+These misses are listed in the project's pending list with their figures.
+
+* Idle power is 16.75% of full load against 15% (layout of commit 57af102).
+* One SRAM read address pin has a slew of 0.809 ns at ss against 0.75 ns.
+* The ``core_clk`` tree has 4.225 ns of insertion at ss against 4.0 ns and
+  0.622 ns of skew against 0.6 ns.

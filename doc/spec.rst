@@ -684,3 +684,32 @@ and 3.414 mm2 of macros in a core of 8.408 mm2 (3,450.9 x 2,472.5 um die).
 The plan's estimate of about 90,000 cells is replaced by this count. From
 here on an RTL change needs a reason from a report, a review or a failing
 test, and the outline stays as it is.
+
+These changes came after the freeze. Each has its reason, and the outline
+did not change. With all of them the block synthesizes to 62,641 cells
+(57,746 logic cells, 20,618 flops) at four pixels per cycle, in the flow run
+of commit 57af102.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Local clock gates on the configuration pending and active sets, the
+       phase compares' storage outside their frame-start samples, the loop
+       filter outside its load cycles, the held registers of the bus
+       crossings, the panel timing's settings copies, the sideband queue and
+       read data, and the live input's packet buffers and BCH state
+     - Idle power at 33% of full load in the first whole sign-off run,
+       against 15% (plan review R12, R15, R16)
+   * - The transmitter's run tag, disparity and port registers moved onto the
+       gated transmit clock
+     - The same idle figure
+   * - Channels 1 and 2 are decoded only around data islands while the pixel
+       path is off
+     - The same idle figure (plan review R12)
+   * - The HDMI ports are captured on the falling edge of their receive
+       clock, with a rising-edge register next
+     - HDMI and eDP budgets count from the clock pin, and a rising-edge
+       port register broke hold at ff by its insertion delay (case S5 of
+       the second plan review, R17)

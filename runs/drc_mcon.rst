@@ -31,3 +31,7 @@ obstruction.
 The scan merges layer 67/44 and lists shapes over 0.17 um. It is not the
 kit's deck. The sign-off DRC run on a071291 was started but had not ended
 when this was written, so the ct.1_b row stays in the pending list.
+
+The partial sign-off run (``--only timing,layout,decks,logic,rebuilt,goals``)
+on the layout of commit 57af102 ran the kit's deck with 236 rules and found
+no marker, ct.1_b included, so the row left the pending list.

@@ -83,6 +83,55 @@ that 15% allows. Root gates alone can't meet the target, so the configuration
 storage and the ungated part of the ``core_clk`` tree are where the design
 must change. No such change is made here.
 
+Clock-gated design
+==================
+
+The plan's power section then added local clock gates on storage that
+changes rarely, the decode stop of channels 1 and 2 while the pixel path is
+off, and the falling-edge port registers. The check ran on the layout of
+commit 57af102, which holds all of them, in about 12 minutes:
+
+::
+
+    full load     1337186 to 1765586 ns, 82.016 mW standard cells, clock tree 41.3%, 100.0% of pins annotated, stopped clocks: none
+    self-refresh  1823424 to 2005764 ns, 13.738 mW standard cells, clock tree 49.5%, 100.0% of pins annotated, stopped clocks: rx1_clk
+    idle_power_pct = 16.75
+    FAIL idle power: 16.75% of full load, limit 15%
+
+Self-refresh fell from 32.0 to 13.7 mW, under the 14.5 mW that the plan's
+budget allowed, but the gates also took 15 mW off full load, so 15% of it is
+now 12.3 mW. The miss is 1.4 mW. An extra session of the same power analysis
+on the self-refresh window, with ``report_power -instances``, gives where the
+rest goes (13.95 mW in that session, with leakage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Self-refresh (mW)
+   * - clock tree cells that the tree builder added (leaf trees)
+     - 4.99
+   * - clock trunks and ribs of our own tree script
+     - 1.74
+   * - ``u_rx0`` and ``u_rx0_cfg_fifo`` (the live input)
+     - 3.77
+   * - ``u_panel``, ``u_compare0``, ``u_compare1``, ``u_lock``
+     - 0.91
+   * - ``u_config``
+     - 0.43
+   * - ``u_sequencer``, ``u_sideband``, synchronizers
+     - 0.95
+   * - the rest
+     - 1.16
+
+The clock tree above the local gates is now half of idle power. Every leaf
+tree under a tap runs at the full rate, and a leaf that feeds only flops
+behind a local gate still toggles up to that gate. The next step is to put
+the local gates at the taps, so that the leaf trees behind them stop, and to
+gate the live receiver's timing and packet logic outside data islands. These
+were not tried in this run, and the miss stays in the pending list with
+16.75%.
+
 Method
 ======
 
@@ -139,3 +188,5 @@ Glitches are not counted, because the cell models run with zero gate delay
 and 1 ns from clock to output. The SRAM rows of the power report are not
 used. The design fails the idle target with the workload as it runs now, and
 a passing verdict of the check has not been seen yet.
+The instance breakdown above came from a session run by hand with the check's
+own setup, and is not part of ``make idle-power``.

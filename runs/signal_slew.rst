@@ -57,3 +57,19 @@ The flow's own setup slack on a071291 is +0.795 ns for core_clk and +0.619 ns
 for the resets, against +1.028 and +1.233 ns before. The placement changed
 with the new buffers. Sign-off slack, clocks and the other checks were not
 run on this layout.
+
+Layout of 57af102
+=================
+
+With the local clock gates and the falling-edge port registers, the partial
+sign-off run on the layout of commit 57af102 finds one pin over the limit at
+ss, in both modes:
+
+::
+
+    slew/func/ss_100C_1v60   1 pins over; worst u_fifo.g_bank[2].g_slice[1].u_sram.u_macro/addr1[2] 0.8086 ns (at most 0.75)
+    slew/func/tt_025C_1v80   0 pins over; worst ... addr1[2] 0.4724 ns (at most 0.75)
+
+The scan_mode nets are clean. The pin is an SRAM read address, whose driver
+the post-route repair left. Why it did is not read yet, and the pin is listed
+in the pending list with its figure.
