@@ -139,3 +139,30 @@ the views show ``setup_rising`` and ``hold_rising`` arcs. The ``shift``
 views and the typical view are built and compared but not timed by the test
 top. No place-and-route run of a chip top has read the LEF, and the GDS pin
 shapes were not checked against it.
+
+Layout of 57af102
+=================
+
+The figures above come from the layout before the falling-edge port
+registers. The views were rebuilt from the layout of commit 57af102 and
+committed, and the test top then reports, from ``make handoff-test``:
+
+::
+
+    PASS ss_100C_1v60 hdmi1 setup: worst slack 1.017 ns at hdmi1_ch2_data[14]
+    PASS ss_100C_1v60 edp setup: worst slack 4.486 ns at edp_lane2_data[31]
+    handoff-test ss_100C_1v60: 800 arcs, 0 missing, 0 over budget
+    PASS ff_n40C_1v95 hdmi0 setup: worst slack 0.117 ns at hdmi0_ch0_data[8]
+    PASS ff_n40C_1v95 hdmi0 hold: worst slack 5.805 ns at hdmi0_ch0_data[29]
+    PASS ff_n40C_1v95 hdmi1 hold: worst slack 5.681 ns at hdmi1_ch1_data[14]
+    PASS ff_n40C_1v95 edp hold: worst slack 1.118 ns at edp_lane3_data[16]
+    handoff-test ff_n40C_1v95: 800 arcs, 0 missing, 0 over budget
+
+Flat timing of the same layout (``make port-paths``) gives 0.129 ns of HDMI
+setup at ff, 5.634 ns of HDMI hold at ff and 1.147 ns of eDP hold at ff, so
+the views stay within 0.05 ns of it on these arcs. The bad case still fails:
+
+::
+
+    FAIL missing setup arc: hdmi0_ch0_data[5] (hdmi0)
+    handoff-case: the test failed on tests/cases/handoff_arc_removed.sed, as it must
