@@ -30,8 +30,12 @@ something has a short record beside it.
    * - ``signoff_layout2.rst``
      - the whole sign-off run on the layout of 8d68566
    * - ``idle_power.rst``
-     - the idle power runs and why idle is a third of full load
+     - the idle power runs, from a third of full load to 16.75% with the local gates
    * - ``signal_slew.rst``
      - scan_mode is freed for every repair, and the post-route stage
    * - ``drc_mcon.rst``
      - the cell LEF copy with the cuts that the kit's LEF leaves out
+   * - ``port_timing.rst``
+     - HDMI and eDP timed from the clock pin with falling-edge HDMI capture
+   * - ``handoff_views.rst``
+     - how the hand-off views are made, and the test top's slacks

@@ -12,3 +12,5 @@ core_trunk_ppc4,976a7de,final,4,63045,57257,20362,1.072,0.000,0.094,0,0,4627729,
 signoff_layout2,8d68566,signoff,4,63045,57257,20362,1.203,0.000,0.075,0,2,4547384,55.0
 eco_only_8d68566,8d68566 + a071291 post-route stage,final,4,63045,57257,20362,1.028,0.000,0.094,,0,,
 scan_mode_eco_ppc4,a071291,final,4,63045,57257,20362,0.619,0.000,0.107,,0,,55.2
+final_gated,57af102,final,4,62641,57746,20618,0.683,0.000,0.126,0,0,4646720,55.2
+signoff_partial_gated,57af102,signoff,4,61966,,20618,0.759,0.000,0.122,0,0,4565394,55.2
