@@ -39,13 +39,11 @@ lib = { slow = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2k
 name = ["hdmi0_*", "hdmi1_*"]
 modes = ["shift"]
 input_ns = [0.0, 6.7]
-against = "pin"
 
 [[timing.port]]
 name = ["edp_*"]
 modes = ["shift"]
 output_ns = [0.0, 5.9]
-against = "pin"
 
 [[timing.port]]
 name = ["sb_*"]
