@@ -21,38 +21,38 @@ of the paths that each group launches, as built.
      - Worst setup slack at ss (ns)
      - Worst hold slack at ff (ns)
    * - u_gate_pipe enable flop
-     - -2.672
-     - 2.672
-     - 1.013
-     - 6.274
-     - 0.257
+     - -3.453
+     - 3.453
+     - 1.306
+     - 5.701
+     - 0.254
    * - u_gate_read enable flop
-     - -2.675
-     - 2.675
-     - 1.014
-     - 6.381
-     - 0.297
+     - -3.442
+     - 3.442
+     - 1.302
+     - 5.538
+     - 0.25
    * - u_gate_rx0_pixel enable flop
-     - -1.039
-     - 1.039
-     - 0.405
-     - 12.648
-     - 0.26
+     - -1.051
+     - 1.051
+     - 0.391
+     - 12.768
+     - 0.229
    * - u_gate_rx1_pixel enable flop
-     - -1.130
-     - 1.130
-     - 0.414
-     - 12.366
-     - 0.359
+     - -1.123
+     - 1.123
+     - 0.416
+     - 12.692
+     - 0.238
    * - u_gate_tx enable flop
-     - -1.316
-     - 1.316
-     - 0.499
-     - 11.691
-     - 0.409
+     - -1.735
+     - 1.735
+     - 0.620
+     - 11.764
+     - 0.299
    * - SRAM read clocks (12)
-     - 0.307
-     - -0.307
-     - -0.080
-     - 2.786
-     - 5.413
+     - 0.304
+     - -0.304
+     - -0.102
+     - 2.764
+     - 5.304
