@@ -34,7 +34,8 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lib = { slow = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 
 # The locked budgets cover the functional mode; the shift mode keeps the
-# same port delays and references, and the scan ports get their own
+# same port delays against the mean arrival, since only the locked limits
+# may set a pin reference, and the scan ports get their own
 [[timing.port]]
 name = ["hdmi0_*", "hdmi1_*"]
 modes = ["shift"]
