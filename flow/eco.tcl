@@ -78,7 +78,14 @@ set before_hold [dict create]
 foreach inst [$block getInsts] {
     dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin 0.05
+# Hold repair may not take a driver down a size: it did so to an SRAM
+# address buffer (buf_4 to buf_2), whose long wire then broke the slew limit.
+repair_timing -hold -hold_margin 0.05 -skip_size_down
+
+# Slew again after the hold cells
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 
 # Cell lists
 # Hold cells are counted with those of the earlier stages for the hold-buffer
