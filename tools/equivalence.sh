@@ -78,6 +78,62 @@ for port in removed:
     text, count = re.subn(r"^(\s*)output(\s+(?:\[[^\]]*\]\s*)?%s\s*;)" % re.escape(port), r"\1wire\2", text, flags=re.M)
     if count != 1:
         sys.exit(f"no single output declaration of {port}")
+
+# Clock gates copied by region
+# The layout copies a local clock gate for each region of its flops. A copy
+# whose clock, enable and test enable trace through buffers and inverter
+# pairs to the same nets as its original's is folded back onto the original,
+# so that the proof sees the gates of the RTL. A copy that differs stays and
+# fails the proof.
+instance = re.compile(r"^\s*(\S+)\s+(\\\S+\s|\S+)\s*\((.*?)\);\n", re.M | re.S)
+connection = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+buffers = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|bufbuf|clkdlybuf4s\d+)_\d+$")
+inverters = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+$")
+cells = {}
+driver = {}
+for match in instance.finditer(text):
+    master, name = match.group(1), match.group(2).strip().lstrip("\\")
+    pins = dict(connection.findall(match.group(3)))
+    cells[name] = (master, pins, match)
+    if buffers.match(master) and "A" in pins and "X" in pins:
+        driver[pins["X"]] = (pins["A"], 0)
+    elif inverters.match(master) and "A" in pins and "Y" in pins:
+        driver[pins["Y"]] = (pins["A"], 1)
+
+
+def root(net):
+    seen = set()
+    inverted = 0
+    while net in driver and net not in seen:
+        seen.add(net)
+        net, inversion = driver[net]
+        inverted ^= inversion
+    return net, inverted
+
+
+renames = {}
+folded = []
+for name, (master, pins, match) in cells.items():
+    original = re.match(r"(.*)_region\d+$", name)
+    if "sdlclkp" not in master or not original or original.group(1) not in cells:
+        continue
+    original_pins = cells[original.group(1)][1]
+    if all(root(pins.get(pin)) == root(original_pins.get(pin)) for pin in ("CLK", "GATE", "SCE")):
+        renames[pins["GCLK"]] = original_pins["GCLK"]
+        folded.append(match)
+for match in sorted(folded, key=lambda match: match.start(), reverse=True):
+    text = text[:match.start()] + text[match.end():]
+
+
+def rename(match):
+    net = renames.get(match.group(2))
+    if net is None:
+        return match.group(0)
+    return f".{match.group(1)}({net}{' ' if net.startswith(chr(92)) else ''})"
+
+
+text = connection.sub(rename, text)
+print(f"equivalence: {len(folded)} clock-gate copies folded onto their originals", file=sys.stderr)
 open(target, "w").write(text)
 EOF
 
