@@ -75,9 +75,12 @@ proc pin_location {iterm} {
 # Its branch points sit in the SRAM array, and the nets between them cross
 # bank rows in the 60 um gaps, which the router leaves full. We take every
 # buffer and inverter behind the pin out and hang the sinks back on the pin
-# net or on their root gate.
+# net, on their root gate or on their local gate. The trees below the local
+# gates go too: the builder had padded them to its own insertion, four
+# inverter levels for 553 flops behind a configuration gate.
 set pin_net [[$block findBTerm core_clk] getNet]
 set root_nets [list $pin_net]
+set local_nets {}
 set removed 0
 for {set index 0} {$index < [llength $root_nets]} {incr index} {
     set root_net [lindex $root_nets $index]
@@ -96,8 +99,11 @@ for {set index 0} {$index < [llength $root_nets]} {incr index} {
                 continue
             }
             lappend sinks $iterm
-            if {[is_root_gate $inst]} {
+            if {[is_gate $inst]} {
                 lappend root_nets [[$inst findITerm GCLK] getNet]
+                if {![is_root_gate $inst]} {
+                    lappend local_nets [[$inst findITerm GCLK] getNet]
+                }
             }
         }
     }
@@ -265,8 +271,71 @@ foreach gate $gates {
     lappend branch_nets [[$gate findITerm GCLK] getNet]
 }
 
+# Local gates by region
+# A local gate whose flops lie in several regions, or more than a leaf tree's
+# share in one, is copied so that each copy clocks the flops of one region,
+# in runs of at most 150 along x. Its tree then stays in that region. The
+# line-word gate of the panel timing had 100 flops across the SRAM array
+# behind a six-level tree, and as the latest tap it set the whole core
+# insertion. The copies share the gate's clock, enable and test enable.
+set clone_size 150
+set clones 0
+foreach net $local_nets {
+    set gate ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    set by_region [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        dict lappend by_region [region_of {*}[pin_location $iterm]] [list {*}[pin_location $iterm] $iterm]
+    }
+    set runs {}
+    dict for {region members} $by_region {
+        set members [lsort -real -index 0 $members]
+        set pieces [expr {([llength $members] + $clone_size - 1) / $clone_size}]
+        set length [expr {([llength $members] + $pieces - 1) / $pieces}]
+        for {set first 0} {$first < [llength $members]} {incr first $length} {
+            lappend runs [lrange $members $first [expr {$first + $length - 1}]]
+        }
+    }
+    if {[llength $runs] < 2} continue
+    set index 0
+    foreach run $runs {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $run {lindex $member 0}]] / [llength $run]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $run {lindex $member 1}]] / [llength $run]}]
+        if {$index == 0} {
+            set copy $gate
+            set copy_net $net
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_region$index"]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set copy_net [odb::dbNet_create $block "[$net getName]_region$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm GCLK] connect $copy_net
+            lappend local_nets $copy_net
+            foreach member $run {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            incr clones
+        }
+        $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "Core tree: $clones copies of local gates"
+
 # Sinks by branch and region
-# SRAM clock pins get taps of their own, apart from the flops beside them.
+# SRAM clock pins and local gates get taps of their own, apart from the flops
+# beside them. A tap that mixed both was padded to its gated flops, which
+# left its own flops up to 0.8 ns early.
 set groups [dict create]
 foreach source [list $pin_net {*}[lrange $branch_nets 1 end]] branch $branch_nets {
     foreach iterm [$source getITerms] {
@@ -274,6 +343,8 @@ foreach source [list $pin_net {*}[lrange $branch_nets 1 end]] branch $branch_net
         set region [region_of {*}[pin_location $iterm]]
         if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
             lappend region macro
+        } elseif {[is_gate [$iterm getInst]]} {
+            lappend region gate
         }
         dict lappend groups [list [$branch getName] {*}$region] $iterm
     }
@@ -424,8 +495,8 @@ foreach net $trunk_nets {
 }
 puts "Core tree: [llength $trunk_cells] trunk cells, [llength $trunk_nets] trunk nets, [llength $tap_nets] taps"
 
-# Leaf trees
-clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] -sink_clustering_size 30
+# Leaf trees, and the trees below the local gates
+clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets $local_nets] {$net getName}] -sink_clustering_size 30
 
 # Balance
 # Each tap is padded with delay cells up to the latest tap, by the wires as
