@@ -655,10 +655,17 @@ beside the south-centre pin, each branch runs as a chain of 16x inverters
 along the south strip and up the row-end zones on both sides of the array,
 and ribs feed one tap per tile or channel segment, so no net above a tap
 crosses a bank row. The builder makes the leaf trees under the taps, and
-every tap is padded to the latest. A local gate is a sink of its branch like
-a flop, placed among the flops that it clocks, with the builder's tree behind
-it, and the padding measures a tap at the flops behind its local gates. The routed layout of commit 8d68566
+every tap is padded to the latest. The routed layout of commit 8d68566
 measures 3.379 ns of insertion and 0.383 ns of skew on ``core_clk`` at ss.
+
+A local gate adds its own delay and a tree below it, so a gated group must
+not spread far. The layout copies each local gate once for every region in
+which its flops lie, and again for every 150 flops in a region, each copy
+with the gate's clock, enable and test enable. Gates and their copies hang
+on taps of their own, apart from the ungated flops of the region, and the
+padding measures such a tap at the flops behind its gates. The equivalence
+check folds each copy back onto its original where all three inputs trace
+to the same nets through buffers.
 
 The only planned offsets are the root-gate enable flops, which are clocked
 early so that the enable meets the gate's setup. An enable flop's nominal

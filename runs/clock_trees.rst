@@ -166,3 +166,95 @@ at. Variants of the balance tried on the way (rib lengths, riser places,
 pad sizes) gave 0.36 to 0.53 ns of skew on the same placement, so the
 estimate error, not the structure, sets the spread. Shift mode, and sign-off's own clock and timing checks,
 were not run on this layout.
+
+Local clock gates
+=================
+
+The local clock gates of the clock-gated design took ``core_clk`` to
+4.225 ns of insertion and 0.622 ns of skew on the layout of 57af102, against
+4.0 and 0.6 ns. Arrivals at ss on that layout, read tap by tap, show why.
+Every tap is padded to the latest one, and without its pads the latest tap
+was the one of the panel timing's line-word gate (``u_panel.u_gate_word``):
+
+::
+
+    tap          sinks  gates  rib (ns)  pads (ns)  latest sink (ns)  without pads (ns)
+    clock_tap_39   100      1     1.912      0.000             3.985              3.985
+    clock_tap_27   507      2     1.929      0.475             4.193              3.718
+    clock_tap_18   835      3     1.912      0.619             4.225              3.606
+    clock_tap_28   651      2     1.936      0.770             4.111              3.341
+
+That gate clocks the 100 flops of ``lf_word``, which capture read data
+beside the SRAM banks and lie over 1,534 by 993 um of the array. The tree
+builder had put six levels below the gate. The configuration gates had four
+inverter levels below them for their 553 flops each. The padded taps then
+brought every other flop to the same 4.0 ns, while the ``lf_word`` flops
+themselves spread over 0.41 ns and set the least arrival of the skew.
+
+We tried three changes, each from the placement of that commit.
+
+#. The trees below the local gates were taken out with the builder's core
+   tree and built again in the leaf-tree pass. The builder gave the same
+   depths (four levels for 553 flops, six for ``lf_word``), and its estimate
+   of the latest tap rose from 3.935 to 3.963 ns. This was stopped before
+   routing.
+#. Each local gate was copied for every region of its flops, and for every
+   150 flops in a region, 45 copies in all, each beside its flops. The
+   latest tap fell to 3.618 ns in the estimate and the routed insertion to
+   3.999 ns, but skew rose to 1.118 ns. A tap that carried both a gate and
+   ungated flops was padded to the gated flops, and its own flops came out
+   up to 0.8 ns early (``u_compare0.period_count``, ``u_sequencer.state``,
+   ``u_config.u_underflows.count``, about 300 flops at 2.69 ns).
+#. As the second change, with the gates and their copies on taps of their
+   own (126 taps instead of 102). This is the layout that we keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 57af102 layout
+     - Copies, shared taps
+     - Copies, own taps
+   * - ``core_clk`` insertion at ss (ns)
+     - 4.225
+     - 3.999
+     - 3.732
+   * - ``core_clk`` skew among unscheduled flops (ns)
+     - 0.622
+     - 1.118
+     - 0.514
+   * - Latest tap before padding, estimated (ns)
+     - 3.935
+     - 3.618
+     - 3.420
+   * - Worst setup slack at ss, ``core_clk`` (ns)
+     - 0.683
+     - 0.507
+     - 0.860
+   * - Worst hold slack at ff (ns)
+     - 0.126
+     - 0.117
+     - 0.114
+   * - Hold buffers, share of cell area
+     - 0.42%
+     - not read
+     - 0.25%
+
+The figures come from ``make check-clocks`` and the flow's final report on
+each routed layout. The other clocks did not change (rx0 2.381, rx1 2.783 and
+link 2.712 ns of insertion). With the kept layout the sign-off command's rtl
+check passed with the copies (``--only rtl``), while our own equivalence
+check first had no answer, because the copies had no partner in the RTL:
+
+::
+
+    diagnosis: registers without partner (clock gates): candidate u_compare0.u_gate_storage.u_cell_region1, ... and 41 more
+    Verdict: INCONCLUSIVE (exit 2)
+
+The check now folds each copy onto its original in its copy of the netlist
+where the copy's clock, enable and test enable trace to the same nets
+through buffers and inverter pairs. All 45 copies fold and the proof passes
+in 10 s. ``make equiv-copy-case`` ties the enable of one copy of the
+line-word gate high: that copy stays unfolded and the proof fails
+(``INCONCLUSIVE (exit 2)``, 300 s), as it must. The case is not part of CI,
+because it runs to the proof's time limit.

@@ -28,7 +28,7 @@ EQUIV_CASE = tests/cases/equiv_rdata_tied.sed
 XCHECK_CASE = tests/cases/xcheck_queue_count_unreset.patch
 SCAN_CASE = tests/cases/scan_open_sb_irq.sed
 
-.PHONY: checks equiv xcheck scan-shift checks-on-cases equiv-case xcheck-case scan-shift-case
+.PHONY: checks equiv xcheck scan-shift checks-on-cases equiv-case equiv-copy-case xcheck-case scan-shift-case
 
 checks: equiv xcheck scan-shift
 
@@ -68,6 +68,19 @@ equiv-case: $(CHECK_DB)
 	$(call equivalence,$(CHECKS)/equiv_case,$(CHECKS)/equiv_case/netlist.v)
 	@test "$$(cat $(CHECKS)/equiv_case/status)" = 1 || { echo "equiv-case: $(EQUIV_CASE) was not found different"; exit 1; }
 	@echo "equiv-case: $(EQUIV_CASE) found different, as it must be"
+
+# The case opens one region copy of a clock gate for good, so that its
+# enable no longer traces to its original's. The copy must stay unfolded and
+# the proof must fail.
+EQUIV_COPY_CASE = tests/cases/equiv_gate_copy_open.sed
+
+equiv-copy-case: $(CHECK_DB)
+	@mkdir -p $(CHECKS)/equiv_copy_case
+	sed -f $(EQUIV_COPY_CASE) $(CHECK_NETLIST) > $(CHECKS)/equiv_copy_case/netlist.v
+	@! cmp -s $(CHECK_NETLIST) $(CHECKS)/equiv_copy_case/netlist.v || { echo "equiv-copy-case: $(EQUIV_COPY_CASE) changed nothing"; exit 1; }
+	$(call equivalence,$(CHECKS)/equiv_copy_case,$(CHECKS)/equiv_copy_case/netlist.v)
+	@test "$$(cat $(CHECKS)/equiv_copy_case/status)" != 0 || { echo "equiv-copy-case: $(EQUIV_COPY_CASE) passed the proof"; exit 1; }
+	@echo "equiv-copy-case: $(EQUIV_COPY_CASE) failed the proof, as it must"
 
 # Unknown outputs after reset, on the RTL
 # $(1) run folder, $(2) RTL under this folder
