@@ -48,6 +48,11 @@ extracted parasitics. The figures below come from the layout of commit
      - 29.575
      - 1.147
 
+The shift-mode rows come from our constraints, which time the HDMI and eDP
+ports from the clock pin in both modes. The sign-off command's own port check
+judges its shift-mode entries against the mean arrival, as the specification's
+Modes and scan section explains.
+
 The worst HDMI setup path at ss, from the report:
 
 ::
