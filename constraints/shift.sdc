@@ -86,20 +86,21 @@ set_input_delay {*}$core_reference -min 0.0 $core_scan_in
 set_output_delay {*}$core_reference -max 10.0 $core_scan_out
 set_output_delay {*}$core_reference -min 0.0 $core_scan_out
 
-# Functional ports keep their mission budgets and references, so their
-# hold checks stay. HDMI and eDP count from the clock pin.
+# Functional ports keep their mission budgets, so their hold checks stay.
+# In shift mode every budget counts from the mean arrival, HDMI and eDP too,
+# because the pin reference is set for the functional mode only.
 
 # HDMI 0
-set_input_delay -clock rx0_clk -max 6.7 [get_ports hdmi0_*]
-set_input_delay -clock rx0_clk -min 0.0 [get_ports hdmi0_*]
+set_input_delay {*}$rx0_reference -max 6.7 [get_ports hdmi0_*]
+set_input_delay {*}$rx0_reference -min 0.0 [get_ports hdmi0_*]
 
 # HDMI 1
-set_input_delay -clock rx1_clk -max 6.7 [get_ports hdmi1_*]
-set_input_delay -clock rx1_clk -min 0.0 [get_ports hdmi1_*]
+set_input_delay {*}$rx1_reference -max 6.7 [get_ports hdmi1_*]
+set_input_delay {*}$rx1_reference -min 0.0 [get_ports hdmi1_*]
 
 # eDP
-set_output_delay -clock link_clk -max 5.9 [get_ports edp_*]
-set_output_delay -clock link_clk -min 0.0 [get_ports edp_*]
+set_output_delay {*}$link_reference -max 5.9 [get_ports edp_*]
+set_output_delay {*}$link_reference -min 0.0 [get_ports edp_*]
 
 # Sideband
 set sideband_inputs [get_ports {sb_valid sb_write sb_addr[*] sb_wdata[*]}]

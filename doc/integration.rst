@@ -285,8 +285,10 @@ In shift mode ``scan_mode`` and ``scan_en`` are 1, all four clocks run at 25
 MHz, and the four reset pins are held high. The reset synchronizers then pass
 their pins straight through and every clock gate is open. A chain port has a
 quarter of the 40 ns period, 10 ns, on the chip's side, against its chain's
-clock at the port registers. Only shift is signed off. Capture mode is not,
-so the chip's test plan must time capture itself.
+clock at the port registers. The HDMI, eDP and sideband ports keep their
+functional budgets in shift mode, all counted from the mean clock arrival at
+their port registers. Only shift is signed off. Capture mode is not, so the
+chip's test plan must time capture itself.
 
 In functional mode ``scan_mode``, ``scan_en`` and every ``scan_in`` must be
 held at 0, as the functional constraints assume. ``scan_out`` is not timed in

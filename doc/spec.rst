@@ -486,10 +486,9 @@ one cycle. No chain ends on the first stage of a synchronizer. The scan ports st
 placement. Each chain port has a quarter of the 40 ns shift period on its side
 of the block, timed on its chain's clock.
 
-The HDMI and eDP ports keep their functional budgets in shift mode. Our
-constraints time them from the clock pin there as well, while the sign-off
-configuration judges the shift-mode entries against the mean arrival, since
-only the locked limits can set a pin reference and they set it for ``func``.
+The HDMI and eDP ports keep their functional budgets in shift mode, but
+there they count from the mean clock arrival like every other shift-mode
+budget, because the pin reference is set for ``func`` only.
 
 Budgets
 =======
