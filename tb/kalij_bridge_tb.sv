@@ -1946,7 +1946,7 @@ module kalij_bridge_tb;
         logic [31:0] status;
         longint release_cycle;
         realtime vblank;
-        realtime held_time;
+        realtime copied_time;
         int early;
         int late;
         bit reached;
@@ -1978,18 +1978,27 @@ module kalij_bridge_tb;
             #(vblank + COMMIT_OFFSETS[i] * core_period - 10.0 - $realtime);
             write_register(REG_COMMIT, 32'h1);
             write_register(REG_MSA_MISC, misc);
-            held_time = $realtime;
-            if (held_time - vblank < 0.5 * panel_frame_ns()) early++;
+
+            // The port queues the held write at once, so the end of the copy
+            // shows only when COMMIT reads 0
+            wait_register(REG_COMMIT, 32'h1, 32'h0, 2.0 * panel_frame_ns(), 100.0, reached);
+            copied_time = $realtime;
+            check(reached, $sformatf("commit %0d cycles from the vertical-blank start still pending after two frames",
+                                     COMMIT_OFFSETS[i]));
+            if (copied_time - vblank < 0.5 * panel_frame_ns()) early++;
             else late++;
-            $display("gate_commit: commit %0d cycles from the predicted vertical-blank start, held write taken %0.0f ns after it",
-                     COMMIT_OFFSETS[i], held_time - vblank);
-            check(held_time - vblank < panel_frame_ns() + 1000.0,
-                  $sformatf("write after a commit %0d cycles from the vertical-blank start held for %0.0f ns",
-                            COMMIT_OFFSETS[i], held_time - vblank));
-            expect_register(REG_COMMIT, 32'h1, 32'h0, $sformatf("COMMIT after the copy, offset %0d", COMMIT_OFFSETS[i]));
+            $display("gate_commit: commit %0d cycles from the predicted vertical-blank start, copy done %0.0f ns after it",
+                     COMMIT_OFFSETS[i], copied_time - vblank);
+            check(copied_time - vblank < panel_frame_ns() + 1000.0,
+                  $sformatf("commit %0d cycles from the vertical-blank start copied %0.0f ns after it",
+                            COMMIT_OFFSETS[i], copied_time - vblank));
             expect_register(REG_MSA_MVID, 32'hFFFF_FFFF, mvid, $sformatf("MSA_MVID committed at offset %0d", COMMIT_OFFSETS[i]));
             expect_register(REG_MSA_MISC, 32'hFFFF_FFFF, msa_now[6],
                             $sformatf("MSA_MISC written after the commit at offset %0d (must stay pending)", COMMIT_OFFSETS[i]));
+
+            // The transmitter takes the attributes at the panel frame start
+            // after the copy, so the sink keeps the old MSA_MVID until then
+            wait_frames(1, 100_000.0);
 
             // Its own commit applies it at the next vertical blank
             msa_now[6] = misc;
@@ -2035,6 +2044,12 @@ module kalij_bridge_tb;
               $sformatf("a write in the first cycle after the core reset waited %0d edges", u_host.burst_first - release_cycle));
         wait_register(REG_COMMIT, 32'h1, 32'h0, 10_000.0, 100.0, reached);
         check(reached, "commit after the core reset not copied at once with the link off");
+
+        // The switch out of reset restarted the lock loop on the reset
+        // panel's nominal length, and the loop takes a new nominal only at a
+        // restart. A second switch to input 0 restarts it, or the line
+        // length stays at the window's upper edge and the lock times out.
+        write_register(REG_SWITCH, 32'h0);
         expect_all(addresses, values, "panel written in the first cycles after a core reset");
         expect_register(REG_CONTROL, 32'h1, 32'h0, "CONTROL after the core reset");
 
