@@ -9,3 +9,7 @@ EQUIV_BUDGET_S ?= 1800
 # Four-state simulation
 SIMULATE = tools/simulate.sh
 SIM_TIMEOUT_S ?= 900
+
+# Two-state testbench build, from Verilator's options
+BENCH_VERILATE ?= poppy verilate
+BENCH_VERILATE_VERSION = poppy verilate --version
