@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/bench.mk
 include model/model.mk
 
 .PHONY: ci
