@@ -17,7 +17,7 @@ BENCH_SOURCES ?=
 BENCH_OPTIONS = --binary --timing --top-module $(BENCH_TOP) --timescale 1ns/1ps \
 	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -Wno-fatal
 
-.PHONY: bench-extra
+.PHONY: bench-extra bench-extra-case
 
 bench-extra:
 	@rm -rf $(BENCH_EXTRA) && mkdir -p $(BENCH_EXTRA)
@@ -27,3 +27,23 @@ bench-extra:
 		-f $(BENCH_EXTRA)/sources.f $(addprefix -v ,$(CELL_MODELS)) >> $(BENCH_EXTRA)/build.log 2>&1 \
 		|| { tail -20 $(BENCH_EXTRA)/build.log; echo "bench-extra: FAIL (build, log $(BENCH_EXTRA)/build.log)"; exit 1; }
 	scripts/bench_runs.sh $(BENCH_EXTRA)/obj/V$(BENCH_TOP) $(BENCH_EXTRA) $(BENCH_JOBS) $(BENCH_RUN_TIMEOUT_S) $(BENCH_EXTRA_RUNS)
+
+# The case opens the sideband pending gate a cycle late in a copy of the RTL.
+# gate_writes must fail on it with a verdict of its own, not a failed build.
+BENCH_CASE = tests/cases/bench_pending_gate_late.sed
+BENCH_CASE_FILE = rtl/config_regs.sv
+BENCH_CASE_RUN = gate_writes
+BENCH_CASE_DIR = $(BUILD)/bench_extra_case
+
+bench-extra-case:
+	@rm -rf $(BENCH_CASE_DIR) && mkdir -p $(BENCH_CASE_DIR)/sources
+	@cp --parents $(BENCH_FILES) $(RTL_FILES) $(BENCH_CASE_DIR)/sources
+	sed -i -f $(BENCH_CASE) $(BENCH_CASE_DIR)/sources/$(BENCH_CASE_FILE)
+	@! cmp -s $(BENCH_CASE_FILE) $(BENCH_CASE_DIR)/sources/$(BENCH_CASE_FILE) \
+		|| { echo "bench-extra-case: $(BENCH_CASE) changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory bench-extra BENCH_EXTRA=$(BENCH_CASE_DIR)/run \
+		BENCH_SOURCES=$(BENCH_CASE_DIR)/sources/ BENCH_EXTRA_RUNS=$(BENCH_CASE_RUN); then \
+		echo "bench-extra-case: $(BENCH_CASE_RUN) passed with $(BENCH_CASE)"; exit 1; fi
+	@grep -q '^BENCH FAIL $(BENCH_CASE_RUN): [0-9]* failed checks' $(BENCH_CASE_DIR)/run/$(BENCH_CASE_RUN).log \
+		|| { echo "bench-extra-case: $(BENCH_CASE_RUN) gave no verdict of failed checks with $(BENCH_CASE)"; exit 1; }
+	@echo "bench-extra-case: $(BENCH_CASE_RUN) failed with $(BENCH_CASE), as it must"
