@@ -1,0 +1,49 @@
+# Testbench runs of the clock-gated design that the sign-off list has no
+# room for, built once and run side by side
+
+BENCH_TOP = kalij_bridge_tb
+BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_EXTRA ?= $(BUILD)/bench_extra
+BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap
+BENCH_JOBS ?= 4
+BENCH_BUILD_TIMEOUT_S ?= 1800
+BENCH_RUN_TIMEOUT_S ?= 300
+
+# Folder that holds a patched copy of the RTL and bench, empty for the checkout
+BENCH_SOURCES ?=
+
+# Options of the sign-off's bench build. The bench's delays from variables
+# raise warnings in Verilator, which must not stop the build.
+BENCH_OPTIONS = --binary --timing --top-module $(BENCH_TOP) --timescale 1ns/1ps \
+	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -Wno-fatal
+
+.PHONY: bench-extra bench-extra-case
+
+bench-extra:
+	@rm -rf $(BENCH_EXTRA) && mkdir -p $(BENCH_EXTRA)
+	@printf '%s\n' $(addprefix $(BENCH_SOURCES),$(BENCH_FILES) $(RTL_FILES)) > $(BENCH_EXTRA)/sources.f
+	@$(BENCH_VERILATE_VERSION) > $(BENCH_EXTRA)/build.log 2>&1
+	timeout $(BENCH_BUILD_TIMEOUT_S) $(BENCH_VERILATE) $(BENCH_OPTIONS) -j $(BENCH_JOBS) --Mdir $(BENCH_EXTRA)/obj \
+		-f $(BENCH_EXTRA)/sources.f $(addprefix -v ,$(CELL_MODELS)) >> $(BENCH_EXTRA)/build.log 2>&1 \
+		|| { tail -20 $(BENCH_EXTRA)/build.log; echo "bench-extra: FAIL (build, log $(BENCH_EXTRA)/build.log)"; exit 1; }
+	scripts/bench_runs.sh $(BENCH_EXTRA)/obj/V$(BENCH_TOP) $(BENCH_EXTRA) $(BENCH_JOBS) $(BENCH_RUN_TIMEOUT_S) $(BENCH_EXTRA_RUNS)
+
+# The case opens the sideband pending gate a cycle late in a copy of the RTL.
+# gate_writes must fail on it with a verdict of its own, not a failed build.
+BENCH_CASE = tests/cases/bench_pending_gate_late.sed
+BENCH_CASE_FILE = rtl/config_regs.sv
+BENCH_CASE_RUN = gate_writes
+BENCH_CASE_DIR = $(BUILD)/bench_extra_case
+
+bench-extra-case:
+	@rm -rf $(BENCH_CASE_DIR) && mkdir -p $(BENCH_CASE_DIR)/sources
+	@cp --parents $(BENCH_FILES) $(RTL_FILES) $(BENCH_CASE_DIR)/sources
+	sed -i -f $(BENCH_CASE) $(BENCH_CASE_DIR)/sources/$(BENCH_CASE_FILE)
+	@! cmp -s $(BENCH_CASE_FILE) $(BENCH_CASE_DIR)/sources/$(BENCH_CASE_FILE) \
+		|| { echo "bench-extra-case: $(BENCH_CASE) changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory bench-extra BENCH_EXTRA=$(BENCH_CASE_DIR)/run \
+		BENCH_SOURCES=$(BENCH_CASE_DIR)/sources/ BENCH_EXTRA_RUNS=$(BENCH_CASE_RUN); then \
+		echo "bench-extra-case: $(BENCH_CASE_RUN) passed with $(BENCH_CASE)"; exit 1; fi
+	@grep -q '^BENCH FAIL $(BENCH_CASE_RUN): [0-9]* failed checks' $(BENCH_CASE_DIR)/run/$(BENCH_CASE_RUN).log \
+		|| { echo "bench-extra-case: $(BENCH_CASE_RUN) gave no verdict of failed checks with $(BENCH_CASE)"; exit 1; }
+	@echo "bench-extra-case: $(BENCH_CASE_RUN) failed with $(BENCH_CASE), as it must"
