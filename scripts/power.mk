@@ -9,7 +9,6 @@ POWER_THREADS ?= 2
 POWER_TIMEOUT_S ?= 3600
 IDLE_LIMIT_PCT = 15
 
-BENCH_FILES = $(shell cat tb/bench.f)
 POWER_BENCH = tests/power/kalij_bridge_power_tb.sv
 WORKLOAD = +test=workload +period_ns=10.0
 
