@@ -27,29 +27,6 @@ step() {
     fi
 }
 
-# An own check whose miss signoff/pending lists under its key counts as
-# open, not failed, as the sign-off command treats its own pending rows
-listed_step() {
-    local key=$1
-    local name=$2
-    shift 2
-    local start=$SECONDS
-    echo "=== $name: $*"
-    if "$@" > "$logs/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS $name ($((SECONDS - start)) s)"
-    elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-        passed=$((passed + 1))
-        echo "OPEN $name ($((SECONDS - start)) s): listed in signoff/pending as $key"
-        grep "^FAIL" "$logs/$name.log" || true
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - start)) s)"
-        tail -40 "$logs/$name.log"
-    fi
-}
-
 # A sign-off run exits 0 on PASS, OPEN and PARTIAL, and 1 or 2 otherwise
 signoff_step() {
     local out=$1
@@ -66,7 +43,7 @@ step flow make flow
 step flow-report python3 scripts/check_flow_report.py --logs "$build/kalij_bridge/logs"
 step floorplan make check-floorplan
 step floorplan-case make floorplan-case
-listed_step core_clock_tree clocks make check-clocks
+step clocks make check-clocks
 step hold-buffers make check-hold-buffers
 step utilization make check-utilization
 step early make early
