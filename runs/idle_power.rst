@@ -132,6 +132,54 @@ gate the live receiver's timing and packet logic outside data islands. These
 were not tried in this run, and the miss stays in the pending list with
 16.75%.
 
+Copied local gates
+==================
+
+The clock-tree change that copies local gates by region and gives them taps
+of their own (commit 145c430, see the clock-tree record) moved idle power a
+little the other way. The check on that layout took about 4 minutes:
+
+::
+
+    full load     1337186 to 1765586 ns, 81.585 mW standard cells, clock tree 41.0%, 100.0% of pins annotated, stopped clocks: none
+    self-refresh  1823424 to 2005764 ns, 13.888 mW standard cells, clock tree 50.1%, 100.0% of pins annotated, stopped clocks: rx1_clk
+    idle_power_pct = 17.02
+    FAIL idle power: 17.02% of full load, limit 15%
+
+A session of the same analysis with ``report_power -instances`` on the
+self-refresh window (14.10 mW there, with leakage) splits it as follows.
+The copies add 24 taps with their pads, about 0.15 mW more than before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Self-refresh (mW)
+   * - ``rx0_clk`` tree cells that the tree builder added
+     - 2.14
+   * - ``core_clk`` leaf trees below the taps
+     - 1.52
+   * - ``core_clk`` arms, ribs and taps of our own tree script
+     - 2.20
+   * - ``core_clk`` tap pads
+     - 0.39
+   * - ``u_rx0`` (deskew 1.36, port registers and control 0.74, decoders 0.69, timing 0.32, packets 0.10)
+     - 3.21
+   * - ``u_rx0_cfg_fifo``
+     - 0.53
+   * - ``u_panel``, ``u_compare0``, ``u_compare1``
+     - 0.79
+   * - ``u_config``, ``u_sequencer``, ``u_sideband``, ``u_fifo``
+     - 1.06
+   * - the rest (other flops, gated trees, link and sideband logic)
+     - 2.26
+
+The live input (its tree, receiver and configuration FIFO) takes 5.9 mW and
+the ungated ``core_clk`` tree 4.1 mW. The 1.65 mW that the target still
+needs would have to come from the live input's logic outside data islands or
+from fewer ungated ``core_clk`` flops in far regions. Neither was tried in
+this run, and the miss stays in the pending list with 17.02%.
+
 Method
 ======
 

@@ -73,3 +73,33 @@ ss, in both modes:
 The scan_mode nets are clean. The pin is an SRAM read address, whose driver
 the post-route repair left. Why it did is not read yet, and the pin is listed
 in the pending list with its figure.
+
+The address pin's driver
+========================
+
+The driver of ``addr1[2]`` is ``rebuffer32206``, a buffer of setup repair
+at (2263.2, 1827.8) um, about 300 um from the pin. It left detailed routing
+as a ``buf_4``, and the post-route stage's own report before repair listed
+no pin over the limit. The stage's list of resized cells then showed the
+cause:
+
+::
+
+    rebuffer32206 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_2
+
+Hold repair, which runs after slew repair in that stage, had taken the
+buffer down a size, and our final report read 0.761 ns at the pin
+(sign-off's extraction 0.809 ns). Hold repair there may now size no cell
+down (``-skip_size_down``), and slew repair runs once more after it. On the
+layout of commit 69acc03 the final report lists no slew, capacitance or
+fanout miss, with the same setup and hold slacks as before (``core_clk``
++0.683 ns at ss, hold +0.126 ns at ff). The partial sign-off run
+(``--only electrical,slack,sdc,constrained,exceptions``) on the layout of the
+clock-tree change that followed (145c430) passes every slew item:
+
+::
+
+    slew/func/ss_100C_1v60   0 pins over; worst u_fifo.g_bank[0].g_slice[1].u_sram.u_macro/addr0[6] 0.528 ns (at most 0.75)
+    slew/shift/ss_100C_1v60  0 pins over; worst u_fifo.g_bank[0].g_slice[1].u_sram.u_macro/addr0[6] 0.528 ns (at most 0.75)
+
+The two pending rows of the pin were removed.
