@@ -140,27 +140,31 @@ views and the typical view are built and compared but not timed by the test
 top. No place-and-route run of a chip top has read the LEF, and the GDS pin
 shapes were not checked against it.
 
-Layout of 57af102
+Layout of 145c430
 =================
 
 The figures above come from the layout before the falling-edge port
-registers. The views were rebuilt from the layout of commit 57af102 and
-committed, and the test top then reports, from ``make handoff-test``:
+registers. The views were rebuilt from the layout of commit 145c430 (local
+gates copied by region) and committed, and the test top then reports, from
+``make handoff-test``:
 
 ::
 
-    PASS ss_100C_1v60 hdmi1 setup: worst slack 1.017 ns at hdmi1_ch2_data[14]
-    PASS ss_100C_1v60 edp setup: worst slack 4.486 ns at edp_lane2_data[31]
+    PASS ss_100C_1v60 hdmi0 setup: worst slack 0.755 ns at hdmi0_ch2_data[31]
+    PASS ss_100C_1v60 hdmi1 setup: worst slack 0.999 ns at hdmi1_ch2_data[14]
+    PASS ss_100C_1v60 edp setup: worst slack 4.534 ns at edp_lane2_data[31]
     handoff-test ss_100C_1v60: 800 arcs, 0 missing, 0 over budget
-    PASS ff_n40C_1v95 hdmi0 setup: worst slack 0.117 ns at hdmi0_ch0_data[8]
-    PASS ff_n40C_1v95 hdmi0 hold: worst slack 5.805 ns at hdmi0_ch0_data[29]
-    PASS ff_n40C_1v95 hdmi1 hold: worst slack 5.681 ns at hdmi1_ch1_data[14]
-    PASS ff_n40C_1v95 edp hold: worst slack 1.118 ns at edp_lane3_data[16]
+    PASS ff_n40C_1v95 hdmi0 setup: worst slack 0.118 ns at hdmi0_ch0_data[7]
+    PASS ff_n40C_1v95 hdmi0 hold: worst slack 5.804 ns at hdmi0_ch0_data[31]
+    PASS ff_n40C_1v95 hdmi1 hold: worst slack 5.687 ns at hdmi1_ch1_data[14]
+    PASS ff_n40C_1v95 edp hold: worst slack 1.106 ns at edp_lane3_data[16]
     handoff-test ff_n40C_1v95: 800 arcs, 0 missing, 0 over budget
 
-Flat timing of the same layout (``make port-paths``) gives 0.129 ns of HDMI
-setup at ff, 5.634 ns of HDMI hold at ff and 1.147 ns of eDP hold at ff, so
-the views stay within 0.05 ns of it on these arcs. The bad case still fails:
+Flat timing of the same layout (``make port-paths``) gives 0.785 ns of HDMI
+setup at ss, 0.130 ns of HDMI setup at ff, 5.640 ns of HDMI hold at ff and
+1.133 ns of eDP hold at ff, so the views stay within 0.05 ns of it on these
+arcs. On the layout of 57af102 the same test gave 0.117 ns of HDMI setup at
+ff and 1.118 ns of eDP hold at ff. The bad case still fails:
 
 ::
 

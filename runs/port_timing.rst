@@ -14,7 +14,8 @@ path between the two edges of a receive clock (R17).
 ``make port-paths`` reports the worst setup and hold path through each
 interface in both modes at ss and ff on the final layout, with the flow's
 extracted parasitics. The figures below come from the layout of commit
-57af102 (``build/kalij_bridge/reports/ports``).
+145c430 (``build/kalij_bridge/reports/ports``), with the layout of 57af102
+in parentheses where it differs.
 
 .. list-table::
    :header-rows: 1
@@ -26,34 +27,37 @@ extracted parasitics. The figures below come from the layout of commit
    * - ``hdmi0_*`` to the falling-edge port registers
      - func
      - 0.785
-     - 5.788
+     - 5.787 (5.788)
    * - ``hdmi1_*`` to the falling-edge port registers
      - func
-     - 1.117
-     - 5.634
+     - 1.099 (1.117)
+     - 5.640 (5.634)
    * - falling-edge port registers to the next register
      - func
-     - 4.071 (rx0), 4.287 (rx1)
-     - 0.179 (rx0), 0.173 (rx1)
+     - 4.140 (4.071) for rx0, 4.290 (4.287) for rx1
+     - 0.178 (0.179) for rx0, 0.172 (0.173) for rx1
    * - ``edp_*`` from the transmitter's port registers
      - func
-     - 4.390
-     - 1.147
+     - 4.448 (4.390)
+     - 1.133 (1.147)
    * - ``hdmi0_*``, ``hdmi1_*``
      - shift
-     - 12.081, 12.413
-     - 17.084, 16.930
+     - 9.728, 9.671 (12.081, 12.413 from the pin)
+     - 17.886, 17.873 (17.084, 16.930 from the pin)
    * - ``edp_*``
      - shift
-     - 29.575
-     - 1.147
+     - 32.298 (29.575 from the pin)
+     - 0.271 (1.147 from the pin)
 
-The shift-mode rows come from our constraints, which time the HDMI and eDP
-ports from the clock pin in both modes. The sign-off command's own port check
-judges its shift-mode entries against the mean arrival, as the specification's
-Modes and scan section explains.
+In shift mode the HDMI and eDP budgets count from the mean clock arrival, as
+the specification's Modes and scan section explains. The layout of 57af102
+had them from the clock pin in our constraints, which sign-off's sdc check
+failed in the closing run of 9a74824 (``runs/signoff_layout3.rst``). The
+eDP hold at ff in shift mode drops to 0.271 ns with the mean reference,
+because the output delay's minimum now counts from the later mean arrival.
 
-The worst HDMI setup path at ss, from the report:
+The worst HDMI setup path at ss on the layout of 57af102, from the report
+(the path is the same on 145c430, with the same slack):
 
 ::
 
