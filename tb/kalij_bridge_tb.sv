@@ -464,6 +464,8 @@ module kalij_bridge_tb;
     task automatic bring_up(input int target);
         bit reached;
         logic [31:0] status;
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
         int mode;
         int reference;
 
@@ -489,6 +491,11 @@ module kalij_bridge_tb;
         check(reached, "the sideband commit was never applied at a vertical blank");
         rx0_running = 1'b1;
         rx1_running = 1'b1;
+
+        // Each register holds its own value, which a pending value loaded by
+        // the writes to the other registers would not
+        panel_writes(addresses, values);
+        expect_all(addresses, values, "panel after the bring-up commit");
 
         // The switch to input 0 out of reset meets no source. It times out
         // at the third panel frame start, and the first of these ends the
