@@ -770,6 +770,9 @@ module kalij_bridge_tb;
                   "resume without TPS1 and TPS2");
             check(u_sink.last_sdp_time < u_sink.last_off_time && u_sink.last_off_time < u_sink.last_tps1_time,
                   "self-refresh packet, link off and TPS1 out of order");
+
+            // A packet on input 0 while input 1 is shown
+            if (target == 1) send_write(0, REG_IRQ_ENABLE, 32'h0000_007F);
             wait_frames(1, 100_000.0);
             delay = panel_delay_lines(target);
             if (delay < 0.0) delay = delay + real'(panel_v_total);
@@ -777,6 +780,10 @@ module kalij_bridge_tb;
                   $sformatf("first frame after the switch starts %0.2f source lines after the source's, set point %0.1f lines",
                             delay, real'(setpoint_slots) / 20.0));
             wait_frames(2, 100_000.0);
+            if (target == 1) begin
+                expect_register(REG_IRQ_ENABLE, 32'hFF, 32'h7F, "IRQ_ENABLE written by a packet of input 0 while input 1 was shown");
+                write_register(REG_IRQ_ENABLE, 32'hFF);
+            end
             read_register(REG_STATUS, status);
             check(status[2:0] == 3'(STATE_NORMAL) && status[3] == target[0] && status[4] && status[7],
                   $sformatf("STATUS %08h after the switch to input %0d", status, target));
