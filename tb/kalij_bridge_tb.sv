@@ -529,12 +529,31 @@ module kalij_bridge_tb;
 
     // Switch and wait for its outcome
     logic [31:0] last_irq_status = 32'd0;
+    bit check_phase_hold = 1'b0;
 
     task automatic switch_to(input int target, input bit must_succeed);
         bit reached;
         realtime limit;
+        logic [31:0] phase_before;
+        logic [31:0] phase_after;
         write_register(REG_IRQ_STATUS, 32'h0000_00FF);
+
+        // PHASE_ERROR keeps the earlier input's last sample until the
+        // target's first. From self-refresh the loop restarts a few cycles
+        // after the write, so the write is placed where no sample of either
+        // input falls, and the value is read on both sides of it.
+        if (check_phase_hold) begin
+            wait_no_samples();
+            read_register(REG_PHASE_ERROR, phase_before);
+        end
         write_register(REG_SWITCH, 32'(target));
+        if (check_phase_hold) begin
+            wait_core_cycles(20);
+            read_register(REG_PHASE_ERROR, phase_after);
+            check(phase_after[23:0] == phase_before[23:0],
+                  $sformatf("PHASE_ERROR %0d slots after the switch to input %0d restarted the loop, %0d before it",
+                            $signed(phase_after[23:0]), target, $signed(phase_before[23:0])));
+        end
         limit = $realtime + 1_500_000.0;
         reached = 1'b0;
         while (!reached && $realtime < limit) begin
@@ -553,6 +572,28 @@ module kalij_bridge_tb;
             fail($sformatf("switch to input %0d not done (IRQ_STATUS %08h, STATUS %08h, source H %08h V %08h)",
                            target, last_irq_status, status, horizontal, vertical));
         end
+    endtask
+
+    // Wait for a point at least 1 us from every frame start of a running
+    // source, so that no phase sample lands in the next few hundred ns
+    task automatic wait_no_samples();
+        realtime limit;
+        bit quiet;
+        limit = $realtime + 50_000.0;
+        do begin
+            quiet = 1'b1;
+            for (int index = 0; index < 2; index++) begin
+                realtime since;
+                realtime period;
+                if (!((index == 0) ? rx0_running : rx1_running) || source_frame_count(index) == 0) continue;
+                period = source_frame_ns(index);
+                since = $realtime - source_frame_time(index);
+                while (since >= period) since -= period;
+                if (since < 1000.0 || since > period - 1000.0) quiet = 1'b0;
+            end
+            if (!quiet) #(50);
+        end while (!quiet && $realtime < limit);
+        check(quiet, "no point without phase samples for a switch");
     endtask
 
     // Wait until an input's measured timing shows the given active lines
@@ -1059,7 +1100,9 @@ module kalij_bridge_tb;
         wait_register(REG_STATUS, 32'h40, 32'h40, 200_000.0, 1000.0, reached);
         check(reached, "input 1 not present with 64 x 6 active");
         wait_measured(1, 64, 6);
+        check_phase_hold = 1'b1;
         switch_to(1, 0);
+        check_phase_hold = 1'b0;
         check(last_irq_status[IRQ_UNSUPPORTED] && !last_irq_status[IRQ_SWITCH_DONE],
               $sformatf("IRQ_STATUS %08h after a switch to a 64 x 6 source, expected unsupported", last_irq_status));
         wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
@@ -1071,7 +1114,9 @@ module kalij_bridge_tb;
         set_source_timing(1, 80, 64, 16, 8);
         rx1_period = 14.8976 * (1.0 + 3.0 * wide_fraction);
         wait_measured(1, 64, 8);
+        check_phase_hold = 1'b1;
         switch_to(1, 0);
+        check_phase_hold = 1'b0;
         check(last_irq_status[IRQ_LOCK_TIMEOUT] && !last_irq_status[IRQ_SWITCH_DONE],
               $sformatf("IRQ_STATUS %08h after a switch to a source %0.0f%% slow, expected lock time-out",
                         last_irq_status, 300.0 * wide_fraction));
