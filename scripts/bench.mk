@@ -47,3 +47,21 @@ bench-extra-case:
 	@grep -q '^BENCH FAIL $(BENCH_CASE_RUN): [0-9]* failed checks' $(BENCH_CASE_DIR)/run/$(BENCH_CASE_RUN).log \
 		|| { echo "bench-extra-case: $(BENCH_CASE_RUN) gave no verdict of failed checks with $(BENCH_CASE)"; exit 1; }
 	@echo "bench-extra-case: $(BENCH_CASE_RUN) failed with $(BENCH_CASE), as it must"
+
+# Cases of the checks added for mutant survivors, each a copy of the RTL on
+# which its run must fail (case:file:run). All are tried before the verdict.
+BENCH_SURVIVOR_CASES = \
+	bench_lock_pending_swapped:rtl/config_shadow_register.sv:reset_core \
+	bench_last_error_every_load:rtl/phase_lock.sv:switch_fail \
+	bench_decode_stop_inverted:rtl/hdmi_rx.sv:switch
+
+.PHONY: bench-survivor-cases
+
+bench-survivor-cases:
+	@failed=0; for entry in $(BENCH_SURVIVOR_CASES); do \
+		set -- $$(echo $$entry | tr ':' ' '); \
+		$(MAKE) --no-print-directory bench-extra-case BENCH_CASE=tests/cases/$$1.sed BENCH_CASE_FILE=$$2 \
+			BENCH_CASE_RUN=$$3 BENCH_CASE_DIR=$(BUILD)/bench_case_$$1 || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-survivor-cases: $$failed of $(words $(BENCH_SURVIVOR_CASES)) cases not seen to fail"; \
+	test $$failed -eq 0

@@ -62,6 +62,7 @@ step vectors python3 model/make_vectors.py --check
 step function signoff_step "$build/signoff/ci-function" --only lock,design,bench,mutants
 step bench-extra make bench-extra
 step bench-extra-case make bench-extra-case
+step bench-survivor-cases make bench-survivor-cases
 step flow make flow
 step flow-report python3 scripts/check_flow_report.py --logs "$build/kalij_bridge/logs"
 step floorplan make check-floorplan
