@@ -464,6 +464,8 @@ module kalij_bridge_tb;
     task automatic bring_up(input int target);
         bit reached;
         logic [31:0] status;
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
         int mode;
         int reference;
 
@@ -489,6 +491,11 @@ module kalij_bridge_tb;
         check(reached, "the sideband commit was never applied at a vertical blank");
         rx0_running = 1'b1;
         rx1_running = 1'b1;
+
+        // Each register holds its own value, which a pending value loaded by
+        // the writes to the other registers would not
+        panel_writes(addresses, values);
+        expect_all(addresses, values, "panel after the bring-up commit");
 
         // The switch to input 0 out of reset meets no source. It times out
         // at the third panel frame start, and the first of these ends the
@@ -522,12 +529,31 @@ module kalij_bridge_tb;
 
     // Switch and wait for its outcome
     logic [31:0] last_irq_status = 32'd0;
+    bit check_phase_hold = 1'b0;
 
     task automatic switch_to(input int target, input bit must_succeed);
         bit reached;
         realtime limit;
+        logic [31:0] phase_before;
+        logic [31:0] phase_after;
         write_register(REG_IRQ_STATUS, 32'h0000_00FF);
+
+        // PHASE_ERROR keeps the earlier input's last sample until the
+        // target's first. From self-refresh the loop restarts a few cycles
+        // after the write, so the write is placed where no sample of either
+        // input falls, and the value is read on both sides of it.
+        if (check_phase_hold) begin
+            wait_no_samples();
+            read_register(REG_PHASE_ERROR, phase_before);
+        end
         write_register(REG_SWITCH, 32'(target));
+        if (check_phase_hold) begin
+            wait_core_cycles(20);
+            read_register(REG_PHASE_ERROR, phase_after);
+            check(phase_after[23:0] == phase_before[23:0],
+                  $sformatf("PHASE_ERROR %0d slots after the switch to input %0d restarted the loop, %0d before it",
+                            $signed(phase_after[23:0]), target, $signed(phase_before[23:0])));
+        end
         limit = $realtime + 1_500_000.0;
         reached = 1'b0;
         while (!reached && $realtime < limit) begin
@@ -546,6 +572,28 @@ module kalij_bridge_tb;
             fail($sformatf("switch to input %0d not done (IRQ_STATUS %08h, STATUS %08h, source H %08h V %08h)",
                            target, last_irq_status, status, horizontal, vertical));
         end
+    endtask
+
+    // Wait for a point at least 1 us from every frame start of a running
+    // source, so that no phase sample lands in the next few hundred ns
+    task automatic wait_no_samples();
+        realtime limit;
+        bit quiet;
+        limit = $realtime + 50_000.0;
+        do begin
+            quiet = 1'b1;
+            for (int index = 0; index < 2; index++) begin
+                realtime since;
+                realtime period;
+                if (!((index == 0) ? rx0_running : rx1_running) || source_frame_count(index) == 0) continue;
+                period = source_frame_ns(index);
+                since = $realtime - source_frame_time(index);
+                while (since >= period) since -= period;
+                if (since < 1000.0 || since > period - 1000.0) quiet = 1'b0;
+            end
+            if (!quiet) #(50);
+        end while (!quiet && $realtime < limit);
+        check(quiet, "no point without phase samples for a switch");
     endtask
 
     // Wait until an input's measured timing shows the given active lines
@@ -763,6 +811,9 @@ module kalij_bridge_tb;
                   "resume without TPS1 and TPS2");
             check(u_sink.last_sdp_time < u_sink.last_off_time && u_sink.last_off_time < u_sink.last_tps1_time,
                   "self-refresh packet, link off and TPS1 out of order");
+
+            // A packet on input 0 while input 1 is shown
+            if (target == 1) send_write(0, REG_IRQ_ENABLE, 32'h0000_007F);
             wait_frames(1, 100_000.0);
             delay = panel_delay_lines(target);
             if (delay < 0.0) delay = delay + real'(panel_v_total);
@@ -770,6 +821,10 @@ module kalij_bridge_tb;
                   $sformatf("first frame after the switch starts %0.2f source lines after the source's, set point %0.1f lines",
                             delay, real'(setpoint_slots) / 20.0));
             wait_frames(2, 100_000.0);
+            if (target == 1) begin
+                expect_register(REG_IRQ_ENABLE, 32'hFF, 32'h7F, "IRQ_ENABLE written by a packet of input 0 while input 1 was shown");
+                write_register(REG_IRQ_ENABLE, 32'hFF);
+            end
             read_register(REG_STATUS, status);
             check(status[2:0] == 3'(STATE_NORMAL) && status[3] == target[0] && status[4] && status[7],
                   $sformatf("STATUS %08h after the switch to input %0d", status, target));
@@ -1045,7 +1100,9 @@ module kalij_bridge_tb;
         wait_register(REG_STATUS, 32'h40, 32'h40, 200_000.0, 1000.0, reached);
         check(reached, "input 1 not present with 64 x 6 active");
         wait_measured(1, 64, 6);
+        check_phase_hold = 1'b1;
         switch_to(1, 0);
+        check_phase_hold = 1'b0;
         check(last_irq_status[IRQ_UNSUPPORTED] && !last_irq_status[IRQ_SWITCH_DONE],
               $sformatf("IRQ_STATUS %08h after a switch to a 64 x 6 source, expected unsupported", last_irq_status));
         wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
@@ -1057,7 +1114,9 @@ module kalij_bridge_tb;
         set_source_timing(1, 80, 64, 16, 8);
         rx1_period = 14.8976 * (1.0 + 3.0 * wide_fraction);
         wait_measured(1, 64, 8);
+        check_phase_hold = 1'b1;
         switch_to(1, 0);
+        check_phase_hold = 1'b0;
         check(last_irq_status[IRQ_LOCK_TIMEOUT] && !last_irq_status[IRQ_SWITCH_DONE],
               $sformatf("IRQ_STATUS %08h after a switch to a source %0.0f%% slow, expected lock time-out",
                         last_irq_status, 300.0 * wide_fraction));
