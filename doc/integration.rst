@@ -18,7 +18,7 @@ Outline and pins
 ================
 
 The outline is a rectangle of about 1.4:1. The die of
-the layout of commit 57af102 measures 3,453.7 x 2,475.2 um (8.549 mm2) in
+the layout of commit 145c430 measures 3,453.7 x 2,475.2 um (8.549 mm2) in
 the sign-off run, with 8.424 mm2 of core.
 
 .. list-table::
@@ -150,9 +150,9 @@ sideband logic sits on a tree balanced against ours.
 
 The HDMI data is captured on the falling edge of the receive clock, so the
 receive clocks must have a duty cycle between 45% and 55% at the pin. The
-worst slacks on the layout of commit 57af102 are 0.785 ns of setup at ss and
-5.634 ns of hold at ff through the HDMI inputs, and 4.390 ns of setup at ss
-and 1.147 ns of hold at ff through the eDP outputs (the port timing record in
+worst slacks on the layout of commit 145c430 are 0.785 ns of setup at ss and
+5.640 ns of hold at ff through the HDMI inputs, and 4.448 ns of setup at ss
+and 1.133 ns of hold at ff through the eDP outputs (the port timing record in
 runs/). The chip's sideband logic must see ``core_clk`` within 0.5 ns of the
 block's mean arrival in the table below.
 
@@ -166,31 +166,32 @@ block's mean arrival in the table below.
      - Tree
    * - ``core_clk``
      - 4.0 ns
-     - 3.822 ns
-     - 1.458 ns
+     - 3.301 ns
+     - 1.251 ns
      - scripted trunk and ribs from the south-centre pin, root gates beside
-       the pin, local gates among their flops, SRAM clocks
+       the pin, local gates copied by region on taps of their own, SRAM
+       clocks
    * - ``rx0_clk``
      - 3.5 ns
-     - 2.316 ns
-     - 0.878 ns
+     - 2.321 ns
+     - 0.880 ns
      - input 0's receiver, its pixel gate and the receive side of its FIFOs
    * - ``rx1_clk``
      - 3.5 ns
-     - 2.709 ns
-     - 1.041 ns
+     - 2.688 ns
+     - 1.032 ns
      - the same for input 1
    * - ``link_clk``
      - 3.5 ns
-     - 2.644 ns
-     - 0.949 ns
+     - 2.617 ns
+     - 0.942 ns
      - the transmitter behind its gate, the link FIFO's read side, the
        synchronizers and the resume watch
 
-The arrivals are sign-off's on the layout of commit 57af102 (partial run,
-clocks check). The latest ``core_clk`` arrival is 4.225 ns at ss, over the
-specification's 4.0 ns, and the skew among unscheduled flops is 0.622 ns
-against 0.6 ns. Both are listed as misses.
+The arrivals are sign-off's on the layout of commit 145c430 (closing run of
+c48d3c5). The latest ``core_clk`` arrival is 3.732 ns at ss, and the skew
+among unscheduled flops is 0.514 ns, within the specification's 4.0 and
+0.6 ns.
 
 The block is timed with every input driven by a ``sky130_fd_sc_hd__buf_4``
 and every output loading 20 fF, so the chip's drivers and loads must be no
@@ -251,10 +252,10 @@ the feed points comes on top of this and must be budgeted by the chip team.
      - 0.58%
    * - power at full load (workload run, ss, SRAMs at 5 mW each)
      -
-     - 173.9 mW
+     - 173.7 mW
    * - standard-cell power in self-refresh with one input live
      - 15% of full load
-     - 16.75% (13.74 mW against 82.02 mW), a listed miss
+     - 17.02% (13.89 mW against 81.59 mW), a listed miss
 
 Scan
 ====
@@ -328,7 +329,6 @@ Open items
 
 These misses are listed in the project's pending list with their figures.
 
-* Idle power is 16.75% of full load against 15% (layout of commit 57af102).
-* One SRAM read address pin has a slew of 0.809 ns at ss against 0.75 ns.
-* The ``core_clk`` tree has 4.225 ns of insertion at ss against 4.0 ns and
-  0.622 ns of skew against 0.6 ns.
+* Idle power is 17.02% of full load against 15% (layout of commit 145c430).
+  The live input's clock tree and receiver take 5.9 mW of the 13.9 mW in
+  self-refresh and the ungated ``core_clk`` tree 4.1 mW.

@@ -14,3 +14,8 @@ eco_only_8d68566,8d68566 + a071291 post-route stage,final,4,63045,57257,20362,1.
 scan_mode_eco_ppc4,a071291,final,4,63045,57257,20362,0.619,0.000,0.107,,0,,55.2
 final_gated,57af102,final,4,62641,57746,20618,0.683,0.000,0.126,0,0,4646720,55.2
 signoff_partial_gated,57af102,signoff,4,61966,,20618,0.759,0.000,0.122,0,0,4565394,55.2
+slew_fix_eco,69acc03,final,4,62641,57746,20618,0.683,0.000,0.126,0,0,,
+tree_copies_shared_taps,before 988ab22,final,4,62641,57746,20618,0.507,0.000,0.117,0,0,,
+tree_copies_own_taps,988ab22,final,4,62641,57746,20618,0.860,0.000,0.114,0,0,,55.1
+signoff_9a74824,9a74824,signoff,4,61966,,20618,0.759,0.000,0.122,0,0,4565394,55.2
+signoff_c48d3c5,c48d3c5,signoff,4,61966,,20618,0.852,0.000,0.110,0,0,4563156,55.1
