@@ -52,6 +52,7 @@ bench-extra-case:
 # which its run must fail (case:file:run). All are tried before the verdict.
 BENCH_SURVIVOR_CASES = \
 	bench_lock_pending_swapped:rtl/config_shadow_register.sv:reset_core \
+	bench_lock_bit_pending_swapped:rtl/config_shadow_register.sv:reset_core \
 	bench_last_error_every_load:rtl/phase_lock.sv:switch_fail \
 	bench_decode_stop_inverted:rtl/hdmi_rx.sv:switch
 

@@ -932,10 +932,17 @@ module kalij_bridge_tb;
             logic [31:0] value;
             value = (pattern == 0) ? 32'h5555_5555 : 32'hAAAA_AAAA;
             foreach (SHADOWED_ADDRESS[r]) write_register(SHADOWED_ADDRESS[r], value);
+
+            // The first register is written once more, last and with the
+            // other pattern. A register whose pending value follows the
+            // other registers' writes instead of its own then shows it in
+            // every bit.
+            write_register(SHADOWED_ADDRESS[0], ~value);
             commit_now();
             foreach (SHADOWED_ADDRESS[r]) begin
-                expect_register(SHADOWED_ADDRESS[r], SHADOWED_MASK[r], value,
-                                $sformatf("shadowed register %03h after a commit of %08h", SHADOWED_ADDRESS[r], value));
+                expect_register(SHADOWED_ADDRESS[r], SHADOWED_MASK[r], (r == 0) ? ~value : value,
+                                $sformatf("shadowed register %03h after a commit of %08h", SHADOWED_ADDRESS[r],
+                                          (r == 0) ? ~value : value));
             end
         end
 
