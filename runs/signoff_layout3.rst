@@ -150,3 +150,25 @@ The own checks in the same run:
    * - idle power
      - **fail**, 17.02% (13.888 mW against 81.585 mW), listed in the
        pending list
+
+Commit 2265934, layout of 145c430
+=================================
+
+The same layout with its views committed, the records of the runs above and
+the testbench checks for the second draw's mutant survivors. The whole run
+took 55 minutes on eight threads:
+
+::
+
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  mutants      3 of 3 items passed, 674 s
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS kalij_bridge: 30 passed; not applicable: frozen, levels, faults, record
+    sign-off command exit 0, own checks exit 2
+
+The figures of the layout are those of c48d3c5 above, to the picosecond.
+Coverage rose to 98.4% of lines and 96.9% of branches, and the mutant check
+caught 28 of 30 and 16 of 20 in control. Mutant 92 (bit 9 of ``LOCK``'s
+pending value loaded by the other registers' writes) still survived, which
+led to the testbench change of ac1ab9e (``tb/README.rst``). The own checks
+gave the same results as on c48d3c5, idle power failing at 17.02%.
