@@ -166,7 +166,7 @@ took 55 minutes on eight threads:
     SIGNOFF PASS kalij_bridge: 30 passed; not applicable: frozen, levels, faults, record
     sign-off command exit 0, own checks exit 2
 
-The figures of the layout are those of c48d3c5 above, to the picosecond.
+The timing, slew, drop and clock figures are those of c48d3c5 above.
 Coverage rose to 98.4% of lines and 96.9% of branches, and the mutant check
 caught 28 of 30 and 16 of 20 in control. Mutant 92 (bit 9 of ``LOCK``'s
 pending value loaded by the other registers' writes) still survived, which
