@@ -188,8 +188,8 @@ block's mean arrival in the table below.
      - the transmitter behind its gate, the link FIFO's read side, the
        synchronizers and the resume watch
 
-The arrivals are sign-off's on the layout of commit 145c430 (closing run of
-c48d3c5). The latest ``core_clk`` arrival is 3.732 ns at ss, and the skew
+The arrivals are sign-off's on the layout of commit 145c430 (release run of
+979d4ac). The latest ``core_clk`` arrival is 3.732 ns at ss, and the skew
 among unscheduled flops is 0.514 ns, within the specification's 4.0 and
 0.6 ns.
 

@@ -20,3 +20,4 @@ tree_copies_own_taps,988ab22,final,4,62641,57746,20618,0.860,0.000,0.114,0,0,,55
 signoff_9a74824,9a74824,signoff,4,61966,,20618,0.759,0.000,0.122,0,0,4565394,55.2
 signoff_c48d3c5,c48d3c5,signoff,4,61966,,20618,0.852,0.000,0.110,0,0,4563156,55.1
 signoff_2265934,2265934,signoff,4,61966,,20618,0.852,0.000,0.110,0,0,4563156,55.1
+signoff_979d4ac,979d4ac,signoff,4,61966,,20618,0.852,0.000,0.110,0,0,4563156,55.1

@@ -172,3 +172,28 @@ caught 28 of 30 and 16 of 20 in control. Mutant 92 (bit 9 of ``LOCK``'s
 pending value loaded by the other registers' writes) still survived, which
 led to the testbench change of ac1ab9e (``tb/README.rst``). The own checks
 gave the same results as on c48d3c5, idle power failing at 17.02%.
+
+Commit 979d4ac, the release run
+===============================
+
+The same layout and views, with the testbench change that catches mutant 92.
+The whole run took 55 minutes on eight threads:
+
+::
+
+    PASS  mutants      3 of 3 items passed
+            (28 of 30 caught, 17 of 20 in control; survivors 18, 29, 103, 107, 109)
+    SIGNOFF PASS kalij_bridge: 30 passed; not applicable: frozen, levels, faults, record
+    full load     1337186 to 1765586 ns, 81.586 mW standard cells, clock tree 41.0%, 100.0% of pins annotated, stopped clocks: none
+    self-refresh  1823424 to 2005764 ns, 13.888 mW standard cells, clock tree 50.1%, 100.0% of pins annotated, stopped clocks: rx1_clk
+    idle_power_pct = 17.02
+    sign-off command exit 0, own checks exit 2
+
+Every figure of the README's table was compared with this run and agrees:
+the sign-off figures (slack, port skew, slew, IR drop, die area, coverage,
+mutants, cell count and pixel rate), the flow's slack per clock, and the own
+checks' results (clocks, hold buffers, utilization, port paths, equivalence,
+four-state reset, scan shift and idle power). The offsets table that the run
+wrote equals the committed one, and so does its line in ``signoff.csv``.
+This commit is release 1.0. The block is not signed off, because idle power
+misses its target, so the sign-off command's release run was not made.
