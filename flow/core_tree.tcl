@@ -12,6 +12,15 @@ proc output_of {inst} {
     $inst findITerm [expr {[$inst findITerm X] eq "NULL" ? "Y" : "X"}]
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc is_tree_cell {inst} {
     set master [[$inst getMaster] getName]
     expr {[regexp {__(clk)?(buf|inv|bufbuf|clkdlybuf|dlygate|dlymetal)} $master] && ![string match *sdlclkp* $master]}
@@ -281,16 +290,12 @@ foreach gate $gates {
 set clone_size 150
 set clones 0
 foreach net $local_nets {
-    set gate ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set gate [$iterm getInst]
-        }
-    }
+    set gate [driver_of $net]
     set by_region [dict create]
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        dict lappend by_region [region_of {*}[pin_location $iterm]] [list {*}[pin_location $iterm] $iterm]
+        set point [pin_location $iterm]
+        dict lappend by_region [region_of {*}$point] [list {*}$point $iterm]
     }
     set runs {}
     dict for {region members} $by_region {
@@ -406,12 +411,7 @@ proc arm_point {side along} {
 set tap_nets {}
 foreach branch $branch_nets {
     set branch_name [$branch getName]
-    set driver ""
-    foreach iterm [$branch getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-        }
-    }
+    set driver [driver_of $branch]
     lassign [$driver getLocation] driver_x driver_y
     set driver_x [microns $driver_x]
     set driver_y [microns $driver_y]
@@ -511,11 +511,7 @@ set_propagated_clock [all_clocks]
 set taps {}
 set tap_pins [dict create]
 foreach net $tap_nets {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set tap [$iterm getInst]
-        }
-    }
+    set tap [driver_of $net]
     lappend taps $tap
     dict set tap_pins [$tap getName] [tap_sinks $tap]
 }

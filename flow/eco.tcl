@@ -81,8 +81,15 @@ foreach inst [$block getInsts] {
 # Hold repair may not take a driver down a size: it did so to an SRAM
 # address buffer (buf_4 to buf_2), whose long wire then broke the slew limit.
 repair_timing -hold -hold_margin 0.05 -skip_size_down
+set hold_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+        dict set hold_cells [$inst getName] 1
+    }
+}
 
 # Slew again after the hold cells
+# Buffers that this repair adds are not hold cells.
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
@@ -104,7 +111,7 @@ foreach inst [$block getInsts] {
         lappend new_cells $inst
         incr added
         puts $added_list "$name $master"
-        if {![dict exists $before_hold $name]} {
+        if {[dict exists $hold_cells $name]} {
             puts $hold_list "$name $master"
             incr hold_added
         }
