@@ -529,9 +529,8 @@ module kalij_bridge_tb;
 
     // Switch and wait for its outcome
     logic [31:0] last_irq_status = 32'd0;
-    bit check_phase_hold = 1'b0;
 
-    task automatic switch_to(input int target, input bit must_succeed);
+    task automatic switch_to(input int target, input bit must_succeed, input bit check_phase_hold = 1'b0);
         bit reached;
         realtime limit;
         logic [31:0] phase_before;
@@ -1107,9 +1106,7 @@ module kalij_bridge_tb;
         wait_register(REG_STATUS, 32'h40, 32'h40, 200_000.0, 1000.0, reached);
         check(reached, "input 1 not present with 64 x 6 active");
         wait_measured(1, 64, 6);
-        check_phase_hold = 1'b1;
-        switch_to(1, 0);
-        check_phase_hold = 1'b0;
+        switch_to(1, 0, 1'b1);
         check(last_irq_status[IRQ_UNSUPPORTED] && !last_irq_status[IRQ_SWITCH_DONE],
               $sformatf("IRQ_STATUS %08h after a switch to a 64 x 6 source, expected unsupported", last_irq_status));
         wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
@@ -1121,9 +1118,7 @@ module kalij_bridge_tb;
         set_source_timing(1, 80, 64, 16, 8);
         rx1_period = 14.8976 * (1.0 + 3.0 * wide_fraction);
         wait_measured(1, 64, 8);
-        check_phase_hold = 1'b1;
-        switch_to(1, 0);
-        check_phase_hold = 1'b0;
+        switch_to(1, 0, 1'b1);
         check(last_irq_status[IRQ_LOCK_TIMEOUT] && !last_irq_status[IRQ_SWITCH_DONE],
               $sformatf("IRQ_STATUS %08h after a switch to a source %0.0f%% slow, expected lock time-out",
                         last_irq_status, 300.0 * wide_fraction));
