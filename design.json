@@ -31,6 +31,7 @@
     "rtl/enc_8b10b.sv",
     "rtl/enc_rs_parity.sv",
     "rtl/hdmi_event_pacer.sv",
+    "rtl/rx_line_window.sv",
     "rtl/hdmi_rx.sv",
     "rtl/matrix_booth_recode.sv",
     "rtl/matrix_channel.sv",

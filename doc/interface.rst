@@ -515,6 +515,17 @@ returns the active value.
      - RW, shadowed
      - [15:0] TPS1 time, [31:16] TPS2 time, in core cycles (0 counts as 1)
      - 0x03E8_03E8
+   * - 0x017
+     - WINDOW
+     - RO; [17:16] RW1C
+     - [7:0] input 0 line-window misses, [15:8] input 1 line-window
+       misses, both saturating at 255 and cleared only by a core reset;
+       [16] input 0 miss seen, [17] input 1 miss seen, sticky, cleared by a
+       sideband write of 1 (a packet write does not clear them, and a miss
+       in the same cycle as the clear wins). A miss is a line that the
+       window closed whose active width or following line length differed
+       from the last measured ones (specification, Receive line window).
+     - 0
    * - 0x020 to 0x023
      - MATRIX0 to MATRIX3
      - RW, shadowed

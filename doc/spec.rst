@@ -314,6 +314,16 @@ gate with no logic between them. It cuts a whole branch near the clock pin.
      - pixel packer and receive FIFO write side
      - the input is selected and ``u_gate_pipe`` is on, through a
        ``sync_cell``
+   * - ``u_gate_rx0_window``, ``u_gate_rx1_window``
+     - ``rx0_clk``, ``rx1_clk``
+     - port registers, decoders, deskew, timing and packet logic
+     - outside the line window (Power, Receive line window), and always
+       while the pixel path is on
+   * - (none)
+     - ``rx0_clk``, ``rx1_clk``
+     - line window control, pixel-enable synchronizer, source sides of the
+       receive crossings, enable flops of both rx root gates
+     - always
 
 Local gates sit beside the storage that they clock and cut storage that
 changes rarely off the ungated branches. The enable of a local gate is the
@@ -636,10 +646,88 @@ alignment FIFO, the link FIFO write side, the whole transmitter and both
 receive pixel paths. The local gates then stop the configuration storage,
 the panel timing's copies and link word, the loop filter and the compares'
 storage between samples, and the held buses of the crossings between loads.
-Clocked every cycle remain the decoding, timing and packet logic of the live
-input, the panel timing's accumulator and counters, the sequencer, the
-sideband port, the control flops of the gated units and the synchronizer
-stages.
+Clocked every cycle remain the live input's line window and the sources of
+its crossings, the panel timing's accumulator and counters, the sequencer,
+the sideband port, the control flops of the gated units and the synchronizer
+stages. The live input's decoding, timing and packet logic runs through
+blanking and stops through most of each active line, as the next section
+describes.
+
+Receive line window
+-------------------
+
+In self-refresh the live input's pixels are not used, and the active part of
+a line carries nothing else. HDMI sends its syncs, preambles, guard bands and
+data islands in blanking only. So while an input's pixel path is off, a root
+gate on its receive clock (``u_gate_rx0_window``, ``u_gate_rx1_window``)
+stops the whole receiver through most of each active line: the port registers
+of both edges, the decoders, the deskew, and the timing and packet logic. Only the window control in ``rx_line_window``, the
+gate's enable flop and the crossings' source sides stay on the ungated
+branch. The crossings stay there because their far-reset synchronizers must
+see a reset of the other domain of any length. An output of the receiver
+toward a crossing (a frame start, a timing load, a packet error, a
+configuration word) counts only at an edge at which the receiver is clocked,
+which the gate's enable flop tells.
+
+The window control counts groups (receive clocks) from each line start, the
+first group of active video as timing stage 2 sees it. At group 4 it closes
+the window, and it opens it again at group W - 16, where W is the last
+measured active width in groups (640 at 2560 pixels). The window closes only
+when all of these hold:
+
+* the input's pixel path is off (the synchronized pixel enable is low);
+* an active line has ended and a line length has been measured since the
+  last receive reset or miss;
+* no miss has been seen since the last frame start;
+* the measured active width is at least 64 groups.
+
+The receiver runs every blanking line, so vertical blanking and its frame
+start, syncs and islands are always seen. Opening 16 groups before the
+predicted end leaves time to refill the pipeline before the first blanking
+character reaches timing stage 2. From the port register to stage 2 the
+pipeline holds up to eight groups (port registers, two decoder stages, up to
+three in the deskew, two timing stages), and the deskew needs its history
+filled. In the workload a window that opens 12 groups ahead still passes,
+and one that opens 10 groups ahead misses, so the 16 groups leave four groups
+of margin. When the pixel enable rises the window opens at once, whatever
+the line position.
+
+While the window is closed the receiver's registers hold their values, and
+every skipped edge is counted. At the first clocked edge after the window
+opens, the skipped count is added to the line's group count and, at four
+pixels a group, to its DE count. A closed line is therefore measured in
+full, as if it had run. It must then end exactly at the last measured active
+width, and the next line of the frame must start exactly at the last
+measured line length. If either differs, or a line starts before a closed
+line has ended, the prediction was wrong. That is a miss:
+
+* the window stays open until the next frame start, and after it until a
+  new active width and line length have been measured with the window open;
+* the frame in which the miss came gives no timing load, so the timing
+  registers keep the last whole measurement until an open frame is measured;
+* the input's miss counter in ``WINDOW`` counts up (saturating at 255) and
+  its sticky miss bit is set.
+
+A data island, a sync edge or a line start that fell inside a wrong window
+is lost with that line. The source's line must stay fixed for the window to
+save power, and a source that changes its timing in self-refresh costs one
+lost line and a frame of open windows.
+
+A reset of the receive domain alone (``rx0_rst_n`` or ``rx1_rst_n``)
+clears the window control to open with no measurement, whatever the line
+position. Every receiver register is held in reset, and the gate's enable
+flop is cleared with them. One edge after the release the enable flop opens
+the gate, and the receiver then runs in full until it has measured an
+active width and a line length again. The miss counters and bits are on
+``core_clk`` and keep their values. A reset of ``core_clk`` alone clears
+them and leaves the windows running.
+
+An active line is 680 groups, of which the window is closed for 620 (from
+group 4 to group 624): 91.2%. A full 2560x1600 frame has 1,600 active lines
+of 1,646, so the receiver is stopped for 1,600 x 620 / (1,646 x 680) = 88.6%
+of the frame. The workload's six-line frames have four active lines, so
+there the share is 4 x 620 / (6 x 680) = 60.8%. The idle check measures the
+workload's frames, which understates the saving of a full frame.
 
 Clock trees
 ===========

@@ -41,6 +41,7 @@ module config_regs (
     input  logic [1:0]   source_in_reset,
     input  logic [1:0]   packet_error,
     input  logic [1:0]   pixel_overflow,
+    input  logic [1:0]   window_miss,
     input  logic [1:0]   fifo_errors,
     input  logic [23:0]  phase_error,
     input  logic [31:0]  line_length,
@@ -92,6 +93,7 @@ module config_regs (
     localparam logic [11:0] ADDR_IRQ_STATUS     = 12'h004;
     localparam logic [11:0] ADDR_IRQ_ENABLE     = 12'h005;
     localparam logic [11:0] ADDR_COMMIT         = 12'h00F;
+    localparam logic [11:0] ADDR_WINDOW         = 12'h017;
 
     localparam logic [31:0] ID_VALUE = 32'h4B42_0001;
 
@@ -544,6 +546,38 @@ module config_regs (
         .count    (underflow_count)
     );
 
+    // Line window misses
+    // The counts saturate and clear only at reset. The sticky bits clear on
+    // a sideband write of 1, and a miss in the same cycle wins.
+    logic [7:0] input0_misses;
+    logic [7:0] input1_misses;
+    logic [1:0] miss_seen;
+    logic [1:0] miss_clear;
+
+    config_error_counter u_input0_misses (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .increment({1'b0, window_miss[0]}),
+        .count    (input0_misses)
+    );
+
+    config_error_counter u_input1_misses (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .increment({1'b0, window_miss[1]}),
+        .count    (input1_misses)
+    );
+
+    assign miss_clear = (sideband_write && (req_addr == ADDR_WINDOW)) ? req_wdata[17:16] : 2'b00;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            miss_seen <= 2'b00;
+        end else begin
+            miss_seen <= (miss_seen & ~miss_clear) | window_miss;
+        end
+    end
+
     // Status word; the sequencer leaves the bits known here at 0
     logic [15:0] status_word;
 
@@ -602,6 +636,7 @@ module config_regs (
             6'h0C: read_data = {8'd0, source0_period};
             6'h0D: read_data = {8'd0, source1_period};
             6'h0E: read_data = line_length;
+            ADDR_WINDOW[5:0]:     read_data = {14'd0, miss_seen, input1_misses, input0_misses};
             ADDR_COMMIT[5:0]:     read_data = {31'd0, committed[0]};
             default: begin
                 for (int r = 0; r < NUM_SHADOW; r++) begin

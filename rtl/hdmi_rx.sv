@@ -2,11 +2,15 @@
 // decoder per channel, the deskew aligns the three channels, and video timing
 // splits the stream into pixels for the packer and island characters for the
 // packet receiver. Only the packer runs on the gated pixel clock. While the
-// pixel path is off, channels 1 and 2 stop decoding inside video data.
+// pixel path is off, channels 1 and 2 stop decoding inside video data, and the
+// line window stops the whole receiver through most of each active line. Only
+// the window control runs on the ungated clock.
 module hdmi_rx #(
     parameter int PRESENT_TIMEOUT_BITS = 20
 ) (
     input  logic         clk,
+    input  logic         window_clk,
+    input  logic         window_edge,
     input  logic         rst_n,
     input  logic         scan_mode,
     input  logic         pixel_enable,
@@ -25,7 +29,9 @@ module hdmi_rx #(
     output logic         packet_error,
     output logic         timing_load,
     output logic [51:0]  timing,
-    output logic         source_present
+    output logic         source_present,
+    output logic         window_open,
+    output logic         window_miss
 );
 
     localparam logic [3:0] QUIET_GROUPS = 4'd12;
@@ -68,10 +74,24 @@ module hdmi_rx #(
     logic [47:0]  island_data;
     logic [1:0]   avi_format;
 
+    logic         timing_frame_start;
+    logic         timing_loaded;
+    logic         packet_failed;
+    logic         packet_cfg_valid;
+    logic         line_mark;
+    logic         line_end_mark;
+    logic         frame_mark;
+    logic         length_mark;
+    logic         check_miss;
+    logic [13:0]  active_width;
+    logic         line_checked;
+    logic         skip_load;
+    logic [11:0]  skip_groups;
+
     // Port registers
     // The PHY launches against the clock pin, so the data is taken on the
     // falling edge and moved to the rising edge with no logic between.
-    always_ff @(negedge clk or negedge rst_n) begin
+    always_ff @(negedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             port_fall_ch0 <= '0;
             port_fall_ch1 <= '0;
@@ -83,7 +103,7 @@ module hdmi_rx #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge window_clk) begin
         port_ch0 <= port_fall_ch0;
         port_ch1 <= port_fall_ch1;
         port_ch2 <= port_fall_ch2;
@@ -98,7 +118,7 @@ module hdmi_rx #(
     // either channel restarts decoding in its own clock.
     assign control_seen = (|control1) | (|control2);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             quiet_count <= 4'd0;
             in_video <= 1'b0;
@@ -117,7 +137,7 @@ module hdmi_rx #(
     // The decoder values, the deskew history and its outputs of channels 1
     // and 2 stop together. Groups that pass while they stop are video data,
     // and their values are never used.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             stage_a_decoded <= 1'b1;
         end else begin
@@ -126,7 +146,7 @@ module hdmi_rx #(
     end
 
     clock_gate u_gate_decode (
-        .clk        (clk),
+        .clk        (window_clk),
         .enable     (decode_enable),
         .test_enable(scan_mode),
         .gclk       (value_clk)
@@ -136,8 +156,8 @@ module hdmi_rx #(
     tmds_decoder #(
         .CHANNEL(0)
     ) u_decode0 (
-        .clk            (clk),
-        .value_clk      (clk),
+        .clk            (window_clk),
+        .value_clk      (window_clk),
         .rst_n          (rst_n),
         .characters     (port_ch0),
         .stage_a_decoded(1'b1),
@@ -149,7 +169,7 @@ module hdmi_rx #(
     tmds_decoder #(
         .CHANNEL(1)
     ) u_decode1 (
-        .clk            (clk),
+        .clk            (window_clk),
         .value_clk      (value_clk),
         .rst_n          (rst_n),
         .characters     (port_ch1),
@@ -162,7 +182,7 @@ module hdmi_rx #(
     tmds_decoder #(
         .CHANNEL(2)
     ) u_decode2 (
-        .clk            (clk),
+        .clk            (window_clk),
         .value_clk      (value_clk),
         .rst_n          (rst_n),
         .characters     (port_ch2),
@@ -174,7 +194,7 @@ module hdmi_rx #(
 
     // Deskew
     channel_deskew u_deskew (
-        .clk      (clk),
+        .clk      (window_clk),
         .value_clk(value_clk),
         .rst_n    (rst_n),
         .lead     ({lead2, lead1, lead0}),
@@ -186,12 +206,15 @@ module hdmi_rx #(
     video_timing #(
         .PRESENT_TIMEOUT_BITS(PRESENT_TIMEOUT_BITS)
     ) u_timing (
-        .clk           (clk),
+        .clk           (window_clk),
         .rst_n         (rst_n),
         .scan_mode     (scan_mode),
         .pixel_enable  (pixel_enable),
         .aligned       (aligned),
         .avi_format    (avi_format),
+        .line_checked  (line_checked),
+        .skip_load     (skip_load),
+        .skip_groups   (skip_groups),
         .video_de      (video_de),
         .video_sol     (video_sol),
         .video_eol     (video_eol),
@@ -201,32 +224,65 @@ module hdmi_rx #(
         .island_valid  (island_valid),
         .island_ok     (island_ok),
         .island_data   (island_data),
-        .frame_start   (frame_start),
-        .timing_load   (timing_load),
+        .frame_start   (timing_frame_start),
+        .timing_load   (timing_loaded),
         .timing        (timing),
-        .source_present(source_present)
+        .source_present(source_present),
+        .line_mark     (line_mark),
+        .line_end_mark (line_end_mark),
+        .frame_mark    (frame_mark),
+        .length_mark   (length_mark),
+        .check_miss    (check_miss),
+        .active_width  (active_width)
     );
 
     // Packets
     packet_receiver u_packets (
-        .clk         (clk),
+        .clk         (window_clk),
         .rst_n       (rst_n),
         .scan_mode   (scan_mode),
         .island_valid(island_valid),
         .island_ok   (island_ok),
         .island_data (island_data),
         .avi_format  (avi_format),
-        .cfg_valid   (cfg_valid),
+        .cfg_valid   (packet_cfg_valid),
         .cfg_word    (cfg_word),
         .cfg_ready   (cfg_ready),
-        .packet_error(packet_error)
+        .packet_error(packet_failed)
+    );
+
+    // Outputs to the crossings
+    // The crossings run on the ungated clock, so a pulse or a request from
+    // the receiver counts only at an edge at which the receiver is clocked.
+    assign frame_start = timing_frame_start & window_edge;
+    assign timing_load = timing_loaded & window_edge;
+    assign packet_error = packet_failed & window_edge;
+    assign cfg_valid = packet_cfg_valid & window_edge;
+
+    // Line window
+    rx_line_window u_window (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .pixel_enable (pixel_enable),
+        .window_edge  (window_edge),
+        .line_mark    (line_mark),
+        .line_end_mark(line_end_mark),
+        .frame_mark   (frame_mark),
+        .length_mark  (length_mark),
+        .check_miss   (check_miss),
+        .active_width (active_width),
+        .window_open  (window_open),
+        .line_checked (line_checked),
+        .skip_load    (skip_load),
+        .skip_groups  (skip_groups),
+        .window_miss  (window_miss)
     );
 
     // Pixel words
     // The pixels reach stage 2 two clocks after the pixel enable rises, when
     // the packer has just seen its first edge, so a frame start in that clock
     // is held back and the packer starts at the next one.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge window_clk or negedge rst_n) begin
         if (!rst_n) begin
             pixel_settle <= 2'b00;
         end else begin
@@ -237,7 +293,7 @@ module hdmi_rx #(
     assign packer_sof = video_sof & {4{pixel_settle[1]}};
 
     pixel_packer u_packer (
-        .clk           (clk),
+        .clk           (window_clk),
         .pixel_clk     (pixel_clk),
         .rst_n         (rst_n),
         .video_de      (video_de),

@@ -94,7 +94,8 @@ module kalij_bridge #(
         .rst_n    (core_rst_sync_n),
         .enable   (pipe_enable),
         .scan_mode(scan_mode),
-        .gclk     (pipe_clk)
+        .gclk     (pipe_clk),
+        .enabled  ()
     );
 
     root_clock_gate u_gate_read (
@@ -102,7 +103,8 @@ module kalij_bridge #(
         .rst_n    (core_rst_sync_n),
         .enable   (read_enable),
         .scan_mode(scan_mode),
-        .gclk     (read_clk)
+        .gclk     (read_clk),
+        .enabled  ()
     );
 
     // Receive paths
@@ -110,6 +112,14 @@ module kalij_bridge #(
     logic [1:0]  rx_pixel_enable_sync;
     logic        rx0_pixel_clk;
     logic        rx1_pixel_clk;
+    logic        rx0_window_clk;
+    logic        rx1_window_clk;
+    logic        rx0_window_open;
+    logic        rx1_window_open;
+    logic        rx0_window_edge;
+    logic        rx1_window_edge;
+    logic        rx0_window_miss;
+    logic        rx1_window_miss;
 
     logic        rx0_pix_valid;
     logic [100:0] rx0_pix_word;
@@ -160,7 +170,8 @@ module kalij_bridge #(
         .rst_n    (rx0_rst_sync_n),
         .enable   (rx_pixel_enable_sync[0]),
         .scan_mode(scan_mode),
-        .gclk     (rx0_pixel_clk)
+        .gclk     (rx0_pixel_clk),
+        .enabled  ()
     );
 
     root_clock_gate u_gate_rx1_pixel (
@@ -168,11 +179,36 @@ module kalij_bridge #(
         .rst_n    (rx1_rst_sync_n),
         .enable   (rx_pixel_enable_sync[1]),
         .scan_mode(scan_mode),
-        .gclk     (rx1_pixel_clk)
+        .gclk     (rx1_pixel_clk),
+        .enabled  ()
+    );
+
+    // Line windows
+    // Each gate stops its receiver through most of an active line while the
+    // input's pixels are not used, and its enable flop tells the receiver's
+    // outputs at which edges the receiver is clocked.
+    root_clock_gate u_gate_rx0_window (
+        .clk      (rx0_clk),
+        .rst_n    (rx0_rst_sync_n),
+        .enable   (rx0_window_open),
+        .scan_mode(scan_mode),
+        .gclk     (rx0_window_clk),
+        .enabled  (rx0_window_edge)
+    );
+
+    root_clock_gate u_gate_rx1_window (
+        .clk      (rx1_clk),
+        .rst_n    (rx1_rst_sync_n),
+        .enable   (rx1_window_open),
+        .scan_mode(scan_mode),
+        .gclk     (rx1_window_clk),
+        .enabled  (rx1_window_edge)
     );
 
     hdmi_rx u_rx0 (
         .clk           (rx0_clk),
+        .window_clk    (rx0_window_clk),
+        .window_edge   (rx0_window_edge),
         .rst_n         (rx0_rst_sync_n),
         .scan_mode     (scan_mode),
         .pixel_enable  (rx_pixel_enable_sync[0]),
@@ -191,11 +227,15 @@ module kalij_bridge #(
         .packet_error  (rx0_packet_error),
         .timing_load   (rx0_timing_load),
         .timing        (rx0_timing),
-        .source_present(rx0_source_present)
+        .source_present(rx0_source_present),
+        .window_open   (rx0_window_open),
+        .window_miss   (rx0_window_miss)
     );
 
     hdmi_rx u_rx1 (
         .clk           (rx1_clk),
+        .window_clk    (rx1_window_clk),
+        .window_edge   (rx1_window_edge),
         .rst_n         (rx1_rst_sync_n),
         .scan_mode     (scan_mode),
         .pixel_enable  (rx_pixel_enable_sync[1]),
@@ -214,7 +254,9 @@ module kalij_bridge #(
         .packet_error  (rx1_packet_error),
         .timing_load   (rx1_timing_load),
         .timing        (rx1_timing),
-        .source_present(rx1_source_present)
+        .source_present(rx1_source_present),
+        .window_open   (rx1_window_open),
+        .window_miss   (rx1_window_miss)
     );
 
     // Receive to core crossings
@@ -332,6 +374,26 @@ module kalij_bridge #(
         .dst_clk  (core_clk),
         .dst_rst_n(core_rst_sync_n),
         .dst_pulse(source_packet_error[1])
+    );
+
+    logic [1:0]  source_window_miss;
+
+    pulse_sync u_rx0_miss_sync (
+        .src_clk  (rx0_clk),
+        .src_rst_n(rx0_rst_sync_n),
+        .src_pulse(rx0_window_miss),
+        .dst_clk  (core_clk),
+        .dst_rst_n(core_rst_sync_n),
+        .dst_pulse(source_window_miss[0])
+    );
+
+    pulse_sync u_rx1_miss_sync (
+        .src_clk  (rx1_clk),
+        .src_rst_n(rx1_rst_sync_n),
+        .src_pulse(rx1_window_miss),
+        .dst_clk  (core_clk),
+        .dst_rst_n(core_rst_sync_n),
+        .dst_pulse(source_window_miss[1])
     );
 
     pulse_sync u_rx0_overflow_sync (
@@ -497,6 +559,7 @@ module kalij_bridge #(
         .source_in_reset  (source_in_reset),
         .packet_error     (source_packet_error),
         .pixel_overflow   (source_pixel_overflow),
+        .window_miss      (source_window_miss),
         .fifo_errors      (fifo_errors),
         .phase_error      (phase_error_selected),
         .line_length      (line_length),
@@ -895,7 +958,8 @@ module kalij_bridge #(
         .rst_n    (link_rst_sync_n),
         .enable   (tx_enable_gate),
         .scan_mode(scan_mode),
-        .gclk     (tx_clk)
+        .gclk     (tx_clk),
+        .enabled  ()
     );
 
     edp_tx u_tx (

@@ -4,7 +4,8 @@ module root_clock_gate (
     input  logic rst_n,
     input  logic enable,
     input  logic scan_mode,
-    output logic gclk
+    output logic gclk,
+    output logic enabled
 );
 
     logic enable_q;
@@ -16,6 +17,8 @@ module root_clock_gate (
             enable_q <= enable;
         end
     end
+
+    assign enabled = enable_q;
 
     clock_gate u_gate (
         .clk        (clk),

@@ -3,7 +3,9 @@
 // and VSYNC are taken from channel 0, and DE marks the video data period. The
 // source's line and frame are measured between frame starts and handed on once
 // per frame with timing_load. Registers that load rarely, and the pixels
-// while the pixel path is off, sit behind local clock gates.
+// while the pixel path is off, sit behind local clock gates. A line that the
+// line window closed gets its skipped groups added back, and its width and
+// length are compared with the last ones.
 module video_timing #(
     parameter int PRESENT_TIMEOUT_BITS = 20
 ) (
@@ -13,6 +15,9 @@ module video_timing #(
     input  logic         pixel_enable,
     input  logic [179:0] aligned,
     input  logic [1:0]   avi_format,
+    input  logic         line_checked,
+    input  logic         skip_load,
+    input  logic [11:0]  skip_groups,
 
     output logic [3:0]   video_de,
     output logic [3:0]   video_sol,
@@ -28,7 +33,14 @@ module video_timing #(
     output logic         frame_start,
     output logic         timing_load,
     output logic [51:0]  timing,
-    output logic         source_present
+    output logic         source_present,
+
+    output logic         line_mark,
+    output logic         line_end_mark,
+    output logic         frame_mark,
+    output logic         length_mark,
+    output logic         check_miss,
+    output logic [13:0]  active_width
 );
 
     localparam logic [2:0] KIND_ERROR = 3'd0;
@@ -101,6 +113,10 @@ module video_timing #(
     logic [14:0] h_total_sum;
     logic [14:0] h_count_sum;
     logic [14:0] line_pixels_sum;
+    logic [13:0] skip_pixels;
+    logic [13:0] h_total_new;
+    logic        length_load;
+    logic        check_miss_next;
     logic [13:0] h_total_last;
     logic [13:0] h_active_last;
     logic [11:0] v_active_count;
@@ -314,9 +330,12 @@ module video_timing #(
     // Line measurement
     // h_total is the distance between the starts of two active lines of one
     // frame, and h_active the DE count of the last line that ended.
+    // While the window is closed the line is video data on every lane, so
+    // each skipped group adds four pixels to both counts.
+    assign skip_pixels = skip_load ? {skip_groups, 2'b00} : 14'd0;
     assign h_total_sum = {1'b0, h_count} + {13'd0, line_lane};
-    assign h_count_sum = {1'b0, h_count} + 15'd4;
-    assign line_pixels_sum = {1'b0, line_pixels} + {12'd0, de_count};
+    assign h_count_sum = {1'b0, h_count} + {1'b0, skip_pixels} + 15'd4;
+    assign line_pixels_sum = {1'b0, line_pixels} + {1'b0, skip_pixels} + {12'd0, de_count};
 
     always_comb begin
         if (line_start_any) begin
@@ -361,8 +380,8 @@ module video_timing #(
             v_active_count <= 12'd0;
             v_total_count <= 12'd0;
         end else begin
-            if (line_start_any && line_in_frame && !frame_start_any) begin
-                h_total_last <= h_total_sum[14] ? H_MAX : h_total_sum[13:0];
+            if (length_load) begin
+                h_total_last <= h_total_new;
             end
             if (line_end_any) begin
                 h_active_last <= line_pixels_next;
@@ -380,6 +399,22 @@ module video_timing #(
         end
     end
 
+    assign length_load = line_start_any & line_in_frame & ~frame_start_any;
+    assign h_total_new = h_total_sum[14] ? H_MAX : h_total_sum[13:0];
+
+    // Window check
+    // A closed line must end and be followed by the next start exactly where
+    // the last open lines did.
+    assign check_miss_next = line_checked
+                           & ((line_end_any & (line_pixels_next != h_active_last))
+                            | (length_load & (h_total_new != h_total_last)));
+
+    assign line_mark = line_start_any;
+    assign line_end_mark = line_end_any;
+    assign frame_mark = frame_start_any;
+    assign length_mark = length_load;
+    assign active_width = h_active_last;
+
     // Frame measurement
     assign v_total_sum = {1'b0, v_total_count} + {11'd0, rises};
     assign v_total_frame = v_total_sum[12] ? V_MAX : v_total_sum[11:0];
@@ -392,15 +427,18 @@ module video_timing #(
             measured <= 1'b0;
             frame_start <= 1'b0;
             timing_load <= 1'b0;
+            check_miss <= 1'b0;
         end else begin
+            check_miss <= check_miss_next;
             frame_start <= frame_start_any;
             timing_load <= frame_start_any & frame_open & ~frame_error;
 
             // A character error outside video and island data can move a
-            // sync edge, so such a frame gives no timing.
+            // sync edge, and a window miss can hide one, so such a frame
+            // gives no timing.
             if (frame_start_any) begin
                 frame_error <= 1'b0;
-            end else if (blank_error) begin
+            end else if (blank_error || check_miss_next) begin
                 frame_error <= 1'b1;
             end
 

@@ -85,7 +85,7 @@ reason = "Gray-coded FIFO pointers, one bit changing per push or pop, into three
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mode_sync.u_event.src_toggle", "u_msa_sync.u_event.src_toggle", "u_rx0_timing_sync.u_event.src_toggle", "u_rx1_timing_sync.u_event.src_toggle", "u_rx0_error_sync.src_toggle", "u_rx1_error_sync.src_toggle", "u_rx0_frame_sync.src_toggle", "u_rx1_frame_sync.src_toggle", "u_rx0_overflow_sync.src_toggle", "u_rx1_overflow_sync.src_toggle", "u_sdp_sync.src_toggle"]
+from = ["u_mode_sync.u_event.src_toggle", "u_msa_sync.u_event.src_toggle", "u_rx0_timing_sync.u_event.src_toggle", "u_rx1_timing_sync.u_event.src_toggle", "u_rx0_error_sync.src_toggle", "u_rx1_error_sync.src_toggle", "u_rx0_frame_sync.src_toggle", "u_rx1_frame_sync.src_toggle", "u_rx0_overflow_sync.src_toggle", "u_rx1_overflow_sync.src_toggle", "u_rx0_miss_sync.src_toggle", "u_rx1_miss_sync.src_toggle", "u_sdp_sync.src_toggle"]
 reason = "event toggles into three-flop synchronizers with an edge detector"
 
 [[crossing]]
