@@ -6,7 +6,9 @@ The plan was reviewed before design work by reading it against the
 requirements, at ordinary operation, at limits, errors and mode changes, and
 against the budgets. A second reading of the plan added cases S1 to S6, and
 a reading of the change to pin-referenced ports and local clock gates added
-R12 to R18. Each
+R12 to R18, and a reading of the second idle-power step (a receive line
+window and a core branch confined to the control region) added R19 to R22.
+Each
 row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. The bench runs are those of the
 top-level testbench (tb/README.rst).
@@ -199,3 +201,36 @@ top-level testbench (tb/README.rst).
      - minor
      - The plan gives the frozen outline, 3,450.9 x 2,472.5 um.
      - die-area goal in the whole sign-off run
+   * - R19
+     - The idle budget of the second step summed to 9.0 mW, not the 11.0 mW
+       stated, so a combined result of 10.9 mW would have looked on plan
+       with one line 1.9 mW over.
+     - moderate
+     - The plan states 9.0 mW planned and what each change alone should
+       give, and each budget line is reported against its measured share.
+     - idle check after each change, with the budget table in
+       runs/idle_power.rst
+   * - R20
+     - The live input's saving depends on the measured frame's shape,
+       because blanking lines stay open: about 62% of the workload's
+       six-line frames, about 90% of a full frame.
+     - moderate
+     - The specification derives both shares from its margins, and the
+       idle check keeps the workload's frames, which understate the saving.
+     - specification, Receive line window; idle check
+   * - R21
+     - A closed share of 94% of an active line ignored the window's own
+       margins to close and to refill the pipeline.
+     - minor
+     - The specification sets the margins (close at group 4, open 16 groups
+       before the predicted end) and quotes 91.2% with them.
+     - specification, Receive line window; window bench run
+       ``island_at_end``
+   * - R22
+     - The control region could have pulled the root-gate enable flops
+       4.2 mm away from their gates at the root.
+     - minor
+     - The root gates and their enable flops stay beside each other at the
+       root, outside the control region.
+     - offsets table (every enable flop within 1.0 ns of its nominal
+       offset); clock check

@@ -714,11 +714,12 @@ save power, and a source that changes its timing in self-refresh costs one
 lost line and a frame of open windows.
 
 A reset of the receive domain alone (``rx0_rst_n`` or ``rx1_rst_n``)
-clears the window control to open with no measurement, whatever the line
-position. Every receiver register is held in reset, and the gate's enable
-flop is cleared with them. One edge after the release the enable flop opens
-the gate, and the receiver then runs in full until it has measured an
-active width and a line length again. The miss counters and bits are on
+opens the window at once, whatever the line position, and clears its
+measurement. The gate's enable flop is set by the reset, so the receiver is
+clocked through the reset, and its registers without a reset (the rising-edge
+port registers and the data paths) take known values from those with one
+before the reset ends. After the release the receiver runs in full until it
+has measured an active width and a line length again. The miss counters and bits are on
 ``core_clk`` and keep their values. A reset of ``core_clk`` alone clears
 them and leaves the windows running.
 

@@ -41,8 +41,12 @@ proc is_root_gate {inst} {
 # through local gates and their trees, so that the balance sees the flops
 # behind a local gate
 proc tap_sinks {tap} {
+    net_sinks [[output_of $tap] getNet]
+}
+
+proc net_sinks {start} {
     set pins {}
-    set todo [list [[output_of $tap] getNet]]
+    set todo [list $start]
     while {[llength $todo]} {
         set net [lindex $todo 0]
         set todo [lrange $todo 1 end]
@@ -508,12 +512,40 @@ set pad_delays [dict create sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 sky130_fd_sc_h
 set pad_tolerance 0.05
 set_propagated_clock [all_clocks]
 
+# A tap that carries only local gates is balanced gate by gate, with its
+# pads in front of each gate, because the trees below the gates differ in
+# depth. Padded at the tap, a gate that drives a few flops directly stayed
+# 0.5 ns ahead of the deepest gate beside it.
 set taps {}
+set units {}
 set tap_pins [dict create]
+set pad_pins [dict create]
 foreach net $tap_nets {
     set tap [driver_of $net]
     lappend taps $tap
-    dict set tap_pins [$tap getName] [tap_sinks $tap]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    set only_gates [expr {[llength $loads] > 0}]
+    foreach inst $loads {
+        if {![is_gate $inst]} {
+            set only_gates 0
+        }
+    }
+    if {$only_gates} {
+        foreach gate $loads {
+            lappend units $gate
+            dict set tap_pins [$gate getName] [net_sinks [[$gate findITerm GCLK] getNet]]
+            dict set pad_pins [$gate getName] CLK
+        }
+    } else {
+        lappend units $tap
+        dict set tap_pins [$tap getName] [tap_sinks $tap]
+        dict set pad_pins [$tap getName] A
+    }
 }
 
 proc tap_latencies {} {
@@ -531,8 +563,8 @@ set target [tcl::mathfunc::max {*}[dict values $latencies]]
 puts [format "Core tree: taps from %.3f to %.3f ns before balancing" [tcl::mathfunc::min {*}[dict values $latencies]] $target]
 for {set round 0} {$round < 4} {incr round} {
     set changes 0
-    foreach tap $taps {
-        set name [$tap getName]
+    foreach unit $units {
+        set name [$unit getName]
         set short [expr {$target - [dict get $latencies $name]}]
         if {$short < -$pad_tolerance && [dict exists $pads $name]} {
             set last [get_cells [lindex [dict get $pads $name] end]]
@@ -555,8 +587,8 @@ for {set round 0} {$round < 4} {incr round} {
                 }
             }
             if {$cell eq ""} break
-            lassign [$tap getLocation] x y
-            set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] -buffer_name clock_pad -net_name clock_pad \
+            lassign [$unit getLocation] x y
+            set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $name/[dict get $pad_pins $name]] -buffer_name clock_pad -net_name clock_pad \
                 -location [list [microns $x] [expr {[microns $y] + 3}]]]
             dict lappend pads $name [get_full_name $pad]
             set short [expr {$short - [dict get $pad_delays $cell]}]

@@ -12,6 +12,41 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
+# Receive root gates
+# Each root gate on a receive clock stands at the middle of the flops that it
+# clocks, where the builder roots their tree, so the branch from the pin to
+# the gate is the trunk. The window gate clocks nearly the whole receiver.
+# Beside the pin of rx1_clk, which lies 600 um east of that receiver, its
+# tree started with small inverters and ran to 3.95 ns, and where global
+# placement left it, among its enable logic, to 4.8 ns.
+foreach clock {rx0_clk rx1_clk} {
+    set pin_net [[$block findBTerm $clock] getNet]
+    foreach iterm [$pin_net getITerms] {
+        set inst [$iterm getInst]
+        set unit [lindex [split [$inst getName] .] 0]
+        if {![string match *sdlclkp* [[$inst getMaster] getName]] || [llength [get_cells -quiet $unit.enable_q*]] == 0} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$sink isOutputSignal]} continue
+            lassign [[$sink getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+        if {$count == 0} {
+            error "cts: root gate [$inst getName] clocks nothing"
+        }
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        puts [format "Clock: root gate %s placed at the middle of its %d sinks, %.1f %.1f" [$inst getName] $count \
+            [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+    }
+}
+detailed_placement
+
 # Trees
 # The builder builds every tree from its pin with the skew bounded to half
 # the limit among unscheduled flops, which leaves the rest to routing and

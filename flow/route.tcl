@@ -84,10 +84,24 @@ foreach inst [$block getInsts] {
     }
 }
 set tie_fills 0
+set row_spans [dict create]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+proc in_row {x y width} {
+    foreach span [dict get $::row_spans $y] {
+        if {$x >= [lindex $span 0] && $x + $width <= [lindex $span 1]} {
+            return 1
+        }
+    }
+    return 0
+}
 foreach tie $ties {
     lassign [$tie getLocation] x y
     foreach side [list [expr {$x - $site_width}] [expr {$x + [[$tie getMaster] getWidth]}]] {
-        if {[dict exists $taken "$side $y"]} {
+        # A tie cell at a row end has only one side in the row.
+        if {[dict exists $taken "$side $y"] || ![in_row $side $y $site_width]} {
             continue
         }
         set fill [odb::dbInst_create $block $fill_master "TIE_FILL_$tie_fills"]
@@ -103,7 +117,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect
-check_placement
+check_placement -verbose
 
 # Detailed route
 detailed_route -output_drc $::env(REPORTS)/route_drc.rpt -bridge_antennas -verbose 1

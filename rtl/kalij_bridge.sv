@@ -186,8 +186,12 @@ module kalij_bridge #(
     // Line windows
     // Each gate stops its receiver through most of an active line while the
     // input's pixels are not used, and its enable flop tells the receiver's
-    // outputs at which edges the receiver is clocked.
-    root_clock_gate u_gate_rx0_window (
+    // outputs at which edges the receiver is clocked. The gate is open in
+    // reset, so the receiver's registers without a reset take known values
+    // from those with one before the reset ends.
+    root_clock_gate #(
+        .RESET_OPEN(1'b1)
+    ) u_gate_rx0_window (
         .clk      (rx0_clk),
         .rst_n    (rx0_rst_sync_n),
         .enable   (rx0_window_open),
@@ -196,7 +200,9 @@ module kalij_bridge #(
         .enabled  (rx0_window_edge)
     );
 
-    root_clock_gate u_gate_rx1_window (
+    root_clock_gate #(
+        .RESET_OPEN(1'b1)
+    ) u_gate_rx1_window (
         .clk      (rx1_clk),
         .rst_n    (rx1_rst_sync_n),
         .enable   (rx1_window_open),

@@ -1,5 +1,7 @@
 // Root clock gate with its enable flop, which sits beside the gate
-module root_clock_gate (
+module root_clock_gate #(
+    parameter bit RESET_OPEN = 1'b0
+) (
     input  logic clk,
     input  logic rst_n,
     input  logic enable,
@@ -12,7 +14,7 @@ module root_clock_gate (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            enable_q <= 1'b0;
+            enable_q <= RESET_OPEN;
         end else begin
             enable_q <= enable;
         end

@@ -413,6 +413,12 @@ Corner cases
   packet request that was not yet served.
 * Between idle and video the buffer is kept. Any other change of mode, and
   the start of a run, empties it.
+* In idle, a buffer that has held a full unit (21 words) for 40 link clocks
+  in a row holds a frame that video will not follow, so it is emptied. In
+  that clock the word at the head of the link FIFO is read and dropped, and
+  so is every later word until the next word with sof, which is stored as
+  at the start of idle. This keeps the link FIFO from backing up into the
+  panel timing.
 
 Verification
 ------------

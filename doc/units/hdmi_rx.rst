@@ -252,9 +252,11 @@ missing or corrupted guard band on one channel changes nothing.
 The symbols pass through four history registers per channel, and each output
 lane selects its character from the twelve characters of the three oldest
 groups. With delay 0 a channel is eight characters behind its input. New delays
-take effect two clocks after the last lead flag of a window, and the eight
-characters of history guarantee that, at that moment, every channel still has
-only preamble characters ahead of its measured guard band. The period that was
+take effect in the clock after the window closes, which is two to four clocks
+after the last lead flag of the window (two when that flag came in the
+window's last clock, four when it came in its first). The eight characters
+of history guarantee that, even at four clocks, every channel still has only
+preamble characters ahead of its measured guard band. The period that was
 measured therefore leaves the deskew whole, even the first one after reset or
 after the skew has changed. Across the switch a channel may repeat or skip a
 few control characters, which carry the same value in a preamble.
