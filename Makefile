@@ -8,6 +8,7 @@ include flow/handoff.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/bench.mk
+include scripts/window.mk
 include model/model.mk
 
 .PHONY: ci
