@@ -40,6 +40,8 @@ step function signoff_step "$build/signoff/ci-function" --only lock,design,bench
 step bench-extra make bench-extra
 step bench-extra-case make bench-extra-case
 step bench-survivor-cases make bench-survivor-cases
+step bench-window make bench-window
+step bench-window-case make bench-window-case
 step flow make flow
 step flow-report python3 scripts/check_flow_report.py --logs "$build/kalij_bridge/logs"
 step floorplan make check-floorplan

@@ -27,7 +27,7 @@ WINDOW_CASES = \
 	window_hold_to_line:rtl/rx_line_window.sv:line_change \
 	window_miss_keeps_measure:rtl/rx_line_window.sv:line_change \
 	window_enable_ignored:rtl/rx_line_window.sv:miss_resume \
-	window_reset_ignored:rtl/hdmi_rx.sv:reset_closed \
+	window_reset_keeps_measure:rtl/rx_line_window.sv:reset_closed \
 	window_closes_pixel_on:rtl/rx_line_window.sv:switch_back
 
 WINDOW_CASE = tests/cases/window_open_late.sed

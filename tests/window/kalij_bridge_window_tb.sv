@@ -552,6 +552,7 @@ module kalij_bridge_window_tb;
     int line_number [2] = '{-1, -1};
     bit line_active [2] = '{1'b0, 1'b0};
     bit line_closed [2] = '{1'b0, 1'b0};
+    bit line_failed [2] = '{1'b0, 1'b0};
     realtime line_start [2] = '{0.0, 0.0};
 
     function automatic void observe(input int index);
@@ -564,6 +565,7 @@ module kalij_bridge_window_tb;
         int h_active;
         int v_active;
         bit active;
+        string place;
 
         enable = window_enable(index);
         reset_n = (index == 0) ? rx0_rst_n : rx1_rst_n;
@@ -585,6 +587,7 @@ module kalij_bridge_window_tb;
             line_number[index] = y;
             line_active[index] = video && y < v_active;
             line_closed[index] = 1'b0;
+            line_failed[index] = 1'b0;
             line_start[index] = $realtime;
         end
 
@@ -602,6 +605,7 @@ module kalij_bridge_window_tb;
         end
 
         active = video && y < v_active && x >= 16 && x < h_active;
+        place = (video && y < v_active) ? "outside active video" : "in a blanking line";
         if (window_log && enable !== last_enable[index]) begin
             $display("window %0d %s at %0t: source frame %0d line %0d character %0d", index,
                      window_state(int'(enable === 1'b0)), $time, frame, y, x);
@@ -609,13 +613,15 @@ module kalij_bridge_window_tb;
         if (enable === 1'b0) begin
             if (last_enable[index] === 1'b1) closures[index]++;
             line_closed[index] = 1'b1;
-            if (monitor_on[index] && !active) begin
-                fail($sformatf("window of input %0d closed at source line %0d character %0d%s", index, y, x,
-                               video && y < v_active ? ", outside active video" : ", a blanking line"));
+            // One failure a line at most
+            if (monitor_on[index] && !active && !line_failed[index]) begin
+                fail($sformatf("window of input %0d closed at source line %0d character %0d, %s", index, y, x, place));
+                line_failed[index] = 1'b1;
             end
-            if (monitor_on[index] && pixel_on[index]) begin
+            if (monitor_on[index] && pixel_on[index] && !line_failed[index]) begin
                 fail($sformatf("window of input %0d closed while its pixel path is on (source line %0d character %0d)",
                                index, y, x));
+                line_failed[index] = 1'b1;
             end
         end else if (enable !== 1'b1 && monitor_on[index]) begin
             fail($sformatf("window enable of input %0d unknown", index));
