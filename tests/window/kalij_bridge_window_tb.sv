@@ -56,6 +56,9 @@ module kalij_bridge_window_tb;
     realtime watchdog_ns = 20_000_000.0;
     logic [23:0] vector_data [16384];
 
+    // Inputs whose pixel path the bench knows to be on
+    bit pixel_on [2] = '{1'b0, 1'b0};
+
     // Workload panel: 2,560 x 4 active in 2,720 x 6
     int panel_width = 2560;
     int panel_height = 4;
@@ -542,7 +545,6 @@ module kalij_bridge_window_tb;
 
     line_record_t line_log [$];
     bit monitor_on [2] = '{1'b0, 1'b0};
-    bit pixel_on [2] = '{1'b0, 1'b0};
     bit window_log = 1'b0;
     int reset_edges [2] = '{0, 0};
     int closures [2] = '{0, 0};
