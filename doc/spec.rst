@@ -677,7 +677,9 @@ when all of these hold:
 
 * the input's pixel path is off (the synchronized pixel enable is low);
 * an active line has ended and a line length has been measured since the
-  last receive reset or miss;
+  last receive reset or miss (a line length is measured between two line
+  starts of a frame whose start the receiver has seen, so after a receive
+  reset the first frame start comes first);
 * no miss has been seen since the last frame start;
 * the measured active width is at least 64 groups.
 
@@ -701,8 +703,11 @@ width, and the next line of the frame must start exactly at the last
 measured line length. If either differs, or a line starts before a closed
 line has ended, the prediction was wrong. That is a miss:
 
-* the window stays open until the next frame start, and after it until a
-  new active width and line length have been measured with the window open;
+* the window stays open until the next frame start, and also until an
+  active width and a line length have been measured after the miss. Lines
+  measured between the miss and that frame start count, so after a miss
+  early in a frame the window closes again from the first active line of
+  the next frame;
 * the frame in which the miss came gives no timing load, so the timing
   registers keep the last whole measurement until an open frame is measured;
 * the input's miss counter in ``WINDOW`` counts up (saturating at 255) and

@@ -74,6 +74,7 @@ REGISTERS = {
     0x014: Register("LOCK", "shadowed", LOCK_RESET, 0x00FF_FFFF),
     0x015: Register("TRIM_RANGE", "shadowed", 0x1443_0103, 0xFFFF_FFFF),
     0x016: Register("LINK_TRAIN", "shadowed", 0x03E8_03E8, 0xFFFF_FFFF),
+    0x017: Register("WINDOW", "window", 0, 0x0003_FFFF),
     0x020: Register("MATRIX0", "shadowed", _matrix_reset[0], 0x3FFF_3FFF),
     0x021: Register("MATRIX1", "shadowed", _matrix_reset[1], 0x3FFF_3FFF),
     0x022: Register("MATRIX2", "shadowed", _matrix_reset[2], 0x3FFF_3FFF),
@@ -151,11 +152,13 @@ class ConfigRegisters:
             return True
         return writer == SIDEBAND and register is not None and register.access == "commit"
 
-    def cycle(self, sideband=None, packet0=None, packet1=None, vblank_start=False, events=0):
+    def cycle(self, sideband=None, packet0=None, packet1=None, vblank_start=False, events=0,
+              misses=0):
         """One core cycle. Returns the accepted flags (sideband, packet0, packet1).
 
         ``sideband`` is a Write or ("read", address). Reads are answered by
-        read() and always accepted.
+        read() and always accepted. ``misses`` has bit 0 set for a line-window
+        miss of input 0 in this cycle and bit 1 for input 1.
         """
         requests = {SIDEBAND: sideband, INPUT0: packet0, INPUT1: packet1}
         accepted = {}
@@ -189,6 +192,7 @@ class ConfigRegisters:
 
         # writes, then commits; immediate writes by priority with the sideband last
         immediate = {}
+        window_clear = 0
         for writer in (INPUT0, INPUT1, SIDEBAND):
             request = requests[writer]
             if not accepted[writer] or not isinstance(request, Write):
@@ -207,6 +211,8 @@ class ConfigRegisters:
                     del self.lists[writer][:-PACKET_LIST]
             elif access in ("immediate", "rw1c", "wo"):
                 immediate[request.address] = request.data & register.mask
+            elif access == "window":
+                window_clear = request.data & 0x0003_0000
 
             commit = (request.last if writer != SIDEBAND
                       else access == "commit" and request.data & 1)
@@ -225,6 +231,18 @@ class ConfigRegisters:
         # an event wins over a clear in the same cycle
         irq_status = ADDRESS["IRQ_STATUS"]
         self.active[irq_status] |= events & REGISTERS[irq_status].mask
+
+        # window misses: saturating counts and sticky bits, a miss wins over
+        # a clear in the same cycle
+        window = ADDRESS["WINDOW"]
+        value = self.active[window] & ~window_clear
+        for source in range(2):
+            if misses >> source & 1:
+                count = (value >> (8 * source)) & 0xFF
+                if count < 0xFF:
+                    value += 1 << (8 * source)
+                value |= 1 << (16 + source)
+        self.active[window] = value
         self.cycle_count += 1
         return accepted[SIDEBAND], accepted[INPUT0], accepted[INPUT1]
 

@@ -13,10 +13,13 @@ channel. ``channel_deskew`` lines the three channels up on the guard bands,
 ``video_timing`` sorts the aligned stream into control, video and data-island
 periods, recovers HSYNC, VSYNC and DE and measures the source, and
 ``packet_receiver`` checks and decodes the data-island packets. Everything so
-far runs on the ungated receive clock, so a live input keeps its timing and
-packets while its pixel branch is gated off. Only ``pixel_packer``, which packs
-the active pixels four to a word, runs on ``pixel_clk``, the gated copy of the
-receive clock. Inside the path, storage that loads rarely sits behind local
+far runs on ``window_clk``, the copy of the receive clock behind the line
+window's root gate. While the pixel path is on that gate stays open, and while
+it is off ``rx_line_window``, on the ungated ``clk``, stops it through most of
+each active line, so a live input keeps its timing and packets (specification,
+Receive line window). ``pixel_packer``, which packs the active pixels four to
+a word, runs on ``pixel_clk``, the copy of the receive clock behind the pixel
+gate. Inside the path, storage that loads rarely sits behind local
 clock gates, and while the pixel path is off channels 1 and 2 are decoded only
 outside video data (see `Clock gates`_).
 
@@ -40,6 +43,19 @@ Ports
      - in
      - ``clk``
      - level, the pixel path runs (the synchronized enable of the pixel gate)
+   * - ``window_clk``, ``window_edge``
+     - in
+     - ``clk``
+     - the receive clock behind the window gate, and the gate's enable flop,
+       high before each edge at which ``window_clk`` runs
+   * - ``window_open``
+     - out
+     - ``clk``
+     - enable of the window gate
+   * - ``window_miss``
+     - out
+     - ``clk``
+     - pulse per window miss
    * - ``scan_mode``
      - in
      - none
@@ -548,7 +564,9 @@ source: lines of 253 characters with 118 active pixels, so the line start
 moves through all four lanes, eight lines a frame with four active, and 21
 frames. Channel 1 starts five characters and channel 2 two characters late,
 channel 1 moves four characters earlier at frame 3, and channel 0 falls seven
-characters behind channel 1 at frame 13.
+characters behind channel 1 at frame 13. The bench drives ``window_clk``
+with ``clk`` and holds ``window_edge`` high, because lines of 118 pixels are
+too short for the window to close.
 
 The ports are driven as a PHY would: each word is valid from 6.7 ns after a
 rising edge at the pin until the next rising edge, and random data fills the

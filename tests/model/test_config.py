@@ -6,7 +6,7 @@ RESET_VALUES = {
     0x008: 0, 0x009: 0, 0x00A: 0, 0x00B: 0, 0x00C: 0, 0x00D: 0, 0x00E: 0x03F5_090F,
     0x014: 0x0004_4056,
     0x00F: 0, 0x010: 0x02A8_0280, 0x011: 0x066E_0640, 0x012: 0x03F5_090F,
-    0x013: 0x0000_0440, 0x015: 0x1443_0103, 0x016: 0x03E8_03E8, 0x026: 1,
+    0x013: 0x0000_0440, 0x015: 0x1443_0103, 0x016: 0x03E8_03E8, 0x017: 0, 0x026: 1,
     0x030: 0x0070_0AA0, 0x031: 0x002B_066E, 0x032: 0x8006_0020, 0x033: 0x0640_0A00,
     0x034: 0x0000_7F4A, 0x035: 0x0000_8000, 0x036: 0x0000_0020,
     # BT.709 matrix C00..C22 and offsets as 14-bit fields
@@ -31,7 +31,7 @@ def test_reset_values():
     for address, value in RESET_VALUES.items():
         assert registers.read(address) == value, hex(address)
     assert registers.read(0x002) == 0
-    assert registers.read(0x017) == 0
+    assert registers.read(0x018) == 0
     assert registers.read(0xFFF) == 0
     assert registers.matrix() == (config.MATRIX_RESET, config.OFFSET_RESET)
 
@@ -202,3 +202,27 @@ def test_matrix_fields_round_trip():
     offsets = (-4096, 4095, -1)
     words = config.matrix_registers(coefficients, offsets)
     assert config.matrix_from_registers(words) == (coefficients, offsets)
+
+
+def test_window_misses():
+    registers = ConfigRegisters()
+    window = ADDRESS["WINDOW"]
+    registers.cycle(misses=0b01)
+    registers.cycle(misses=0b11)
+    assert registers.read(window) == 0x0003_0102
+
+    # a packet write clears nothing, a sideband write of 1 clears its bit only
+    registers.cycle(packet0=Write(window, 0x0003_0000))
+    assert registers.read(window) == 0x0003_0102
+    registers.cycle(sideband=Write(window, 0x0001_FFFF))
+    assert registers.read(window) == 0x0002_0102
+
+    # a miss in the cycle of the clear wins
+    registers.cycle(sideband=Write(window, 0x0002_0000), misses=0b10)
+    assert registers.read(window) == 0x0002_0202
+
+    # the counts saturate at 255
+    for _ in range(300):
+        registers.cycle(misses=0b01)
+    assert registers.read(window) == 0x0003_02FF
+

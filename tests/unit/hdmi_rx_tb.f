@@ -9,5 +9,6 @@ rtl/channel_deskew.sv
 rtl/video_timing.sv
 rtl/packet_receiver.sv
 rtl/pixel_packer.sv
+rtl/rx_line_window.sv
 rtl/hdmi_rx.sv
 tests/unit/hdmi_rx_tb.sv

@@ -104,6 +104,8 @@ module hdmi_rx_tb;
         .PRESENT_TIMEOUT_BITS(TIMEOUT_BITS)
     ) dut (
         .clk           (clk),
+        .window_clk    (clk),
+        .window_edge   (1'b1),
         .rst_n         (rst_n),
         .scan_mode     (1'b0),
         .pixel_enable  (pixel_enable),
@@ -122,7 +124,9 @@ module hdmi_rx_tb;
         .packet_error  (packet_error),
         .timing_load   (timing_load),
         .timing        (timing),
-        .source_present(source_present)
+        .source_present(source_present),
+        .window_open   (),
+        .window_miss   ()
     );
 
     // Character streams, one per channel, with the channel skew built in
