@@ -387,6 +387,11 @@ also open while the domain's reset is asserted.
      - the ``bus_sync``'s own clocks
      - held source register, destination copy
      - the source's load, the destination's event or far reset
+   * - ``u_rx0_cfg_fifo.g_storage_gate.u_gate_storage``,
+       ``u_rx1_cfg_fifo.g_storage_gate.u_gate_storage``
+     - ``rx0_clk``, ``rx1_clk``
+     - configuration FIFO storage
+     - a configuration word is pushed
 
 Crossings and resets
 ====================
@@ -647,7 +652,8 @@ receive pixel paths. The local gates then stop the configuration storage,
 the panel timing's copies and link word, the loop filter and the compares'
 storage between samples, and the held buses of the crossings between loads.
 Clocked every cycle remain the live input's line window and the sources of
-its crossings, the panel timing's accumulator and counters, the sequencer,
+its crossings (the configuration FIFO's storage only on a push), the panel
+timing's accumulator and counters, the sequencer,
 the sideband port, the control flops of the gated units and the synchronizer
 stages. The live input's decoding, timing and packet logic runs through
 blanking and stops through most of each active line, as the next section
@@ -661,13 +667,20 @@ a line carries nothing else. HDMI sends its syncs, preambles, guard bands and
 data islands in blanking only. So while an input's pixel path is off, a root
 gate on its receive clock (``u_gate_rx0_window``, ``u_gate_rx1_window``)
 stops the whole receiver through most of each active line: the port registers
-of both edges, the decoders, the deskew, and the timing and packet logic. Only the window control in ``rx_line_window``, the
-gate's enable flop and the crossings' source sides stay on the ungated
-branch. The crossings stay there because their far-reset synchronizers must
+of both edges, the decoders, the deskew, and the timing and packet logic.
+Only the window control in ``rx_line_window``, the gate's enable flop and the
+crossings' source sides stay on the ungated branch. The crossings stay there because their far-reset synchronizers must
 see a reset of the other domain of any length. An output of the receiver
 toward a crossing (a frame start, a timing load, a packet error, a
 configuration word) counts only at an edge at which the receiver is clocked,
 which the gate's enable flop tells.
+
+The receiver's local gates (decode stop, pixel, island and packet storage)
+hang on the ungated receive clock, with the window's enable ANDed into their
+own. A flop therefore never sits behind two gates in a row, which would leave
+the lower gate's latch on a clock that stops and add a gate delay to the
+tree. The configuration FIFO's storage has a gate of its own that opens only
+on a push, since its write side stays on the ungated branch.
 
 The window control counts groups (receive clocks) from each line start, the
 first group of active video as timing stage 2 sees it. At group 4 it closes

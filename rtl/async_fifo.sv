@@ -1,10 +1,13 @@
 // Asynchronous FIFO with Gray pointers and three-flop pointer synchronizers.
 // Each side clears on its own reset and, synchronously, on the far side's
 // reset, so a reset of either domain alone empties the FIFO on both sides.
+// With STORAGE_GATE set the storage is clocked only in the cycles that push.
 module async_fifo #(
     parameter int WIDTH = 8,
-    parameter int ADDR_BITS = 3
+    parameter int ADDR_BITS = 3,
+    parameter bit STORAGE_GATE = 1'b0
 ) (
+    input  logic             test_enable,
     input  logic             wr_clk,
     input  logic             wr_rst_n,
     input  logic             wr_valid,
@@ -82,7 +85,21 @@ module async_fifo #(
         end
     end
 
-    always_ff @(posedge wr_clk) begin
+    // Storage clock
+    logic storage_clk;
+
+    if (STORAGE_GATE) begin : g_storage_gate
+        clock_gate u_gate_storage (
+            .clk        (wr_clk),
+            .enable     (wr_push),
+            .test_enable(test_enable),
+            .gclk       (storage_clk)
+        );
+    end else begin : g_storage_clock
+        assign storage_clk = wr_clk;
+    end
+
+    always_ff @(posedge storage_clk) begin
         if (wr_push) begin
             storage[wr_bin[ADDR_BITS-1:0]] <= wr_data;
         end

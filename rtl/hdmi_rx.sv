@@ -4,7 +4,9 @@
 // packet receiver. Only the packer runs on the gated pixel clock. While the
 // pixel path is off, channels 1 and 2 stop decoding inside video data, and the
 // line window stops the whole receiver through most of each active line. Only
-// the window control runs on the ungated clock.
+// the window control runs on the ungated clock. The local gates inside hang
+// on the ungated clock too, with the window in their enables, so that no
+// flop sits behind two gates.
 module hdmi_rx #(
     parameter int PRESENT_TIMEOUT_BITS = 20
 ) (
@@ -146,8 +148,8 @@ module hdmi_rx #(
     end
 
     clock_gate u_gate_decode (
-        .clk        (window_clk),
-        .enable     (decode_enable),
+        .clk        (clk),
+        .enable     (decode_enable & window_edge),
         .test_enable(scan_mode),
         .gclk       (value_clk)
     );
@@ -207,6 +209,8 @@ module hdmi_rx #(
         .PRESENT_TIMEOUT_BITS(PRESENT_TIMEOUT_BITS)
     ) u_timing (
         .clk           (window_clk),
+        .gate_clk      (clk),
+        .gate_enable   (window_edge),
         .rst_n         (rst_n),
         .scan_mode     (scan_mode),
         .pixel_enable  (pixel_enable),
@@ -239,6 +243,8 @@ module hdmi_rx #(
     // Packets
     packet_receiver u_packets (
         .clk         (window_clk),
+        .gate_clk    (clk),
+        .gate_enable (window_edge),
         .rst_n       (rst_n),
         .scan_mode   (scan_mode),
         .island_valid(island_valid),

@@ -307,9 +307,11 @@ module kalij_bridge #(
     logic        cfg1_ready;
 
     async_fifo #(
-        .WIDTH    (45),
-        .ADDR_BITS(2)
+        .WIDTH       (45),
+        .ADDR_BITS   (2),
+        .STORAGE_GATE(1'b1)
     ) u_rx0_cfg_fifo (
+        .test_enable(scan_mode),
         .wr_clk  (rx0_clk),
         .wr_rst_n(rx0_rst_sync_n),
         .wr_valid(rx0_cfg_valid),
@@ -323,9 +325,11 @@ module kalij_bridge #(
     );
 
     async_fifo #(
-        .WIDTH    (45),
-        .ADDR_BITS(2)
+        .WIDTH       (45),
+        .ADDR_BITS   (2),
+        .STORAGE_GATE(1'b1)
     ) u_rx1_cfg_fifo (
+        .test_enable(scan_mode),
         .wr_clk  (rx1_clk),
         .wr_rst_n(rx1_rst_sync_n),
         .wr_valid(rx1_cfg_valid),

@@ -16,6 +16,7 @@ module link_pixel_fifo (
         .WIDTH    (100),
         .ADDR_BITS(4)
     ) u_fifo (
+        .test_enable(1'b0),
         .wr_clk  (wr_clk),
         .wr_rst_n(wr_rst_n),
         .wr_valid(wr_valid),

@@ -7,6 +7,8 @@
 // each have a local clock gate that opens only in a clock that loads them.
 module packet_receiver (
     input  logic        clk,
+    input  logic        gate_clk,
+    input  logic        gate_enable,
     input  logic        rst_n,
     input  logic        scan_mode,
     input  logic [3:0]  island_valid,
@@ -107,8 +109,8 @@ module packet_receiver (
     end
 
     clock_gate u_gate_window (
-        .clk        (clk),
-        .enable     (|island_valid),
+        .clk        (gate_clk),
+        .enable     ((|island_valid) & gate_enable),
         .test_enable(scan_mode),
         .gclk       (window_clk)
     );
@@ -201,8 +203,8 @@ module packet_receiver (
     assign chunk_load = active & chunk_present;
 
     clock_gate u_gate_chunk (
-        .clk        (clk),
-        .enable     (chunk_load),
+        .clk        (gate_clk),
+        .enable     (chunk_load & gate_enable),
         .test_enable(scan_mode),
         .gclk       (chunk_clk)
     );
@@ -235,8 +237,8 @@ module packet_receiver (
     assign checksum_next = ((taken_index == 3'd0) ? 8'd0 : checksum) + taken_sub[0] + taken_sub[1] + taken_sub[2] + taken_sub[3];
 
     clock_gate u_gate_packet (
-        .clk        (clk),
-        .enable     (taken),
+        .clk        (gate_clk),
+        .enable     (taken & gate_enable),
         .test_enable(scan_mode),
         .gclk       (packet_clk)
     );
@@ -328,8 +330,8 @@ module packet_receiver (
     assign slot_load = load | handshake;
 
     clock_gate u_gate_slots (
-        .clk        (clk),
-        .enable     (slot_load),
+        .clk        (gate_clk),
+        .enable     (slot_load & gate_enable),
         .test_enable(scan_mode),
         .gclk       (slot_clk)
     );

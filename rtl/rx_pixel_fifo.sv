@@ -16,6 +16,7 @@ module rx_pixel_fifo (
         .WIDTH    (101),
         .ADDR_BITS(3)
     ) u_fifo (
+        .test_enable(1'b0),
         .wr_clk  (wr_clk),
         .wr_rst_n(wr_rst_n),
         .wr_valid(wr_valid),

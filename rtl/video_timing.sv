@@ -10,6 +10,8 @@ module video_timing #(
     parameter int PRESENT_TIMEOUT_BITS = 20
 ) (
     input  logic         clk,
+    input  logic         gate_clk,
+    input  logic         gate_enable,
     input  logic         rst_n,
     input  logic         scan_mode,
     input  logic         pixel_enable,
@@ -211,8 +213,8 @@ module video_timing #(
 
     // Pixels only while the pixel path runs
     clock_gate u_gate_pixels (
-        .clk        (clk),
-        .enable     (pixel_enable),
+        .clk        (gate_clk),
+        .enable     (pixel_enable & gate_enable),
         .test_enable(scan_mode),
         .gclk       (pixels_clk)
     );
@@ -225,8 +227,8 @@ module video_timing #(
 
     // Island characters
     clock_gate u_gate_island (
-        .clk        (clk),
-        .enable     (|island_next),
+        .clk        (gate_clk),
+        .enable     ((|island_next) & gate_enable),
         .test_enable(scan_mode),
         .gclk       (island_clk)
     );
@@ -367,8 +369,8 @@ module video_timing #(
     assign line_load = line_start_any | line_end_any | frame_start_any | (rises != 2'd0);
 
     clock_gate u_gate_line (
-        .clk        (clk),
-        .enable     (line_load),
+        .clk        (gate_clk),
+        .enable     (line_load & gate_enable),
         .test_enable(scan_mode),
         .gclk       (line_clk)
     );
@@ -455,8 +457,8 @@ module video_timing #(
     end
 
     clock_gate u_gate_frame (
-        .clk        (clk),
-        .enable     (frame_start_any),
+        .clk        (gate_clk),
+        .enable     (frame_start_any & gate_enable),
         .test_enable(scan_mode),
         .gclk       (frame_clk)
     );
