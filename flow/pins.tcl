@@ -39,7 +39,11 @@ set hdmi0 [concat [ports_matching {hdmi0_ch0_* hdmi0_ch1_*}] rx0_clk rx0_rst_n [
 place_edge west $hdmi0 [expr {0.3 * $die_height}] [expr {0.7 * $die_height}]
 
 # HDMI 1: south edge, west half, under the array
-set hdmi1 [concat [ports_matching {hdmi1_ch0_* hdmi1_ch1_*}] rx1_clk rx1_rst_n [ports_matching hdmi1_ch2_*]]
+# The clock pin comes first, at the west end. The receiver's packet and
+# crossing logic lies north-west of the data pins, toward the control
+# region, and a clock pin in the middle of the group put 600 um of trunk in
+# front of the window gate.
+set hdmi1 [concat rx1_clk rx1_rst_n [ports_matching {hdmi1_ch0_* hdmi1_ch1_* hdmi1_ch2_*}]]
 place_edge south $hdmi1 $array_left [expr {$middle_x - 40}]
 
 # Core clock: south edge, centre
