@@ -515,7 +515,28 @@ set_propagated_clock [all_clocks]
 # A tap that carries only local gates is balanced gate by gate, with its
 # pads in front of each gate, because the trees below the gates differ in
 # depth. Padded at the tap, a gate that drives a few flops directly stayed
-# 0.5 ns ahead of the deepest gate beside it.
+# 0.5 ns ahead of the deepest gate beside it. The gates are found through
+# the small tree that the builder may put under such a tap.
+# The loads of a net through the tree cells that the builder put below it
+proc first_loads {start} {
+    set loads {}
+    set todo [list $start]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst]} {
+                lappend todo [[output_of $inst] getNet]
+            } else {
+                lappend loads $inst
+            }
+        }
+    }
+    return $loads
+}
+
 set taps {}
 set units {}
 set tap_pins [dict create]
@@ -523,12 +544,7 @@ set pad_pins [dict create]
 foreach net $tap_nets {
     set tap [driver_of $net]
     lappend taps $tap
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            lappend loads [$iterm getInst]
-        }
-    }
+    set loads [first_loads $net]
     set only_gates [expr {[llength $loads] > 0}]
     foreach inst $loads {
         if {![is_gate $inst]} {
