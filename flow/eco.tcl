@@ -172,6 +172,112 @@ check_placement
 detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bridge_antennas -verbose 1
 check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
 
+# Drivers of detoured nets
+# Where the column gap beside an SRAM is full, the router takes a new net
+# round the macro, and a 4x repair buffer cannot drive the 2 mm detour
+# (2.2 ns of slew on the layout of 33e4f54). Wire resistance is small next
+# to the driver's, so each such driver is sized up in place, and only its
+# nets are routed again.
+extract_parasitics -ext_model_file $::env(RC_MAX)
+write_spef $::env(ECO)/slow.spef
+extract_parasitics -ext_model_file $::env(RC_MIN)
+write_spef $::env(ECO)/fast.spef
+read_spef -corner slow $::env(ECO)/slow.spef
+read_spef -corner fast $::env(ECO)/fast.spef
+unset_case_analysis [get_ports scan_mode]
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(ECO)/detour_misses.txt
+set_case_analysis 0 [get_ports scan_mode]
+
+set drivers [dict create]
+set listing [open $::env(ECO)/detour_misses.txt]
+foreach line [split [read $listing] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        error "ECO: no single pin $pin_name in the slew and capacitance misses"
+    }
+    if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $pin] != 1} {
+        puts "ECO: $pin_name has no cell that drives it"
+        continue
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+}
+close $listing
+
+set resized_list [open $::env(ECO)/resized_cells.txt a]
+set upsized {}
+foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__(buf|inv))_[0-9]+$} $master -> family]} {
+        puts "ECO: detour driver $name ($master) is no buffer or inverter and keeps its size"
+        continue
+    }
+    if {$master eq "${family}_16"} {
+        continue
+    }
+    puts $resized_list "$name $master ${family}_16"
+    lappend upsized $inst
+}
+close $resized_list
+puts "ECO: [llength $upsized] drivers of detoured nets sized up"
+
+if {[llength $upsized]} {
+    set net_pins [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set net_pins [$net getName] [pin_places $net]
+        }
+    }
+    global_route -start_incremental
+    foreach inst $upsized {
+        replace_cell [get_cells [$inst getName]] [regsub {_[0-9]+$} [[$inst getMaster] getName] _16]
+    }
+
+    foreach inst [$block getInsts] {
+        if {[$inst getSourceType] eq "DIST" && [[$inst getMaster] getName] in $fill_masters} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+        if {$inst ni $upsized} {
+            dict set statuses [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    dict for {name status} $statuses {
+        [$block findInst $name] setPlacementStatus $status
+    }
+    check_placement -verbose
+
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {[dict get $net_pins [$net getName]] ne [pin_places $net]} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "ECO: wires of $rerouted nets removed for routing again"
+    global_route -end_incremental
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    filler_placement $fill_masters
+    global_connect
+    check_placement
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bridge_antennas -verbose 1
+    check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+}
+
 write_db $::env(ECO_DB)
 write_def $::env(ECO_DEF)
 
