@@ -585,6 +585,13 @@ synthesized netlist. For the placement in the runs table (63,105 cells), the
 cells take 0.97 mm2 after scan, so the core is 8.40 mm2, 3,428 x 2,451 um, and
 the placement measured 54.7%.
 
+From release 1.1 on the outline is frozen at the die of release 1.0,
+3,453.7 x 2,475.2 um (8.549 mm2), so that the chip's floorplan does not move
+with the netlist. The script still prints the core that the cells would ask
+for (3,438.5 x 2,456.2 um for the line window's netlist), and the
+utilization check on the placed design tells when the cells no longer fit
+the frozen core.
+
 The four banks are rows of three macros in the north part of the core. Bank 0
 is unflipped and the rows alternate, so the read faces of banks 0 and 1 share
 one channel and those of banks 2 and 3 another. There are five horizontal
@@ -804,9 +811,9 @@ here on an RTL change needs a reason from a report, a review or a failing
 test, and the outline stays as it is.
 
 These changes came after the freeze. Each has its reason, and the outline
-did not change. With all of them the block synthesizes to 62,641 cells
-(57,746 logic cells, 20,618 flops) at four pixels per cycle, in the flow run
-of commit 57af102.
+did not change. With all of them the block synthesizes to 63,363 cells
+(58,394 logic cells, 20,722 flops) at four pixels per cycle, in the flow run
+of commit 33e4f54.
 
 .. list-table::
    :header-rows: 1
@@ -831,3 +838,13 @@ of commit 57af102.
      - HDMI and eDP budgets count from the clock pin, and a rising-edge
        port register broke hold at ff by its insertion delay (case S5 of
        the second plan review, R17)
+   * - The receive line window: a root gate on each rx clock, the window
+       control, the WINDOW register, and the crossing of each input's miss
+       event
+     - Idle power at 17.02% of full load in the release 1.0 sign-off run,
+       against 15% (plan review R19 to R22)
+   * - The configuration FIFOs' storage clocked only on a push, and the
+       receiver's local gates hung on the ungated rx clock with the window
+       in their enables
+     - The same idle figure, and a flop behind two gates in a row in the
+       first window layout

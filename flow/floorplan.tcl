@@ -100,8 +100,16 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "Floorplan: the cells ask for a core of %.2f x %.2f um" $core_width $core_height]
+
+# Frozen outline
+# The outline of release 1.0 is kept, so that the chip's floorplan does not
+# move with the netlist. The utilization check of the placed design tells
+# when the cells no longer fit it.
+set die_width 3453.68
+set die_height 2475.20
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
