@@ -231,6 +231,8 @@ top-level testbench (tb/README.rst).
        4.2 mm away from their gates at the root.
      - minor
      - The root gates and their enable flops stay beside each other at the
-       root, outside the control region.
+       root, outside the control region. The confined branch itself is not
+       built in release 1.1, so no enable flop has yet been near the
+       control region.
      - offsets table (every enable flop within 1.0 ns of its nominal
        offset); clock check

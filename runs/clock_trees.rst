@@ -258,3 +258,102 @@ in 10 s. ``make equiv-copy-case`` ties the enable of one copy of the
 line-word gate high: that copy stays unfolded and the proof fails
 (``INCONCLUSIVE (exit 2)``, 300 s), as it must. The case is not part of CI,
 because it runs to the proof's time limit.
+
+Receive line window
+===================
+
+The line window adds a root gate on each rx clock (``u_gate_rx0_window``,
+``u_gate_rx1_window``) in front of nearly the whole receiver. The crossing
+sources, the window control and the gate's enable flop stay on the ungated
+branch, and so do the receiver's local gates, which take the window in their
+enables (commit 7777125). The builder still builds each rx tree from its pin.
+The clock-tree stage first moves each window gate to the middle of the flops
+on its output net, where the builder roots their tree, so the branch from the
+pin to the gate is the trunk.
+
+The first layouts of the window missed the rx limit on ``rx1_clk``. A trace of
+the latest rx1 flop showed the ungated branch climbing from the pin to the
+crossing sources near the control region, 1.5 to 1.8 mm north, before it
+reached the window gate at the receiver's middle, and the gated subtree
+climbing again. These were tried on the working trees before 9a6efc7 and
+7777125 and read with ``make check-clocks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - window gate beside the rx1 pin
+     - rx1 insertion 3.95 ns
+   * - the builder's root buffer and buffer list held to clock buffers
+     - worse than without (figure not kept)
+   * - a copy of each window gate for every tile of its flops
+     - rx0 3.59 ns, rx1 3.49 ns
+   * - the gated nets built first as their own trees
+     - much worse (figure not kept)
+   * - placement regions for ``u_rx0`` and ``u_rx1``
+     - core skew 1.06 ns, global-route overflow 9,312
+   * - the ungated crossing sources moved to the receiver's middle
+     - global-route overflow of about 57,000
+   * - window gate at the middle of its flops (kept)
+     - rx1 3.682 ns with the local gates on the ungated clock
+
+Commit 57c23e3 then put ``rx1_clk`` and ``rx1_rst_n`` at the west end of the
+HDMI 1 pin group, the end nearest the receiver's packet and crossing logic,
+and rx1 insertion fell to 3.090 ns. That layout missed core skew instead
+(0.712 ns). Three flops of ``u_rx1_timing_sync`` behind a gate copy that
+clocks only them arrived at 2.894 ns, 0.24 ns ahead of every other core
+flop. Their tap carried local gates only and should have been balanced gate
+by gate, but the builder had put a small tree under it, so the balance saw
+buffers, not gates, and padded the tap as a whole. The balance now looks
+through that tree (commit 33e4f54), and skew fell to 0.479 ns.
+
+Commit e1d8300 froze the outline at release 1.0's, 5 um narrower and 3 um
+lower than the cells asked for. On that placement the rx trees came out up
+to 0.76 ns later than on the one before, with no change to their scripts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 9a6efc7
+     - 33e4f54
+     - e1d8300
+   * - ``core_clk`` insertion / skew (ns)
+     - 3.744 / 0.454
+     - 3.810 / 0.479
+     - 3.667 / 0.513
+   * - ``rx0_clk`` insertion / skew (ns)
+     - 2.729 / 0.128
+     - 2.518 / 0.114
+     - 3.274 / 0.083
+   * - ``rx1_clk`` insertion / skew (ns)
+     - 3.326 / 0.193
+     - 3.054 / 0.162
+     - 3.405 / 0.144
+   * - ``link_clk`` insertion / skew (ns)
+     - 2.113 / 0.110
+     - 2.008 / 0.035
+     - 2.604 / 0.132
+   * - ``u_gate_rx0_window`` enable flop, offset (nominal) (ns)
+     - -1.995 (-2.212)
+     - not kept
+     - -1.683 (-1.893)
+   * - ``u_gate_rx1_window`` enable flop, offset (nominal) (ns)
+     - -2.413 (-2.616)
+     - not kept
+     - -2.009 (-2.249)
+
+Every figure is within its limit on all three layouts, and every enable flop
+within 1.0 ns of its nominal offset. On the kept layout, rx1 has 0.095 ns in
+hand. The builder's rx trees move by up to 0.76 ns between placements that
+differ this little, so that margin is not a property of the design, and a
+later placement change can take rx1 over 3.5 ns again. The latest rx0 flop
+of the kept layout (``u_rx0.u_timing.h_active_last[0]``) sits behind seven
+buffers of the ungated branch, a local gate of the timing unit and two
+inverters, which the builder balances with the window gate's subtree. The window gate itself was not moved again.
+
+The HDMI input setup at ff, 0.159 ns on ``hdmi0_ch1_data[37]`` in the release
+run, is 0.426 ns on ``hdmi0_ch0_data[5]`` and 0.427 ns on
+``hdmi1_ch2_data[5]`` on the kept layout (``make port-paths``), because the
+later rx clocks give the falling-edge port registers more time.
