@@ -180,6 +180,130 @@ needs would have to come from the live input's logic outside data islands or
 from fewer ungated ``core_clk`` flops in far regions. Neither was tried in
 this run, and the miss stays in the pending list with 17.02%.
 
+Receive line window
+===================
+
+Release 1.1 adds the first change of the plan's second step, the receive
+line window (specification, Power, Receive line window), and then clocks
+the configuration FIFO's storage only on a push and hangs the receiver's
+local gates on the ungated rx clock with the window in their enables. The
+method is the released one: the locked workload's FIGURE windows, the slow
+Liberty, the slow-corner SPEF and activity from the dump. Every run below
+has the same windows, full load from 1,337,186 to 1,765,586 ns and
+self-refresh from 1,823,424 to 2,005,764 ns, and each took 5 to 6 minutes.
+The before column is a rebuild of 1b0176a, the last commit ahead of the
+window, whose layout gives the release figures (13.888 mW against
+81.586 mW).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Full load (mW)
+     - Self-refresh (mW)
+     - Idle (% of full)
+   * - release 1.0 (rebuild of 1b0176a)
+     - 81.586
+     - 13.888
+     - 17.02 (FAIL)
+   * - line window alone (9a6efc7)
+     - 77.913
+     - 11.387
+     - 14.62 (PASS)
+   * - with the storage gate and the local gates on the ungated clock
+       (33e4f54)
+     - 77.881
+     - 10.928
+     - 14.03 (PASS)
+   * - kept layout, frozen outline (e1d8300)
+     - 78.128
+     - 11.210
+     - 14.35 (PASS)
+
+The check on the kept layout printed:
+
+::
+
+    full load     1337186 to 1765586 ns, 78.128 mW standard cells, clock tree 41.5%, 100.0% of pins annotated, stopped clocks: none
+    self-refresh  1823424 to 2005764 ns, 11.210 mW standard cells, clock tree 55.4%, 100.0% of pins annotated, stopped clocks: rx1_clk
+    idle_power_pct = 14.35
+    PASS idle power: 14.35% of full load, limit 15%
+
+Full load fell by 3.5 mW because input 1's receiver, which is not shown,
+also closes its window through active lines while its pixel path is off.
+The window did not change the pixels carried, and the workload passed in
+every run.
+
+Budget
+------
+
+The plan budgets 9.0 mW for self-refresh in five lines. We split each run's
+self-refresh power by those lines with ``report_power -instances`` in an
+extra session of the check's own setup on the same dump. Clock-tree cells
+and clock gates are assigned by tracing each clock from its port, and a
+tree below a closed root gate counts as a gated tree. The sessions give the
+check's totals to 0.001 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget line (self-refresh, mW)
+     - Plan
+     - 1b0176a
+     - 9a6efc7
+     - 33e4f54
+     - e1d8300
+   * - ``core_clk`` tree, its local gates and the trees below them
+     - 2.0
+     - 4.25
+     - 4.20
+     - 4.36
+     - 4.42
+   * - live input: rx0 tree above and below its gates, ``u_rx0``,
+       ``u_rx0_cfg_fifo``
+     - 3.0
+     - 6.21
+     - 3.69
+     - 3.09
+     - 3.31
+   * - panel timing, phase lock and compares
+     - 0.8
+     - 0.89
+     - 0.92
+     - 0.91
+     - 0.94
+   * - configuration, sequencer and sideband
+     - 1.0
+     - 0.99
+     - 1.06
+     - 1.06
+     - 1.06
+   * - everything else (link tree above its gate, synchronizers, input 1,
+       gated trees, leakage of the rest)
+     - 2.2
+     - 1.55
+     - 1.52
+     - 1.51
+     - 1.49
+   * - standard cells in all
+     - 9.0
+     - 13.89
+     - 11.39
+     - 10.93
+     - 11.21
+
+The live input's line fell from 6.21 to 3.31 mW, close to its 3.0 mW. On
+the kept layout it splits into the rx0 tree 1.50 mW, ``u_rx0`` 1.67 mW and
+the configuration FIFO 0.11 mW (0.55 mW before its storage gate). The
+window alone gave 11.39 mW, against the plan's 11.0 mW for it. What the
+plan's 9.0 mW still lacks is the ``core_clk`` tree, 2.4 mW over its line,
+which is the share that the confined core branch was planned to remove.
+That branch is not built in release 1.1. The limit is met without it, with
+0.51 mW in hand on the kept layout, and the same workload on two
+placements of one netlist (33e4f54 and e1d8300) differed by 0.28 mW, most
+of it in the rx0 tree. A layout change that deepens the rx trees again can
+use up much of that margin.
+
 Method
 ======
 
@@ -234,7 +358,7 @@ Not checked
 
 Glitches are not counted, because the cell models run with zero gate delay
 and 1 ns from clock to output. The SRAM rows of the power report are not
-used. The design fails the idle target with the workload as it runs now, and
-a passing verdict of the check has not been seen yet.
-The instance breakdown above came from a session run by hand with the check's
-own setup, and is not part of ``make idle-power``.
+used. The check passed for the first time on the layout of 9a6efc7.
+The instance breakdowns above, the budget table of the line window
+included, came from sessions run by hand with the check's own setup, and
+are not part of ``make idle-power``.

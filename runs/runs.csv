@@ -21,3 +21,6 @@ signoff_9a74824,9a74824,signoff,4,61966,,20618,0.759,0.000,0.122,0,0,4565394,55.
 signoff_c48d3c5,c48d3c5,signoff,4,61966,,20618,0.852,0.000,0.110,0,0,4563156,55.1
 signoff_2265934,2265934,signoff,4,61966,,20618,0.852,0.000,0.110,0,0,4563156,55.1
 signoff_979d4ac,979d4ac,signoff,4,61966,,20618,0.852,0.000,0.110,0,0,4563156,55.1
+line_window,9a6efc7,final,4,64130,58601,20722,0.210,0.000,0.118,0,0,4658604,55.2
+rx1_pin_west,before 33e4f54,final,4,63363,58394,20722,0.175,0.000,0.126,104,0,4689278,55.5
+frozen_outline,e1d8300,final,4,63363,58394,20722,0.426,0.000,0.127,0,0,4655247,55.3
