@@ -12,9 +12,15 @@ IDLE_LIMIT_PCT = 15
 POWER_BENCH = tests/power/kalij_bridge_power_tb.sv
 WORKLOAD = +test=workload +period_ns=10.0
 
+# Testbench that runs the workload for the windows, and the wrapper that
+# dumps one window of it
+POWER_TOP = kalij_bridge_tb
+POWER_WRAPPER = kalij_bridge_power_tb
+POWER_SOURCES = $(BENCH_FILES) $(POWER_BENCH)
+
 POWER_CASE = tests/cases/power_gate_tx_held.sed
 
-.PHONY: idle-power idle-power-case
+.PHONY: idle-power idle-power-case idle-power-input1
 
 # $(1) run folder, $(2) netlist
 # The workload runs once to its end for the windows and the verdict. Two runs
@@ -22,14 +28,14 @@ POWER_CASE = tests/cases/power_gate_tx_held.sed
 define idle_power
 	@mkdir -p $(1)
 	@rm -f $(1)/full.vcd $(1)/idle.vcd $(1)/windows.txt
-	@printf '%s\n' $(2) $(BENCH_FILES) $(POWER_BENCH) > $(1)/sources.list
+	@printf '%s\n' $(2) $(POWER_SOURCES) > $(1)/sources.list
 	@printf '%s\n' $(CELL_MODELS) > $(1)/models.list
 	@start=$$(date +%s); \
-	$(SIMULATE) $(1)/workload.log kalij_bridge_tb $(1)/sources.list $(1)/models.list \
+	$(SIMULATE) $(1)/workload.log $(POWER_TOP) $(1)/sources.list $(1)/models.list \
 		$(POWER_TIMEOUT_S) $(CHECK_THREADS) $(WORKLOAD); \
 	{ grep -E '^FIGURE ' $(1)/workload.log; grep -E '^BENCH (PASS|FAIL)' $(1)/workload.log | tail -1; } > $(1)/windows.txt; \
 	for window in full idle; do \
-		$(SIMULATE) $(1)/$$window.log kalij_bridge_power_tb $(1)/sources.list $(1)/models.list \
+		$(SIMULATE) $(1)/$$window.log $(POWER_WRAPPER) $(1)/sources.list $(1)/models.list \
 			$(POWER_TIMEOUT_S) $(POWER_THREADS) $(WORKLOAD) +dump_file=$(1)/$$window.vcd \
 			+dump_start_ns=$$(sed -n "s/^FIGURE $${window}_start_ns //p" $(1)/windows.txt) \
 			+dump_end_ns=$$(sed -n "s/^FIGURE $${window}_end_ns //p" $(1)/windows.txt) & \
@@ -39,7 +45,7 @@ define idle_power
 	@start=$$(date +%s); \
 	python3 scripts/idle_power.py --run $(1) --netlist $(2) --spef $(POWER_SPEF) \
 		--cell-lib $(CELL_LIB) --sram-lib $(SRAM_LIB_KIT) --sdc $(SDC_FILE) \
-		--scope kalij_bridge_power_tb/bench/dut --limit-pct $(IDLE_LIMIT_PCT) > $(1)/idle_power.log 2>&1; \
+		--scope $(POWER_WRAPPER)/bench/dut --limit-pct $(IDLE_LIMIT_PCT) > $(1)/idle_power.log 2>&1; \
 	echo $$? > $(1)/status; \
 	echo "$(notdir $(1)) power $$(( $$(date +%s) - start )) s" >> $(POWER)/times.txt; \
 	cat $(1)/idle_power.log
@@ -48,6 +54,17 @@ endef
 idle-power: $(POWER_DB)
 	$(call idle_power,$(POWER)/run,$(POWER_NETLIST))
 	@test "$$(cat $(POWER)/run/status)" = 0 || { echo "idle-power: FAIL"; exit 1; }
+
+# Self-refresh with input 1 live and input 0's clock stopped, from the window
+# testbench. GATE_NETLIST points its monitor at the enable flops of the
+# netlist, and the simulator takes the define among the plusargs.
+idle-power-input1: POWER_TOP = $(WINDOW_TOP)
+idle-power-input1: POWER_WRAPPER = window_power_tb
+idle-power-input1: POWER_SOURCES = $(WINDOW_FILES) tests/window/window_power_tb.sv
+idle-power-input1: WORKLOAD = +define+GATE_NETLIST +test=input1_idle +period_ns=10.0
+idle-power-input1: $(POWER_DB)
+	$(call idle_power,$(POWER)/input1,$(POWER_NETLIST))
+	@test "$$(cat $(POWER)/input1/status)" = 0 || { echo "idle-power-input1: FAIL"; exit 1; }
 
 # The case holds the transmitter's root clock gate open in a copy of the
 # netlist, so the link datapath keeps its clock in self-refresh. Where the

@@ -525,8 +525,18 @@ module kalij_bridge_window_tb;
     endfunction
 
     // Window gate enable flops
+    // Synthesis keeps each enable register as one flop named after it, so on
+    // the netlist (GATE_NETLIST defined) the flop's output pin is read.
+`ifdef GATE_NETLIST
+    `define RX0_WINDOW_ENABLE dut.\u_gate_rx0_window.enable_q$_DFF_PP1_ .Q
+    `define RX1_WINDOW_ENABLE dut.\u_gate_rx1_window.enable_q$_DFF_PP1_ .Q
+`else
+    `define RX0_WINDOW_ENABLE dut.u_gate_rx0_window.enable_q
+    `define RX1_WINDOW_ENABLE dut.u_gate_rx1_window.enable_q
+`endif
+
     function automatic logic window_enable(input int index);
-        return (index == 0) ? dut.u_gate_rx0_window.enable_q : dut.u_gate_rx1_window.enable_q;
+        return (index == 0) ? `RX0_WINDOW_ENABLE : `RX1_WINDOW_ENABLE;
     endfunction
 
     // Line window monitor
