@@ -271,16 +271,16 @@ domain, so each shifts on its own clock and needs no lockup latch.
      - Length (flops)
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - ``rx0_clk``
-     - 1,907 each, the first 120 on the falling edge
+     - 1,925 and 1,926, chain 0 led by the 120 falling-edge port registers
    * - ``scan_in[3:2]``, ``scan_out[3:2]``
      - ``rx1_clk``
-     - 1,907 each, the first 120 on the falling edge
+     - 1,925 and 1,926, chain 3 led by the 120 falling-edge port registers
    * - ``scan_in[5:4]``, ``scan_out[5:4]``
      - ``link_clk``
      - 1,620 each
    * - ``scan_in[15:6]``, ``scan_out[15:6]``
      - ``core_clk``
-     - 975 each
+     - 978 each
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, all four clocks run at 25
 MHz, and the four reset pins are held high. The reset synchronizers then pass

@@ -234,6 +234,26 @@ also closes its window through active lines while its pixel path is off.
 The window did not change the pixels carried, and the workload passed in
 every run.
 
+Input 1 live
+------------
+
+``make idle-power-input1`` takes its windows from the window testbench's
+``input1_idle`` run (input 1 shown and then live in self-refresh, input 0's
+clock stopped) on the final netlist, and measures them with the same
+method. It is not part of CI or of ``make signoff``. One run on the kept
+layout (e1d8300) took 5 minutes and printed:
+
+::
+
+    full load     1094025 to 1521935 ns, 78.466 mW standard cells, clock tree 41.6%, 100.0% of pins annotated, stopped clocks: none
+    self-refresh  1580263 to 1762602 ns, 11.380 mW standard cells, clock tree 56.0%, 100.0% of pins annotated, stopped clocks: rx0_clk
+    idle_power_pct = 14.50
+    PASS idle power: 14.50% of full load, limit 15%
+
+Input 1 takes 0.17 mW more than input 0 in self-refresh. Its rx tree is
+the deeper one (3.405 against 3.274 ns of insertion), but the difference was
+not split by instance.
+
 Budget
 ------
 
