@@ -17,9 +17,10 @@ interface). These notes give what the chip must provide and what it gets.
 Outline and pins
 ================
 
-The outline is a rectangle of about 1.4:1. The die of
-the layout of commit 145c430 measures 3,453.7 x 2,475.2 um (8.549 mm2) in
-the sign-off run, with 8.424 mm2 of core.
+The outline is a rectangle of about 1.4:1, frozen since release 1.0. The
+die measures 3,453.7 x 2,475.2 um (8.549 mm2) with 8.424 mm2 of core, in the
+sign-off run of release 1.1 on the layout of commit e1d8300 as in release
+1.0.
 
 .. list-table::
    :header-rows: 1
@@ -150,10 +151,10 @@ sideband logic sits on a tree balanced against ours.
 
 The HDMI data is captured on the falling edge of the receive clock, so the
 receive clocks must have a duty cycle between 45% and 55% at the pin. The
-worst slacks on the layout of commit 145c430 are 0.785 ns of setup at ss and
-5.640 ns of hold at ff through the HDMI inputs, and 4.448 ns of setup at ss
-and 1.133 ns of hold at ff through the eDP outputs (the port timing record in
-runs/). The chip's sideband logic must see ``core_clk`` within 0.5 ns of the
+worst slacks on the layout of commit e1d8300 are 1.610 ns of setup at ss,
+0.426 ns of setup at ff and 5.451 ns of hold at ff through the HDMI inputs,
+and 4.582 ns of setup at ss and 1.094 ns of hold at ff through the eDP
+outputs (``make port-paths`` in the release 1.1 sign-off run). The chip's sideband logic must see ``core_clk`` within 0.5 ns of the
 block's mean arrival in the table below.
 
 .. list-table::
@@ -166,32 +167,34 @@ block's mean arrival in the table below.
      - Tree
    * - ``core_clk``
      - 4.0 ns
-     - 3.301 ns
-     - 1.251 ns
+     - 3.233 ns
+     - 1.234 ns
      - scripted trunk and ribs from the south-centre pin, root gates beside
        the pin, local gates copied by region on taps of their own, SRAM
        clocks
    * - ``rx0_clk``
      - 3.5 ns
-     - 2.321 ns
-     - 0.880 ns
-     - input 0's receiver, its pixel gate and the receive side of its FIFOs
+     - 3.146 ns
+     - 1.147 ns
+     - input 0's receiver behind its window gate, its pixel gate and the
+       receive side of its FIFOs
    * - ``rx1_clk``
      - 3.5 ns
-     - 2.688 ns
-     - 1.032 ns
+     - 3.288 ns
+     - 1.198 ns
      - the same for input 1
    * - ``link_clk``
      - 3.5 ns
-     - 2.617 ns
-     - 0.942 ns
+     - 2.485 ns
+     - 0.902 ns
      - the transmitter behind its gate, the link FIFO's read side, the
        synchronizers and the resume watch
 
-The arrivals are sign-off's on the layout of commit 145c430 (release run of
-979d4ac). The latest ``core_clk`` arrival is 3.732 ns at ss, and the skew
-among unscheduled flops is 0.514 ns, within the specification's 4.0 and
-0.6 ns.
+The arrivals are sign-off's on the layout of commit e1d8300 (release 1.1
+sign-off run). The latest ``core_clk`` arrival is 3.667 ns at ss and the
+skew among unscheduled flops is 0.513 ns, within the specification's 4.0 and
+0.6 ns. The latest ``rx1_clk`` arrival, 3.405 ns, is 0.095 ns inside its
+3.5 ns.
 
 The block is timed with every input driven by a ``sky130_fd_sc_hd__buf_4``
 and every output loading 20 fF, so the chip's drivers and loads must be no
@@ -252,10 +255,11 @@ the feed points comes on top of this and must be budgeted by the chip team.
      - 0.58%
    * - power at full load (workload run, ss, SRAMs at 5 mW each)
      -
-     - 173.7 mW
+     - 170.8 mW
    * - standard-cell power in self-refresh with one input live
      - 15% of full load
-     - 17.02% (13.89 mW against 81.59 mW), a listed miss
+     - 14.35% (11.21 mW against 78.13 mW) with input 0 live, 14.50% with
+       input 1 live
 
 Scan
 ====
@@ -327,8 +331,10 @@ Liberty files are committed under ``views/``.
 Open items
 ==========
 
-These misses are listed in the project's pending list with their figures.
-
-* Idle power is 17.02% of full load against 15% (layout of commit 145c430).
-  The live input's clock tree and receiver take 5.9 mW of the 13.9 mW in
-  self-refresh and the ungated ``core_clk`` tree 4.1 mW.
+No target of the specification is missed, and the project's pending list
+is empty. Two margins are small. Idle power keeps 0.51 mW in hand with
+input 0 live and 0.39 mW with input 1 live, and the ``rx1_clk`` tree
+0.095 ns. A source that changes its line timing in self-refresh keeps its
+receiver's window open until the next frame start and through the frame
+that measures it again (``WINDOW`` counts these). Idle power is higher
+while the window stays open, by an amount that was not measured.

@@ -20,7 +20,7 @@ something has a short record beside it.
    * - ``unit_regions.rst``
      - only the transmitter and control groups are guided to their strips
    * - ``clock_trees.rst``
-     - the core_clk trunk, taps and balance, the enable flops, the SRAM read-clock delays, and local gates copied by region on taps of their own
+     - the core_clk trunk, taps and balance, the enable flops, the SRAM read-clock delays, local gates copied by region on taps of their own, and the rx trees with the window gates
    * - ``routing.rst``
      - layer adjustments, antenna repair and the first clean route
    * - ``clock_offsets.rst``
@@ -30,7 +30,7 @@ something has a short record beside it.
    * - ``signoff_layout2.rst``
      - the whole sign-off run on the layout of 8d68566
    * - ``idle_power.rst``
-     - the idle power runs, from a third of full load to 16.75% with the local gates, and 17.02% with their copies
+     - the idle power runs, from a third of full load to 16.75% with the local gates, 17.02% with their copies, and 14.35% with the line window
    * - ``signal_slew.rst``
      - scan_mode is freed for every repair, the post-route stage, and hold repair that may not size a driver down
    * - ``drc_mcon.rst``
@@ -40,4 +40,6 @@ something has a short record beside it.
    * - ``handoff_views.rst``
      - how the hand-off views are made, and the test top's slacks
    * - ``signoff_layout3.rst``
-     - the closing sign-off runs on the layouts of 9a74824 and of the final commit
+     - the closing sign-off runs of release 1.0
+   * - ``signoff_layout4.rst``
+     - the sign-off run of release 1.1 on the layout of e1d8300

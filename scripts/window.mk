@@ -28,7 +28,9 @@ WINDOW_CASES = \
 	window_miss_keeps_measure:rtl/rx_line_window.sv:line_change \
 	window_enable_ignored:rtl/rx_line_window.sv:miss_resume \
 	window_reset_keeps_measure:rtl/rx_line_window.sv:reset_closed \
-	window_closes_pixel_on:rtl/rx_line_window.sv:switch_back
+	window_closes_pixel_on:rtl/rx_line_window.sv:switch_back \
+	window_skip_count_bit:rtl/rx_line_window.sv:island_at_end \
+	window_miss_every_line:rtl/rx_line_window.sv:island_at_end
 
 WINDOW_CASE = tests/cases/window_open_late.sed
 WINDOW_CASE_FILE = rtl/rx_line_window.sv
