@@ -24,3 +24,5 @@ signoff_979d4ac,979d4ac,signoff,4,61966,,20618,0.852,0.000,0.110,0,0,4563156,55.
 line_window,9a6efc7,final,4,64130,58601,20722,0.210,0.000,0.118,0,0,4658604,55.2
 rx1_pin_west,before 33e4f54,final,4,63363,58394,20722,0.175,0.000,0.126,104,0,4689278,55.5
 frozen_outline,e1d8300,final,4,63363,58394,20722,0.426,0.000,0.127,0,0,4655247,55.3
+signoff_985ad29,985ad29,signoff,4,63363,,20722,0.453,0.000,0.104,0,0,4574796,55.3
+release_e26b409,e26b409,signoff,4,63363,,20722,0.453,0.000,0.104,0,0,4574796,55.3

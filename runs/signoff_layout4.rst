@@ -45,3 +45,24 @@ four-state reset, scan shift and idle power). They are the figures of the
 same layout built in the working tree, to the last digit. The offsets table
 that the run wrote is committed as ``clock_offsets.rst``, and its line in
 ``signoff.csv`` is the run's.
+
+Release run
+===========
+
+Commit e26b409 adds only records, documents and two window cases to
+985ad29. In a clean checkout of it beside the project's own folder, with the
+build of the run above copied in, ``make flow handoff`` rebuilt no stage of
+the flow and wrote hand-off views equal to the committed ones. The sign-off
+command's release run then took 56 minutes:
+
+::
+
+    PASS  lock         3 of 3 items passed, 3 s
+    PASS  rebuilt      6 of 6 items passed, 5 s
+    PASS  mutants      3 of 3 items passed, 970 s
+    PASS  drc          3 of 3 items passed, 3331 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS kalij_bridge: 31 passed; not applicable: frozen, levels, faults
+
+Its figures equal those of the run above. This commit is release 1.1, tagged
+``v1.1``.
