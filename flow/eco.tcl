@@ -17,12 +17,15 @@ file mkdir $::env(ECO)
 # Parasitics
 # The kit's extraction rules at their maximum and minimum give the slow and
 # the fast corner.
-extract_parasitics -ext_model_file $::env(RC_MAX)
-write_spef $::env(ECO)/slow.spef
-extract_parasitics -ext_model_file $::env(RC_MIN)
-write_spef $::env(ECO)/fast.spef
-read_spef -corner slow $::env(ECO)/slow.spef
-read_spef -corner fast $::env(ECO)/fast.spef
+proc extract_corners {} {
+    extract_parasitics -ext_model_file $::env(RC_MAX)
+    write_spef $::env(ECO)/slow.spef
+    extract_parasitics -ext_model_file $::env(RC_MIN)
+    write_spef $::env(ECO)/fast.spef
+    read_spef -corner slow $::env(ECO)/slow.spef
+    read_spef -corner fast $::env(ECO)/fast.spef
+}
+extract_corners
 
 # Electrical misses before repair
 # scan_mode is freed here as for the repair below (see the placement stage).
@@ -36,14 +39,17 @@ set_case_analysis 0 [get_ports scan_mode]
 # repair touched is legalized and routed again.
 set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set fills 0
-foreach inst [$block getInsts] {
-    if {[$inst getSourceType] eq "DIST" && [[$inst getMaster] getName] in $fill_masters} {
-        odb::dbInst_destroy $inst
-        incr fills
+proc remove_fills {} {
+    set fills 0
+    foreach inst [$::block getInsts] {
+        if {[$inst getSourceType] eq "DIST" && [[$inst getMaster] getName] in $::fill_masters} {
+            odb::dbInst_destroy $inst
+            incr fills
+        }
     }
+    return $fills
 }
-puts "ECO: $fills fill and decap cells removed"
+puts "ECO: [remove_fills] fill and decap cells removed"
 
 proc pin_places {net} {
     set places {}
@@ -54,16 +60,22 @@ proc pin_places {net} {
     }
     lsort $places
 }
+
+proc all_pin_places {} {
+    set net_pins [dict create]
+    foreach net [$::block getNets] {
+        if {![$net isSpecial]} {
+            dict set net_pins [$net getName] [pin_places $net]
+        }
+    }
+    return $net_pins
+}
+
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set net_pins [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set net_pins [$net getName] [pin_places $net]
-    }
-}
+set net_pins [all_pin_places]
 
 global_route -start_incremental
 
@@ -129,48 +141,56 @@ puts "ECO: $added cells added ($hold_added for hold), $resized resized"
 # Legalization of the new and resized cells
 # Every other cell is locked for the legalizer and released after it, so
 # that none of the routed cells moves.
-set moving [dict create]
-foreach inst $new_cells {
-    dict set moving [$inst getName] 1
-}
-set statuses [dict create]
-foreach inst [$block getInsts] {
-    if {![dict exists $moving [$inst getName]]} {
-        dict set statuses [$inst getName] [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
+proc legalize {names} {
+    set moving [dict create]
+    foreach name $names {
+        dict set moving $name 1
     }
+    set statuses [dict create]
+    foreach inst [$::block getInsts] {
+        if {![dict exists $moving [$inst getName]]} {
+            dict set statuses [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    dict for {name status} $statuses {
+        [$::block findInst $name] setPlacementStatus $status
+    }
+    check_placement -verbose
 }
-detailed_placement
-dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-}
-check_placement -verbose
+legalize [lmap inst $new_cells {$inst getName}]
 
 # Wires of the changed nets
 # A net whose pins changed, or whose cells moved or changed master, loses its
 # wires and is routed again. New nets have none yet.
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-        continue
+proc remove_changed_wires {net_pins} {
+    set rerouted 0
+    foreach net [$::block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pin_places $net]} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
     }
-    if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pin_places $net]} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
+    puts "ECO: wires of $rerouted nets removed for routing again"
+    global_route -end_incremental
 }
-puts "ECO: wires of $rerouted nets removed for routing again"
-global_route -end_incremental
+remove_changed_wires $net_pins
 
-# Decap and fill
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-filler_placement $fill_masters
-global_connect
-check_placement
-
-# Detailed route
-detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bridge_antennas -verbose 1
-check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+# Decap, fill and detailed route
+proc fill_and_route {} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+    filler_placement $::fill_masters
+    global_connect
+    check_placement
+    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bridge_antennas -verbose 1
+    check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+}
+fill_and_route
 
 # Drivers of detoured nets
 # Where the column gap beside an SRAM is full, the router takes a new net
@@ -178,12 +198,7 @@ check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
 # (2.2 ns of slew on the layout of 33e4f54). Wire resistance is small next
 # to the driver's, so each such driver is sized up in place, and only its
 # nets are routed again.
-extract_parasitics -ext_model_file $::env(RC_MAX)
-write_spef $::env(ECO)/slow.spef
-extract_parasitics -ext_model_file $::env(RC_MIN)
-write_spef $::env(ECO)/fast.spef
-read_spef -corner slow $::env(ECO)/slow.spef
-read_spef -corner fast $::env(ECO)/fast.spef
+extract_corners
 unset_case_analysis [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(ECO)/detour_misses.txt
 set_case_analysis 0 [get_ports scan_mode]
@@ -228,54 +243,15 @@ close $resized_list
 puts "ECO: [llength $upsized] drivers of detoured nets sized up"
 
 if {[llength $upsized]} {
-    set net_pins [dict create]
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            dict set net_pins [$net getName] [pin_places $net]
-        }
-    }
+    set net_pins [all_pin_places]
     global_route -start_incremental
     foreach inst $upsized {
         replace_cell [get_cells [$inst getName]] [regsub {_[0-9]+$} [[$inst getMaster] getName] _16]
     }
-
-    foreach inst [$block getInsts] {
-        if {[$inst getSourceType] eq "DIST" && [[$inst getMaster] getName] in $fill_masters} {
-            odb::dbInst_destroy $inst
-        }
-    }
-    set statuses [dict create]
-    foreach inst [$block getInsts] {
-        if {$inst ni $upsized} {
-            dict set statuses [$inst getName] [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    dict for {name status} $statuses {
-        [$block findInst $name] setPlacementStatus $status
-    }
-    check_placement -verbose
-
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        if {[dict get $net_pins [$net getName]] ne [pin_places $net]} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    puts "ECO: wires of $rerouted nets removed for routing again"
-    global_route -end_incremental
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    filler_placement $fill_masters
-    global_connect
-    check_placement
-    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bridge_antennas -verbose 1
-    check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
+    remove_fills
+    legalize [lmap inst $upsized {$inst getName}]
+    remove_changed_wires $net_pins
+    fill_and_route
 }
 
 write_db $::env(ECO_DB)
