@@ -45,7 +45,13 @@ proc tap_sinks {tap} {
 }
 
 proc net_sinks {start} {
-    set pins {}
+    lmap iterm [tree_loads $start 1] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}
+}
+
+# Input pins below a net, through buffers and inverters, and with
+# through_gates through the local gates too
+proc tree_loads {start {through_gates 0}} {
+    set loads {}
     set todo [list $start]
     while {[llength $todo]} {
         set net [lindex $todo 0]
@@ -55,14 +61,14 @@ proc net_sinks {start} {
             set inst [$iterm getInst]
             if {[is_tree_cell $inst]} {
                 lappend todo [[output_of $inst] getNet]
-            } elseif {[is_gate $inst] && ![is_root_gate $inst]} {
+            } elseif {$through_gates && [is_gate $inst] && ![is_root_gate $inst]} {
                 lappend todo [[$inst findITerm GCLK] getNet]
             } else {
-                lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+                lappend loads $iterm
             }
         }
     }
-    return $pins
+    return $loads
 }
 
 proc latest_arrival {pins} {
@@ -517,26 +523,6 @@ set_propagated_clock [all_clocks]
 # depth. Padded at the tap, a gate that drives a few flops directly stayed
 # 0.5 ns ahead of the deepest gate beside it. The gates are found through
 # the small tree that the builder may put under such a tap.
-# The loads of a net through the tree cells that the builder put below it
-proc first_loads {start} {
-    set loads {}
-    set todo [list $start]
-    while {[llength $todo]} {
-        set net [lindex $todo 0]
-        set todo [lrange $todo 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[is_tree_cell $inst]} {
-                lappend todo [[output_of $inst] getNet]
-            } else {
-                lappend loads $inst
-            }
-        }
-    }
-    return $loads
-}
-
 set taps {}
 set units {}
 set tap_pins [dict create]
@@ -544,7 +530,7 @@ set pad_pins [dict create]
 foreach net $tap_nets {
     set tap [driver_of $net]
     lappend taps $tap
-    set loads [first_loads $net]
+    set loads [lmap iterm [tree_loads $net] {$iterm getInst}]
     set only_gates [expr {[llength $loads] > 0}]
     foreach inst $loads {
         if {![is_gate $inst]} {
