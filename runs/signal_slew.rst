@@ -103,3 +103,35 @@ clock-tree change that followed (145c430) passes every slew item:
     slew/shift/ss_100C_1v60  0 pins over; worst u_fifo.g_bank[0].g_slice[1].u_sram.u_macro/addr0[6] 0.528 ns (at most 0.75)
 
 The two pending rows of the pin were removed.
+
+Detoured repair nets
+====================
+
+The first layouts of the line window (9a6efc7, and the working tree before
+33e4f54) ended the flow with slew misses that the flow's final report
+listed but our flow-report check does not read. The sign-off command's
+electrical check alone (``--only electrical``) on the layout before
+33e4f54 failed:
+
+::
+
+    fail slew/func/ss_100C_1v60: 13 pins over; worst load_slew43984/A 2.277 ns (at most 0.75), load_slew43983/A 2.272 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 4 pins over; worst load_slew43982/X 463.5 fF (at most 353.4), load_slew44001/X 415.9 fF (at most 353.4)
+
+Every pin over was on a buffer that the post-route repair had added. The net
+from ``load_slew43982`` (buf_4) has its three pins within 2 um of one line
+in the 60 um column gap between SRAM columns 2 and 3, from y = 1,156 to
+1,468 um, across the channel between banks 1 and 2, but its wire spanned
+x = 2,254 to 2,993 um, 2,420 um long: the gap's tracks were full and the
+router took it round the SRAM of bank 1, column 3. On 9a6efc7 the worst pin
+read 3.98 ns. The release 1.0 layout had none.
+
+Wire resistance is small next to a 4x buffer's, so after its route the
+post-route stage now reads the slew and capacitance misses on extracted
+parasitics, sizes each driver that is a buffer or an inverter up to 16x in
+place, and routes only its nets again (commit 5cdf03f). On the same layout
+six drivers were sized up, 12 nets routed again, and the final report and
+a second ``--only electrical`` run listed no pin over (``PASS electrical
+19 of 19 items passed``). The frozen outline of e1d8300 then routed without
+any detour, so the step sized nothing there. Its second round was run once
+with one driver forced into it, and gave a clean route.
