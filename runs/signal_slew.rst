@@ -131,7 +131,7 @@ post-route stage now reads the slew and capacitance misses on extracted
 parasitics, sizes each driver that is a buffer or an inverter up to 16x in
 place, and routes only its nets again (commit 5cdf03f). On the same layout
 six drivers were sized up, 12 nets routed again, and the final report and
-a second ``--only electrical`` run listed no pin over (``PASS electrical
+a second ``--only electrical`` run started on it listed no pin over (``PASS electrical
 19 of 19 items passed``). The frozen outline of e1d8300 then routed without
 any detour, so the step sized nothing there. Its second round was run once
 with one driver forced into it, and gave a clean route.
