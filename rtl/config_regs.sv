@@ -56,6 +56,7 @@ module config_regs (
     output logic [11:0]  v_active,
     output logic [11:0]  v_total,
     output logic [31:0]  line_length_nominal,
+    output logic         line_length_loaded,
     output logic [23:0]  setpoint,
     output logic [3:0]   kp_shift,
     output logic [3:0]   ki_shift,
@@ -375,6 +376,20 @@ module config_regs (
             .pending      (sideband_pending[r]),
             .value        (shadow_value[r])
         );
+    end
+
+    // Nominal line length loaded
+    // High for one cycle after a copy step loads LINE_LENGTH_NOMINAL, the
+    // first cycle in which the new value is on line_length_nominal. The
+    // phase lock loop restarts on it, so the estimate, the line length and
+    // the window centre take the new value; a registered strobe also keeps
+    // the copy's decode off the path into the loop filter's clock gate.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            line_length_loaded <= 1'b0;
+        end else begin
+            line_length_loaded <= apply_valid && (apply_index == 5'(LINE_NOM));
+        end
     end
 
     // Commits

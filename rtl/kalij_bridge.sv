@@ -515,6 +515,7 @@ module kalij_bridge #(
     logic [11:0]  cfg_v_active;
     logic [11:0]  cfg_v_total;
     logic [31:0]  cfg_line_length;
+    logic         cfg_line_length_loaded;
     logic [23:0]  cfg_setpoint;
     logic [3:0]   cfg_kp_shift;
     logic [3:0]   cfg_ki_shift;
@@ -582,6 +583,7 @@ module kalij_bridge #(
         .v_active         (cfg_v_active),
         .v_total          (cfg_v_total),
         .line_length_nominal(cfg_line_length),
+        .line_length_loaded(cfg_line_length_loaded),
         .setpoint         (cfg_setpoint),
         .kp_shift         (cfg_kp_shift),
         .ki_shift         (cfg_ki_shift),
@@ -810,6 +812,12 @@ module kalij_bridge #(
     logic        locked;
     logic        wide_range;
     logic        lock_restart;
+    logic        loop_restart;
+
+    // The loop restarts on the sequencer's restart and in the cycle after a
+    // commit loads a new nominal line length; the two in one cycle give one
+    // restart
+    assign loop_restart = lock_restart || cfg_line_length_loaded;
 
     phase_compare u_compare0 (
         .clk               (core_clk),
@@ -850,7 +858,7 @@ module kalij_bridge #(
         .h_total_slots      (cfg_h_total_slots),
         .line_length_nominal(cfg_line_length),
         .wide               (wide_range),
-        .restart            (lock_restart),
+        .restart            (loop_restart),
         .kp_shift           (cfg_kp_shift),
         .ki_shift           (cfg_ki_shift),
         .narrow_range       (cfg_narrow_range),

@@ -67,6 +67,36 @@ of the window on every other sample, and the estimate never moves.
 returns the centre to nominal, clears the lock count and drops a sample in
 flight.
 
+Restarts
+--------
+
+The loop restarts on the sequencer's ``lock_restart`` (a switch, a failed
+switch) and on a new nominal length. The register block pulses
+``line_length_loaded`` for one cycle after a copy step loads
+``LINE_LENGTH_NOMINAL`` into the active set, and ``restart`` is the OR of
+the two, so both in one cycle give one restart. Every committed write of
+``LINE_LENGTH_NOMINAL`` counts, from the sideband or from a packet, whether
+or not the value changes. A commit that carries only other registers does
+not restart the loop.
+
+The restart comes in the cycle after the copy step, the first cycle in which
+the new value is on ``line_length_nominal``. From the next cycle the
+estimate, ``line_length`` and the window centre hold the new length and the
+lock count is 0. A restart in the copy step's own cycle would load the old
+value unless the copy data were muxed into three 32-bit registers, and it
+would put the copy sequence's decode on the path into the filter gate's
+enable, which is timed against the gate's early clock. The strobe is
+therefore a register, and its path to the enable is one OR gate.
+
+The sequencer's state does not change, and no switch or failure starts.
+``locked`` falls in the cycle after the restart and stays low until
+``lock_frames`` samples in a row fall within a line of the new set point, as
+after a switch. ``last_error`` keeps the last sample until the next one
+arrives. In self-refresh the new length applies at once, and resume waits
+for ``locked`` as usual. Before this change a new nominal length reached the
+loop only at its next restart, so a panel programmed after a core reset
+without a write to ``SWITCH`` ended in a lock time-out.
+
 Clock gates
 -----------
 
