@@ -1,6 +1,7 @@
 # Repair on the routed layout with extracted parasitics
 
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/eco_round.tcl
 read_db $::env(ROUTE_DB)
 
 set ::clock_tree_built 1
@@ -14,18 +15,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 file mkdir $::env(ECO)
 
-# Parasitics
-# The kit's extraction rules at their maximum and minimum give the slow and
-# the fast corner.
-proc extract_corners {} {
-    extract_parasitics -ext_model_file $::env(RC_MAX)
-    write_spef $::env(ECO)/slow.spef
-    extract_parasitics -ext_model_file $::env(RC_MIN)
-    write_spef $::env(ECO)/fast.spef
-    read_spef -corner slow $::env(ECO)/slow.spef
-    read_spef -corner fast $::env(ECO)/fast.spef
-}
-extract_corners
+extract_corners $::env(ECO)
 
 # Electrical misses before repair
 # scan_mode is freed here as for the repair below (see the placement stage).
@@ -37,39 +27,7 @@ set_case_analysis 0 [get_ports scan_mode]
 # Layout before repair
 # Each cell's master and place, and each net's pins, so that only what
 # repair touched is legalized and routed again.
-set fill_masters {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-proc remove_fills {} {
-    set fills 0
-    foreach inst [$::block getInsts] {
-        if {[$inst getSourceType] eq "DIST" && [[$inst getMaster] getName] in $::fill_masters} {
-            odb::dbInst_destroy $inst
-            incr fills
-        }
-    }
-    return $fills
-}
 puts "ECO: [remove_fills] fill and decap cells removed"
-
-proc pin_places {net} {
-    set places {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend places [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-            [$inst getLocation] [$inst getOrient]]
-    }
-    lsort $places
-}
-
-proc all_pin_places {} {
-    set net_pins [dict create]
-    foreach net [$::block getNets] {
-        if {![$net isSpecial]} {
-            dict set net_pins [$net getName] [pin_places $net]
-        }
-    }
-    return $net_pins
-}
 
 set masters [dict create]
 foreach inst [$block getInsts] {
@@ -138,59 +96,11 @@ close $added_list
 close $resized_list
 puts "ECO: $added cells added ($hold_added for hold), $resized resized"
 
-# Legalization of the new and resized cells
-# Every other cell is locked for the legalizer and released after it, so
-# that none of the routed cells moves.
-proc legalize {names} {
-    set moving [dict create]
-    foreach name $names {
-        dict set moving $name 1
-    }
-    set statuses [dict create]
-    foreach inst [$::block getInsts] {
-        if {![dict exists $moving [$inst getName]]} {
-            dict set statuses [$inst getName] [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-    detailed_placement
-    dict for {name status} $statuses {
-        [$::block findInst $name] setPlacementStatus $status
-    }
-    check_placement -verbose
-}
 legalize [lmap inst $new_cells {$inst getName}]
 
-# Wires of the changed nets
-# A net whose pins changed, or whose cells moved or changed master, loses its
-# wires and is routed again. New nets have none yet.
-proc remove_changed_wires {net_pins} {
-    set rerouted 0
-    foreach net [$::block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        if {![dict exists $net_pins [$net getName]] || [dict get $net_pins [$net getName]] ne [pin_places $net]} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    puts "ECO: wires of $rerouted nets removed for routing again"
-    global_route -end_incremental
-}
 remove_changed_wires $net_pins
 
-# Decap, fill and detailed route
-proc fill_and_route {} {
-    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-    filler_placement $::fill_masters
-    global_connect
-    check_placement
-    detailed_route -output_drc $::env(REPORTS)/eco_drc.rpt -bridge_antennas -verbose 1
-    check_antennas -report_file $::env(REPORTS)/eco_antennas.rpt
-}
-fill_and_route
+fill_and_route eco
 
 # Drivers of detoured nets
 # Where the column gap beside an SRAM is full, the router takes a new net
@@ -198,7 +108,7 @@ fill_and_route
 # (2.2 ns of slew on the layout of 33e4f54). Wire resistance is small next
 # to the driver's, so each such driver is sized up in place, and only its
 # nets are routed again.
-extract_corners
+extract_corners $::env(ECO)
 unset_case_analysis [get_ports scan_mode]
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(ECO)/detour_misses.txt
 set_case_analysis 0 [get_ports scan_mode]
@@ -251,22 +161,10 @@ if {[llength $upsized]} {
     remove_fills
     legalize [lmap inst $upsized {$inst getName}]
     remove_changed_wires $net_pins
-    fill_and_route
+    fill_and_route eco
 }
 
 write_db $::env(ECO_DB)
 write_def $::env(ECO_DEF)
 
-# A route with violations left stops the flow, after the database is written.
-set violations 0
-set report [open $::env(REPORTS)/eco_drc.rpt]
-foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} {
-        incr violations
-    }
-}
-close $report
-puts "ECO: $violations router violations"
-if {$violations} {
-    error "$violations router violations, listed in $::env(REPORTS)/eco_drc.rpt"
-}
+check_route eco
