@@ -90,12 +90,21 @@ therefore a register, and its path to the enable is one OR gate.
 
 The sequencer's state does not change, and no switch or failure starts.
 ``locked`` falls in the cycle after the restart and stays low until
-``lock_frames`` samples in a row fall within a line of the new set point, as
+``lock_frames`` samples in a row fall within a line of the set point, as
 after a switch. ``last_error`` keeps the last sample until the next one
-arrives. In self-refresh the new length applies at once, and resume waits
-for ``locked`` as usual. Before this change a new nominal length reached the
-loop only at its next restart, so a panel programmed after a core reset
-without a write to ``SWITCH`` ended in a lock time-out.
+arrives. In self-refresh the new length applies at once, and a switch's
+phase lock then waits for ``locked`` at the new length before link resume.
+A return from self-refresh without a switch does not wait for ``locked``,
+as before.
+
+While the link streams, ``wide`` is 0, so a restart also moves the narrow
+window's centre from the locked length to the new nominal length. A source
+further than ``narrow_range`` from the new nominal length then cannot lock
+until the next self-refresh, and software should change the nominal length
+in self-refresh or together with a switch (Interface, Nominal line length).
+Before this change a new nominal length reached the loop only at its next
+restart, so a panel programmed after a core reset without a write to
+``SWITCH`` ended in a lock time-out.
 
 Clock gates
 -----------
