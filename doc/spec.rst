@@ -373,7 +373,8 @@ also open while the domain's reset is asserted.
      - ``core_clk``
      - window, held centre, scaled terms, estimate, lock count,
        ``line_length``, ``last_error``
-     - a sample and the two cycles after it, a restart, ``wide`` falling
+     - a sample and the two cycles after it, a restart (a switch, a failed
+       switch or a new nominal length), ``wide`` falling
    * - ``u_panel.u_gate_settings``
      - ``core_clk``
      - copies of the panel settings and line length
@@ -811,9 +812,9 @@ here on an RTL change needs a reason from a report, a review or a failing
 test, and the outline stays as it is.
 
 These changes came after the freeze. Each has its reason, and the outline
-did not change. With all of them the block synthesizes to 63,363 cells
-(58,394 logic cells, 20,722 flops) at four pixels per cycle, in the flow run
-of commit 33e4f54.
+did not change. With all but the last of them the block synthesizes to
+63,363 cells (58,394 logic cells, 20,722 flops) at four pixels per cycle, in
+the flow run of commit 33e4f54.
 
 .. list-table::
    :header-rows: 1
@@ -848,3 +849,15 @@ of commit 33e4f54.
        in their enables
      - The same idle figure, and a flop behind two gates in a row in the
        first window layout
+   * - A committed write of ``LINE_LENGTH_NOMINAL`` restarts the phase
+       lock loop in the cycle after the copy step that loads it (the
+       configuration registers' ``line_length_loaded``, ORed with the
+       sequencer's ``lock_restart``)
+     - In release 1.1 a new nominal length reached the loop only at its
+       next restart, and a panel programmed after a core reset without a
+       write to ``SWITCH`` ended in a lock time-out (the core-reset part of
+       ``gate_commit`` in Top-level testbench, Runs for the clock-gated
+       design)
+
+The last change adds one flop and a few gates, and the block has not been
+synthesized again since.
