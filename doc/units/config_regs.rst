@@ -122,6 +122,13 @@ committed run empty, so the copy always takes 27 cycles. In the last cycle
 the committed writers are released, their changed flags and lists are
 cleared, and their waiting writes go on.
 
+A step that applies ``LINE_LENGTH_NOMINAL`` sets ``line_length_loaded`` for
+the next cycle, the first in which the new value is on
+``line_length_nominal``, and the lock loop restarts on it (Phase compare and
+lock, Restarts). Every applied write sets it, also one of the value already
+held. A write that never reaches the copy, such as one pushed out of a
+packet list or still uncommitted, does not.
+
 The commit order is kept as three bits (input 0 after the sideband, input 1
 after the sideband, input 1 after input 0), and each commit makes its writer
 the latest. Commits in one cycle count in the order sideband, input 0,
@@ -187,7 +194,8 @@ or of an unused one within them, returns 0.
 Outputs
 -------
 
-The active set drives the output ports directly from its flops.
+The active set drives the output ports directly from its flops, and
+``line_length_loaded`` comes from a flop of its own.
 
 .. list-table:: Active-set outputs
    :header-rows: 1
@@ -204,6 +212,10 @@ The active set drives the output ports directly from its flops.
    * - ``line_length_nominal``, ``setpoint``
      - 32, 24
      - ``LINE_LENGTH_NOMINAL``, ``SETPOINT``
+   * - ``line_length_loaded``
+     - 1
+     - high for one cycle after a copy step that applies
+       ``LINE_LENGTH_NOMINAL``
    * - ``kp_shift``, ``ki_shift``, ``lock_timeout``, ``lock_frames``
      - 4, 4, 8, 8
      - ``LOCK`` [3:0], [7:4], [15:8], [23:16]
@@ -269,9 +281,9 @@ load B.
      - ``resp_valid``, ``sb_rvalid``, or reset
 
 The sideband's pin registers sample every edge and stay on ``core_clk``, as
-do the changed flags, the list valid bits, the commit and copy state, the
-immediate registers, the interrupt bits and the counters stay on
-``core_clk``. In self-refresh with nothing written every gate stays closed.
+do the changed flags, the list valid bits, the commit and copy state,
+``line_length_loaded``, the immediate registers, the interrupt bits and the
+counters. In self-refresh with nothing written every gate stays closed.
 The gates in front of flops with a reset value also open during reset, so
 that a simulator which starts with the reset already low still loads those
 values at a clock edge. The read data returns to 0 in the cycle after a
@@ -345,7 +357,8 @@ It also copies a packet commit while a sideband write waits uncommitted, and
 resets the block with every gate closed, after which all shadowed registers
 read their reset values and a commit finds nothing pending. With the gates it
 passes in Verilator and in the four-state simulator (166 reads). With the pending gate's enable
-registered, the back-to-back writes fail.
+registered, the back-to-back writes fail. The bench leaves
+``line_length_loaded`` unconnected, so the strobe is not checked there.
 Ten deliberate faults in the RTL, each tried alone, all made it fail. It
 does not cover a receive reset in the middle of a packet, and the packet
 receiver and FIFO crossing are modelled, not instantiated.
