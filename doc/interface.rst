@@ -448,7 +448,8 @@ returns the active value.
      - RO
      - [23:0] last phase error sampled, in slots, signed; it comes from
        the selected input (the target during a switch) and holds the
-       earlier input's last sample until the new input's first one
+       earlier input's last sample until the new input's first one. A
+       restart of the lock loop does not clear it.
      - 0
    * - 0x008, 0x00A
      - SOURCE0_H, SOURCE1_H
@@ -489,7 +490,9 @@ returns the active value.
    * - 0x012
      - LINE_LENGTH_NOMINAL
      - RW, shadowed
-     - nominal panel line length, Q16.16 core cycles
+     - nominal panel line length, Q16.16 core cycles. Every committed
+       write restarts the lock loop in the cycle after the copy loads it,
+       also when the value is unchanged (see Nominal line length).
      - 0x03F5_090F
    * - 0x013
      - SETPOINT
@@ -615,6 +618,64 @@ yet committed, so a later packet never applies them. A packet's writes to
 immediate registers that were already made stay, and a committed packet is
 applied at the copy.
 
+Nominal line length
+===================
+
+The lock loop trims the panel line length around ``LINE_LENGTH_NOMINAL``. A
+committed write of it, from the sideband or from a packet, restarts the loop
+in the cycle after the copy step that loads it, so a new panel takes effect
+without a switch. Every committed write counts, also one of the value
+already held. A commit that carries only other registers does not restart
+the loop, and neither does a write that is never committed.
+
+From the cycle after the restart the registers read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Reads
+   * - ``LINE_LENGTH``
+     - the new nominal length until the next phase error sample
+   * - ``STATUS`` [4] (locked)
+     - 0, and 1 again once ``LOCK`` [23:16] samples in a row have fallen
+       within a line of the set point
+   * - ``PHASE_ERROR``
+     - the last sample taken before the restart, until the next sample
+   * - ``STATUS`` [2:0] and the other sequencer bits, ``IRQ_STATUS``
+     - unchanged. The restart starts no switch and raises no event.
+
+Software therefore does not write ``SWITCH`` after changing the nominal
+length, and should expect ``STATUS`` bit 4 to stay 0 for at least ``LOCK``
+[23:16] source frames. With the link off, in training or idle, the copy and
+the restart follow the commit within about 30 cycles. A panel programmed
+after a core reset therefore reaches the loop whether its commit comes
+before the switch out of reset reaches phase lock or during phase lock.
+
+A switch restarts the loop too. When the two restarts fall in one cycle they
+give one restart, on the new nominal length. A nominal length committed
+later in the switch, in source change or phase lock, restarts the loop
+again. The switch goes on and its lock time-out keeps counting, so the panel
+settings should be committed before or together with the write to
+``SWITCH``.
+
+In self-refresh the loop has its wide range and restarts at once. Phase lock
+ends only with ``STATUS`` bit 4 at 1, but a return from self-refresh without
+a switch (``CONTROL`` bit 0 back to 0) does not wait for lock. Software that
+changes the nominal length in self-refresh should wait for ``STATUS`` bit 4
+before it clears ``CONTROL`` bit 0.
+
+While the link streams video the copy comes at the next vertical-blank
+start, and the panel takes the new length at once. The restart also returns
+the narrow window to the nominal length, so the loop can then trim only by
+``TRIM_RANGE`` [15:0] around the new value instead of around the length it
+had locked at. A source further off than that is not locked again until the
+next switch or self-refresh, and its phase drifts toward a FIFO overflow or
+underflow meanwhile. This holds for a rewrite of the value already held as
+well. Software should therefore change ``LINE_LENGTH_NOMINAL`` only in
+self-refresh or together with a switch, and leave it out of commits made
+while the link streams video.
+
 Where requests meet
 ===================
 
@@ -655,6 +716,9 @@ Where requests meet
        taken when the sequencer next reaches self-refresh or normal.
    * - A self-refresh request while a switch is in progress
      - The switch completes to self-refresh, which holds.
+   * - A switch's restart of the lock loop and the restart of a committed
+       ``LINE_LENGTH_NOMINAL`` in one cycle
+     - One restart, on the new nominal length.
    * - An access in the first cycle after a reset ends
      - Sideband: accepted in the first cycle that shows ``sb_ready`` high,
        at most one cycle after the release. HDMI: characters are decoded
