@@ -115,6 +115,10 @@ class ConfigRegisters:
     The model applies a copy in the cycle of the vertical-blank start and
     keeps the writers waiting until the copy sequence would end, so a read
     in those cycles may differ from the RTL, which may return either value.
+
+    line_length_loaded is true after a cycle whose copy applied
+    LINE_LENGTH_NOMINAL and false after the next, like the strobe on which
+    the lock loop restarts.
     """
 
     def __init__(self):
@@ -126,6 +130,7 @@ class ConfigRegisters:
         self.release_cycle = None
         self.cycle_count = 0
         self.switch_requests = []
+        self.line_length_loaded = False
 
     def read(self, address):
         register = REGISTERS.get(address)
@@ -176,17 +181,23 @@ class ConfigRegisters:
             self.release_cycle = None
 
         # copy committed changes, earlier commits first
+        self.line_length_loaded = False
+        nominal = ADDRESS["LINE_LENGTH_NOMINAL"]
         if vblank_start and any(self.committed(w) for w in WRITERS) and self.release_cycle is None:
             order = sorted((key, writer) for writer, key in self.commit_key.items()
                            if key is not None)
             for _, writer in order:
                 if writer == SIDEBAND:
+                    applied = list(self.changed)
                     self.active.update(self.changed)
                     self.changed = {}
                 else:
+                    applied = [address for address, _ in self.lists[writer]]
                     for address, data in self.lists[writer]:
                         self.active[address] = data
                     self.lists[writer] = []
+                if nominal in applied:
+                    self.line_length_loaded = True
                 self.commit_key[writer] = ("copied", writer)
             self.release_cycle = self.cycle_count + COPY_CYCLES - 1
 

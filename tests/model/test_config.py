@@ -226,3 +226,85 @@ def test_window_misses():
         registers.cycle(misses=0b01)
     assert registers.read(window) == 0x0003_02FF
 
+
+
+def loaded_after(registers, cycles, **kwargs):
+    flags = []
+    for _ in range(cycles):
+        registers.cycle(**kwargs)
+        flags.append(registers.line_length_loaded)
+    return flags
+
+
+def test_nominal_length_commit_restarts_loop_once():
+    registers = ConfigRegisters()
+    nominal = ADDRESS["LINE_LENGTH_NOMINAL"]
+    registers.cycle(sideband=Write(nominal, 0x001D_CB85))
+    registers.cycle(sideband=Write(ADDRESS["COMMIT"], 1))
+    assert not registers.line_length_loaded
+
+    # the strobe comes with the first cycle that shows the new value
+    registers.cycle(vblank_start=True)
+    assert registers.line_length_loaded
+    assert registers.read(nominal) == 0x001D_CB85
+    assert loaded_after(registers, config.COPY_CYCLES + 5) == [False] * (config.COPY_CYCLES + 5)
+
+
+def test_nominal_length_rewrite_of_same_value_restarts_loop():
+    registers = ConfigRegisters()
+    nominal = ADDRESS["LINE_LENGTH_NOMINAL"]
+    registers.cycle(sideband=Write(nominal, RESET_VALUES[nominal]))
+    registers.cycle(sideband=Write(ADDRESS["COMMIT"], 1))
+    assert loaded_after(registers, 2, vblank_start=True) == [True, False]
+
+
+def test_nominal_length_from_packet_restarts_loop():
+    registers = ConfigRegisters()
+    nominal = ADDRESS["LINE_LENGTH_NOMINAL"]
+    registers.cycle(packet1=Write(ADDRESS["PANEL_H"], 0x0044_0040))
+    registers.cycle(packet1=Write(nominal, 0x0065_4DB2, last=True))
+
+    # link off: the copy follows the commit at once
+    assert loaded_after(registers, 2, vblank_start=True) == [True, False]
+    assert registers.read(nominal) == 0x0065_4DB2
+
+
+def test_other_commits_do_not_restart_loop():
+    registers = ConfigRegisters()
+    nominal = ADDRESS["LINE_LENGTH_NOMINAL"]
+    for name in ("PANEL_H", "PANEL_V", "SETPOINT", "LOCK", "TRIM_RANGE", "MATRIX0"):
+        registers.cycle(sideband=Write(ADDRESS[name], 1))
+    registers.cycle(packet0=Write(ADDRESS["SETPOINT"], 2, last=True))
+    registers.cycle(sideband=Write(ADDRESS["COMMIT"], 1))
+    assert not any(loaded_after(registers, 1, vblank_start=True))
+    assert not any(loaded_after(registers, config.COPY_CYCLES))
+
+    # immediate writes, and a commit with nothing to apply
+    registers.cycle(sideband=Write(ADDRESS["SWITCH"], 1))
+    registers.cycle(sideband=Write(ADDRESS["COMMIT"], 1))
+    registers.cycle(packet0=Write(ADDRESS["CONTROL"], 1, last=True))
+    assert not any(loaded_after(registers, 2, vblank_start=True))
+    assert registers.read(nominal) == RESET_VALUES[nominal]
+
+
+def test_nominal_length_that_misses_the_copy_does_not_restart_loop():
+    registers = ConfigRegisters()
+    nominal = ADDRESS["LINE_LENGTH_NOMINAL"]
+
+    # uncommitted on the sideband while a packet commits something else
+    registers.cycle(sideband=Write(nominal, 0x0040_0000))
+    registers.cycle(packet0=Write(ADDRESS["PIPE"], 0, last=True))
+    assert not any(loaded_after(registers, config.COPY_CYCLES + 1, vblank_start=True))
+    assert registers.read(nominal) == RESET_VALUES[nominal]
+
+    # pushed out of a packet list by three later writes
+    registers.cycle(packet1=Write(nominal, 0x0050_0000))
+    for index in range(3):
+        registers.cycle(packet1=Write(ADDRESS["MATRIX%d" % index], index, last=index == 2))
+    assert not any(loaded_after(registers, config.COPY_CYCLES + 1, vblank_start=True))
+    assert registers.read(nominal) == RESET_VALUES[nominal]
+
+    # the sideband's own commit then applies it
+    registers.cycle(sideband=Write(ADDRESS["COMMIT"], 1))
+    assert loaded_after(registers, 2, vblank_start=True) == [True, False]
+    assert registers.read(nominal) == 0x0040_0000
