@@ -97,14 +97,17 @@ any time, for example a receive reset when a source is unplugged or a link
 reset when the eDP PHY is restarted. The specification (Crossings and resets)
 says what each one does to the traffic in flight.
 
-After ``core_rst_n`` is released, the block switches to input 0 as it
-would from self-refresh: it locks the panel timing to the source in the wide
+After ``core_rst_n`` is released, the block switches to input 0 as it would
+from self-refresh: it locks the panel timing to the source in the wide
 range, trains the link and starts video at a panel frame start, so the first
 frame shown is whole. The panel must therefore be powered and set up over
-AUX before the link training starts. With no source on input 0, the link
-stays off until software writes ``SWITCH``. Software can train the link again
-later by setting ``CONTROL`` bit 0 to 1 and back to 0, which takes the panel
-through self-refresh and link resume, or by a link reset.
+AUX before the link training starts. A panel other than the one of the reset
+values can be programmed over the sideband after the release, and its
+committed line length restarts the lock loop with no write to ``SWITCH``
+(Kalij-Bridge interface, Nominal line length). With no source on input 0,
+the link stays off until software writes ``SWITCH``. Software can train the
+link again later by setting ``CONTROL`` bit 0 to 1 and back to 0, which
+takes the panel through self-refresh and link resume, or by a link reset.
 
 eDP link
 ========
