@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
 }
 # Hold repair may not take a driver down a size: it did so to an SRAM
 # address buffer (buf_4 to buf_2), whose long wire then broke the slew limit.
-repair_timing -hold -hold_margin 0.05 -skip_size_down
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down
 set hold_cells [dict create]
 foreach inst [$block getInsts] {
     if {![dict exists $before_hold [$inst getName]]} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Holds the flow's last reports to zero router violations, no unrouted net
-and no negative slack, unless signoff/pending lists the miss."""
+"""Holds the flow's last reports to zero router violations, no unrouted net,
+no negative slack and no slew, capacitance or fanout miss, unless
+signoff/pending lists the miss."""
 
 import argparse
 import re
@@ -9,7 +10,11 @@ from pathlib import Path
 
 SLACK = re.compile(r"^Slack: (.+?)\s+setup\s+(\S+) ns, total\s+(\S+) ns; hold\s+(\S+) ns, total\s+(\S+) ns$")
 UNROUTED = re.compile(r"^Route: (\d+) unrouted nets$")
-VIOLATIONS = re.compile(r"^Route: (\d+) router violations$")
+VIOLATIONS = re.compile(r"^(?:Route|ECO): (\d+) router violations$")
+ELECTRICAL = "Report: slew, capacitance and fanout misses with scan_mode free"
+# Stages that route, in flow order: the first layout, or the change made on
+# an earlier layout, and the repair after either
+ROUTE_LOGS = ("5_route.log", "5_change.log", "5_eco.log")
 
 
 def listed(pending, key):
@@ -26,7 +31,7 @@ def main():
     pending_file = Path(args.pending)
     pending = pending_file.read_text().splitlines() if pending_file.exists() else []
     finish = (logs / "6_finish.log").read_text().splitlines()
-    route = (logs / "5_route.log").read_text().splitlines()
+    route_logs = [logs / name for name in ROUTE_LOGS if (logs / name).exists()]
 
     # Slack per path group at the final stage
     failures = []
@@ -51,18 +56,40 @@ def main():
     if groups == 0:
         failures.append("no slack lines in 6_finish.log")
 
-    # Routing
-    counts = {}
-    for name, pattern, lines in (("unrouted nets", UNROUTED, finish), ("router violations", VIOLATIONS, route)):
-        found = [int(match.group(1)) for match in map(pattern.match, lines) if match]
+    # Routing: every routing stage must end without violations
+    found = [int(match.group(1)) for match in map(UNROUTED.match, finish) if match]
+    if not found:
+        failures.append("no 'unrouted nets' line in 6_finish.log")
+    elif found[-1] > 0 and not listed(pending, "kalij_bridge:routing"):
+        failures.append(f"{found[-1]} unrouted nets")
+    else:
+        print(f"PASS {found[-1]} unrouted nets")
+    if not route_logs:
+        failures.append(f"no routing log ({', '.join(ROUTE_LOGS)}) in {logs}")
+    for path in route_logs:
+        found = [int(match.group(1)) for match in map(VIOLATIONS.match, path.read_text().splitlines()) if match]
         if not found:
-            failures.append(f"no '{name}' line in the logs")
-            continue
-        counts[name] = found[-1]
-        if found[-1] > 0 and not listed(pending, "kalij_bridge:routing"):
-            failures.append(f"{found[-1]} {name}")
+            failures.append(f"no 'router violations' line in {path.name}")
+        elif found[-1] > 0 and not listed(pending, "kalij_bridge:routing"):
+            failures.append(f"{found[-1]} router violations in {path.name}")
         else:
-            print(f"PASS {found[-1]} {name}")
+            print(f"PASS {found[-1]} router violations in {path.name}")
+
+    # Slew, capacitance and fanout: the violator listing after its heading
+    # runs up to the next tool message or table
+    if ELECTRICAL not in finish:
+        failures.append("no slew, capacitance and fanout report in 6_finish.log")
+    else:
+        misses = []
+        for line in finish[finish.index(ELECTRICAL) + 1:]:
+            if line.startswith("[") or line.startswith("Layer") or line.startswith("Slack:"):
+                break
+            if "VIOLATED" in line:
+                misses.append(line.split()[0])
+        if misses and not listed(pending, "kalij_bridge:electrical"):
+            failures.append(f"{len(misses)} slew, capacitance or fanout misses, first {misses[0]}")
+        else:
+            print(f"PASS {len(misses)} slew, capacitance or fanout misses")
 
     for failure in failures:
         print(f"FAIL {failure}")

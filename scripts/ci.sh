@@ -44,6 +44,7 @@ step bench-window make bench-window
 step bench-window-case make bench-window-case
 step flow make flow
 step flow-report python3 scripts/check_flow_report.py --logs "$build/kalij_bridge/logs"
+step flow-report-cases make flow-report-cases
 step floorplan make check-floorplan
 step floorplan-case make floorplan-case
 step clocks make check-clocks
@@ -51,6 +52,7 @@ step hold-buffers make check-hold-buffers
 step utilization make check-utilization
 step early make early
 step equivalence make equiv
+step equivalence-release-case make equiv-release-case
 step xcheck make xcheck
 step scan-shift make scan-shift
 
