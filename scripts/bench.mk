@@ -4,13 +4,18 @@
 BENCH_TOP = kalij_bridge_tb
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 BENCH_EXTRA ?= $(BUILD)/bench_extra
-BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap
+BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
+	nominal_resume
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
 
 # Folder that holds a patched copy of the RTL and bench, empty for the checkout
 BENCH_SOURCES ?=
+
+# The restart probe reads two strobes inside the design, which the sign-off
+# testbench may not, so only these builds bind it in
+BENCH_PROBE = tests/restart/restart_probe.sv
 
 # Options of the sign-off's bench build. The bench's delays from variables
 # raise warnings in Verilator, which must not stop the build.
@@ -21,7 +26,7 @@ BENCH_OPTIONS = --binary --timing --top-module $(BENCH_TOP) --timescale 1ns/1ps 
 
 bench-extra:
 	@rm -rf $(BENCH_EXTRA) && mkdir -p $(BENCH_EXTRA)
-	@printf '%s\n' $(addprefix $(BENCH_SOURCES),$(BENCH_FILES) $(RTL_FILES)) > $(BENCH_EXTRA)/sources.f
+	@printf '%s\n' $(addprefix $(BENCH_SOURCES),$(BENCH_FILES) $(BENCH_PROBE) $(RTL_FILES)) > $(BENCH_EXTRA)/sources.f
 	@$(BENCH_VERILATE_VERSION) > $(BENCH_EXTRA)/build.log 2>&1
 	timeout $(BENCH_BUILD_TIMEOUT_S) $(BENCH_VERILATE) $(BENCH_OPTIONS) -j $(BENCH_JOBS) --Mdir $(BENCH_EXTRA)/obj \
 		-f $(BENCH_EXTRA)/sources.f $(addprefix -v ,$(CELL_MODELS)) >> $(BENCH_EXTRA)/build.log 2>&1 \
@@ -37,7 +42,7 @@ BENCH_CASE_DIR = $(BUILD)/bench_extra_case
 
 bench-extra-case:
 	@rm -rf $(BENCH_CASE_DIR) && mkdir -p $(BENCH_CASE_DIR)/sources
-	@cp --parents $(BENCH_FILES) $(RTL_FILES) $(BENCH_CASE_DIR)/sources
+	@cp --parents $(BENCH_FILES) $(BENCH_PROBE) $(RTL_FILES) $(BENCH_CASE_DIR)/sources
 	sed -i -f $(BENCH_CASE) $(BENCH_CASE_DIR)/sources/$(BENCH_CASE_FILE)
 	@! cmp -s $(BENCH_CASE_FILE) $(BENCH_CASE_DIR)/sources/$(BENCH_CASE_FILE) \
 		|| { echo "bench-extra-case: $(BENCH_CASE) changed nothing"; exit 1; }
@@ -66,3 +71,4 @@ bench-survivor-cases:
 	done; \
 	echo "bench-survivor-cases: $$failed of $(words $(BENCH_SURVIVOR_CASES)) cases not seen to fail"; \
 	test $$failed -eq 0
+

@@ -2107,10 +2107,7 @@ module kalij_bridge_tb;
         check(reached, "commit after the core reset not copied at once with the link off");
 
         // The switch out of reset restarted the lock loop on the reset
-        // panel's nominal length, and the loop takes a new nominal only at a
-        // restart. A second switch to input 0 restarts it, or the line
-        // length stays at the window's upper edge and the lock times out.
-        write_register(REG_SWITCH, 32'h0);
+        // panel's nominal length, and the commit restarts it on the new one
         expect_all(addresses, values, "panel written in the first cycles after a core reset");
         expect_register(REG_CONTROL, 32'h1, 32'h0, "CONTROL after the core reset");
 
@@ -2389,6 +2386,459 @@ module kalij_bridge_tb;
         rx1_running = 1'b1;
     endtask
 
+    // Restart probe. A probe bound in from outside the sign-off testbench
+    // sets these, so the sign-off runs never read the design's insides.
+    bit restart_probe = 1'b0;
+    int restart_both = 0;
+    longint switch_restart_cycle = 0;
+    longint nominal_loaded_cycle = 0;
+
+    // Line length a given fraction away from the source's
+    function automatic logic [31:0] nominal_scaled(input real factor);
+        return q16((panel_h_total / 4) * rx0_period / core_period * factor);
+    endfunction
+
+    // Read LINE_LENGTH, STATUS and PHASE_ERROR right after a copy. No
+    // sample of input 0 may fall between the first frame count and the
+    // reads, or the loop may have moved since the copy.
+    task automatic read_after_copy(input int count_before, input string name,
+                                   output logic [31:0] length, output logic [31:0] status, output logic [31:0] phase);
+        read_register(REG_LINE_LENGTH, length);
+        read_register(REG_STATUS, status);
+        read_register(REG_PHASE_ERROR, phase);
+        check(source_frame_count(0) == count_before && source_frame_time(0) < $realtime - 1000.0,
+              $sformatf("%s: a frame start of input 0 came between the copy and the reads, so they cannot be judged", name));
+    endtask
+
+    // After a restart on a new nominal length: LINE_LENGTH holds it, LOCK
+    // is low and PHASE_ERROR keeps the last sample. LOCK must then return
+    // after lock_frames samples, with the sequencer state unchanged and no
+    // switch or failure raised.
+    task automatic expect_nominal_restart(input logic [31:0] nominal, input int state, input int count_before,
+                                          input logic [31:0] phase_before, input string name);
+        logic [31:0] length;
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] irq_status;
+        realtime limit;
+        int frames_seen;
+
+        read_after_copy(count_before, name, length, status, phase);
+        check(length == nominal, $sformatf("%s: LINE_LENGTH %08h after the copy, expected the new nominal %08h", name, length, nominal));
+        check(!status[4], $sformatf("%s: STATUS %08h after the copy, expected LOCK low", name, status));
+        check(phase[23:0] == phase_before[23:0],
+              $sformatf("%s: PHASE_ERROR %0d slots after the copy, %0d before it", name,
+                        $signed(phase[23:0]), $signed(phase_before[23:0])));
+
+        frames_seen = -1;
+        limit = $realtime + 200_000.0;
+        while ($realtime < limit) begin
+            read_register(REG_STATUS, status);
+            if (status[2:0] != 3'(state)) begin
+                fail($sformatf("%s: STATUS %08h while the loop relocks, expected state %0d", name, status, state));
+                break;
+            end
+            if (status[4]) begin
+                frames_seen = source_frame_count(0) - count_before;
+                break;
+            end
+            #(200);
+        end
+        $display("%s: %s, PHASE_ERROR %0d slots at the restart, LOCK back after %0d frames of input 0",
+                 test_name, name, $signed(phase_before[23:0]), frames_seen);
+        check(frames_seen >= lock_frames - 1 && frames_seen <= lock_frames + 2,
+              $sformatf("%s: LOCK back after %0d frames of input 0, expected %0d", name, frames_seen, lock_frames));
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(irq_status[3:0] == 4'd0,
+              $sformatf("%s: IRQ_STATUS %08h, a switch or failure started on the new nominal length", name, irq_status));
+        read_register(REG_PHASE_ERROR, phase);
+        check($signed(phase[23:0]) > -line_slots() && $signed(phase[23:0]) < line_slots(),
+              $sformatf("%s: PHASE_ERROR %0d slots after the relock, expected within a line", name, $signed(phase[23:0])));
+    endtask
+
+    // A commit without LINE_LENGTH_NOMINAL leaves the loop alone
+    task automatic expect_no_restart(input logic [31:0] length_before, input logic [31:0] phase_before,
+                                     input int count_before, input string name);
+        logic [31:0] length;
+        logic [31:0] status;
+        logic [31:0] phase;
+        read_after_copy(count_before, name, length, status, phase);
+        check(status[4] && status[2:0] == 3'(STATE_NORMAL),
+              $sformatf("%s: STATUS %08h after the copy, expected normal and locked", name, status));
+        check(length == length_before, $sformatf("%s: LINE_LENGTH %08h after the copy, %08h before it", name, length, length_before));
+        check(phase[23:0] == phase_before[23:0],
+              $sformatf("%s: PHASE_ERROR %0d slots after the copy, %0d before it", name,
+                        $signed(phase[23:0]), $signed(phase_before[23:0])));
+    endtask
+
+    // Just after a sample of input 0, so that a commit copied at the next
+    // vertical-blank start comes before the following one. A locked loop
+    // samples an error of 0, so input 0 is first held for three receive
+    // clocks, which makes that sample three slots late and still within a
+    // line.
+    task automatic after_sample(output int count, output logic [31:0] length, output logic [31:0] phase);
+        wait_source_frame(0);
+        #(1000);
+        rx0_running = 1'b0;
+        #(3 * rx0_period);
+        rx0_running = 1'b1;
+        wait_source_frame(0);
+        #(600);
+        count = source_frame_count(0);
+        read_register(REG_LINE_LENGTH, length);
+        read_register(REG_PHASE_ERROR, phase);
+    endtask
+
+    // 18. Core reset, then the panel and its nominal length without a switch
+    task automatic run_nominal_reset();
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        logic [31:0] status;
+        logic [31:0] length;
+        logic [31:0] irq_status;
+        realtime limit;
+        int count_before;
+        int frames_seen;
+        int frame_limit;
+        bit reached;
+
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+
+        // Self-refresh, then a core reset away from any sample
+        sink_expect(0, 0);
+        write_register(REG_CONTROL, 32'h1);
+        wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
+        check(reached && edp_tx_enable == 1'b0, "self-refresh not reached with the link off");
+        wait_no_samples();
+        count_before = source_frame_count(0);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        #300;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+
+        // The switch out of reset restarted the loop on the reset nominal
+        // length. The panel's own, copied at once, must restart it again.
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        panel_writes(addresses, values);
+        addresses.push_back(REG_COMMIT);
+        values.push_back(32'h1);
+        burst(addresses, values, "panel registers and COMMIT after a core reset");
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 10_000.0, 20.0, reached);
+        check(reached, "commit after the core reset not copied at once with the link off");
+        read_register(REG_LINE_LENGTH, length);
+        check(source_frame_count(0) == count_before,
+              "a frame start of input 0 came between the core reset and the read of LINE_LENGTH");
+        check(length == line_nominal,
+              $sformatf("LINE_LENGTH %08h after the panel's commit, expected its nominal %08h", length, line_nominal));
+
+        // No write to SWITCH. The loop slews from any phase at the wide
+        // range's rate and must lock long before the lock time-out.
+        frame_limit = int'($ceil(0.5 / wide_fraction)) + lock_frames + 6;
+        frames_seen = -1;
+        limit = $realtime + 400_000.0;
+        while ($realtime < limit) begin
+            read_register(REG_STATUS, status);
+            if (status[4]) begin
+                frames_seen = source_frame_count(0) - count_before;
+                break;
+            end
+            #(500);
+        end
+        $display("nominal_reset: LOCK after %0d frames of input 0 from the core reset", frames_seen);
+        check(frames_seen >= 0 && frames_seen <= frame_limit,
+              $sformatf("LOCK after %0d frames of input 0 from the core reset, expected at most %0d", frames_seen, frame_limit));
+        wait_register(REG_IRQ_STATUS, 32'h1, 32'h1, 200_000.0, 1000.0, reached);
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(reached && irq_status[IRQ_LOCK_TIMEOUT] == 1'b0 && irq_status[IRQ_SOURCE_TIMEOUT] == 1'b0,
+              $sformatf("IRQ_STATUS %08h after the switch out of reset, expected switch done and no time-out", irq_status));
+        sink_expect(1, 0);
+        wait_frames(3, 100_000.0);
+        check(u_sink.last_match[0], "frames after the core reset not whole");
+        read_register(REG_STATUS, status);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[3] == 1'b0 && status[4] && status[7],
+              $sformatf("STATUS %08h after the core reset, expected normal, input 0, locked and streaming", status));
+    endtask
+
+    // 19. New nominal lengths while streaming, and commits of the other
+    // shadowed registers
+    task automatic run_nominal_stream();
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        logic [11:0] packet_addresses [3];
+        logic [31:0] packet_values [3];
+        logic [31:0] length_before;
+        logic [31:0] phase_before;
+        logic [31:0] nominal;
+        logic [31:0] data;
+        int count_before;
+        bit reached;
+
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        msa_from_panel();
+        wait_frames(2, 100_000.0);
+        write_register(REG_IRQ_STATUS, 32'hFF);
+
+        // Sideband: a line 0.5% long, copied at the vertical-blank start
+        nominal = nominal_scaled(1.005);
+        after_sample(count_before, length_before, phase_before);
+        write_register(REG_LINE_NOMINAL, nominal);
+        write_register(REG_COMMIT, 32'h1);
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 2.0 * panel_frame_ns(), 20.0, reached);
+        check(reached, "commit of LINE_LENGTH_NOMINAL not copied within two frames");
+        expect_nominal_restart(nominal, STATE_NORMAL, count_before, phase_before, "sideband commit while streaming");
+
+        // Packet from input 0: a line 0.5% short
+        nominal = nominal_scaled(0.995);
+        after_sample(count_before, length_before, phase_before);
+        send_write(0, REG_LINE_NOMINAL, nominal);
+        wait_register(REG_LINE_NOMINAL, 32'hFFFF_FFFF, nominal, 2.0 * panel_frame_ns(), 20.0, reached);
+        check(reached, "LINE_LENGTH_NOMINAL from a packet not copied within two frames");
+        expect_nominal_restart(nominal, STATE_NORMAL, count_before, phase_before, "packet commit while streaming");
+        line_nominal = nominal;
+
+        // Every other shadowed register written with its value and
+        // committed from the sideband
+        addresses.delete();
+        values.delete();
+        for (int address = REG_PANEL_H; address <= REG_MSA_MISC; address++) begin
+            if (address == REG_LINE_NOMINAL || (address > REG_LINK_TRAIN && address < REG_MATRIX0)
+                || (address > REG_PIPE && address < REG_MSA_H)) continue;
+            read_register(12'(address), data);
+            addresses.push_back(12'(address));
+            values.push_back(data);
+        end
+        wait_frames(lock_frames, 100_000.0);
+        after_sample(count_before, length_before, phase_before);
+        foreach (addresses[i]) write_register(addresses[i], values[i]);
+        write_register(REG_COMMIT, 32'h1);
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 2.0 * panel_frame_ns(), 20.0, reached);
+        check(reached, "commit of the other shadowed registers not copied within two frames");
+        expect_no_restart(length_before, phase_before, count_before,
+                          $sformatf("sideband commit of %0d other shadowed registers", addresses.size()));
+
+        // Packets from input 0, each with two registers around
+        // LINE_LENGTH_NOMINAL and a new MSA_MVID that shows the copy
+        for (int k = 0; k < 3; k++) begin
+            msa_now[4] = 32'h0012_3400 + 32'(k);
+            sink_msa(1'b1);
+            case (k)
+                0: packet_addresses = '{REG_PANEL_V, REG_SETPOINT, REG_MSA_MVID};
+                1: packet_addresses = '{REG_PANEL_H, REG_LOCK, REG_MSA_MVID};
+                default: packet_addresses = '{REG_TRIM_RANGE, REG_LINK_TRAIN, REG_MSA_MVID};
+            endcase
+            for (int j = 0; j < 2; j++) read_register(packet_addresses[j], packet_values[j]);
+            packet_values[2] = msa_now[4];
+            after_sample(count_before, length_before, phase_before);
+            send_config(0, 3, packet_addresses, packet_values, 0, 0);
+            wait_register(REG_MSA_MVID, 32'hFFFF_FFFF, msa_now[4], 2.0 * panel_frame_ns(), 20.0, reached);
+            check(reached, $sformatf("packet %0d of other shadowed registers not copied within two frames", k));
+            expect_no_restart(length_before, phase_before, count_before,
+                              $sformatf("packet commit of registers %03h and %03h", packet_addresses[0], packet_addresses[1]));
+
+            // The transmitter takes the attributes at the panel frame start
+            // after the copy, so the next change waits until the lanes show
+            // this one
+            wait_frames(2, 100_000.0);
+        end
+
+        wait_frames(2, 100_000.0);
+        u_sink.msa_either = 1'b0;
+        wait_frames(2, 100_000.0);
+        check(u_sink.last_match[0] && u_sink.msa_last_new, "frames after the commits not whole with the last MSA_MVID");
+        read_register(REG_IRQ_STATUS, data);
+        check(data[3:0] == 4'd0, $sformatf("IRQ_STATUS %08h at the end, expected no switch or failure", data));
+    endtask
+
+    // 20. A new nominal length in self-refresh, alone and with a switch's
+    // restart in the same cycle. The nominal load follows its COMMIT by eight
+    // cycles more than the switch's restart follows its SWITCH, so SWITCH
+    // eight cycles after COMMIT puts both in one cycle.
+    localparam int SWITCH_DELAYS [5] = '{6, 7, 8, 9, 10};
+
+    task automatic run_nominal_switch();
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        logic [31:0] status;
+        logic [31:0] irq_status;
+        logic [31:0] nominal;
+        logic [31:0] phase_before;
+        int count_before;
+        int both_before;
+        int both_in_sweep;
+        bit reached;
+
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+
+        // Self-refresh with the loop locked
+        sink_expect(0, 0);
+        write_register(REG_CONTROL, 32'h1);
+        wait_register(REG_STATUS, 32'h17, 32'h10 | 32'(STATE_PSR), 100_000.0, 500.0, reached);
+        check(reached && edp_tx_enable == 1'b0, "self-refresh not reached locked with the link off");
+        write_register(REG_IRQ_STATUS, 32'hFF);
+
+        // A new nominal alone, copied at once
+        nominal = nominal_scaled(1.005);
+        begin
+            logic [31:0] length;
+            after_sample(count_before, length, phase_before);
+        end
+        wait_no_samples();
+        addresses = {REG_LINE_NOMINAL, REG_COMMIT};
+        values = {nominal, 32'h1};
+        burst(addresses, values, "LINE_LENGTH_NOMINAL and COMMIT in self-refresh");
+        wait_core_cycles(10);
+        expect_nominal_restart(nominal, STATE_PSR, count_before, phase_before, "commit in self-refresh");
+
+        // Switches to input 0 from self-refresh, each with a nominal commit
+        // a few cycles before or after the write to SWITCH. CONTROL stays 1,
+        // so each switch ends in self-refresh once locked.
+        both_in_sweep = 0;
+        foreach (SWITCH_DELAYS[i]) begin
+            int offset;
+            logic [31:0] length;
+            logic [31:0] phase;
+            offset = SWITCH_DELAYS[i];
+            nominal = nominal_scaled((i % 2 == 0) ? 0.995 : 1.005);
+            addresses = {REG_LINE_NOMINAL, REG_COMMIT};
+            values = {nominal, 32'h1};
+
+            // IRQ_ENABLE takes its own value in the cycles between
+            for (int k = 1; k < offset; k++) begin
+                addresses.push_back(REG_IRQ_ENABLE);
+                values.push_back(32'h0000_00FF);
+            end
+            addresses.push_back(REG_SWITCH);
+            values.push_back(32'h0);
+            write_register(REG_IRQ_STATUS, 32'hFF);
+            wait_no_samples();
+            count_before = source_frame_count(0);
+            both_before = restart_both;
+            burst(addresses, values, $sformatf("LINE_LENGTH_NOMINAL, COMMIT and SWITCH at offset %0d", offset));
+            wait_core_cycles(12);
+            read_after_copy(count_before, $sformatf("switch at offset %0d", offset), length, status, phase);
+            $display("nominal_switch: SWITCH %0d cycles after COMMIT, %0d same-cycle restarts (switch restart at %0d, nominal loaded at %0d)",
+                     offset, restart_both - both_before, switch_restart_cycle, nominal_loaded_cycle);
+            both_in_sweep += restart_both - both_before;
+            check(length == nominal,
+                  $sformatf("LINE_LENGTH %08h after a switch %0d cycles from the nominal commit, expected %08h", length, offset, nominal));
+            check(!status[4], $sformatf("STATUS %08h after a switch %0d cycles from the nominal commit, expected LOCK low", status, offset));
+            wait_register(REG_IRQ_STATUS, 32'h0F, 32'h01, 200_000.0, 500.0, reached);
+            read_register(REG_IRQ_STATUS, irq_status);
+            read_register(REG_STATUS, status);
+            check(reached && status[4] && status[2:0] == 3'(STATE_PSR),
+                  $sformatf("switch %0d cycles from the nominal commit: IRQ_STATUS %08h, STATUS %08h, expected switch done into self-refresh, locked",
+                            offset, irq_status, status));
+        end
+        if (restart_probe) begin
+            check(both_in_sweep > 0, "no nominal commit met a switch's restart in one cycle");
+        end
+
+        // The last nominal length resumes whole
+        line_nominal = nominal;
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        write_register(REG_CONTROL, 32'h0);
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 200_000.0, 500.0, reached);
+        check(reached, "no resume after the switches");
+        sink_expect(1, 0);
+        wait_frames(3, 100_000.0);
+        check(u_sink.last_match[0], "frames after the switches not whole");
+    endtask
+
+    // 21. A new nominal length in self-refresh, then the resume request,
+    // which must wait for LOCK on the new length
+    task automatic run_nominal_resume();
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        logic [31:0] status;
+        logic [31:0] irq_status;
+        logic [31:0] nominal;
+        realtime limit;
+        int count_before;
+        int frames_locked;
+        int frames_streaming;
+        bit reached;
+
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+
+        sink_expect(0, 0);
+        write_register(REG_CONTROL, 32'h1);
+        wait_register(REG_STATUS, 32'h17, 32'h10 | 32'(STATE_PSR), 100_000.0, 500.0, reached);
+        check(reached && edp_tx_enable == 1'b0, "self-refresh not reached locked with the link off");
+        write_register(REG_IRQ_STATUS, 32'hFF);
+
+        // A new nominal copied at once, then the resume request. The resume
+        // must wait for LOCK on the new length.
+        nominal = nominal_scaled(1.005);
+        wait_no_samples();
+        count_before = source_frame_count(0);
+        addresses = {REG_LINE_NOMINAL, REG_COMMIT};
+        values = {nominal, 32'h1};
+        burst(addresses, values, "LINE_LENGTH_NOMINAL and COMMIT in self-refresh");
+        wait_core_cycles(10);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        begin
+            logic [31:0] length;
+            logic [31:0] phase;
+            read_after_copy(count_before, "commit in self-refresh", length, status, phase);
+            check(length == nominal, $sformatf("LINE_LENGTH %08h after a commit in self-refresh, expected %08h", length, nominal));
+            check(!status[4] && status[2:0] == 3'(STATE_PSR),
+                  $sformatf("STATUS %08h after a commit in self-refresh, expected self-refresh with LOCK low", status));
+        end
+        write_register(REG_CONTROL, 32'h0);
+        frames_locked = -1;
+        frames_streaming = -1;
+        limit = $realtime + 300_000.0;
+        while ($realtime < limit && (frames_locked < 0 || frames_streaming < 0)) begin
+            read_register(REG_STATUS, status);
+            if (status[4] && frames_locked < 0) frames_locked = source_frame_count(0) - count_before;
+            if (status[7] && frames_streaming < 0) begin
+                frames_streaming = source_frame_count(0) - count_before;
+                check(status[4], $sformatf("STATUS %08h, link streaming before LOCK on the new nominal length", status));
+            end
+            #(200);
+        end
+        $display("%s: resume after a new nominal, LOCK after %0d frames, streaming after %0d", test_name,
+                 frames_locked, frames_streaming);
+        check(frames_locked >= lock_frames - 1 && frames_locked <= lock_frames + 2,
+              $sformatf("LOCK %0d frames after a commit in self-refresh, expected %0d", frames_locked, lock_frames));
+        check(frames_streaming >= frames_locked && frames_locked >= 0,
+              $sformatf("link streaming %0d frames after a commit in self-refresh, LOCK after %0d", frames_streaming, frames_locked));
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 100_000.0, 500.0, reached);
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(reached && irq_status[3:0] == 4'd0,
+              $sformatf("IRQ_STATUS %08h after the resume, expected resume done and no switch or failure", irq_status));
+        sink_expect(1, 0);
+        wait_frames(3, 100_000.0);
+        check(u_sink.last_match[0], "frames after the resume on the new nominal length not whole");
+    endtask
+
     // Sequencer state changes, for debugging a run
     initial begin
         logic [31:0] status;
@@ -2455,6 +2905,10 @@ module kalij_bridge_tb;
             "relock": run_relock();
             "link_gate": run_link_gate();
             "island_gap": run_island_gap();
+            "nominal_reset": run_nominal_reset();
+            "nominal_stream": run_nominal_stream();
+            "nominal_switch": run_nominal_switch();
+            "nominal_resume": run_nominal_resume();
             default: fail({"unknown test ", test_name});
         endcase
 
