@@ -72,3 +72,29 @@ bench-survivor-cases:
 	echo "bench-survivor-cases: $$failed of $(words $(BENCH_SURVIVOR_CASES)) cases not seen to fail"; \
 	test $$failed -eq 0
 
+# Cases of the nominal restart, each a copy of the RTL on which its run must
+# fail (case:file:run). The first two undo the restart as release 1.1 had it,
+# the third restarts the loop on every register that a commit copies, and the
+# last clears the loop's last error at a restart.
+BENCH_NOMINAL_CASES = \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_reset \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_stream \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_switch \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:gate_commit \
+	bench_nominal_loaded_tied:rtl/config_regs.sv:nominal_reset \
+	bench_nominal_loaded_tied:rtl/config_regs.sv:nominal_stream \
+	bench_nominal_loaded_tied:rtl/config_regs.sv:nominal_switch \
+	bench_nominal_any_register:rtl/config_regs.sv:nominal_stream \
+	bench_nominal_error_cleared:rtl/phase_lock.sv:nominal_stream
+
+.PHONY: bench-nominal-cases
+
+bench-nominal-cases:
+	@failed=0; for entry in $(BENCH_NOMINAL_CASES); do \
+		set -- $$(echo $$entry | tr ':' ' '); \
+		$(MAKE) --no-print-directory bench-extra-case BENCH_CASE=tests/cases/$$1.sed BENCH_CASE_FILE=$$2 \
+			BENCH_CASE_RUN=$$3 BENCH_CASE_DIR=$(BUILD)/bench_case_$$1_$$3 || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-nominal-cases: $$failed of $(words $(BENCH_NOMINAL_CASES)) cases not seen to fail"; \
+	test $$failed -eq 0
+
