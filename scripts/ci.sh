@@ -40,6 +40,7 @@ step function signoff_step "$build/signoff/ci-function" --only lock,design,bench
 step bench-extra make bench-extra
 step bench-extra-case make bench-extra-case
 step bench-survivor-cases make bench-survivor-cases
+step bench-nominal-cases make bench-nominal-cases
 step bench-window make bench-window
 step bench-window-case make bench-window-case
 step flow make flow
@@ -51,6 +52,7 @@ step hold-buffers make check-hold-buffers
 step utilization make check-utilization
 step early make early
 step equivalence make equiv
+step bench-nominal-gate make bench-nominal-gate
 step xcheck make xcheck
 step scan-shift make scan-shift
 
