@@ -4,13 +4,18 @@
 BENCH_TOP = kalij_bridge_tb
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 BENCH_EXTRA ?= $(BUILD)/bench_extra
-BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap
+BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
+	nominal_resume
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
 
 # Folder that holds a patched copy of the RTL and bench, empty for the checkout
 BENCH_SOURCES ?=
+
+# The restart probe reads two strobes inside the design, which the sign-off
+# testbench may not, so only these builds bind it in
+BENCH_PROBE = tests/restart/restart_probe.sv
 
 # Options of the sign-off's bench build. The bench's delays from variables
 # raise warnings in Verilator, which must not stop the build.
@@ -21,7 +26,7 @@ BENCH_OPTIONS = --binary --timing --top-module $(BENCH_TOP) --timescale 1ns/1ps 
 
 bench-extra:
 	@rm -rf $(BENCH_EXTRA) && mkdir -p $(BENCH_EXTRA)
-	@printf '%s\n' $(addprefix $(BENCH_SOURCES),$(BENCH_FILES) $(RTL_FILES)) > $(BENCH_EXTRA)/sources.f
+	@printf '%s\n' $(addprefix $(BENCH_SOURCES),$(BENCH_FILES) $(BENCH_PROBE) $(RTL_FILES)) > $(BENCH_EXTRA)/sources.f
 	@$(BENCH_VERILATE_VERSION) > $(BENCH_EXTRA)/build.log 2>&1
 	timeout $(BENCH_BUILD_TIMEOUT_S) $(BENCH_VERILATE) $(BENCH_OPTIONS) -j $(BENCH_JOBS) --Mdir $(BENCH_EXTRA)/obj \
 		-f $(BENCH_EXTRA)/sources.f $(addprefix -v ,$(CELL_MODELS)) >> $(BENCH_EXTRA)/build.log 2>&1 \
@@ -37,7 +42,7 @@ BENCH_CASE_DIR = $(BUILD)/bench_extra_case
 
 bench-extra-case:
 	@rm -rf $(BENCH_CASE_DIR) && mkdir -p $(BENCH_CASE_DIR)/sources
-	@cp --parents $(BENCH_FILES) $(RTL_FILES) $(BENCH_CASE_DIR)/sources
+	@cp --parents $(BENCH_FILES) $(BENCH_PROBE) $(RTL_FILES) $(BENCH_CASE_DIR)/sources
 	sed -i -f $(BENCH_CASE) $(BENCH_CASE_DIR)/sources/$(BENCH_CASE_FILE)
 	@! cmp -s $(BENCH_CASE_FILE) $(BENCH_CASE_DIR)/sources/$(BENCH_CASE_FILE) \
 		|| { echo "bench-extra-case: $(BENCH_CASE) changed nothing"; exit 1; }
@@ -65,4 +70,59 @@ bench-survivor-cases:
 			BENCH_CASE_RUN=$$3 BENCH_CASE_DIR=$(BUILD)/bench_case_$$1 || failed=$$((failed + 1)); \
 	done; \
 	echo "bench-survivor-cases: $$failed of $(words $(BENCH_SURVIVOR_CASES)) cases not seen to fail"; \
+	test $$failed -eq 0
+
+# Cases of the nominal restart, each a copy of the RTL on which its run must
+# fail (case:file:run). The first two undo the restart as release 1.1 had it,
+# the third restarts the loop on every register that a commit copies, and the
+# last clears the loop's last error at a restart.
+BENCH_NOMINAL_CASES = \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_reset \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_stream \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_switch \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:gate_commit \
+	bench_nominal_loaded_tied:rtl/config_regs.sv:nominal_reset \
+	bench_nominal_loaded_tied:rtl/config_regs.sv:nominal_stream \
+	bench_nominal_loaded_tied:rtl/config_regs.sv:nominal_switch \
+	bench_nominal_any_register:rtl/config_regs.sv:nominal_stream \
+	bench_nominal_error_cleared:rtl/phase_lock.sv:nominal_stream
+
+.PHONY: bench-nominal-cases
+
+bench-nominal-cases:
+	@failed=0; for entry in $(BENCH_NOMINAL_CASES); do \
+		set -- $$(echo $$entry | tr ':' ' '); \
+		$(MAKE) --no-print-directory bench-extra-case BENCH_CASE=tests/cases/$$1.sed BENCH_CASE_FILE=$$2 \
+			BENCH_CASE_RUN=$$3 BENCH_CASE_DIR=$(BUILD)/bench_case_$$1_$$3 || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-nominal-cases: $$failed of $(words $(BENCH_NOMINAL_CASES)) cases not seen to fail"; \
+	test $$failed -eq 0
+
+# The nominal runs and gate_commit on a gate netlist, four-state, with the
+# probe reading the netlist's strobe flops. Four runs at a time, one thread
+# each.
+NOMINAL_RUNS = nominal_reset nominal_stream nominal_switch nominal_resume gate_commit
+GATE_NETLIST ?= $(FINAL)/$(DESIGN).v
+NOMINAL_GATE = $(BUILD)/bench_nominal_gate
+NOMINAL_GATE_TIMEOUT_S ?= 3600
+
+.PHONY: bench-nominal-gate
+
+bench-nominal-gate:
+	@test -f $(GATE_NETLIST) || { echo "bench-nominal-gate: FAIL (no netlist $(GATE_NETLIST))"; exit 1; }
+	@rm -rf $(NOMINAL_GATE) && mkdir -p $(NOMINAL_GATE)
+	@printf '%s\n' $(GATE_NETLIST) $(BENCH_FILES) $(BENCH_PROBE) > $(NOMINAL_GATE)/sources.list
+	@printf '%s\n' $(CELL_MODELS) > $(NOMINAL_GATE)/models.list
+	@printf '%s\n' $(NOMINAL_RUNS) | xargs -P 4 -I RUN sh -c '$(SIMULATE) $(NOMINAL_GATE)/RUN.log $(BENCH_TOP) \
+		$(NOMINAL_GATE)/sources.list $(NOMINAL_GATE)/models.list $(NOMINAL_GATE_TIMEOUT_S) 1 \
+		+define+GATE_NETLIST +test=RUN +period_ns=10 > $(NOMINAL_GATE)/RUN.sim 2>&1' || true
+	@failed=0; for run in $(NOMINAL_RUNS); do \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(NOMINAL_GATE)/$$run.log 2> /dev/null | tail -1); \
+		if grep -q 'simulate: FAIL' $(NOMINAL_GATE)/$$run.sim; then result="FAIL ($$(grep 'simulate: FAIL' $(NOMINAL_GATE)/$$run.sim))"; \
+		elif [ "$$verdict" != "BENCH PASS" ]; then result="FAIL ($${verdict:-no verdict})"; \
+		else result=PASS; fi; \
+		echo "bench-nominal-gate: $$run $$result, $$(sed -n 's/.*run time \([0-9.]* s\).*/\1/p' $(NOMINAL_GATE)/$$run.sim), log $(NOMINAL_GATE)/$$run.log"; \
+		[ "$$result" = PASS ] || failed=$$((failed + 1)); \
+	done; \
+	echo "bench-nominal-gate: $$(( $(words $(NOMINAL_RUNS)) - failed )) of $(words $(NOMINAL_RUNS)) runs passed on $(GATE_NETLIST)"; \
 	test $$failed -eq 0
