@@ -659,11 +659,14 @@ again. The switch goes on and its lock time-out keeps counting, so the panel
 settings should be committed before or together with the write to
 ``SWITCH``.
 
-In self-refresh the loop has its wide range and restarts at once. Phase lock
-ends only with ``STATUS`` bit 4 at 1, but a return from self-refresh without
-a switch (``CONTROL`` bit 0 back to 0) does not wait for lock. Software that
-changes the nominal length in self-refresh should wait for ``STATUS`` bit 4
-before it clears ``CONTROL`` bit 0.
+In self-refresh the loop has its wide range and restarts at once. A return
+from self-refresh (``CONTROL`` bit 0 back to 0) then waits until the loop
+has locked on the new length, as a switch's phase lock does, and the link
+resumes at the first panel frame start after that. ``CONTROL`` reads back
+the written value meanwhile. A source that never locks at the new length
+keeps the panel in self-refresh until it does, or until a switch is
+requested, so software that sees ``STATUS`` bit 4 stay 0 should correct the
+nominal length or switch.
 
 While the link streams video the copy comes at the next vertical-blank
 start, and the panel takes the new length at once. The restart also returns

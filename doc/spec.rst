@@ -852,12 +852,16 @@ the flow run of commit 33e4f54.
    * - A committed write of ``LINE_LENGTH_NOMINAL`` restarts the phase
        lock loop in the cycle after the copy step that loads it (the
        configuration registers' ``line_length_loaded``, ORed with the
-       sequencer's ``lock_restart``)
+       sequencer's ``lock_restart``). A return from self-refresh after
+       such a restart waits for lock (the relock wait on the sequencer's
+       ``psr_request``)
      - In release 1.1 a new nominal length reached the loop only at its
        next restart, and a panel programmed after a core reset without a
        write to ``SWITCH`` ended in a lock time-out (the core-reset part of
        ``gate_commit`` in Top-level testbench, Runs for the clock-gated
        design)
 
-The last change adds one flop and a few gates, and the block has not been
-synthesized again since.
+The last change adds two flops and six gates to the layout of release 1.1
+as a functional change on the routed layout (Integration, Release 1.2), and
+synthesis of the RTL with it gives the netlist that the layout is proved
+equal to.

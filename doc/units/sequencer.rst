@@ -137,6 +137,18 @@ For self-refresh without a switch, ``psr_request`` (``CONTROL`` bit 0) at 1
 moves normal to self-refresh entry, and at 0 moves self-refresh to link
 resume.
 
+The ``psr_request`` that the sequencer sees is ``CONTROL`` bit 0 ORed with a
+relock wait. A new nominal line length loaded in self-refresh restarts the
+lock loop, and the top level then holds the request at 1 until ``locked``
+rises, so that the link does not resume at a phase that the loop has not
+locked. The flag is set only in self-refresh (state 2) and clears when the
+loop locks, so it can be set elsewhere only in a switch started from
+self-refresh while it waits. There the held request matters only to the
+hold after a failed switch, which it clears, so after such a failure the
+panel resumes once the loop locks instead of waiting for the next request.
+A source that does not lock at the new length keeps the panel in
+self-refresh until it does or until a switch.
+
 Timing of the outputs
 ---------------------
 
