@@ -22,7 +22,7 @@ file mkdir $::env(CHANGE)
 proc one_inst {pattern} {
     set found {}
     foreach inst [$::block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
             lappend found $inst
         }
     }
@@ -102,11 +102,11 @@ proc falling_edge {flop} {
 }
 
 # Free place for a new cell
-# The nearest gap of the cell's width in the rows within 20 um of the
+# The nearest gap of the cell's width in the rows within reach (um) of the
 # point, on the site grid, with fill and decap already removed.
-proc free_place {master x y} {
+proc free_place {master x y reach_um} {
     set width [$master getWidth]
-    set reach [expr {20 * [$::block getDbUnitsPerMicron]}]
+    set reach [expr {$reach_um * [$::block getDbUnitsPerMicron]}]
     set near {}
     foreach inst [$::block getInsts] {
         set box [$inst getBBox]
@@ -146,7 +146,7 @@ proc free_place {master x y} {
         }
     }
     if {$best eq ""} {
-        error "change: no free place for [$master getName] within 20 um of ($x, $y)"
+        return ""
     }
     return [lrange $best 1 end]
 }
@@ -160,7 +160,18 @@ proc place_beside {inst neighbours} {
         incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     set count [llength $neighbours]
-    lassign [free_place [$inst getMaster] [expr {$sum_x / $count}] [expr {$sum_y / $count}]] x y orient
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    foreach reach {20 40 80} {
+        set place [free_place [$inst getMaster] $x $y $reach]
+        if {$place ne ""} {
+            break
+        }
+    }
+    if {$place eq ""} {
+        error "change: no free place for [$inst getName] within 80 um of ($x, $y)"
+    }
+    lassign $place x y orient
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
@@ -177,20 +188,50 @@ set net_pins [all_pin_places]
 global_route -start_incremental
 
 # Parts of the change
-# The new register takes its name from synthesis of the new RTL, so that
-# the netlists compare register by register. Its scan twin replaces the
+# A new register takes its name from synthesis of the new RTL, so that the
+# netlists compare register by register. Its scan twin replaces the
 # synthesized flop as everywhere else.
 set netlist [open $::env(SYNTH_NETLIST)]
-set synthesized [regexp -all -inline {(sky130_fd_sc_hd__\w+)\s+\\(u_config\.line_length_loaded\S*)} [read $netlist]]
+set synthesized_netlist [read $netlist]
 close $netlist
-if {[llength $synthesized] != 3} {
-    error "change: no single line_length_loaded register in $::env(SYNTH_NETLIST)"
-}
-lassign $synthesized -> synthesized_master flop_name
-regsub {__(df[a-z]+_[0-9]+)$} $synthesized_master {__s\1} flop_master
 
-# The restart register of the sequencer gives the new register its clock,
-# reset and scan enable, and the new register follows it on its chain.
+proc synthesized_register {pattern} {
+    set found [regexp -all -inline "(sky130_fd_sc_hd__\\w+)\\s+\\\\?($pattern\\S*)" $::synthesized_netlist]
+    if {[llength $found] != 3} {
+        error "change: no single register $pattern in $::env(SYNTH_NETLIST)"
+    }
+    lassign $found -> master name
+    regsub {__(df[a-z]+_[0-9]+)$} $master {__s\1} scan_master
+    return [list $name $scan_master]
+}
+
+proc new_cell {master name connections} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    dict for {pin net} $connections {
+        [$inst findITerm $pin] connect $net
+    }
+    return $inst
+}
+
+# Sinks of a net through the buffers and inverters that repair put in it,
+# each with the number of inversions on the way
+proc sinks {net {inverted 0}} {
+    set found {}
+    foreach iterm [loads $net] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {__(clk)?inv_[0-9]+$} $master]} {
+            lappend found {*}[sinks [pin_net [$iterm getInst] Y] [expr {!$inverted}]]
+        } elseif {[regexp {__(clk)?buf_[0-9]+$} $master]} {
+            lappend found {*}[sinks [pin_net [$iterm getInst] X] $inverted]
+        } else {
+            lappend found [list $iterm $inverted]
+        }
+    }
+    return $found
+}
+
+# The restart register of the sequencer gives the new registers their
+# clock, reset and scan enable, and they follow it on its chain.
 set restart_flop [one_inst {u_sequencer.lock_restart$*}]
 set restart_net [pin_net $restart_flop Q]
 set chain_loads {}
@@ -210,56 +251,144 @@ foreach iterm $restart_loads {
 if {[llength $chain_loads] != 1 || [llength $restart_loads] == 0} {
     error "change: lock_restart drives [llength $chain_loads] scan pins and [llength $restart_loads] loads"
 }
+set chain_next [lindex $chain_loads 0]
+set register_pins [dict create CLK [pin_net $restart_flop CLK] RESET_B [pin_net $restart_flop RESET_B] \
+    SCE [pin_net $restart_flop SCE]]
 
-# The copy step's enable of the active LINE_LENGTH_NOMINAL register, the
-# AND of the step decode and apply_valid in the synthesized netlist of
-# release 1.1
+# Nominal length loaded
+# D is the copy step's enable of the active LINE_LENGTH_NOMINAL register,
+# the AND of the step decode and apply_valid in the synthesized netlist of
+# release 1.1.
 set apply_net [$block findNet {u_config.g_shadow[2].u_register._003_}]
 if {$apply_net eq "NULL"} {
     error "change: no enable net of the LINE_LENGTH_NOMINAL register"
 }
-
-# New register
-set loaded_flop [odb::dbInst_create $block [$db findMaster $flop_master] $flop_name]
+lassign [synthesized_register {u_config\.line_length_loaded}] name master
 set loaded_net [odb::dbNet_create $block u_config.line_length_loaded]
-[$loaded_flop findITerm CLK] connect [pin_net $restart_flop CLK]
-[$loaded_flop findITerm RESET_B] connect [pin_net $restart_flop RESET_B]
-[$loaded_flop findITerm SCE] connect [pin_net $restart_flop SCE]
-[$loaded_flop findITerm D] connect $apply_net
-[$loaded_flop findITerm SCD] connect $restart_net
-[$loaded_flop findITerm Q] connect $loaded_net
-set chain_next [lindex $chain_loads 0]
-$chain_next disconnect
-$chain_next connect $loaded_net
+set loaded_flop [new_cell $master $name [dict merge $register_pins \
+    [dict create D $apply_net SCD $restart_net Q $loaded_net]]]
 
-# Restart OR
-set restart_or [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__or2_1] u_lock.restart_or]
+# Restart OR into the phase lock
 set loop_restart [odb::dbNet_create $block loop_restart]
-[$restart_or findITerm A] connect $loaded_net
-[$restart_or findITerm B] connect $restart_net
-[$restart_or findITerm X] connect $loop_restart
+set restart_or [new_cell sky130_fd_sc_hd__or2_1 u_lock.restart_or \
+    [dict create A $loaded_net B $restart_net X $loop_restart]]
 foreach iterm $restart_loads {
     $iterm disconnect
     $iterm connect $loop_restart
 }
 
+# Relock wait
+# Set by a nominal length loaded in self-refresh (sequencer state 2) and
+# held until the loop locks. Meanwhile the sequencer's loads of the
+# self-refresh request see it still high.
+set state_nets [lmap bit {0 1 2} {pin_net [one_inst "u_sequencer.state\\\[$bit\\\]\$*"] Q}]
+set locked_net [pin_net [one_inst {u_lock.locked$*}] Q]
+set request_flop [one_inst {u_config.psr_request$*}]
+set request_net [pin_net $request_flop Q]
+
+set self_refresh [odb::dbNet_create $block relock_self_refresh]
+new_cell sky130_fd_sc_hd__nor3b_1 relock_state_decode \
+    [dict create A [lindex $state_nets 2] B [lindex $state_nets 0] C_N [lindex $state_nets 1] Y $self_refresh]
+set unlocked [odb::dbNet_create $block relock_unlocked]
+new_cell sky130_fd_sc_hd__inv_1 relock_locked_inverter [dict create A $locked_net Y $unlocked]
+
+lassign [synthesized_register {relock_wait}] name master
+set relock_net [odb::dbNet_create $block relock_wait]
+set relock_next [odb::dbNet_create $block relock_wait_next]
+new_cell sky130_fd_sc_hd__a22o_1 relock_next_gate [dict create A1 $loaded_net A2 $self_refresh \
+    B1 $relock_net B2 $unlocked X $relock_next]
+set relock_flop [new_cell $master $name [dict merge $register_pins \
+    [dict create D $relock_next SCD $loaded_net Q $relock_net]]]
+$chain_next disconnect
+$chain_next connect $relock_net
+
+set held_low [odb::dbNet_create $block psr_held_n]
+set held [odb::dbNet_create $block psr_held]
+new_cell sky130_fd_sc_hd__a21oi_1 psr_held_gate [dict create A1 $relock_net A2 $unlocked B1 $request_net Y $held_low]
+new_cell sky130_fd_sc_hd__inv_1 psr_held_inverter [dict create A $held_low Y $held]
+set moved 0
+foreach sink [sinks $request_net] {
+    lassign $sink iterm inverted
+    set name [[$iterm getInst] getName]
+    if {$name eq "psr_held_gate"} {
+        continue
+    }
+    if {[string match {u_sequencer.*} $name]} {
+        $iterm disconnect
+        $iterm connect [expr {$inverted ? $held_low : $held}]
+        incr moved
+    } elseif {![string match {u_config.*} $name]} {
+        error "change: self-refresh request sink $name is in neither the sequencer nor the register block"
+    }
+}
+if {!$moved} {
+    error "change: no sequencer load of the self-refresh request"
+}
+puts "ECO: $moved sequencer loads of the self-refresh request moved to the held request"
+
 # Places
-# The OR goes beside the phase lock gates that it drives and the restart
-# register, and the new register beside the OR, the next flop on its chain
-# and the driver of its data input.
-place_beside $restart_or [concat [lmap iterm $restart_loads {$iterm getInst}] [list $restart_flop]]
-set apply_driver [lindex [lmap iterm [$apply_net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    $iterm getInst
-}] 0]
-place_beside $loaded_flop [list $restart_or [$chain_next getInst] $apply_driver]
-set added [list $loaded_flop $restart_or]
+# Each cell goes beside the placed cells that it drives, in an order that
+# has every cell's loads placed before it.
+proc placed_loads {inst} {
+    set neighbours {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach other [loads $net] {
+            set cell [$other getInst]
+            if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE" && $cell ni $neighbours} {
+                lappend neighbours $cell
+            }
+        }
+    }
+    if {![llength $neighbours]} {
+        error "change: no placed load beside [$inst getName]"
+    }
+    return $neighbours
+}
+
+set added {}
+foreach name [list u_lock.restart_or psr_held_inverter psr_held_gate [$loaded_flop getName] \
+                  [$relock_flop getName] relock_next_gate relock_state_decode relock_locked_inverter] {
+    set inst [$block findInst $name]
+    place_beside $inst [placed_loads $inst]
+    lappend added $inst
+}
 set added_list [open $::env(CHANGE)/added_cells.txt w]
 foreach inst $added {
     puts $added_list "[$inst getName] [[$inst getMaster] getName]"
 }
 close $added_list
 legalize [lmap inst $added {$inst getName}]
+
+# Dead repair cells
+# A buffer or inverter of the request's tree that drives nothing now goes,
+# with its net.
+proc tree_cells {net} {
+    set cells {}
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {__(clk)?(inv|buf)_[0-9]+$} [[$inst getMaster] getName]]} {
+            set output [expr {[$inst findITerm Y] ne "NULL" ? [$inst findITerm Y] : [$inst findITerm X]}]
+            lappend cells {*}[tree_cells [$output getNet]] $inst
+        }
+    }
+    return $cells
+}
+
+set removed_list [open $::env(CHANGE)/removed_cells.txt w]
+foreach inst [tree_cells $request_net] {
+    set output [expr {[$inst findITerm Y] ne "NULL" ? [$inst findITerm Y] : [$inst findITerm X]}]
+    set net [$output getNet]
+    if {[llength [loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
+        puts $removed_list "[$inst getName] [[$inst getMaster] getName]"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+close $removed_list
 
 # Routing of the changed nets
 set rerouted_list [open $::env(CHANGE)/rerouted_nets.txt w]
@@ -299,7 +428,7 @@ foreach before $chain_lengths {
     if {$falling} {
         puts "Scan: chain $index starts with $falling falling-edge flops"
     }
-    set expected [expr {$before + ($loaded_flop in $flops)}]
+    set expected [expr {$before + ($loaded_flop in $flops) + ($relock_flop in $flops)}]
     if {[llength $flops] != $expected} {
         error "change: scan chain $index went from $before to [llength $flops] flops"
     }

@@ -216,6 +216,17 @@ $(CHANGE)/inputs.sha256: $(BASE_FINAL_DB) $(SYNTH_NETLIST) $(CELL_LEF) FORCE
 $(ROUTE_DB): $(CHANGE)/inputs.sha256
 	$(call run_stage,5_change,$(PNR) flow/change.tcl)
 
+# Worst slack into, out of and through the added cells, in each mode at
+# both corners, from the final layout
+.PHONY: change-paths
+change-paths: $(FINAL_DEF)
+	@for mode in func shift; do \
+		$(CLOCK_CHECK_ENV) MODE=$$mode MODE_SDC=constraints/$$mode.sdc ADDED_CELLS=$(CHANGE)/added_cells.txt \
+			$(PNR) scripts/change_paths.tcl > $(RESULTS)/reports/change_paths_$$mode.txt 2>&1 \
+			|| { tail -20 $(RESULTS)/reports/change_paths_$$mode.txt; exit 1; }; \
+		grep '^Change path:' $(RESULTS)/reports/change_paths_$$mode.txt; \
+	done
+
 endif
 
 # Repair on the routed layout, with parasitics extracted at both corners,

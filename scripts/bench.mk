@@ -74,8 +74,9 @@ bench-survivor-cases:
 
 # Cases of the nominal restart, each a copy of the RTL on which its run must
 # fail (case:file:run). The first two undo the restart as release 1.1 had it,
-# the third restarts the loop on every register that a commit copies, and the
-# last clears the loop's last error at a restart.
+# the third restarts the loop on every register that a commit copies, the
+# fourth clears the loop's last error at a restart, and the last lets a
+# return from self-refresh go on without the relock wait.
 BENCH_NOMINAL_CASES = \
 	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_reset \
 	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_stream \
@@ -85,7 +86,8 @@ BENCH_NOMINAL_CASES = \
 	bench_nominal_loaded_tied:rtl/config_regs.sv:nominal_stream \
 	bench_nominal_loaded_tied:rtl/config_regs.sv:nominal_switch \
 	bench_nominal_any_register:rtl/config_regs.sv:nominal_stream \
-	bench_nominal_error_cleared:rtl/phase_lock.sv:nominal_stream
+	bench_nominal_error_cleared:rtl/phase_lock.sv:nominal_stream \
+	bench_nominal_relock_removed:rtl/kalij_bridge.sv:nominal_resume
 
 .PHONY: bench-nominal-cases
 
