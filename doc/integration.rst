@@ -287,7 +287,7 @@ domain, so each shifts on its own clock and needs no lockup latch.
      - 1,620 each
    * - ``scan_in[15:6]``, ``scan_out[15:6]``
      - ``core_clk``
-     - 978 each
+     - 978 each, but 980 on chain 8
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, all four clocks run at 25
 MHz, and the four reset pins are held high. The reset synchronizers then pass
@@ -330,6 +330,28 @@ Liberty files are committed under ``views/``.
      - ``constraints/func.sdc`` and ``constraints/shift.sdc``
    * - clock offsets table
      - runs/clock_offsets.rst, written from the final layout by ``make signoff``
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's layout with a functional change made on it: a
+committed nominal line length restarts the lock loop, and a return from
+self-refresh after it waits for lock. The block has no spare cells, so the
+change is an all-layer one. Two scan flops and six gates were placed in
+free sites beside their loads, every cell of release 1.1 kept its place,
+and only the nets whose pins changed were routed again, on met1 to met4.
+The outline, pins, power grid and clock trees are those of release 1.1. The
+two flops are ``core_clk`` sinks on an existing leaf of the tree and sit on
+scan chain 8, which now holds 980 flops. The hand-off Liberty moved by under
+0.1 ps, and the LEF did not change.
+
+``make flow`` first rebuilds release 1.1's layout from release 1.1's RTL,
+which a committed reverse patch of the change gives from the RTL in a copy
+in the build folder, and then runs the change as a stage of its own. The
+rebuilt base gives release 1.1's final DEF unchanged, so a chip team that
+holds release 1.1 can compare the two layouts cell by cell. Release 1.1
+itself stays buildable from its own commit. The record of the change lists
+the cells, the nets and the new paths' slack (run record, Release 1.2: change on the routed layout).
 
 Open items
 ==========

@@ -1,0 +1,170 @@
+=====================================
+Release 1.2: change on the routed layout
+=====================================
+
+Release 1.2 fixes the one functional fault that release 1.1 listed. A
+committed ``LINE_LENGTH_NOMINAL`` now restarts the phase lock loop (Phase
+compare and lock, Restarts), and a return from self-refresh after such a
+restart waits until the loop has locked (Sequencer, Self-refresh). The RTL
+gained two registers and a few gates. The layout of release 1.1 was kept,
+and the change was made on it by a scripted stage of the flow, as a block
+owner would after sign-off.
+
+Layout base
+===========
+
+No netlist or database is committed, so ``make flow`` first rebuilds
+release 1.1's layout in ``build/kalij_bridge_base``. Its RTL comes from
+``rtl/`` through the committed reverse patch ``flow/release_1_1_rtl.patch``
+(two files, the change taken out), applied to a copy in the build folder.
+We chose this over a second checkout of the history because the flow then
+needs nothing but the working tree, and the patch shows the whole change at
+a glance. Applied to the RTL of commit 847837f, the patch gives every RTL
+file of release 1.1 (commit e26b409) byte for byte.
+
+The rebuilt base is release 1.1's layout. Three builds give the same final
+DEF, 1578fba51528809c44286ce45191e649 (MD5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Final DEF
+   * - ``make flow`` on commit e26b409 (release 1.1), empty build folder
+     - 1578fba5...
+   * - base of ``make flow`` on commit 847837f
+     - 1578fba5...
+   * - base of the clean-checkout ``make signoff`` on commit c336c24
+     - 1578fba5...
+
+The synthesis netlists of the first two are equal too (c9abf3fe...).
+
+The change stage
+================
+
+``flow/change.tcl`` reads the base's final database and the synthesis
+netlist of the new RTL. It takes the two new registers' names from that
+netlist, so that the netlists compare register by register, and uses their
+scan twins. Every other connection is found by query on the base database:
+the ``lock_restart`` register and its loads, the sequencer's state bits,
+``u_lock.locked``, and the self-refresh request with its loads, traced
+through the inverter pair that repair had put on it. The one net taken by
+name is the copy step's enable of the active ``LINE_LENGTH_NOMINAL``
+register, read from release 1.1's synthesis netlist; the equivalence proof
+below stands behind that choice.
+
+The stage removes fill and decap, adds the cells, places each one in the
+nearest free sites beside its placed loads (the search widens from 20 to
+80 um where the rows are full), and legalizes them with every base cell
+locked. Only the nets whose pins changed lose their wires, and fill, decap
+and detailed routing follow. The repair stage then runs on the result as
+it does after routing, with a hold margin of 0 so that it mends real
+misses only. With the release 1.1 margin of 0.05 ns it padded 36 endpoints
+that the new extraction found narrow, none of them on a path of the change.
+
+The block has no spare cells, so this is an all-layer change: new cells on
+the base layer and new wires on met1 to met4.
+
+Cells and nets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Place (um)
+     - Role
+   * - ``u_config.line_length_loaded$_DFF_PP0_``
+     - sdfrtp_1
+     - 475.64, 1822.40
+     - strobe after the nominal length is copied
+   * - ``u_lock.restart_or``
+     - or2_1
+     - 495.42, 1830.56
+     - loop restart, ``lock_restart`` or the strobe
+   * - ``relock_wait$_DFF_PP0_``
+     - sdfrtp_1
+     - 515.66, 1819.68
+     - relock wait
+   * - ``relock_next_gate``
+     - a22o_1
+     - 527.16, 1819.68
+     - its set and hold
+   * - ``relock_state_decode``
+     - nor3b_1
+     - 530.38, 1819.68
+     - sequencer in self-refresh
+   * - ``relock_locked_inverter``
+     - inv_1
+     - 521.18, 1833.28
+     - loop not locked
+   * - ``psr_held_gate``, ``psr_held_inverter``
+     - a21oi_1, inv_1
+     - 512.44, 1841.44 and 522.56, 1844.16
+     - the request the sequencer sees, both polarities
+   * - ``load_slew37226`` (repair)
+     - buf_1
+     - 514.28, 1841.44
+     - slew on ``psr_held_n`` to ``u_sequencer._0868_``
+
+No base cell was removed, moved or resized. Twenty nets were routed by the
+change stage: eight new ones and twelve whose pins changed (the three state
+bits, ``locked``, ``lock_restart``, the request and the two nets of its
+inverter pair, the copy enable, and the clock leaf, reset and scan enable
+nets that the new registers joined). Repair split one of the new nets. The
+two registers follow ``lock_restart`` on scan chain 8, which grew from 978
+to 980 flops, and they are sinks of the clock leaf that drives it.
+
+Sign-off's comparison with the base (frozen check, ports, placement, clock
+tree, pins, pin order and outline) counts 9 cells added, none removed,
+resized or moved, and 51 nets whose wiring differs. The 51 include
+neighbours that the detailed router moved while it wired the changed nets.
+Its clock-tree item allows the two new sinks by name.
+
+New paths
+---------
+
+Worst slack through the added cells on the final layout (``make
+change-paths``), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup, func, ss
+     - Hold, func, ff
+   * - strobe to the filter gate's enable (``u_lock.u_gate_filter``)
+     - 3.208
+     - 0.506 (``lock_restart`` to ``locked``)
+   * - ``locked`` through the held request into the sequencer
+     - 1.987 (to ``load_guard[2]``)
+     - 0.570 (to ``hold``)
+   * - relock wait register, data and scan inputs
+     - 5.789
+     - 0.891 (0.327 in shift)
+   * - strobe register, data and scan inputs
+     - 5.787
+     - 0.893 (0.282 in shift)
+
+The restart reaches the filter gate's enable through one OR gate and keeps
+3.2 ns, which is why the strobe is a register and the restart comes one
+cycle after the copy step.
+
+Checks on the changed layout
+============================
+
+Run on the build of commit 847837f. The whole sign-off run follows.
+
+* Equivalence of the final netlist with the new RTL: proved (own check,
+  ``make equiv``). Against release 1.1's RTL the same check finds them
+  different (``make equiv-release-case``). Sign-off's equiv (with the new
+  RTL's synthesis netlist) and rtl checks: pass.
+* Scan shift through all 16 chains: pass, chain 8 at 980 flops.
+* Clock trees: core_clk 3.667 ns insertion and 0.513 ns skew, as in release
+  1.1; the other trees and the offsets unchanged.
+* Idle power: 14.36%, 11.222 mW against 78.139 mW (release 1.1: 14.35%,
+  11.210 against 78.128 mW). The two new flops and their gates run on the
+  ungated ``core_clk``, and they add 12 uW in self-refresh.
+* The four nominal runs and ``gate_commit`` pass on the final netlist
+  (``make bench-nominal-gate``).
