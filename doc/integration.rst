@@ -17,10 +17,10 @@ interface). These notes give what the chip must provide and what it gets.
 Outline and pins
 ================
 
-The outline is a rectangle of about 1.4:1, frozen since release 1.0. The
-die measures 3,453.7 x 2,475.2 um (8.549 mm2) with 8.424 mm2 of core, in the
-sign-off run of release 1.1 on the layout of commit e1d8300 as in release
-1.0.
+The outline is a rectangle of about 1.4:1, frozen since release 1.0. The die
+measures 3,453.7 x 2,475.2 um (8.549 mm2) with 8.424 mm2 of core, in the
+sign-off runs of releases 1.1 and 1.2, the latter on the layout of commit
+c336c24, as in release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -154,11 +154,12 @@ sideband logic sits on a tree balanced against ours.
 
 The HDMI data is captured on the falling edge of the receive clock, so the
 receive clocks must have a duty cycle between 45% and 55% at the pin. The
-worst slacks on the layout of commit e1d8300 are 1.610 ns of setup at ss,
+worst slacks on the layout of commit c336c24 are 1.610 ns of setup at ss,
 0.426 ns of setup at ff and 5.451 ns of hold at ff through the HDMI inputs,
 and 4.582 ns of setup at ss and 1.094 ns of hold at ff through the eDP
-outputs (``make port-paths`` in the release 1.1 sign-off run). The chip's sideband logic must see ``core_clk`` within 0.5 ns of the
-block's mean arrival in the table below.
+outputs (``make port-paths`` in the release 1.2 sign-off run), unchanged
+from release 1.1. The chip's sideband logic must see ``core_clk`` within 0.5
+ns of the block's mean arrival in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,7 @@ block's mean arrival in the table below.
      - the transmitter behind its gate, the link FIFO's read side, the
        synchronizers and the resume watch
 
-The arrivals are sign-off's on the layout of commit e1d8300 (release 1.1
+The arrivals are sign-off's on the layout of commit c336c24 (release 1.2
 sign-off run). The latest ``core_clk`` arrival is 3.667 ns at ss and the
 skew among unscheduled flops is 0.513 ns, within the specification's 4.0 and
 0.6 ns. The latest ``rx1_clk`` arrival, 3.405 ns, is 0.095 ns inside its
@@ -261,7 +262,7 @@ the feed points comes on top of this and must be budgeted by the chip team.
      - 170.8 mW
    * - standard-cell power in self-refresh with one input live
      - 15% of full load
-     - 14.35% (11.21 mW against 78.13 mW) with input 0 live, 14.50% with
+     - 14.36% (11.22 mW against 78.14 mW) with input 0 live, 14.52% with
        input 1 live
 
 Scan
@@ -351,14 +352,15 @@ in the build folder, and then runs the change as a stage of its own. The
 rebuilt base gives release 1.1's final DEF unchanged, so a chip team that
 holds release 1.1 can compare the two layouts cell by cell. Release 1.1
 itself stays buildable from its own commit. The record of the change lists
-the cells, the nets and the new paths' slack (run record, Release 1.2: change on the routed layout).
+the cells, the nets and the new paths' slack (run record, Release 1.2:
+change on the routed layout).
 
 Open items
 ==========
 
 No target of the specification is missed, and the project's pending list
-is empty. Two margins are small. Idle power keeps 0.51 mW in hand with
-input 0 live and 0.39 mW with input 1 live, and the ``rx1_clk`` tree
+is empty. Two margins are small. Idle power keeps 0.50 mW in hand with
+input 0 live and 0.38 mW with input 1 live, and the ``rx1_clk`` tree
 0.095 ns. A source that changes its line timing in self-refresh keeps its
 receiver's window open until the next frame start and through the frame
 that measures it again (``WINDOW`` counts these). Idle power is higher

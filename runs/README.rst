@@ -43,3 +43,5 @@ something has a short record beside it.
      - the closing sign-off runs of release 1.0
    * - ``signoff_layout4.rst``
      - the sign-off run of release 1.1 on the layout of e1d8300
+   * - ``release_1_2.rst``
+     - release 1.2 as a change on the routed layout of release 1.1, its base, cells, nets and new paths, and its sign-off run

@@ -168,3 +168,120 @@ Run on the build of commit 847837f. The whole sign-off run follows.
   ungated ``core_clk``, and they add 12 uW in self-refresh.
 * The four nominal runs and ``gate_commit`` pass on the final netlist
   (``make bench-nominal-gate``).
+
+Sign-off run
+============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on commit c336c24 from a clean
+checkout beside the project folder, with an empty build folder, in about 70
+minutes. It rebuilt the base, made the change, built the views and gave:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 541 s
+    PASS  lvs          10 of 10 items passed, 1474 s
+    PASS  drc          3 of 3 items passed, 2615 s
+    SIGNOFF PASS kalij_bridge: 31 passed; not applicable: levels, faults, record
+    sign-off command exit 0, own checks exit 0
+
+Every own check passed, and the offsets table came out equal to release
+1.1's. The CI steps ran on a clean clone of commit 740e843 with an empty
+``HOME``: 23 of 23 passed in 17 minutes.
+
+Before and after
+----------------
+
+Every figure of the README's table, release 1.1 (sign-off run of commit
+985ad29) against release 1.2 (this run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - source pixel rate (workload)
+     - 268.51 Mpixel/s
+     - 268.51 Mpixel/s
+   * - setup at ss, func / recovery / shift
+     - +1.156 / +1.044 / +4.561 ns
+     - +1.156 / +1.044 / +4.561 ns
+   * - hold at ff, shift / func
+     - +0.104 / +0.116 ns
+     - +0.104 / +0.116 ns
+   * - HDMI inputs, setup ss / setup ff / hold ff (func)
+     - +1.610 / +0.426 / +5.451 ns
+     - +1.610 / +0.426 / +5.451 ns
+   * - eDP outputs, setup ss / hold ff (func)
+     - +4.582 / +1.094 ns
+     - +4.582 / +1.094 ns
+   * - flow report, core_clk / rx0 / rx1 / link setup, hold
+     - +1.066 / +1.610 / +1.614 / +2.325 ns, +0.127 ns
+     - the same
+   * - core_clk insertion, skew
+     - 3.667, 0.513 ns
+     - 3.667, 0.513 ns (9,780 sinks)
+   * - rx0, rx1, link insertion
+     - 3.274 / 3.405 / 2.604 ns
+     - the same
+   * - port register skew
+     - 0.120 ns
+     - 0.120 ns
+   * - scheduled offsets
+     - within 0.28 ns
+     - the same table
+   * - SRAM read clock after its capture registers
+     - at least 0.118 ns
+     - at least 0.118 ns
+   * - hold buffers
+     - 0.34% (923 cells)
+     - 0.34% (923 cells)
+   * - idle power, input 0 live
+     - 14.35% (11.210 of 78.128 mW)
+     - 14.36% (11.222 of 78.139 mW)
+   * - idle power, input 1 live (``make idle-power-input1``, not in the sign-off run)
+     - 14.50%
+     - 14.52% (11.391 of 78.478 mW, on the build of 847837f, the same layout)
+   * - die area
+     - 8,548,549 um2
+     - 8,548,549 um2
+   * - IR drop, VPWR / VGND
+     - 0.60% / 0.58%
+     - 0.60% / 0.58%
+   * - worst slew
+     - 0.492 ns, 0 pins over
+     - 0.492 ns, 0 pins over
+   * - DRC, LVS, routing
+     - clean
+     - clean
+   * - equivalence
+     - proved, 40 gate copies folded (README)
+     - proved, 41 gate copies folded
+   * - scan
+     - 16 chains, 20,722 flops
+     - 16 chains, 20,724 flops
+   * - four-state reset check
+     - none unknown in 6,000 cycles
+     - none unknown in 6,000 cycles
+   * - line and branch coverage
+     - 98.3%, 96.7%
+     - 98.3%, 96.7%
+   * - mutants, all / control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 17 of 20
+   * - synthesized cells
+     - 63,363
+     - 63,431
+
+Four figures moved. The scan chains hold the two new flops. Idle power
+rose by 12 uW in self-refresh, from the two new flops and the gates on the
+ungated ``core_clk``, and full load by 11 uW. Synthesis of the new RTL gives 68 cells more, which the layout
+does not take, since the change is made by hand on release 1.1's netlist
+(the equivalence proof ties the two). The mutant draw changed with the
+RTL. Its control draw caught 17 of 20 with one proved equivalent and one
+set aside by rule, and the survivors (19, 22, 30, 93, 98, 106) lie outside
+the changed logic. The one mutant drawn in it, ``loop_restart`` stuck at
+0, hangs ``reset_link`` and counts as caught. The README gave 40 folded
+clock-gate copies for release 1.1, but the same check on the rebuilt base
+(``make equiv LAYOUT_BASE=1``) folds 41 too, so that count did not move
+with the change and the README's figure was out of date.

@@ -64,5 +64,4 @@ command's release run then took 56 minutes:
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS kalij_bridge: 31 passed; not applicable: frozen, levels, faults
 
-Its figures equal those of the run above. This commit is release 1.1, tagged
-``v1.1``.
+Its figures equal those of the run above. This commit is release 1.1.
