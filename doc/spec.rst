@@ -812,9 +812,10 @@ here on an RTL change needs a reason from a report, a review or a failing
 test, and the outline stays as it is.
 
 These changes came after the freeze. Each has its reason, and the outline
-did not change. With all but the last of them the block synthesizes to
-63,363 cells (58,394 logic cells, 20,722 flops) at four pixels per cycle, in
-the flow run of commit 33e4f54.
+did not change. With all of them the block synthesizes to 63,431 cells
+(58,275 logic cells, 20,724 flops) at four pixels per cycle, in the
+sign-off run of commit c336c24 (63,363 cells without the last, in the flow
+run of commit 33e4f54).
 
 .. list-table::
    :header-rows: 1
