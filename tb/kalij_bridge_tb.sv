@@ -668,6 +668,16 @@ module kalij_bridge_tb;
         line_nominal = line_length_of(rx0_period, 80);
     endtask
 
+    // Small panel streaming input 0 alone
+    task automatic bring_up_input0();
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+    endtask
+
     // 1. Sustained workload
     task automatic run_workload();
         logic [31:0] errors_before;
@@ -2502,12 +2512,7 @@ module kalij_bridge_tb;
         int frame_limit;
         bit reached;
 
-        small_panel();
-        load_source(0, 0, "switch_a_64x8");
-        load_reference(0, "switch_a_64x8");
-        u_sink.next_check_mode = 1;
-        u_sink.next_reference = 0;
-        bring_up(0);
+        bring_up_input0();
         wait_frames(2, 100_000.0);
 
         // Self-refresh, then a core reset away from any sample
@@ -2581,12 +2586,7 @@ module kalij_bridge_tb;
         int count_before;
         bit reached;
 
-        small_panel();
-        load_source(0, 0, "switch_a_64x8");
-        load_reference(0, "switch_a_64x8");
-        u_sink.next_check_mode = 1;
-        u_sink.next_reference = 0;
-        bring_up(0);
+        bring_up_input0();
         msa_from_panel();
         wait_frames(2, 100_000.0);
         write_register(REG_IRQ_STATUS, 32'hFF);
@@ -2680,12 +2680,7 @@ module kalij_bridge_tb;
         int both_in_sweep;
         bit reached;
 
-        small_panel();
-        load_source(0, 0, "switch_a_64x8");
-        load_reference(0, "switch_a_64x8");
-        u_sink.next_check_mode = 1;
-        u_sink.next_reference = 0;
-        bring_up(0);
+        bring_up_input0();
         wait_frames(2, 100_000.0);
 
         // Self-refresh with the loop locked
@@ -2778,12 +2773,7 @@ module kalij_bridge_tb;
         int frames_streaming;
         bit reached;
 
-        small_panel();
-        load_source(0, 0, "switch_a_64x8");
-        load_reference(0, "switch_a_64x8");
-        u_sink.next_check_mode = 1;
-        u_sink.next_reference = 0;
-        bring_up(0);
+        bring_up_input0();
         wait_frames(2, 100_000.0);
 
         sink_expect(0, 0);
