@@ -678,6 +678,19 @@ module kalij_bridge_tb;
         bring_up(0);
     endtask
 
+    // Self-refresh with the link off, and with the loop still locked if
+    // asked
+    task automatic enter_self_refresh(input bit locked);
+        logic [31:0] lock_bit;
+        bit reached;
+        lock_bit = locked ? 32'h10 : 32'h0;
+        sink_expect(0, 0);
+        write_register(REG_CONTROL, 32'h1);
+        wait_register(REG_STATUS, 32'h7 | lock_bit, lock_bit | 32'(STATE_PSR), 100_000.0, 500.0, reached);
+        check(reached && edp_tx_enable == 1'b0,
+              $sformatf("self-refresh not reached%s with the link off", locked ? " locked" : ""));
+    endtask
+
     // 1. Sustained workload
     task automatic run_workload();
         logic [31:0] errors_before;
@@ -2088,11 +2101,8 @@ module kalij_bridge_tb;
 
         // Self-refresh with input 1 stopped: pipe, read, pixel and link
         // gates closed
-        sink_expect(0, 0);
         rx1_running = 1'b0;
-        write_register(REG_CONTROL, 32'h1);
-        wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
-        check(reached && edp_tx_enable == 1'b0, "self-refresh not reached with the link off");
+        enter_self_refresh(1'b0);
         repeat (2) wait_source_frame(0);
 
         // Core reset, then the whole panel and a commit from the first cycle
@@ -2337,10 +2347,7 @@ module kalij_bridge_tb;
 
         // Self-refresh with input 0 live and no data island for twelve frames
         rx1_running = 1'b0;
-        sink_expect(0, 0);
-        write_register(REG_CONTROL, 32'h1);
-        wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
-        check(reached && edp_tx_enable == 1'b0, "self-refresh not reached with the link off");
+        enter_self_refresh(1'b0);
         sent_before = u_source0.packets_sent;
         repeat (12) wait_source_frame(0);
         check(u_source0.packets_sent == sent_before, "a data island went out during the gap");
@@ -2516,10 +2523,7 @@ module kalij_bridge_tb;
         wait_frames(2, 100_000.0);
 
         // Self-refresh, then a core reset away from any sample
-        sink_expect(0, 0);
-        write_register(REG_CONTROL, 32'h1);
-        wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
-        check(reached && edp_tx_enable == 1'b0, "self-refresh not reached with the link off");
+        enter_self_refresh(1'b0);
         wait_no_samples();
         count_before = source_frame_count(0);
         @(negedge core_clk);
@@ -2684,10 +2688,7 @@ module kalij_bridge_tb;
         wait_frames(2, 100_000.0);
 
         // Self-refresh with the loop locked
-        sink_expect(0, 0);
-        write_register(REG_CONTROL, 32'h1);
-        wait_register(REG_STATUS, 32'h17, 32'h10 | 32'(STATE_PSR), 100_000.0, 500.0, reached);
-        check(reached && edp_tx_enable == 1'b0, "self-refresh not reached locked with the link off");
+        enter_self_refresh(1'b1);
         write_register(REG_IRQ_STATUS, 32'hFF);
 
         // A new nominal alone, copied at once
@@ -2776,10 +2777,7 @@ module kalij_bridge_tb;
         bring_up_input0();
         wait_frames(2, 100_000.0);
 
-        sink_expect(0, 0);
-        write_register(REG_CONTROL, 32'h1);
-        wait_register(REG_STATUS, 32'h17, 32'h10 | 32'(STATE_PSR), 100_000.0, 500.0, reached);
-        check(reached && edp_tx_enable == 1'b0, "self-refresh not reached locked with the link off");
+        enter_self_refresh(1'b1);
         write_register(REG_IRQ_STATUS, 32'hFF);
 
         // A new nominal copied at once, then the resume request. The resume
