@@ -2506,6 +2506,16 @@ module kalij_bridge_tb;
         read_register(REG_PHASE_ERROR, phase);
     endtask
 
+    // Nominal commit, copied at once in self-refresh
+    task automatic commit_nominal_in_self_refresh(input logic [31:0] nominal);
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        addresses = {REG_LINE_NOMINAL, REG_COMMIT};
+        values = {nominal, 32'h1};
+        burst(addresses, values, "LINE_LENGTH_NOMINAL and COMMIT in self-refresh");
+        wait_core_cycles(10);
+    endtask
+
     // 18. Core reset, then the panel and its nominal length without a switch
     task automatic run_nominal_reset();
         logic [11:0] addresses [$];
@@ -2698,10 +2708,7 @@ module kalij_bridge_tb;
             after_sample(count_before, length, phase_before);
         end
         wait_no_samples();
-        addresses = {REG_LINE_NOMINAL, REG_COMMIT};
-        values = {nominal, 32'h1};
-        burst(addresses, values, "LINE_LENGTH_NOMINAL and COMMIT in self-refresh");
-        wait_core_cycles(10);
+        commit_nominal_in_self_refresh(nominal);
         expect_nominal_restart(nominal, STATE_PSR, count_before, phase_before, "commit in self-refresh");
 
         // Switches to input 0 from self-refresh, each with a nominal commit
@@ -2763,8 +2770,6 @@ module kalij_bridge_tb;
     // 21. A new nominal length in self-refresh, then the resume request,
     // which must wait for LOCK on the new length
     task automatic run_nominal_resume();
-        logic [11:0] addresses [$];
-        logic [31:0] values [$];
         logic [31:0] status;
         logic [31:0] irq_status;
         logic [31:0] nominal;
@@ -2785,10 +2790,7 @@ module kalij_bridge_tb;
         nominal = nominal_scaled(1.005);
         wait_no_samples();
         count_before = source_frame_count(0);
-        addresses = {REG_LINE_NOMINAL, REG_COMMIT};
-        values = {nominal, 32'h1};
-        burst(addresses, values, "LINE_LENGTH_NOMINAL and COMMIT in self-refresh");
-        wait_core_cycles(10);
+        commit_nominal_in_self_refresh(nominal);
         u_sink.next_check_mode = 1;
         u_sink.next_reference = 0;
         begin
