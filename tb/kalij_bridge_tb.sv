@@ -691,6 +691,21 @@ module kalij_bridge_tb;
               $sformatf("self-refresh not reached%s with the link off", locked ? " locked" : ""));
     endtask
 
+    // Whole frames of input 0 on the lanes
+    task automatic expect_whole_frames(input string after);
+        sink_expect(1, 0);
+        wait_frames(3, 100_000.0);
+        check(u_sink.last_match[0], $sformatf("frames after %s not whole", after));
+    endtask
+
+    task automatic expect_stream_after_core_reset();
+        logic [31:0] status;
+        expect_whole_frames("the core reset");
+        read_register(REG_STATUS, status);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[3] == 1'b0 && status[4] && status[7],
+              $sformatf("STATUS %08h after the core reset, expected normal, input 0, locked and streaming", status));
+    endtask
+
     // 1. Sustained workload
     task automatic run_workload();
         logic [31:0] errors_before;
@@ -2135,12 +2150,7 @@ module kalij_bridge_tb;
         wait_register(REG_IRQ_STATUS, 32'h1, 32'h1, 600_000.0, 1000.0, reached);
         read_register(REG_STATUS, status);
         check(reached, $sformatf("no switch done after the core reset (STATUS %08h)", status));
-        sink_expect(1, 0);
-        wait_frames(3, 100_000.0);
-        check(u_sink.last_match[0], "frames after the core reset not whole");
-        read_register(REG_STATUS, status);
-        check(status[2:0] == 3'(STATE_NORMAL) && status[3] == 1'b0 && status[4] && status[7],
-              $sformatf("STATUS %08h after the core reset, expected normal, input 0, locked and streaming", status));
+        expect_stream_after_core_reset();
         rx1_running = 1'b1;
     endtask
 
@@ -2578,12 +2588,7 @@ module kalij_bridge_tb;
         read_register(REG_IRQ_STATUS, irq_status);
         check(reached && irq_status[IRQ_LOCK_TIMEOUT] == 1'b0 && irq_status[IRQ_SOURCE_TIMEOUT] == 1'b0,
               $sformatf("IRQ_STATUS %08h after the switch out of reset, expected switch done and no time-out", irq_status));
-        sink_expect(1, 0);
-        wait_frames(3, 100_000.0);
-        check(u_sink.last_match[0], "frames after the core reset not whole");
-        read_register(REG_STATUS, status);
-        check(status[2:0] == 3'(STATE_NORMAL) && status[3] == 1'b0 && status[4] && status[7],
-              $sformatf("STATUS %08h after the core reset, expected normal, input 0, locked and streaming", status));
+        expect_stream_after_core_reset();
     endtask
 
     // 19. New nominal lengths while streaming, and commits of the other
@@ -2762,9 +2767,7 @@ module kalij_bridge_tb;
         write_register(REG_CONTROL, 32'h0);
         wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 200_000.0, 500.0, reached);
         check(reached, "no resume after the switches");
-        sink_expect(1, 0);
-        wait_frames(3, 100_000.0);
-        check(u_sink.last_match[0], "frames after the switches not whole");
+        expect_whole_frames("the switches");
     endtask
 
     // 21. A new nominal length in self-refresh, then the resume request,
@@ -2824,9 +2827,7 @@ module kalij_bridge_tb;
         read_register(REG_IRQ_STATUS, irq_status);
         check(reached && irq_status[3:0] == 4'd0,
               $sformatf("IRQ_STATUS %08h after the resume, expected resume done and no switch or failure", irq_status));
-        sink_expect(1, 0);
-        wait_frames(3, 100_000.0);
-        check(u_sink.last_match[0], "frames after the resume on the new nominal length not whole");
+        expect_whole_frames("the resume on the new nominal length");
     endtask
 
     // Sequencer state changes, for debugging a run
