@@ -2526,6 +2526,14 @@ module kalij_bridge_tb;
         wait_core_cycles(10);
     endtask
 
+    // Wait at most two panel frames for a register to show a copy
+    task automatic wait_copied(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                               input string name);
+        bit reached;
+        wait_register(address, mask, value, 2.0 * panel_frame_ns(), 20.0, reached);
+        check(reached, $sformatf("%s not copied within two frames", name));
+    endtask
+
     // 18. Core reset, then the panel and its nominal length without a switch
     task automatic run_nominal_reset();
         logic [11:0] addresses [$];
@@ -2603,7 +2611,6 @@ module kalij_bridge_tb;
         logic [31:0] nominal;
         logic [31:0] data;
         int count_before;
-        bit reached;
 
         bring_up_input0();
         msa_from_panel();
@@ -2615,16 +2622,14 @@ module kalij_bridge_tb;
         after_sample(count_before, length_before, phase_before);
         write_register(REG_LINE_NOMINAL, nominal);
         write_register(REG_COMMIT, 32'h1);
-        wait_register(REG_COMMIT, 32'h1, 32'h0, 2.0 * panel_frame_ns(), 20.0, reached);
-        check(reached, "commit of LINE_LENGTH_NOMINAL not copied within two frames");
+        wait_copied(REG_COMMIT, 32'h1, 32'h0, "commit of LINE_LENGTH_NOMINAL");
         expect_nominal_restart(nominal, STATE_NORMAL, count_before, phase_before, "sideband commit while streaming");
 
         // Packet from input 0: a line 0.5% short
         nominal = nominal_scaled(0.995);
         after_sample(count_before, length_before, phase_before);
         send_write(0, REG_LINE_NOMINAL, nominal);
-        wait_register(REG_LINE_NOMINAL, 32'hFFFF_FFFF, nominal, 2.0 * panel_frame_ns(), 20.0, reached);
-        check(reached, "LINE_LENGTH_NOMINAL from a packet not copied within two frames");
+        wait_copied(REG_LINE_NOMINAL, 32'hFFFF_FFFF, nominal, "LINE_LENGTH_NOMINAL from a packet");
         expect_nominal_restart(nominal, STATE_NORMAL, count_before, phase_before, "packet commit while streaming");
         line_nominal = nominal;
 
@@ -2643,8 +2648,7 @@ module kalij_bridge_tb;
         after_sample(count_before, length_before, phase_before);
         foreach (addresses[i]) write_register(addresses[i], values[i]);
         write_register(REG_COMMIT, 32'h1);
-        wait_register(REG_COMMIT, 32'h1, 32'h0, 2.0 * panel_frame_ns(), 20.0, reached);
-        check(reached, "commit of the other shadowed registers not copied within two frames");
+        wait_copied(REG_COMMIT, 32'h1, 32'h0, "commit of the other shadowed registers");
         expect_no_restart(length_before, phase_before, count_before,
                           $sformatf("sideband commit of %0d other shadowed registers", addresses.size()));
 
@@ -2662,8 +2666,7 @@ module kalij_bridge_tb;
             packet_values[2] = msa_now[4];
             after_sample(count_before, length_before, phase_before);
             send_config(0, 3, packet_addresses, packet_values, 0, 0);
-            wait_register(REG_MSA_MVID, 32'hFFFF_FFFF, msa_now[4], 2.0 * panel_frame_ns(), 20.0, reached);
-            check(reached, $sformatf("packet %0d of other shadowed registers not copied within two frames", k));
+            wait_copied(REG_MSA_MVID, 32'hFFFF_FFFF, msa_now[4], $sformatf("packet %0d of other shadowed registers", k));
             expect_no_restart(length_before, phase_before, count_before,
                               $sformatf("packet commit of registers %03h and %03h", packet_addresses[0], packet_addresses[1]));
 
