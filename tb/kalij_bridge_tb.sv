@@ -676,6 +676,7 @@ module kalij_bridge_tb;
         u_sink.next_check_mode = 1;
         u_sink.next_reference = 0;
         bring_up(0);
+        wait_frames(2, 100_000.0);
     endtask
 
     // Self-refresh with the link off, and with the loop still locked if
@@ -2548,7 +2549,6 @@ module kalij_bridge_tb;
         bit reached;
 
         bring_up_input0();
-        wait_frames(2, 100_000.0);
 
         // Self-refresh, then a core reset away from any sample
         enter_self_refresh(1'b0);
@@ -2614,7 +2614,6 @@ module kalij_bridge_tb;
 
         bring_up_input0();
         msa_from_panel();
-        wait_frames(2, 100_000.0);
         write_register(REG_IRQ_STATUS, 32'hFF);
 
         // Sideband: a line 0.5% long, copied at the vertical-blank start
@@ -2703,7 +2702,6 @@ module kalij_bridge_tb;
         bit reached;
 
         bring_up_input0();
-        wait_frames(2, 100_000.0);
 
         // Self-refresh with the loop locked
         enter_self_refresh(1'b1);
@@ -2786,7 +2784,6 @@ module kalij_bridge_tb;
         bit reached;
 
         bring_up_input0();
-        wait_frames(2, 100_000.0);
 
         enter_self_refresh(1'b1);
         write_register(REG_IRQ_STATUS, 32'hFF);
