@@ -2517,6 +2517,14 @@ module kalij_bridge_tb;
         read_register(REG_PHASE_ERROR, phase);
     endtask
 
+    // Input 0 brought up, then self-refresh with the loop locked and every
+    // interrupt cleared
+    task automatic bring_up_to_self_refresh();
+        bring_up_input0();
+        enter_self_refresh(1'b1);
+        write_register(REG_IRQ_STATUS, 32'hFF);
+    endtask
+
     // Nominal commit, copied at once in self-refresh
     task automatic commit_nominal_in_self_refresh(input logic [31:0] nominal);
         logic [11:0] addresses [$];
@@ -2701,11 +2709,7 @@ module kalij_bridge_tb;
         int both_in_sweep;
         bit reached;
 
-        bring_up_input0();
-
-        // Self-refresh with the loop locked
-        enter_self_refresh(1'b1);
-        write_register(REG_IRQ_STATUS, 32'hFF);
+        bring_up_to_self_refresh();
 
         // A new nominal alone, copied at once
         nominal = nominal_scaled(1.005);
@@ -2783,10 +2787,7 @@ module kalij_bridge_tb;
         int frames_streaming;
         bit reached;
 
-        bring_up_input0();
-
-        enter_self_refresh(1'b1);
-        write_register(REG_IRQ_STATUS, 32'hFF);
+        bring_up_to_self_refresh();
 
         // A new nominal copied at once, then the resume request. The resume
         // must wait for LOCK on the new length.
