@@ -53,6 +53,18 @@ bench-extra-case:
 		|| { echo "bench-extra-case: $(BENCH_CASE_RUN) gave no verdict of failed checks with $(BENCH_CASE)"; exit 1; }
 	@echo "bench-extra-case: $(BENCH_CASE_RUN) failed with $(BENCH_CASE), as it must"
 
+# Recipe of a list of cases (case:file:run), each through bench-extra-case in
+# a folder named by the second argument, with one verdict after all of them
+define bench_cases
+	+@failed=0; for entry in $(1); do \
+		set -- $$(echo $$entry | tr ':' ' '); \
+		$(MAKE) --no-print-directory bench-extra-case BENCH_CASE=tests/cases/$$1.sed BENCH_CASE_FILE=$$2 \
+			BENCH_CASE_RUN=$$3 BENCH_CASE_DIR=$(BUILD)/bench_case_$(2) || failed=$$((failed + 1)); \
+	done; \
+	echo "$@: $$failed of $(words $(1)) cases not seen to fail"; \
+	test $$failed -eq 0
+endef
+
 # Cases of the checks added for mutant survivors, each a copy of the RTL on
 # which its run must fail (case:file:run). All are tried before the verdict.
 BENCH_SURVIVOR_CASES = \
@@ -64,13 +76,7 @@ BENCH_SURVIVOR_CASES = \
 .PHONY: bench-survivor-cases
 
 bench-survivor-cases:
-	@failed=0; for entry in $(BENCH_SURVIVOR_CASES); do \
-		set -- $$(echo $$entry | tr ':' ' '); \
-		$(MAKE) --no-print-directory bench-extra-case BENCH_CASE=tests/cases/$$1.sed BENCH_CASE_FILE=$$2 \
-			BENCH_CASE_RUN=$$3 BENCH_CASE_DIR=$(BUILD)/bench_case_$$1 || failed=$$((failed + 1)); \
-	done; \
-	echo "bench-survivor-cases: $$failed of $(words $(BENCH_SURVIVOR_CASES)) cases not seen to fail"; \
-	test $$failed -eq 0
+	$(call bench_cases,$(BENCH_SURVIVOR_CASES),$$1)
 
 # Cases of the nominal restart, each a copy of the RTL on which its run must
 # fail (case:file:run). The first two undo the restart as release 1.1 had it,
@@ -92,13 +98,7 @@ BENCH_NOMINAL_CASES = \
 .PHONY: bench-nominal-cases
 
 bench-nominal-cases:
-	@failed=0; for entry in $(BENCH_NOMINAL_CASES); do \
-		set -- $$(echo $$entry | tr ':' ' '); \
-		$(MAKE) --no-print-directory bench-extra-case BENCH_CASE=tests/cases/$$1.sed BENCH_CASE_FILE=$$2 \
-			BENCH_CASE_RUN=$$3 BENCH_CASE_DIR=$(BUILD)/bench_case_$$1_$$3 || failed=$$((failed + 1)); \
-	done; \
-	echo "bench-nominal-cases: $$failed of $(words $(BENCH_NOMINAL_CASES)) cases not seen to fail"; \
-	test $$failed -eq 0
+	$(call bench_cases,$(BENCH_NOMINAL_CASES),$$1_$$3)
 
 # The nominal runs and gate_commit on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
