@@ -668,7 +668,7 @@ module kalij_bridge_tb;
         line_nominal = line_length_of(rx0_period, 80);
     endtask
 
-    // Small panel streaming input 0 alone
+    // Small panel with input 0 alone, two frames into streaming
     task automatic bring_up_input0();
         small_panel();
         load_source(0, 0, "switch_a_64x8");
