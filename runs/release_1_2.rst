@@ -185,7 +185,11 @@ minutes. It rebuilt the base, made the change, built the views and gave:
     sign-off command exit 0, own checks exit 0
 
 Every own check passed, and the offsets table came out equal to release
-1.1's. The CI steps ran on a clean clone of commit 740e843 with an empty
+1.1's. The release run, ``signoff run signoff/kalij_bridge.toml --release``
+on commit 525f924 (these records) with the build of c336c24, which ``make
+flow`` found unchanged, gave ``SIGNOFF PASS kalij_bridge: 32 passed; not
+applicable: levels, faults`` in 45 minutes, lock, frozen and record among
+the checks passed. Commit 525f924 is release 1.2. The CI steps ran on a clean clone of commit 740e843 with an empty
 ``HOME``: 23 of 23 passed in 17 minutes.
 
 Before and after

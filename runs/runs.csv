@@ -27,3 +27,4 @@ frozen_outline,e1d8300,final,4,63363,58394,20722,0.426,0.000,0.127,0,0,4655247,5
 signoff_985ad29,985ad29,signoff,4,63363,,20722,0.453,0.000,0.104,0,0,4574796,55.3
 release_e26b409,e26b409,signoff,4,63363,,20722,0.453,0.000,0.104,0,0,4574796,55.3
 signoff_c336c24,c336c24,signoff,4,63431,,20724,0.453,0.000,0.104,0,0,4574897,55.3
+release_525f924,525f924,signoff,4,63431,,20724,0.453,0.000,0.104,0,0,4574897,55.3
