@@ -47,6 +47,22 @@ proc loads {net} {
     }
 }
 
+# Repeaters
+# A buffer, inverter or delay cell, as repair puts them in a net, gives its
+# output net (NULL where it drives nothing) and 1 if it inverts, which the
+# kit's cells show by an output named Y. Any other cell gives nothing.
+proc repeater {inst} {
+    if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
+        return ""
+    }
+    set output [$inst findITerm Y]
+    set inverting [expr {$output ne "NULL"}]
+    if {!$inverting} {
+        set output [$inst findITerm X]
+    }
+    return [list [$output getNet] $inverting]
+}
+
 # Scan chains
 # Each chain is followed from its scan input through scan data pins, and
 # through the buffers and inverter pairs that repair put on the way, to its
@@ -64,13 +80,9 @@ proc next_on_chain {start out_net} {
                 if {[[$iterm getMTerm] getName] eq "SCD"} {
                     return $inst
                 }
-                if {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|inv|clkinv)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} {
-                    foreach output {X Y} {
-                        set term [$inst findITerm $output]
-                        if {$term ne "NULL" && [$term getNet] ne "NULL"} {
-                            lappend further [$term getNet]
-                        }
-                    }
+                set step [repeater $inst]
+                if {$step ne "" && [lindex $step 0] ne "NULL"} {
+                    lappend further [lindex $step 0]
                 }
             }
         }
@@ -218,13 +230,11 @@ proc new_cell {master name connections} {
 proc sinks {net {inverted 0}} {
     set found {}
     foreach iterm [loads $net] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {__(clk)?inv_[0-9]+$} $master]} {
-            lappend found {*}[sinks [pin_net [$iterm getInst] Y] [expr {!$inverted}]]
-        } elseif {[regexp {__(clk)?buf_[0-9]+$} $master]} {
-            lappend found {*}[sinks [pin_net [$iterm getInst] X] $inverted]
-        } else {
+        set step [repeater [$iterm getInst]]
+        if {$step eq ""} {
             lappend found [list $iterm $inverted]
+        } elseif {[lindex $step 0] ne "NULL"} {
+            lappend found {*}[sinks [lindex $step 0] [expr {$inverted ^ [lindex $step 1]}]]
         }
     }
     return $found
@@ -370,9 +380,9 @@ proc tree_cells {net} {
     set cells {}
     foreach iterm [loads $net] {
         set inst [$iterm getInst]
-        if {[regexp {__(clk)?(inv|buf)_[0-9]+$} [[$inst getMaster] getName]]} {
-            set output [expr {[$inst findITerm Y] ne "NULL" ? [$inst findITerm Y] : [$inst findITerm X]}]
-            lappend cells {*}[tree_cells [$output getNet]] $inst
+        set step [repeater $inst]
+        if {$step ne "" && [lindex $step 0] ne "NULL"} {
+            lappend cells {*}[tree_cells [lindex $step 0]] $inst
         }
     }
     return $cells
@@ -380,8 +390,7 @@ proc tree_cells {net} {
 
 set removed_list [open $::env(CHANGE)/removed_cells.txt w]
 foreach inst [tree_cells $request_net] {
-    set output [expr {[$inst findITerm Y] ne "NULL" ? [$inst findITerm Y] : [$inst findITerm X]}]
-    set net [$output getNet]
+    set net [lindex [repeater $inst] 0]
     if {[llength [loads $net]] == 0 && [llength [$net getBTerms]] == 0} {
         puts $removed_list "[$inst getName] [[$inst getMaster] getName]"
         odb::dbInst_destroy $inst
