@@ -122,6 +122,26 @@ resized or moved, and 51 nets whose wiring differs. The 51 include
 neighbours that the detailed router moved while it wired the changed nets.
 Its clock-tree item allows the two new sinks by name.
 
+Runs on the way
+---------------
+
+The first run of the stage took the place of each new cell from the mean
+of all the cells on its nets, unplaced new cells at the origin among them,
+and put the strobe register 300 um from its loads. The places now come
+from placed loads only. The first run with the relock wait placed the
+state decode beside the three state registers, 45 um from the gate that it
+drives, and its nor3b_1 gave 1.067 ns of slew at ss there (limit 0.75):
+
+::
+
+    relock_next_gate/A2                     0.750    1.067   -0.317 (VIOLATED)
+
+Repair then added a buffer and sized a gate up. Each cell is now placed
+beside its loads, loads first, and that repair is down to the one buffer
+listed above. The repair with the release 1.1 hold margin padded 36
+endpoints (``RSZ-9495``, 50 endpoints found narrow) on paths that the
+change does not touch, so the margin after the change is 0.
+
 New paths
 ---------
 
