@@ -756,6 +756,119 @@ of the frame. The workload's six-line frames have four active lines, so
 there the share is 4 x 620 / (6 x 680) = 60.8%. The idle check measures the
 workload's frames, which understates the saving of a full frame.
 
+Confined core branch
+--------------------
+
+The ungated branch of ``core_clk`` reaches only the control region, in the
+north of the west strip under the sideband pins. Every other ``core_clk``
+sink hangs behind ``u_gate_pipe`` or ``u_gate_read``, which both close in
+self-refresh, so in self-refresh the arms, ribs and taps of the rest of the
+die stand still.
+
+No register changes its clock but the read side of the panel timing. The
+ungated branch keeps what runs in self-refresh:
+
+* the sideband port, the configuration registers, the sequencer, the phase
+  lock loop and both phase compares, with their local gates;
+* release 1.2's ``line_length_loaded`` strobe and relock wait;
+* the panel timing's settings copies, accumulator, slot and line counters,
+  position decode and frame start;
+* the ``core_clk`` stages of the crossings: for each input its timing,
+  frame, error, miss and overflow pulses, its configuration FIFO's read
+  side, its far-reset synchronizer and the source-present synchronizer,
+  and toward the link the mode and stream-attribute sources, the
+  SDP-sent pulse and the link's far-reset synchronizer;
+* the core reset synchronizer.
+
+The overflow pulses carry no traffic in self-refresh, but they have always
+been ungated and their six flops each cost less than a gate and a tap of
+their own. Only the root gates and their enable flops stay at the root,
+beside the south-centre pin.
+
+The read side of the panel timing moves behind ``u_gate_read``. It is every
+register from ``waiting_slot`` and ``waiting_frame`` on: the stream
+decision (``streaming``), ``rd_req``, ``rd_frame_start``, the mark delays
+(``due_*``), ``lf_valid`` and the link FIFO word behind ``u_gate_word``, 135
+flops and the gate. It stands beside the read channel as before. The
+counters side hands it the slot marks and the frame start through
+``decoded_slot`` and ``frame_start``, which were registered already, so the
+split adds no cycle. The read side sees the same values as before at every
+edge at which it is clocked, and it is stopped only while it would carry
+nothing:
+
+* the read gate closes only when the sequencer is in self-refresh and the
+  stream has stopped. ``stream_enable`` falls only in the cycle after a
+  panel frame start, and the read side still gets the next edge, at which
+  ``streaming`` takes the 0. Reads and markers stop at the frame's end, so
+  none is in flight and ``lf_valid`` is 0 when the branch stops;
+* while the branch stands still nothing on it is read. ``rd_req`` and
+  ``lf_valid`` hold 0, and the FIFO's read side and the link FIFO's write
+  side are on the same branch;
+* the stream starts again only at a panel frame start three cycles or more
+  after the read gate's enable rose (``read_settled``), so the stale marks
+  in ``waiting_slot`` and the ``due_*`` delays have been replaced before a
+  read can be issued. The non-reset delays ``due_sof`` to
+  ``due_first_blank`` are four deep and reach the link word only with a
+  read or a marker.
+
+A reset of ``core_clk`` clears the read side asynchronously as before. The
+read gate's enable flop resets closed, and the first stream after the reset
+again waits for ``read_settled``.
+
+The region takes the units named above by instance and every other
+register on the ungated branch, found by tracing the ``core_clk`` net from
+its pin through local gates and stopping at the two root gates. It spans
+the west strip from the core's west edge to the array's west edge, and its
+height is its cell area after scan over 30% of the strip's width. In
+release 1.2's region the same units reached 25% and routed without
+overflow, and the region now also holds the counters and the crossings'
+core stages. On release 1.2's netlist the units take 139,500 um2 and the
+other ungated registers about 18,000 um2, so with 748 um of strip the
+region is about 700 um high, close to the 736 um of release 1.2. The core
+stages of the link crossings leave the transmit region for it. The region
+guides global placement only, as before.
+
+The tree script needs no new structure. It builds an arm of a branch only
+toward a side that has ribs of that branch, so with every ungated sink in
+the region the ungated branch becomes one arm along the south strip to the
+west riser, up it, and ribs along the region's tile rows. The taps are
+padded to the latest tap of all three branches, as before, so the branch
+keeps its length (plan review R14) and the saving comes from the arms,
+ribs, taps and leaf trees that stop.
+
+The split lengthens these paths, each from the control region in the
+north-west to the read channel or the east strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Length
+     - Budget at ss
+   * - ``decoded_slot``, ``frame_start`` to ``waiting_slot``,
+       ``waiting_frame``
+     - about 2.5 mm, no logic
+     - 9.2 ns after uncertainty, about 1.5 ns of wire and buffers
+   * - ``u_sequencer.stream_enable`` to the read side's stream decision
+       and ``rd_req``
+     - about 2.5 mm and one mux
+     - the same stage, about 2.5 ns used
+   * - stream-attribute, mode and SDP-sent crossings to and from the link
+       domain
+     - about 3 mm
+     - the crossings' 10 ns maximum delay, about 2.5 ns used
+   * - core reset synchronizer to the farthest core register (recovery)
+     - about 0.9 mm more than in release 1.2
+     - release 1.2 kept 1.044 ns of recovery slack, and the extra wire
+       takes about 0.5 ns of it
+
+The read side's clock comes from the read branch and the counters' clock
+from the ungated branch. Both are padded to one insertion, so the 0.6 ns
+skew limit bounds the difference. We expect the ``core_clk`` tree's share
+of idle power to fall from 4.42 mW to about 2.0 mW, its budget line, and
+idle power to about 9 mW or 11.5% of full load with input 0 live. The idle
+check measures the branch alone before the receive trees change.
+
 Clock trees
 ===========
 
