@@ -8,8 +8,8 @@ against the budgets. A second reading of the plan added cases S1 to S6, and
 a reading of the change to pin-referenced ports and local clock gates added
 R12 to R18, and a reading of the second idle-power step (a receive line
 window and a core branch confined to the control region) added R19 to R22.
-Each
-row gives the failing case, its severity, the fix now in the specification,
+A reading of the confined branch's detailed design in the specification,
+against the requirements and the RTL, added R23 to R27. Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. The bench runs are those of the
 top-level testbench (tb/README.rst).
 
@@ -236,3 +236,57 @@ top-level testbench (tb/README.rst).
        control region.
      - offsets table (every enable flop within 1.0 ns of its nominal
        offset); clock check
+   * - R23
+     - The floorplan moved only the clocked flops of the link crossings'
+       core stages into the control region. Their load muxes and clear
+       gates stayed in the transmit region, so each bit of the 192-bit
+       stream attributes crossed the array three times (about 390 more
+       nets through a read channel sized for its own 214 wires).
+     - moderate
+     - The link crossings' combinational cells are held by no region, so
+       they follow their flops. The transmit region takes the transmitter,
+       the link FIFO and every register on ``link_clk``, so the far stages
+       of the crossings stay with the transmitter and the crossings, not
+       the link tree, span the die.
+     - first trial layout (global-route overflow, runs/release_1_3.rst);
+       routed layout of the release, link insertion in the clock check
+   * - R24
+     - The rx1 tree was not budgeted. Its crossings' core stages move into
+       the control region, 1.7 mm north of the rx1 pins, and the receiver's
+       window, packet and crossing registers follow them, so the rx1 tree
+       reaches from the south edge to the region (3.474 ns of 3.5 ns in
+       the trial layout).
+     - moderate
+     - The registers on the ungated branch of ``rx1_clk`` are held in the
+       south strip beside the rx1 pins, and the crossings span the
+       distance within their 10 ns maximum delay. Each tree must end at
+       least 0.2 ns under its insertion limit.
+     - clock check on the routed layout (runs/release_1_3.rst)
+   * - R25
+     - The idle estimate counted leaf trees that keep running: 3,177 of
+       the branch's 3,312 sinks stay on it, and 74% of its leaf-tree wire
+       already lay in the region, so the tree comes to about 2.8 mW, not
+       2.0 mW.
+     - minor
+     - The record states what stays on the branch and compares each
+       budget line with its measured share.
+     - idle check with its budget lines (runs/release_1_3.rst)
+   * - R26
+     - The Clock gates table, the Floorplan text and drawing, and the
+       strip-width rule of the floorplan script still describe panel
+       timing and the link crossings as east-strip units.
+     - minor
+     - The tables name the read side behind ``u_gate_read``. The strip
+       rule keeps its release 1.2 units, so the frozen array does not
+       move, and the specification says so.
+     - specification, Clock gates and Floorplan
+   * - R27
+     - The link FIFO's write-side far-reset synchronizer is behind the read
+       gate. A link reset in self-refresh leaves the write pointer until
+       the gate opens, and the transmitter drains up to 31 words while the
+       link is off. Nothing shows at the ports, but the reset table's
+       statement that both sides clear is not exact in self-refresh.
+     - minor
+     - The reset section states when the write side clears.
+     - specification, Reset of one domain alone; a link reset in
+       self-refresh is not run by the bench

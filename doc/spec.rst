@@ -476,7 +476,10 @@ Reset of one domain alone
        training, then video at a locked phase.
    * - ``link_rst_n``
      - The transmitter and both sides of ``link_pixel_fifo`` clear, and
-       ``edp_tx_enable`` falls. The sequencer sees the reset as a level
+       ``edp_tx_enable`` falls. In self-refresh the write side's far-reset
+       synchronizer is behind the read gate, so the write side clears only
+       when the gate opens, and the transmitter drains the stale words while
+       the link is off. The sequencer sees the reset as a level
        through a ``far_reset_sync`` and, from any state that drives the link,
        goes to link resume, so the link restarts with TPS1 and TPS2 before
        any pixel is sent.
