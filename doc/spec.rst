@@ -295,14 +295,15 @@ gate with no logic between them. It cuts a whole branch near the clock pin.
      - sequencer in any state but self-refresh, or a switch waiting
    * - ``u_gate_read``
      - ``core_clk``
-     - FIFO read side, link FIFO write side
+     - FIFO read side, the panel timing's read side, link FIFO write side
      - sequencer in any state but self-refresh, and in self-refresh until
        the stream stops at the next panel frame start
    * - (none)
      - ``core_clk``
      - panel timing counters, sequencer, sideband, the control of the
-       configuration registers, phase compares and loop, synchronizer
-       stages, and the local gates below
+       configuration registers, phase compares and loop, the core stages
+       of the crossings, and the local gates below, all in the control
+       region (Power, Confined core branch)
      - always
    * - ``u_gate_tx``
      - ``link_clk``
@@ -380,7 +381,7 @@ also open while the domain's reset is asserted.
      - copies of the panel settings and line length
      - a copy would take a new value
    * - ``u_panel.u_gate_word``
-     - ``core_clk``
+     - ``core_clk`` behind ``u_gate_read``
      - link FIFO word
      - a read or a marker is due at the word
    * - ``u_gate_source`` and ``u_gate_destination`` of ``u_rx0_timing_sync``,
@@ -977,8 +978,16 @@ run of commit 33e4f54).
        write to ``SWITCH`` ended in a lock time-out (the core-reset part of
        ``gate_commit`` in Top-level testbench, Runs for the clock-gated
        design)
+   * - The panel timing's read side (from ``waiting_slot`` on, with the
+       link word's gate) clocked by the read branch instead of the ungated
+       one
+     - Idle power: the ungated branch of ``core_clk`` took 4.42 mW in
+       self-refresh on the release 1.2 layout against its budget line of
+       2.0 mW (idle budget table, runs/idle_power.rst), and the read side
+       held it in the read channels and the east strip (Power, Confined
+       core branch)
 
-The last change adds two flops and six gates to the layout of release 1.1
-as a functional change on the routed layout (Integration, Release 1.2), and
+The change of release 1.2 added two flops and six gates to the layout of
+release 1.1 as a functional change on the routed layout (Integration, Release 1.2), and
 synthesis of the RTL with it gives the netlist that the layout is proved
 equal to.

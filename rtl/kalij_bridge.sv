@@ -765,6 +765,7 @@ module kalij_bridge #(
 
     panel_timing u_panel (
         .clk           (core_clk),
+        .read_clk      (read_clk),
         .rst_n         (core_rst_sync_n),
         .test_enable   (scan_mode),
         .h_active_slots(cfg_h_active_slots),

@@ -2,11 +2,13 @@
 // h_total_slots each core cycle and advances the slot counter whenever it
 // passes the line length, so a line takes line_length cycles on average.
 // During active video of a streamed frame it reads the alignment FIFO once a
-// slot and forwards the words, with their marks, to the link FIFO. The local
-// copies of the settings and the link FIFO word are clocked only when they
-// change or are sent.
+// slot and forwards the words, with their marks, to the link FIFO. The
+// counters run on the ungated clock and the read side on the read branch,
+// which stops in self-refresh. The local copies of the settings and the link
+// FIFO word are clocked only when they change or are sent.
 module panel_timing (
     input  logic        clk,
+    input  logic        read_clk,
     input  logic        rst_n,
     input  logic        test_enable,
     input  logic [11:0] h_active_slots,
@@ -194,12 +196,15 @@ module panel_timing (
     // Stream decision
     // Reads wait one cycle after frame_start, so that a stream_enable which
     // the sequencer registers on frame_start already counts for that frame.
+    // From here on the registers are on the read branch. Its gate closes
+    // only after the stream has stopped with nothing in flight, and the
+    // stream restarts at least three cycles after it opens.
     logic streaming;
     logic streaming_now;
     logic read_now;
     logic marker_now;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             waiting_slot <= '0;
             waiting_frame <= 1'b0;
@@ -213,7 +218,7 @@ module panel_timing (
     assign read_now = waiting_slot[READ] && streaming_now;
     assign marker_now = waiting_slot[MARKER] && streaming_now;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             streaming <= 1'b0;
             rd_req <= 1'b0;
@@ -233,7 +238,7 @@ module panel_timing (
     logic [READ_LATENCY:0] due_eol;
     logic [READ_LATENCY:0] due_first_blank;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             due_read <= '0;
             due_marker <= '0;
@@ -243,7 +248,7 @@ module panel_timing (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge read_clk) begin
         due_sof <= {due_sof[READ_LATENCY-1:0], waiting_slot[SOF]};
         due_sol <= {due_sol[READ_LATENCY-1:0], waiting_slot[SOL]};
         due_eol <= {due_eol[READ_LATENCY-1:0], waiting_slot[EOL]};
@@ -257,7 +262,7 @@ module panel_timing (
 
     assign unused_ready = lf_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             lf_valid <= 1'b0;
         end else begin
@@ -269,7 +274,7 @@ module panel_timing (
     logic word_clk;
 
     clock_gate u_gate_word (
-        .clk        (clk),
+        .clk        (read_clk),
         .enable     (due_read[READ_LATENCY] || due_marker[READ_LATENCY]),
         .test_enable(test_enable),
         .gclk       (word_clk)

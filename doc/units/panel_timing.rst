@@ -5,10 +5,13 @@ The panel timing counts the panel frame in lines and four-pixel slots and paces
 the slots with a line-length accumulator, so the line period can be any
 Q16.16 number of core cycles. While the stream is on, it reads the alignment
 FIFO once for every active slot and passes the words, with their line and
-frame marks, to the link FIFO. It runs on the ungated ``core_clk`` and always
-counts, also in self-refresh, because the phase loop and the sequencer follow
-its frame. Two local clock gates take the registers that change rarely off
-that clock (see Clock gates).
+frame marks, to the link FIFO. Its counters run on the ungated ``core_clk``
+and always count, also in self-refresh, because the phase loop and the
+sequencer follow its frame. The read side, from ``waiting_slot`` and
+``waiting_frame`` on, takes ``read_clk``, the branch behind the root gate
+``u_gate_read``, which stops once the stream has stopped in self-refresh. Two
+local clock gates take the registers that change rarely off their clocks
+(see Clock gates).
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +146,9 @@ Clock gates
 -----------
 
 The copies of the settings and the link FIFO word are the two wide registers
-that do not need every edge. Each takes a gated ``core_clk`` from a
-``clock_gate`` with ``scan_mode`` as its test enable.
+that do not need every edge. Each takes a gated clock from a ``clock_gate``
+with ``scan_mode`` as its test enable, the settings from ``core_clk`` and the
+word from ``read_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -166,7 +170,8 @@ hold, which gives the same register contents in every cycle. The comparator
 stands still with the settings, so in self-refresh the gate stays closed
 until the loop trims the line length. ``lf_word`` is read only while
 ``lf_valid`` is high, so its value in other cycles does not matter. The
-accumulator, counters, decode and the short delay line stay on ``core_clk``.
+accumulator, counters and decode stay on ``core_clk``, the stream decision and
+the mark delays on ``read_clk``.
 
 Reset
 -----

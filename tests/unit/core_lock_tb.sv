@@ -49,6 +49,7 @@ module core_lock_tb;
 
     panel_timing u_panel (
         .clk           (clk),
+        .read_clk      (clk),
         .rst_n         (rst_n),
         .test_enable   (1'b0),
         .h_active_slots(12'(ACTIVE_SLOTS)),
