@@ -6,20 +6,7 @@ DESIGN ?= kalij_bridge
 BUILD ?= build
 PIXELS_PER_CYCLE ?= 4
 
-# Release 1.2 is a functional change made on the routed layout of release
-# 1.1. That layout is rebuilt in a results folder of its own (LAYOUT_BASE=1)
-# from release 1.1's RTL, which the committed reverse patch of the change
-# gives from rtl/ in the build folder.
-LAYOUT_BASE ?=
-BASE_RTL = $(BUILD)/base_rtl
-BASE_RTL_PATCH = flow/release_1_1_rtl.patch
-BASE = $(BUILD)/$(DESIGN)_base
-
-ifeq ($(LAYOUT_BASE),1)
-RESULTS = $(BASE)
-else
 RESULTS = $(BUILD)/$(DESIGN)$(if $(filter-out 4,$(PIXELS_PER_CYCLE)),_ppc$(PIXELS_PER_CYCLE))
-endif
 
 SYNTH_NETLIST = $(RESULTS)/synth/$(DESIGN).v
 FLOORPLAN_DB = $(RESULTS)/floorplan/$(DESIGN).odb
@@ -40,26 +27,6 @@ FINAL_DB = $(FINAL)/$(DESIGN).odb
 FINAL_DEF = $(FINAL)/$(DESIGN).def
 FINAL_GDS = $(FINAL)/$(DESIGN).gds
 PICTURE = runs/$(DESIGN).png
-
-# Without LAYOUT_BASE, the stages up to routing are release 1.1's, and the
-# change stage stands in for routing.
-ifneq ($(LAYOUT_BASE),1)
-FLOORPLAN_DB = $(BASE)/floorplan/$(DESIGN).odb
-PLACE_DB = $(BASE)/place/$(DESIGN).odb
-PLACE_DEF = $(BASE)/place/$(DESIGN).def
-CTS_DB = $(BASE)/cts/$(DESIGN).odb
-CTS_DEF = $(BASE)/cts/$(DESIGN).def
-HOLD_BUFFERS = $(BASE)/cts/hold_buffers.txt
-ROUTE_HOLD_BUFFERS = $(BASE)/route/hold_buffers.txt
-BASE_ECO_HOLD_BUFFERS = $(BASE)/eco/hold_buffers.txt
-BASE_FINAL_DB = $(BASE)/final/$(DESIGN).odb
-BASE_FINAL_DEF = $(BASE)/final/$(DESIGN).def
-BASE_SCAN_REPORT = $(BASE)/logs/3_place.log
-CHANGE = $(RESULTS)/change
-ROUTE_DB = $(CHANGE)/$(DESIGN).odb
-ROUTE_DEF = $(CHANGE)/$(DESIGN).def
-SCAN_REPORT = $(RESULTS)/logs/5_change.log
-endif
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 TECH_LEF = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
@@ -83,7 +50,7 @@ SIGNOFF_JOBS ?= 8
 # scan flops, which only the floorplan stage brings in
 DONT_USE_CELLS = *__probe_p_* *__probec_p_* *__lpflow_* *__sdf* *__sedf*
 
-RTL_FILES := $(if $(filter 1,$(LAYOUT_BASE)),$(addprefix $(BASE_RTL)/,$(shell python3 flow/design_files.py files)),$(shell python3 flow/design_files.py files))
+RTL_FILES := $(shell python3 flow/design_files.py files)
 RTL_INCLUDES := $(shell python3 flow/design_files.py inc)
 
 FLOW_ENV = DESIGN=$(DESIGN) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -95,7 +62,7 @@ FLOW_ENV = DESIGN=$(DESIGN) FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_NETLIST=$(SYNTH_NETLIST) FLOORPLAN_DB=$(FLOORPLAN_DB) PLACE_DB=$(PLACE_DB) PLACE_DEF=$(PLACE_DEF) \
 	CTS_DB=$(CTS_DB) CTS_DEF=$(CTS_DEF) HOLD_BUFFERS=$(HOLD_BUFFERS) ROUTE_HOLD_BUFFERS=$(ROUTE_HOLD_BUFFERS) ROUTE_DB=$(ROUTE_DB) ROUTE_DEF=$(ROUTE_DEF) \
 	ECO=$(ECO) ECO_DB=$(ECO_DB) ECO_DEF=$(ECO_DEF) ECO_HOLD_BUFFERS=$(ECO_HOLD_BUFFERS) \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) BASE_DB=$(BASE_FINAL_DB) BASE_SCAN_REPORT=$(BASE_SCAN_REPORT) CHANGE=$(CHANGE) CHANGE_DB=$(ROUTE_DB) CHANGE_DEF=$(ROUTE_DEF) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	FINAL=$(FINAL) FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) REPORTS=$(RESULTS)/reports
 
 # Stamp $@ with the hash of files $(1) and settings $(2); its date changes
@@ -153,7 +120,6 @@ $(CELL_LEF): $(RESULTS)/views/cell_lef.sha256
 	python3 flow/cell_lef.py $(SC_LEF) $(CELL_GDS) $@ > $(RESULTS)/views/cell_lef.log
 	@tail -1 $(RESULTS)/views/cell_lef.log
 
-ifeq ($(LAYOUT_BASE),1)
 # Floorplan, scan flops, pins, taps and power grid
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/scan_swap.tcl flow/pins.tcl flow/power.tcl
 
@@ -190,54 +156,12 @@ $(RESULTS)/route/inputs.sha256: $(CTS_DB) FORCE
 $(ROUTE_DB): $(RESULTS)/route/inputs.sha256
 	$(call run_stage,5_route,$(PNR) flow/route.tcl)
 
-base-layout: $(FINAL_DEF)
-
-else
-# Release 1.1's layout
-# Its RTL is made afresh each time, and the stages of its own make judge by
-# content whether anything changed.
-.PHONY: base base-layout
-base:
-	@rm -rf $(BASE_RTL) && mkdir -p $(BASE_RTL)
-	@cp --parents $(RTL_FILES) $(BASE_RTL)
-	@patch -s -p1 -d $(BASE_RTL) < $(BASE_RTL_PATCH)
-	@$(MAKE) --no-print-directory base-layout LAYOUT_BASE=1
-
-$(FLOORPLAN_DB) $(PLACE_DB) $(PLACE_DEF) $(CTS_DB) $(HOLD_BUFFERS) $(ROUTE_HOLD_BUFFERS) \
-	$(BASE_ECO_HOLD_BUFFERS) $(BASE_FINAL_DB) $(BASE_FINAL_DEF) $(BASE_SCAN_REPORT): base ;
-
-# Functional change on the routed layout of release 1.1, with only the
-# changed nets routed again. The repair below then runs on it.
-CHANGE_SCRIPTS = flow/change.tcl flow/eco_round.tcl flow/corners.tcl
-
-$(CHANGE)/inputs.sha256: $(BASE_FINAL_DB) $(SYNTH_NETLIST) $(CELL_LEF) FORCE
-	$(call stamp,$(BASE_FINAL_DB) $(BASE_SCAN_REPORT) $(SYNTH_NETLIST) $(CELL_LEF) $(CHANGE_SCRIPTS) $(SDC_FILE),$(DONT_USE_CELLS))
-
-$(ROUTE_DB): $(CHANGE)/inputs.sha256
-	$(call run_stage,5_change,$(PNR) flow/change.tcl)
-
-# Worst slack into, out of and through the added cells, in each mode at
-# both corners, from the final layout
-.PHONY: change-paths
-change-paths: $(FINAL_DEF)
-	@for mode in func shift; do \
-		$(CLOCK_CHECK_ENV) MODE=$$mode MODE_SDC=constraints/$$mode.sdc ADDED_CELLS=$(CHANGE)/added_cells.txt \
-			$(PNR) scripts/change_paths.tcl > $(RESULTS)/reports/change_paths_$$mode.txt 2>&1 \
-			|| { tail -20 $(RESULTS)/reports/change_paths_$$mode.txt; exit 1; }; \
-		grep '^Change path:' $(RESULTS)/reports/change_paths_$$mode.txt; \
-	done
-
-endif
-
 # Repair on the routed layout, with parasitics extracted at both corners,
 # and incremental routing of the changed nets
 ECO_SCRIPTS = flow/eco.tcl flow/eco_round.tcl flow/corners.tcl flow/report.tcl
 
-# Hold margin of the repair. On the changed layout the repair mends real
-# misses only, because with a margin it pads the endpoints that the new
-# extraction finds narrow (36 buffers on paths that the change does not
-# touch, at release 1.2).
-ECO_HOLD_MARGIN = $(if $(filter 1,$(LAYOUT_BASE)),0.05,0.0)
+# Hold margin of the repair
+ECO_HOLD_MARGIN = 0.05
 
 $(ECO)/inputs.sha256: $(ROUTE_DB) FORCE
 	$(call stamp,$< $(ECO_SCRIPTS) $(SDC_FILE) $(RC_MAX) $(RC_MIN),$(DONT_USE_CELLS) $(ECO_HOLD_MARGIN))
@@ -295,7 +219,7 @@ offsets-table: check-clocks
 	cp $(OFFSETS_TABLE) runs/clock_offsets.rst
 
 check-hold-buffers: $(FINAL_DEF)
-	python3 scripts/check_hold_buffers.py $(FINAL_DEF) $(HOLD_BUFFERS) $(ROUTE_HOLD_BUFFERS) $(BASE_ECO_HOLD_BUFFERS) $(ECO_HOLD_BUFFERS)
+	python3 scripts/check_hold_buffers.py $(FINAL_DEF) $(HOLD_BUFFERS) $(ROUTE_HOLD_BUFFERS) $(ECO_HOLD_BUFFERS)
 
 check-utilization: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --final --chains $(FINAL_DEF)

@@ -28,7 +28,7 @@ EQUIV_CASE = tests/cases/equiv_rdata_tied.sed
 XCHECK_CASE = tests/cases/xcheck_queue_count_unreset.patch
 SCAN_CASE = tests/cases/scan_open_sb_irq.sed
 
-.PHONY: checks equiv xcheck scan-shift checks-on-cases equiv-case equiv-release-case equiv-copy-case xcheck-case scan-shift-case
+.PHONY: checks equiv xcheck scan-shift checks-on-cases equiv-case equiv-copy-case xcheck-case scan-shift-case
 
 checks: equiv xcheck scan-shift
 
@@ -42,12 +42,11 @@ define patched_rtl
 endef
 
 # Equivalence
-# Run folder $(1), netlist $(2), and RTL files $(3) in place of the
-# checkout's. The status of the check is left in $(1)/status: 0 equal,
-# 1 different, 2 no answer.
+# Run folder $(1), netlist $(2). The status of the check is left in
+# $(1)/status: 0 equal, 1 different, 2 no answer.
 define equivalence
 	@mkdir -p $(1)
-	@printf '%s\n' $(or $(3),$(RTL_FILES)) > $(1)/rtl.list
+	@printf '%s\n' $(RTL_FILES) > $(1)/rtl.list
 	@start=$$(date +%s); \
 	$(EQUIV_CHECK) $(1) $(2) $(DESIGN) $(1)/rtl.list "PIXELS_PER_CYCLE=$(PIXELS_PER_CYCLE)" \
 		"$(CELL_LIB) $(SRAM_LIB_KIT)" "$(CLOCK_PORTS)" "$(SCAN_HELD)" "$(SCAN_OUTPUTS)" \
@@ -69,13 +68,6 @@ equiv-case: $(CHECK_DB)
 	$(call equivalence,$(CHECKS)/equiv_case,$(CHECKS)/equiv_case/netlist.v)
 	@test "$$(cat $(CHECKS)/equiv_case/status)" = 1 || { echo "equiv-case: $(EQUIV_CASE) was not found different"; exit 1; }
 	@echo "equiv-case: $(EQUIV_CASE) found different, as it must be"
-
-# The netlist of the changed layout against release 1.1's RTL, which lacks
-# the nominal-length restart, must be found different
-equiv-release-case: $(CHECK_DB) base
-	$(call equivalence,$(CHECKS)/equiv_release_case,$(CHECK_NETLIST),$(addprefix $(BASE_RTL)/,$(RTL_FILES)))
-	@test "$$(cat $(CHECKS)/equiv_release_case/status)" = 1 || { echo "equiv-release-case: release 1.1's RTL was not found different"; exit 1; }
-	@echo "equiv-release-case: release 1.1's RTL found different, as it must be"
 
 # The case opens one region copy of a clock gate for good, so that its
 # enable no longer traces to its original's. The copy must stay unfolded and

@@ -53,7 +53,6 @@ step hold-buffers make check-hold-buffers
 step utilization make check-utilization
 step early make early
 step equivalence make equiv
-step equivalence-release-case make equiv-release-case
 step bench-nominal-gate make bench-nominal-gate
 step xcheck make xcheck
 step scan-shift make scan-shift

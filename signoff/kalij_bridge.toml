@@ -10,14 +10,6 @@ synth = "$build/kalij_bridge/synth/kalij_bridge.v"
 def = "$build/kalij_bridge/final/kalij_bridge.def"
 gds = "$build/kalij_bridge/final/kalij_bridge.gds"
 
-# Release 1.2 is a functional change made on the routed layout of release
-# 1.1, which the flow rebuilds from release 1.1's RTL
-[frozen]
-start = "$build/kalij_bridge_base/final/kalij_bridge.def"
-keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = ["u_config.line_length_loaded$_DFF_PP0_", "relock_wait$_DFF_PP0_"]
-reason = "the change's two new registers are sinks of the core_clk tree, on the leaf net of the lock_restart register that they follow on its scan chain"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
