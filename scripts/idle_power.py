@@ -15,6 +15,15 @@ ANNOTATED_PCT = 95.0
 CLOCK_TOLERANCE = 0.01
 
 
+BUDGET = (
+    ("core_clk tree, its local gates and the trees below them", 2.0),
+    ("live input: its tree above and below its gates, receiver, configuration FIFO", 3.0),
+    ("panel timing, phase lock and compares", 0.8),
+    ("configuration, sequencer and sideband", 1.0),
+    ("everything else (link tree above its gate, synchronizers, the other input, gated trees, leakage)", 2.2),
+)
+
+
 class CheckError(Exception):
     pass
 
@@ -139,6 +148,42 @@ def read_power(reports, log):
     return cells, rows["Clock"], annotated_pct
 
 
+def read_budget(path, live):
+    """Self-refresh power by the plan's budget lines, in W."""
+    tags = {}
+    lines = [0.0] * len(BUDGET)
+    number = r"(-?[0-9.]+(?:e[-+][0-9]+)?)"
+    rows = 0
+    for line in open(path).read().splitlines():
+        tree = re.fullmatch(r"tree (\S+) (\S+) (\S+)", line)
+        if tree:
+            tags[tree[1]] = (tree[2], tree[3])
+            continue
+        row = re.fullmatch(rf"\s*{number}\s+{number}\s+{number}\s+{number}\s+(\S+)", line)
+        if not row:
+            continue
+        rows += 1
+        name = row[5]
+        if name.endswith("u_sram.u_macro"):
+            continue
+        unit = name.split(".")[0]
+        port, root = tags.get(name, (None, None))
+        if port == "core_clk" and root == "-":
+            index = 0
+        elif port == f"rx{live}_clk" or unit in (f"u_rx{live}", f"u_rx{live}_cfg_fifo"):
+            index = 1
+        elif port is None and unit in ("u_panel", "u_lock", "u_compare0", "u_compare1"):
+            index = 2
+        elif port is None and unit in ("u_config", "u_sequencer", "u_sideband"):
+            index = 3
+        else:
+            index = 4
+        lines[index] += float(row[4])
+    if rows == 0 or not tags:
+        raise CheckError(f"no instance rows or no clock trees in {path}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="folder with the windows, dump logs and dumps")
@@ -149,6 +194,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--scope", required=True, help="the design's scope in the dumps")
     parser.add_argument("--limit-pct", type=float, required=True)
+    parser.add_argument("--budget", action="store_true", help="split self-refresh by the plan's budget lines")
     args = parser.parse_args()
 
     design = json.load(open("design.json"))
@@ -176,6 +222,8 @@ def main():
             environment = dict(os.environ, DESIGN=design["top"], CELL_LIB=args.cell_lib, SRAM_LIB=args.sram_lib,
                                SDC_FILE=args.sdc, POWER_NETLIST=args.netlist, POWER_SPEF=args.spef, VCD=vcd,
                                VCD_SCOPE=args.scope, STOPPED_CLOCKS=" ".join(stopped), REPORTS=reports)
+            if args.budget and window == "idle":
+                environment["BUDGET_REPORT"] = os.path.join(reports, "instances.txt")
             log = os.path.join(reports, "sta.log")
             with open(log, "w") as output:
                 sessions[window] = subprocess.Popen(["sta", "-no_splash", "-exit", "scripts/idle_power.tcl"],
@@ -199,6 +247,22 @@ def main():
               f"{annotated_pct:.1f}% of pins annotated, stopped clocks: {' '.join(stopped) or 'none'}")
     percent = 100.0 * results["idle"][0] / results["full"][0]
     print(f"idle_power_pct = {percent:.2f}")
+
+    if args.budget:
+        stopped = results["idle"][3]
+        live = [index for index in (0, 1) if f"rx{index}_clk" not in stopped]
+        if len(live) != 1:
+            print(f"FAIL idle power: no single live input in self-refresh (stopped: {' '.join(stopped)})")
+            return 1
+        try:
+            lines = read_budget(os.path.join(args.run, "reports", "idle", "instances.txt"), live[0])
+        except CheckError as error:
+            print(f"FAIL idle power: {error}")
+            return 1
+        print(f"budget, self-refresh with input {live[0]} live (mW): plan, measured")
+        for (name, plan), measured in zip(BUDGET, lines):
+            print(f"  {name}: {plan:.1f}, {measured * 1e3:.2f}")
+        print(f"  sum: {sum(plan for _, plan in BUDGET):.1f}, {sum(lines) * 1e3:.2f}")
 
     passed = True
     if verdict != "PASS":

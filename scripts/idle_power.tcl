@@ -34,3 +34,44 @@ sta::redirect_file_end
 
 puts "macros [llength [get_cells -filter {ref_name == sky130_sram_2kbyte_1rw1r_32x512_8}]]"
 report_power -digits 6 > $::env(REPORTS)/power.txt
+
+# Budget lines
+# Each clock is traced from its port through buffers, inverters and delay
+# cells, and through the clock gates. A cell gets its clock, and the first
+# root gate on its way, so the tree below a closed root gate is told apart.
+# The power of every instance goes out with that tag for the budget table.
+proc tree_cell {cell} {
+    regexp {__(clk)?(buf|inv|bufbuf|clkdlybuf|dlygate|dlymetal)} [get_property $cell ref_name]
+}
+
+if {[info exists ::env(BUDGET_REPORT)] && $::env(BUDGET_REPORT) ne ""} {
+    set tags [dict create]
+    foreach port {core_clk rx0_clk rx1_clk link_clk} {
+        set todo [list [list [get_nets $port] ""]]
+        while {[llength $todo]} {
+            lassign [lindex $todo 0] net root
+            set todo [lrange $todo 1 end]
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                set name [get_full_name $cell]
+                if {[dict exists $tags $name]} continue
+                set gate [string match *sdlclkp* [get_property $cell ref_name]]
+                if {![tree_cell $cell] && !$gate} continue
+                set below $root
+                if {$gate && $root eq "" && [llength [get_cells -quiet [lindex [split $name .] 0].enable_q*]] > 0} {
+                    set below [lindex [split $name .] 0]
+                }
+                dict set tags $name [list $port $root]
+                foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                    lappend todo [list [get_nets -of_objects $output] $below]
+                }
+            }
+        }
+    }
+    set file [open $::env(BUDGET_REPORT) w]
+    dict for {name tag} $tags {
+        puts $file "tree $name [lindex $tag 0] [expr {[lindex $tag 1] eq "" ? "-" : [lindex $tag 1]}]"
+    }
+    close $file
+    report_power -instances [get_cells *] -digits 6 >> $::env(BUDGET_REPORT)
+}

@@ -22,7 +22,7 @@ POWER_CASE = tests/cases/power_gate_tx_held.sed
 
 .PHONY: idle-power idle-power-case idle-power-input1
 
-# $(1) run folder, $(2) netlist
+# $(1) run folder, $(2) netlist, $(3) further options of the power script
 # The workload runs once to its end for the windows and the verdict. Two runs
 # of the wrapper then repeat it side by side, each dumping one window.
 define idle_power
@@ -45,14 +45,14 @@ define idle_power
 	@start=$$(date +%s); \
 	python3 scripts/idle_power.py --run $(1) --netlist $(2) --spef $(POWER_SPEF) \
 		--cell-lib $(CELL_LIB) --sram-lib $(SRAM_LIB_KIT) --sdc $(SDC_FILE) \
-		--scope $(POWER_WRAPPER)/bench/dut --limit-pct $(IDLE_LIMIT_PCT) > $(1)/idle_power.log 2>&1; \
+		--scope $(POWER_WRAPPER)/bench/dut --limit-pct $(IDLE_LIMIT_PCT) $(3) > $(1)/idle_power.log 2>&1; \
 	echo $$? > $(1)/status; \
 	echo "$(notdir $(1)) power $$(( $$(date +%s) - start )) s" >> $(POWER)/times.txt; \
 	cat $(1)/idle_power.log
 endef
 
 idle-power: $(POWER_DB)
-	$(call idle_power,$(POWER)/run,$(POWER_NETLIST))
+	$(call idle_power,$(POWER)/run,$(POWER_NETLIST),--budget)
 	@test "$$(cat $(POWER)/run/status)" = 0 || { echo "idle-power: FAIL"; exit 1; }
 
 # Self-refresh with input 1 live and input 0's clock stopped, from the window
@@ -63,7 +63,7 @@ idle-power-input1: POWER_WRAPPER = window_power_tb
 idle-power-input1: POWER_SOURCES = $(WINDOW_FILES) tests/window/window_power_tb.sv
 idle-power-input1: WORKLOAD = +define+GATE_NETLIST +test=input1_idle +period_ns=10.0
 idle-power-input1: $(POWER_DB)
-	$(call idle_power,$(POWER)/input1,$(POWER_NETLIST))
+	$(call idle_power,$(POWER)/input1,$(POWER_NETLIST),--budget)
 	@test "$$(cat $(POWER)/input1/status)" = 0 || { echo "idle-power-input1: FAIL"; exit 1; }
 
 # The case holds the transmitter's root clock gate open in a copy of the
