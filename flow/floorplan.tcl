@@ -211,6 +211,9 @@ foreach box $channel_boxes {
     $blockage setMaxDensity $channel_density
 }
 
+# Pins
+source $::env(FLOW_DIR)/pins.tcl
+
 # Unit regions
 # Global placement spreads the transmitter over the east strip and the
 # south-east corner, and the configuration registers, which feed every unit,
@@ -222,40 +225,105 @@ foreach box $channel_boxes {
 set core_bottom $margin_y
 set core_right [expr {$core_left + $core_width}]
 set east_left [expr {$array_end + $row_end}]
-set unit_regions [list \
-    control [list $core_left [expr {$core_bottom + 0.70 * $core_height}] $array_left $core_top] \
-        {u_sideband u_config u_sequencer u_lock u_compare0 u_compare1} \
-    transmit [list $east_left [expr {$core_bottom + 0.20 * $core_height}] $core_right [expr {$core_bottom + 0.70 * $core_height}]] \
-        {u_tx u_link_fifo u_msa_sync u_mode_sync u_sdp_sync}]
 
-set unit_of {}
-foreach {region box units} $unit_regions {
-    foreach unit $units {
-        dict set unit_of $unit $region
+proc is_clock_gate {inst} {
+    string match *sdlclkp* [[$inst getMaster] getName]
+}
+
+proc cell_area {inst} {
+    set master [$inst getMaster]
+    expr {[microns [$master getWidth]] * [microns [$master getHeight]]}
+}
+
+# Registers below a clock pin, traced through local and root gates. A
+# root gate, the only gate with an enable flop in its own unit, ends the
+# trace where stop_at_roots is set, and the enable flops are left out.
+proc clock_registers {clock {stop_at_roots 0}} {
+    set found [dict create]
+    set todo [list [[[ord::get_db_block] findBTerm $clock] getNet]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set unit [lindex [split [$inst getName] "."] 0]
+            set root [expr {[llength [get_cells -quiet $unit.enable_q*]] > 0}]
+            if {$root && ($stop_at_roots || ![is_clock_gate $inst])} continue
+            if {[is_clock_gate $inst]} {
+                lappend todo [[$inst findITerm GCLK] getNet]
+            }
+            dict set found [$inst getName] $inst
+        }
+    }
+    return $found
+}
+
+proc region_area {cells} {
+    set area 0.0
+    dict for {name inst} $cells {
+        set area [expr {$area + [cell_area $inst]}]
+    }
+    return $area
+}
+
+# Control region
+# It holds the control units and every other register on the ungated
+# branch of core_clk, so that the branch ends there. The root-gate enable
+# flops stay at the root. The region spans the west strip under the
+# sideband pins and is sized for 30% cell density: release 1.2's region of
+# the control units alone reached 25% and routed without overflow, and it
+# now takes the ungated registers of the other units as well.
+set control_units {u_sideband u_config u_sequencer u_lock u_compare0 u_compare1}
+set control_cells [clock_registers core_clk 1]
+foreach inst [$block getInsts] {
+    if {[lindex [split [$inst getName] "."] 0] in $control_units} {
+        dict set control_cells [$inst getName] $inst
     }
 }
-set groups {}
-foreach {region box units} $unit_regions {
+set control_density 0.30
+set control_area [region_area $control_cells]
+set control_height [expr {ceil($control_area / ($control_density * $west_width) / $row_height) * $row_height}]
+puts [format "Floorplan: control region %d cells, %.0f um2, %.1f x %.1f um" \
+    [dict size $control_cells] $control_area $west_width $control_height]
+
+# Transmit region
+# The transmitter, the link FIFO and every other register on link_clk, so
+# that the far stages of the link crossings stand with the transmitter and
+# the crossings, not the link tree, span the die. It lies beside the eDP
+# pins and reaches up to the read channel of banks 2 and 3, along which the
+# crossings from the control region arrive. Ending at 70% of the core
+# height, as in release 1.2, it let the 192-bit stream attributes descend
+# through a column gap of the array in a trial layout, which overflowed.
+set transmit_top [lindex $bank_bottoms 0]
+set transmit_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[lindex [split [$inst getName] "."] 0] in {u_tx u_link_fifo}} {
+        dict set transmit_cells [$inst getName] $inst
+    }
+}
+set transmit_cells [dict merge $transmit_cells [clock_registers link_clk]]
+
+set unit_regions [list \
+    control [list $core_left [expr {$core_top - $control_height}] $array_left $core_top] $control_cells \
+    transmit [list $east_left [expr {$core_bottom + 0.20 * $core_height}] $core_right $transmit_top] $transmit_cells]
+
+# A cell joins the first region that claims it.
+set claimed [dict create]
+foreach {region box cells} $unit_regions {
     set fence [odb::dbRegion_create $block $region]
     lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
     odb::dbBox_create $fence $x1 $y1 $x2 $y2
-    dict set groups $region [odb::dbGroup_create $fence $region]
-}
-set grouped [dict create]
-foreach inst [$block getInsts] {
-    set unit [lindex [split [$inst getName] "."] 0]
-    if {[dict exists $unit_of $unit]} {
-        set region [dict get $unit_of $unit]
-        [dict get $groups $region] addInst $inst
-        dict incr grouped $region
+    set group [odb::dbGroup_create $fence $region]
+    set count 0
+    dict for {name inst} $cells {
+        if {[dict exists $claimed $name]} continue
+        dict set claimed $name 1
+        $group addInst $inst
+        incr count
     }
-}
-dict for {region count} $grouped {
     puts "Floorplan: $count cells in region $region"
 }
-
-# Pins
-source $::env(FLOW_DIR)/pins.tcl
 
 # Taps
 # Rows stop 5 um short of each SRAM, which leaves its pins free.
