@@ -26,7 +26,7 @@ signoff: flow handoff
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN); \
 	echo $$? > $(BUILD)/signoff/status
 	python3 scripts/check_flow_report.py --logs $(RESULTS)/logs
-	$(MAKE) -k check-floorplan check-layout equiv xcheck scan-shift port-paths idle-power; \
+	$(MAKE) -k check-floorplan check-layout check-clock-margins equiv xcheck scan-shift port-paths idle-power idle-power-input1; \
 	echo $$? > $(BUILD)/signoff/own_status
 	cp $(RESULTS)/reports/clock_offsets.rst runs/clock_offsets.rst
 	@echo "sign-off command exit $$(cat $(BUILD)/signoff/status), own checks exit $$(cat $(BUILD)/signoff/own_status)"

@@ -86,7 +86,7 @@ endef
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan place cts route eco finish picture flow check-floorplan check-layout \
-	check-clocks offsets-table check-hold-buffers check-utilization layout-cases early FORCE
+	check-clocks check-clock-margins offsets-table check-hold-buffers check-utilization layout-cases early FORCE
 FORCE:
 
 synth: $(SYNTH_NETLIST)
@@ -214,6 +214,15 @@ check-clocks: $(FINAL_DEF)
 	@$(CLOCK_CHECK_ENV) OFFSETS_TABLE=$(OFFSETS_TABLE) $(PNR) scripts/check_clocks.tcl > $(RESULTS)/logs/check_clocks.log 2>&1 \
 		|| { grep -E '^(PASS|FAIL)|check|Error' $(RESULTS)/logs/check_clocks.log; exit 1; }
 	@grep -E '^(PASS|FAIL)|^clock check' $(RESULTS)/logs/check_clocks.log
+
+# The same check with each tree 0.2 ns under its insertion limit, the
+# margin of release 1.3
+check-clock-margins: $(FINAL_DEF)
+	@mkdir -p $(RESULTS)/reports/margins
+	@$(CLOCK_CHECK_ENV) OFFSETS_TABLE=$(RESULTS)/reports/margins/clock_offsets.rst INSERTION_MARGIN=0.2 \
+		$(PNR) scripts/check_clocks.tcl > $(RESULTS)/logs/check_clock_margins.log 2>&1 \
+		|| { grep -E '^(PASS|FAIL) insertion|check|Error' $(RESULTS)/logs/check_clock_margins.log; exit 1; }
+	@grep -E '^(PASS|FAIL) insertion|^clock check' $(RESULTS)/logs/check_clock_margins.log
 
 offsets-table: check-clocks
 	cp $(OFFSETS_TABLE) runs/clock_offsets.rst

@@ -44,6 +44,10 @@ if {[info exists ::env(CLOCK_CASE)] && $::env(CLOCK_CASE) ne ""} {
 }
 
 set insertion_limits {core_clk 4.0 rx0_clk 3.5 rx1_clk 3.5 link_clk 3.5}
+
+# With INSERTION_MARGIN set, each tree must also end that far under its
+# limit, which release 1.3 asks for (0.2 ns).
+set insertion_margin [expr {[info exists ::env(INSERTION_MARGIN)] ? $::env(INSERTION_MARGIN) : 0.0}]
 set skew_limit 0.6
 set offset_tolerance 1.0
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
@@ -134,9 +138,9 @@ foreach clock [all_clocks] {
     dict set means $name [mean $middles]
     dict set fast_means $name [mean [lmap pin $flops {middle $pin fast}]]
     set limit [dict get $insertion_limits $name]
-    result "insertion $name" [expr {$insertion <= $limit}] \
-        [format "%.3f ns latest arrival over %d sinks, mean %.3f ns (limit %.1f ns)" \
-            $insertion [llength $lates] [dict get $means $name] $limit]
+    result "insertion $name" [expr {$insertion <= $limit - $insertion_margin}] \
+        [format "%.3f ns latest arrival over %d sinks, mean %.3f ns (limit %.1f ns, margin %.1f ns)" \
+            $insertion [llength $lates] [dict get $means $name] $limit $insertion_margin]
     result "skew $name" [expr {$skew <= $skew_limit}] \
         [format "%.3f ns among %d unscheduled flops (limit %.1f ns)" $skew [llength $flops] $skew_limit]
 }

@@ -7,7 +7,8 @@ POWER_NETLIST ?= $(FINAL)/$(DESIGN).v
 POWER_SPEF ?= $(FINAL)/$(DESIGN)_slow.spef
 POWER_THREADS ?= 2
 POWER_TIMEOUT_S ?= 3600
-IDLE_LIMIT_PCT = 15
+# The target of release 1.3, two points under the specification's 15%
+IDLE_LIMIT_PCT = 13
 
 POWER_BENCH = tests/power/kalij_bridge_power_tb.sv
 WORKLOAD = +test=workload +period_ns=10.0
