@@ -269,19 +269,42 @@ proc region_area {cells} {
 
 # Control region
 # It holds the control units and every other register on the ungated
-# branch of core_clk, so that the branch ends there. The root-gate enable
-# flops stay at the root. The region spans the west strip under the
+# branch of core_clk, so that the branch ends there, but for input 1's
+# crossings below. The root-gate enable flops stay at the root. The region spans the west strip under the
 # sideband pins and is sized for 30% cell density: release 1.2's region of
 # the control units alone reached 25% and routed without overflow, and it
 # now takes the ungated registers of the other units as well.
 set control_units {u_sideband u_config u_sequencer u_lock u_compare0 u_compare1}
+set control_density 0.30
 set control_cells [clock_registers core_clk 1]
 foreach inst [$block getInsts] {
     if {[lindex [split [$inst getName] "."] 0] in $control_units} {
         dict set control_cells [$inst getName] $inst
     }
 }
-set control_density 0.30
+
+# Receive region of input 1
+# The rx1 pins lie on the south edge, 1.7 mm below the control region. With
+# the core stages of input 1's crossings in that region, the receiver's
+# window, packet and crossing registers followed them north, and the rx1
+# tree reached 3.4 ns. Both stages of these crossings and the window
+# control stand in the south-west corner instead, beside the receiver, at
+# the control region's density. Their core stages hang on a tap of the
+# ungated branch, whose arm passes the corner on its way to the west riser.
+set receive_units {u_rx1_cfg_fifo u_rx1_timing_sync u_rx1_frame_sync u_rx1_error_sync u_rx1_miss_sync
+    u_rx1_overflow_sync u_rx1_reset_seen}
+set receive_cells [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lindex [split $name "."] 0] in $receive_units || [string match u_rx1.u_window.* $name]} {
+        dict set receive_cells $name $inst
+        dict unset control_cells $name
+    }
+}
+set receive_height [expr {ceil([region_area $receive_cells] / ($control_density * $west_width) / $row_height) * $row_height}]
+puts [format "Floorplan: receive region %d cells, %.0f um2, %.1f x %.1f um" \
+    [dict size $receive_cells] [region_area $receive_cells] $west_width $receive_height]
+
 set control_area [region_area $control_cells]
 set control_height [expr {ceil($control_area / ($control_density * $west_width) / $row_height) * $row_height}]
 puts [format "Floorplan: control region %d cells, %.0f um2, %.1f x %.1f um" \
@@ -306,7 +329,8 @@ set transmit_cells [dict merge $transmit_cells [clock_registers link_clk]]
 
 set unit_regions [list \
     control [list $core_left [expr {$core_top - $control_height}] $array_left $core_top] $control_cells \
-    transmit [list $east_left [expr {$core_bottom + 0.20 * $core_height}] $core_right $transmit_top] $transmit_cells]
+    transmit [list $east_left [expr {$core_bottom + 0.20 * $core_height}] $core_right $transmit_top] $transmit_cells \
+    receive1 [list $core_left $core_bottom $array_left [expr {$core_bottom + $receive_height}]] $receive_cells]
 
 # A cell joins the first region that claims it.
 set claimed [dict create]
