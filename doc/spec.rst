@@ -618,23 +618,26 @@ at least 60 um apart and from the row ends, where each port's address and
 control registers sit. Four rows and five channels take about 2,136 um of
 height. Write data comes from the pixel pipe on the west and read data leaves
 to the bank select on the east. The strips west and east of the array share
-the remaining width in proportion to the registers of their units.
+the remaining width in proportion to the registers of their units. The rule
+still counts the panel timing and the link crossings as east-strip units, as
+in release 1.2, although their counters and core stages now stand in the
+control region, so the frozen array did not move (plan review R26).
 
 .. code-block:: text
 
     north: sb_*, scan_*
    +------------+---------------------------------------+-----------+
-   | sideband,  |  write channel                        |           |
-   | config,    |  bank 3   [SRAM] [SRAM] [SRAM]  (MX)  |  bank     |
-   | sequencer  |  read channel                         |  select,  |
-   |            |  bank 2   [SRAM] [SRAM] [SRAM]        |  panel    |
-   | HDMI rx 0  |  write channel                        |  timing,  | east:
-   |            |  bank 1   [SRAM] [SRAM] [SRAM]  (MX)  |  link     | edp_*,
-   | pixel pipe |  read channel                         |  FIFO,    | link_clk
-   |            |  bank 0   [SRAM] [SRAM] [SRAM]        |  eDP tx   |
-   |            |  write channel                        |           |
-   |            +---------------------------------------+           |
-   |            |  HDMI rx 1    core clock root, gates  |           |
+   | control:   |  write channel                        |           |
+   | sideband,  |  bank 3   [SRAM] [SRAM] [SRAM]  (MX)  |  bank     |
+   | config,    |  read channel                         |  select,  |
+   | sequencer, |  bank 2   [SRAM] [SRAM] [SRAM]        |  panel    |
+   | counters   |  write channel                        |  read     | east:
+   | HDMI rx 0  |  bank 1   [SRAM] [SRAM] [SRAM]  (MX)  |  side,    | edp_*,
+   | pixel pipe |  read channel                         |  link     | link_clk
+   |            |  bank 0   [SRAM] [SRAM] [SRAM]        |  FIFO,    |
+   |            |  write channel                        |  eDP tx   |
+   | rx 1       +---------------------------------------+           |
+   | crossings  |  HDMI rx 1    core clock root, gates  |           |
    +------------+---------------------------------------+-----------+
     west: hdmi0_*, rx0_clk    south: hdmi1_*, rx1_clk (west half),
                               core_clk (centre)
@@ -826,11 +829,29 @@ the west strip from the core's west edge to the array's west edge, and its
 height is its cell area after scan over 30% of the strip's width. In
 release 1.2's region the same units reached 25% and routed without
 overflow, and the region now also holds the counters and the crossings'
-core stages. On release 1.2's netlist the units take 139,500 um2 and the
-other ungated registers about 18,000 um2, so with 748 um of strip the
-region is about 700 um high, close to the 736 um of release 1.2. The core
-stages of the link crossings leave the transmit region for it. The region
-guides global placement only, as before.
+core stages. On the netlist of release 1.3 the region takes 10,709 cells
+and 153,974 um2, so with 748 um of strip it is 688 um high, against the
+736 um of release 1.2. The region guides global placement only, as before.
+Only the flops and gates on the clock are placed in it, so the load muxes
+and clear gates of a crossing's core stage follow their flops.
+
+Two groups of registers stand elsewhere, each with both stages of its
+crossings, so that the long wires are the crossings' and not a clock
+tree's:
+
+* the link crossings' far stages, with every other register on
+  ``link_clk``, are in the transmit region beside the eDP pins, which now
+  reaches up to the read channel of banks 2 and 3, where the stream
+  attributes arrive from the control region;
+* input 1's crossings (configuration FIFO, timing, frame, error, miss and
+  overflow pulses, far-reset synchronizer) and its window control are in a
+  receive region in the south-west corner, sized at the same density. The
+  rx1 pins lie on the south edge, 1.7 mm below the control region, and with
+  the core stages of these crossings in the control region the receiver's
+  window, packet and crossing registers followed them north. Their core
+  stages hang on a tap of the ungated branch there, whose arm passes the
+  corner on its way to the west riser. Input 0's pins lie on the west edge
+  just below the control region, so its crossings stay in the region.
 
 The tree script needs no new structure. It builds an arm of a branch only
 toward a side that has ribs of that branch, so with every ungated sink in
@@ -861,6 +882,10 @@ north-west to the read channel or the east strip:
        domain
      - about 3 mm
      - the crossings' 10 ns maximum delay, about 2.5 ns used
+   * - input 1's configuration data and timing from the receive region to
+       the configuration registers and the sequencer
+     - about 1.8 mm, core to core
+     - a core stage of 9.2 ns, about 1.5 ns of wire and buffers
    * - core reset synchronizer to the farthest core register (recovery)
      - about 0.9 mm more than in release 1.2
      - release 1.2 kept 1.044 ns of recovery slack, and the extra wire
@@ -868,10 +893,13 @@ north-west to the read channel or the east strip:
 
 The read side's clock comes from the read branch and the counters' clock
 from the ungated branch. Both are padded to one insertion, so the 0.6 ns
-skew limit bounds the difference. We expect the ``core_clk`` tree's share
-of idle power to fall from 4.42 mW to about 2.0 mW, its budget line, and
-idle power to about 9 mW or 11.5% of full load with input 0 live. The idle
-check measures the branch alone before the receive trees change.
+skew limit bounds the difference. The ungated branch keeps 3,177 of its
+3,312 sinks, and three quarters of its leaf-tree wire already lay in the
+region, so the saving comes from the trunk, ribs and taps outside it. The
+``core_clk`` tree's share of idle power is then about 2.8 mW, not the
+2.0 mW of its budget line, and idle power about 9.5 mW or 12.5% of full
+load (plan review R25). The idle check measured the branch alone before the
+receive and transmit regions changed (runs/release_1_3.rst).
 
 Clock trees
 ===========
@@ -893,6 +921,18 @@ and ribs feed one tap per tile or channel segment, so no net above a tap
 crosses a bank row. The builder makes the leaf trees under the taps, and
 every tap is padded to the latest. The routed layout of commit 8d68566
 measures 3.379 ns of insertion and 0.383 ns of skew on ``core_clk`` at ss.
+
+The receive and link trees are built by the tree builder from their pins,
+with each window gate moved to the middle of its flops. Their insertion is
+set by the farthest register on the domain's ungated branch, because the
+builder roots its first split at the middle of all the pin's sinks and the
+root gate then hangs below that split. The registers of a domain must
+therefore stand beside its pins, and a crossing must span the distance to
+the other domain, not a tree. The floorplan holds the link domain's far
+stages in the transmit region and input 1's crossings in the receive region
+(Power, Confined core branch). From release 1.3 on, each tree ends at least
+0.2 ns under its limit (3.8 ns on ``core_clk``, 3.3 ns on the others), which
+``make check-clock-margins`` checks.
 
 A local gate adds its own delay and a tree below it, so a gated group must
 not spread far. The layout copies each local gate once for every region in
