@@ -19,8 +19,8 @@ Outline and pins
 
 The outline is a rectangle of about 1.4:1, frozen since release 1.0. The die
 measures 3,453.7 x 2,475.2 um (8.549 mm2) with 8.424 mm2 of core, in the
-sign-off runs of releases 1.1 and 1.2, the latter on the layout of commit
-c336c24, as in release 1.0.
+sign-off runs of releases 1.1, 1.2 and 1.3, as in release 1.0. The pins did
+not move.
 
 .. list-table::
    :header-rows: 1
@@ -355,13 +355,36 @@ itself stays buildable from its own commit. The record of the change lists
 the cells, the nets and the new paths' slack (run record, Release 1.2:
 change on the routed layout).
 
+Release 1.3
+===========
+
+Release 1.3 is a new layout of release 1.2's function, laid out again by
+``make flow`` from ``rtl/``. The ungated branch of ``core_clk`` now ends in
+the control region under the sideband pins, so in self-refresh the rest of
+the core tree stands still, and idle power is 12.2% of full load with
+either input live. The outline and pins are unchanged. The placement, the
+clock trees, the hand-off views and the offsets table are new, and the
+hand-off Liberty of the ports moved with the trees: the receive and link
+trees are 0.2 to 0.9 ns shorter than in release 1.2, so a chip team that
+budgeted the ports from release 1.2's views should read them again. The
+one RTL change clocks the panel timing's read side from the read branch.
+Ports and registers behave as in release 1.2 (Kalij-Bridge specification,
+Power, Confined core branch).
+
+Release 1.2 is no longer what ``make flow`` builds. It stays buildable from
+its own commit, 525f924: a checkout of that commit and ``make flow`` there
+rebuild release 1.1's layout and the change on it, and ``make signoff``
+there repeats its sign-off.
+
 Open items
 ==========
 
 No target of the specification is missed, and the project's pending list
-is empty. Two margins are small. Idle power keeps 0.50 mW in hand with
-input 0 live and 0.38 mW with input 1 live, and the ``rx1_clk`` tree
-0.095 ns. A source that changes its line timing in self-refresh keeps its
-receiver's window open until the next frame start and through the frame
-that measures it again (``WINDOW`` counts these). Idle power is higher
-while the window stays open, by an amount that was not measured.
+is empty. Idle power keeps 0.59 mW in hand against the release target of
+13% with input 0 live and 0.56 mW with input 1 live, and 2.1 mW with either
+against the specification's 15%. Every clock tree ends at least 0.33 ns
+under its insertion limit. A source that changes its line timing in
+self-refresh keeps its receiver's window open until the next frame start
+and through the frame that measures it again (``WINDOW`` counts these).
+Idle power is higher while the window stays open, by an amount that was not
+measured.

@@ -45,3 +45,5 @@ something has a short record beside it.
      - the sign-off run of release 1.1 on the layout of e1d8300
    * - ``release_1_2.rst``
      - release 1.2 as a change on the routed layout of release 1.1, its base, cells, nets and new paths, and its sign-off run
+   * - ``release_1_3.rst``
+     - the confined core branch on a new layout, the receive and transmit regions that keep each domain's registers beside its pins, and idle power at 12.2%

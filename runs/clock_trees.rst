@@ -357,3 +357,38 @@ The HDMI input setup at ff, 0.159 ns on ``hdmi0_ch1_data[37]`` in the release
 run, is 0.426 ns on ``hdmi0_ch0_data[5]`` and 0.427 ns on
 ``hdmi1_ch2_data[5]`` on the kept layout (``make port-paths``), because the
 later rx clocks give the falling-edge port registers more time.
+
+Release 1.3
+===========
+
+On release 1.3's layout the ungated ``core_clk`` branch ends in the control
+region, and the receive and link domains keep their registers beside their
+pins. The cause of rx1's late insertion, the traces and the layouts tried
+are in the run record (Release 1.3, Receive and link trees). From ``make
+check-clocks`` on the layout of commit 6a26cef:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - e1d8300 (releases 1.1, 1.2)
+     - 6a26cef (release 1.3)
+   * - ``core_clk`` insertion / skew (ns)
+     - 3.667 / 0.513
+     - 3.666 / 0.446
+   * - ``rx0_clk`` insertion / skew (ns)
+     - 3.274 / 0.083
+     - 2.748 / 0.139
+   * - ``rx1_clk`` insertion / skew (ns)
+     - 3.405 / 0.144
+     - 2.487 / 0.144
+   * - ``link_clk`` insertion / skew (ns)
+     - 2.604 / 0.132
+     - 2.413 / 0.066
+   * - Least read-clock margin (ns)
+     - 0.118
+     - 0.158
+
+Every tree ends at least 0.33 ns under its limit, which ``make
+check-clock-margins`` holds to 0.2 ns.
+

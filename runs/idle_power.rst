@@ -324,6 +324,67 @@ placements of one netlist (33e4f54 and e1d8300) differed by 0.28 mW, most
 of it in the rx0 tree. A layout change that deepens the rx trees again can
 use up much of that margin.
 
+Confined core branch
+====================
+
+Release 1.3 ends the ungated branch of ``core_clk`` in the control region
+and clocks the panel timing's read side from the read branch (run record,
+Release 1.3). The check now fails above 13% of full load, the release's
+target, and gives the budget lines itself with ``--budget`` (``make
+idle-power`` and ``make idle-power-input1``). On the confined branch alone,
+before the receive and transmit regions changed, it gave 12.52% with input
+0 live (9.562 of 76.400 mW) and 12.65% with input 1 live (9.693 of
+76.607 mW). The released layout (commit 6a26cef) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget line (self-refresh, mW)
+     - Plan
+     - e1d8300
+     - 6a26cef, input 0 live
+     - 6a26cef, input 1 live
+   * - ``core_clk`` tree, its local gates and the trees below them
+     - 2.0
+     - 4.42
+     - 2.96
+     - 2.96
+   * - live input: its tree above and below its gates, receiver,
+       configuration FIFO
+     - 3.0
+     - 3.31
+     - 3.03
+     - 3.07
+   * - panel timing, phase lock and compares
+     - 0.8
+     - 0.94
+     - 0.79
+     - 0.79
+   * - configuration, sequencer and sideband
+     - 1.0
+     - 1.06
+     - 1.06
+     - 1.06
+   * - everything else
+     - 2.2
+     - 1.49
+     - 1.54
+     - 1.54
+   * - standard cells in all
+     - 9.0
+     - 11.21
+     - 9.38
+     - 9.42
+   * - idle power, % of full load
+     -
+     - 14.35
+     - 12.23
+     - 12.26
+
+The ``core_clk`` line stays 0.96 mW over its plan, because the control
+region's own leaf trees and the trunk to it keep running. The run record
+says what stays on the branch.
+
 Method
 ======
 
@@ -379,6 +440,6 @@ Not checked
 Glitches are not counted, because the cell models run with zero gate delay
 and 1 ns from clock to output. The SRAM rows of the power report are not
 used. The check passed for the first time on the layout of 9a6efc7.
-The instance breakdowns above, the budget table of the line window
-included, came from sessions run by hand with the check's own setup, and
-are not part of ``make idle-power``.
+The instance breakdowns above up to the line window's budget table came from
+sessions run by hand with the check's own setup. From release 1.3 on, the
+check gives the budget lines itself.

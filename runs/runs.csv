@@ -28,3 +28,10 @@ signoff_985ad29,985ad29,signoff,4,63363,,20722,0.453,0.000,0.104,0,0,4574796,55.
 release_e26b409,e26b409,signoff,4,63363,,20722,0.453,0.000,0.104,0,0,4574796,55.3
 signoff_c336c24,c336c24,signoff,4,63431,,20724,0.453,0.000,0.104,0,0,4574897,55.3
 release_525f924,525f924,signoff,4,63431,,20724,0.453,0.000,0.104,0,0,4574897,55.3
+crossings_in_transmit,before 56178ea,global route,4,63615,58363,20724,,,,,,,
+confined_branch,before 56178ea,final,4,63615,58363,20724,0.752,0.000,0.123,0,0,,
+rx1_all_south,before 56178ea,global route,4,63615,58363,20724,,,,,,,
+rx1_ungated_south,before 56178ea,final,4,63615,58363,20724,0.060,0.000,0.123,0,0,,
+rx1_south_transmit_up,before 56178ea,final,4,63615,58363,20724,0.124,0.000,,0,0,,
+transmit_up,56178ea,final,4,63615,58363,20724,0.465,0.000,,0,0,,
+receive_region,6a26cef,final,4,63615,58363,20724,0.746,0.000,0.127,0,0,,55.4
