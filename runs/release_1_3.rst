@@ -256,8 +256,8 @@ Before and after
 
 Release 1.2 figures are those of the README at commit 9666277 (run of
 c336c24). Release 1.3 figures are from the flow and own checks on the
-layout of commit 6a26cef; the whole sign-off run follows in the next
-section.
+layout of commit 6a26cef, which the whole sign-off run of c2f21a1 rebuilt
+unchanged and repeated.
 
 .. list-table::
    :header-rows: 1
@@ -305,14 +305,47 @@ clock. Those cells were not traced. The outline is unchanged.
 Sign-off run
 ============
 
-Not yet run on this layout.
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+c2f21a1 with an empty build folder took 78 minutes on this machine. Its
+flow gave the same final DEF as the layouts above (MD5 51e48ca3...), and
+the views it built matched the committed ones.
+
+::
+
+    SIGNOFF PASS kalij_bridge: 30 passed; not applicable: frozen, levels, faults, record
+    sign-off command exit 0, own checks exit 0
+
+Every own check passed, the flow report, floorplan, clocks with and
+without the 0.2 ns margin, hold buffers, utilization (55.4%), equivalence
+(43 gate copies folded, 14.5 s), the four-state reset check, the scan shift
+through 16 chains, the port paths and both idle checks among them, with the
+figures given above. Lines from the sign-off report:
+
+::
+
+    setup/func/ss_100C_1v60   0.88808 ns, hdmi1_ch2_data[17] to u_rx1.port_fall_ch2[17]$_DFF_NP0_/D
+    setup/func/ff_n40C_1v95   0.19299 ns, hdmi1_ch2_data[17] to u_rx1.port_fall_ch2[17]$_DFF_NP0_/D
+    recovery/func/ss_100C_1v60 0.72731 ns, u_core_reset.stage2$_DFF_PN0_/Q to u_gate_pipe.enable_q$_DFF_PP0_/RESET_B
+    hold/func/ff_n40C_1v95    0.11609 ns, u_rx1.u_timing.video_pixels[73]$_DFF_P_/Q to u_rx1.u_packer.prev_pixels[84]$_DFF_P_/SCD
+    drop/VPWR                 0.59694 % (at most 3)
+    mutants all               27 of 30 caught (2 others proved equivalent)
+    mutants control           17 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The least slack of the run is now the HDMI input setup at ff, 0.193 ns on
+input 1 (0.426 ns on input 0 in release 1.2). The falling-edge port
+registers need their tree's insertion at ff (Budgets), and the rx1 tree is
+0.9 ns shorter. The margin is positive and not listed as a miss, but it is
+the first figure that a later shortening of a receive tree would take.
+Recovery fell from 1.044 to 0.727 ns with the core reset synchronizer in
+the control region, within the 0.5 ns that the specification's path table
+allowed for it. The mutant survivors are those of release 1.2, none in the
+panel timing's read side.
 
 Not checked
 ===========
 
-- The bench runs on the RTL (the sign-off command's bench, 18 of 18, on
-  commit 1c660e1); the nominal runs on the final netlist and the other
-  own checks follow in the whole sign-off run.
+- The nominal runs on the final netlist ran in CI on a clean clone of
+  c2f21a1 (22 of 22 steps passed), not in the sign-off run.
 - No run reads the ports with the read gate closing and opening at every
   position in a frame; the specification's cases were worked by reading,
   and the locked testbench covers self-refresh, switches and resets.
