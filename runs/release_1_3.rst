@@ -332,7 +332,7 @@ figures given above. Lines from the sign-off report:
     mutants control           17 of 20 caught (1 others proved equivalent, 1 set aside)
 
 The least slack of the run is now the HDMI input setup at ff, 0.193 ns on
-input 1 (0.426 ns on input 0 in release 1.2). The falling-edge port
+input 1, where release 1.2's sign-off run had 0.453 ns as its least. The falling-edge port
 registers need their tree's insertion at ff (Budgets), and the rx1 tree is
 0.9 ns shorter. The margin is positive and not listed as a miss, but it is
 the first figure that a later shortening of a receive tree would take.
