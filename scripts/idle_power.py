@@ -13,6 +13,7 @@ GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 MACROS = 12
 ANNOTATED_PCT = 95.0
 CLOCK_TOLERANCE = 0.01
+BUDGET_TOLERANCE = 0.005
 
 
 BUDGET = (
@@ -258,6 +259,11 @@ def main():
             lines = read_budget(os.path.join(args.run, "reports", "idle", "instances.txt"), live[0])
         except CheckError as error:
             print(f"FAIL idle power: {error}")
+            return 1
+        # A misread or missing instance shows as lines that miss the total
+        if abs(sum(lines) - results["idle"][0]) > BUDGET_TOLERANCE * results["idle"][0]:
+            print(f"FAIL idle power: the budget lines add up to {sum(lines) * 1e3:.3f} mW, "
+                  f"the self-refresh total is {results['idle'][0] * 1e3:.3f} mW")
             return 1
         print(f"budget, self-refresh with input {live[0]} live (mW): plan, measured")
         for (name, plan), measured in zip(BUDGET, lines):
