@@ -341,11 +341,25 @@ the control region, within the 0.5 ns that the specification's path table
 allowed for it. The mutant survivors are those of release 1.2, none in the
 panel timing's read side.
 
+The release run on commit 8431828, the commit of these records, used the
+build of that run, which ``make flow`` found unchanged:
+
+::
+
+    SIGNOFF PASS kalij_bridge: 31 passed; not applicable: frozen, levels, faults
+
+Lock and record passed, so the figures agree with ``runs/signoff.csv``
+within 2%. It took 61 minutes.
+
 Not checked
 ===========
 
 - The nominal runs on the final netlist ran in CI on a clean clone of
   c2f21a1 (22 of 22 steps passed), not in the sign-off run.
+- The idle check's test that its budget lines add up to its total came
+  after both runs (commit d0d7db9). It was seen to fail by hand on a copy of
+  the instance report cut to two thirds (9.332 of 9.381 mW); ``make
+  idle-power`` was not run again with it.
 - No run reads the ports with the read gate closing and opening at every
   position in a frame; the specification's cases were worked by reading,
   and the locked testbench covers self-refresh, switches and resets.

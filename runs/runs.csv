@@ -35,3 +35,5 @@ rx1_ungated_south,before 56178ea,final,4,63615,58363,20724,0.060,0.000,0.123,0,0
 rx1_south_transmit_up,before 56178ea,final,4,63615,58363,20724,0.124,0.000,,0,0,,
 transmit_up,56178ea,final,4,63615,58363,20724,0.465,0.000,,0,0,,
 receive_region,6a26cef,final,4,63615,58363,20724,0.746,0.000,0.127,0,0,,55.4
+signoff_c2f21a1,c2f21a1,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
+release_8431828,8431828,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
