@@ -270,10 +270,11 @@ proc region_area {cells} {
 # Control region
 # It holds the control units and every other register on the ungated
 # branch of core_clk, so that the branch ends there, but for input 1's
-# crossings below. The root-gate enable flops stay at the root. The region spans the west strip under the
-# sideband pins and is sized for 30% cell density: release 1.2's region of
-# the control units alone reached 25% and routed without overflow, and it
-# now takes the ungated registers of the other units as well.
+# crossings below. The root-gate enable flops stay at the root. The region
+# spans the west strip under the sideband pins and is sized for 30% cell
+# density: release 1.2's region of the control units alone reached 25% and
+# routed without overflow, and it now takes the ungated registers of the
+# other units as well.
 set control_units {u_sideband u_config u_sequencer u_lock u_compare0 u_compare1}
 set control_density 0.30
 set control_cells [clock_registers core_clk 1]
