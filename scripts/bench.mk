@@ -100,6 +100,17 @@ BENCH_NOMINAL_CASES = \
 bench-nominal-cases:
 	$(call bench_cases,$(BENCH_NOMINAL_CASES),$$1_$$3)
 
+# Cases of the link runs, each a copy of the RTL on which its run must fail
+# (case:file:run). The first lets link resume wait a panel frame longer for a
+# stopped source.
+BENCH_LINK_CASES = \
+	bench_link_resume_frame_late:rtl/psr_sequencer.sv:fifo_link
+
+.PHONY: bench-link-cases
+
+bench-link-cases:
+	$(call bench_cases,$(BENCH_LINK_CASES),$$1)
+
 # The nominal runs and gate_commit on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
 # each.

@@ -1519,6 +1519,7 @@ module kalij_bridge_tb;
         realtime resume_time;
         realtime frame_ns;
         realtime third_start;
+        realtime fourth_start;
         bit reached;
 
         small_panel();
@@ -1589,9 +1590,9 @@ module kalij_bridge_tb;
         check(u_sink.sr_count >= 1, "no SR in the first 512 blanking sequences after training");
         check(u_sink.match_count[0] >= 30, "frames not whole after the resume");
 
-        // Resume with the shown input's clock stopped. Link resume waits at
-        // most three panel frames for it, and the video that follows must
-        // still be well formed.
+        // Resume with the shown input's clock stopped. Link resume waits for
+        // it until its fourth panel frame start at the latest, and the video
+        // that follows must still be well formed.
         $display("fifo_link %0t: resume with the source held", $time);
         write_register(REG_CONTROL, 32'h1);
         wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 100_000.0, 500.0, reached);
@@ -1613,11 +1614,19 @@ module kalij_bridge_tb;
                       + setpoint_slots * source_line_ns(0) / 20.0;
         while (third_start <= resume_time) third_start += frame_ns;
         third_start += 2.0 * frame_ns;
-        $display("fifo_link: normal %0.0f ns after the resume request, third panel frame start expected after %0.0f ns",
-                 $realtime - resume_time, third_start - resume_time);
+        $display("fifo_link: normal %0.0f ns after the resume request, third and fourth panel frame starts expected after %0.0f and %0.0f ns",
+                 $realtime - resume_time, third_start - resume_time, third_start + frame_ns - resume_time);
         check($realtime >= third_start - 1000.0,
               $sformatf("video %0.0f ns after a resume with the shown source stopped, before the third panel frame start at %0.0f ns",
                         $realtime - resume_time, third_start - resume_time));
+
+        // The fourth panel frame start of link resume is the latest for
+        // video. The status poll lags by up to 160 ns, and the locked panel
+        // may sit a line off its set point.
+        fourth_start = third_start + frame_ns;
+        check($realtime <= fourth_start + 500.0,
+              $sformatf("video %0.0f ns after a resume with the shown source stopped, after the fourth panel frame start at %0.0f ns",
+                        $realtime - resume_time, fourth_start - resume_time));
         check(u_sink.trainings == trained_before + 1, "no training on resume");
         wait_frames(3, 100_000.0);
         rx0_running = 1'b1;
