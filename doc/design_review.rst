@@ -288,5 +288,5 @@ top-level testbench (tb/README.rst).
        statement that both sides clear is not exact in self-refresh.
      - minor
      - The reset section states when the write side clears.
-     - specification, Reset of one domain alone; a link reset in
-       self-refresh is not run by the bench
+     - specification, Reset of one domain alone; ``reset_link_psr``
+       checks the ports only

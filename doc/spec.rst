@@ -480,10 +480,12 @@ Reset of one domain alone
        ``edp_tx_enable`` falls. In self-refresh the write side's far-reset
        synchronizer is behind the read gate, so the write side clears only
        when the gate opens, and the transmitter drains the stale words while
-       the link is off. The sequencer sees the reset as a level
-       through a ``far_reset_sync`` and, from any state that drives the link,
-       goes to link resume, so the link restarts with TPS1 and TPS2 before
-       any pixel is sent.
+       the link is off. None of them reaches the lanes, so a resume after
+       such a reset trains with TPS1 and TPS2 and then sends whole frames of
+       the new stream from its first frame. The sequencer sees the reset as
+       a level through a ``far_reset_sync`` and, from any state that drives
+       the link, goes to link resume, so the link restarts with TPS1 and
+       TPS2 before any pixel is sent.
 
 An access in the first cycle after a reset ends is accepted or refused as the
 interface document states for each port.
