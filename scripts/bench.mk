@@ -5,7 +5,7 @@ BENCH_TOP = kalij_bridge_tb
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
-	nominal_resume
+	nominal_resume reset_link_psr
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -102,9 +102,16 @@ bench-nominal-cases:
 
 # Cases of the link runs, each a copy of the RTL on which its run must fail
 # (case:file:run). The first lets link resume wait a panel frame longer for a
-# stopped source.
+# stopped source, the others break what a link reset in self-refresh must do
+# at the ports: lanes at zero, the reset event, link trained cleared, the
+# state kept, and no clock from before the reset after the resume.
 BENCH_LINK_CASES = \
-	bench_link_resume_frame_late:rtl/psr_sequencer.sv:fifo_link
+	bench_link_resume_frame_late:rtl/psr_sequencer.sv:fifo_link \
+	bench_link_lanes_reset_high:rtl/edp_tx.sv:reset_link_psr \
+	bench_link_reset_unseen_psr:rtl/psr_sequencer.sv:reset_link_psr \
+	bench_link_trained_kept_psr:rtl/psr_sequencer.sv:reset_link_psr \
+	bench_link_reset_resumes_psr:rtl/psr_sequencer.sv:reset_link_psr \
+	bench_link_stale_code_kept:rtl/edp_encoder_8b10b.sv:reset_link_psr
 
 .PHONY: bench-link-cases
 

@@ -1632,6 +1632,134 @@ module kalij_bridge_tb;
         rx0_running = 1'b1;
     endtask
 
+    // Next panel frame start of a panel locked to input 0, placed as in
+    // fifo_link
+    function automatic realtime next_panel_start(input realtime after);
+        realtime start;
+        start = u_source0.frame_time + 8.5 * rx0_period + 4.0 * core_period
+                + setpoint_slots * source_line_ns(0) / 20.0;
+        while (start <= after) start += panel_frame_ns();
+        return start;
+    endfunction
+
+    // Link reset alone for six link clocks, with the lanes and
+    // edp_tx_enable read at every clock after the first
+    task automatic pulse_link_reset(input string where);
+        int dirty;
+        dirty = 0;
+        @(negedge link_clk);
+        link_rst_n = 1'b0;
+        repeat (6) begin
+            @(negedge link_clk);
+            if ({edp_lane0_data, edp_lane1_data, edp_lane2_data, edp_lane3_data} !== 160'd0 || edp_tx_enable !== 1'b0)
+                dirty++;
+        end
+        link_rst_n = 1'b1;
+        check(dirty == 0, $sformatf("lanes or edp_tx_enable not zero in %0d of 6 clocks of the link reset %s", dirty, where));
+    endtask
+
+    // After a link reset in self-refresh: state kept, link off, link trained
+    // cleared and the reset seen, with nothing else raised
+    task automatic expect_reset_in_self_refresh(input string where);
+        logic [31:0] status;
+        logic [31:0] irq_status;
+        wait_core_cycles(20);
+        read_register(REG_STATUS, status);
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(status[2:0] == 3'(STATE_PSR) && status[7] == 1'b0 && status[11] == 1'b0,
+              $sformatf("STATUS %08h after the link reset %s, expected self-refresh, not streaming, not trained", status, where));
+        check(irq_status[7:0] == 8'h10,
+              $sformatf("IRQ_STATUS %08h after the link reset %s, expected link reset seen alone", irq_status, where));
+        write_register(REG_IRQ_STATUS, 32'hFF);
+    endtask
+
+    // 22. Link reset alone in self-refresh, then a resume
+    task automatic run_reset_link_psr();
+        logic [31:0] status;
+        logic [31:0] irq_status;
+        realtime start;
+        realtime requested;
+        realtime resumed;
+        int tps1_before;
+        int trained_before;
+        int frames_before;
+        int match_before;
+        int bad_before;
+        int sink_errors_before;
+        bit reached;
+
+        bring_up_input0();
+        enter_self_refresh(1'b1);
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        tps1_before = u_sink.tps1_starts;
+        trained_before = u_sink.trainings;
+
+        // The stream stops at the panel frame start after entry
+        wait_source_frame(0);
+        wait_source_frame(0);
+        read_register(REG_STATUS, status);
+        check(status[2:0] == 3'(STATE_PSR) && status[11],
+              $sformatf("STATUS %08h in self-refresh before the link reset, expected link trained", status));
+
+        // Half a frame from the panel frame starts
+        start = next_panel_start($realtime) + panel_frame_ns() / 2.0;
+        #(start - $realtime);
+        $display("reset_link_psr %0t: link reset half a frame after a panel frame start", $time);
+        pulse_link_reset("between panel frames");
+        expect_reset_in_self_refresh("between panel frames");
+
+        // Across a panel frame start, where the mode is loaded again
+        start = next_panel_start($realtime + 1000.0) - 3.0 * link_period;
+        #(start - $realtime);
+        $display("reset_link_psr %0t: link reset from 3 link clocks before the panel frame start expected at %0.0f ns",
+                 $time, start + 3.0 * link_period);
+        pulse_link_reset("at a panel frame start");
+        expect_reset_in_self_refresh("at a panel frame start");
+
+        wait_source_frame(0);
+        wait_source_frame(0);
+        check(u_sink.tps1_starts == tps1_before && edp_tx_enable == 1'b0,
+              "link came on in self-refresh after the link resets");
+        expect_register(REG_STATUS, 32'h0000_0887, 32'(STATE_PSR), "STATUS two frames after the link resets");
+
+        // Resume: TPS1, TPS2, then the new stream from its first frame, with
+        // nothing from before the resets
+        frames_before = u_sink.frames;
+        match_before = u_sink.match_count[0];
+        bad_before = u_sink.frames_bad;
+        sink_errors_before = u_sink.errors;
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        write_register(REG_CONTROL, 32'h0);
+        requested = $realtime;
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 50_000.0, 200.0, reached);
+        resumed = $realtime;
+        check(reached, "no resume done after the link resets in self-refresh");
+        check(u_sink.tps1_starts == tps1_before + 1 && u_sink.trainings == trained_before + 1,
+              $sformatf("%0d TPS1 and %0d trainings on the resume, expected one each",
+                        u_sink.tps1_starts - tps1_before, u_sink.trainings - trained_before));
+        while (u_sink.frames == frames_before && $realtime < resumed + 2.0 * panel_frame_ns()) #(100);
+        check(u_sink.frames > frames_before && u_sink.last_match[0],
+              $sformatf("first frame after the resume %s", u_sink.frames > frames_before ? "differs from the source" : "missing"));
+        $display("reset_link_psr: resume done seen %0.0f ns after CONTROL 0, first frame %0.0f ns from it",
+                 resumed - requested, u_sink.frame_start_time - resumed);
+        check(u_sink.frame_start_time > resumed - 1000.0 && u_sink.frame_start_time < resumed + 1000.0,
+              $sformatf("first whole frame starts %0.0f ns from resume done, expected the frame that video starts with",
+                        u_sink.frame_start_time - resumed));
+        wait_frames(3, 100_000.0);
+        check(u_sink.frames - frames_before == u_sink.match_count[0] - match_before && u_sink.frames_bad == bad_before,
+              $sformatf("%0d of %0d frames after the resume equal the source",
+                        u_sink.match_count[0] - match_before, u_sink.frames - frames_before));
+        check(u_sink.errors == sink_errors_before,
+              $sformatf("%0d sink errors after the resume", u_sink.errors - sink_errors_before));
+        read_register(REG_STATUS, status);
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7] && status[11],
+              $sformatf("STATUS %08h after the resume, expected normal, locked, streaming and trained", status));
+        check(irq_status[7:0] == 8'h20,
+              $sformatf("IRQ_STATUS %08h after the resume, expected resume done alone", irq_status));
+    endtask
+
     // 11. Lock at both ends of the wide range, and a different line count
     task automatic run_phase_range();
         real offset;
@@ -2910,6 +3038,7 @@ module kalij_bridge_tb;
             "nominal_stream": run_nominal_stream();
             "nominal_switch": run_nominal_switch();
             "nominal_resume": run_nominal_resume();
+            "reset_link_psr": run_reset_link_psr();
             default: fail({"unknown test ", test_name});
         endcase
 
