@@ -282,9 +282,9 @@ top-level testbench (tb/README.rst).
      - specification, Clock gates and Floorplan
    * - R27
      - The link FIFO's write-side far-reset synchronizer is behind the read
-       gate. A link reset in self-refresh leaves the write pointer until
-       the gate opens, and the transmitter drains up to 31 words while the
-       link is off. Nothing shows at the ports, but the reset table's
+       gate. A link reset in self-refresh that ends before the gate opens
+       leaves the write pointer, and the transmitter drains up to 31 words
+       while the link is off. Nothing shows at the ports, but the reset table's
        statement that both sides clear is not exact in self-refresh.
      - minor
      - The reset section states when the write side clears.

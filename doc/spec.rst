@@ -478,9 +478,11 @@ Reset of one domain alone
    * - ``link_rst_n``
      - The transmitter and both sides of ``link_pixel_fifo`` clear, and
        ``edp_tx_enable`` falls. In self-refresh the write side's far-reset
-       synchronizer is behind the read gate, so the write side clears only
-       when the gate opens, and the transmitter drains the stale words while
-       the link is off. None of them reaches the lanes, so a resume after
+       synchronizer is behind the read gate and samples the reset as a
+       level, so the write side clears only if the reset is still asserted
+       when the gate opens. After a shorter reset the write pointer stays,
+       and the read side drains the stale words up to it while the link is
+       off. None of them reaches the lanes, so a resume after
        such a reset trains with TPS1 and TPS2 and then sends whole frames of
        the new stream from its first frame. The sequencer sees the reset as
        a level through a ``far_reset_sync`` and, from any state that drives
