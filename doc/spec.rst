@@ -822,6 +822,15 @@ A reset of ``core_clk`` clears the read side asynchronously as before. The
 read gate's enable flop resets closed, and the first stream after the reset
 again waits for ``read_settled``.
 
+The ports see the read gate only in a return from self-refresh, and a
+return must look the same wherever in the panel frame ``CONTROL`` is
+written, before or after the stream has stopped. Link resume opens the read
+gate as it starts and spends at least three cycles before its idle step, so
+the stream always runs in the frame at whose start link resume reaches
+normal. That frame is the first frame of video, and it equals the source.
+The counters keep running while the gate is closed, so ``PHASE_ERROR`` stays
+within a line across the return.
+
 The region takes the units named above by instance and every other
 register on the ungated branch, found by tracing the ``core_clk`` net from
 its pin through local gates and stopping at the two root gates. It spans
