@@ -2326,6 +2326,244 @@ module kalij_bridge_tb;
         rx1_running = 1'b1;
     endtask
 
+    // Read branch
+
+    // Next time, at least `ahead` from now, at which the panel reaches slot
+    // 0 of a line, from input 0's last sample and the line length
+    task automatic predict_panel_line(input int line, input realtime ahead, output realtime when);
+        logic [31:0] phase;
+        logic [31:0] length;
+        longint frame_slots;
+        longint position;
+        longint slots_to_go;
+        real slot_ns;
+        realtime sample_time;
+        int count;
+
+        do begin
+            if ($realtime - source_frame_time(0) < 600.0) #(600.0 - ($realtime - source_frame_time(0)));
+            count = source_frame_count(0);
+            read_register(REG_PHASE_ERROR, phase);
+            read_register(REG_LINE_LENGTH, length);
+        end while (count != source_frame_count(0));
+        sample_time = source_frame_time(0) + 9.0 * rx0_period + 4.0 * core_period;
+        frame_slots = longint'(panel_v_total) * line_slots();
+        position = ((longint'($signed(phase[23:0])) - setpoint_slots) % frame_slots + frame_slots) % frame_slots;
+        slot_ns = real'(length) / 65536.0 * core_period / real'(line_slots());
+        slots_to_go = ((longint'(line) * line_slots() - position) % frame_slots + frame_slots) % frame_slots;
+        when = sample_time + real'(slots_to_go) * slot_ns;
+        while (when < $realtime + ahead) when += real'(frame_slots) * slot_ns;
+    endtask
+
+    // CONTROL written so that it is transferred at the edge nearest to a
+    // given number of core cycles from a point
+    task automatic control_at(input logic [31:0] value, input realtime point, input int offset, output realtime moment);
+        realtime start;
+        start = point + offset * core_period - 10.0;
+        check(start > $realtime, $sformatf("CONTROL %0d at %0d cycles from %0.0f ns already passed", value, offset, point));
+        if (start > $realtime) #(start - $realtime);
+        write_register(REG_CONTROL, value);
+        moment = $realtime;
+    endtask
+
+    // Where a CONTROL write goes: a line of the panel frame and core cycles
+    // from its slot 0. An exit counts frames from the frame start at which
+    // the stream stops.
+    typedef struct {
+        int line;
+        int offset;
+        int frames;
+    } read_point_t;
+
+    int read_rounds = 0;
+    realtime read_lane_delay = 0.0;
+
+    // Delay from a frame start of input 0 to the panel's frame on the lanes,
+    // within one frame
+    task automatic measure_lane_delay();
+        real lines;
+        lines = panel_delay_lines(0);
+        while (lines < 0.0) lines += panel_v_total;
+        while (lines >= panel_v_total) lines -= panel_v_total;
+        read_lane_delay = lines * source_line_ns(0);
+    endtask
+
+    // One return from self-refresh. CONTROL 1 at the entry point, CONTROL 0
+    // at the exit point, then the first frame after the return must equal
+    // the source, land within a line and leave the sink's checks clean.
+    task automatic read_round(input read_point_t entry, input read_point_t exit, input string name);
+        realtime point;
+        realtime moment;
+        realtime stop;
+        realtime psr_seen;
+        realtime idle_start;
+        realtime source_start;
+        logic [31:0] status;
+        logic [31:0] phase;
+        int sink_errors;
+        int frames_before;
+        int matches_before;
+        int bad_before;
+        bit reached;
+
+        read_rounds++;
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        sink_errors = u_sink.errors;
+        bad_before = u_sink.frames_bad;
+
+        // Entry
+        predict_panel_line(entry.line, 300.0, point);
+        control_at(32'h1, point, entry.offset, moment);
+        wait_register(REG_STATUS, 32'h7, 32'(STATE_PSR), 4.0 * panel_frame_ns(), 100.0, reached);
+        psr_seen = $realtime;
+        check(reached, $sformatf("%s: self-refresh not reached after CONTROL 1", name));
+
+        // The stream stops at the first panel frame start in self-refresh
+        predict_panel_line(0, 0.0, stop);
+        while (stop < psr_seen - 150.0) stop += panel_frame_ns();
+        if (exit.line == 0 && exit.frames == 0) point = stop;
+        else begin
+            predict_panel_line(exit.line, 0.0, point);
+            while (point < stop + exit.frames * panel_frame_ns() - 0.5 * panel_frame_ns()) point += panel_frame_ns();
+        end
+
+        // Exit
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        frames_before = u_sink.frames;
+        matches_before = u_sink.match_count[0];
+        control_at(32'h0, point, exit.offset, moment);
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 4.0 * panel_frame_ns(), 200.0, reached);
+        check(reached, $sformatf("%s: no resume done after CONTROL 0", name));
+        wait_frames(1, 3.0 * panel_frame_ns());
+
+        // The first frame of the return
+        idle_start = u_sink.last_tps1_time + (u_sink.last_tps1_clocks + u_sink.last_tps2_clocks) * link_period;
+        $display("%s: %s, CONTROL 1 at line %0d %0d cycles, CONTROL 0 %0.1f cycles from the predicted line %0d slot 0, first frame %0.0f ns after the idle pattern began",
+                 test_name, name, entry.line, entry.offset, (moment + 10.0 - point) / core_period, exit.line,
+                 u_sink.frame_start_time - idle_start);
+        check(u_sink.frames == frames_before + 1 && u_sink.match_count[0] == matches_before + 1
+              && u_sink.frames_bad == bad_before,
+              $sformatf("%s: first frame after the return not equal to the source (%0d frames, %0d equal, %0d bad)",
+                        name, u_sink.frames - frames_before, u_sink.match_count[0] - matches_before,
+                        u_sink.frames_bad - bad_before));
+        check(u_sink.errors == sink_errors, $sformatf("%s: %0d sink errors on the lanes", name, u_sink.errors - sink_errors));
+
+        // Video starts at the first panel frame start after a frame start
+        // of input 0 in link resume, and the stream must already run there.
+        // The source's first frame start after the idle pattern began gives
+        // the latest such start, and the delay from it to the lanes is the
+        // one measured at bring-up.
+        source_start = source_frame_time(0);
+        while (source_start - source_frame_ns(0) >= idle_start) source_start -= source_frame_ns(0);
+        check(u_sink.frame_start_time < source_start + read_lane_delay + source_line_ns(0),
+              $sformatf("%s: first frame on the lanes %0.0f ns after the source frame start that follows the idle pattern, expected %0.0f ns",
+                        name, u_sink.frame_start_time - source_start, read_lane_delay));
+        read_register(REG_PHASE_ERROR, phase);
+        check($signed(phase[23:0]) > -line_slots() && $signed(phase[23:0]) < line_slots(),
+              $sformatf("%s: PHASE_ERROR %0d slots after the return, expected within a line", name, $signed(phase[23:0])));
+        read_register(REG_STATUS, status);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7],
+              $sformatf("%s: STATUS %08h after the return, expected normal, locked and streaming", name, status));
+    endtask
+
+    // Training this short ends well inside the four lines by which the
+    // source's frame start leads the panel's, so an exit before the
+    // source's frame start streams video from the next panel frame start,
+    // and the read side's first frame after the gate opens is on the lanes
+    localparam int READ_TRAIN_CYCLES = 16;
+
+    localparam read_point_t READ_ENTRIES [9] = '{
+        '{3, 0, 0}, '{7, 5, 0}, '{12, 0, 0}, '{8, -1, 0}, '{8, 0, 0}, '{8, 1, 0},
+        '{0, -2, 0}, '{0, 0, 0}, '{0, 2, 0}};
+
+    // 22. Returns from self-refresh with the exit in an active line, the
+    // last active line, vertical blank and across the frame start at which
+    // the stream stops
+    localparam int READ_STOP_OFFSETS [9] = '{-4, -2, -1, 0, 1, 2, 3, 5, 8};
+
+    task automatic run_read_frame();
+        read_point_t exits [$];
+        tps1_cycles = READ_TRAIN_CYCLES;
+        tps2_cycles = READ_TRAIN_CYCLES;
+        bring_up_input0();
+        measure_lane_delay();
+        exits.push_back('{3, 0, 0});
+        exits.push_back('{7, 5, 0});
+        exits.push_back('{12, 0, 0});
+        foreach (READ_STOP_OFFSETS[i]) exits.push_back('{0, READ_STOP_OFFSETS[i], 0});
+        foreach (exits[i]) begin
+            string name;
+            if (exits[i].line == 0) name = $sformatf("exit %0d cycles from the stopping frame start", exits[i].offset);
+            else name = $sformatf("exit at line %0d %0d cycles", exits[i].line, exits[i].offset);
+            read_round(READ_ENTRIES[i % 9], exits[i], name);
+        end
+        $display("%s: %0d returns", test_name, read_rounds);
+    endtask
+
+    // 23. Returns with the read gate closed, the exit swept across the next
+    // frame start, where the gate's settle count decides which frame
+    // streams first
+    localparam int READ_SETTLE_OFFSETS [10] = '{-10, -6, -4, -3, -2, -1, 0, 1, 2, 4};
+
+    task automatic run_read_settle();
+        tps1_cycles = READ_TRAIN_CYCLES;
+        tps2_cycles = READ_TRAIN_CYCLES;
+        bring_up_input0();
+        measure_lane_delay();
+        foreach (READ_SETTLE_OFFSETS[i]) begin
+            read_round(READ_ENTRIES[(i * 4) % 9], '{0, READ_SETTLE_OFFSETS[i], 1},
+                       $sformatf("exit %0d cycles from the frame start after the stop", READ_SETTLE_OFFSETS[i]));
+        end
+        $display("%s: %0d returns", test_name, read_rounds);
+    endtask
+
+    // 24. Core reset with the read gate closed, a read in the first cycle
+    // after it, then the panel, the switch out of reset and a whole stream
+    task automatic run_read_reset();
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        logic [31:0] status;
+        logic [31:0] phase;
+        longint release_cycle;
+        bit reached;
+
+        bring_up_input0();
+        enter_self_refresh(1'b1);
+        repeat (2) wait_source_frame(0);
+        wait_source_line(0, 3);
+
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        #300;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        release_cycle = u_host.cycle;
+        u_host.read(REG_STATUS, status);
+        $display("%s: read transferred %0d edges after the core reset", test_name, u_host.last_transfer - release_cycle);
+        check(u_host.last_transfer - release_cycle <= 4,
+              $sformatf("a read in the first cycle after the core reset waited %0d edges", u_host.last_transfer - release_cycle));
+        check((status & 32'h0000_0F9F) == 32'(STATE_SOURCE),
+              $sformatf("STATUS %08h in the first cycle after the core reset, expected source change to input 0, link off", status));
+
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        panel_writes(addresses, values);
+        addresses.push_back(REG_COMMIT);
+        values.push_back(32'h1);
+        burst(addresses, values, "panel registers and COMMIT after a core reset");
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 10_000.0, 100.0, reached);
+        check(reached, "commit after the core reset not copied at once with the link off");
+
+        wait_register(REG_IRQ_STATUS, 32'h1, 32'h1, 600_000.0, 1000.0, reached);
+        read_register(REG_STATUS, status);
+        check(reached, $sformatf("no switch done after the core reset (STATUS %08h)", status));
+        expect_stream_after_core_reset();
+        read_register(REG_PHASE_ERROR, phase);
+        check($signed(phase[23:0]) > -line_slots() && $signed(phase[23:0]) < line_slots(),
+              $sformatf("PHASE_ERROR %0d slots after the core reset, expected within a line", $signed(phase[23:0])));
+    endtask
+
     // 17. Packets on the live input in self-refresh
     task automatic run_island_gap();
         logic [11:0] addresses [3];
@@ -2901,6 +3139,9 @@ module kalij_bridge_tb;
             "nominal_stream": run_nominal_stream();
             "nominal_switch": run_nominal_switch();
             "nominal_resume": run_nominal_resume();
+            "read_frame": run_read_frame();
+            "read_settle": run_read_settle();
+            "read_reset": run_read_reset();
             default: fail({"unknown test ", test_name});
         endcase
 
