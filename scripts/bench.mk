@@ -100,6 +100,25 @@ BENCH_NOMINAL_CASES = \
 bench-nominal-cases:
 	$(call bench_cases,$(BENCH_NOMINAL_CASES),$$1_$$3)
 
+# Cases of the read branch runs, each a copy of the RTL on which its run must
+# fail (case:file:run): a frame-start read that waits for an earlier stream,
+# the read gate held closed through link resume, the panel's line-length
+# accumulator on the read branch, and sb_ready a cycle late after a core
+# reset
+BENCH_READ_CASES = \
+	bench_read_frame_start_stale:rtl/panel_timing.sv:read_frame \
+	bench_read_frame_start_stale:rtl/panel_timing.sv:read_settle \
+	bench_read_gate_resume_closed:rtl/psr_sequencer.sv:read_frame \
+	bench_read_gate_resume_closed:rtl/psr_sequencer.sv:read_settle \
+	bench_read_accumulator_gated:rtl/panel_timing.sv:read_frame \
+	bench_read_accumulator_gated:rtl/panel_timing.sv:read_settle \
+	bench_read_ready_late:rtl/sideband_port.sv:read_reset
+
+.PHONY: bench-read-cases
+
+bench-read-cases:
+	$(call bench_cases,$(BENCH_READ_CASES),$$1_$$3)
+
 # The nominal runs and gate_commit on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
 # each.

@@ -41,6 +41,7 @@ step bench-extra make bench-extra
 step bench-extra-case make bench-extra-case
 step bench-survivor-cases make bench-survivor-cases
 step bench-nominal-cases make bench-nominal-cases
+step bench-read-cases make bench-read-cases
 step bench-window make bench-window
 step bench-window-case make bench-window-case
 step flow make flow
