@@ -5,7 +5,7 @@ BENCH_TOP = kalij_bridge_tb
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
-	nominal_resume reset_link_psr
+	nominal_resume reset_link_psr read_frame read_settle read_reset
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -117,6 +117,25 @@ BENCH_LINK_CASES = \
 
 bench-link-cases:
 	$(call bench_cases,$(BENCH_LINK_CASES),$$1)
+
+# Cases of the read branch runs, each a copy of the RTL on which its run must
+# fail (case:file:run): a frame-start read that waits for an earlier stream,
+# the read gate held closed through link resume, the panel's line-length
+# accumulator on the read branch, and sb_ready a cycle late after a core
+# reset
+BENCH_READ_CASES = \
+	bench_read_frame_start_stale:rtl/panel_timing.sv:read_frame \
+	bench_read_frame_start_stale:rtl/panel_timing.sv:read_settle \
+	bench_read_gate_resume_closed:rtl/psr_sequencer.sv:read_frame \
+	bench_read_gate_resume_closed:rtl/psr_sequencer.sv:read_settle \
+	bench_read_accumulator_gated:rtl/panel_timing.sv:read_frame \
+	bench_read_accumulator_gated:rtl/panel_timing.sv:read_settle \
+	bench_read_ready_late:rtl/sideband_port.sv:read_reset
+
+.PHONY: bench-read-cases
+
+bench-read-cases:
+	$(call bench_cases,$(BENCH_READ_CASES),$$1_$$3)
 
 # The nominal runs and gate_commit on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
