@@ -9,6 +9,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/bench.mk
 include scripts/window.mk
+include scripts/unit.mk
 include model/model.mk
 
 .PHONY: ci

@@ -38,6 +38,7 @@ module core_panel_tb;
 
     panel_timing dut (
         .clk           (clk),
+        .read_clk      (clk),
         .rst_n         (rst_n),
         .test_enable   (1'b0),
         .h_active_slots(h_active_slots),

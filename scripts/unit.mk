@@ -1,0 +1,64 @@
+# Unit testbenches, each built on its own file list with the simulator of
+# bench-extra and judged by its verdict line
+
+UNIT_BENCHES = ctrl_config:ctrl_config_tb ctrl_sequencer:ctrl_sequencer_tb core_fifo:core_fifo_tb \
+	core_lock:core_lock_tb core_panel:core_panel_tb edp_tx_tb:edp_tx_tb hdmi_rx_tb:hdmi_rx_tb \
+	pixel_pipe:pixel_pipe_tb pixel_pipe_matrix:pixel_pipe_matrix_tb
+UNIT_DIR ?= $(BUILD)/bench_unit
+UNIT_JOBS ?= 3
+UNIT_TIMEOUT_S ?= 300
+
+# Folder that holds a patched copy of rtl/ and tests/unit/, empty for the
+# checkout
+UNIT_SOURCES ?=
+
+# The file lists carry their own defines and cell models. The time scale is
+# for the benches that give none.
+UNIT_OPTIONS = --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+	--x-initial unique --x-assign unique -Wno-fatal
+
+.PHONY: bench-unit bench-unit-case bench-unit-cases
+
+bench-unit:
+	@mkdir -p $(UNIT_DIR)
+	@$(BENCH_VERILATE_VERSION) > $(UNIT_DIR).version 2>&1
+	UNIT_VERILATE="$(BENCH_VERILATE) $(UNIT_OPTIONS)" scripts/unit_runs.sh $(UNIT_DIR) $(UNIT_JOBS) \
+		$(UNIT_TIMEOUT_S) "$(UNIT_SOURCES)" $(UNIT_BENCHES)
+
+# One case: a sed script on one RTL file in a copy, on which the named
+# testbench must fail, and with an error line that names the run
+UNIT_CASE = tests/cases/unit_meet_sideband_order.sed
+UNIT_CASE_FILE = rtl/config_regs.sv
+UNIT_CASE_BENCH = ctrl_config:ctrl_config_tb
+UNIT_CASE_RUN = meet_immediate_writes
+UNIT_CASE_DIR = $(BUILD)/bench_unit_case
+
+bench-unit-case:
+	@rm -rf $(UNIT_CASE_DIR) && mkdir -p $(UNIT_CASE_DIR)/sources
+	@cp --parents rtl/*.sv tests/unit/*.sv tests/unit/*.f $(UNIT_CASE_DIR)/sources
+	sed -i -f $(UNIT_CASE) $(UNIT_CASE_DIR)/sources/$(UNIT_CASE_FILE)
+	@! cmp -s $(UNIT_CASE_FILE) $(UNIT_CASE_DIR)/sources/$(UNIT_CASE_FILE) \
+		|| { echo "bench-unit-case: $(UNIT_CASE) changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory bench-unit UNIT_DIR=$(UNIT_CASE_DIR)/run \
+		UNIT_SOURCES=$(UNIT_CASE_DIR)/sources/ UNIT_BENCHES=$(UNIT_CASE_BENCH); then \
+		echo "bench-unit-case: $(UNIT_CASE_BENCH) passed with $(UNIT_CASE)"; exit 1; fi
+	@test -s $(UNIT_CASE_DIR)/run/$(lastword $(subst :, ,$(UNIT_CASE_BENCH)))/run.log \
+		|| { echo "bench-unit-case: $(UNIT_CASE_BENCH) did not run with $(UNIT_CASE)"; exit 1; }
+	@grep -q '%Error.* $(UNIT_CASE_RUN): ' $(UNIT_CASE_DIR)/run/$(lastword $(subst :, ,$(UNIT_CASE_BENCH)))/run.log \
+		|| { echo "bench-unit-case: no failed check of $(UNIT_CASE_RUN) with $(UNIT_CASE)"; exit 1; }
+	@echo "bench-unit-case: $(UNIT_CASE_RUN) of $(UNIT_CASE_BENCH) failed with $(UNIT_CASE), as it must"
+
+# Cases of the runs where requests meet (case:file:list:top:run). All are
+# tried before the verdict.
+UNIT_CASES = \
+	unit_meet_sideband_order:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_immediate_writes
+
+bench-unit-cases:
+	+@failed=0; for entry in $(UNIT_CASES); do \
+		set -- $$(echo $$entry | tr ':' ' '); \
+		$(MAKE) --no-print-directory bench-unit-case UNIT_CASE=tests/cases/$$1.sed UNIT_CASE_FILE=$$2 \
+			UNIT_CASE_BENCH=$$3:$$4 UNIT_CASE_RUN=$$5 UNIT_CASE_DIR=$(BUILD)/bench_unit_case_$$1 \
+			|| failed=$$((failed + 1)); \
+	done; \
+	echo "$@: $$failed of $(words $(UNIT_CASES)) cases not seen to fail"; \
+	test $$failed -eq 0
