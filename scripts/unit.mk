@@ -51,7 +51,16 @@ bench-unit-case:
 # Cases of the runs where requests meet (case:file:list:top:run). All are
 # tried before the verdict.
 UNIT_CASES = \
-	unit_meet_sideband_order:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_immediate_writes
+	unit_meet_write_dropped:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_shadowed_writes \
+	unit_meet_commit_order:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_shadowed_writes \
+	unit_meet_sideband_order:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_immediate_writes \
+	unit_meet_commit_at_vblank:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_commit_vblank \
+	unit_meet_commit_joins_copy:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_commit_vblank \
+	unit_meet_read_copy_blocked:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_read_copy \
+	unit_meet_reset_keeps_list:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_receive_reset \
+	unit_meet_irq_clear_wins:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_irq_clear \
+	unit_meet_read_pending:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_read_after_write \
+	unit_meet_read_lags_write:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_read_after_write
 
 bench-unit-cases:
 	+@failed=0; for entry in $(UNIT_CASES); do \

@@ -116,7 +116,7 @@ module ctrl_config_tb;
         .seq_events         (seq_events),
         .active_input       (active_input),
         .source_present     (source_present),
-        .source_in_reset    (2'b00),
+        .source_in_reset    (source_in_reset),
         .packet_error       (packet_error),
         .pixel_overflow     (pixel_overflow),
         .fifo_errors        (fifo_errors),
@@ -408,6 +408,458 @@ module ctrl_config_tb;
         value_edges = 0;
         read_edges = 0;
         list_edges = 0;
+    endtask
+
+    // Requests where they reach the register block, by edge
+    int          sideband_write_edge [logic [11:0]];
+    int          sideband_read_edge [logic [11:0]];
+    int          input0_write_edge [logic [11:0]];
+    int          input1_write_edge [logic [11:0]];
+    int          input0_commit_edge = -1;
+    int          input1_commit_edge = -1;
+    int          vblank_edge = -1;
+    int          reset0_edge = -1;
+    int          commit_copying_edge = -1;
+    int          read_apply_edges = 0;
+    int          irq_meet_edges = 0;
+    logic [1:0]  source_in_reset = 2'b00;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (req_valid && req_write && req_ready) begin
+                sideband_write_edge[req_addr] = cycle;
+            end
+            if (req_valid && !req_write) begin
+                sideband_read_edge[req_addr] = cycle;
+            end
+            if (cfg0_valid && cfg0_ready) begin
+                input0_write_edge[cfg0_word[43:32]] = cycle;
+                if (cfg0_word[44]) begin
+                    input0_commit_edge = cycle;
+                end
+            end
+            if (cfg1_valid && cfg1_ready) begin
+                input1_write_edge[cfg1_word[43:32]] = cycle;
+                if (cfg1_word[44]) begin
+                    input1_commit_edge = cycle;
+                    if (u_config.copying && !u_config.copy_set[2]) begin
+                        commit_copying_edge = cycle;
+                    end
+                end
+            end
+            if (vblank_start) begin
+                vblank_edge = cycle;
+            end
+            if (source_in_reset[0] && reset0_edge < 0) begin
+                reset0_edge = cycle;
+            end
+
+            // A read selects its data in the edge that a copy step loads
+            // the same register
+            if (u_config.read_valid && u_config.apply_valid
+                && ((u_config.apply_index == 5'd0 && u_config.read_index == 6'h10)
+                    || (u_config.apply_index == 5'd20 && u_config.read_index == 6'h36))) begin
+                read_apply_edges++;
+            end
+            if ((u_config.irq_set & u_config.irq_clear) == 8'hFF) begin
+                irq_meet_edges++;
+            end
+        end
+    end
+
+    function automatic int edge_of(ref int edges [logic [11:0]], input logic [11:0] address);
+        return edges.exists(address) ? edges[address] : -1;
+    endfunction
+
+    // Both requests at one edge, after the run started
+    int meet_from = 0;
+
+    task automatic check_same_edge(input string what, input int first, input int second);
+        if (first < meet_from || first != second) begin
+            $error("%s: edges %0d and %0d, expected one edge after %0d (cycle %0d)", what, first, second,
+                   meet_from, cycle);
+            errors++;
+        end
+    endtask
+
+    task automatic expect_in(input string run, input logic [11:0] address, input logic [31:0] expected);
+        logic [31:0] value;
+        sb_read_reg(address, value);
+        check($sformatf("%s: register %h", run, address), value, expected);
+    endtask
+
+    // A sideband request at the pins reaches the block at the second edge,
+    // so the held packet words are released one cycle later to meet it
+    task automatic sideband_meets_packets(input logic write, input logic [11:0] address,
+                                          input logic [31:0] value);
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = write;
+        sb_addr = address;
+        sb_wdata = value;
+        @(negedge clk);
+        sb_valid = 1'b0;
+        sb_write = 1'b0;
+        fifo_hold = 1'b0;
+        repeat (3) @(posedge clk);
+    endtask
+
+    // A word queued at a clock edge would race the list's clock gate, so
+    // words that go at once are queued at the falling edge
+    task automatic packet_word_now(input int source, input logic last, input logic [11:0] address,
+                                   input logic [31:0] data);
+        @(negedge clk);
+        packet_word(source, last, address, data);
+    endtask
+
+    task automatic release_packets();
+        @(negedge clk);
+        fifo_hold = 1'b0;
+        wait_fifos_empty();
+    endtask
+
+    // Sideband and packet writes to one shadowed register in one cycle
+    task automatic meet_shadowed_writes();
+        string run = "meet_shadowed_writes";
+        meet_from = cycle;
+
+        // All three write MATRIX4 at one edge, then commit as input 0, the
+        // sideband, input 1: input 1 committed last and wins
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b0, MATRIX4, 32'h0000_0A0A);
+        packet_word(1, 1'b0, MATRIX4, 32'h0000_0B0B);
+        sideband_meets_packets(1'b1, MATRIX4, 32'h0000_0C0C);
+        wait_fifos_empty();
+        check_same_edge({run, ": sideband and input 0 write"}, edge_of(sideband_write_edge, MATRIX4),
+                        edge_of(input0_write_edge, MATRIX4));
+        check_same_edge({run, ": sideband and input 1 write"}, edge_of(sideband_write_edge, MATRIX4),
+                        edge_of(input1_write_edge, MATRIX4));
+        expect_in(run, MATRIX4, 32'h307E_0873);
+        packet_word_now(0, 1'b1, PIPE, 32'h1);
+        wait_fifos_empty();
+        sb_write_reg(COMMIT, 32'h1);
+        packet_word_now(1, 1'b1, PIPE, 32'h1);
+        wait_fifos_empty();
+        pulse_vblank();
+        expect_in(run, MATRIX4, 32'h0000_0B0B);
+
+        // Again, committed as input 1, input 0, the sideband
+        meet_from = cycle;
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b0, MATRIX4, 32'h0000_0D0D);
+        packet_word(1, 1'b0, MATRIX4, 32'h0000_0E0E);
+        sideband_meets_packets(1'b1, MATRIX4, 32'h0000_0F0F);
+        wait_fifos_empty();
+        check_same_edge({run, ": second sideband and input 0 write"}, edge_of(sideband_write_edge, MATRIX4),
+                        edge_of(input0_write_edge, MATRIX4));
+        check_same_edge({run, ": second sideband and input 1 write"}, edge_of(sideband_write_edge, MATRIX4),
+                        edge_of(input1_write_edge, MATRIX4));
+        packet_word_now(1, 1'b1, PIPE, 32'h1);
+        wait_fifos_empty();
+        packet_word_now(0, 1'b1, PIPE, 32'h1);
+        wait_fifos_empty();
+        sb_write_reg(COMMIT, 32'h1);
+        pulse_vblank();
+        expect_in(run, MATRIX4, 32'h0000_0F0F);
+
+        // Three commits at one edge: input 1 wins over input 0 and the
+        // sideband
+        meet_from = cycle;
+        sb_write_reg(MATRIX4, 32'h0000_1010);
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b1, MATRIX4, 32'h0000_1111);
+        packet_word(1, 1'b1, MATRIX4, 32'h0000_1212);
+        sideband_meets_packets(1'b1, COMMIT, 32'h1);
+        wait_fifos_empty();
+        check_same_edge({run, ": sideband and input 0 commit"}, edge_of(sideband_write_edge, COMMIT),
+                        input0_commit_edge);
+        check_same_edge({run, ": sideband and input 1 commit"}, edge_of(sideband_write_edge, COMMIT),
+                        input1_commit_edge);
+        pulse_vblank();
+        expect_in(run, MATRIX4, 32'h0000_1212);
+
+        // Two commits at one edge: input 0 wins over the sideband
+        meet_from = cycle;
+        sb_write_reg(MATRIX4, 32'h0000_1313);
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b1, MATRIX4, 32'h0000_1414);
+        sideband_meets_packets(1'b1, COMMIT, 32'h1);
+        wait_fifos_empty();
+        check_same_edge({run, ": sideband and input 0 commit alone"}, edge_of(sideband_write_edge, COMMIT),
+                        input0_commit_edge);
+        pulse_vblank();
+        expect_in(run, MATRIX4, 32'h0000_1414);
+        expect_in(run, COMMIT, 32'h0);
+    endtask
+
+    // Sideband and packet writes to one immediate register in one cycle
+    task automatic meet_immediate_writes();
+        string run = "meet_immediate_writes";
+
+        // All three write IRQ_ENABLE: the sideband wins
+        meet_from = cycle;
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b1, IRQ_ENABLE, 32'h0000_0011);
+        packet_word(1, 1'b1, IRQ_ENABLE, 32'h0000_0022);
+        sideband_meets_packets(1'b1, IRQ_ENABLE, 32'h0000_0033);
+        wait_fifos_empty();
+        check_same_edge({run, ": sideband and input 0 IRQ_ENABLE"}, edge_of(sideband_write_edge, IRQ_ENABLE),
+                        edge_of(input0_write_edge, IRQ_ENABLE));
+        check_same_edge({run, ": sideband and input 1 IRQ_ENABLE"}, edge_of(sideband_write_edge, IRQ_ENABLE),
+                        edge_of(input1_write_edge, IRQ_ENABLE));
+        repeat (4) @(posedge clk);
+        expect_in(run, IRQ_ENABLE, 32'h0000_0033);
+
+        // The packets alone: input 1 wins over input 0
+        meet_from = cycle;
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b1, IRQ_ENABLE, 32'h0000_0044);
+        packet_word(1, 1'b1, IRQ_ENABLE, 32'h0000_0055);
+        release_packets();
+        check_same_edge({run, ": input 0 and input 1 IRQ_ENABLE"}, edge_of(input0_write_edge, IRQ_ENABLE),
+                        edge_of(input1_write_edge, IRQ_ENABLE));
+        repeat (4) @(posedge clk);
+        expect_in(run, IRQ_ENABLE, 32'h0000_0055);
+
+        // CONTROL from 1: the sideband's 0 wins over both packets' 1, then
+        // input 1's 0 over input 0's 1
+        sb_write_reg(CONTROL, 32'h1);
+        meet_from = cycle;
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b1, CONTROL, 32'h1);
+        packet_word(1, 1'b1, CONTROL, 32'h1);
+        sideband_meets_packets(1'b1, CONTROL, 32'h0);
+        wait_fifos_empty();
+        check_same_edge({run, ": sideband and input 1 CONTROL"}, edge_of(sideband_write_edge, CONTROL),
+                        edge_of(input1_write_edge, CONTROL));
+        repeat (4) @(posedge clk);
+        check({run, ": psr_request after the sideband's 0"}, {31'd0, psr_request}, 32'd0);
+        sb_write_reg(CONTROL, 32'h1);
+        meet_from = cycle;
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b1, CONTROL, 32'h1);
+        packet_word(1, 1'b1, CONTROL, 32'h0);
+        release_packets();
+        check_same_edge({run, ": input 0 and input 1 CONTROL"}, edge_of(input0_write_edge, CONTROL),
+                        edge_of(input1_write_edge, CONTROL));
+        repeat (4) @(posedge clk);
+        check({run, ": psr_request after input 1's 0"}, {31'd0, psr_request}, 32'd0);
+        expect_in(run, CONTROL, 32'h0);
+        sb_write_reg(IRQ_ENABLE, 32'h0);
+    endtask
+
+    // A commit in the cycle of the vertical-blank start, and one during the
+    // copy by a writer not in it
+    task automatic meet_commit_vblank();
+        string run = "meet_commit_vblank";
+
+        // Three commits at the vertical-blank start: none is copied there
+        meet_from = cycle;
+        sb_write_reg(PANEL_H, 32'h0123_0111);
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b1, PANEL_V, 32'h0234_0222);
+        packet_word(1, 1'b1, LOCK, 32'h0003_2154);
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b1;
+        sb_addr = COMMIT;
+        sb_wdata = 32'h1;
+        @(negedge clk);
+        sb_valid = 1'b0;
+        sb_write = 1'b0;
+        fifo_hold = 1'b0;
+        vblank_start = 1'b1;
+        @(negedge clk);
+        vblank_start = 1'b0;
+        repeat (COPY_WAIT) @(posedge clk);
+        check_same_edge({run, ": sideband commit and vertical-blank start"}, edge_of(sideband_write_edge, COMMIT),
+                        vblank_edge);
+        check_same_edge({run, ": input 0 commit and vertical-blank start"}, input0_commit_edge, vblank_edge);
+        check_same_edge({run, ": input 1 commit and vertical-blank start"}, input1_commit_edge, vblank_edge);
+        expect_in(run, PANEL_H, 32'h02A8_0280);
+        expect_in(run, PANEL_V, 32'h066E_0640);
+        expect_in(run, LOCK, 32'h0004_4056);
+        expect_in(run, COMMIT, 32'h1);
+        pulse_vblank();
+        expect_in(run, PANEL_H, 32'h0123_0111);
+        expect_in(run, PANEL_V, 32'h0234_0222);
+        expect_in(run, LOCK, 32'h0003_2154);
+
+        // Input 1 commits while the sideband's copy runs: next copy
+        meet_from = cycle;
+        sb_write_reg(MATRIX0, 32'h0505_0505);
+        sb_write_reg(COMMIT, 32'h1);
+        fifo_hold = 1'b1;
+        packet_word(1, 1'b1, MATRIX1, 32'h0606_0606);
+        @(negedge clk);
+        vblank_start = 1'b1;
+        @(negedge clk);
+        vblank_start = 1'b0;
+        repeat (4) @(negedge clk);
+        fifo_hold = 1'b0;
+        repeat (COPY_WAIT) @(posedge clk);
+        check_same_edge({run, ": input 1 commit during the copy"}, commit_copying_edge, input1_commit_edge);
+        expect_in(run, MATRIX0, 32'h0505_0505);
+        expect_in(run, MATRIX1, 32'h3DDE_0000);
+        pulse_vblank();
+        expect_in(run, MATRIX1, 32'h0606_0606);
+    endtask
+
+    // Reads of a shadowed register in every cycle of its copy
+    logic        collect_reads = 1'b0;
+    logic [31:0] collected [$];
+
+    always @(posedge clk) begin
+        if (collect_reads && sb_rvalid) begin
+            collected.push_back(sb_rdata);
+        end
+    end
+
+    task automatic reads_across_copy(input string run, input logic [11:0] address, input logic [31:0] old_value,
+                                     input logic [31:0] new_value);
+        int olds;
+        int news;
+        logic seen_new;
+        collected.delete();
+        collect_reads = 1'b1;
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b0;
+        sb_addr = address;
+        repeat (3) @(negedge clk);
+        vblank_start = 1'b1;
+        @(negedge clk);
+        vblank_start = 1'b0;
+        repeat (30) @(negedge clk);
+        sb_valid = 1'b0;
+        repeat (6) @(posedge clk);
+        collect_reads = 1'b0;
+        olds = 0;
+        news = 0;
+        seen_new = 1'b0;
+        foreach (collected[i]) begin
+            if (collected[i] === old_value && !seen_new) begin
+                olds++;
+            end else if (collected[i] === new_value) begin
+                news++;
+                seen_new = 1'b1;
+            end else begin
+                check($sformatf("%s: read %0d of %h during the copy", run, i, address), collected[i], new_value);
+            end
+        end
+        check({run, ": reads answered"}, collected.size(), 34);
+        check({run, ": reads before the copy"}, {31'd0, olds >= 4}, 32'd1);
+        check({run, ": reads after the copy"}, {31'd0, news >= 4}, 32'd1);
+    endtask
+
+    task automatic meet_read_copy();
+        string run = "meet_read_copy";
+        meet_from = cycle;
+        read_apply_edges = 0;
+        sb_write_reg(PANEL_H, 32'h0321_0123);
+        sb_write_reg(MSA_MISC, 32'h0000_1357);
+        sb_write_reg(COMMIT, 32'h1);
+        reads_across_copy(run, PANEL_H, 32'h0123_0111, 32'h0321_0123);
+        check({run, ": read meets the first copy step"}, read_apply_edges, 1);
+        sb_write_reg(PANEL_H, 32'h0123_0111);
+        sb_write_reg(MSA_MISC, 32'h0000_2468);
+        sb_write_reg(COMMIT, 32'h1);
+        reads_across_copy(run, MSA_MISC, 32'h0000_1357, 32'h0000_2468);
+        check({run, ": read meets the last copy step"}, read_apply_edges, 2);
+        expect_in(run, PANEL_H, 32'h0123_0111);
+    endtask
+
+    // A receive reset of input 0 in the cycle that takes the third word of
+    // a packet
+    task automatic meet_receive_reset();
+        string run = "meet_receive_reset";
+        meet_from = cycle;
+        reset0_edge = -1;
+        fifo_hold = 1'b1;
+        packet_word(0, 1'b0, MATRIX0, 32'h0707_0707);
+        packet_word(0, 1'b0, CONTROL, 32'h1);
+        packet_word(0, 1'b0, MATRIX2, 32'h0808_0808);
+        @(negedge clk);
+        fifo_hold = 1'b0;
+        repeat (2) @(negedge clk);
+        source_in_reset[0] = 1'b1;
+        repeat (4) @(negedge clk);
+        source_in_reset[0] = 1'b0;
+        wait_fifos_empty();
+        check_same_edge({run, ": reset and the packet's third word"}, reset0_edge,
+                        edge_of(input0_write_edge, MATRIX2));
+        check({run, ": immediate write kept"}, {31'd0, psr_request}, 32'd1);
+
+        // The next packet commits its own write only
+        packet_word_now(0, 1'b1, MATRIX5, 32'h0909_0909);
+        wait_fifos_empty();
+        pulse_vblank();
+        expect_in(run, MATRIX0, 32'h0505_0505);
+        expect_in(run, MATRIX2, 32'h3F26_04A8);
+        expect_in(run, MATRIX5, 32'h0909_0909);
+        expect_in(run, CONTROL, 32'h1);
+        sb_write_reg(CONTROL, 32'h0);
+    endtask
+
+    // Sideband writes of 1 to every IRQ_STATUS bit in the cycle that every
+    // event fires
+    task automatic meet_irq_clear();
+        string run = "meet_irq_clear";
+        sb_write_reg(IRQ_STATUS, 32'hFF);
+        expect_in(run, IRQ_STATUS, 32'h0);
+        irq_meet_edges = 0;
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b1;
+        sb_addr = IRQ_STATUS;
+        sb_wdata = 32'hFF;
+        @(negedge clk);
+        sb_valid = 1'b0;
+        sb_write = 1'b0;
+        seq_events = 6'h3F;
+        fifo_errors = 2'b11;
+        @(negedge clk);
+        seq_events = 6'h00;
+        fifo_errors = 2'b00;
+        check({run, ": clear and events at one edge"}, irq_meet_edges, 1);
+        expect_in(run, IRQ_STATUS, 32'hFF);
+        sb_write_reg(IRQ_STATUS, 32'hFF);
+        expect_in(run, IRQ_STATUS, 32'h0);
+    endtask
+
+    // A write and a read of one register at consecutive edges of the port
+    task automatic write_then_read(input logic [11:0] address, input logic [31:0] value,
+                                   output logic [31:0] answer);
+        @(negedge clk);
+        sb_valid = 1'b1;
+        sb_write = 1'b1;
+        sb_addr = address;
+        sb_wdata = value;
+        @(negedge clk);
+        sb_write = 1'b0;
+        @(negedge clk);
+        sb_valid = 1'b0;
+        while (!sb_rvalid) begin
+            @(posedge clk);
+            #1;
+        end
+        answer = sb_rdata;
+    endtask
+
+    task automatic meet_read_after_write();
+        string run = "meet_read_after_write";
+        logic [31:0] answer;
+        meet_from = cycle;
+        write_then_read(IRQ_ENABLE, 32'h0000_0096, answer);
+        check_same_edge({run, ": IRQ_ENABLE read in the cycle after the write"},
+                        edge_of(sideband_write_edge, IRQ_ENABLE) + 1, edge_of(sideband_read_edge, IRQ_ENABLE));
+        check({run, ": IRQ_ENABLE read after the write"}, answer, 32'h0000_0096);
+        write_then_read(MATRIX1, 32'h0A0A_0A0A, answer);
+        check_same_edge({run, ": MATRIX1 read in the cycle after the write"},
+                        edge_of(sideband_write_edge, MATRIX1) + 1, edge_of(sideband_read_edge, MATRIX1));
+        check({run, ": MATRIX1 read after the write"}, answer, 32'h0606_0606);
+        sb_write_reg(IRQ_ENABLE, 32'h0);
+        sb_write_reg(MATRIX1, 32'h0606_0606);
     endtask
 
     logic [31:0] data;
@@ -819,6 +1271,15 @@ module ctrl_config_tb;
         expect_reg(COMMIT, 32'h0);
         pulse_vblank();
         expect_reg(PANEL_H, 32'h02A8_0280);
+
+        // Requests that meet in one cycle
+        meet_shadowed_writes();
+        meet_immediate_writes();
+        meet_commit_vblank();
+        meet_read_copy();
+        meet_receive_reset();
+        meet_irq_clear();
+        meet_read_after_write();
 
         repeat (10) @(posedge clk);
         check("every read answered", accept_edges.size(), 0);

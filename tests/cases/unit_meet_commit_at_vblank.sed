@@ -1,0 +1,2 @@
+# The copy also takes the commits of its own start cycle
+s/        \.committed            (committed),/        .committed            (committed | commit),/
