@@ -60,7 +60,12 @@ UNIT_CASES = \
 	unit_meet_reset_keeps_list:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_receive_reset \
 	unit_meet_irq_clear_wins:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_irq_clear \
 	unit_meet_read_pending:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_read_after_write \
-	unit_meet_read_lags_write:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_read_after_write
+	unit_meet_read_lags_write:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_read_after_write \
+	unit_meet_lock_ignores_switch:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_switch_lock_start \
+	unit_meet_request_lost_lock_end:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_switch_lock_end \
+	unit_meet_request_lost_resume_end:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_switch_resume_end \
+	unit_meet_request_lost_entry_end:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_switch_entry_end \
+	unit_meet_lock_end_resumes:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_psr_lock_end
 
 bench-unit-cases:
 	+@failed=0; for entry in $(UNIT_CASES); do \

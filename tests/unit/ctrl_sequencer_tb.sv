@@ -437,6 +437,170 @@ module ctrl_sequencer_tb;
         end
     end
 
+    // Requests that meet a state change in one cycle. The request is driven
+    // in the cycle in which the sequencer's own strobe is high, which the
+    // bench reads at the falling edge, and the meeting is counted at the
+    // rising edge.
+    int meetings = 0;
+
+    always @(posedge clk) begin
+        if (rst_n && (switch_request || psr_request)
+            && (u_sequencer.enter_phase_lock || u_sequencer.lock_done || u_sequencer.resume_done
+                || (state == PSR_ENTRY && sdp_sent))) begin
+            meetings++;
+        end
+    end
+
+    task automatic wait_strobe(input string what, ref logic strobe, input int limit);
+        int waited;
+        waited = 0;
+        do begin
+            @(negedge clk);
+            waited++;
+        end while (!strobe && waited < limit);
+        if (!strobe) begin
+            $error("%s: no strobe within %0d cycles", what, limit);
+            errors++;
+        end
+    endtask
+
+    task automatic switch_now(input logic target);
+        switch_request = 1'b1;
+        switch_target = target;
+        @(negedge clk);
+        switch_request = 1'b0;
+    endtask
+
+    task automatic expect_target(input string what, input logic target);
+        @(posedge clk);
+        #1;
+        check({what, ": state a cycle after the request"}, int'(state), int'(SOURCE_CHANGE));
+        check({what, ": new target selected"}, int'(select_input), int'(target));
+    endtask
+
+    // Switch request in the cycle that source change moves to phase lock:
+    // source change restarts with the new target
+    task automatic meet_switch_lock_start();
+        string run = "meet_switch_lock_start";
+        logic first;
+        first = !select_input;
+        repeat (4) @(posedge clk);
+        earlier = event_count;
+        meetings = 0;
+        request_switch(first);
+        wait_state(SOURCE_CHANGE, 2 * PANEL_FRAME, {run, ": first switch"});
+        wait_strobe({run, ": phase lock entry"}, u_sequencer.enter_phase_lock, 8 * PANEL_FRAME);
+        restarts = 0;
+        switch_now(!first);
+        check({run, ": request meets the phase lock entry"}, meetings, 1);
+        check({run, ": state at the request"}, int'(state), int'(PHASE_LOCK));
+        expect_target(run, !first);
+        repeat (2) @(posedge clk);
+        check({run, ": lock restarted"}, restarts, 1);
+        wait_state(NORMAL, 12 * PANEL_FRAME, {run, ": restarted switch"});
+        check({run, ": input shown"}, int'(select_input), int'(!first));
+        repeat (2) @(posedge clk);
+        expect_events(run, earlier, 6'b10_0001);
+    endtask
+
+    // Switch request in the cycle that phase lock ends: the sequencer takes
+    // a request a cycle later, in link resume, so it is held until normal
+    task automatic meet_switch_lock_end();
+        string run = "meet_switch_lock_end";
+        logic first;
+        first = !select_input;
+        repeat (4) @(posedge clk);
+        earlier = event_count;
+        meetings = 0;
+        request_switch(first);
+        wait_state(PHASE_LOCK, 8 * PANEL_FRAME, {run, ": first switch"});
+        wait_strobe({run, ": lock done"}, u_sequencer.lock_done, 12 * PANEL_FRAME);
+        switch_now(!first);
+        check({run, ": request meets the end of phase lock"}, meetings, 1);
+        check({run, ": link resume after the request"}, int'(state), int'(LINK_RESUME));
+        wait_state(NORMAL, 3 * PANEL_FRAME, {run, ": first switch resumes"});
+        check({run, ": first target shown"}, int'(select_input), int'(first));
+        wait_state(PSR_ENTRY, 4, {run, ": held request"});
+        wait_state(SOURCE_CHANGE, 3 * PANEL_FRAME, {run, ": held request taken in self-refresh"});
+        #1;
+        check({run, ": held target"}, int'(select_input), int'(!first));
+        wait_state(NORMAL, 12 * PANEL_FRAME, {run, ": held switch"});
+        repeat (2) @(posedge clk);
+        for (int b = 0; b < 6; b++) begin
+            check($sformatf("%s: event %0d", run, b), event_count[b] - earlier[b], (b == 0 || b == 5) ? 2 : 0);
+        end
+    endtask
+
+    // Switch request in the cycle that link resume ends: held, and taken
+    // through self-refresh entry from normal
+    task automatic meet_switch_resume_end();
+        string run = "meet_switch_resume_end";
+        logic first;
+        first = !select_input;
+        meetings = 0;
+        request_switch(first);
+        wait_state(LINK_RESUME, 12 * PANEL_FRAME, {run, ": first switch"});
+        wait_strobe({run, ": resume done"}, u_sequencer.resume_done, 3 * PANEL_FRAME);
+        switch_now(!first);
+        check({run, ": request meets the end of link resume"}, meetings, 1);
+        check({run, ": normal after the request"}, int'(state), int'(NORMAL));
+        check({run, ": first target shown"}, int'(select_input), int'(first));
+        wait_state(PSR_ENTRY, 4, {run, ": held request"});
+        wait_state(SOURCE_CHANGE, 3 * PANEL_FRAME, {run, ": held request taken in self-refresh"});
+        #1;
+        check({run, ": held target"}, int'(select_input), int'(!first));
+        wait_state(NORMAL, 12 * PANEL_FRAME, {run, ": held switch"});
+    endtask
+
+    // Switch request in the cycle that self-refresh entry ends: held, and
+    // taken in self-refresh with the latest target
+    task automatic meet_switch_entry_end();
+        string run = "meet_switch_entry_end";
+        logic first;
+        first = !select_input;
+        meetings = 0;
+        request_switch(first);
+        wait_state(PSR_ENTRY, 4, {run, ": first request"});
+        do begin
+            @(negedge clk);
+        end while (!(state == PSR_ENTRY && sdp_sent));
+        switch_now(!first);
+        check({run, ": request meets the end of self-refresh entry"}, meetings, 1);
+        check({run, ": self-refresh after the request"}, int'(state), int'(SELF_REFRESH));
+        expect_target(run, !first);
+        wait_state(NORMAL, 12 * PANEL_FRAME, {run, ": switch"});
+        check({run, ": latest target shown"}, int'(select_input), int'(!first));
+    endtask
+
+    // Self-refresh request in the cycle that phase lock ends: the switch
+    // completes to self-refresh, which holds
+    task automatic meet_psr_lock_end();
+        string run = "meet_psr_lock_end";
+        logic first;
+        first = !select_input;
+        repeat (4) @(posedge clk);
+        earlier = event_count;
+        meetings = 0;
+        request_switch(first);
+        wait_state(PHASE_LOCK, 8 * PANEL_FRAME, {run, ": switch"});
+        wait_strobe({run, ": lock done"}, u_sequencer.lock_done, 12 * PANEL_FRAME);
+        psr_request = 1'b1;
+        @(negedge clk);
+        check({run, ": request meets the end of phase lock"}, meetings, 1);
+        check({run, ": self-refresh after the request"}, int'(state), int'(SELF_REFRESH));
+        stay = 0;
+        repeat (2 * PANEL_FRAME) begin
+            @(posedge clk);
+            stay += (state == SELF_REFRESH);
+        end
+        check({run, ": holds self-refresh"}, stay, 2 * PANEL_FRAME);
+        check({run, ": target selected"}, int'(select_input), int'(first));
+        expect_events(run, earlier, 6'b00_0001);
+        @(negedge clk);
+        psr_request = 1'b0;
+        wait_state(NORMAL, 3 * PANEL_FRAME, {run, ": resume"});
+    endtask
+
     initial begin
         timing_set[0] = timing(2720, 2560, 1646, 1600);
         timing_set[1] = timing(2720, 2560, 1650, 1600);
@@ -686,6 +850,13 @@ module ctrl_sequencer_tb;
                    visit_cycles[LINK_RESUME]);
             errors++;
         end
+
+        // Requests that meet a state change in one cycle
+        meet_switch_lock_start();
+        meet_switch_lock_end();
+        meet_switch_resume_end();
+        meet_switch_entry_end();
+        meet_psr_lock_end();
 
         repeat (PANEL_FRAME) @(posedge clk);
         if (errors == 0) begin
