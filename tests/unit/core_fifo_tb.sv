@@ -313,6 +313,60 @@ module core_fifo_tb;
         expect_equal("second edge data", data, pattern(1));
     endtask
 
+    // A read of a word in the cycle that it is presented, and in the cycle
+    // that the macro writes it. Both underflow with zeros, and the word is
+    // readable from the cycle after.
+    int macro_meetings;
+
+    always @(posedge core_clk) begin
+        if (rst_n && read_gate && write_gate && ((read_selects & write_selects & same_address) != '0)) begin
+            macro_meetings++;
+        end
+    end
+
+    task automatic meet_fifo_word();
+        logic [95:0] data;
+        logic        empty;
+        int          latency;
+        restart();
+
+        // Read in the cycle of the write
+        put(1'b0);
+        rd_req <= 1'b1;
+        step();
+        idle();
+        empty = 1'b0;
+        data = 'x;
+        for (int wait_cycles = 1; wait_cycles <= 6; wait_cycles++) begin
+            if (rd_valid) begin
+                data = rd_data;
+                empty = underflow;
+            end
+            step();
+        end
+        expect_equal("meet_fifo_word: read in the write cycle underflows", 96'(empty), 96'd1);
+        expect_equal("meet_fifo_word: read in the write cycle data", data, '0);
+
+        // Read in the cycle of the macro's write edge
+        macro_meetings = 0;
+        put(1'b0);
+        step();
+        idle();
+        read_one(1'b0, data, empty, latency);
+        expect_equal("meet_fifo_word: read and write of one word at the macro", 96'(macro_meetings), 96'd1);
+        expect_equal("meet_fifo_word: read at the write edge underflows", 96'(empty), 96'd1);
+        expect_equal("meet_fifo_word: read at the write edge data", data, '0);
+
+        // Read in the cycle after the macro's write edge
+        put(1'b0);
+        step();
+        idle();
+        step();
+        read_one(1'b0, data, empty, latency);
+        expect_equal("meet_fifo_word: read after the write edge underflows", 96'(empty), 96'd0);
+        expect_equal("meet_fifo_word: read after the write edge data", data, pattern(2));
+    endtask
+
     task automatic frame_case();
         logic [95:0] data;
         logic        empty;
@@ -495,6 +549,7 @@ module core_fifo_tb;
 
         latency_case();
         readable_case();
+        meet_fifo_word();
         frame_case();
         overflow_case();
         gating_case();
