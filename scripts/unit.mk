@@ -61,6 +61,7 @@ UNIT_CASES = \
 	unit_meet_irq_clear_wins:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_irq_clear \
 	unit_meet_read_pending:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_read_after_write \
 	unit_meet_read_lags_write:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_read_after_write \
+	unit_meet_ready_late:rtl/sideband_port.sv:ctrl_config:ctrl_config_tb:meet_reset_access \
 	unit_meet_lock_ignores_switch:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_switch_lock_start \
 	unit_meet_request_lost_lock_end:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_switch_lock_end \
 	unit_meet_request_lost_resume_end:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_switch_resume_end \

@@ -862,6 +862,38 @@ module ctrl_config_tb;
         sb_write_reg(MATRIX1, 32'h0606_0606);
     endtask
 
+    // A write presented from the cycle that the reset ends: taken at the
+    // first edge that sees sb_ready high, one cycle after the release
+    task automatic meet_reset_access();
+        string run = "meet_reset_access";
+        logic ready;
+        int   edges;
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        meet_from = cycle;
+        sb_valid = 1'b1;
+        sb_write = 1'b1;
+        sb_addr = IRQ_ENABLE;
+        sb_wdata = 32'h0000_005A;
+        edges = 0;
+        do begin
+            ready = sb_ready;
+            @(posedge clk);
+            edges++;
+            @(negedge clk);
+        end while (!ready && edges < 10);
+        sb_valid = 1'b0;
+        sb_write = 1'b0;
+        check({run, ": edges from the release to the accepting edge"}, edges, 2);
+        repeat (2) @(posedge clk);
+        check_same_edge({run, ": write reaches the registers after the accepting edge"},
+                        edge_of(sideband_write_edge, IRQ_ENABLE), meet_from + 2);
+        expect_in(run, IRQ_ENABLE, 32'h0000_005A);
+        sb_write_reg(IRQ_ENABLE, 32'h0);
+    endtask
+
     logic [31:0] data;
     int          ready_low_cycles;
 
@@ -1280,6 +1312,7 @@ module ctrl_config_tb;
         meet_receive_reset();
         meet_irq_clear();
         meet_read_after_write();
+        meet_reset_access();
 
         repeat (10) @(posedge clk);
         check("every read answered", accept_edges.size(), 0);
