@@ -682,49 +682,75 @@ while the link streams video.
 Where requests meet
 ===================
 
+The run beside each case drives the meeting in one cycle and checks the
+outcome. A unit run is named by its testbench and run, and a top-level run
+by its test name, as the testbench document lists them (Top-level
+testbench, sections Runs and Unit testbenches).
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 44 26
 
    * - Case
      - Outcome
+     - Run
    * - Sideband and packet writes to one shadowed register in one cycle
      - Both land in their writers' pending sets. At the copy, the change
        committed later wins. Commits in the same cycle: input 1 wins over
        input 0, which wins over the sideband.
+     - ``ctrl_config_tb`` ``meet_shadowed_writes``
    * - Sideband and packet writes to one immediate register in one cycle
      - The sideband write wins, then input 1, then input 0. The other
        writes are lost.
+     - ``ctrl_config_tb`` ``meet_immediate_writes``
    * - A commit in the cycle of the vertical-blank start, or during the copy
        by a writer not in it
      - The commit is applied at the next vertical-blank start.
+     - ``ctrl_config_tb`` ``meet_commit_vblank``
    * - A read of a shadowed register during the copy
      - It returns the value from before or after the copy.
+     - ``ctrl_config_tb`` ``meet_read_copy``
    * - A receive reset in the middle of a configuration packet
      - The packet's writes to shadowed registers are dropped, and its
        writes to immediate registers that were already made stay.
+     - ``ctrl_config_tb`` ``meet_receive_reset``
    * - A sideband write of 1 to an ``IRQ_STATUS`` bit in the cycle its
        event fires
      - The bit stays set.
+     - ``ctrl_config_tb`` ``meet_irq_clear``
    * - A sideband read and a write to one register in one cycle
      - They are one port, so they cannot meet. A read after a write returns
        the new value for an immediate register and the active value for a
        shadowed one.
+     - ``ctrl_config_tb`` ``meet_read_after_write``
    * - A FIFO read and write of one word in one cycle
      - Cannot happen. A word becomes readable in the alignment FIFO two
        cycles after it is presented at the write side, the cycle after the
        macro's write edge. An earlier read is an underflow.
+     - ``core_fifo_tb`` ``meet_fifo_word``
    * - A switch request during a switch
      - In source change or phase lock it restarts source change with the
        new target. In self-refresh entry and link resume it is held and
-       taken when the sequencer next reaches self-refresh or normal.
+       taken when the sequencer next reaches self-refresh or normal. The
+       sequencer acts on a request in the cycle after it arrives, so a
+       request in the last cycle of a state is handled as in the state that
+       follows (one in the last cycle of phase lock is held, as in link
+       resume).
+     - ``ctrl_sequencer_tb`` ``meet_switch_lock_start``,
+       ``meet_switch_lock_end``, ``meet_switch_resume_end`` and
+       ``meet_switch_entry_end``
    * - A self-refresh request while a switch is in progress
      - The switch completes to self-refresh, which holds.
+     - ``ctrl_sequencer_tb`` ``meet_psr_lock_end``
    * - A switch's restart of the lock loop and the restart of a committed
        ``LINE_LENGTH_NOMINAL`` in one cycle
      - One restart, on the new nominal length.
+     - ``nominal_switch`` (``make bench-extra``, with the restart probe)
    * - An access in the first cycle after a reset ends
      - Sideband: accepted in the first cycle that shows ``sb_ready`` high,
        at most one cycle after the release. HDMI: characters are decoded
        from the first cycle; pixels pass from the next complete frame. eDP:
        ``edp_tx_enable`` stays 0 until the sequencer's mode reaches the
        transmitter (within one panel frame), then link training starts.
+     - ``ctrl_config_tb`` ``meet_reset_access``; ``reset_core`` (sideband
+       and eDP) and ``reset_rx`` (HDMI)

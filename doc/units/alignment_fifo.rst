@@ -226,3 +226,10 @@ reads, compare every output in every cycle with a reference model in the
 testbench. Every cycle also checks that at most one bank's three macros are
 selected for reading and for writing, and that a macro never sees a read and a
 write of one word on one edge unless that read underflows.
+
+The run ``meet_fifo_word`` reads a word in the cycle it is presented and in
+the cycle of its macro write edge, where the bench sees the macro take a
+read and a write of one word. Both reads underflow with zeros, and a read in
+the next cycle returns the word. ``make bench-unit`` runs the bench, and
+``make bench-unit-cases`` sees the run fail on a word made readable one or
+two cycles early.

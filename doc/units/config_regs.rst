@@ -359,6 +359,27 @@ read their reset values and a commit finds nothing pending. With the gates it
 passes in Verilator and in the four-state simulator (166 reads). With the pending gate's enable
 registered, the back-to-back writes fail. The bench leaves
 ``line_length_loaded`` unconnected, so the strobe is not checked there.
-Ten deliberate faults in the RTL, each tried alone, all made it fail. It
-does not cover a receive reset in the middle of a packet, and the packet
-receiver and FIFO crossing are modelled, not instantiated.
+Ten deliberate faults in the RTL, each tried alone, all made it fail. The
+packet receiver and FIFO crossing are modelled, not instantiated, and the
+bench drives ``source_in_reset`` itself.
+
+Eight runs at the end of the bench put two requests into one cycle, the
+cases of the interface document (Where requests meet). Each run reads the
+block's inputs at the edge (``req_*``, ``cfg*_valid`` and ``cfg*_ready``,
+``vblank_start``, ``source_in_reset``, the copy and read stages) and fails
+unless the two requests reached the block at the same edge. They cover
+writes to one shadowed register from all three writers at once, committed
+in two orders, and commits of all three writers and of the sideband with
+input 0 in one cycle (``meet_shadowed_writes``), writes to ``IRQ_ENABLE``
+and ``CONTROL`` from all writers at once (``meet_immediate_writes``),
+commits of all writers at the vertical-blank start and one of input 1
+during the sideband's copy (``meet_commit_vblank``), reads of ``PANEL_H``
+and ``MSA_MISC`` in every cycle of a copy, one of them selected at the
+edge that loads the register (``meet_read_copy``), a receive reset of
+input 0 in the cycle that takes a packet's third word
+(``meet_receive_reset``), a clear of all eight ``IRQ_STATUS`` bits as all
+their events fire (``meet_irq_clear``), a read in the cycle after a write
+to ``IRQ_ENABLE`` and ``MATRIX1`` (``meet_read_after_write``), and a write
+presented as the reset ends (``meet_reset_access``). ``make bench-unit``
+runs the bench, and ``make bench-unit-cases`` sees eleven faults fail these
+runs.

@@ -223,5 +223,6 @@ link FIFO word, none of the settings clock in 3,000 cycles with the settings
 still and none of the word clock with the stream off. A new line length and a
 new ``v_total`` each give one edge and reach their copies at the next edge,
 and a reset with the gate closed clears the copies, which load again in the
-first cycle after it. It passes in Verilator and in the four-state
-simulator.
+first cycle after it. The bench drives ``read_clk`` with ``clk``, so the read
+side runs in every cycle. It passes in Verilator and in the four-state
+simulator, and ``make bench-unit`` runs it.
