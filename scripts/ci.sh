@@ -43,6 +43,8 @@ step bench-survivor-cases make bench-survivor-cases
 step bench-nominal-cases make bench-nominal-cases
 step bench-window make bench-window
 step bench-window-case make bench-window-case
+step bench-unit make bench-unit
+step bench-unit-cases make bench-unit-cases
 step flow make flow
 step flow-report python3 scripts/check_flow_report.py --logs "$build/kalij_bridge/logs"
 step flow-report-cases make flow-report-cases
