@@ -20,8 +20,8 @@ UNIT_OPTIONS = --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= 
 .PHONY: bench-unit bench-unit-case bench-unit-cases
 
 bench-unit:
-	@mkdir -p $(UNIT_DIR)
-	@$(BENCH_VERILATE_VERSION) > $(UNIT_DIR).version 2>&1
+	@rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
+	@$(BENCH_VERILATE_VERSION) > $(UNIT_DIR)/version.log 2>&1
 	UNIT_VERILATE="$(BENCH_VERILATE) $(UNIT_OPTIONS)" scripts/unit_runs.sh $(UNIT_DIR) $(UNIT_JOBS) \
 		$(UNIT_TIMEOUT_S) "$(UNIT_SOURCES)" $(UNIT_BENCHES)
 

@@ -26,8 +26,8 @@ one() {
     local top=$2
     local out=$folder/$top
     local start
-    start=$(date +%s%N)
-    mkdir -p "$out"
+    rm -rf "$out" && mkdir -p "$out"
+    echo 0 > "$out/ms"
     if [ ! -f "${sources}tests/unit/$list.f" ]; then
         echo "no file list" > "$out/status"
         return
@@ -43,11 +43,11 @@ one() {
         timeout "$limit" "$out/obj/V$top" +verilator+seed+1 +verilator+error+limit+1000 \
             > "$out/run.log" 2>&1
         echo $? > "$out/status"
+        echo $((($(date +%s%N) - start) / 1000000)) > "$out/ms"
     fi
-    echo $((($(date +%s%N) - start) / 1000000)) > "$out/ms"
 }
 
-rm -rf "$folder" && mkdir -p "$folder"
+mkdir -p "$folder"
 for entry in "$@"; do
     while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
         wait -n

@@ -117,6 +117,7 @@ module ctrl_config_tb;
         .active_input       (active_input),
         .source_present     (source_present),
         .source_in_reset    (source_in_reset),
+        .window_miss        (2'b00),
         .packet_error       (packet_error),
         .pixel_overflow     (pixel_overflow),
         .fifo_errors        (fifo_errors),
