@@ -740,7 +740,12 @@ testbench, sections Runs and Unit testbenches).
        ``meet_switch_lock_end``, ``meet_switch_resume_end`` and
        ``meet_switch_entry_end``
    * - A self-refresh request while a switch is in progress
-     - The switch completes to self-refresh, which holds.
+     - Before link resume, the switch completes to self-refresh, which
+       holds. In link resume, up to its last cycle, the request is held as
+       a switch request is. The resume ends in normal with switch done, and
+       self-refresh entry follows at once, so the link sends video from that
+       panel frame start until the self-refresh SDP in the next vertical
+       blank. Self-refresh then holds.
      - ``ctrl_sequencer_tb`` ``meet_psr_lock_end``
    * - A switch's restart of the lock loop and the restart of a committed
        ``LINE_LENGTH_NOMINAL`` in one cycle

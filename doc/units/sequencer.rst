@@ -218,8 +218,14 @@ Requests that meet
        from before the first switch.
    * - Switch request in self-refresh entry or link resume
      - Kept, with the latest target, and taken in self-refresh or normal
-   * - ``psr_request`` at 1 during a switch
+   * - ``psr_request`` at 1 during a switch, before its link resume
      - The switch completes to self-refresh (event 0), which holds
+   * - ``psr_request`` at 1 in a switch's link resume, up to its last
+       cycle
+     - Kept like a switch request. Link resume ends in normal (events 0
+       and 5), and self-refresh entry follows in the next cycle, so the
+       link sends video from that panel frame start until the self-refresh
+       SDP in the next vertical blank. Self-refresh then holds.
    * - Link reset (``link_in_reset``) in normal, self-refresh entry or link
        resume
      - Link resume, which waits with the link off until the reset ends and
