@@ -746,7 +746,7 @@ testbench, sections Runs and Unit testbenches).
        self-refresh entry follows at once, so the link sends video from that
        panel frame start until the self-refresh SDP in the next vertical
        blank. Self-refresh then holds.
-     - ``ctrl_sequencer_tb`` ``meet_psr_lock_end``
+     - ``ctrl_sequencer_tb`` ``meet_psr_lock_end`` and ``meet_psr_resume``
    * - A switch's restart of the lock loop and the restart of a committed
        ``LINE_LENGTH_NOMINAL`` in one cycle
      - One restart, on the new nominal length.

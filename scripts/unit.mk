@@ -67,6 +67,9 @@ UNIT_CASES = \
 	unit_meet_request_lost_resume_end:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_switch_resume_end \
 	unit_meet_request_lost_entry_end:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_switch_entry_end \
 	unit_meet_lock_end_resumes:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_psr_lock_end \
+	unit_meet_resume_to_psr:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_psr_resume \
+	unit_meet_resume_psr_undone:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_psr_resume \
+	unit_meet_entry_stream_stopped:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_psr_resume \
 	unit_meet_fifo_in_write_cycle:rtl/alignment_fifo.sv:core_fifo:core_fifo_tb:meet_fifo_word \
 	unit_meet_fifo_at_write_edge:rtl/alignment_fifo.sv:core_fifo:core_fifo_tb:meet_fifo_word
 

@@ -346,14 +346,18 @@ in the RTL, tried alone, made it fail.
 The neighbours are models, so their timing against the real units is left
 to the top-level testbench.
 
-Five runs at the end put a request into the cycle whose edge changes the
-state, read from the sequencer's own strobes at the falling edge. A switch
-request as source change enters phase lock restarts source change with the
-new target (``meet_switch_lock_start``). One in the last cycle of phase
-lock (``meet_switch_lock_end``), of link resume (``meet_switch_resume_end``)
-or of self-refresh entry (``meet_switch_entry_end``) is held and taken in
+Six runs at the end put a request into the cycle whose edge changes the
+state, read from the sequencer's own strobes at the falling edge, and one
+of them also into the middle of link resume. A switch request as source
+change enters phase lock restarts source change with the new target
+(``meet_switch_lock_start``). One in the last cycle of phase lock
+(``meet_switch_lock_end``), of link resume (``meet_switch_resume_end``) or
+of self-refresh entry (``meet_switch_entry_end``) is held and taken in
 self-refresh with its target. From phase lock and link resume the switch
-under way first reaches normal. ``psr_request`` rising in the last cycle of phase
-lock ends the switch in self-refresh with switch done, and the state holds
-for two panel frames (``meet_psr_lock_end``). ``make bench-unit`` runs the
-bench, and ``make bench-unit-cases`` sees five faults fail these runs.
+under way first reaches normal. ``psr_request`` rising in the last cycle of
+phase lock ends the switch in self-refresh with switch done, and the state
+holds for two panel frames (``meet_psr_lock_end``). ``psr_request`` rising
+in TPS2 of a switch's link resume, and again in its last cycle, lets the
+resume end in normal with switch done, and self-refresh entry follows with
+the stream on until the SDP (``meet_psr_resume``). ``make bench-unit`` runs
+the bench, and ``make bench-unit-cases`` sees eight faults fail these runs.

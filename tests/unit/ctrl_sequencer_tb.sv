@@ -601,6 +601,74 @@ module ctrl_sequencer_tb;
         wait_state(NORMAL, 3 * PANEL_FRAME, {run, ": resume"});
     endtask
 
+    // Self-refresh request in a switch's link resume: held like a switch
+    // request, so the resume ends in normal with switch done and the entry
+    // follows with the stream on until its packet. The request comes once
+    // in TPS2 and once in the last cycle of link resume.
+    task automatic meet_psr_resume();
+        string run = "meet_psr_resume";
+        string where;
+        logic first;
+        int entry_cycles;
+        int entry_streaming;
+
+        for (int at_end = 0; at_end < 2; at_end++) begin
+            where = at_end ? "last cycle" : "TPS2";
+            first = !select_input;
+            repeat (4) @(posedge clk);
+            earlier = event_count;
+            meetings = 0;
+            request_switch(first);
+            wait_state(LINK_RESUME, 12 * PANEL_FRAME, {run, ": ", where, ": switch"});
+
+            if (at_end) begin
+                wait_strobe({run, ": ", where, ": resume done"}, u_sequencer.resume_done, 3 * PANEL_FRAME);
+                psr_request = 1'b1;
+                @(negedge clk);
+                check({run, ": ", where, ": request meets the end of link resume"}, meetings, 1);
+                check({run, ": ", where, ": normal after the request"}, int'(state), int'(NORMAL));
+            end else begin
+                repeat (TPS_CYCLES + 5) @(posedge clk);
+                @(negedge clk);
+                check({run, ": ", where, ": request in TPS2"}, int'(link_mode), 2);
+                psr_request = 1'b1;
+                @(negedge clk);
+                check({run, ": ", where, ": link resume after the request"}, int'(state), int'(LINK_RESUME));
+                wait_state(NORMAL, 3 * PANEL_FRAME, {run, ": ", where, ": resume ends in normal"});
+            end
+            check({run, ": ", where, ": video in normal"}, int'(link_mode), 4);
+            check({run, ": ", where, ": target shown"}, int'(select_input), int'(first));
+
+            // Entry: the stream runs until the packet is sent
+            @(posedge clk);
+            #1;
+            check({run, ": ", where, ": entry a cycle after normal"}, int'(state), int'(PSR_ENTRY));
+            entry_cycles = 0;
+            entry_streaming = 0;
+            while (state == PSR_ENTRY && entry_cycles < 2 * PANEL_FRAME) begin
+                entry_cycles++;
+                entry_streaming += stream_enable;
+                @(posedge clk);
+                #1;
+            end
+            check({run, ": ", where, ": stream on through the entry"}, entry_streaming, entry_cycles);
+            check({run, ": ", where, ": self-refresh after the packet"}, int'(state), int'(SELF_REFRESH));
+
+            stay = 0;
+            repeat (PANEL_FRAME + 4) begin
+                @(posedge clk);
+                stay += (state == SELF_REFRESH);
+            end
+            check({run, ": ", where, ": holds self-refresh"}, stay, PANEL_FRAME + 4);
+            check({run, ": ", where, ": stream off in self-refresh"}, int'(stream_enable), 0);
+            expect_events({run, ": ", where}, earlier, 6'b10_0001);
+
+            @(negedge clk);
+            psr_request = 1'b0;
+            wait_state(NORMAL, 3 * PANEL_FRAME, {run, ": ", where, ": resume"});
+        end
+    endtask
+
     initial begin
         timing_set[0] = timing(2720, 2560, 1646, 1600);
         timing_set[1] = timing(2720, 2560, 1650, 1600);
@@ -857,6 +925,7 @@ module ctrl_sequencer_tb;
         meet_switch_resume_end();
         meet_switch_entry_end();
         meet_psr_lock_end();
+        meet_psr_resume();
 
         repeat (PANEL_FRAME) @(posedge clk);
         if (errors == 0) begin
