@@ -746,6 +746,11 @@ is lost with that line. The source's line must stay fixed for the window to
 save power, and a source that changes its timing in self-refresh costs one
 lost line and a frame of open windows.
 
+A source that keeps its timing from the first frame start that the receiver
+sees is predicted exactly. Every closed line then ends at the measured active
+width, the next line starts at the measured line length, and no miss is
+counted, whether the input is in self-refresh or not shown.
+
 A reset of the receive domain alone (``rx0_rst_n`` or ``rx1_rst_n``)
 opens the window at once, whatever the line position, and clears its
 measurement. The gate's enable flop is set by the reset, so the receiver is

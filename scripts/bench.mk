@@ -71,7 +71,9 @@ BENCH_SURVIVOR_CASES = \
 	bench_lock_pending_swapped:rtl/config_shadow_register.sv:reset_core \
 	bench_lock_bit_pending_swapped:rtl/config_shadow_register.sv:reset_core \
 	bench_last_error_every_load:rtl/phase_lock.sv:switch_fail \
-	bench_decode_stop_inverted:rtl/hdmi_rx.sv:switch
+	bench_decode_stop_inverted:rtl/hdmi_rx.sv:switch \
+	window_skip_count_bit:rtl/rx_line_window.sv:workload \
+	window_miss_every_line:rtl/rx_line_window.sv:workload
 
 .PHONY: bench-survivor-cases
 

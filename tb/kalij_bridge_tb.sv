@@ -48,6 +48,8 @@ module kalij_bridge_tb;
     logic [15:0] scan_in = 16'd0;
     logic [15:0] scan_out;
 
+    localparam logic [11:0] REG_WINDOW = 12'h017;
+
     // Bench state
     string test_name = "workload";
     int errors = 0;
@@ -798,14 +800,29 @@ module kalij_bridge_tb;
         check(edp_tx_enable == 1'b0, "link on in self-refresh");
         expect_register(REG_STATUS, 32'h7, 32'(STATE_PSR), "STATUS state in self-refresh");
 
+        // Both sources kept their timing since reset, input 0 through the
+        // idle window and input 1 until its clock stopped, so no line window
+        // may have missed
+        expect_register(REG_WINDOW, 32'h0003_FFFF, 32'h0, "WINDOW after the idle window");
+
         // Resume with input 0 stopped too. Link resume then holds the idle
         // pattern for up to three panel frames, long enough for two blanking
-        // sequences.
+        // sequences. Input 0 stops in the closed part of line 1.
+        wait_source_line(0, 1);
+        wait (u_source0.x >= 1200);
         rx0_running = 1'b0;
         idle_count = u_sink.idle_bs_count;
         write_register(REG_CONTROL, 32'h0);
         wait (u_sink.idle_bs_count >= idle_count + 2 || $realtime > idle_start + 800_000.0);
         check(u_sink.idle_bs_count >= idle_count + 2, "fewer than two idle blanking sequences in link resume");
+
+        // Input 0 restarts with its pixel path on, so its window opens at
+        // once in the middle of the closed line. The line must still measure
+        // in full, as must the next one.
+        rx0_running = 1'b1;
+        wait_source_line(0, 3);
+        wait_core_cycles(20);
+        expect_register(REG_WINDOW, 32'h0003_FFFF, 32'h0, "WINDOW after input 0 restarted in link resume");
     endtask
 
     // 2. Source switch through self-refresh
