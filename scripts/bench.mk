@@ -130,3 +130,45 @@ bench-nominal-gate:
 	done; \
 	echo "bench-nominal-gate: $$(( $(words $(NOMINAL_RUNS)) - failed )) of $(words $(NOMINAL_RUNS)) runs passed on $(GATE_NETLIST)"; \
 	test $$failed -eq 0
+
+# The receive unit's testbench, built with the options of the bench. The
+# simulator's error limit is raised so that every failed check is counted
+# and the bench gives its own verdict.
+UNIT_RX_TOP = hdmi_rx_tb
+UNIT_RX_FILES = $(shell grep -E '^(rtl|tests)/' tests/unit/hdmi_rx_tb.f)
+UNIT_RX_DIR ?= $(BUILD)/unit_rx
+
+.PHONY: unit-rx unit-rx-case
+
+unit-rx: BENCH_TOP = $(UNIT_RX_TOP)
+unit-rx:
+	@rm -rf $(UNIT_RX_DIR) && mkdir -p $(UNIT_RX_DIR)
+	@printf '%s\n' $(addprefix $(BENCH_SOURCES),$(UNIT_RX_FILES)) > $(UNIT_RX_DIR)/sources.f
+	@$(BENCH_VERILATE_VERSION) > $(UNIT_RX_DIR)/build.log 2>&1
+	timeout $(BENCH_BUILD_TIMEOUT_S) $(BENCH_VERILATE) $(BENCH_OPTIONS) -j $(BENCH_JOBS) --Mdir $(UNIT_RX_DIR)/obj \
+		-f $(UNIT_RX_DIR)/sources.f $(addprefix -v ,$(CELL_MODELS)) >> $(UNIT_RX_DIR)/build.log 2>&1 \
+		|| { tail -20 $(UNIT_RX_DIR)/build.log; echo "unit-rx: FAIL (build, log $(UNIT_RX_DIR)/build.log)"; exit 1; }
+	@timeout $(BENCH_RUN_TIMEOUT_S) $(UNIT_RX_DIR)/obj/V$(UNIT_RX_TOP) +verilator+seed+1 +verilator+error+limit+1000 \
+		> $(UNIT_RX_DIR)/run.log 2>&1; \
+	if grep -q '^PASS $(UNIT_RX_TOP)$$' $(UNIT_RX_DIR)/run.log; then echo "unit-rx: PASS, log $(UNIT_RX_DIR)/run.log"; \
+	else grep -E '^FAIL $(UNIT_RX_TOP)|%Error' $(UNIT_RX_DIR)/run.log | head -5; echo "unit-rx: FAIL, log $(UNIT_RX_DIR)/run.log"; exit 1; fi
+
+# The case spaces the overflow pacer's pulses two clocks apart in a copy of
+# the RTL. The unit testbench must fail on it with its spacing check.
+UNIT_RX_CASE = tests/cases/rx_pacer_two_clocks.sed
+UNIT_RX_CASE_FILE = rtl/hdmi_event_pacer.sv
+UNIT_RX_CASE_CHECK = pixel_overflow pulses 2 pixel clocks apart
+UNIT_RX_CASE_DIR = $(BUILD)/unit_rx_case
+
+unit-rx-case:
+	@rm -rf $(UNIT_RX_CASE_DIR) && mkdir -p $(UNIT_RX_CASE_DIR)/sources
+	@cp --parents $(UNIT_RX_FILES) $(UNIT_RX_CASE_DIR)/sources
+	sed -i -f $(UNIT_RX_CASE) $(UNIT_RX_CASE_DIR)/sources/$(UNIT_RX_CASE_FILE)
+	@! cmp -s $(UNIT_RX_CASE_FILE) $(UNIT_RX_CASE_DIR)/sources/$(UNIT_RX_CASE_FILE) \
+		|| { echo "unit-rx-case: $(UNIT_RX_CASE) changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory unit-rx UNIT_RX_DIR=$(UNIT_RX_CASE_DIR)/run \
+		BENCH_SOURCES=$(UNIT_RX_CASE_DIR)/sources/; then \
+		echo "unit-rx-case: $(UNIT_RX_TOP) passed with $(UNIT_RX_CASE)"; exit 1; fi
+	@grep -q '$(UNIT_RX_CASE_CHECK)' $(UNIT_RX_CASE_DIR)/run/run.log && grep -q '^FAIL $(UNIT_RX_TOP): [0-9]* errors' $(UNIT_RX_CASE_DIR)/run/run.log \
+		|| { echo "unit-rx-case: $(UNIT_RX_TOP) did not fail its spacing check with $(UNIT_RX_CASE)"; exit 1; }
+	@echo "unit-rx-case: $(UNIT_RX_TOP) failed with $(UNIT_RX_CASE), as it must"
