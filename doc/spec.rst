@@ -474,7 +474,10 @@ Reset of one domain alone
        is dropped. The transmitter sees
        link mode off and drives ``edp_tx_enable`` low. After release the
        sequencer switches to input 0 as from self-refresh: phase lock, link
-       training, then video at a locked phase.
+       training, then video at a locked phase. The link's copy of the
+       stream attributes is not specified from the reset to the first panel
+       frame start after it. That frame start loads the copy before any
+       video, and the attributes are sent only in video.
    * - ``link_rst_n``
      - The transmitter and both sides of ``link_pixel_fifo`` clear, and
        ``edp_tx_enable`` falls. In self-refresh the write side's far-reset

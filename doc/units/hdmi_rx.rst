@@ -211,6 +211,11 @@ In normal operation the packet gates open only inside data islands, the line
 gate about four times a line, the frame gate once a frame, and the pixel and
 decode gates stay open.
 
+A gate must be open in every clock in which one of its registers loads. In
+which other clocks it also opens is not specified, because an extra open
+clock changes no output. It costs idle power only, which the idle check
+measures on the netlist against the idle limit (specification, Power).
+
 Decoding while the pixel path is off
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -276,6 +281,13 @@ preamble characters ahead of its measured guard band. The period that was
 measured therefore leaves the deskew whole, even the first one after reset or
 after the skew has changed. Across the switch a channel may repeat or skip a
 few control characters, which carry the same value in a preamble.
+
+Of this timing only the range is required. The design loads the delays in
+the clock after the window closes. A load one clock earlier, when all three
+channels were seen in the window's first two clocks, still switches two or
+three clocks after the last lead flag, as the design itself does for other
+skews, and repeats or skips the same kind of characters. Which clock of the
+range applies the delays is therefore not specified.
 
 Periods, sync and DE
 --------------------
@@ -601,12 +613,13 @@ and stops for at least 300 clocks in all, and the totals (1,680 words, 17
 writes, 7 packet errors, 3 overflow pulses, 16 timing loads, 21 frame starts,
 one fall of ``source_present`` without reset).
 
-It passes on the simulator and in Verilator. Each of these faults, seeded in a copy of the RTL,
-made it fail: a rising-edge port register, no hold on the frame start after
-the enable, the packet gate enabled from a registered ``taken``, a stop
-threshold of 0 or 4 clocks, decoding that ignores ``pixel_enable``, the line
-gate without HSYNC rises, the island gate enabled one clock late, the window
-gate on lane 0 only, and the slot gate without accepted writes. Gates opened
-more often than needed (the chunk gate on ``active`` alone, the pixel gate
-always on) and a threshold of 5 or 6 clocks pass, as they should, since they
-change no output.
+It passes on the simulator and in Verilator, and ``make unit-rx`` builds and
+runs it as the top-level testbench is built. Each of these faults, seeded in a
+copy of the RTL, made it fail: a rising-edge port register, no hold on the
+frame start after the enable, the packet gate enabled from a registered
+``taken``, a stop threshold of 0 or 4 clocks, decoding that ignores
+``pixel_enable``, the line gate without HSYNC rises, the island gate enabled
+one clock late, the window gate on lane 0 only, and the slot gate without
+accepted writes. Gates opened more often than needed (the chunk gate on
+``active`` alone, the pixel gate always on) and a threshold of 5 or 6 clocks
+pass, as they should, since they change no output.
