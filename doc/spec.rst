@@ -474,7 +474,10 @@ Reset of one domain alone
        is dropped. The transmitter sees
        link mode off and drives ``edp_tx_enable`` low. After release the
        sequencer switches to input 0 as from self-refresh: phase lock, link
-       training, then video at a locked phase.
+       training, then video at a locked phase. The link's copy of the
+       stream attributes is not specified from the reset to the first panel
+       frame start after it. That frame start loads the copy before any
+       video, and the attributes are sent only in video.
    * - ``link_rst_n``
      - The transmitter and both sides of ``link_pixel_fifo`` clear, and
        ``edp_tx_enable`` falls. In self-refresh the write side's far-reset
@@ -749,6 +752,11 @@ A data island, a sync edge or a line start that fell inside a wrong window
 is lost with that line. The source's line must stay fixed for the window to
 save power, and a source that changes its timing in self-refresh costs one
 lost line and a frame of open windows.
+
+A source that keeps its timing from the first frame start that the receiver
+sees is predicted exactly. Every closed line then ends at the measured active
+width, the next line starts at the measured line length, and no miss is
+counted, whether the input is in self-refresh or not shown.
 
 A reset of the receive domain alone (``rx0_rst_n`` or ``rx1_rst_n``)
 opens the window at once, whatever the line position, and clears its

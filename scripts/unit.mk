@@ -82,3 +82,25 @@ bench-unit-cases:
 	done; \
 	echo "$@: $$failed of $(words $(UNIT_CASES)) cases not seen to fail"; \
 	test $$failed -eq 0
+
+# The receive unit's pacer spaces its pulses two clocks apart in a copy of
+# the RTL, and hdmi_rx_tb must fail its spacing check
+UNIT_RX_CASE = tests/cases/rx_pacer_two_clocks.sed
+UNIT_RX_CASE_FILE = rtl/hdmi_event_pacer.sv
+UNIT_RX_CASE_CHECK = pixel_overflow pulses 2 pixel clocks apart
+UNIT_RX_CASE_DIR = $(BUILD)/bench_unit_rx_case
+
+.PHONY: bench-unit-rx-case
+
+bench-unit-rx-case:
+	@rm -rf $(UNIT_RX_CASE_DIR) && mkdir -p $(UNIT_RX_CASE_DIR)/sources
+	@cp --parents rtl/*.sv tests/unit/*.sv tests/unit/*.f $(UNIT_RX_CASE_DIR)/sources
+	sed -i -f $(UNIT_RX_CASE) $(UNIT_RX_CASE_DIR)/sources/$(UNIT_RX_CASE_FILE)
+	@! cmp -s $(UNIT_RX_CASE_FILE) $(UNIT_RX_CASE_DIR)/sources/$(UNIT_RX_CASE_FILE) \
+		|| { echo "bench-unit-rx-case: $(UNIT_RX_CASE) changed nothing"; exit 1; }
+	@if $(MAKE) --no-print-directory bench-unit UNIT_DIR=$(UNIT_RX_CASE_DIR)/run \
+		UNIT_SOURCES=$(UNIT_RX_CASE_DIR)/sources/ UNIT_BENCHES=hdmi_rx_tb:hdmi_rx_tb; then \
+		echo "bench-unit-rx-case: hdmi_rx_tb passed with $(UNIT_RX_CASE)"; exit 1; fi
+	@grep -q '$(UNIT_RX_CASE_CHECK)' $(UNIT_RX_CASE_DIR)/run/hdmi_rx_tb/run.log \
+		|| { echo "bench-unit-rx-case: hdmi_rx_tb did not fail its spacing check with $(UNIT_RX_CASE)"; exit 1; }
+	@echo "bench-unit-rx-case: hdmi_rx_tb failed with $(UNIT_RX_CASE), as it must"
