@@ -2523,7 +2523,7 @@ module kalij_bridge_tb;
     // Where a CONTROL write goes: a line of the panel frame and core cycles
     // from its slot 0. An exit counts frames from the frame start at which
     // the stream stops.
-    typedef struct {
+    typedef struct packed {
         int line;
         int offset;
         int frames;
