@@ -35,7 +35,7 @@ module edp_sink (
     int next_check_mode = -1;
     int next_reference = 0;
     bit reference_valid [REFERENCES] = '{0, 0, 0, 0};
-    logic [23:0] reference_pixels [REFERENCES][MAX_PIXELS];
+    logic [23:0] reference_pixels [REFERENCES][MAX_PIXELS] = '{default: 24'd0};
 
     // Records
     int errors = 0;
@@ -135,9 +135,6 @@ module edp_sink (
             end
         end
         for (int i = 0; i < MAX_PIXELS; i++) captured[i] = 24'd0;
-        for (int r = 0; r < REFERENCES; r++) begin
-            for (int i = 0; i < MAX_PIXELS; i++) reference_pixels[r][i] = 24'd0;
-        end
     end
 
     function automatic void fail(input string message);

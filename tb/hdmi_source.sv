@@ -32,7 +32,7 @@ module hdmi_source (
     bit video_enable = 1'b0;
     bit avi_enable = 1'b1;
     logic [1:0] avi_format = 2'd0;
-    logic [23:0] pixels [2][MAX_PIXELS];
+    logic [23:0] pixels [2][MAX_PIXELS] = '{default: 24'd0};
     int shown_bank = 0;
     bit staged = 1'b0;
     int staged_bank = 0;
@@ -67,9 +67,6 @@ module hdmi_source (
         ch2_data = 40'd0;
         for (int c = 0; c < 3; c++) begin
             for (int k = 0; k < 8; k++) history[c][k] = CONTROL_TOKEN[0];
-        end
-        for (int b = 0; b < 2; b++) begin
-            for (int i = 0; i < MAX_PIXELS; i++) pixels[b][i] = 24'd0;
         end
         for (int i = 0; i < MAX_ISLAND; i++) begin
             island_ch0[i] = 4'd0;
