@@ -139,31 +139,31 @@ BENCH_READ_CASES = \
 bench-read-cases:
 	$(call bench_cases,$(BENCH_READ_CASES),$$1_$$3)
 
-# The nominal runs and gate_commit on a gate netlist, four-state, with the
+# The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
 # each.
-NOMINAL_RUNS = nominal_reset nominal_stream nominal_switch nominal_resume gate_commit
+GATE_RUNS ?= $(BENCH_EXTRA_RUNS)
 GATE_NETLIST ?= $(FINAL)/$(DESIGN).v
-NOMINAL_GATE = $(BUILD)/bench_nominal_gate
-NOMINAL_GATE_TIMEOUT_S ?= 3600
+GATE_DIR ?= $(BUILD)/bench_gate
+GATE_TIMEOUT_S ?= 3600
 
-.PHONY: bench-nominal-gate
+.PHONY: bench-gate
 
-bench-nominal-gate:
-	@test -f $(GATE_NETLIST) || { echo "bench-nominal-gate: FAIL (no netlist $(GATE_NETLIST))"; exit 1; }
-	@rm -rf $(NOMINAL_GATE) && mkdir -p $(NOMINAL_GATE)
-	@printf '%s\n' $(GATE_NETLIST) $(BENCH_FILES) $(BENCH_PROBE) > $(NOMINAL_GATE)/sources.list
-	@printf '%s\n' $(CELL_MODELS) > $(NOMINAL_GATE)/models.list
-	@printf '%s\n' $(NOMINAL_RUNS) | xargs -P 4 -I RUN sh -c '$(SIMULATE) $(NOMINAL_GATE)/RUN.log $(BENCH_TOP) \
-		$(NOMINAL_GATE)/sources.list $(NOMINAL_GATE)/models.list $(NOMINAL_GATE_TIMEOUT_S) 1 \
-		+define+GATE_NETLIST +test=RUN +period_ns=10 > $(NOMINAL_GATE)/RUN.sim 2>&1' || true
-	@failed=0; for run in $(NOMINAL_RUNS); do \
-		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(NOMINAL_GATE)/$$run.log 2> /dev/null | tail -1); \
-		if grep -q 'simulate: FAIL' $(NOMINAL_GATE)/$$run.sim; then result="FAIL ($$(grep 'simulate: FAIL' $(NOMINAL_GATE)/$$run.sim))"; \
+bench-gate:
+	@test -f $(GATE_NETLIST) || { echo "bench-gate: FAIL (no netlist $(GATE_NETLIST))"; exit 1; }
+	@rm -rf $(GATE_DIR) && mkdir -p $(GATE_DIR)
+	@printf '%s\n' $(GATE_NETLIST) $(BENCH_FILES) $(BENCH_PROBE) > $(GATE_DIR)/sources.list
+	@printf '%s\n' $(CELL_MODELS) > $(GATE_DIR)/models.list
+	@printf '%s\n' $(GATE_RUNS) | xargs -P 4 -I RUN sh -c '$(SIMULATE) $(GATE_DIR)/RUN.log $(BENCH_TOP) \
+		$(GATE_DIR)/sources.list $(GATE_DIR)/models.list $(GATE_TIMEOUT_S) 1 \
+		+define+GATE_NETLIST +test=RUN +period_ns=10 > $(GATE_DIR)/RUN.sim 2>&1' || true
+	@failed=0; for run in $(GATE_RUNS); do \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(GATE_DIR)/$$run.log 2> /dev/null | tail -1); \
+		if grep -q 'simulate: FAIL' $(GATE_DIR)/$$run.sim; then result="FAIL ($$(grep 'simulate: FAIL' $(GATE_DIR)/$$run.sim))"; \
 		elif [ "$$verdict" != "BENCH PASS" ]; then result="FAIL ($${verdict:-no verdict})"; \
 		else result=PASS; fi; \
-		echo "bench-nominal-gate: $$run $$result, $$(sed -n 's/.*run time \([0-9.]* s\).*/\1/p' $(NOMINAL_GATE)/$$run.sim), log $(NOMINAL_GATE)/$$run.log"; \
+		echo "bench-gate: $$run $$result, $$(sed -n 's/.*run time \([0-9.]* s\).*/\1/p' $(GATE_DIR)/$$run.sim), log $(GATE_DIR)/$$run.log"; \
 		[ "$$result" = PASS ] || failed=$$((failed + 1)); \
 	done; \
-	echo "bench-nominal-gate: $$(( $(words $(NOMINAL_RUNS)) - failed )) of $(words $(NOMINAL_RUNS)) runs passed on $(GATE_NETLIST)"; \
+	echo "bench-gate: $$(( $(words $(GATE_RUNS)) - failed )) of $(words $(GATE_RUNS)) runs passed on $(GATE_NETLIST)"; \
 	test $$failed -eq 0

@@ -42,10 +42,12 @@ step bench-extra-case make bench-extra-case
 step bench-survivor-cases make bench-survivor-cases
 step bench-nominal-cases make bench-nominal-cases
 step bench-read-cases make bench-read-cases
+step bench-link-cases make bench-link-cases
 step bench-window make bench-window
 step bench-window-case make bench-window-case
 step bench-unit make bench-unit
 step bench-unit-cases make bench-unit-cases
+step bench-unit-rx-case make bench-unit-rx-case
 step flow make flow
 step flow-report python3 scripts/check_flow_report.py --logs "$build/kalij_bridge/logs"
 step flow-report-cases make flow-report-cases
@@ -56,7 +58,8 @@ step hold-buffers make check-hold-buffers
 step utilization make check-utilization
 step early make early
 step equivalence make equiv
-step bench-nominal-gate make bench-nominal-gate
+step bench-gate make bench-gate
+step bench-gate-synth make bench-gate GATE_NETLIST="$build/kalij_bridge/synth/kalij_bridge.v" GATE_DIR="$build/bench_gate_synth"
 step xcheck make xcheck
 step scan-shift make scan-shift
 
