@@ -149,6 +149,24 @@ panel resumes once the loop locks instead of waiting for the next request.
 A source that does not lock at the new length keeps the panel in
 self-refresh until it does or until a switch.
 
+The wait has no time-out of its own. The lock time-out counts only in a
+switch's phase lock, so a wait on a source that never locks lasts with the
+state at self-refresh, ``locked`` at 0, the link off and no event, while
+``CONTROL`` reads the 0 written. Two requests end it:
+
+* A nominal length that the source can lock to, committed in the wait. It
+  restarts the loop and sets the flag again, and the panel resumes once the
+  loop locks, with resume done alone.
+* A switch to a source that locks at the held length. The held request
+  falls as ``locked`` rises in phase lock, so the switch goes on to link
+  resume, and switch done and resume done follow as after any switch.
+
+A switch that fails in the wait raises its own event and status bit and
+returns to self-refresh on the input shown, with no switch done. The loop
+then restarts on that input, and the panel resumes without a new request
+once it locks, with resume done alone. A switch whose target cannot lock
+at the held length fails in the same way, with the lock time-out.
+
 Timing of the outputs
 ---------------------
 
