@@ -2831,6 +2831,364 @@ module kalij_bridge_tb;
         expect_whole_frames("the resume on the new nominal length");
     endtask
 
+    // Poll STATUS after a resume request until LOCK and the link come back.
+    // The link must not stream before LOCK. Returns the frames of input 0
+    // from count_before to each.
+    task automatic wait_lock_and_stream(input int count_before, input realtime timeout, input string name,
+                                        output int frames_locked, output int frames_streaming);
+        logic [31:0] status;
+        realtime limit;
+        frames_locked = -1;
+        frames_streaming = -1;
+        limit = $realtime + timeout;
+        while ($realtime < limit && (frames_locked < 0 || frames_streaming < 0)) begin
+            read_register(REG_STATUS, status);
+            if (status[4] && frames_locked < 0) frames_locked = source_frame_count(0) - count_before;
+            if (status[7] && frames_streaming < 0) begin
+                frames_streaming = source_frame_count(0) - count_before;
+                check(status[4], $sformatf("%s: STATUS %08h, link streaming before LOCK", name, status));
+            end
+            #(200);
+        end
+        $display("%s: %s, LOCK after %0d frames of input 0, streaming after %0d", test_name, name,
+                 frames_locked, frames_streaming);
+        check(frames_locked >= 0 && frames_streaming >= frames_locked,
+              $sformatf("%s: link streaming %0d frames of input 0 on, LOCK after %0d", name, frames_streaming, frames_locked));
+    endtask
+
+    // Self-refresh held by the relock wait for a number of input 0 frames:
+    // state self-refresh, LOCK low, the link off, no interrupt, and CONTROL
+    // reading the 0 written
+    task automatic expect_held(input int frames, input string name);
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] first_phase;
+        logic [31:0] irq_status;
+        logic [31:0] control;
+        logic [31:0] bad_status;
+        int count_before;
+        int irq_before;
+        int trainings_before;
+        int frames_before;
+        bit link_seen;
+
+        count_before = source_frame_count(0);
+        irq_before = u_host.irq_rises;
+        trainings_before = u_sink.tps1_starts;
+        frames_before = u_sink.frames;
+        bad_status = 32'd0;
+        link_seen = 1'b0;
+        read_register(REG_PHASE_ERROR, first_phase);
+        while (source_frame_count(0) - count_before < frames) begin
+            read_register(REG_STATUS, status);
+            if (bad_status == 32'd0 && (status[2:0] != 3'(STATE_PSR) || status[4] || status[7] || status[10:8] != 3'd0)) begin
+                bad_status = status;
+            end
+            if (edp_tx_enable !== 1'b0) link_seen = 1'b1;
+            #(1000);
+        end
+        read_register(REG_PHASE_ERROR, phase);
+        read_register(REG_IRQ_STATUS, irq_status);
+        read_register(REG_CONTROL, control);
+        $display("%s: %s, %0d frames of input 0 held, PHASE_ERROR from %0d to %0d slots", test_name, name, frames,
+                 $signed(first_phase[23:0]), $signed(phase[23:0]));
+        check(bad_status == 32'd0,
+              $sformatf("%s: STATUS %08h, expected self-refresh, LOCK low, link off and no failure", name, bad_status));
+        check(!link_seen && u_sink.tps1_starts == trainings_before && u_sink.frames == frames_before,
+              $sformatf("%s: link on (%0d trainings, %0d frames)", name, u_sink.tps1_starts - trainings_before,
+                        u_sink.frames - frames_before));
+        check(irq_status == 32'd0 && u_host.irq_rises == irq_before && sb_irq == 1'b0,
+              $sformatf("%s: IRQ_STATUS %08h and %0d sb_irq rises, expected none", name, irq_status,
+                        u_host.irq_rises - irq_before));
+        check(control == 32'd0, $sformatf("%s: CONTROL reads %08h, expected the written 0", name, control));
+    endtask
+
+    // 22. A nominal length in self-refresh that input 0 cannot lock to, then
+    // the resume request. The panel stays in self-refresh past the lock
+    // time-out with no event. A commit of input 0's own length ends the wait,
+    // and later a switch to input 1, which runs at the far length.
+    task automatic run_relock_never();
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        logic [31:0] far;
+        logic [31:0] length;
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] irq_status;
+        int count_before;
+        int frames_locked;
+        int frames_streaming;
+        bit reached;
+
+        // Input 1 sends lines 15% longer than input 0's, so a nominal length
+        // 15% long suits input 1 and lies outside input 0's wide range
+        small_panel();
+        set_source_timing(1, 92, 64, 16, 8);
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        load_reference(1, "switch_b_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+        enter_self_refresh(1'b1);
+        write_register(REG_IRQ_STATUS, 32'hFF);
+
+        // Far nominal with a short lock time-out, then the resume request
+        far = nominal_scaled(1.15);
+        lock_timeout = 4;
+        addresses = {REG_LINE_NOMINAL, REG_LOCK, REG_COMMIT};
+        values = {far, lock_register(), 32'h1};
+        wait_no_samples();
+        count_before = source_frame_count(0);
+        burst(addresses, values, "far LINE_LENGTH_NOMINAL, LOCK and COMMIT in self-refresh");
+        wait_core_cycles(10);
+        read_after_copy(count_before, "far nominal in self-refresh", length, status, phase);
+        check(length == far, $sformatf("LINE_LENGTH %08h after the far nominal's commit, expected %08h", length, far));
+        check(!status[4] && status[2:0] == 3'(STATE_PSR),
+              $sformatf("STATUS %08h after the far nominal's commit, expected self-refresh with LOCK low", status));
+        write_register(REG_CONTROL, 32'h0);
+        expect_held(2 * lock_timeout, "far nominal, CONTROL 0");
+
+        // Input 0's own length ends the wait once the loop locks
+        lock_timeout = 64;
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        addresses = {REG_LINE_NOMINAL, REG_LOCK, REG_COMMIT};
+        values = {line_nominal, lock_register(), 32'h1};
+        wait_no_samples();
+        count_before = source_frame_count(0);
+        burst(addresses, values, "input 0's LINE_LENGTH_NOMINAL and COMMIT in the wait");
+        wait_lock_and_stream(count_before, 300_000.0, "input 0's nominal committed in the wait",
+                             frames_locked, frames_streaming);
+        check(frames_locked >= lock_frames - 1 && frames_locked <= int'($ceil(0.5 / wide_fraction)) + lock_frames + 6,
+              $sformatf("LOCK %0d frames after input 0's nominal was committed in the wait", frames_locked));
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 100_000.0, 500.0, reached);
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(reached && irq_status[3:0] == 4'd0,
+              $sformatf("IRQ_STATUS %08h after the wait ended, expected resume done and no switch or failure", irq_status));
+        expect_whole_frames("the wait ended on input 0's nominal");
+
+        // The far nominal again, ended by a switch to input 1
+        enter_self_refresh(1'b1);
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        wait_no_samples();
+        commit_nominal_in_self_refresh(far);
+        write_register(REG_CONTROL, 32'h0);
+        expect_held(2, "far nominal again, CONTROL 0");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 1;
+        switch_to(1, 1);
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 100_000.0, 500.0, reached);
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(reached && irq_status[3:0] == 4'h1,
+              $sformatf("IRQ_STATUS %08h after the switch in the wait, expected switch done and resume done", irq_status));
+        sink_expect(1, 1);
+        wait_frames(3, 100_000.0);
+        check(u_sink.last_match[1], "frames of input 1 after the switch in the wait not whole");
+        read_register(REG_STATUS, status);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[3] && status[4] && status[7],
+              $sformatf("STATUS %08h after the switch in the wait, expected normal, input 1, locked and streaming", status));
+    endtask
+
+    // 23. A switch to a stopped input started while the relock wait is set.
+    // The source time-out returns to self-refresh, and the held request
+    // lets the panel resume on input 0 once the loop locks.
+    task automatic run_relock_switch_fail();
+        logic [31:0] nominal;
+        logic [31:0] length;
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] irq_status;
+        logic [31:0] control;
+        int count_before;
+        int frames_locked;
+        int frames_streaming;
+        bit reached;
+
+        bring_up_to_self_refresh();
+        rx1_running = 1'b0;
+
+        // Nominal 0.5% long, the resume request, and the switch at once
+        nominal = nominal_scaled(1.005);
+        wait_no_samples();
+        count_before = source_frame_count(0);
+        commit_nominal_in_self_refresh(nominal);
+        write_register(REG_CONTROL, 32'h0);
+        read_after_copy(count_before, "commit in self-refresh", length, status, phase);
+        check(length == nominal && !status[4] && status[2:0] == 3'(STATE_PSR),
+              $sformatf("LINE_LENGTH %08h, STATUS %08h after the commit and CONTROL 0, expected %08h and self-refresh with LOCK low",
+                        length, status, nominal));
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        write_register(REG_SWITCH, 32'h1);
+
+        // Source time-out two to three panel frames on
+        reached = 1'b0;
+        for (int k = 0; k < 400 && !reached; k++) begin
+            read_register(REG_IRQ_STATUS, irq_status);
+            reached = irq_status[3:0] != 4'd0;
+            if (!reached) #(100);
+        end
+        count_before = source_frame_count(0);
+        read_register(REG_STATUS, status);
+        read_register(REG_CONTROL, control);
+        check(reached && irq_status[3:0] == 4'b0010,
+              $sformatf("IRQ_STATUS %08h after the switch to stopped input 1, expected source time-out alone", irq_status));
+        check(status[2:0] == 3'(STATE_PSR) && !status[3] && !status[7] && status[10:8] == 3'b001 && edp_tx_enable == 1'b0,
+              $sformatf("STATUS %08h after the source time-out, expected self-refresh on input 0 with the link off", status));
+        check(control == 32'd0, $sformatf("CONTROL reads %08h after the failed switch, expected the written 0", control));
+
+        // No new request: the panel resumes on input 0 once the loop locks
+        wait_lock_and_stream(count_before, 200_000.0, "failed switch in the wait", frames_locked, frames_streaming);
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 100_000.0, 500.0, reached);
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(reached && irq_status[3:0] == 4'b0010,
+              $sformatf("IRQ_STATUS %08h after the resume, expected resume done beside the source time-out, no switch done",
+                        irq_status));
+        expect_whole_frames("the failed switch in the wait");
+        read_register(REG_STATUS, status);
+        check(status[2:0] == 3'(STATE_NORMAL) && !status[3] && status[4] && status[7] && status[10:8] == 3'b001,
+              $sformatf("STATUS %08h after the resume, expected normal, input 0, locked, streaming, source time-out kept", status));
+        rx1_running = 1'b1;
+    endtask
+
+    // 24. While streaming locked, a nominal length 6% short of input 0's
+    // line, committed with a wide range of 12%. The narrow window moves to
+    // the new length, input 0 drifts until the alignment FIFO underflows in
+    // one frame, and a self-refresh round trip locks it again.
+    task automatic run_nominal_far_stream();
+        logic [31:0] far;
+        logic [31:0] narrow;
+        logic [31:0] length;
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] phase_before;
+        logic [31:0] irq_status;
+        logic [31:0] errors_before;
+        logic [31:0] errors_after;
+        logic [31:0] bad_status;
+        logic [31:0] bad_length;
+        real drift;
+        real step;
+        int count_before;
+        int frames_before;
+        int whole_before;
+        int torn;
+        int samples;
+        int underflow_sample;
+        int bad_steps;
+        int frames_locked;
+        int frame_limit;
+        bit reached;
+
+        bring_up_input0();
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        read_register(REG_PACKET_ERRORS, errors_before);
+
+        // Far nominal and the wider range in one commit
+        far = nominal_scaled(0.94);
+        wide_fraction = 0.12;
+        narrow = {8'd0, trim_range_value()[15:0], 8'd0};
+        after_sample(count_before, length, phase_before);
+        write_register(REG_LINE_NOMINAL, far);
+        write_register(REG_TRIM_RANGE, trim_range_value());
+        write_register(REG_COMMIT, 32'h1);
+        wait_copied(REG_COMMIT, 32'h1, 32'h0, "commit of the far nominal while streaming");
+        read_after_copy(count_before, "far nominal while streaming", length, status, phase);
+        check(length == far && !status[4] && status[2:0] == 3'(STATE_NORMAL) && status[7],
+              $sformatf("LINE_LENGTH %08h, STATUS %08h after the far nominal's copy, expected %08h, normal and streaming with LOCK low",
+                        length, status, far));
+
+        // One sample a frame. From the second sample the line sits at the
+        // top of the narrow window around the new length, and the phase
+        // gains a frame's share of the difference from the source's line.
+        drift = real'(panel_v_total * line_slots()) * (real'(line_nominal) / real'(far + narrow) - 1.0);
+        sink_expect(0, 0);
+        frames_before = u_sink.frames;
+        whole_before = u_sink.match_count[0];
+        bad_status = 32'd0;
+        bad_length = 32'd0;
+        bad_steps = 0;
+        underflow_sample = -1;
+        samples = 0;
+        while (samples < 12 && (underflow_sample < 0 || samples < underflow_sample + 2)) begin
+            wait_source_frame(0);
+            #(600);
+            samples++;
+            read_register(REG_LINE_LENGTH, length);
+            read_register(REG_STATUS, status);
+            read_register(REG_PHASE_ERROR, phase);
+            read_register(REG_IRQ_STATUS, irq_status);
+            read_register(REG_PACKET_ERRORS, errors_after);
+            $display("%s: sample %0d, PHASE_ERROR %0d slots, LINE_LENGTH %08h, IRQ_STATUS %08h, PACKET_ERRORS %08h, %0d frames, %0d whole",
+                     test_name, samples, $signed(phase[23:0]), length, irq_status, errors_after,
+                     u_sink.frames - frames_before, u_sink.match_count[0] - whole_before);
+            if (bad_status == 32'd0 && (status[4] || status[2:0] != 3'(STATE_NORMAL) || !status[7])) bad_status = status;
+            if (bad_length == 32'd0 && samples >= 2 && length != far + narrow) bad_length = length;
+            step = real'($signed(phase[23:0]) - $signed(phase_before[23:0]));
+            if (samples >= 3 && (step < drift - 2.0 || step > drift + 2.0)) begin
+                bad_steps++;
+                if (bad_steps == 1) fail($sformatf("PHASE_ERROR moved %0.0f slots in a frame, from %0d to %0d, expected %0.1f",
+                                                   step, $signed(phase_before[23:0]), $signed(phase[23:0]), drift));
+            end
+            phase_before = phase;
+            if (underflow_sample < 0 && (irq_status[IRQ_UNDERFLOW] || errors_after[31:24] != errors_before[31:24])) begin
+                underflow_sample = samples;
+            end
+        end
+        check(bad_status == 32'd0,
+              $sformatf("STATUS %08h while input 0 drifts, expected normal and streaming with LOCK low", bad_status));
+        check(bad_length == 32'd0,
+              $sformatf("LINE_LENGTH %08h while input 0 drifts, expected the top of the narrow window around the new nominal, %08h",
+                        bad_length, far + narrow));
+        check(underflow_sample >= 0 && irq_status[IRQ_UNDERFLOW] && errors_after[31:24] > errors_before[31:24]
+              && !irq_status[IRQ_OVERFLOW] && errors_after[23:16] == errors_before[23:16],
+              $sformatf("IRQ_STATUS %08h, PACKET_ERRORS %08h (%08h before) after the drift, expected underflows alone",
+                        irq_status, errors_after, errors_before));
+
+        // The frame in which the panel passed the source is torn, and the
+        // frame start of the next one reads whole frames again
+        torn = (u_sink.frames - frames_before) - (u_sink.match_count[0] - whole_before);
+        $display("%s: first underflow by sample %0d, %0d underflows, %0d of %0d frames torn", test_name, underflow_sample,
+                 errors_after[31:24] - errors_before[31:24], torn, u_sink.frames - frames_before);
+        check(torn == 1 && errors_after[31:24] - errors_before[31:24] <= 8'(panel_width * panel_height / 4),
+              $sformatf("%0d torn frames and %0d underflows, expected one frame with at most a frame of words",
+                        torn, errors_after[31:24] - errors_before[31:24]));
+
+        // Self-refresh round trip: lock in the wide range, then whole frames
+        enter_self_refresh(1'b0);
+        count_before = source_frame_count(0);
+        frame_limit = int'($ceil(0.5 / (wide_fraction - 0.06))) + lock_frames + 6;
+        frames_locked = -1;
+        while (source_frame_count(0) - count_before <= frame_limit) begin
+            read_register(REG_STATUS, status);
+            if (status[4]) begin
+                frames_locked = source_frame_count(0) - count_before;
+                break;
+            end
+            #(500);
+        end
+        $display("%s: LOCK in self-refresh after %0d frames of input 0", test_name, frames_locked);
+        check(frames_locked >= 0, $sformatf("no LOCK within %0d frames of self-refresh on the far nominal", frame_limit));
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        read_register(REG_PACKET_ERRORS, errors_before);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        write_register(REG_CONTROL, 32'h0);
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 100_000.0, 500.0, reached);
+        check(reached, "no resume done after the self-refresh round trip");
+        expect_whole_frames("the self-refresh round trip");
+        read_register(REG_STATUS, status);
+        read_register(REG_IRQ_STATUS, irq_status);
+        read_register(REG_PACKET_ERRORS, errors_after);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7] && irq_status[7:6] == 2'b00
+              && fifo_counts(errors_after) == fifo_counts(errors_before),
+              $sformatf("STATUS %08h, IRQ_STATUS %08h, PACKET_ERRORS %08h after the round trip, expected locked streaming without FIFO errors",
+                        status, irq_status, errors_after));
+    endtask
+
     // Sequencer state changes, for debugging a run
     initial begin
         logic [31:0] status;
@@ -2901,6 +3259,9 @@ module kalij_bridge_tb;
             "nominal_stream": run_nominal_stream();
             "nominal_switch": run_nominal_switch();
             "nominal_resume": run_nominal_resume();
+            "relock_never": run_relock_never();
+            "relock_switch_fail": run_relock_switch_fail();
+            "nominal_far_stream": run_nominal_far_stream();
             default: fail({"unknown test ", test_name});
         endcase
 
