@@ -100,6 +100,31 @@ BENCH_NOMINAL_CASES = \
 bench-nominal-cases:
 	$(call bench_cases,$(BENCH_NOMINAL_CASES),$$1_$$3)
 
+# Cases of the relock wait and of a far nominal length while streaming, each
+# a copy of the RTL on which its run must fail (case:file:run)
+BENCH_SEQUENCE_CASES = \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:relock_never \
+	bench_nominal_relock_removed:rtl/kalij_bridge.sv:relock_never \
+	bench_relock_lock_timeout:rtl/psr_sequencer.sv:relock_never \
+	bench_control_sticky:rtl/config_regs.sv:relock_never \
+	bench_relock_until_switch:rtl/kalij_bridge.sv:relock_never \
+	bench_relock_switch_held:rtl/psr_sequencer.sv:relock_never \
+	bench_nominal_relock_removed:rtl/kalij_bridge.sv:relock_switch_fail \
+	bench_failure_as_switch_done:rtl/psr_sequencer.sv:relock_switch_fail \
+	bench_relock_cleared_by_failure:rtl/kalij_bridge.sv:relock_switch_fail \
+	bench_hold_switch_only:rtl/psr_sequencer.sv:relock_switch_fail \
+	bench_control_sticky:rtl/config_regs.sv:relock_switch_fail \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_far_stream \
+	bench_narrow_centre_kept:rtl/phase_lock.sv:nominal_far_stream \
+	bench_underflow_uncounted:rtl/config_regs.sv:nominal_far_stream \
+	bench_underflow_keeps_pointer:rtl/alignment_fifo.sv:nominal_far_stream \
+	bench_wide_range_narrow:rtl/phase_lock.sv:nominal_far_stream
+
+.PHONY: bench-sequence-cases
+
+bench-sequence-cases:
+	$(call bench_cases,$(BENCH_SEQUENCE_CASES),$$1_$$3)
+
 # The nominal runs and gate_commit on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
 # each.
