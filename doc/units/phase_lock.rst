@@ -97,34 +97,34 @@ waits for ``locked`` at the new length. A switch's phase lock does so
 anyway. For a return from self-refresh without a switch, the top level
 keeps a relock flag, set by ``line_length_loaded`` in self-refresh and
 cleared when ``locked`` rises, and while it is set and ``locked`` is 0 the
-sequencer's ``psr_request`` input is held at 1 (Sequencer, Self-refresh).
+sequencer's ``psr_request`` input is held at 1 (Sequencer, Switch sequence).
 
 While the link streams, ``wide`` is 0, so a restart also moves the narrow
 window's centre from the locked length to the new nominal length. A source
 further than ``narrow_range`` from the new nominal length then cannot lock
 until the next self-refresh, and software should change the nominal length
 in self-refresh or together with a switch (Interface, Nominal line length).
-
-Meanwhile the line length sits at an edge of the narrow window around the
-new value, at the top while the error is positive, and the phase moves each
-source frame by the difference between the two frame lengths. A length
-below the source's runs the panel fast. Once the panel frame start has come
-within about a line of the source's, a read of the alignment FIFO finds its
-word not yet written and underflows. The read pointer then runs ahead of
-the writes, so the reads after it in that panel frame underflow too, until
-the writes pass them or the frame ends (Alignment FIFO, Underflow). The
-lanes carry zero pixels for those reads in lines and frames of the usual
-form, each read counts one in ``PACKET_ERRORS`` [31:24], and
-``IRQ_STATUS`` bit 7 is set, with no overflow. The frame-start read of the
-next panel frame goes back to the latest source frame start, so the frames
-after it are whole again (a source frame can be shown twice) until the
-panel passes the source once more. One frame is torn each time. The loop
-keeps ``locked`` at 0 and the state at normal throughout. In self-refresh
-the window is the wide one around the new length again, so a source within
-``wide_range`` of it locks there, and the link resumes with whole frames.
 Before this change a new nominal length reached the loop only at its next
 restart, so a panel programmed after a core reset without a write to
 ``SWITCH`` ended in a lock time-out.
+
+Until then the line length sits at an edge of the narrow window around the
+new value, at the top while the error is positive, and the phase moves each
+source frame by the difference between the two frame lengths. A length below
+the source's runs the panel fast. Once the panel frame start has come within
+about a line of the source's, a read of the alignment FIFO finds its word
+not yet written and underflows. The read pointer then runs ahead of the
+writes, so the reads after it in that panel frame underflow too, until the
+writes pass them or the frame ends (Alignment FIFO, Underflow). The lanes
+carry zero pixels for those reads in lines and frames of the usual form,
+each read counts one in ``PACKET_ERRORS`` [31:24], and ``IRQ_STATUS`` bit 7
+is set, with no overflow. The frame-start read of the next panel frame goes
+back to the latest source frame start, so the frames after it are whole
+again until the panel passes the source once more. One frame is torn each
+time. The loop keeps ``locked`` at 0 and the state at normal throughout. In
+self-refresh the window is the wide one around the new length again, so a
+source within ``wide_range`` of it locks there, and a return from
+self-refresh after the lock shows whole frames again.
 
 Clock gates
 -----------
