@@ -665,9 +665,9 @@ has locked on the new length, as a switch's phase lock does, and the link
 resumes at the first panel frame start after that. ``CONTROL`` reads back
 the written value meanwhile. A source that never locks at the new length
 keeps the panel in self-refresh until it does, or until a switch locks on
-its target, with no time-out and no interrupt (Sequencer, Switch sequence),
-so software that sees ``STATUS`` bit 4 stay 0 should correct the nominal
-length or switch.
+its target, with no time-out and no interrupt (Self-refresh sequencer,
+Switch sequence), so software that sees ``STATUS`` bit 4 stay 0 should
+correct the nominal length or switch.
 
 While the link streams video the copy comes at the next vertical-blank
 start, and the panel takes the new length at once. The restart also returns

@@ -94,10 +94,11 @@ The sequencer's state does not change, and no switch or failure starts.
 after a switch. ``last_error`` keeps the last sample until the next one
 arrives. In self-refresh the new length applies at once, and link resume
 waits for ``locked`` at the new length. A switch's phase lock does so
-anyway. For a return from self-refresh without a switch, the top level
-keeps a relock flag, set by ``line_length_loaded`` in self-refresh and
-cleared when ``locked`` rises, and while it is set and ``locked`` is 0 the
-sequencer's ``psr_request`` input is held at 1 (Sequencer, Switch sequence).
+anyway. For a return from self-refresh without a switch, the top level keeps
+a relock flag, set by ``line_length_loaded`` in self-refresh and cleared
+when ``locked`` rises, and while it is set and ``locked`` is 0 the
+sequencer's ``psr_request`` input is held at 1 (Self-refresh sequencer,
+Switch sequence).
 
 While the link streams, ``wide`` is 0, so a restart also moves the narrow
 window's centre from the locked length to the new nominal length. A source
