@@ -5,7 +5,8 @@ BENCH_TOP = kalij_bridge_tb
 BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
 BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
-	nominal_resume reset_link_psr read_frame read_settle read_reset
+	nominal_resume reset_link_psr read_frame read_settle read_reset relock_never relock_switch_fail \
+	nominal_far_stream
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -138,6 +139,31 @@ BENCH_READ_CASES = \
 
 bench-read-cases:
 	$(call bench_cases,$(BENCH_READ_CASES),$$1_$$3)
+
+# Cases of the relock wait and of a far nominal length while streaming, each
+# a copy of the RTL on which its run must fail (case:file:run)
+BENCH_SEQUENCE_CASES = \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:relock_never \
+	bench_nominal_relock_removed:rtl/kalij_bridge.sv:relock_never \
+	bench_relock_lock_timeout:rtl/psr_sequencer.sv:relock_never \
+	bench_control_sticky:rtl/config_regs.sv:relock_never \
+	bench_relock_until_switch:rtl/kalij_bridge.sv:relock_never \
+	bench_relock_switch_held:rtl/psr_sequencer.sv:relock_never \
+	bench_nominal_relock_removed:rtl/kalij_bridge.sv:relock_switch_fail \
+	bench_failure_as_switch_done:rtl/psr_sequencer.sv:relock_switch_fail \
+	bench_relock_cleared_by_failure:rtl/kalij_bridge.sv:relock_switch_fail \
+	bench_hold_switch_only:rtl/psr_sequencer.sv:relock_switch_fail \
+	bench_control_sticky:rtl/config_regs.sv:relock_switch_fail \
+	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_far_stream \
+	bench_narrow_centre_kept:rtl/phase_lock.sv:nominal_far_stream \
+	bench_underflow_uncounted:rtl/config_regs.sv:nominal_far_stream \
+	bench_underflow_keeps_pointer:rtl/alignment_fifo.sv:nominal_far_stream \
+	bench_wide_range_narrow:rtl/phase_lock.sv:nominal_far_stream
+
+.PHONY: bench-sequence-cases
+
+bench-sequence-cases:
+	$(call bench_cases,$(BENCH_SEQUENCE_CASES),$$1_$$3)
 
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
