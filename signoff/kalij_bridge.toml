@@ -115,3 +115,18 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 [[mutants.keep]]
 module = "sram_512x32"
 reason = "wraps the kit's SRAM model, whose read timing needs its delays"
+
+# Runs of the same testbench that the design description's list of twelve
+# has no room for. They count for coverage and mutants, and make bench-gate
+# runs them on the netlists.
+[[extra_bench]]
+top = "kalij_bridge_tb"
+files = ["tb/tb_pkg.sv", "tb/hdmi_source.sv", "tb/edp_sink.sv", "tb/sideband_host.sv", "tb/kalij_bridge_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=gate_writes", "+test=gate_commit", "+test=relock", "+test=link_gate", "+test=island_gap", "+test=read_frame", "+test=read_settle", "+test=read_reset"]
+
+[[extra_bench]]
+top = "kalij_bridge_tb"
+files = ["tb/tb_pkg.sv", "tb/hdmi_source.sv", "tb/edp_sink.sv", "tb/sideband_host.sv", "tb/kalij_bridge_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=nominal_reset", "+test=nominal_stream", "+test=nominal_switch", "+test=nominal_resume", "+test=relock_never", "+test=relock_switch_fail", "+test=nominal_far_stream", "+test=reset_link_psr"]
