@@ -35,7 +35,7 @@ module edp_sink (
     int next_check_mode = -1;
     int next_reference = 0;
     bit reference_valid [REFERENCES] = '{0, 0, 0, 0};
-    logic [23:0] reference_pixels [REFERENCES][MAX_PIXELS] = '{default: 24'd0};
+    logic [23:0] reference_pixels [REFERENCES][MAX_PIXELS] = '{default: '{default: 24'd0}};
 
     // Records
     int errors = 0;

@@ -32,7 +32,7 @@ module hdmi_source (
     bit video_enable = 1'b0;
     bit avi_enable = 1'b1;
     logic [1:0] avi_format = 2'd0;
-    logic [23:0] pixels [2][MAX_PIXELS] = '{default: 24'd0};
+    logic [23:0] pixels [2][MAX_PIXELS] = '{default: '{default: 24'd0}};
     int shown_bank = 0;
     bit staged = 1'b0;
     int staged_bank = 0;
