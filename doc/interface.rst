@@ -402,6 +402,9 @@ returns the active value.
      - [0] self-refresh request: 1 holds the panel in self-refresh, 0 lets
        it resume. After a failed switch the panel stays in self-refresh
        until the next switch, or until this bit has been 1 and returns to 0.
+       A switch that fails during the relock wait (Nominal line length)
+       is the exception: the panel resumes on the shown input once the
+       loop locks.
      - 0
    * - 0x002
      - SWITCH
@@ -733,20 +736,21 @@ testbench, sections Runs and Unit testbenches).
      - In source change or phase lock it restarts source change with the
        new target. In self-refresh entry and link resume it is held and
        taken when the sequencer next reaches self-refresh or normal. The
-       sequencer acts on a request in the cycle after it arrives, so a
-       request in the last cycle of a state is handled as in the state that
+       sequencer acts on a switch request in the cycle after it arrives, so
+       one in the last cycle of a state is handled as in the state that
        follows (one in the last cycle of phase lock is held, as in link
-       resume).
+       resume). ``CONTROL`` bit 0 is a level and acts in its own cycle.
      - ``ctrl_sequencer_tb`` ``meet_switch_lock_start``,
        ``meet_switch_lock_end``, ``meet_switch_resume_end`` and
        ``meet_switch_entry_end``
    * - A self-refresh request while a switch is in progress
      - Before link resume, the switch completes to self-refresh, which
-       holds. In link resume, up to its last cycle, the request is held as
-       a switch request is. The resume ends in normal with switch done, and
-       self-refresh entry follows at once, so the link sends video from that
-       panel frame start until the self-refresh SDP in the next vertical
-       blank. Self-refresh then holds.
+       holds. Link resume does not look at ``CONTROL`` bit 0. It ends in
+       normal with switch done, and a request still at 1 then starts
+       self-refresh entry at once, so the link sends video from that panel
+       frame start until the self-refresh SDP in the next vertical blank.
+       Self-refresh then holds. A bit set and cleared again within link
+       resume is not seen.
      - ``ctrl_sequencer_tb`` ``meet_psr_lock_end`` and ``meet_psr_resume``
    * - A switch's restart of the lock loop and the restart of a committed
        ``LINE_LENGTH_NOMINAL`` in one cycle

@@ -240,10 +240,12 @@ Requests that meet
      - The switch completes to self-refresh (event 0), which holds
    * - ``psr_request`` at 1 in a switch's link resume, up to its last
        cycle
-     - Kept like a switch request. Link resume ends in normal (events 0
-       and 5), and self-refresh entry follows in the next cycle, so the
-       link sends video from that panel frame start until the self-refresh
-       SDP in the next vertical blank. Self-refresh then holds.
+     - Not looked at in link resume, which ends in normal (events 0 and
+       5). A ``psr_request`` still at 1 then starts self-refresh entry in
+       the next cycle, so the link sends video from that panel frame start
+       until the self-refresh SDP in the next vertical blank. Self-refresh
+       then holds. ``psr_request`` is a level with no copy in the
+       sequencer, so a pulse that ends within link resume is lost.
    * - Link reset (``link_in_reset``) in normal, self-refresh entry or link
        resume
      - Link resume, which waits with the link off until the reset ends and
