@@ -127,6 +127,33 @@ self-refresh the window is the wide one around the new length again, so a
 source within ``wide_range`` of it locks there, and a return from
 self-refresh after the lock shows whole frames again.
 
+A length above the source's runs the panel slow. The line length then sits
+at the bottom of the narrow window while the error is negative, and the
+panel frame start falls further behind the source's each source frame by
+the difference between the two frame lengths. When the error passes half a
+frame it wraps to the positive side, the line length moves to the top of the
+window, and the panel falls behind faster still. The reads lag the writes by
+more words each frame, but the frame-start read of every panel frame goes to
+the latest source frame start, so the lag never exceeds a source frame plus
+the set point. A frame whose words fit in the FIFO with that lag, as on the
+testbench's small panel, therefore never fills it. The frames on the lanes
+stay whole, no overflow or underflow is counted, and the panel shows one
+frame fewer than the source sends each time its frame start passes a source
+frame start, because that source frame is never read.
+
+On a panel whose frames are larger than the FIFO the fill reaches 2,048
+words once the panel frame start is about 1.6 lines behind the set point.
+Every word written after that is dropped (Alignment FIFO, Pointers) and
+counts one in ``PACKET_ERRORS`` [23:16], which holds at 255, and
+``IRQ_STATUS`` bit 6 is set. The lanes carry the panel frames with the
+dropped words missing, so those frames are torn. A dropped source frame
+start leaves the older record, so reads after the next frame-start read
+also underflow, with zero pixels on the lanes, counts in [31:24] and bit 7.
+This goes on while the lag stays above the FIFO. In both cases the loop
+keeps ``locked`` at 0 and the state at normal, and a self-refresh round trip
+recovers as in the first case, with the wide window around the new length,
+``LOCK`` in self-refresh and whole frames after the return.
+
 Clock gates
 -----------
 
