@@ -6,7 +6,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.js
 BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
 	nominal_resume reset_link_psr read_frame read_settle read_reset relock_never relock_switch_fail \
-	nominal_far_stream
+	nominal_far_stream nominal_far_long
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -140,7 +140,7 @@ BENCH_READ_CASES = \
 bench-read-cases:
 	$(call bench_cases,$(BENCH_READ_CASES),$$1_$$3)
 
-# Cases of the relock wait and of a far nominal length while streaming, each
+# Cases of the relock wait and of far nominal lengths while streaming, each
 # a copy of the RTL on which its run must fail (case:file:run)
 BENCH_SEQUENCE_CASES = \
 	bench_nominal_restart_removed:rtl/kalij_bridge.sv:relock_never \
@@ -158,7 +158,9 @@ BENCH_SEQUENCE_CASES = \
 	bench_narrow_centre_kept:rtl/phase_lock.sv:nominal_far_stream \
 	bench_underflow_uncounted:rtl/config_regs.sv:nominal_far_stream \
 	bench_underflow_keeps_pointer:rtl/alignment_fifo.sv:nominal_far_stream \
-	bench_wide_range_narrow:rtl/phase_lock.sv:nominal_far_stream
+	bench_wide_range_narrow:rtl/phase_lock.sv:nominal_far_stream \
+	bench_narrow_low_at_centre:rtl/phase_lock.sv:nominal_far_long \
+	bench_fifo_full_early:rtl/alignment_fifo.sv:nominal_far_long
 
 .PHONY: bench-sequence-cases
 

@@ -3581,6 +3581,141 @@ module kalij_bridge_tb;
                         status, irq_status, errors_after));
     endtask
 
+    // 25. The other direction: a nominal length 6% longer than input 0's
+    // line. The panel falls behind, the frame-start read keeps the FIFO
+    // within a frame of the writes, so the small panel's frames stay whole
+    // and a source frame is left out. A self-refresh round trip locks again.
+    task automatic run_nominal_far_long();
+        logic [31:0] far;
+        logic [31:0] narrow;
+        logic [31:0] length;
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] phase_before;
+        logic [31:0] irq_status;
+        logic [31:0] errors_before;
+        logic [31:0] errors_after;
+        logic [31:0] bad_status;
+        logic [31:0] bad_length;
+        real drift;
+        real step;
+        int count_before;
+        int frames_first;
+        int whole_first;
+        int sources_first;
+        int shown;
+        int sent;
+        int torn;
+        int samples;
+        int bad_steps;
+        int frames_locked;
+        int frame_limit;
+        bit reached;
+
+        bring_up_input0();
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        read_register(REG_PACKET_ERRORS, errors_before);
+
+        // Far nominal and the wider range in one commit
+        far = nominal_scaled(1.06);
+        wide_fraction = 0.12;
+        narrow = {8'd0, trim_range_value()[15:0], 8'd0};
+        after_sample(count_before, length, phase_before);
+        write_register(REG_LINE_NOMINAL, far);
+        write_register(REG_TRIM_RANGE, trim_range_value());
+        write_register(REG_COMMIT, 32'h1);
+        wait_copied(REG_COMMIT, 32'h1, 32'h0, "commit of the long nominal while streaming");
+        read_after_copy(count_before, "long nominal while streaming", length, status, phase);
+        check(length == far && !status[4] && status[2:0] == 3'(STATE_NORMAL) && status[7],
+              $sformatf("LINE_LENGTH %08h, STATUS %08h after the long nominal's copy, expected %08h, normal and streaming with LOCK low",
+                        length, status, far));
+
+        // Twelve samples, all before the error wraps. From the second one
+        // the line sits at the bottom of the narrow window and the phase
+        // loses a frame's share of the difference from the source's line.
+        drift = real'(panel_v_total * line_slots()) * (real'(line_nominal) / real'(far - narrow) - 1.0);
+        sink_expect(1, 0);
+        bad_status = 32'd0;
+        bad_length = 32'd0;
+        bad_steps = 0;
+        samples = 0;
+        while (samples < 12) begin
+            wait_source_frame(0);
+            #(600);
+            samples++;
+            read_register(REG_LINE_LENGTH, length);
+            read_register(REG_STATUS, status);
+            read_register(REG_PHASE_ERROR, phase);
+            read_register(REG_IRQ_STATUS, irq_status);
+            read_register(REG_PACKET_ERRORS, errors_after);
+            if (samples == 1) begin
+                frames_first = u_sink.frames;
+                whole_first = u_sink.match_count[0];
+                sources_first = source_frame_count(0);
+            end
+            $display("%s: sample %0d, PHASE_ERROR %0d slots, LINE_LENGTH %08h, IRQ_STATUS %08h, PACKET_ERRORS %08h, %0d frames sent, %0d shown, %0d whole",
+                     test_name, samples, $signed(phase[23:0]), length, irq_status, errors_after,
+                     source_frame_count(0) - sources_first, u_sink.frames - frames_first, u_sink.match_count[0] - whole_first);
+            if (bad_status == 32'd0 && (status[4] || status[2:0] != 3'(STATE_NORMAL) || !status[7])) bad_status = status;
+            if (bad_length == 32'd0 && samples >= 2 && length != far - narrow) bad_length = length;
+            step = real'($signed(phase[23:0]) - $signed(phase_before[23:0]));
+            if (samples >= 3 && (step < drift - 2.0 || step > drift + 2.0)) begin
+                bad_steps++;
+                if (bad_steps == 1) fail($sformatf("PHASE_ERROR moved %0.0f slots in a frame, from %0d to %0d, expected %0.1f",
+                                                   step, $signed(phase_before[23:0]), $signed(phase[23:0]), drift));
+            end
+            phase_before = phase;
+        end
+        check(bad_status == 32'd0,
+              $sformatf("STATUS %08h while input 0 drifts, expected normal and streaming with LOCK low", bad_status));
+        check(bad_length == 32'd0,
+              $sformatf("LINE_LENGTH %08h while input 0 drifts, expected the bottom of the narrow window around the new nominal, %08h",
+                        bad_length, far - narrow));
+        check(irq_status[7:6] == 2'b00 && fifo_counts(errors_after) == fifo_counts(errors_before),
+              $sformatf("IRQ_STATUS %08h, PACKET_ERRORS %08h (%08h before) after the drift, expected no overflow or underflow",
+                        irq_status, errors_after, errors_before));
+
+        // Every frame on the lanes whole, one source frame left out
+        sent = source_frame_count(0) - sources_first;
+        shown = u_sink.frames - frames_first;
+        torn = shown - (u_sink.match_count[0] - whole_first);
+        $display("%s: %0d frames sent, %0d shown, %0d torn", test_name, sent, shown, torn);
+        check(torn == 0 && shown == sent - 1,
+              $sformatf("%0d of %0d frames shown torn for %0d frames of input 0, expected all whole and one frame left out",
+                        torn, shown, sent));
+
+        // Self-refresh round trip: lock in the wide range, then whole frames
+        enter_self_refresh(1'b0);
+        count_before = source_frame_count(0);
+        frame_limit = int'($ceil(0.5 / (wide_fraction - 0.06))) + lock_frames + 6;
+        frames_locked = -1;
+        while (source_frame_count(0) - count_before <= frame_limit) begin
+            read_register(REG_STATUS, status);
+            if (status[4]) begin
+                frames_locked = source_frame_count(0) - count_before;
+                break;
+            end
+            #(500);
+        end
+        $display("%s: LOCK in self-refresh after %0d frames of input 0", test_name, frames_locked);
+        check(frames_locked >= 0, $sformatf("no LOCK within %0d frames of self-refresh on the long nominal", frame_limit));
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        read_register(REG_PACKET_ERRORS, errors_before);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        write_register(REG_CONTROL, 32'h0);
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 100_000.0, 500.0, reached);
+        check(reached, "no resume done after the self-refresh round trip");
+        expect_whole_frames("the self-refresh round trip");
+        read_register(REG_STATUS, status);
+        read_register(REG_IRQ_STATUS, irq_status);
+        read_register(REG_PACKET_ERRORS, errors_after);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7] && irq_status[7:6] == 2'b00
+              && fifo_counts(errors_after) == fifo_counts(errors_before),
+              $sformatf("STATUS %08h, IRQ_STATUS %08h, PACKET_ERRORS %08h after the round trip, expected locked streaming without FIFO errors",
+                        status, irq_status, errors_after));
+    endtask
+
     // Sequencer state changes, for debugging a run
     initial begin
         logic [31:0] status;
@@ -3658,6 +3793,7 @@ module kalij_bridge_tb;
             "relock_never": run_relock_never();
             "relock_switch_fail": run_relock_switch_fail();
             "nominal_far_stream": run_nominal_far_stream();
+            "nominal_far_long": run_nominal_far_long();
             default: fail({"unknown test ", test_name});
         endcase
 
