@@ -118,14 +118,21 @@ not yet written and underflows. The read pointer then runs ahead of the
 writes, so the reads after it in that panel frame underflow too, until the
 writes pass them or the frame ends (Alignment FIFO, Underflow). The lanes
 carry zero pixels for those reads in lines and frames of the usual form,
-each read counts one in ``PACKET_ERRORS`` [31:24], and ``IRQ_STATUS`` bit 7
-is set, with no overflow. The frame-start read of the next panel frame goes
-back to the latest source frame start, so the frames after it are whole
-again until the panel passes the source once more. One frame is torn each
-time. The loop keeps ``locked`` at 0 and the state at normal throughout. In
-self-refresh the window is the wide one around the new length again, so a
-source within ``wide_range`` of it locks there, and a return from
-self-refresh after the lock shows whole frames again.
+each read counts one in ``PACKET_ERRORS`` [31:24], which holds at 255, and
+``IRQ_STATUS`` bit 7 is set. The frame-start read of the next panel frame
+goes back to the latest source frame start. Where a source frame fits in
+the FIFO, as on the testbench's small panel, the frames after it are whole
+again until the panel passes the source once more, so one frame is torn
+each time and nothing overflows. On a panel whose frames are larger than
+the FIFO the latest record is then most of a frame old, more than 2,048
+words, so the reads of most frames between two passes underflow or return
+words of other lines, and writes that meet a full FIFO are dropped and
+counted as overflows (Alignment FIFO, Frame realignment). The loop cannot
+lock while the error crosses the line window in fewer samples than the
+lock count needs, and the state stays normal throughout. In self-refresh
+the window is the wide one around the new length again, so a source within
+``wide_range`` of it locks there, and a return from self-refresh after the
+lock shows whole frames again.
 
 A length above the source's runs the panel slow. The line length then sits
 at the bottom of the narrow window while the error is negative, and the
@@ -150,7 +157,7 @@ dropped words missing, so those frames are torn. A dropped source frame
 start leaves the older record, so reads after the next frame-start read
 also underflow, with zero pixels on the lanes, counts in [31:24] and bit 7.
 This goes on while the lag stays above the FIFO. In both cases the loop
-keeps ``locked`` at 0 and the state at normal, and a self-refresh round trip
+does not lock and the state stays normal, and a self-refresh round trip
 recovers as in the first case, with the wide window around the new length,
 ``LOCK`` in self-refresh and whole frames after the return.
 

@@ -1,0 +1,139 @@
+====================================
+Release 1.4: verification closure
+====================================
+
+Release 1.4 is release 1.3's design with the testbench opened again and
+finished. The RTL and the layout scripts did not change, so ``make flow``
+builds release 1.3's database, and every figure of the layout is release
+1.3's. The work added the runs that release 1.3 left open, answered the
+mutant survivors, brought the runs outside the sign-off list into the
+sign-off's coverage and mutant checks, and ran the mutant check with a
+second seed.
+
+What changed
+============
+
+- Runs of the top-level testbench: ``reset_link_psr``, ``read_frame``,
+  ``read_settle``, ``read_reset``, ``relock_never``, ``relock_switch_fail``
+  and ``nominal_far_stream``. ``fifo_link`` now requires video by the
+  fourth panel frame start of a resume with the shown input stopped, and
+  ``workload`` reads ``WINDOW`` after its idle window and after a restart
+  of input 0 in a closed line.
+- Unit testbenches: a run beside each row of the interface document's
+  table of meeting requests (``ctrl_config_tb``, ``ctrl_sequencer_tb``,
+  ``core_fifo_tb``), and ``make bench-unit``, which builds and runs all
+  nine. Two of them had fallen behind the RTL and failed.
+- Sign-off configuration: two extra benches of the same testbench take the
+  sixteen runs outside the design description's twelve for coverage and
+  mutants. ``make bench-gate`` runs them on both netlists in CI.
+- Cases: every new check fails on a copy of the RTL in ``tests/cases/``,
+  through ``make bench-read-cases``, ``bench-link-cases``,
+  ``bench-sequence-cases``, ``bench-unit-cases``, ``bench-unit-rx-case``
+  and ``bench-survivor-cases``.
+- Documents: each outcome that a new run checks and that the documents did
+  not state is now stated, and every new statement was read against the
+  RTL (below).
+
+Faults found on the way
+=======================
+
+No new run failed on the design. These faults were found and fixed in the
+testbench and the documents.
+
+The testbench models cleared the source's pixel banks and the sink's
+reference frames in initial blocks of their own, while a run loads its
+vectors from the top's initial block at time zero. The order of the two is
+not defined. Verilator and the two-state build run the models' blocks
+first, but the four-state simulator ran the top's first, so its runs sent
+zero frames and compared them with zero references. This showed when
+``make bench-gate`` first ran ``gate_writes`` on the final netlist:
+
+::
+
+    BENCH FAIL sink at 94723000: frame 1 differs from reference 0 in 512 pixels, first at line 0 pixel 0: expected 000000, seen 004c00
+
+The seen pixel is the design's correct output for a zero YCbCr input (the
+matrix's green offset of 1,230, shifted to 8 bits). The arrays now start
+at zero from their declarations. Before the fix, the four-state runs on
+the netlists (``make bench-nominal-gate`` of releases 1.2 and 1.3) did not
+check pixels, and a copy of the RTL with red and blue swapped at the
+dither output passed ``switch``, ``relock`` and ``island_gap`` there. With
+the fix it fails them.
+
+The sign-off's Verilator 5.046 stopped with an internal fault on the read
+branch runs' constant array of an unpacked struct, and rejected a flat
+default on a two-dimensional array. Both were rewritten, packed and nested.
+
+Reading the new statements against the RTL found four faults in the
+documents, each fixed before the release:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Statement
+     - What the design does
+     - Fix
+   * - After a link reset in self-refresh the link FIFO's write side clears
+       when the read gate opens
+     - The write side's synchronizer samples the reset as a level behind
+       the gate, so a reset that ends before the gate opens leaves the
+       write pointer. The read side drains the stale words, and none
+       reaches the lanes.
+     - specification, Reset of one domain alone; design review R27
+   * - A self-refresh request in a switch's link resume is held like a
+       switch request
+     - ``CONTROL`` bit 0 is a level that link resume does not look at. A
+       request still set when the resume ends starts self-refresh entry
+       from normal, and one cleared within the resume is lost.
+     - interface, Where requests meet; sequencer, Requests that meet
+   * - A far nominal length while streaming tears one frame at each pass
+       of the source, with no overflow
+     - This holds only for a frame that fits in the alignment FIFO. At the
+       full panel the frame-start record is older than the FIFO's 2,048
+       words for most frames, which then underflow or overflow.
+     - phase lock unit, Restarts
+   * - After a failed switch the panel stays in self-refresh until the next
+       switch or a new request
+     - A switch that fails in the relock wait resumes once the loop locks.
+     - interface, ``CONTROL``
+
+Mutant check
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - default, release 1.3 bench (sign-off run of c2f21a1)
+     - 27 of 30
+     - 17 of 20
+     - 19, 22, 30, 93, 98, 106
+   * - default, release 1.4 bench
+     - 28 of 30
+     - 18 of 20
+     - 19, 30, 98, 106
+   * - seed 2, release 1.4 bench before its answers
+     - 20 of 30
+     - 16 of 20
+     - 3, 6, 7, 8, 11, 13, 16, 17, 23, 24; 90, 95, 99, 111
+
+The default draw's bars are 85% and 70%. Mutants 22 and 93 are now caught
+by ``workload``. The other four change nothing that the ports show at the
+specified clocks, and the specification states what they leave free
+(``tb/README.rst``, Release 1.3 draw). The second seed's draw is not held
+to the bars, but it caught only two thirds over all modules, well below
+the default draw. Its survivors are answered in ``tb/README.rst`` (Second
+seed).
+
+Coverage
+========
+
+98.3% of lines and 96.7% of branches, with the twelve runs alone and with
+the extra benches. The sixteen extra runs reach no new point. No
+uncovered point lies in the read side, the relock wait or the nominal
+restart (``tb/README.rst``, Coverage).
