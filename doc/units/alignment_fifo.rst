@@ -137,9 +137,10 @@ return words 0 to 4, a frame-start read returns word 40 and the next read
 word 41.
 
 The record is used as it stands. If the record is older than 2,048 words its
-words have been overwritten, the level is above 2,048, and every read
-underflows until a frame-start read finds a newer record. This happens only
-while the source is far from lock.
+words have been overwritten. The level is 12 bits wide, so it then reads the
+record's age modulo 4,096, and the reads until a frame-start read finds a
+newer record either underflow or return words of other lines. This happens
+only while the source is far from lock.
 
 Underflow
 ---------

@@ -112,9 +112,10 @@ restart, so a panel programmed after a core reset without a write to
 Until then the line length sits at an edge of the narrow window around the
 new value, at the top while the error is positive, and the phase moves each
 source frame by the difference between the two frame lengths. A length below
-the source's runs the panel fast. Once the panel frame start has come within
-about a line of the source's, a read of the alignment FIFO finds its word
-not yet written and underflows. The read pointer then runs ahead of the
+the source's runs the panel fast. Once the panel's reads catch up with the
+source's writes, within the first panel frame whose start lags the source's
+by less than the drift of one frame, a read of the alignment FIFO finds its
+word not yet written and underflows. The read pointer then runs ahead of the
 writes, so the reads after it in that panel frame underflow too, until the
 writes pass them or the frame ends (Alignment FIFO, Underflow). The lanes
 carry zero pixels for those reads in lines and frames of the usual form,
@@ -141,22 +142,28 @@ the difference between the two frame lengths. When the error passes half a
 frame it wraps to the positive side, the line length moves to the top of the
 window, and the panel falls behind faster still. The reads lag the writes by
 more words each frame, but the frame-start read of every panel frame goes to
-the latest source frame start, so the lag never exceeds a source frame plus
-the set point. A frame whose words fit in the FIFO with that lag, as on the
-testbench's small panel, therefore never fills it. The frames on the lanes
+the latest source frame start, so the lag stays below one source frame plus
+the drift of one frame. A frame whose words fit in the FIFO with that lag,
+as on the testbench's small panel, therefore never fills it. The frames on the lanes
 stay whole, no overflow or underflow is counted, and the panel shows one
 frame fewer than the source sends each time its frame start passes a source
 frame start, because that source frame is never read.
 
 On a panel whose frames are larger than the FIFO the fill reaches 2,048
 words once the panel frame start is about 1.6 lines behind the set point.
-Every word written after that is dropped (Alignment FIFO, Pointers) and
-counts one in ``PACKET_ERRORS`` [23:16], which holds at 255, and
-``IRQ_STATUS`` bit 6 is set. The lanes carry the panel frames with the
-dropped words missing, so those frames are torn. A dropped source frame
-start leaves the older record, so reads after the next frame-start read
-also underflow, with zero pixels on the lanes, counts in [31:24] and bit 7.
-This goes on while the lag stays above the FIFO. In both cases the loop
+From then on a write is accepted only in a cycle with a read, so the fill
+stays at 2,048 and each word that arrives in excess of the reads is dropped
+(Alignment FIFO, Pointers). Each dropped word counts one in
+``PACKET_ERRORS`` [23:16], which holds at 255, and ``IRQ_STATUS`` bit 6 is
+set. The lanes carry the panel frames with the dropped words missing, so
+those frames are torn. Near the end of each such frame the reads run past
+the writes and underflow. Once the panel frame start lags the latest source
+frame start by more than about 3.2 lines, that record is more than 2,048
+words old, so the reads after the frame-start read underflow or return
+words of other lines, with zero pixels, counts in [31:24] and bit 7 for the
+underflows (Alignment FIFO, Frame realignment). A source frame start that
+meets a full FIFO is dropped and leaves the older record. This goes on
+while the lag stays above the FIFO. In both cases the loop
 does not lock and the state stays normal, and a self-refresh round trip
 recovers as in the first case, with the wide window around the new length,
 ``LOCK`` in self-refresh and whole frames after the return.
