@@ -6,7 +6,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.js
 BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
 	nominal_resume reset_link_psr read_frame read_settle read_reset relock_never relock_switch_fail \
-	nominal_far_stream
+	nominal_far_stream train_long
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -164,6 +164,16 @@ BENCH_SEQUENCE_CASES = \
 
 bench-sequence-cases:
 	$(call bench_cases,$(BENCH_SEQUENCE_CASES),$$1_$$3)
+
+# Cases of the checks added for the second seed's survivors in the core and
+# the link, each a copy of the RTL on which its run must fail (case:file:run)
+BENCH_SEED2_CORE_CASES = \
+	bench_train_count_top_inverted:rtl/psr_sequencer.sv:train_long
+
+.PHONY: bench-seed2-core-cases
+
+bench-seed2-core-cases:
+	$(call bench_cases,$(BENCH_SEED2_CORE_CASES),$$1_$$3)
 
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread

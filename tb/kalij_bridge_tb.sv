@@ -1777,6 +1777,39 @@ module kalij_bridge_tb;
               $sformatf("IRQ_STATUS %08h after the resume, expected resume done alone", irq_status));
     endtask
 
+    // 25. Link resume from self-refresh with a TPS1 time of 2^15 core
+    // cycles. The run ends about 5 us into TPS1, long before its 328 us.
+    task automatic run_train_long();
+        logic [31:0] status;
+        int tps1_before;
+        int trained_before;
+        realtime started;
+
+        bring_up_input0();
+        enter_self_refresh(1'b1);
+        tps1_cycles = 32'h8000;
+        write_register(REG_LINK_TRAIN, {16'(tps2_cycles), 16'(tps1_cycles)});
+        commit_now();
+        u_sink.tps1_expected = link_clocks(tps1_cycles);
+        tps1_before = u_sink.tps1_starts;
+        trained_before = u_sink.trainings;
+
+        write_register(REG_CONTROL, 32'h0);
+        started = $realtime;
+        while (u_sink.tps1_starts == tps1_before && $realtime < started + 2.0 * panel_frame_ns()) #(20);
+        check(u_sink.tps1_starts == tps1_before + 1, "no TPS1 within two panel frames of the resume request");
+
+        started = $realtime;
+        wait_core_cycles(500);
+        read_register(REG_STATUS, status);
+        $display("train_long: %0d link clocks of TPS1 %0.0f ns after it started, %0d trainings",
+                 u_sink.tps1_clocks, $realtime - started, u_sink.trainings - trained_before);
+        check(u_sink.training == u_sink.IN_TPS1 && u_sink.trainings == trained_before && edp_tx_enable,
+              $sformatf("TPS1 of 32,768 core cycles ended within 500 (%0d link clocks of it seen)", u_sink.tps1_clocks));
+        check(status[2:0] == 3'(STATE_RESUME) && status[7] == 1'b0,
+              $sformatf("STATUS %08h 500 core cycles into TPS1, expected link resume and not streaming", status));
+    endtask
+
     // 11. Lock at both ends of the wide range, and a different line count
     task automatic run_phase_range();
         real offset;
@@ -3658,6 +3691,7 @@ module kalij_bridge_tb;
             "relock_never": run_relock_never();
             "relock_switch_fail": run_relock_switch_fail();
             "nominal_far_stream": run_nominal_far_stream();
+            "train_long": run_train_long();
             default: fail({"unknown test ", test_name});
         endcase
 
