@@ -223,6 +223,9 @@ Control symbols
      - secondary data end
 
 All four lanes send a control symbol at the same symbol position.
+No K28 code is ever sent at symbol 3 of a clock (BS and SR are at symbol 0,
+the two SS at symbols 0 and 1, and the K28.5 of TPS2 at symbols 0 and 2), so
+how symbol 3 would encode one is free.
 
 Scrambling
 ----------

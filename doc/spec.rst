@@ -477,7 +477,11 @@ Reset of one domain alone
        training, then video at a locked phase. The link's copy of the
        stream attributes is not specified from the reset to the first panel
        frame start after it. That frame start loads the copy before any
-       video, and the attributes are sent only in video.
+       video, and the attributes are sent only in video. The word valid
+       of the packer is free in the first pipe clock after the reset, so
+       the alignment FIFO can take one word of no defined value, without
+       sof, ahead of the new stream. The transmitter drops it, as it drops
+       every word before a word with sof.
    * - ``link_rst_n``
      - The transmitter and both sides of ``link_pixel_fifo`` clear, and
        ``edp_tx_enable`` falls. In self-refresh the write side's far-reset

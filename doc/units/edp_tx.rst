@@ -391,7 +391,9 @@ tick in that clock. Otherwise the word is read and dropped.
 ``sdp_sent`` are 0, the running disparity is negative, the scrambler holds
 0xFFFF, the buffer is empty and the run tag is 0. The wide data registers
 (buffer entries, planned symbols, key and codes) have no reset, because
-their valid flags cover them. A link reset alone also clears the read side
+their valid flags cover them. The line index is free from a reset until
+video starts, because video starts with the line with sof, which counts
+from 0. A link reset alone also clears the read side
 of the link FIFO, and the words in it are lost. The sequencer then restarts
 the link with training, and video resumes at the next frame's sof.
 
