@@ -165,6 +165,19 @@ BENCH_SEQUENCE_CASES = \
 bench-sequence-cases:
 	$(call bench_cases,$(BENCH_SEQUENCE_CASES),$$1_$$3)
 
+# Cases of the second seed's receive-path survivors, each a copy of the RTL
+# on which its run must fail (case:file:run)
+BENCH_SEED2_RX_CASES = \
+	bench_overflow_when_ready:rtl/pixel_packer.sv:switch \
+	bench_guard_vote_lane1:rtl/video_timing.sv:switch \
+	bench_control_vote_lane3:rtl/video_timing.sv:switch \
+	bench_window_position_bit5:rtl/rx_line_window.sv:workload
+
+.PHONY: bench-seed2-rx-cases
+
+bench-seed2-rx-cases:
+	$(call bench_cases,$(BENCH_SEED2_RX_CASES),$$1)
+
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
 # each.

@@ -44,6 +44,7 @@ step bench-nominal-cases make bench-nominal-cases
 step bench-read-cases make bench-read-cases
 step bench-link-cases make bench-link-cases
 step bench-sequence-cases make bench-sequence-cases
+step bench-seed2-rx-cases make bench-seed2-rx-cases
 step bench-window make bench-window
 step bench-window-case make bench-window-case
 step bench-unit make bench-unit

@@ -784,6 +784,11 @@ module kalij_bridge_tb;
         $display("FIGURE full_start_ns %0.0f", full_start);
         $display("FIGURE full_end_ns %0.0f", full_end);
 
+        // Input 1 is not shown, so its window closes in every line, and it
+        // must still measure its frames
+        expect_register(REG_SOURCE1_H, 32'h3FFF_3FFF, {2'd0, 14'd2560, 2'd0, 14'd2720}, "SOURCE1_H with input 1 not shown");
+        expect_register(REG_SOURCE1_V, 32'h0FFF_0FFF, {4'd0, 12'd4, 4'd0, 12'd6}, "SOURCE1_V with input 1 not shown");
+
         // Self-refresh with input 0 live and input 1 stopped
         rx1_running = 1'b0;
         sink_expect(0, 0);
@@ -841,6 +846,12 @@ module kalij_bridge_tb;
         load_source(1, 0, "switch_b_64x8");
         load_reference(0, "switch_a_64x8");
         load_reference(1, "switch_b_64x8");
+
+        // Both streams start a few characters into the PHY's words, so the
+        // guard bands and the ends of active video fall in other positions
+        // of a receive clock than with the other runs
+        u_source0.skew = '{3, 3, 3};
+        u_source1.skew = '{2, 2, 2};
         u_sink.next_check_mode = 1;
         u_sink.next_reference = 0;
         bring_up(0);
@@ -879,6 +890,7 @@ module kalij_bridge_tb;
             if (target == 1) begin
                 expect_register(REG_IRQ_ENABLE, 32'hFF, 32'h7F, "IRQ_ENABLE written by a packet of input 0 while input 1 was shown");
                 write_register(REG_IRQ_ENABLE, 32'hFF);
+                expect_register(REG_PACKET_ERRORS, 32'h00FF_0000, 32'h0, "FIFO overflows while input 1 was shown");
             end
             read_register(REG_STATUS, status);
             check(status[2:0] == 3'(STATE_NORMAL) && status[3] == target[0] && status[4] && status[7],
