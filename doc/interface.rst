@@ -117,6 +117,10 @@ island periods with preamble, leading and trailing guard bands and 32-character
 packets. The block decodes TMDS, TERC4 and guard bands, deskews the channels
 by up to seven characters, and measures the source's line and frame.
 
+The PHY's words need not line up with the video. The first character of a
+line can be any of the four characters of a word, and a stream is received
+the same at each of the four positions.
+
 Pixels
 ------
 

@@ -756,7 +756,9 @@ lost line and a frame of open windows.
 A source that keeps its timing from the first frame start that the receiver
 sees is predicted exactly. Every closed line then ends at the measured active
 width, the next line starts at the measured line length, and no miss is
-counted, whether the input is in self-refresh or not shown.
+counted, whether the input is in self-refresh or not shown. Its frames load
+the timing registers (``SOURCE0_H`` to ``SOURCE1_V``) as they would with the
+window open, so these read the source's timing.
 
 A reset of the receive domain alone (``rx0_rst_n`` or ``rx1_rst_n``)
 opens the window at once, whatever the line position, and clears its

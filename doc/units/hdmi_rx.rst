@@ -243,6 +243,10 @@ token on channel 1 or 2, can end a period. Decoding is therefore off for the
 active part of every line, less about 13 clocks, and on for all blanking, its
 preambles, guard bands and islands.
 
+The stop saves power and changes no output. A path that decodes in every
+clock gives the same pixels, packets, timing and errors, so whether and when
+a stop is set is not specified beyond the bounds above.
+
 While stage A holds characters that were not decoded
 (``stage_a_decoded`` low), stage B gives a character that is neither a
 control token nor a guard band the kind video, and its values hold. The
@@ -532,6 +536,9 @@ are not reset, and every kind that qualifies them is. Reset works with every
 local gate closed, and decoding is on after release. After release the packer
 waits for a frame start, ``source_present`` stays 0 until one complete frame
 has been measured, and the first period after release sets the deskew.
+The group that the rising-edge port registers pass on in the first clock
+after release is not specified (zeros or the characters sampled while the
+reset was asserted).
 
 Decisions and limits
 --------------------
