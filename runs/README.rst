@@ -47,3 +47,5 @@ something has a short record beside it.
      - release 1.2 as a change on the routed layout of release 1.1, its base, cells, nets and new paths, and its sign-off run
    * - ``release_1_3.rst``
      - the confined core branch on a new layout, the receive and transmit regions that keep each domain's registers beside its pins, and idle power at 12.2%
+   * - ``release_1_4.rst``
+     - release 1.3's design with the testbench finished: the runs that release 1.3 left open, the unit runs of the meeting requests, the extra benches in the sign-off, two mutant draws and their answers, and the faults found in the testbench and the documents

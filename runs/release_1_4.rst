@@ -13,23 +13,76 @@ second seed.
 What changed
 ============
 
-- Runs of the top-level testbench: ``reset_link_psr``, ``read_frame``,
-  ``read_settle``, ``read_reset``, ``relock_never``, ``relock_switch_fail``
-  and ``nominal_far_stream``. ``fifo_link`` now requires video by the
-  fourth panel frame start of a resume with the shown input stopped, and
-  ``workload`` reads ``WINDOW`` after its idle window and after a restart
-  of input 0 in a closed line.
+- Runs of the top-level testbench, all outside the sign-off list of twelve:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 22 48 14 16
+
+     * - Run
+       - What it adds
+       - Simulated (us)
+       - Wall (s)
+     * - ``reset_link_psr``
+       - two link resets alone in self-refresh, then a resume
+       - 153.2
+       - 1.5
+     * - ``read_frame``
+       - twelve returns from self-refresh at each class of frame position
+       - 272.4
+       - 3.8
+     * - ``read_settle``
+       - ten returns around the read gate's settle count
+       - 291.4
+       - 3.6
+     * - ``read_reset``
+       - a core reset with the read gate closed and a read in the first
+         cycle after it
+       - 162.7
+       - 1.2
+     * - ``relock_never``
+       - a source that never locks at a nominal length committed in
+         self-refresh
+       - 307.3
+       - 1.9
+     * - ``relock_switch_fail``
+       - a failed switch started in the relock wait
+       - 162.5
+       - 0.9
+     * - ``nominal_far_stream``
+       - a nominal length 6% short committed while streaming
+       - 224.7
+       - 2.7
+     * - ``nominal_far_long``
+       - the same, 6% long
+       - 248.6
+       - 1.8
+     * - ``train_long``
+       - a TPS1 time of 2^15 core cycles (mutant 90 of the second seed)
+       - 111.6
+       - 0.8
+
+  Wall times are of the nine side by side, three at a time, on a loaded
+  machine. ``fifo_link`` now requires video by the fourth panel frame start
+  of a resume with the shown input stopped. ``workload`` reads ``WINDOW``
+  after its idle window and after a restart of input 0 in a closed line,
+  and input 1's measured timing while its window closes. ``switch`` sends
+  input 0's lines three characters into a receive word and input 1's two,
+  and reads the overflow count while input 1 is shown.
 - Unit testbenches: a run beside each row of the interface document's
   table of meeting requests (``ctrl_config_tb``, ``ctrl_sequencer_tb``,
   ``core_fifo_tb``), and ``make bench-unit``, which builds and runs all
-  nine. Two of them had fallen behind the RTL and failed.
+  nine. Two of them had fallen behind the RTL and failed: the panel
+  timing's bench left the read side's clock open, and the transmitter's
+  file list named its sources from the wrong folder.
 - Sign-off configuration: two extra benches of the same testbench take the
-  sixteen runs outside the design description's twelve for coverage and
+  eighteen runs outside the design description's twelve for coverage and
   mutants. ``make bench-gate`` runs them on both netlists in CI.
 - Cases: every new check fails on a copy of the RTL in ``tests/cases/``,
   through ``make bench-read-cases``, ``bench-link-cases``,
-  ``bench-sequence-cases``, ``bench-unit-cases``, ``bench-unit-rx-case``
-  and ``bench-survivor-cases``.
+  ``bench-sequence-cases``, ``bench-seed2-rx-cases``,
+  ``bench-seed2-core-cases``, ``bench-unit-cases``, ``bench-unit-rx-case``
+  and ``bench-survivor-cases``, all in CI.
 - Documents: each outcome that a new run checks and that the documents did
   not state is now stated, and every new statement was read against the
   RTL (below).
@@ -64,8 +117,8 @@ The sign-off's Verilator 5.046 stopped with an internal fault on the read
 branch runs' constant array of an unpacked struct, and rejected a flat
 default on a two-dimensional array. Both were rewritten, packed and nested.
 
-Reading the new statements against the RTL found four faults in the
-documents, each fixed before the release:
+Two readings of the new statements against the RTL found six faults in
+the documents, each fixed before the release:
 
 .. list-table::
    :header-rows: 1
@@ -93,6 +146,17 @@ documents, each fixed before the release:
        full panel the frame-start record is older than the FIFO's 2,048
        words for most frames, which then underflow or overflow.
      - phase lock unit, Restarts
+   * - A far nominal length above the source's: every word written after
+       the FIFO fills is dropped, and a lag of at most a source frame plus
+       the set point
+     - A full FIFO still takes a write in a cycle with a read, so only the
+       excess words are dropped. The lag is bounded by a source frame plus
+       a frame's drift.
+     - phase lock unit, Restarts
+   * - A record older than 2,048 words makes every read underflow
+     - The level is 12 bits wide and reads the record's age modulo 4,096,
+       so reads underflow or return words of other lines.
+     - alignment FIFO unit, Frame realignment
    * - After a failed switch the panel stays in self-refresh until the next
        switch or a new request
      - A switch that fails in the relock wait resumes once the loop locks.
