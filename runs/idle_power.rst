@@ -443,3 +443,14 @@ used. The check passed for the first time on the layout of 9a6efc7.
 The instance breakdowns above up to the line window's budget table came from
 sessions run by hand with the check's own setup. From release 1.3 on, the
 check gives the budget lines itself.
+
+Real pictures in the full-load window
+=====================================
+
+Every figure above was measured with frames of zero pixels: in the
+four-state simulator the testbench models cleared their pixel banks after
+the workload had loaded them (``runs/release_1_4.rst``). With the race
+removed, the whole sign-off run of commit 7818a85 measures the same layout
+at 10.67% with input 0 live (9.416 of 88.287 mW) and 10.66% with input 1
+live (9.457 of 88.711 mW). The self-refresh figures moved by 0.03 mW, and
+the full load rose by 11.6 and 11.9 mW.

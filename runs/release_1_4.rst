@@ -198,6 +198,114 @@ Coverage
 ========
 
 98.3% of lines and 96.7% of branches, with the twelve runs alone and with
-the extra benches. The sixteen extra runs reach no new point. No
+the extra benches. The eighteen extra runs reach no new point. No
 uncovered point lies in the read side, the relock wait or the nominal
 restart (``tb/README.rst``, Coverage).
+
+Idle power
+==========
+
+The idle checks simulate the workload on the final netlist in the
+four-state simulator and take the full-load and self-refresh windows from
+it. Until this release the testbench race above wiped the source's pixel
+banks there, so both sources sent frames of zero pixels, and the full load
+of every earlier idle figure was measured on a picture that toggled almost
+nothing in the pixel pipe. The sign-off command's own power check builds
+the bench with Verilator, where the vectors survived, and its total moved
+only from 169.389 to 169.422 mW. With real pictures the full load rises by
+about 11.6 mW, and idle power falls from 12.23% to 10.67% with input 0 live
+and from 12.26% to 10.66% with input 1 live. Self-refresh itself changes by
+0.03 mW, from the live input's real pixels in its receiver. The layout and
+the limit of 13% are unchanged, and the budget lines stay as in release
+1.3 (core_clk 2.96 mW against the plan's 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Window (input live)
+     - Release 1.3 (c2f21a1)
+     - Release 1.4 (7818a85)
+     - Change
+   * - full load, input 0 run (mW)
+     - 76.698
+     - 88.287
+     - +11.589
+   * - self-refresh, input 0 live (mW)
+     - 9.381
+     - 9.416
+     - +0.035
+   * - idle power, input 0 live
+     - 12.23%
+     - 10.67%
+     - -1.56 points
+   * - full load, input 1 run (mW)
+     - 76.835
+     - 88.711
+     - +11.876
+   * - self-refresh, input 1 live (mW)
+     - 9.423
+     - 9.457
+     - +0.034
+   * - idle power, input 1 live
+     - 12.26%
+     - 10.66%
+     - -1.60 points
+
+Sign-off run
+============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+7818a85 with an empty build folder, with nothing else running at first and
+the CI rehearsal beside it later. ``make flow`` gave release 1.3's final
+DEF (MD5 51e48ca35fc20cb8d1a123a9a8726cd2), and the offsets table came out
+as committed.
+
+::
+
+    PASS  bench        18 of 18 items passed, 339 s
+    PASS  coverage     3 of 3 items passed, 595 s
+    PASS  gatesim      24 of 24 items passed, 616 s
+    PASS  mutants      3 of 3 items passed, 1067 s
+    PASS  drc          3 of 3 items passed, 3027 s
+    SIGNOFF PASS kalij_bridge: 30 passed; not applicable: frozen, levels, faults, record
+    PASS idle power: 10.67% of full load, limit 13%
+    PASS idle power: 10.66% of full load, limit 13%
+    sign-off command exit 0, own checks exit 0
+
+The run took 73 minutes. The twelve sign-off runs took 35.2 s of
+simulation (``rtl_simulation_s``) against the bench's 40 s. The bench check alone
+gave 27.8 s on commit 36ce002 earlier the same day and 38.6 s on commit
+7818a85, with the same simulated times, so the margin depends on the
+machine's speed at the time. The CI rehearsal on a clean
+clone of commit 589e07e with an empty ``HOME`` passed all 31 steps in 24.8
+minutes, with this sign-off run beside it.
+
+Every figure of the README's table is that of release 1.3 except these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.3 (c2f21a1)
+     - Release 1.4 (7818a85)
+   * - Idle power, input 0 and input 1 live
+     - 12.23%, 12.26%
+     - 10.67%, 10.66%
+   * - Mutants, default draw
+     - 27 of 30, 17 of 20
+     - 28 of 30, 18 of 20
+   * - Sign-off power total (``power_mw``)
+     - 169.389 mW
+     - 169.422 mW
+   * - Twelve sign-off runs' simulation
+     - not recorded (28.3 s in the check of commit 79344c0)
+     - 35.2 s
+
+The unchanged figures include the least setup slack (+0.193 ns at ff,
+``hdmi1_ch2_data[17]``), hold (+0.116 ns at ff), recovery (+0.727 ns), the
+trees (core 3.666 ns, receive 2.748 and 2.487 ns, link 2.413 ns), hold
+buffers (0.24%), IR drop (0.60%), utilization (55.4%), 63,615 synthesized
+cells, the 43 folded gate copies of the equivalence check, 16 scan chains,
+coverage (98.3% and 96.7%) and the throughput (268.51 Mpixel/s).

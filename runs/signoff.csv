@@ -12,7 +12,7 @@ kalij_bridge,exceptions,46
 kalij_bridge,hold_slack_ns,0.11609
 kalij_bridge,max_delays_ns,79.7124
 kalij_bridge,period_ns,10
-kalij_bridge,power_mw,169.389
+kalij_bridge,power_mw,169.422
 kalij_bridge,setup_slack_ns,0.192993
 kalij_bridge,synth_cells,63615
 kalij_bridge,timed_endpoints,110726
