@@ -183,7 +183,9 @@ BENCH_SEED2_RX_CASES = \
 	bench_overflow_when_ready:rtl/pixel_packer.sv:switch \
 	bench_guard_vote_lane1:rtl/video_timing.sv:switch \
 	bench_control_vote_lane3:rtl/video_timing.sv:switch \
-	bench_window_position_bit5:rtl/rx_line_window.sv:workload
+	bench_window_position_bit5:rtl/rx_line_window.sv:workload \
+	bench_control_match_lane3_ch1:rtl/video_timing.sv:switch \
+	bench_control_match_lane3_ch2:rtl/video_timing.sv:switch
 
 .PHONY: bench-seed2-rx-cases
 

@@ -61,6 +61,12 @@ module hdmi_source (
     logic [1:0] island_kind [MAX_ISLAND];
     bit guard_fault = 1'b0;
 
+    // A TMDS data character in place of the first control token after each
+    // active line, as a bit error would leave it, on channel 2 after even
+    // lines and on channel 1 after odd ones. The other two channels still
+    // make that position a control position by their vote.
+    bit control_fault = 1'b0;
+
     initial begin
         ch0_data = 40'd0;
         ch1_data = 40'd0;
@@ -225,6 +231,10 @@ module hdmi_source (
                         character[2] = TERC4_CODE[island_ch2[island_index]];
                     end
                 endcase
+            end
+            if (control_fault && active_line && x == h_active) begin
+                encoded = tmds_encode(8'h5A, 0);
+                character[(y % 2 == 0) ? 2 : 1] = encoded[9:0];
             end
         end
         return {character[2], character[1], character[0]};

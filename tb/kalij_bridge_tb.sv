@@ -852,6 +852,11 @@ module kalij_bridge_tb;
         // of a receive clock than with the other runs
         u_source0.skew = '{3, 3, 3};
         u_source1.skew = '{2, 2, 2};
+
+        // Input 0's first control token after a line then lies in lane 3.
+        // Channel 2 or channel 1 carries a data character there, so only
+        // the vote of the other two ends the line.
+        u_source0.control_fault = 1'b1;
         u_sink.next_check_mode = 1;
         u_sink.next_reference = 0;
         bring_up(0);
