@@ -1013,7 +1013,7 @@ module kalij_bridge_tb;
             end
         end
 
-        check_large_phase();
+        check_large_phase(0);
     endtask
 
     // Commit with the link off, copied at once
@@ -1033,26 +1033,25 @@ module kalij_bridge_tb;
         return int'(error);
     endfunction
 
-    // Phase error after the next frame start of input 0, and when the
-    // design sampled the panel for it
-    task automatic sample_phase(output longint error, output realtime sample_time);
+    // Phase error after the next frame start of the shown input, and when
+    // the design sampled the panel for it
+    task automatic sample_phase(input int source, output longint error, output realtime sample_time);
         logic [31:0] data;
-        wait_source_frame(0);
+        wait_source_frame(source);
         #(600);
         read_register(REG_PHASE_ERROR, data);
         error = longint'($signed(data[23:0]));
-        sample_time = u_source0.frame_time + 8.5 * rx0_period + 4.0 * core_period;
+        if (source == 0) sample_time = u_source0.frame_time + 8.5 * rx0_period + 4.0 * core_period;
+        else sample_time = u_source1.frame_time + 8.5 * rx1_period + 4.0 * core_period;
     endtask
 
     // Phase error at a panel position above 2^19 slots. A panel of 4,000
-    // lines runs with two-slot lines of just over two cycles until line
-    // 2,800. The line is then slowed to 4,096 cycles and widened to 4,095
-    // slots, so the next frame start of input 0 falls near slot 2800 x 4095
-    // without 11 ms of simulated time. Samples taken on two-slot lines stay
-    // below 8,000 slots and give the panel position.
-    task automatic check_large_phase();
-        localparam int LINES = 4000;
-        localparam int TARGET_LINE = 2800;
+    // lines (by default) runs with two-slot lines of just over two cycles
+    // until line 2,800. The line is then slowed to 4,096 cycles and widened
+    // to 4,095 slots, so the next frame start of the input falls near slot
+    // 2800 x 4095 without 11 ms of simulated time. Samples taken on two-slot
+    // lines stay below 8,000 slots and give the panel position.
+    task automatic check_large_phase(input int source = 0, input int lines = 4000, input int target_line = 2800);
         realtime sample_time;
         realtime widen_time;
         longint position;
@@ -1061,7 +1060,7 @@ module kalij_bridge_tb;
         longint error;
         int cycles;
 
-        write_register(REG_PANEL_V, {4'd0, 12'(LINES), 4'd0, 12'd8});
+        write_register(REG_PANEL_V, {4'd0, 12'(lines), 4'd0, 12'd8});
         write_register(REG_PANEL_H, {4'd0, 12'd2, 4'd0, 12'd1});
         write_register(REG_LINE_NOMINAL, 32'h0002_0001);
         write_register(REG_SETPOINT, 32'h0);
@@ -1069,27 +1068,28 @@ module kalij_bridge_tb;
         commit_now();
 
         // A switch restarts the lock loop at the nominal line length
-        write_register(REG_SWITCH, 32'h0);
-        wait_source_frame(0);
-        sample_phase(error, sample_time);
-        position = (error + 2 * LINES) % (2 * LINES);
+        write_register(REG_SWITCH, 32'(source));
+        wait_source_frame(source);
+        sample_phase(source, error, sample_time);
+        position = (error + 2 * lines) % (2 * lines);
         cycles = int'(($realtime - sample_time) / core_period);
-        wait_core_cycles(int'(((2 * TARGET_LINE - position - cycles) % (2 * LINES) + 2 * LINES) % (2 * LINES)));
+        wait_core_cycles(int'(((2 * target_line - position - cycles) % (2 * lines) + 2 * lines) % (2 * lines)));
         write_register(REG_LINE_NOMINAL, 32'h1000_0000);
         commit_now();
-        write_register(REG_SWITCH, 32'h0);
+        write_register(REG_SWITCH, 32'(source));
 
-        sample_phase(error, sample_time);
-        line = ((error + 2 * LINES) % (2 * LINES)) / 2;
+        sample_phase(source, error, sample_time);
+        line = ((error + 2 * lines) % (2 * lines)) / 2;
         write_register(REG_PANEL_H, {4'd0, 12'd4095, 4'd0, 12'd1});
         commit_now();
         widen_time = $realtime;
-        sample_phase(error, sample_time);
+        sample_phase(source, error, sample_time);
         expected = wrap_error(line * 4095 + longint'((sample_time - widen_time) / core_period * 4095.0 / 4096.0),
-                              longint'(LINES) * 4095);
-        $display("reset_core: phase error %0d at panel line %0d, expected %0d", error, line, expected);
-        check(line > 2500 && line < 3100 && error > expected - 8190 && error < expected + 8190,
-              $sformatf("phase error %0d at panel line %0d of 4,095-slot lines, expected %0d", error, line, expected));
+                              longint'(lines) * 4095);
+        $display("%s: phase error %0d of input %0d at panel line %0d, expected %0d", test_name, error, source, line, expected);
+        check(line > target_line - 300 && line < target_line + 300 && error > expected - 8190 && error < expected + 8190,
+              $sformatf("phase error %0d of input %0d at panel line %0d of 4,095-slot lines, expected %0d",
+                        error, source, line, expected));
     endtask
 
     // 5. Link reset alone
@@ -1820,6 +1820,32 @@ module kalij_bridge_tb;
               $sformatf("TPS1 of 32,768 core cycles ended within 500 (%0d link clocks of it seen)", u_sink.tps1_clocks));
         check(status[2:0] == 3'(STATE_RESUME) && status[7] == 1'b0,
               $sformatf("STATUS %08h 500 core cycles into TPS1, expected link resume and not streaming", status));
+    endtask
+
+    // Phase error of input 1 near slot 11.5 million. The frame of 3,850
+    // lines of 4,095 slots has bit 16 clear, and the sample falls near line
+    // 2,808, where the position has it set, so the subtraction of the frame
+    // needs the carry out of bit 16 of its carry-save row.
+    task automatic run_large_phase_input1();
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(1, 100_000.0);
+
+        // A core reset leaves the link off, and the switch to input 1 that
+        // follows restarts the loop
+        sink_expect(0, 0);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        #300;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        #(20_000);
+        check_large_phase(1, 3850, 2801);
     endtask
 
     // 11. Lock at both ends of the wide range, and a different line count
@@ -3840,6 +3866,7 @@ module kalij_bridge_tb;
             "nominal_far_stream": run_nominal_far_stream();
             "nominal_far_long": run_nominal_far_long();
             "train_long": run_train_long();
+            "large_phase_input1": run_large_phase_input1();
             default: fail({"unknown test ", test_name});
         endcase
 
