@@ -47,6 +47,8 @@ following, where P = e × 2^kp_shift and I = e × 2^ki_shift.
    Otherwise E stays.
 2. ``line_length`` becomes E + P, clamped to the window.
 
+Both edges belong to the window, so a sum equal to an edge lies inside it.
+
 The window is ``line_length_nominal`` ± ``wide_range`` × 256 while ``wide`` is
 1. When ``wide`` falls, the line length of that moment is held as the centre,
 and the window becomes that centre ± ``narrow_range`` × 256 until ``wide``
