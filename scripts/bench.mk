@@ -6,7 +6,7 @@ BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.js
 BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
 	nominal_resume reset_link_psr read_frame read_settle read_reset relock_never relock_switch_fail \
-	nominal_far_stream nominal_far_long train_long large_phase_input1
+	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -171,7 +171,8 @@ bench-sequence-cases:
 # the link, each a copy of the RTL on which its run must fail (case:file:run)
 BENCH_SEED2_CORE_CASES = \
 	bench_train_count_top_inverted:rtl/psr_sequencer.sv:train_long \
-	bench_compare_carry16_lost:rtl/phase_compare.sv:large_phase_input1
+	bench_compare_carry16_lost:rtl/phase_compare.sv:large_phase_input1 \
+	bench_trim_low_carry6_lost:rtl/phase_lock.sv:lock_low_edge
 
 .PHONY: bench-seed2-core-cases
 

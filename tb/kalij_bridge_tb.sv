@@ -1835,9 +1835,12 @@ module kalij_bridge_tb;
         u_sink.next_reference = 0;
         bring_up(0);
         wait_frames(1, 100_000.0);
+        core_reset_link_off();
+        check_large_phase(1, 3850, 2801);
+    endtask
 
-        // A core reset leaves the link off, and the switch to input 1 that
-        // follows restarts the loop
+    // A core reset leaves the link off, so later commits are copied at once
+    task automatic core_reset_link_off();
         sink_expect(0, 0);
         @(negedge core_clk);
         core_rst_n = 1'b0;
@@ -1845,7 +1848,87 @@ module kalij_bridge_tb;
         @(negedge core_clk);
         core_rst_n = 1'b1;
         #(20_000);
-        check_large_phase(1, 3850, 2801);
+    endtask
+
+    // Loop at the lower edge of the wide window. The nominal length is set
+    // about 4,300 LSBs above the source's and the wide range to 1 (256
+    // LSBs), so the error drifts down by about two slots every three frames
+    // through zero. With a proportional shift of 6 and an integral shift of
+    // 0 the estimate walks down from near the upper edge, and the line
+    // length passes within 128 LSBs above the lower edge on its way. The
+    // nominal length is 96 modulo 128, so the lower edge and the estimate
+    // just above it both have bit 6 set, as an odd error gives the
+    // proportional term.
+    task automatic run_lock_low_edge();
+        localparam int FRAMES = 32;
+        logic [31:0] data;
+        logic [31:0] nominal;
+        longint low;
+        longint high;
+        longint estimate;
+        longint proportional;
+        longint line_length;
+        longint error;
+        realtime sample_time;
+        int frame_slots;
+        int near_edge;
+
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(1, 100_000.0);
+        core_reset_link_off();
+
+        // The core reset returned the panel registers to their reset values
+        program_panel();
+        nominal = ((line_nominal + 32'd4300) & ~32'h7F) | 32'h60;
+        low = longint'(nominal) - 256;
+        high = longint'(nominal) + 256;
+        write_register(REG_LINE_NOMINAL, nominal);
+        write_register(REG_LOCK, 32'h00FF_0006);
+        write_register(REG_TRIM_RANGE, 32'h0001_0001);
+        commit_now();
+
+        // Set point such that the error starts near +12 slots
+        sample_phase(0, error, sample_time);
+        sample_phase(0, error, sample_time);
+        frame_slots = panel_v_total * panel_h_total / 4;
+        write_register(REG_SETPOINT, 32'(((setpoint_slots + 12 - int'(error)) % frame_slots + frame_slots) % frame_slots));
+        commit_now();
+        sample_phase(0, error, sample_time);
+
+        // A switch restarts the loop between two samples
+        write_register(REG_SWITCH, 32'h0);
+        wait_core_cycles(20);
+        read_register(REG_LINE_LENGTH, data);
+        check(data == nominal, $sformatf("LINE_LENGTH %08h after the restart, expected the nominal %08h", data, nominal));
+
+        estimate = longint'(nominal);
+        near_edge = 0;
+        for (int frame = 0; frame < FRAMES; frame++) begin
+            sample_phase(0, error, sample_time);
+            read_register(REG_LINE_LENGTH, data);
+            proportional = error * 64;
+            if (estimate + proportional >= low && estimate + proportional <= high) begin
+                estimate = estimate + error;
+                if (estimate < low) estimate = low;
+                if (estimate > high) estimate = high;
+            end
+            line_length = estimate + proportional;
+            if (line_length < low) line_length = low;
+            if (line_length > high) line_length = high;
+            if (line_length > low && line_length < low + 128) near_edge++;
+            $display("lock_low_edge: error %0d, estimate %0d and line length %0d above the lower edge, read %0d",
+                     error, estimate - low, line_length - low, longint'(data) - low);
+            check(longint'(data) == line_length,
+                  $sformatf("LINE_LENGTH %08h after an error of %0d slots, expected %08h (%0d above the lower edge)",
+                            data, error, 32'(line_length), line_length - low));
+        end
+        check(near_edge > 0, "the line length never came within 128 LSBs above the lower edge");
     endtask
 
     // 11. Lock at both ends of the wide range, and a different line count
@@ -3867,6 +3950,7 @@ module kalij_bridge_tb;
             "nominal_far_long": run_nominal_far_long();
             "train_long": run_train_long();
             "large_phase_input1": run_large_phase_input1();
+            "lock_low_edge": run_lock_low_edge();
             default: fail({"unknown test ", test_name});
         endcase
 

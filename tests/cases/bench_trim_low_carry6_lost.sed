@@ -1,0 +1,2 @@
+# Bit 6 of the late proportional term lost from the estimate-by-term carry of the lower trim bound
+s/assign trimmed_below = sum_negative(estimate, late_wide, low_inverse, 1'b1);/assign trimmed_below = |(((estimate ^ late_wide ^ low_inverse) + {((estimate[WIDTH-2:0] \& late_wide[WIDTH-2:0] \& ~33'h40) | (estimate[WIDTH-2:0] \& low_inverse[WIDTH-2:0]) | (late_wide[WIDTH-2:0] \& low_inverse[WIDTH-2:0])), 1'b1}) \& {1'b1, {(WIDTH - 1){1'b0}}});/
