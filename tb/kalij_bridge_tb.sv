@@ -1018,7 +1018,7 @@ module kalij_bridge_tb;
             end
         end
 
-        check_large_phase();
+        check_large_phase(0);
     endtask
 
     // Commit with the link off, copied at once
@@ -1038,26 +1038,25 @@ module kalij_bridge_tb;
         return int'(error);
     endfunction
 
-    // Phase error after the next frame start of input 0, and when the
-    // design sampled the panel for it
-    task automatic sample_phase(output longint error, output realtime sample_time);
+    // Phase error after the next frame start of the shown input, and when
+    // the design sampled the panel for it
+    task automatic sample_phase(input int source, output longint error, output realtime sample_time);
         logic [31:0] data;
-        wait_source_frame(0);
+        wait_source_frame(source);
         #(600);
         read_register(REG_PHASE_ERROR, data);
         error = longint'($signed(data[23:0]));
-        sample_time = u_source0.frame_time + 8.5 * rx0_period + 4.0 * core_period;
+        if (source == 0) sample_time = u_source0.frame_time + 8.5 * rx0_period + 4.0 * core_period;
+        else sample_time = u_source1.frame_time + 8.5 * rx1_period + 4.0 * core_period;
     endtask
 
     // Phase error at a panel position above 2^19 slots. A panel of 4,000
-    // lines runs with two-slot lines of just over two cycles until line
-    // 2,800. The line is then slowed to 4,096 cycles and widened to 4,095
-    // slots, so the next frame start of input 0 falls near slot 2800 x 4095
-    // without 11 ms of simulated time. Samples taken on two-slot lines stay
-    // below 8,000 slots and give the panel position.
-    task automatic check_large_phase();
-        localparam int LINES = 4000;
-        localparam int TARGET_LINE = 2800;
+    // lines (by default) runs with two-slot lines of just over two cycles
+    // until line 2,800. The line is then slowed to 4,096 cycles and widened
+    // to 4,095 slots, so the next frame start of the input falls near slot
+    // 2800 x 4095 without 11 ms of simulated time. Samples taken on two-slot
+    // lines stay below 8,000 slots and give the panel position.
+    task automatic check_large_phase(input int source = 0, input int lines = 4000, input int target_line = 2800);
         realtime sample_time;
         realtime widen_time;
         longint position;
@@ -1066,7 +1065,7 @@ module kalij_bridge_tb;
         longint error;
         int cycles;
 
-        write_register(REG_PANEL_V, {4'd0, 12'(LINES), 4'd0, 12'd8});
+        write_register(REG_PANEL_V, {4'd0, 12'(lines), 4'd0, 12'd8});
         write_register(REG_PANEL_H, {4'd0, 12'd2, 4'd0, 12'd1});
         write_register(REG_LINE_NOMINAL, 32'h0002_0001);
         write_register(REG_SETPOINT, 32'h0);
@@ -1074,27 +1073,28 @@ module kalij_bridge_tb;
         commit_now();
 
         // A switch restarts the lock loop at the nominal line length
-        write_register(REG_SWITCH, 32'h0);
-        wait_source_frame(0);
-        sample_phase(error, sample_time);
-        position = (error + 2 * LINES) % (2 * LINES);
+        write_register(REG_SWITCH, 32'(source));
+        wait_source_frame(source);
+        sample_phase(source, error, sample_time);
+        position = (error + 2 * lines) % (2 * lines);
         cycles = int'(($realtime - sample_time) / core_period);
-        wait_core_cycles(int'(((2 * TARGET_LINE - position - cycles) % (2 * LINES) + 2 * LINES) % (2 * LINES)));
+        wait_core_cycles(int'(((2 * target_line - position - cycles) % (2 * lines) + 2 * lines) % (2 * lines)));
         write_register(REG_LINE_NOMINAL, 32'h1000_0000);
         commit_now();
-        write_register(REG_SWITCH, 32'h0);
+        write_register(REG_SWITCH, 32'(source));
 
-        sample_phase(error, sample_time);
-        line = ((error + 2 * LINES) % (2 * LINES)) / 2;
+        sample_phase(source, error, sample_time);
+        line = ((error + 2 * lines) % (2 * lines)) / 2;
         write_register(REG_PANEL_H, {4'd0, 12'd4095, 4'd0, 12'd1});
         commit_now();
         widen_time = $realtime;
-        sample_phase(error, sample_time);
+        sample_phase(source, error, sample_time);
         expected = wrap_error(line * 4095 + longint'((sample_time - widen_time) / core_period * 4095.0 / 4096.0),
-                              longint'(LINES) * 4095);
-        $display("reset_core: phase error %0d at panel line %0d, expected %0d", error, line, expected);
-        check(line > 2500 && line < 3100 && error > expected - 8190 && error < expected + 8190,
-              $sformatf("phase error %0d at panel line %0d of 4,095-slot lines, expected %0d", error, line, expected));
+                              longint'(lines) * 4095);
+        $display("%s: phase error %0d of input %0d at panel line %0d, expected %0d", test_name, error, source, line, expected);
+        check(line > target_line - 300 && line < target_line + 300 && error > expected - 8190 && error < expected + 8190,
+              $sformatf("phase error %0d of input %0d at panel line %0d of 4,095-slot lines, expected %0d",
+                        error, source, line, expected));
     endtask
 
     // 5. Link reset alone
@@ -1825,6 +1825,115 @@ module kalij_bridge_tb;
               $sformatf("TPS1 of 32,768 core cycles ended within 500 (%0d link clocks of it seen)", u_sink.tps1_clocks));
         check(status[2:0] == 3'(STATE_RESUME) && status[7] == 1'b0,
               $sformatf("STATUS %08h 500 core cycles into TPS1, expected link resume and not streaming", status));
+    endtask
+
+    // Phase error of input 1 near slot 11.5 million. The frame of 3,850
+    // lines of 4,095 slots has bit 16 clear, and the sample falls near line
+    // 2,808, where the position has it set, so the subtraction of the frame
+    // needs the carry out of bit 16 of its carry-save row.
+    task automatic run_large_phase_input1();
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(1, 100_000.0);
+        core_reset_link_off();
+        check_large_phase(1, 3850, 2801);
+    endtask
+
+    // A core reset leaves the link off, so later commits are copied at once
+    task automatic core_reset_link_off();
+        sink_expect(0, 0);
+        @(negedge core_clk);
+        core_rst_n = 1'b0;
+        #300;
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        #(20_000);
+    endtask
+
+    // Loop at the lower edge of the wide window. The nominal length is set
+    // about 4,300 LSBs above the source's and the wide range to 1 (256
+    // LSBs), so the error drifts down by about two slots every three frames
+    // through zero. With a proportional shift of 6 and an integral shift of
+    // 0 the estimate walks down from near the upper edge, and the line
+    // length passes within 128 LSBs above the lower edge on its way. The
+    // nominal length is 96 modulo 128, so the lower edge and the estimate
+    // just above it both have bit 6 set, as an odd error gives the
+    // proportional term.
+    task automatic run_lock_low_edge();
+        localparam int FRAMES = 32;
+        logic [31:0] data;
+        logic [31:0] nominal;
+        longint low;
+        longint high;
+        longint estimate;
+        longint proportional;
+        longint line_length;
+        longint error;
+        realtime sample_time;
+        int frame_slots;
+        int near_edge;
+
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(1, 100_000.0);
+        core_reset_link_off();
+
+        // The core reset returned the panel registers to their reset values
+        program_panel();
+        nominal = ((line_nominal + 32'd4300) & ~32'h7F) | 32'h60;
+        low = longint'(nominal) - 256;
+        high = longint'(nominal) + 256;
+        write_register(REG_LINE_NOMINAL, nominal);
+        write_register(REG_LOCK, 32'h00FF_0006);
+        write_register(REG_TRIM_RANGE, 32'h0001_0001);
+        commit_now();
+
+        // Set point such that the error starts near +12 slots
+        sample_phase(0, error, sample_time);
+        sample_phase(0, error, sample_time);
+        frame_slots = panel_v_total * panel_h_total / 4;
+        write_register(REG_SETPOINT, 32'(((setpoint_slots + 12 - int'(error)) % frame_slots + frame_slots) % frame_slots));
+        commit_now();
+        sample_phase(0, error, sample_time);
+
+        // A switch restarts the loop between two samples
+        write_register(REG_SWITCH, 32'h0);
+        wait_core_cycles(20);
+        read_register(REG_LINE_LENGTH, data);
+        check(data == nominal, $sformatf("LINE_LENGTH %08h after the restart, expected the nominal %08h", data, nominal));
+
+        estimate = longint'(nominal);
+        near_edge = 0;
+        for (int frame = 0; frame < FRAMES; frame++) begin
+            sample_phase(0, error, sample_time);
+            read_register(REG_LINE_LENGTH, data);
+            proportional = error * 64;
+            if (estimate + proportional >= low && estimate + proportional <= high) begin
+                estimate = estimate + error;
+                if (estimate < low) estimate = low;
+                if (estimate > high) estimate = high;
+            end
+            line_length = estimate + proportional;
+            if (line_length < low) line_length = low;
+            if (line_length > high) line_length = high;
+            if (line_length > low && line_length < low + 128) near_edge++;
+            $display("lock_low_edge: error %0d, estimate %0d and line length %0d above the lower edge, read %0d",
+                     error, estimate - low, line_length - low, longint'(data) - low);
+            check(longint'(data) == line_length,
+                  $sformatf("LINE_LENGTH %08h after an error of %0d slots, expected %08h (%0d above the lower edge)",
+                            data, error, 32'(line_length), line_length - low));
+        end
+        check(near_edge > 0, "the line length never came within 128 LSBs above the lower edge");
     endtask
 
     // 11. Lock at both ends of the wide range, and a different line count
@@ -3845,6 +3954,8 @@ module kalij_bridge_tb;
             "nominal_far_stream": run_nominal_far_stream();
             "nominal_far_long": run_nominal_far_long();
             "train_long": run_train_long();
+            "large_phase_input1": run_large_phase_input1();
+            "lock_low_edge": run_lock_low_edge();
             default: fail({"unknown test ", test_name});
         endcase
 
