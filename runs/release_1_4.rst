@@ -185,20 +185,35 @@ Mutant check
      - 20 of 30
      - 16 of 20
      - 3, 6, 7, 8, 11, 13, 16, 17, 23, 24; 90, 95, 99, 111
+   * - seed 2, with the answers (commit 7818a85)
+     - 23 of 30
+     - 17 of 20
+     - 6, 8, 11, 13, 16, 17, 23; 95, 99, 111
+   * - seed 2, with the later answers to 11, 23 and 95 (commit a9ebdda)
+     - 25 of 30
+     - 18 of 20
+     - 6, 8, 13, 16, 17; 99, 111
 
 The default draw's bars are 85% and 70%. Mutants 22 and 93 are now caught
 by ``workload``. The other four change nothing that the ports show at the
 specified clocks, and the specification states what they leave free
 (``tb/README.rst``, Release 1.3 draw). The second seed's draw is not held
-to the bars, but it caught only two thirds over all modules, well below
-the default draw. Its survivors are answered in ``tb/README.rst`` (Second
-seed).
+to the bars, but it caught only two thirds over all modules at first.
+Seven of its survivors now fail a run (3, 7, 11, 23, 24, 90 and 95), the
+specification states what five leave free (6, 13, 17, 99 and 111), and 8
+and 16 stay open (``tb/README.rst``, Second seed and Open items). The
+answers to 11, 23 and 95 came after the release run of commit d835848, so
+they are part of the coverage, mutant and CI runs of commit a9ebdda but
+not of release 1.4's sign-off runs.
 
 Coverage
 ========
 
 98.3% of lines and 96.7% of branches, with the twelve runs alone and with
-the extra benches. The eighteen extra runs reach no new point. No
+the extra benches, in the sign-off run of 7818a85. The eighteen extra runs
+reach no new point there. At commit a9ebdda the two later extra runs reach
+a switch request in phase lock, and the extra benches give 98.4% and
+96.8%. No
 uncovered point lies in the read side, the relock wait or the nominal
 restart (``tb/README.rst``, Coverage).
 
@@ -309,3 +324,20 @@ trees (core 3.666 ns, receive 2.748 and 2.487 ns, link 2.413 ns), hold
 buffers (0.24%), IR drop (0.60%), utilization (55.4%), 63,615 synthesized
 cells, the 43 folded gate copies of the equivalence check, 16 scan chains,
 coverage (98.3% and 96.7%) and the throughput (268.51 Mpixel/s).
+
+Release run
+===========
+
+``signoff run signoff/kalij_bridge.toml --release`` ran on commit d835848
+with the build of the sign-off run above. The commits between 7818a85 and
+d835848 change documents and records only.
+
+::
+
+    PASS  drc          3 of 3 items passed, 2899 s
+    SIGNOFF PASS kalij_bridge: 31 passed; not applicable: frozen, levels, faults
+
+It took 49 minutes. Release 1.4 is commit d835848. The later commits add
+the runs that answer mutants 11, 23 and 95 of the second draw, with their
+cases, and the records of this page. The CI rehearsal of commit a9ebdda
+ran their runs, cases and mutant check.
