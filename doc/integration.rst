@@ -376,13 +376,26 @@ its own commit, 525f924: a checkout of that commit and ``make flow`` there
 rebuild release 1.1's layout and the change on it, and ``make signoff``
 there repeats its sign-off.
 
+Release 1.4
+===========
+
+Release 1.4 has release 1.3's RTL, layout and hand-off views, and ``make
+flow`` builds the same final DEF. Its testbench is finished, and the
+specification and interface document now state the outcomes that the new
+runs check (the relock wait, a far nominal length while streaming, a
+self-refresh request in a switch's link resume, a link reset in
+self-refresh). Software that read these cases from release 1.3's documents
+should read them again. The idle figure is now measured with real pictures
+in the full-load window: 10.67% with input 0 live and 10.66% with input 1
+live (runs/release_1_4.rst, Idle power).
+
 Open items
 ==========
 
 No target of the specification is missed, and the project's pending list
-is empty. Idle power keeps 0.59 mW in hand against the release target of
-13% with input 0 live and 0.56 mW with input 1 live, and 2.1 mW with either
-against the specification's 15%. Every clock tree ends at least 0.33 ns
+is empty. Idle power keeps 2.1 mW in hand against the release target of
+13% with either input live, and 3.8 mW against the specification's 15%,
+measured against a full load of real pictures. Every clock tree ends at least 0.33 ns
 under its insertion limit. A source that changes its line timing in
 self-refresh keeps its receiver's window open until the next frame start
 and through the frame that measures it again (``WINDOW`` counts these).
