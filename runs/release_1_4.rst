@@ -340,4 +340,6 @@ d835848 change documents and records only.
 It took 49 minutes. Release 1.4 is commit d835848. The later commits add
 the runs that answer mutants 11, 23 and 95 of the second draw, with their
 cases, and the records of this page. The CI rehearsal of commit a9ebdda
-ran their runs, cases and mutant check.
+on a clean clone with an empty ``HOME`` ran their runs, cases and mutant
+check and passed all 31 steps in 26.2 minutes, with the second draw's
+mutant check and a coverage check running beside it.
