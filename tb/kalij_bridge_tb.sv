@@ -3605,6 +3605,49 @@ module kalij_bridge_tb;
         rx1_running = 1'b1;
     endtask
 
+    // Self-refresh round trip after a far nominal length: lock in the wide
+    // range, then whole frames
+    task automatic far_nominal_round_trip(input string nominal);
+        logic [31:0] status;
+        logic [31:0] irq_status;
+        logic [31:0] errors_before;
+        logic [31:0] errors_after;
+        int count_before;
+        int frame_limit;
+        int frames_locked;
+        bit reached;
+
+        enter_self_refresh(1'b0);
+        count_before = source_frame_count(0);
+        frame_limit = int'($ceil(0.5 / (wide_fraction - 0.06))) + lock_frames + 6;
+        frames_locked = -1;
+        while (source_frame_count(0) - count_before <= frame_limit) begin
+            read_register(REG_STATUS, status);
+            if (status[4]) begin
+                frames_locked = source_frame_count(0) - count_before;
+                break;
+            end
+            #(500);
+        end
+        $display("%s: LOCK in self-refresh after %0d frames of input 0", test_name, frames_locked);
+        check(frames_locked >= 0, $sformatf("no LOCK within %0d frames of self-refresh on the %s", frame_limit, nominal));
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        read_register(REG_PACKET_ERRORS, errors_before);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        write_register(REG_CONTROL, 32'h0);
+        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 100_000.0, 500.0, reached);
+        check(reached, "no resume done after the self-refresh round trip");
+        expect_whole_frames("the self-refresh round trip");
+        read_register(REG_STATUS, status);
+        read_register(REG_IRQ_STATUS, irq_status);
+        read_register(REG_PACKET_ERRORS, errors_after);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7] && irq_status[7:6] == 2'b00
+              && fifo_counts(errors_after) == fifo_counts(errors_before),
+              $sformatf("STATUS %08h, IRQ_STATUS %08h, PACKET_ERRORS %08h after the round trip, expected locked streaming without FIFO errors",
+                        status, irq_status, errors_after));
+    endtask
+
     // 24. While streaming locked, a nominal length 6% short of input 0's
     // line, committed with a wide range of 12%. The narrow window moves to
     // the new length, input 0 drifts until the alignment FIFO underflows in
@@ -3630,9 +3673,6 @@ module kalij_bridge_tb;
         int samples;
         int underflow_sample;
         int bad_steps;
-        int frames_locked;
-        int frame_limit;
-        bit reached;
 
         bring_up_input0();
         write_register(REG_IRQ_STATUS, 32'hFF);
@@ -3708,36 +3748,7 @@ module kalij_bridge_tb;
               $sformatf("%0d torn frames and %0d underflows, expected one frame with at most a frame of words",
                         torn, errors_after[31:24] - errors_before[31:24]));
 
-        // Self-refresh round trip: lock in the wide range, then whole frames
-        enter_self_refresh(1'b0);
-        count_before = source_frame_count(0);
-        frame_limit = int'($ceil(0.5 / (wide_fraction - 0.06))) + lock_frames + 6;
-        frames_locked = -1;
-        while (source_frame_count(0) - count_before <= frame_limit) begin
-            read_register(REG_STATUS, status);
-            if (status[4]) begin
-                frames_locked = source_frame_count(0) - count_before;
-                break;
-            end
-            #(500);
-        end
-        $display("%s: LOCK in self-refresh after %0d frames of input 0", test_name, frames_locked);
-        check(frames_locked >= 0, $sformatf("no LOCK within %0d frames of self-refresh on the far nominal", frame_limit));
-        write_register(REG_IRQ_STATUS, 32'hFF);
-        read_register(REG_PACKET_ERRORS, errors_before);
-        u_sink.next_check_mode = 1;
-        u_sink.next_reference = 0;
-        write_register(REG_CONTROL, 32'h0);
-        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 100_000.0, 500.0, reached);
-        check(reached, "no resume done after the self-refresh round trip");
-        expect_whole_frames("the self-refresh round trip");
-        read_register(REG_STATUS, status);
-        read_register(REG_IRQ_STATUS, irq_status);
-        read_register(REG_PACKET_ERRORS, errors_after);
-        check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7] && irq_status[7:6] == 2'b00
-              && fifo_counts(errors_after) == fifo_counts(errors_before),
-              $sformatf("STATUS %08h, IRQ_STATUS %08h, PACKET_ERRORS %08h after the round trip, expected locked streaming without FIFO errors",
-                        status, irq_status, errors_after));
+        far_nominal_round_trip("far nominal");
     endtask
 
     // 25. The other direction: a nominal length 6% longer than input 0's
@@ -3767,9 +3778,6 @@ module kalij_bridge_tb;
         int torn;
         int samples;
         int bad_steps;
-        int frames_locked;
-        int frame_limit;
-        bit reached;
 
         bring_up_input0();
         write_register(REG_IRQ_STATUS, 32'hFF);
@@ -3843,36 +3851,7 @@ module kalij_bridge_tb;
               $sformatf("%0d of %0d frames shown torn for %0d frames of input 0, expected all whole and one frame left out",
                         torn, shown, sent));
 
-        // Self-refresh round trip: lock in the wide range, then whole frames
-        enter_self_refresh(1'b0);
-        count_before = source_frame_count(0);
-        frame_limit = int'($ceil(0.5 / (wide_fraction - 0.06))) + lock_frames + 6;
-        frames_locked = -1;
-        while (source_frame_count(0) - count_before <= frame_limit) begin
-            read_register(REG_STATUS, status);
-            if (status[4]) begin
-                frames_locked = source_frame_count(0) - count_before;
-                break;
-            end
-            #(500);
-        end
-        $display("%s: LOCK in self-refresh after %0d frames of input 0", test_name, frames_locked);
-        check(frames_locked >= 0, $sformatf("no LOCK within %0d frames of self-refresh on the long nominal", frame_limit));
-        write_register(REG_IRQ_STATUS, 32'hFF);
-        read_register(REG_PACKET_ERRORS, errors_before);
-        u_sink.next_check_mode = 1;
-        u_sink.next_reference = 0;
-        write_register(REG_CONTROL, 32'h0);
-        wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 100_000.0, 500.0, reached);
-        check(reached, "no resume done after the self-refresh round trip");
-        expect_whole_frames("the self-refresh round trip");
-        read_register(REG_STATUS, status);
-        read_register(REG_IRQ_STATUS, irq_status);
-        read_register(REG_PACKET_ERRORS, errors_after);
-        check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7] && irq_status[7:6] == 2'b00
-              && fifo_counts(errors_after) == fifo_counts(errors_before),
-              $sformatf("STATUS %08h, IRQ_STATUS %08h, PACKET_ERRORS %08h after the round trip, expected locked streaming without FIFO errors",
-                        status, irq_status, errors_after));
+        far_nominal_round_trip("long nominal");
     endtask
 
     // Sequencer state changes, for debugging a run
