@@ -31,6 +31,9 @@ UNIT_CASE = tests/cases/unit_meet_sideband_order.sed
 UNIT_CASE_FILE = rtl/config_regs.sv
 UNIT_CASE_BENCH = ctrl_config:ctrl_config_tb
 UNIT_CASE_RUN = meet_immediate_writes
+# Text of the failed check: the error lines name the run, a colon and a space
+unit_nothing :=
+UNIT_CASE_CHECK = $(UNIT_CASE_RUN):$(unit_nothing) $(unit_nothing)
 UNIT_CASE_DIR = $(BUILD)/bench_unit_case
 
 bench-unit-case:
@@ -44,7 +47,7 @@ bench-unit-case:
 		echo "bench-unit-case: $(UNIT_CASE_BENCH) passed with $(UNIT_CASE)"; exit 1; fi
 	@test -s $(UNIT_CASE_DIR)/run/$(lastword $(subst :, ,$(UNIT_CASE_BENCH)))/run.log \
 		|| { echo "bench-unit-case: $(UNIT_CASE_BENCH) did not run with $(UNIT_CASE)"; exit 1; }
-	@grep -q '%Error.* $(UNIT_CASE_RUN): ' $(UNIT_CASE_DIR)/run/$(lastword $(subst :, ,$(UNIT_CASE_BENCH)))/run.log \
+	@grep -q '%Error.* $(UNIT_CASE_CHECK)' $(UNIT_CASE_DIR)/run/$(lastword $(subst :, ,$(UNIT_CASE_BENCH)))/run.log \
 		|| { echo "bench-unit-case: no failed check of $(UNIT_CASE_RUN) with $(UNIT_CASE)"; exit 1; }
 	@echo "bench-unit-case: $(UNIT_CASE_RUN) of $(UNIT_CASE_BENCH) failed with $(UNIT_CASE), as it must"
 
@@ -85,22 +88,9 @@ bench-unit-cases:
 
 # The receive unit's pacer spaces its pulses two clocks apart in a copy of
 # the RTL, and hdmi_rx_tb must fail its spacing check
-UNIT_RX_CASE = tests/cases/rx_pacer_two_clocks.sed
-UNIT_RX_CASE_FILE = rtl/hdmi_event_pacer.sv
-UNIT_RX_CASE_CHECK = pixel_overflow pulses 2 pixel clocks apart
-UNIT_RX_CASE_DIR = $(BUILD)/bench_unit_rx_case
-
 .PHONY: bench-unit-rx-case
 
 bench-unit-rx-case:
-	@rm -rf $(UNIT_RX_CASE_DIR) && mkdir -p $(UNIT_RX_CASE_DIR)/sources
-	@cp --parents rtl/*.sv tests/unit/*.sv tests/unit/*.f $(UNIT_RX_CASE_DIR)/sources
-	sed -i -f $(UNIT_RX_CASE) $(UNIT_RX_CASE_DIR)/sources/$(UNIT_RX_CASE_FILE)
-	@! cmp -s $(UNIT_RX_CASE_FILE) $(UNIT_RX_CASE_DIR)/sources/$(UNIT_RX_CASE_FILE) \
-		|| { echo "bench-unit-rx-case: $(UNIT_RX_CASE) changed nothing"; exit 1; }
-	@if $(MAKE) --no-print-directory bench-unit UNIT_DIR=$(UNIT_RX_CASE_DIR)/run \
-		UNIT_SOURCES=$(UNIT_RX_CASE_DIR)/sources/ UNIT_BENCHES=hdmi_rx_tb:hdmi_rx_tb; then \
-		echo "bench-unit-rx-case: hdmi_rx_tb passed with $(UNIT_RX_CASE)"; exit 1; fi
-	@grep -q '$(UNIT_RX_CASE_CHECK)' $(UNIT_RX_CASE_DIR)/run/hdmi_rx_tb/run.log \
-		|| { echo "bench-unit-rx-case: hdmi_rx_tb did not fail its spacing check with $(UNIT_RX_CASE)"; exit 1; }
-	@echo "bench-unit-rx-case: hdmi_rx_tb failed with $(UNIT_RX_CASE), as it must"
+	$(MAKE) --no-print-directory bench-unit-case UNIT_CASE=tests/cases/rx_pacer_two_clocks.sed \
+		UNIT_CASE_FILE=rtl/hdmi_event_pacer.sv UNIT_CASE_BENCH=hdmi_rx_tb:hdmi_rx_tb UNIT_CASE_RUN=hdmi_rx_tb \
+		UNIT_CASE_CHECK='pixel_overflow pulses 2 pixel clocks apart' UNIT_CASE_DIR=$(BUILD)/bench_unit_rx_case
