@@ -7,7 +7,7 @@ module ctrl_config_tb;
 
     always #5 clk = ~clk;
 
-    // Pins and inputs
+    // Pins and inputs, as the design sees them
     logic         sb_valid = 1'b0;
     logic         sb_ready;
     logic         sb_write = 1'b0;
@@ -26,13 +26,14 @@ module ctrl_config_tb;
     logic [31:0]  resp_rdata;
     logic         irq;
 
-    logic         cfg0_valid;
-    logic [44:0]  cfg0_word;
+    logic         cfg0_valid = 1'b0;
+    logic [44:0]  cfg0_word = '0;
     logic         cfg0_ready;
-    logic         cfg1_valid;
-    logic [44:0]  cfg1_word;
+    logic         cfg1_valid = 1'b0;
+    logic [44:0]  cfg1_word = '0;
     logic         cfg1_ready;
     logic         vblank_start = 1'b0;
+    logic [1:0]   source_in_reset = 2'b00;
 
     logic [2:0]   seq_state = 3'd2;
     logic [15:0]  seq_status = 16'h0000;
@@ -48,6 +49,33 @@ module ctrl_config_tb;
     logic [51:0]  source1_timing = '0;
     logic [23:0]  source0_period = '0;
     logic [23:0]  source1_period = '0;
+
+    // The same inputs as the tasks set them, packet words apart
+    typedef struct packed {
+        logic         rst_n;
+        logic         sb_valid;
+        logic         sb_write;
+        logic [11:0]  sb_addr;
+        logic [31:0]  sb_wdata;
+        logic         vblank_start;
+        logic [1:0]   source_in_reset;
+        logic [2:0]   seq_state;
+        logic [15:0]  seq_status;
+        logic [5:0]   seq_events;
+        logic         active_input;
+        logic [1:0]   source_present;
+        logic [1:0]   packet_error;
+        logic [1:0]   pixel_overflow;
+        logic [1:0]   fifo_errors;
+        logic [23:0]  phase_error;
+        logic [31:0]  line_length;
+        logic [51:0]  source0_timing;
+        logic [51:0]  source1_timing;
+        logic [23:0]  source0_period;
+        logic [23:0]  source1_period;
+    } inputs_t;
+
+    inputs_t stimulus = '{seq_state: 3'd2, line_length: 32'h03F5_090F, default: '0};
 
     logic [11:0]  h_active_slots;
     logic [11:0]  h_total_slots;
@@ -235,16 +263,16 @@ module ctrl_config_tb;
     // Sideband requests
     task automatic sb_request(input logic write, input logic [11:0] address, input logic [31:0] data);
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = write;
-        sb_addr = address;
-        sb_wdata = data;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = write;
+        stimulus.sb_addr = address;
+        stimulus.sb_wdata = data;
         do begin
             @(posedge clk);
         end while (!sb_ready);
         @(negedge clk);
-        sb_valid = 1'b0;
-        sb_write = 1'b0;
+        stimulus.sb_valid = 1'b0;
+        stimulus.sb_write = 1'b0;
     endtask
 
     task automatic sb_write_reg(input logic [11:0] address, input logic [31:0] data);
@@ -270,25 +298,9 @@ module ctrl_config_tb;
     logic [44:0] input0_fifo [$];
     logic [44:0] input1_fifo [$];
     logic        fifo_hold = 1'b0;
-    int          input0_count = 0;
-    int          input1_count = 0;
-    logic [44:0] input0_head = '0;
-    logic [44:0] input1_head = '0;
 
-    assign cfg0_valid = !fifo_hold && (input0_count != 0);
-    assign cfg0_word = input0_head;
-    assign cfg1_valid = !fifo_hold && (input1_count != 0);
-    assign cfg1_word = input1_head;
-
-    task automatic update_heads();
-        input0_count = input0_fifo.size();
-        input1_count = input1_fifo.size();
-        input0_head = (input0_count != 0) ? input0_fifo[0] : 45'd0;
-        input1_head = (input1_count != 0) ? input1_fifo[0] : 45'd0;
-    endtask
-
-    // Pops are decided at the edge and applied just after it, so the
-    // registers never see the next word at the edge that takes this one
+    // Pops are decided at the edge and applied just after it, so a wait for
+    // an empty FIFO at that edge still counts the word
     always @(posedge clk) begin
         automatic logic pop0 = cfg0_valid && cfg0_ready;
         automatic logic pop1 = cfg1_valid && cfg1_ready;
@@ -299,7 +311,40 @@ module ctrl_config_tb;
         if (pop1) begin
             void'(input1_fifo.pop_front());
         end
-        update_heads();
+    end
+
+    // Input driver
+    // Every input changes here, 1 ns after a falling edge. The clock gate of
+    // a packet list closes its latch at the rising edge, so a word that
+    // changed in that time step could load the list's valid flops and miss
+    // its entry flops.
+    always @(negedge clk) begin
+        #1;
+        rst_n <= stimulus.rst_n;
+        sb_valid <= stimulus.sb_valid;
+        sb_write <= stimulus.sb_write;
+        sb_addr <= stimulus.sb_addr;
+        sb_wdata <= stimulus.sb_wdata;
+        cfg0_valid <= !fifo_hold && (input0_fifo.size() != 0);
+        cfg0_word <= (input0_fifo.size() != 0) ? input0_fifo[0] : 45'd0;
+        cfg1_valid <= !fifo_hold && (input1_fifo.size() != 0);
+        cfg1_word <= (input1_fifo.size() != 0) ? input1_fifo[0] : 45'd0;
+        vblank_start <= stimulus.vblank_start;
+        source_in_reset <= stimulus.source_in_reset;
+        seq_state <= stimulus.seq_state;
+        seq_status <= stimulus.seq_status;
+        seq_events <= stimulus.seq_events;
+        active_input <= stimulus.active_input;
+        source_present <= stimulus.source_present;
+        packet_error <= stimulus.packet_error;
+        pixel_overflow <= stimulus.pixel_overflow;
+        fifo_errors <= stimulus.fifo_errors;
+        phase_error <= stimulus.phase_error;
+        line_length <= stimulus.line_length;
+        source0_timing <= stimulus.source0_timing;
+        source1_timing <= stimulus.source1_timing;
+        source0_period <= stimulus.source0_period;
+        source1_period <= stimulus.source1_period;
     end
 
     task automatic packet_word(input int source, input logic last, input logic [11:0] address,
@@ -309,7 +354,6 @@ module ctrl_config_tb;
         end else begin
             input1_fifo.push_back({last, address, data});
         end
-        update_heads();
     endtask
 
     task automatic wait_fifos_empty();
@@ -321,9 +365,9 @@ module ctrl_config_tb;
 
     task automatic pulse_vblank();
         @(negedge clk);
-        vblank_start = 1'b1;
+        stimulus.vblank_start = 1'b1;
         @(negedge clk);
-        vblank_start = 1'b0;
+        stimulus.vblank_start = 1'b0;
         repeat (COPY_WAIT) @(posedge clk);
     endtask
 
@@ -423,7 +467,6 @@ module ctrl_config_tb;
     int          commit_copying_edge = -1;
     int          read_apply_edges = 0;
     int          irq_meet_edges = 0;
-    logic [1:0]  source_in_reset = 2'b00;
 
     always @(posedge clk) begin
         if (rst_n) begin
@@ -494,19 +537,18 @@ module ctrl_config_tb;
     task automatic sideband_meets_packets(input logic write, input logic [11:0] address,
                                           input logic [31:0] value);
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = write;
-        sb_addr = address;
-        sb_wdata = value;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = write;
+        stimulus.sb_addr = address;
+        stimulus.sb_wdata = value;
         @(negedge clk);
-        sb_valid = 1'b0;
-        sb_write = 1'b0;
+        stimulus.sb_valid = 1'b0;
+        stimulus.sb_write = 1'b0;
         fifo_hold = 1'b0;
         repeat (3) @(posedge clk);
     endtask
 
-    // A word queued at a clock edge would race the list's clock gate, so
-    // words that go at once are queued at the falling edge
+    // A word queued at the next falling edge, taken at the rising edge after
     task automatic packet_word_now(input int source, input logic last, input logic [11:0] address,
                                    input logic [31:0] data);
         @(negedge clk);
@@ -661,17 +703,17 @@ module ctrl_config_tb;
         packet_word(0, 1'b1, PANEL_V, 32'h0234_0222);
         packet_word(1, 1'b1, LOCK, 32'h0003_2154);
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b1;
-        sb_addr = COMMIT;
-        sb_wdata = 32'h1;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b1;
+        stimulus.sb_addr = COMMIT;
+        stimulus.sb_wdata = 32'h1;
         @(negedge clk);
-        sb_valid = 1'b0;
-        sb_write = 1'b0;
+        stimulus.sb_valid = 1'b0;
+        stimulus.sb_write = 1'b0;
         fifo_hold = 1'b0;
-        vblank_start = 1'b1;
+        stimulus.vblank_start = 1'b1;
         @(negedge clk);
-        vblank_start = 1'b0;
+        stimulus.vblank_start = 1'b0;
         repeat (COPY_WAIT) @(posedge clk);
         check_same_edge({run, ": sideband commit and vertical-blank start"}, edge_of(sideband_write_edge, COMMIT),
                         vblank_edge);
@@ -693,9 +735,9 @@ module ctrl_config_tb;
         fifo_hold = 1'b1;
         packet_word(1, 1'b1, MATRIX1, 32'h0606_0606);
         @(negedge clk);
-        vblank_start = 1'b1;
+        stimulus.vblank_start = 1'b1;
         @(negedge clk);
-        vblank_start = 1'b0;
+        stimulus.vblank_start = 1'b0;
         repeat (4) @(negedge clk);
         fifo_hold = 1'b0;
         repeat (COPY_WAIT) @(posedge clk);
@@ -724,15 +766,15 @@ module ctrl_config_tb;
         collected.delete();
         collect_reads = 1'b1;
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b0;
-        sb_addr = address;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b0;
+        stimulus.sb_addr = address;
         repeat (3) @(negedge clk);
-        vblank_start = 1'b1;
+        stimulus.vblank_start = 1'b1;
         @(negedge clk);
-        vblank_start = 1'b0;
+        stimulus.vblank_start = 1'b0;
         repeat (30) @(negedge clk);
-        sb_valid = 1'b0;
+        stimulus.sb_valid = 1'b0;
         repeat (6) @(posedge clk);
         collect_reads = 1'b0;
         olds = 0;
@@ -783,9 +825,9 @@ module ctrl_config_tb;
         @(negedge clk);
         fifo_hold = 1'b0;
         repeat (2) @(negedge clk);
-        source_in_reset[0] = 1'b1;
+        stimulus.source_in_reset[0] = 1'b1;
         repeat (4) @(negedge clk);
-        source_in_reset[0] = 1'b0;
+        stimulus.source_in_reset[0] = 1'b0;
         wait_fifos_empty();
         check_same_edge({run, ": reset and the packet's third word"}, reset0_edge,
                         edge_of(input0_write_edge, MATRIX2));
@@ -810,18 +852,18 @@ module ctrl_config_tb;
         expect_in(run, IRQ_STATUS, 32'h0);
         irq_meet_edges = 0;
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b1;
-        sb_addr = IRQ_STATUS;
-        sb_wdata = 32'hFF;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b1;
+        stimulus.sb_addr = IRQ_STATUS;
+        stimulus.sb_wdata = 32'hFF;
         @(negedge clk);
-        sb_valid = 1'b0;
-        sb_write = 1'b0;
-        seq_events = 6'h3F;
-        fifo_errors = 2'b11;
+        stimulus.sb_valid = 1'b0;
+        stimulus.sb_write = 1'b0;
+        stimulus.seq_events = 6'h3F;
+        stimulus.fifo_errors = 2'b11;
         @(negedge clk);
-        seq_events = 6'h00;
-        fifo_errors = 2'b00;
+        stimulus.seq_events = 6'h00;
+        stimulus.fifo_errors = 2'b00;
         check({run, ": clear and events at one edge"}, irq_meet_edges, 1);
         expect_in(run, IRQ_STATUS, 32'hFF);
         sb_write_reg(IRQ_STATUS, 32'hFF);
@@ -832,14 +874,14 @@ module ctrl_config_tb;
     task automatic write_then_read(input logic [11:0] address, input logic [31:0] value,
                                    output logic [31:0] answer);
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b1;
-        sb_addr = address;
-        sb_wdata = value;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b1;
+        stimulus.sb_addr = address;
+        stimulus.sb_wdata = value;
         @(negedge clk);
-        sb_write = 1'b0;
+        stimulus.sb_write = 1'b0;
         @(negedge clk);
-        sb_valid = 1'b0;
+        stimulus.sb_valid = 1'b0;
         while (!sb_rvalid) begin
             @(posedge clk);
             #1;
@@ -870,14 +912,14 @@ module ctrl_config_tb;
         logic ready;
         int   edges;
         @(negedge clk);
-        rst_n = 1'b0;
+        stimulus.rst_n = 1'b0;
         repeat (3) @(negedge clk);
-        rst_n = 1'b1;
+        stimulus.rst_n = 1'b1;
         meet_from = cycle;
-        sb_valid = 1'b1;
-        sb_write = 1'b1;
-        sb_addr = IRQ_ENABLE;
-        sb_wdata = 32'h0000_005A;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b1;
+        stimulus.sb_addr = IRQ_ENABLE;
+        stimulus.sb_wdata = 32'h0000_005A;
         edges = 0;
         do begin
             ready = sb_ready;
@@ -885,8 +927,8 @@ module ctrl_config_tb;
             edges++;
             @(negedge clk);
         end while (!ready && edges < 10);
-        sb_valid = 1'b0;
-        sb_write = 1'b0;
+        stimulus.sb_valid = 1'b0;
+        stimulus.sb_write = 1'b0;
         check({run, ": edges from the release to the accepting edge"}, edges, 2);
         repeat (2) @(posedge clk);
         check_same_edge({run, ": write reaches the registers after the accepting edge"},
@@ -903,16 +945,16 @@ module ctrl_config_tb;
         repeat (5) @(posedge clk);
         check("sb_ready in reset", {31'd0, sb_ready}, 32'd0);
         @(negedge clk);
-        rst_n = 1'b1;
-        sb_valid = 1'b1;
-        sb_write = 1'b0;
-        sb_addr = ID;
+        stimulus.rst_n = 1'b1;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b0;
+        stimulus.sb_addr = ID;
         @(posedge clk);
         #1;
         check("sb_ready one edge after reset", {31'd0, sb_ready}, 32'd1);
         @(posedge clk);
         @(negedge clk);
-        sb_valid = 1'b0;
+        stimulus.sb_valid = 1'b0;
         repeat (4) @(posedge clk);
 
         // Reset values
@@ -923,26 +965,26 @@ module ctrl_config_tb;
 
         // Back-to-back reads keep the fixed latency
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b0;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b0;
         for (int i = 0; i < 6; i++) begin
-            sb_addr = (i % 2 == 0) ? ID : PANEL_H;
+            stimulus.sb_addr = (i % 2 == 0) ? ID : PANEL_H;
             @(negedge clk);
         end
-        sb_valid = 1'b0;
+        stimulus.sb_valid = 1'b0;
         repeat (6) @(posedge clk);
 
         // Status read-back
-        seq_state = 3'd4;
-        seq_status = 16'h0A90;
-        active_input = 1'b1;
-        source_present = 2'b10;
-        phase_error = 24'hFFFF_F0;
-        source0_timing = {12'd1600, 12'd1646, 14'd2560, 14'd2720};
-        source1_timing = {12'd1080, 12'd1125, 14'd1920, 14'd2200};
-        source0_period = 24'h196E6A;
-        source1_period = 24'hFFFFFF;
-        line_length = 32'h03F5_1234;
+        stimulus.seq_state = 3'd4;
+        stimulus.seq_status = 16'h0A90;
+        stimulus.active_input = 1'b1;
+        stimulus.source_present = 2'b10;
+        stimulus.phase_error = 24'hFFFF_F0;
+        stimulus.source0_timing = {12'd1600, 12'd1646, 14'd2560, 14'd2720};
+        stimulus.source1_timing = {12'd1080, 12'd1125, 14'd1920, 14'd2200};
+        stimulus.source0_period = 24'h196E6A;
+        stimulus.source1_period = 24'hFFFFFF;
+        stimulus.line_length = 32'h03F5_1234;
         expect_reg(STATUS, 32'h0000_0ADC);
         expect_reg(PHASE_ERROR, 32'h00FF_FFF0);
         expect_reg(SOURCE0_H, {2'd0, 14'd2560, 2'd0, 14'd2720});
@@ -990,12 +1032,12 @@ module ctrl_config_tb;
         fifo_hold = 1'b1;
         packet_word(1, 1'b1, CONTROL, 32'h0);
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b1;
-        sb_addr = CONTROL;
-        sb_wdata = 32'h1;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b1;
+        stimulus.sb_addr = CONTROL;
+        stimulus.sb_wdata = 32'h1;
         @(negedge clk);
-        sb_valid = 1'b0;
+        stimulus.sb_valid = 1'b0;
         fifo_hold = 1'b0;
         repeat (3) @(posedge clk);
         check("sideband wins CONTROL", {31'd0, psr_request}, 32'd1);
@@ -1003,15 +1045,15 @@ module ctrl_config_tb;
         // IRQ_STATUS: set by events, cleared by writing 1, events win
         sb_write_reg(IRQ_ENABLE, 32'h0000_0000);
         @(negedge clk);
-        seq_events = 6'b10_0101;
+        stimulus.seq_events = 6'b10_0101;
         @(negedge clk);
-        seq_events = 6'd0;
-        pixel_overflow = 2'b10;
+        stimulus.seq_events = 6'd0;
+        stimulus.pixel_overflow = 2'b10;
         @(negedge clk);
-        pixel_overflow = 2'b00;
-        fifo_errors = 2'b10;
+        stimulus.pixel_overflow = 2'b00;
+        stimulus.fifo_errors = 2'b10;
         @(negedge clk);
-        fifo_errors = 2'b00;
+        stimulus.fifo_errors = 2'b00;
         expect_reg(IRQ_STATUS, 32'h0000_00E5);
         check("sb_irq with no enable", {31'd0, sb_irq}, 32'd0);
         sb_write_reg(IRQ_ENABLE, 32'h0000_0004);
@@ -1023,36 +1065,36 @@ module ctrl_config_tb;
         expect_reg(IRQ_STATUS, 32'h0000_00A1);
         // A clear and a set of one bit in the same cycle leave it set
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b1;
-        sb_addr = IRQ_STATUS;
-        sb_wdata = 32'h0000_0001;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b1;
+        stimulus.sb_addr = IRQ_STATUS;
+        stimulus.sb_wdata = 32'h0000_0001;
         @(negedge clk);
-        sb_valid = 1'b0;
-        seq_events = 6'b00_0001;
+        stimulus.sb_valid = 1'b0;
+        stimulus.seq_events = 6'b00_0001;
         @(negedge clk);
-        seq_events = 6'd0;
+        stimulus.seq_events = 6'd0;
         expect_reg(IRQ_STATUS, 32'h0000_00A1);
         sb_write_reg(IRQ_STATUS, 32'hFFFF_FFFF);
         expect_reg(IRQ_STATUS, 32'h0);
 
         // Saturating counters, three overflow sources at once count three
         @(negedge clk);
-        fifo_errors = 2'b01;
-        pixel_overflow = 2'b11;
+        stimulus.fifo_errors = 2'b01;
+        stimulus.pixel_overflow = 2'b11;
         @(negedge clk);
-        fifo_errors = 2'b00;
-        pixel_overflow = 2'b00;
+        stimulus.fifo_errors = 2'b00;
+        stimulus.pixel_overflow = 2'b00;
         expect_reg(PACKET_ERRORS, {8'd1, 8'd4, 8'd0, 8'd0});
         for (int i = 0; i < 300; i++) begin
             @(negedge clk);
-            packet_error = 2'b01;
-            fifo_errors = 2'b10;
+            stimulus.packet_error = 2'b01;
+            stimulus.fifo_errors = 2'b10;
             @(negedge clk);
-            packet_error = (i < 20) ? 2'b10 : 2'b00;
-            fifo_errors = 2'b00;
+            stimulus.packet_error = (i < 20) ? 2'b10 : 2'b00;
+            stimulus.fifo_errors = 2'b00;
         end
-        packet_error = 2'b00;
+        stimulus.packet_error = 2'b00;
         expect_reg(PACKET_ERRORS, {8'd255, 8'd4, 8'd20, 8'd255});
 
         // Unused addresses: writes ignored, reads 0
@@ -1123,12 +1165,12 @@ module ctrl_config_tb;
         fifo_hold = 1'b1;
         packet_word(0, 1'b1, MATRIX5, 32'h000C_000C);
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b1;
-        sb_addr = COMMIT;
-        sb_wdata = 32'h1;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b1;
+        stimulus.sb_addr = COMMIT;
+        stimulus.sb_wdata = 32'h1;
         @(negedge clk);
-        sb_valid = 1'b0;
+        stimulus.sb_valid = 1'b0;
         fifo_hold = 1'b0;
         wait_fifos_empty();
         pulse_vblank();
@@ -1139,9 +1181,9 @@ module ctrl_config_tb;
         packet_word(1, 1'b1, PIPE, 32'h0);
         @(negedge clk);
         fifo_hold = 1'b0;
-        vblank_start = 1'b1;
+        stimulus.vblank_start = 1'b1;
         @(negedge clk);
-        vblank_start = 1'b0;
+        stimulus.vblank_start = 1'b0;
         repeat (COPY_WAIT) @(posedge clk);
         expect_reg(PIPE, 32'h1);
         check("input 1 fifo drained", input1_fifo.size(), 0);
@@ -1151,15 +1193,15 @@ module ctrl_config_tb;
         // the cycle after the accepting edge
         sb_write_reg(PIPE, 32'h1);
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b1;
-        sb_addr = COMMIT;
-        sb_wdata = 32'h1;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b1;
+        stimulus.sb_addr = COMMIT;
+        stimulus.sb_wdata = 32'h1;
         @(negedge clk);
-        sb_valid = 1'b0;
-        vblank_start = 1'b1;
+        stimulus.sb_valid = 1'b0;
+        stimulus.vblank_start = 1'b1;
         @(negedge clk);
-        vblank_start = 1'b0;
+        stimulus.vblank_start = 1'b0;
         repeat (COPY_WAIT) @(posedge clk);
         expect_reg(PIPE, 32'h0);
         expect_reg(COMMIT, 32'h1);
@@ -1172,21 +1214,21 @@ module ctrl_config_tb;
         sb_write_reg(PANEL_H, 32'h0100_00F0);
         sb_write_reg(COMMIT, 32'h1);
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b1;
-        sb_addr = PANEL_H;
-        sb_wdata = 32'h0200_01E0;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b1;
+        stimulus.sb_addr = PANEL_H;
+        stimulus.sb_wdata = 32'h0200_01E0;
         do begin
             @(posedge clk);
         end while (!sb_ready);
         @(negedge clk);
-        sb_write = 1'b0;
-        sb_addr = ID;
+        stimulus.sb_write = 1'b0;
+        stimulus.sb_addr = ID;
         do begin
             @(posedge clk);
         end while (!sb_ready);
         @(negedge clk);
-        sb_valid = 1'b0;
+        stimulus.sb_valid = 1'b0;
         repeat (3) @(posedge clk);
         ready_low_cycles = 0;
         for (int i = 0; i < 40; i++) begin
@@ -1245,16 +1287,16 @@ module ctrl_config_tb;
         // each loaded with its own data
         clear_gate_edges();
         @(negedge clk);
-        sb_valid = 1'b1;
-        sb_write = 1'b1;
-        sb_addr = SETPOINT;
-        sb_wdata = 32'h0000_0A5A;
+        stimulus.sb_valid = 1'b1;
+        stimulus.sb_write = 1'b1;
+        stimulus.sb_addr = SETPOINT;
+        stimulus.sb_wdata = 32'h0000_0A5A;
         @(negedge clk);
-        sb_addr = TRIM_RANGE;
-        sb_wdata = 32'h2222_0111;
+        stimulus.sb_addr = TRIM_RANGE;
+        stimulus.sb_wdata = 32'h2222_0111;
         @(negedge clk);
-        sb_valid = 1'b0;
-        sb_write = 1'b0;
+        stimulus.sb_valid = 1'b0;
+        stimulus.sb_write = 1'b0;
         repeat (4) @(posedge clk);
         check("pending edges for two writes", pending_edges, 2);
         check("queue edges for two writes", queue_edges, 2);
@@ -1290,10 +1332,10 @@ module ctrl_config_tb;
         sb_write_reg(PANEL_H, 32'h0444_0333);
         repeat (20) @(posedge clk);
         @(negedge clk);
-        rst_n = 1'b0;
+        stimulus.rst_n = 1'b0;
         repeat (3) @(posedge clk);
         @(negedge clk);
-        rst_n = 1'b1;
+        stimulus.rst_n = 1'b1;
         repeat (4) @(posedge clk);
         foreach (reset_table[i]) begin
             if (reset_table[i].address >= 12'h010 && reset_table[i].address <= 12'h036) begin
