@@ -340,7 +340,7 @@ Verification
 
 ``tests/unit/ctrl_config_tb.sv`` drives the sideband pins and both packet
 FIFOs of ``sideband_port`` and ``config_regs`` together. A monitor checks
-every read's latency and that ``sb_rdata`` is 0 outside a response (135 reads
+every read's latency and that ``sb_rdata`` is 0 outside a response (264 reads
 in a run). The directed cases cover ``sb_ready`` in and after reset, every
 reset value and the output packing, status read-back, immediate writes from
 both writers and their priority, RW1C with a set and a clear in one cycle,
@@ -356,7 +356,8 @@ each hold their own data after the copy), and one for each applied copy step.
 It also copies a packet commit while a sideband write waits uncommitted, and
 resets the block with every gate closed, after which all shadowed registers
 read their reset values and a commit finds nothing pending. With the gates it
-passes in Verilator and in the four-state simulator (166 reads). With the pending gate's enable
+passed in Verilator and in the four-state simulator when it had 166 reads, before
+the runs of the meeting requests were added. With the pending gate's enable
 registered, the back-to-back writes fail. The bench leaves
 ``line_length_loaded`` unconnected, so the strobe is not checked there.
 Ten deliberate faults in the RTL, each tried alone, all made it fail. The
