@@ -62,6 +62,12 @@ and an error of a whole line moves the fill by 640 words, to between 368 and
 408 or between 1,648 and 1,688 words. That still leaves 360 words at either
 end, which sets the FIFO at 2,048 words (8,192 pixels, 3.2 lines).
 
+The fill follows the set point, one word for each of its slots that falls
+in the source's active video. With three lines and r slots (2,040 + r) it
+stays at about 1,920 + r words, less those in flight, while both sides move
+words, and as long as it stays below 2,048 words no word is dropped or
+counted as an overflow.
+
 Source switch
 -------------
 
