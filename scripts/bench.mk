@@ -6,7 +6,8 @@ BENCH_FILES := $(shell python3 -c 'import json; print(*json.load(open("design.js
 BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
 	nominal_resume reset_link_psr read_frame read_settle read_reset relock_never relock_switch_fail \
-	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge
+	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge \
+	fifo_high_fill
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -193,6 +194,16 @@ BENCH_SEED2_RX_CASES = \
 
 bench-seed2-rx-cases:
 	$(call bench_cases,$(BENCH_SEED2_RX_CASES),$$1)
+
+# Case of the alignment FIFO held near full, a copy of the RTL on which its
+# run must fail (case:file:run)
+BENCH_FILL_CASES = \
+	bench_fifo_full_step_bit7:rtl/alignment_fifo.sv:fifo_high_fill
+
+.PHONY: bench-fill-cases
+
+bench-fill-cases:
+	$(call bench_cases,$(BENCH_FILL_CASES),$$1)
 
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread

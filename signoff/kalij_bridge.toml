@@ -123,7 +123,7 @@ reason = "wraps the kit's SRAM model, whose read timing needs its delays"
 top = "kalij_bridge_tb"
 files = ["tb/tb_pkg.sv", "tb/hdmi_source.sv", "tb/edp_sink.sv", "tb/sideband_host.sv", "tb/kalij_bridge_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=gate_writes", "+test=gate_commit", "+test=relock", "+test=link_gate", "+test=island_gap", "+test=read_frame", "+test=read_settle", "+test=read_reset", "+test=large_phase_input1", "+test=lock_low_edge"]
+plusargs = ["+test=gate_writes", "+test=gate_commit", "+test=relock", "+test=link_gate", "+test=island_gap", "+test=read_frame", "+test=read_settle", "+test=read_reset", "+test=large_phase_input1", "+test=lock_low_edge", "+test=fifo_high_fill"]
 
 [[extra_bench]]
 top = "kalij_bridge_tb"

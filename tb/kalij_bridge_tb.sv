@@ -3854,6 +3854,138 @@ module kalij_bridge_tb;
         far_nominal_round_trip("long nominal");
     endtask
 
+    // Words of a source frame written a given number of source slots after
+    // its frame start
+    function automatic int words_written(input real lag_slots);
+        int slots;
+        int line_words;
+        slots = int'($floor(lag_slots));
+        line_words = panel_width / 4;
+        return line_words * (slots / line_slots())
+               + ((slots % line_slots() < line_words) ? slots % line_slots() : line_words);
+    endfunction
+
+    // Alignment FIFO near full on the workload panel. With a set point of
+    // three lines and r slots the FIFO holds about 1,920 + r words while both
+    // sides move words. Committed steps of one slot a frame walk that level
+    // across 1,921 words, 127 short of full, and no write may be dropped.
+    task automatic run_fifo_high_fill();
+        logic [31:0] errors_before;
+        logic [31:0] errors_after;
+        logic [31:0] irq_status;
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] length;
+        logic [31:0] setpoint;
+        int frames_before;
+        int bad_before;
+        int sink_errors_before;
+        int samples;
+        int error;
+        int fill;
+        int fill_before;
+        int fill_low;
+        int fill_high;
+        int largest_step;
+        real lag;
+
+        rx0_period = 14.897;
+        rx1_period = 14.897;
+        panel_width = 2560;
+        panel_height = 4;
+        panel_h_total = 2720;
+        panel_v_total = 6;
+        setpoint_slots = 3 * 680;
+        wide_fraction = 0.02;
+        narrow_fraction = 0.005;
+        set_source_timing(0, 2720, 2560, 6, 4);
+        set_source_timing(1, 2720, 2560, 6, 4);
+        line_nominal = line_length_of(rx0_period, 2720);
+        load_source(0, 0, "workload_2560x4");
+        load_source(1, 0, "workload_2560x4");
+        load_reference(0, "workload_2560x4");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+
+        // Input 0 starts three lines into its frame. Its first phase sample
+        // then lies within a few slots of this set point, so the switch locks
+        // without a slew, and two samples are enough for lock. A lock taken
+        // during a slew at the wide window's edge would hold the narrow
+        // window's centre at that edge.
+        check_reset_switch = 1'b1;
+        lock_frames = 2;
+        u_source0.y = 3;
+        bring_up(0);
+
+        write_register(REG_IRQ_STATUS, 32'h0000_00FF);
+        read_register(REG_PACKET_ERRORS, errors_before);
+        frames_before = u_sink.frames;
+        bad_before = u_sink.frames_bad;
+        sink_errors_before = u_sink.errors;
+
+        // One slot a frame, committed after each sample of input 0
+        samples = 20;
+        fill_low = 4096;
+        fill_high = 0;
+        fill_before = -1;
+        largest_step = 0;
+        for (int sample = 0; sample < samples; sample++) begin
+            wait_source_frame(0);
+            #(600);
+            read_register(REG_PHASE_ERROR, phase);
+            read_register(REG_LINE_LENGTH, length);
+            read_register(REG_SETPOINT, setpoint);
+            read_register(REG_STATUS, status);
+            error = $signed(phase[23:0]);
+
+            // Source slots from the source frame start to the next panel
+            // frame start, at the line length that the sample set
+            lag = real'(int'(setpoint[23:0]) - error) * real'(length) / real'(line_nominal);
+            fill = words_written(lag);
+            $display("%s: sample %0d, SETPOINT %0d, PHASE_ERROR %0d slots, LINE_LENGTH %08h, panel frame start %0.1f slots after the source's, fill %0d words less those in flight",
+                     test_name, sample, setpoint[23:0], error, length, lag, fill);
+            if (fill < fill_low) fill_low = fill;
+            if (fill > fill_high) fill_high = fill;
+            if (fill_before >= 0 && fill - fill_before > largest_step) largest_step = fill - fill_before;
+            fill_before = fill;
+
+            check(setpoint[23:0] == 24'(setpoint_slots),
+                  $sformatf("SETPOINT %0d at sample %0d, expected the committed %0d", setpoint[23:0], sample, setpoint_slots));
+            check(status[2:0] == 3'(STATE_NORMAL) && !status[3] && status[4] && status[7],
+                  $sformatf("STATUS %08h at set point %0d, expected normal, input 0, locked and streaming", status, setpoint_slots));
+            check(error > -line_slots() && error < line_slots(),
+                  $sformatf("PHASE_ERROR %0d slots at set point %0d, expected within a line", error, setpoint_slots));
+
+            if (sample < samples - 1) begin
+                setpoint_slots++;
+                write_register(REG_SETPOINT, 32'(setpoint_slots));
+                write_register(REG_COMMIT, 32'h1);
+            end
+        end
+
+        // No word dropped or read empty, and every frame whole
+        read_register(REG_PACKET_ERRORS, errors_after);
+        read_register(REG_IRQ_STATUS, irq_status);
+        $display("%s: fill from %0d to %0d words less those in flight, at most %0d words a frame; PACKET_ERRORS %08h before, %08h after; %0d frames, %0d not whole",
+                 test_name, fill_low, fill_high, largest_step, errors_before, errors_after,
+                 u_sink.frames - frames_before, u_sink.frames_bad - bad_before);
+        check(fifo_counts(errors_after) == fifo_counts(errors_before),
+              $sformatf("PACKET_ERRORS %08h after the sweep, %08h before it, expected no FIFO overflow or underflow",
+                        errors_after, errors_before));
+        check(irq_status[IRQ_OVERFLOW] == 1'b0 && irq_status[IRQ_UNDERFLOW] == 1'b0,
+              $sformatf("IRQ_STATUS %08h after the sweep, expected no FIFO overflow or underflow", irq_status));
+        check(u_sink.frames_bad == bad_before && u_sink.errors == sink_errors_before,
+              "frames on the lanes differ from input 0 during the sweep");
+        check(u_sink.frames - frames_before >= samples - 1,
+              $sformatf("%0d frames on the lanes during %0d frames of input 0", u_sink.frames - frames_before, samples));
+
+        // The sweep must have passed the fill across 1,921 words in steps
+        // of one or two
+        check(fill_low <= 1921 && fill_high >= 1936 && largest_step <= 2,
+              $sformatf("fill from %0d to %0d words in steps of up to %0d, expected 1,921 to 1,936 in steps of at most 2",
+                        fill_low, fill_high, largest_step));
+    endtask
+
     // Sequencer state changes, for debugging a run
     initial begin
         logic [31:0] status;
@@ -3935,6 +4067,7 @@ module kalij_bridge_tb;
             "train_long": run_train_long();
             "large_phase_input1": run_large_phase_input1();
             "lock_low_edge": run_lock_low_edge();
+            "fifo_high_fill": run_fifo_high_fill();
             default: fail({"unknown test ", test_name});
         endcase
 
