@@ -91,6 +91,7 @@ def cases():
         ("workload_2560x4", random_rgb(5, 2560, 4), pixel_pipe.RGB, *reset, True),
         ("switch_a_64x8", switch_a, pixel_pipe.RGB, *reset, True),
         ("switch_b_64x8", switch_b, pixel_pipe.RGB, *reset, True),
+        ("rgb_32x256", random_rgb(8, 32, 256), pixel_pipe.RGB, *reset, True),
     ]
 
 

@@ -13,7 +13,7 @@ SCRIPT = ROOT / "model" / "make_vectors.py"
 CASES = {
     "rgb_64x8": (64, 8), "ycc444_64x8": (64, 8), "ycc422_64x8": (64, 8),
     "ycc444_64x8_alt": (64, 8), "ramp_64x8": (64, 8), "workload_2560x4": (2560, 4),
-    "switch_a_64x8": (64, 8), "switch_b_64x8": (64, 8),
+    "switch_a_64x8": (64, 8), "switch_b_64x8": (64, 8), "rgb_32x256": (32, 256),
 }
 
 
@@ -63,7 +63,8 @@ def test_case_files(tmp_path):
                    (tmp_path / (name + ".cfg.hex")).read_text().splitlines()[1:])
 
     # RGB cases pass unchanged
-    for name in ("rgb_64x8", "ramp_64x8", "workload_2560x4", "switch_a_64x8", "switch_b_64x8"):
+    for name in ("rgb_64x8", "ramp_64x8", "workload_2560x4", "switch_a_64x8", "switch_b_64x8",
+                 "rgb_32x256"):
         assert read_hex(tmp_path / (name + ".src.hex")) == read_hex(tmp_path / (name + ".exp.hex"))
         assert read_hex(tmp_path / (name + ".cfg.hex"))[0] == 0
 
