@@ -462,6 +462,7 @@ module kalij_bridge_tb;
     // Bring-up: program the run's panel, wait for the vertical blank that
     // applies it, start the sources and switch to the target input
     bit check_reset_switch = 1'b0;
+    bit place_at_switch = 1'b0;
 
     task automatic bring_up(input int target);
         bit reached;
@@ -523,6 +524,7 @@ module kalij_bridge_tb;
         end while (status[2:0] == 3'(STATE_RESUME) || status[2:0] == 3'(STATE_PSR_ENTRY));
         u_sink.next_check_mode = mode;
         u_sink.next_reference = reference;
+        if (place_at_switch) place_for_switch(target);
         switch_to(target, 1);
         wait_frames(1, 200_000.0);
         $display("%s: streaming from %0.0f ns, panel frame start %0.2f source lines after the source's",
@@ -1825,6 +1827,81 @@ module kalij_bridge_tb;
               $sformatf("TPS1 of 32,768 core cycles ended within 500 (%0d link clocks of it seen)", u_sink.tps1_clocks));
         check(status[2:0] == 3'(STATE_RESUME) && status[7] == 1'b0,
               $sformatf("STATUS %08h 500 core cycles into TPS1, expected link resume and not streaming", status));
+    endtask
+
+    // Hold the target's clock before the switch so that its next frame start
+    // lands on the set point. The last sample and the line length that it
+    // gave tell where the panel is. While the clock stands, the panel runs on
+    // at that length, and after the switch it runs at the nominal length,
+    // which matches the source, so the phase stays as placed until that frame
+    // start.
+    task automatic place_for_switch(input int target);
+        logic [31:0] phase;
+        logic [31:0] length;
+        real error;
+        real slot_ns;
+        int frame;
+        int hold;
+
+        if ($realtime < source_frame_time(target) + 1000.0) #(1000);
+        read_register(REG_PHASE_ERROR, phase);
+        read_register(REG_LINE_LENGTH, length);
+        frame = panel_v_total * line_slots();
+        error = real'($signed(phase[23:0])) + ($realtime - source_frame_time(target) - 300.0) / core_period
+                * line_slots() * (65536.0 / real'(length) - 65536.0 / real'(line_nominal));
+        hold = ((-int'(error)) % frame + frame) % frame;
+        if (error > -3.0 && error < 3.0) hold = 0;
+        slot_ns = real'(length) / 65536.0 / line_slots() * core_period;
+        $display("%s: phase error %0d slots at line length %08h, %0.1f now, input %0d held for %0d panel slots",
+                 test_name, $signed(phase[23:0]), length, error, target, hold);
+
+        if (target == 0) rx0_running = 1'b0;
+        else rx1_running = 1'b0;
+        #(hold * slot_ns);
+        if (target == 0) rx0_running = 1'b1;
+        else rx1_running = 1'b1;
+    endtask
+
+    // Panel of 256 active lines in 258, so that bit 8 of the active line
+    // count, and of Vheight, is set. Lines of 32 active pixels in 48 keep the
+    // frame to 46 us. The source is placed on the set point before the switch.
+    task automatic run_tall_panel();
+        logic [31:0] status;
+        logic [31:0] packet_errors;
+        logic [31:0] irq_status;
+
+        panel_width = 32;
+        panel_height = 256;
+        panel_h_total = 48;
+        panel_v_total = 258;
+        setpoint_slots = 48;
+        set_source_timing(0, 48, 32, 258, 256);
+        set_source_timing(1, 48, 32, 258, 256);
+        line_nominal = line_length_of(rx0_period, 48);
+        load_source(0, 0, "rgb_32x256");
+        load_reference(0, "rgb_32x256");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        check_reset_switch = 1'b1;
+        place_at_switch = 1'b1;
+        bring_up(0);
+
+        // A second whole frame and its attributes in the next line
+        wait_frames(1, 100_000.0);
+        #(2 * source_line_ns(0));
+        read_register(REG_STATUS, status);
+        read_register(REG_PACKET_ERRORS, packet_errors);
+        read_register(REG_IRQ_STATUS, irq_status);
+        $display("tall_panel: %0d frames as rgb_32x256, %0d main stream attributes as programmed, STATUS %08h, PACKET_ERRORS %08h",
+                 u_sink.match_count[0], u_sink.msa_new_count, status, packet_errors);
+        check(u_sink.match_count[0] >= 2 && u_sink.last_match[0], "fewer than two whole frames of 256 lines on the lanes");
+        check(u_sink.msa_new_count >= 2,
+              $sformatf("%0d main stream attributes with MSA_SIZE %08h after two frames, expected 2",
+                        u_sink.msa_new_count, panel_msa(3)));
+        check(status[2:0] == 3'(STATE_NORMAL) && status[3] == 1'b0 && status[4] && status[7],
+              $sformatf("STATUS %08h on the tall panel, expected normal, input 0, locked and streaming", status));
+        check(fifo_counts(packet_errors) == 32'd0 && irq_status[IRQ_OVERFLOW] == 1'b0 && irq_status[IRQ_UNDERFLOW] == 1'b0,
+              $sformatf("FIFO errors on the tall panel (PACKET_ERRORS %08h, IRQ_STATUS %08h)", packet_errors, irq_status));
     endtask
 
     // Phase error of input 1 near slot 11.5 million. The frame of 3,850
@@ -3933,6 +4010,7 @@ module kalij_bridge_tb;
             "nominal_far_stream": run_nominal_far_stream();
             "nominal_far_long": run_nominal_far_long();
             "train_long": run_train_long();
+            "tall_panel": run_tall_panel();
             "large_phase_input1": run_large_phase_input1();
             "lock_low_edge": run_lock_low_edge();
             default: fail({"unknown test ", test_name});
