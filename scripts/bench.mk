@@ -194,6 +194,16 @@ BENCH_SEED2_RX_CASES = \
 bench-seed2-rx-cases:
 	$(call bench_cases,$(BENCH_SEED2_RX_CASES),$$1)
 
+# Case of the tall panel run, a copy of the RTL on which it must fail
+# (case:file:run)
+BENCH_TALL_CASES = \
+	bench_msa_vheight_bit8:rtl/kalij_bridge.sv:tall_panel
+
+.PHONY: bench-tall-cases
+
+bench-tall-cases:
+	$(call bench_cases,$(BENCH_TALL_CASES),$$1)
+
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
 # each.
