@@ -141,7 +141,9 @@ change. When the sideband commits later, its three registers are applied at
 the following vertical-blank start, and its ``MATRIX0`` overwrites input 0's.
 
 The active set changes during the 27 cycles after the vertical-blank start,
-which is within the first line of vertical blank for any supported panel. A
+which is within the first line of vertical blank on a panel line of 27 core
+cycles or more (a 2,560-pixel panel's line is 1,013). The testbench's tall
+panel, whose line is 17.9 cycles, commits nothing while it streams. A
 read answered in that window can return the value from before or after the
 copy. Every other consumer samples these registers well after that, or
 settles within a line (the panel timing and the lock loop).
