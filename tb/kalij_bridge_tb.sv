@@ -711,6 +711,27 @@ module kalij_bridge_tb;
               $sformatf("STATUS %08h after the core reset, expected normal, input 0, locked and streaming", status));
     endtask
 
+    // Workload panel, both sources and the reference
+    task automatic set_up_workload(input int setpoint);
+        rx0_period = 14.897;
+        rx1_period = 14.897;
+        panel_width = 2560;
+        panel_height = 4;
+        panel_h_total = 2720;
+        panel_v_total = 6;
+        setpoint_slots = setpoint;
+        wide_fraction = 0.02;
+        narrow_fraction = 0.005;
+        set_source_timing(0, 2720, 2560, 6, 4);
+        set_source_timing(1, 2720, 2560, 6, 4);
+        line_nominal = line_length_of(rx0_period, 2720);
+        load_source(0, 0, "workload_2560x4");
+        load_source(1, 0, "workload_2560x4");
+        load_reference(0, "workload_2560x4");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+    endtask
+
     // 1. Sustained workload
     task automatic run_workload();
         logic [31:0] errors_before;
@@ -731,23 +752,7 @@ module kalij_bridge_tb;
         real rate;
         bit reached;
 
-        rx0_period = 14.897;
-        rx1_period = 14.897;
-        panel_width = 2560;
-        panel_height = 4;
-        panel_h_total = 2720;
-        panel_v_total = 6;
-        setpoint_slots = 1088;
-        wide_fraction = 0.02;
-        narrow_fraction = 0.005;
-        set_source_timing(0, 2720, 2560, 6, 4);
-        set_source_timing(1, 2720, 2560, 6, 4);
-        line_nominal = line_length_of(rx0_period, 2720);
-        load_source(0, 0, "workload_2560x4");
-        load_source(1, 0, "workload_2560x4");
-        load_reference(0, "workload_2560x4");
-        u_sink.next_check_mode = 1;
-        u_sink.next_reference = 0;
+        set_up_workload(1088);
         bring_up(0);
 
         // Stream whole frames and measure the carried source pixel clock
@@ -3966,23 +3971,7 @@ module kalij_bridge_tb;
         int largest_step;
         real lag;
 
-        rx0_period = 14.897;
-        rx1_period = 14.897;
-        panel_width = 2560;
-        panel_height = 4;
-        panel_h_total = 2720;
-        panel_v_total = 6;
-        setpoint_slots = 3 * 680;
-        wide_fraction = 0.02;
-        narrow_fraction = 0.005;
-        set_source_timing(0, 2720, 2560, 6, 4);
-        set_source_timing(1, 2720, 2560, 6, 4);
-        line_nominal = line_length_of(rx0_period, 2720);
-        load_source(0, 0, "workload_2560x4");
-        load_source(1, 0, "workload_2560x4");
-        load_reference(0, "workload_2560x4");
-        u_sink.next_check_mode = 1;
-        u_sink.next_reference = 0;
+        set_up_workload(3 * 680);
 
         // Input 0 starts three lines into its frame. Its first phase sample
         // then lies within a few slots of this set point, so the switch locks
