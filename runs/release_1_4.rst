@@ -343,3 +343,36 @@ cases, and the records of this page. The CI rehearsal of commit a9ebdda
 on a clean clone with an empty ``HOME`` ran their runs, cases and mutant
 check and passed all 31 steps in 26.2 minutes, with the second draw's
 mutant check and a coverage check running beside it.
+
+After the release
+=================
+
+Two more runs answer mutants 8 and 16 of the second draw. Neither changes
+the design or the layout, and both pass on the RTL of commit 409465f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 14 26
+
+   * - Run
+     - What it holds
+     - Simulated
+     - Case (changes the RTL as the mutant does)
+   * - ``fifo_high_fill``
+     - the alignment FIFO 1,912 to 1,930 words full while both sides move
+       words, with the set point walked from 2,040 to 2,059 slots
+     - 1,734.2 us
+     - ``bench_fifo_full_step_bit7``, 5 failed checks (``PACKET_ERRORS
+       00030000``, two torn frames)
+   * - ``tall_panel``
+     - a panel of 256 active lines, so bit 8 of Vheight is set
+     - 649.2 us
+     - ``bench_msa_vheight_bit8``, 519 failed checks (VB-ID after every
+       active line)
+
+The mutant check with seed 2 was not run again with these runs. Its figures
+are still those of commit a9ebdda (25 of 30, 18 of 20). No whole sign-off
+run was made after commit 7818a85. The sign-off's bench check alone passed
+on commit 409465f. It noted 43 s for the twelve runs, against 35.2 s in the
+sign-off run of 7818a85, while another simulation shared the machine. The
+simulated times of those runs did not change.
