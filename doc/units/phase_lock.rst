@@ -325,6 +325,22 @@ off. Lock within about 10 frames from any phase would need a wide range of
 about ±6%. The sequencer's lock time-out must cover the slew, so its reset
 value is 64 frames, which covers sources up to 1% off.
 
+Lock comes after the slew only on a panel whose slew at the window edge is
+more than a line a frame, which at ±2% means a panel of at least 50 lines
+(``v_total`` of 1 / 0.02). The first sample within a line is then already in
+the linear region, and ``lock_frames`` samples there leave the line length
+settled. On a shorter frame the error can stay within a line for
+``lock_frames`` samples while the line length is still clamped at the window
+edge, so ``locked`` rises during the slew. When the link then starts
+streaming and ``wide`` falls, the narrow window is held around the wide
+window's edge, and a source at the panel's own rate lies outside it. The
+panel then runs slow or fast by the gap between the two (1.5% with windows
+of ±2% and ±0.5%), the error moves by that share of a frame each frame, and
+the loop behaves as after a commit far from the source (Restarts). Every
+supported panel has hundreds of lines. The testbench's workload frame of six
+lines is below the bound, with a slew of about 80 slots a frame against a line of
+680 slots, so the workload locks during its slew.
+
 The unit test ran the loop on a panel shortened to 68 slots by 52 lines at
 101.3035 cycles a line, with kp_shift 11 and ki_shift 10, which give the same
 a and b as the full panel at 6 and 5, so the frame counts carry over.
