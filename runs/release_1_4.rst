@@ -370,9 +370,36 @@ the design or the layout, and both pass on the RTL of commit 409465f.
      - ``bench_msa_vheight_bit8``, 519 failed checks (VB-ID after every
        active line)
 
-The mutant check with seed 2 was not run again with these runs. Its figures
-are still those of commit a9ebdda (25 of 30, 18 of 20). No whole sign-off
-run was made after commit 7818a85. The sign-off's bench check alone passed
+The mutant check with seed 2 then ran again on commit 913ad74
+(``signoff run signoff/kalij_bridge.toml --only mutants --seed 2``, 808 s).
+It caught 8 in ``fifo_high_fill`` and 16 in ``tall_panel``.
+
+.. code-block:: text
+
+   PASS  mutants      3 of 3 items passed, 808 s
+   all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 2 set aside)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Second draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - commit a9ebdda
+     - 25 of 30
+     - 18 of 20
+     - 6, 8, 13, 16, 17; 99, 111
+   * - commit 913ad74
+     - 27 of 30
+     - 18 of 20
+     - 6, 13, 17; 99, 111
+
+The survivors left are those whose freedom the specification states
+(``tb/README.rst``, Second seed).
+
+The sign-off's bench check alone passed
 on commit 409465f. It noted 43 s for the twelve runs, against 35.2 s in the
 sign-off run of 7818a85, while another simulation shared the machine. The
 simulated times of those runs did not change.
