@@ -92,6 +92,7 @@ def cases():
         ("switch_a_64x8", switch_a, pixel_pipe.RGB, *reset, True),
         ("switch_b_64x8", switch_b, pixel_pipe.RGB, *reset, True),
         ("rgb_32x256", random_rgb(8, 32, 256), pixel_pipe.RGB, *reset, True),
+        ("rgb_32x98", random_rgb(9, 32, 98), pixel_pipe.RGB, *reset, True),
     ]
 
 

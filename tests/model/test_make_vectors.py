@@ -14,6 +14,7 @@ CASES = {
     "rgb_64x8": (64, 8), "ycc444_64x8": (64, 8), "ycc422_64x8": (64, 8),
     "ycc444_64x8_alt": (64, 8), "ramp_64x8": (64, 8), "workload_2560x4": (2560, 4),
     "switch_a_64x8": (64, 8), "switch_b_64x8": (64, 8), "rgb_32x256": (32, 256),
+    "rgb_32x98": (32, 98),
 }
 
 
@@ -64,7 +65,7 @@ def test_case_files(tmp_path):
 
     # RGB cases pass unchanged
     for name in ("rgb_64x8", "ramp_64x8", "workload_2560x4", "switch_a_64x8", "switch_b_64x8",
-                 "rgb_32x256"):
+                 "rgb_32x256", "rgb_32x98"):
         assert read_hex(tmp_path / (name + ".src.hex")) == read_hex(tmp_path / (name + ".exp.hex"))
         assert read_hex(tmp_path / (name + ".cfg.hex"))[0] == 0
 
