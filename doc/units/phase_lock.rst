@@ -325,11 +325,23 @@ off. Lock within about 10 frames from any phase would need a wide range of
 about ±6%. The sequencer's lock time-out must cover the slew, so its reset
 value is 64 frames, which covers sources up to 1% off.
 
+As a bound, take a source at the panel's own rate whose first sample after a
+restart lies e slots from the set point, with F the frame in slots and w the
+wide range as a fraction of the nominal line (0.02 at reset). ``locked`` is
+then 1 at the latest after sample ⌈``|e|`` / (w × F)⌉ + 3 + ``lock_frames``,
+the first sample counted as 1. From half a frame on the 2560x1600 panel this
+is sample 32, and the rows of the table below at a period ratio of 1.000
+lie within it.
+
 Lock comes after the slew only on a panel whose slew at the window edge is
 more than a line a frame, which at ±2% means a panel of at least 50 lines
 (``v_total`` of 1 / 0.02). The first sample within a line is then already in
 the linear region, and ``lock_frames`` samples there leave the line length
-settled. On a shorter frame the error can stay within a line for
+settled. The narrow window that is held when the link starts streaming
+therefore contains the length that matches the source. A source at the
+panel's own rate stays within a line of the set point at every later sample,
+``locked`` stays 1, and the frames on the lanes stay whole with no FIFO
+overflow or underflow. On a shorter frame the error can stay within a line for
 ``lock_frames`` samples while the line length is still clamped at the window
 edge, so ``locked`` rises during the slew. When the link then starts
 streaming and ``wide`` falls, the narrow window is held around the wide
