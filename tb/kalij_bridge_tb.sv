@@ -465,6 +465,16 @@ module kalij_bridge_tb;
     bit place_at_switch = 1'b0;
 
     task automatic bring_up(input int target);
+        bring_up_to_switch(target);
+        if (place_at_switch) place_for_switch(target);
+        switch_to(target, 1);
+        wait_frames(1, 200_000.0);
+        $display("%s: streaming from %0.0f ns, panel frame start %0.2f source lines after the source's",
+                 test_name, $realtime, panel_delay_lines(target));
+    endtask
+
+    // Bring-up up to the point where the switch to the target is written
+    task automatic bring_up_to_switch(input int target);
         bit reached;
         logic [31:0] status;
         logic [11:0] addresses [$];
@@ -524,11 +534,6 @@ module kalij_bridge_tb;
         end while (status[2:0] == 3'(STATE_RESUME) || status[2:0] == 3'(STATE_PSR_ENTRY));
         u_sink.next_check_mode = mode;
         u_sink.next_reference = reference;
-        if (place_at_switch) place_for_switch(target);
-        switch_to(target, 1);
-        wait_frames(1, 200_000.0);
-        $display("%s: streaming from %0.0f ns, panel frame start %0.2f source lines after the source's",
-                 test_name, $realtime, panel_delay_lines(target));
     endtask
 
     // Switch and wait for its outcome
