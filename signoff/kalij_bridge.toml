@@ -129,4 +129,4 @@ plusargs = ["+test=gate_writes", "+test=gate_commit", "+test=relock", "+test=lin
 top = "kalij_bridge_tb"
 files = ["tb/tb_pkg.sv", "tb/hdmi_source.sv", "tb/edp_sink.sv", "tb/sideband_host.sv", "tb/kalij_bridge_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=nominal_reset", "+test=nominal_stream", "+test=nominal_switch", "+test=nominal_resume", "+test=relock_never", "+test=relock_switch_fail", "+test=nominal_far_stream", "+test=nominal_far_long", "+test=reset_link_psr", "+test=train_long", "+test=tall_panel"]
+plusargs = ["+test=nominal_reset", "+test=nominal_stream", "+test=nominal_switch", "+test=nominal_resume", "+test=relock_never", "+test=relock_switch_fail", "+test=nominal_far_stream", "+test=nominal_far_long", "+test=reset_link_psr", "+test=train_long", "+test=tall_panel", "+test=lock_after_slew"]

@@ -4057,6 +4057,127 @@ module kalij_bridge_tb;
                         fill_low, fill_high, largest_step));
     endtask
 
+    // Lock after a slew. On a panel of 100 lines of 12 slots the wide
+    // window's edge slews the phase by two lines a frame, so the lock count
+    // can fill only once the slew has ended, and the narrow window that
+    // streaming holds must then keep the source within a line.
+    task automatic run_lock_after_slew();
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] length;
+        logic [31:0] packet_errors;
+        logic [31:0] irq_status;
+        int frame_slots;
+        int error;
+        int first_error;
+        int in_line;
+        int sample;
+        int lock_sample;
+        int stream_sample;
+        int lock_limit;
+        real slew_fraction;
+        int frames_before;
+        int bad_before;
+
+        panel_width = 32;
+        panel_height = 98;
+        panel_h_total = 48;
+        panel_v_total = 100;
+        setpoint_slots = 48;
+        wide_fraction = 0.02;
+        narrow_fraction = 0.005;
+        lock_frames = 4;
+        set_source_timing(0, 48, 32, 100, 98);
+        set_source_timing(1, 48, 32, 100, 98);
+        line_nominal = line_length_of(rx0_period, 48);
+        load_source(0, 0, "rgb_32x98");
+        load_reference(0, "rgb_32x98");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        check_reset_switch = 1'b1;
+
+        // Input 0 starts 40 lines into its frame, which puts its first
+        // sample after the switch about a third of a frame from the set point
+        u_source0.y = 40;
+        bring_up_to_switch(0);
+
+        // Switch away from any sample
+        write_register(REG_IRQ_STATUS, 32'h0000_00FF);
+        wait_no_samples();
+        write_register(REG_SWITCH, 32'h0);
+        frames_before = u_sink.frames;
+        bad_before = u_sink.frames_bad;
+
+        // One read after every sample of input 0, from the restart on. Lock
+        // must come within ceil(|e| / (w F)) + 3 + lock_frames samples, with
+        // w from the programmed wide range.
+        frame_slots = panel_v_total * line_slots();
+        slew_fraction = real'(trim_range_value() >> 16) * 256.0 / real'(line_nominal);
+        in_line = 0;
+        lock_sample = -1;
+        stream_sample = -1;
+        lock_limit = 0;
+        for (sample = 1; sample == 1 || sample <= lock_limit + 16; sample++) begin
+            wait_source_frame(0);
+            #(600);
+            read_register(REG_PHASE_ERROR, phase);
+            read_register(REG_STATUS, status);
+            read_register(REG_LINE_LENGTH, length);
+            error = $signed(phase[23:0]);
+            in_line = (error > -line_slots() && error < line_slots()) ? in_line + 1 : 0;
+            $display("%s: sample %0d, PHASE_ERROR %0d slots, LINE_LENGTH %08h, STATUS %08h",
+                     test_name, sample, error, length, status);
+
+            if (sample == 1) begin
+                first_error = error;
+                lock_limit = int'($ceil(real'(error < 0 ? -error : error) / (slew_fraction * frame_slots))) + 3 + lock_frames;
+                check(4 * (error < 0 ? -error : error) >= frame_slots,
+                      $sformatf("first sample %0d slots from the set point, less than a quarter of the frame of %0d", error, frame_slots));
+            end
+
+            check(status[4] == (in_line >= lock_frames),
+                  $sformatf("STATUS %08h at sample %0d with %0d samples in a row within a line, LOCK needs %0d",
+                            status, sample, in_line, lock_frames));
+            if (status[4] && lock_sample < 0) lock_sample = sample;
+            if (lock_sample >= 0) begin
+                check(error > -line_slots() && error < line_slots(),
+                      $sformatf("PHASE_ERROR %0d slots at sample %0d, %0d samples after lock, expected within a line",
+                                error, sample, sample - lock_sample));
+            end
+            if (stream_sample >= 0) begin
+                check(status[2:0] == 3'(STATE_NORMAL) && !status[3] && status[4] && status[7],
+                      $sformatf("STATUS %08h at sample %0d, %0d frames into streaming, expected normal, input 0, locked and streaming",
+                                status, sample, sample - stream_sample));
+            end else if (status[2:0] == 3'(STATE_NORMAL) && status[7]) begin
+                stream_sample = sample;
+            end
+
+            if (lock_sample < 0 && sample >= lock_limit) break;
+            if (stream_sample >= 0 && sample - stream_sample >= 12) break;
+        end
+        $display("%s: first sample %0d slots (%0.2f of the frame), LOCK at sample %0d of at most %0d, streaming from sample %0d",
+                 test_name, first_error, real'(first_error) / real'(frame_slots), lock_sample, lock_limit, stream_sample);
+        check(lock_sample > 0 && lock_sample <= lock_limit,
+              $sformatf("LOCK at sample %0d from a first error of %0d slots, expected by sample %0d",
+                        lock_sample, first_error, lock_limit));
+        check(stream_sample > 0 && sample - stream_sample >= 12,
+              $sformatf("streaming from sample %0d, %0d frames of it checked, expected 12", stream_sample,
+                        stream_sample > 0 ? sample - stream_sample : 0));
+
+        // Whole frames and no FIFO error while streaming
+        read_register(REG_PACKET_ERRORS, packet_errors);
+        read_register(REG_IRQ_STATUS, irq_status);
+        $display("%s: %0d frames on the lanes, %0d not whole, PACKET_ERRORS %08h, IRQ_STATUS %08h", test_name,
+                 u_sink.frames - frames_before, u_sink.frames_bad - bad_before, packet_errors, irq_status);
+        check(u_sink.frames - frames_before >= 12 && u_sink.frames_bad == bad_before,
+              $sformatf("%0d frames on the lanes, %0d of them not equal to rgb_32x98, expected 12 whole",
+                        u_sink.frames - frames_before, u_sink.frames_bad - bad_before));
+        check(fifo_counts(packet_errors) == 32'd0 && irq_status[IRQ_OVERFLOW] == 1'b0 && irq_status[IRQ_UNDERFLOW] == 1'b0,
+              $sformatf("FIFO errors after the slew (PACKET_ERRORS %08h, IRQ_STATUS %08h)", packet_errors, irq_status));
+        check(irq_status[IRQ_SWITCH_DONE] && irq_status[3:1] == 3'd0,
+              $sformatf("IRQ_STATUS %08h after the slew, expected switch done and no failure", irq_status));
+    endtask
+
     // Sequencer state changes, for debugging a run
     initial begin
         logic [31:0] status;
@@ -4140,6 +4261,7 @@ module kalij_bridge_tb;
             "large_phase_input1": run_large_phase_input1();
             "lock_low_edge": run_lock_low_edge();
             "fifo_high_fill": run_fifo_high_fill();
+            "lock_after_slew": run_lock_after_slew();
             default: fail({"unknown test ", test_name});
         endcase
 
