@@ -197,6 +197,16 @@ BENCH_SEED2_RX_CASES = \
 bench-seed2-rx-cases:
 	$(call bench_cases,$(BENCH_SEED2_RX_CASES),$$1)
 
+# Case of the lock after a slew, a copy of the RTL on which its run must fail
+# (case:file:run)
+BENCH_SLEW_CASES = \
+	bench_lock_in_slew:rtl/phase_lock.sv:lock_after_slew
+
+.PHONY: bench-slew-cases
+
+bench-slew-cases:
+	$(call bench_cases,$(BENCH_SLEW_CASES),$$1_$$3)
+
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
 # each.
