@@ -197,10 +197,14 @@ BENCH_SEED2_RX_CASES = \
 bench-seed2-rx-cases:
 	$(call bench_cases,$(BENCH_SEED2_RX_CASES),$$1)
 
-# Case of the lock after a slew, a copy of the RTL on which its run must fail
-# (case:file:run)
+# Cases of the lock after a slew, each a copy of the RTL on which its run must
+# fail (case:file:run): lock during the slew, a slew too slow for the lock
+# time, lock lost once the link streams, and no switch done at the resume
 BENCH_SLEW_CASES = \
-	bench_lock_in_slew:rtl/phase_lock.sv:lock_after_slew
+	bench_lock_in_slew:rtl/phase_lock.sv:lock_after_slew \
+	bench_wide_range_narrow:rtl/phase_lock.sv:lock_after_slew \
+	bench_lock_lost_streaming:rtl/phase_lock.sv:lock_after_slew \
+	bench_switch_done_lost:rtl/psr_sequencer.sv:lock_after_slew
 
 .PHONY: bench-slew-cases
 
