@@ -7,7 +7,7 @@ BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
 	nominal_resume reset_link_psr read_frame read_settle read_reset relock_never relock_switch_fail \
 	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge \
-	fifo_high_fill tall_panel
+	fifo_high_fill tall_panel lock_after_slew
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -196,6 +196,20 @@ BENCH_SEED2_RX_CASES = \
 
 bench-seed2-rx-cases:
 	$(call bench_cases,$(BENCH_SEED2_RX_CASES),$$1)
+
+# Cases of the lock after a slew, each a copy of the RTL on which its run must
+# fail (case:file:run): lock during the slew, a slew too slow for the lock
+# time, lock lost once the link streams, and no switch done at the resume
+BENCH_SLEW_CASES = \
+	bench_lock_in_slew:rtl/phase_lock.sv:lock_after_slew \
+	bench_wide_range_narrow:rtl/phase_lock.sv:lock_after_slew \
+	bench_lock_lost_streaming:rtl/phase_lock.sv:lock_after_slew \
+	bench_switch_done_lost:rtl/psr_sequencer.sv:lock_after_slew
+
+.PHONY: bench-slew-cases
+
+bench-slew-cases:
+	$(call bench_cases,$(BENCH_SLEW_CASES),$$1_$$3)
 
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
