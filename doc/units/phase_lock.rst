@@ -336,9 +336,10 @@ lie within it.
 Lock comes after the slew only on a panel whose slew at the window edge is
 more than a line a frame, which at ±2% means a panel of at least 50 lines
 (``v_total`` of 1 / 0.02). The first sample within a line is then already in
-the linear region, and ``lock_frames`` samples there leave the line length
-settled. The narrow window that is held when the link starts streaming
-therefore contains the length that matches the source. A source at the
+the linear region, and the ``lock_frames`` samples that lock needs there
+let the loop settle (with poles near 0.53 and -0.15, four samples shrink
+the error about tenfold). The narrow window that is held when the link
+starts streaming then contains the length that matches the source. A source at the
 panel's own rate stays within a line of the set point at every later sample,
 ``locked`` stays 1, and the frames on the lanes stay whole with no FIFO
 overflow or underflow. On a shorter frame the error can stay within a line for
