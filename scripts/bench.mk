@@ -57,11 +57,26 @@ bench-extra-case:
 
 # Recipe of a list of cases (case:file:run), each through bench-extra-case in
 # a folder named by the second argument, with one verdict after all of them
+# The cases run BENCH_CASE_JOBS at a time, each with its output kept beside
+# its folder, and the outputs are printed in list order once all have ended.
+# A case without an exit status counts as not seen to fail.
+BENCH_CASE_JOBS ?= 3
+
 define bench_cases
-	+@failed=0; for entry in $(1); do \
+	+@failed=0; started=0; for entry in $(1); do \
 		set -- $$(echo $$entry | tr ':' ' '); \
-		$(MAKE) --no-print-directory bench-extra-case BENCH_CASE=tests/cases/$$1.sed BENCH_CASE_FILE=$$2 \
-			BENCH_CASE_RUN=$$3 BENCH_CASE_DIR=$(BUILD)/bench_case_$(2) || failed=$$((failed + 1)); \
+		dir=$(BUILD)/bench_case_$(2); rm -f $$dir.out $$dir.status; mkdir -p $(BUILD); \
+		( $(MAKE) --no-print-directory bench-extra-case BENCH_CASE=tests/cases/$$1.sed BENCH_CASE_FILE=$$2 \
+			BENCH_CASE_RUN=$$3 BENCH_CASE_DIR=$$dir > $$dir.out 2>&1; echo $$? > $$dir.status ) & \
+		started=$$((started + 1)); \
+		if [ $$started -ge $(BENCH_CASE_JOBS) ]; then wait; started=0; fi; \
+	done; \
+	wait; \
+	for entry in $(1); do \
+		set -- $$(echo $$entry | tr ':' ' '); \
+		dir=$(BUILD)/bench_case_$(2); \
+		cat $$dir.out 2>/dev/null; \
+		[ "$$(cat $$dir.status 2>/dev/null)" = 0 ] || failed=$$((failed + 1)); \
 	done; \
 	echo "$@: $$failed of $(words $(1)) cases not seen to fail"; \
 	test $$failed -eq 0
