@@ -399,7 +399,70 @@ It caught 8 in ``fifo_high_fill`` and 16 in ``tall_panel``.
 The survivors left are those whose freedom the specification states
 (``tb/README.rst``, Second seed).
 
-The sign-off's bench check alone passed
-on commit 409465f. It noted 43 s for the twelve runs, against 35.2 s in the
-sign-off run of 7818a85, while another simulation shared the machine. The
-simulated times of those runs did not change.
+The sign-off's bench check alone passed on commit 409465f. It noted 43 s
+for the twelve runs, against 35.2 s in the sign-off run of 7818a85, while
+another simulation shared the machine. The simulated times of those runs
+did not change.
+
+A trace of the phase loop's samples in ``workload``, in a trial build with a
+probe that was not committed, showed why it locks at an error of 122 slots
+and then drifts to -521 slots. Its six-line frame slews about 80 slots a
+frame at the wide window's edge, less than a line of 680 slots, so the lock
+count fills during the slew and the narrow window is held at the edge.
+
+.. code-block:: text
+
+   n=13 err=202  len=1033.2577 nom=1012.9960 wide=1 locked=0
+   n=14 err=122  len=1033.2577 nom=1012.9960 wide=0 locked=1
+   n=16 err=-39  len=1028.1913 nom=1012.9960 wide=0 locked=1
+   n=23 err=-461 len=1028.1913 nom=1012.9960 wide=0 locked=1
+
+The phase lock document now states that lock comes after the slew only on a
+panel of at least 50 lines at ±2%, and bounds the lock time. A new run,
+``lock_after_slew``, locks a source a third of a frame away on a panel of
+32 x 98 active pixels in 48 x 100. It locked at sample 19 of at most 23,
+streamed 13 whole frames with the error at 0 or 1 slot, and took 674.1 us
+of simulated time (about 5.5 s of wall time). It is in the second extra
+bench and in ``make bench-extra``, and its four cases
+(``make bench-slew-cases``) fail as they must. The workload keeps its
+frame, because its throughput and power figures come from it.
+
+Every case list (``bench-survivor-cases`` and the others) now runs three
+cases at a time and prints their outputs in list order, and a list with a
+case that passes still fails. ``bench-sequence-cases`` went from 86 s to
+37 s.
+
+Two whole sign-off runs followed from clean checkouts with empty build
+folders (``make signoff SIGNOFF_FLAGS=--record``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Commit
+     - Result
+     - Twelve sign-off runs
+   * - 913ad74
+     - SIGNOFF PASS, 30 checks, every own check passing, 77 minutes
+     - 44 s (a note), with a CI rehearsal beside it
+   * - 2ba2c21
+     - SIGNOFF PASS, 30 checks, every own check passing, 74 minutes
+     - 39.7 s, with no other job beside it
+
+.. code-block:: text
+
+    PASS  bench        18 of 18 items passed, 480 s
+    PASS  mutants      3 of 3 items passed, 1157 s
+    PASS  drc          3 of 3 items passed, 2991 s
+    SIGNOFF PASS kalij_bridge: 30 passed; not applicable: frozen, levels, faults, record
+    PASS idle power: 10.67% of full load, limit 13%
+    PASS idle power: 10.66% of full load, limit 13%
+    sign-off command exit 0, own checks exit 0
+
+Both runs gave release 1.3's final DEF (MD5 51e48ca3...) and every figure
+of the sign-off run of 7818a85, own checks included. The bench's time is the
+one figure that moved, from 35.2 s to 39.7 s with the same simulated times,
+so its margin against 40 s depends on the machine's load and is now thin.
+No release run was made after these runs. Release 1.4 stays commit
+d835848, whose release run binds the design's own bench, which these
+commits did not change.

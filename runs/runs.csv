@@ -39,3 +39,5 @@ signoff_c2f21a1,c2f21a1,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.
 release_8431828,8431828,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
 signoff_7818a85,7818a85,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
 release_d835848,d835848,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
+signoff_913ad74,913ad74,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
+signoff_2ba2c21,2ba2c21,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
