@@ -430,7 +430,9 @@ frame, because its throughput and power figures come from it.
 Every case list (``bench-survivor-cases`` and the others) now runs three
 cases at a time and prints their outputs in list order, and a list with a
 case that passes still fails. ``bench-sequence-cases`` went from 86 s to
-37 s.
+37 s. A CI rehearsal on a clean clone of commit 11afd07 with an empty
+``HOME`` passed all 32 steps in 25.0 minutes with nothing beside it, the
+function step (sign-off bench and mutants) taking 615 s of them.
 
 Two whole sign-off runs followed from clean checkouts with empty build
 folders (``make signoff SIGNOFF_FLAGS=--record``).
