@@ -666,15 +666,22 @@ module kalij_bridge_tb;
     endfunction
 
     // Small panel of most runs
+    // Panel geometry, both sources' timing to match it and the nominal line
+    // length at input 0's clock
+    task automatic set_panel(input int width, input int height, input int h_total, input int v_total,
+                             input int setpoint);
+        panel_width = width;
+        panel_height = height;
+        panel_h_total = h_total;
+        panel_v_total = v_total;
+        setpoint_slots = setpoint;
+        set_source_timing(0, h_total, width, v_total, height);
+        set_source_timing(1, h_total, width, v_total, height);
+        line_nominal = line_length_of(rx0_period, h_total);
+    endtask
+
     task automatic small_panel();
-        panel_width = 64;
-        panel_height = 8;
-        panel_h_total = 80;
-        panel_v_total = 16;
-        setpoint_slots = 80;
-        set_source_timing(0, 80, 64, 16, 8);
-        set_source_timing(1, 80, 64, 16, 8);
-        line_nominal = line_length_of(rx0_period, 80);
+        set_panel(64, 8, 80, 16, 80);
     endtask
 
     // Small panel with input 0 alone, two frames into streaming
@@ -720,16 +727,9 @@ module kalij_bridge_tb;
     task automatic set_up_workload(input int setpoint);
         rx0_period = 14.897;
         rx1_period = 14.897;
-        panel_width = 2560;
-        panel_height = 4;
-        panel_h_total = 2720;
-        panel_v_total = 6;
-        setpoint_slots = setpoint;
         wide_fraction = 0.02;
         narrow_fraction = 0.005;
-        set_source_timing(0, 2720, 2560, 6, 4);
-        set_source_timing(1, 2720, 2560, 6, 4);
-        line_nominal = line_length_of(rx0_period, 2720);
+        set_panel(2560, 4, 2720, 6, setpoint);
         load_source(0, 0, "workload_2560x4");
         load_source(1, 0, "workload_2560x4");
         load_reference(0, "workload_2560x4");
@@ -1880,14 +1880,7 @@ module kalij_bridge_tb;
         logic [31:0] packet_errors;
         logic [31:0] irq_status;
 
-        panel_width = 32;
-        panel_height = 256;
-        panel_h_total = 48;
-        panel_v_total = 258;
-        setpoint_slots = 48;
-        set_source_timing(0, 48, 32, 258, 256);
-        set_source_timing(1, 48, 32, 258, 256);
-        line_nominal = line_length_of(rx0_period, 48);
+        set_panel(32, 256, 48, 258, 48);
         load_source(0, 0, "rgb_32x256");
         load_reference(0, "rgb_32x256");
         u_sink.next_check_mode = 1;
@@ -2977,11 +2970,7 @@ module kalij_bridge_tb;
         bit reached;
 
         run_duty(55.0);
-        small_panel();
-        panel_h_total = 112;
-        set_source_timing(0, 112, 64, 16, 8);
-        set_source_timing(1, 112, 64, 16, 8);
-        line_nominal = line_length_of(rx0_period, 112);
+        set_panel(64, 8, 112, 16, 80);
         load_source(0, 0, "switch_a_64x8");
         load_source(1, 0, "switch_b_64x8");
         load_reference(0, "switch_a_64x8");
@@ -4079,17 +4068,10 @@ module kalij_bridge_tb;
         int frames_before;
         int bad_before;
 
-        panel_width = 32;
-        panel_height = 98;
-        panel_h_total = 48;
-        panel_v_total = 100;
-        setpoint_slots = 48;
         wide_fraction = 0.02;
         narrow_fraction = 0.005;
         lock_frames = 4;
-        set_source_timing(0, 48, 32, 100, 98);
-        set_source_timing(1, 48, 32, 100, 98);
-        line_nominal = line_length_of(rx0_period, 48);
+        set_panel(32, 98, 48, 100, 48);
         load_source(0, 0, "rgb_32x98");
         load_reference(0, "rgb_32x98");
         u_sink.next_check_mode = 1;
