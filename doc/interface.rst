@@ -364,8 +364,9 @@ holds ``sb_write``, ``sb_addr`` and ``sb_wdata`` stable while ``sb_valid`` is
 one response, in order, with ``sb_rvalid`` high for one cycle and the data on
 ``sb_rdata``, three cycles after the edge that transferred the read
 (``sb_rdata`` is 0 when ``sb_rvalid`` is 0). ``sb_ready`` is 0 in reset and
-rises at the first edge after the core reset ends, so a request in the first
-cycle after reset waits at most one cycle.
+rises at the third rising edge of ``core_clk`` after ``core_rst_n`` goes high,
+because the reset passes a two-flop synchronizer first. A request presented
+from the release on is transferred at the first edge after that.
 
 Reads and immediate writes go on while a sideband commit is pending. A write
 to a shadowed register or a commit transferred then is held. ``sb_ready``
@@ -415,7 +416,7 @@ returns the active value.
      - 0
    * - 0x002
      - SWITCH
-     - WO, immediate
+     - WO, immediate; reads 0
      - [0] target input; every write starts a switch to it
      - 
    * - 0x003
@@ -526,7 +527,7 @@ returns the active value.
    * - 0x016
      - LINK_TRAIN
      - RW, shadowed
-     - [15:0] TPS1 time, [31:16] TPS2 time, in core cycles (0 counts as 1)
+     - [15:0] TPS1 time, [31:16] TPS2 time, in core cycles, each at least 8
      - 0x03E8_03E8
    * - 0x017
      - WINDOW
@@ -690,6 +691,12 @@ well. Software should therefore change ``LINE_LENGTH_NOMINAL`` only in
 self-refresh or together with a switch, and leave it out of commits made
 while the link streams video.
 
+While the link streams video the panel may read at most one word per link
+clock, so the line length must stay at or above ``h_total_slots`` x 100 /
+67.5 core cycles over the whole narrow window (1,007.4 cycles for
+2560x1600). A faster panel fills the link FIFO, whose dropped words are not
+counted, and the lanes carry short lines.
+
 Where requests meet
 ===================
 
@@ -765,7 +772,8 @@ testbench, sections Runs and Unit testbenches).
      - ``nominal_switch`` (``make bench-extra``, with the restart probe)
    * - An access in the first cycle after a reset ends
      - Sideband: accepted in the first cycle that shows ``sb_ready`` high,
-       at most one cycle after the release. HDMI: characters are decoded
+       which rises at the third rising edge of ``core_clk`` after
+       ``core_rst_n`` goes high. HDMI: characters are decoded
        from the first cycle; pixels pass from the next complete frame. eDP:
        ``edp_tx_enable`` stays 0 until the sequencer's mode reaches the
        transmitter (within one panel frame), then link training starts.

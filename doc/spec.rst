@@ -468,7 +468,9 @@ Reset of one domain alone
        alignment FIFO stops being written mid-frame. The reader keeps its
        pace and shows the stale part of the FIFO until the next panel frame
        start, when the read address is loaded with the latest recorded
-       source frame start, so the picture is displaced for one frame at most.
+       source frame start. At most two panel frames are not whole: the one
+       in which the reset comes and, when the reset spans a source frame
+       start, the next one, which may repeat an earlier source frame.
        After release the input reports no source until a full frame has been
        measured.
    * - ``core_rst_n``

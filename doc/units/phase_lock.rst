@@ -120,7 +120,9 @@ by less than the drift of one frame, a read of the alignment FIFO finds its
 word not yet written and underflows. The read pointer then runs ahead of the
 writes, so the reads after it in that panel frame underflow too, until the
 writes pass them or the frame ends (Alignment FIFO, Underflow). The lanes
-carry zero pixels for those reads in lines and frames of the usual form,
+carry zero pixels for those reads in lines and frames of the usual form
+(as long as the line length stays within the link's rate, Kalij-Bridge
+interface, Nominal line length),
 each read counts one in ``PACKET_ERRORS`` [31:24], which holds at 255, and
 ``IRQ_STATUS`` bit 7 is set. The frame-start read of the next panel frame
 goes back to the latest source frame start. Where a source frame fits in
@@ -312,7 +314,11 @@ Lock range and lock time
 A source locks when its frame period lies within the wide window of the
 panel frame period, ±2%. The 2560x1600 panel runs at 59.97 Hz, so sources from
 58.80 to 61.19 Hz lock, and any other rate is never locked (the sequencer's
-lock time-out ends the attempt).
+lock time-out ends the attempt). The wide window's lower edge
+(``LINE_LENGTH_NOMINAL`` less the wide range) must stay above half of the
+source's line length. At half, the panel runs two frames per source frame,
+every sample reads -F/2, and the loop holds the line length at the edge
+without locking.
 
 At the window edge the panel gains 2% of a frame (22,386 slots) on a source of
 its own rate each frame, and 2% − ``|d|`` on a source whose period is off by d.
