@@ -748,7 +748,9 @@ pixels a group, to its DE count. A closed line is therefore measured in
 full, as if it had run. It must then end exactly at the last measured active
 width, and the next line of the frame must start exactly at the last
 measured line length. If either differs, or a line starts before a closed
-line has ended, the prediction was wrong. That is a miss:
+line has ended, the prediction was wrong. That is a miss. A closed line
+gives at most one, even when its width and the following length both
+differ, and a miss has these effects:
 
 * the window stays open until the next frame start, and also until an
   active width and a line length have been measured after the miss. Lines
@@ -1061,6 +1063,12 @@ run of commit 33e4f54).
        2.0 mW (idle budget table, runs/idle_power.rst), and the read side
        held it in the read channels and the east strip (Power, Confined
        core branch)
+   * - A miss of the receive line window clears ``line_checked``, and a
+       line start before the closed line ended is registered, so that it
+       meets the length check of the same start
+     - A closed line whose active width and following line length both
+       changed counted two misses, where the interface document
+       (Registers, ``WINDOW``) counts one per line
 
 The change of release 1.2 added two flops and six gates to the layout of
 release 1.1 as a functional change on the routed layout (Integration, Release 1.2), and

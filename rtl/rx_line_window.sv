@@ -33,6 +33,7 @@ module rx_line_window #(
     logic        line_start;
     logic        line_end;
     logic        frame_start;
+    logic        early_start;
     logic        miss_now;
     logic [11:0] position;
     logic [11:0] open_at;
@@ -57,7 +58,20 @@ module rx_line_window #(
     assign line_start = line_mark & edge_last;
     assign line_end = line_end_mark & edge_last;
     assign frame_start = frame_mark & edge_last;
-    assign miss_now = (check_miss & edge_last) | (line_start & line_checked & ~ended);
+
+    // Misses
+    // A line start before the closed line ended is held for one clock. It
+    // then meets the length check of the same start, which video timing
+    // registers, and the line counts one miss.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            early_start <= 1'b0;
+        end else begin
+            early_start <= line_start & line_checked & ~ended;
+        end
+    end
+
+    assign miss_now = (check_miss & edge_last) | early_start;
 
     // Line position in groups since the line start
     always_ff @(posedge clk or negedge rst_n) begin
@@ -118,9 +132,11 @@ module rx_line_window #(
                 window_open <= 1'b1;
             end
 
+            // A miss ends the checks of its line, so a width miss at the
+            // line end is not followed by a length miss at the next start.
             if (close_now) begin
                 line_checked <= 1'b1;
-            end else if (line_start) begin
+            end else if (line_start || miss_now) begin
                 line_checked <= 1'b0;
             end
         end
