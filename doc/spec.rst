@@ -1069,6 +1069,13 @@ run of commit 33e4f54).
      - A closed line whose active width and following line length both
        changed counted two misses, where the interface document
        (Registers, ``WINDOW``) counts one per line
+   * - Packets start and follow each other on every island character but
+       the guard band characters that video timing marks
+       (``island_guard``), in place of characters that are TERC4 on all
+       three channels
+     - A packet whose first character was not TERC4 on one channel was
+       lost without a count in ``PACKET_ERRORS``, against HDMI receive
+       path, Data-island packets
 
 The change of release 1.2 added two flops and six gates to the layout of
 release 1.1 as a functional change on the routed layout (Integration, Release 1.2), and

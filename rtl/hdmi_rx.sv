@@ -73,6 +73,7 @@ module hdmi_rx #(
     logic [1:0]   video_format;
     logic [3:0]   island_valid;
     logic [3:0]   island_ok;
+    logic [3:0]   island_guard;
     logic [47:0]  island_data;
     logic [1:0]   avi_format;
 
@@ -227,6 +228,7 @@ module hdmi_rx #(
         .video_format  (video_format),
         .island_valid  (island_valid),
         .island_ok     (island_ok),
+        .island_guard  (island_guard),
         .island_data   (island_data),
         .frame_start   (timing_frame_start),
         .timing_load   (timing_loaded),
@@ -249,6 +251,7 @@ module hdmi_rx #(
         .scan_mode   (scan_mode),
         .island_valid(island_valid),
         .island_ok   (island_ok),
+        .island_guard(island_guard),
         .island_data (island_data),
         .avi_format  (avi_format),
         .cfg_valid   (packet_cfg_valid),

@@ -1,8 +1,9 @@
 // Data-island packet receiver. An island's first packet starts where channel 0
-// bit 3 is low and further packets follow every 32 characters. Each packet is
-// taken as eight chunks of four characters, and the BCH parities and checksum
-// are formed chunk by chunk, so the verdict is ready before the next packet's
-// chunks overwrite the payload that the AVI and configuration decoders read.
+// bit 3 is low and further packets follow every 32 characters up to the
+// trailing guard band. Each packet is taken as eight chunks of four
+// characters, and the BCH parities and checksum are formed chunk by chunk, so
+// the verdict is ready before the next packet's chunks overwrite the payload
+// that the AVI and configuration decoders read.
 // The island window, the chunk register, the packet state and the write slots
 // each have a local clock gate that opens only in a clock that loads them.
 module packet_receiver (
@@ -13,6 +14,7 @@ module packet_receiver (
     input  logic        scan_mode,
     input  logic [3:0]  island_valid,
     input  logic [3:0]  island_ok,
+    input  logic [3:0]  island_guard,
     input  logic [47:0] island_data,
 
     output logic [1:0]  avi_format,
@@ -124,8 +126,11 @@ module packet_receiver (
     assign window_data = {island_data, prev_data};
 
     // Packet start
+    // Only guard band characters are kept out. A first character that is
+    // not TERC4 on some channel still starts the packet, which the verdict
+    // then drops and counts.
     for (genvar lane = 0; lane < 4; lane++) begin : g_start
-        assign start_candidate[lane] = island_valid[lane] & island_ok[lane] & ~island_data[12*lane + 3];
+        assign start_candidate[lane] = island_valid[lane] & ~island_guard[lane] & ~island_data[12*lane + 3];
     end
 
     always_comb begin
@@ -182,7 +187,7 @@ module packet_receiver (
         end else if (abort) begin
             active <= 1'b0;
         end else if (chunk == 3'd7) begin
-            active <= island_valid[offset] & island_ok[offset];
+            active <= island_valid[offset] & ~island_guard[offset];
             chunk <= 3'd0;
         end else begin
             chunk <= chunk + 3'd1;

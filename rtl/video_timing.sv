@@ -30,6 +30,7 @@ module video_timing #(
 
     output logic [3:0]   island_valid,
     output logic [3:0]   island_ok,
+    output logic [3:0]   island_guard,
     output logic [47:0]  island_data,
 
     output logic         frame_start,
@@ -71,6 +72,7 @@ module video_timing #(
     logic [3:0]  sync_always_next;
     logic [3:0]  sync_island_next;
     logic [3:0]  ok_next;
+    logic [3:0]  guard_next;
     logic [3:0]  error_next;
 
     logic [1:0]  period;
@@ -82,6 +84,7 @@ module video_timing #(
     logic [95:0] pixels_r1;
     logic [47:0] island_data_r1;
     logic [3:0]  ok_r1;
+    logic [3:0]  guard_r1;
     logic [3:0]  error_r1;
 
     logic [3:0]  sync_valid;
@@ -161,6 +164,16 @@ module video_timing #(
         assign guard_island[lane] = is_guard[2] ? (kind[2][lane] == KIND_ISLAND_GUARD) : (kind[0][lane] == KIND_ISLAND_GUARD);
 
         assign ok_next[lane] = (kind[0][lane] == KIND_TERC4) & (kind[1][lane] == KIND_TERC4) & (kind[2][lane] == KIND_TERC4);
+
+        // Guard band characters among the island characters, where the
+        // packet receiver neither starts nor continues a packet. A leading
+        // guard band character that lost its vote still shows a guard band
+        // on one channel. The trailing guard band is no guard position,
+        // because the decoders take a guard code as such only after a
+        // control token, and it is the only island character with no TERC4
+        // code on channels 1 and 2.
+        assign guard_next[lane] = (|is_guard) | ((kind[1][lane] != KIND_TERC4) & (kind[2][lane] != KIND_TERC4));
+
         assign sync_always_next[lane] = is_control[0] | (kind[0][lane] == KIND_ISLAND_GUARD);
         assign sync_island_next[lane] = (kind[0][lane] == KIND_TERC4);
         assign error_next[lane] = (kind[0][lane] == KIND_ERROR) | (kind[1][lane] == KIND_ERROR) | (kind[2][lane] == KIND_ERROR);
@@ -193,6 +206,7 @@ module video_timing #(
             sync_always_r1 <= '0;
             sync_island_r1 <= '0;
             ok_r1 <= '0;
+            guard_r1 <= '0;
             error_r1 <= '0;
         end else begin
             period <= period_in[4];
@@ -201,6 +215,7 @@ module video_timing #(
             sync_always_r1 <= sync_always_next;
             sync_island_r1 <= sync_island_next;
             ok_r1 <= ok_next;
+            guard_r1 <= guard_next;
             error_r1 <= error_next;
         end
     end
@@ -241,6 +256,7 @@ module video_timing #(
 
     assign island_valid = island_r1;
     assign island_ok = ok_r1;
+    assign island_guard = guard_r1;
     assign island_data = island_data_r1;
 
     // Sync recovery

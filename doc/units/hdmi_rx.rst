@@ -312,7 +312,7 @@ guard position, and no period is open after a control position.
    * - data in a video period
      - DE, the pixel is ``{ch2 byte, ch1 byte, ch0 byte}`` whatever the kinds
    * - data in an island period
-     - island character, valid for packets when all three kinds are TERC4
+     - island character for the packet receiver
    * - control, guard or data with no period open
      - blanking
 
@@ -386,10 +386,30 @@ characters. Channel 0 bit 2 carries the 32 header bits (HB0 to HB2 and their
 BCH parity, bit 0 first), and channels 1 and 2 carry the four subpackets, bit
 2i of subpacket k on channel 1 bit k and bit 2i+1 on channel 2 bit k of
 character i. The first packet of an island starts on the first island
-character with channel 0 bit 3 low. Further packets follow every 32 characters
-while all three channels carry TERC4 codes. Bit 3 must be high on characters 1
-to 31 of a packet. On the first character of a later packet in the same
-island either value is accepted, because sources differ there.
+character with channel 0 bit 3 low that is not a guard band character (see
+below). The kinds of its channels are not checked there. A character that
+is not TERC4 on channel 0 has a nibble of 0, so it reads as bit 3 low. Bit 3
+must be high on characters 1 to 31 of a packet. On the first character of a
+later packet in the same island either value is accepted, because sources
+differ there. Further packets follow every 32 characters up to the first
+guard band character at a packet boundary.
+
+Two kinds of island character are taken as guard band characters
+(``island_guard`` from ``video_timing``), and no packet starts or continues
+on them:
+
+* a character with a guard band on one channel, which is a leading guard
+  band character that lost the two-of-three vote (for example the second
+  guard character with a TERC4 code on channel 1);
+* a character on which neither channel 1 nor channel 2 carries a TERC4 code.
+  The decoders take a guard code as a guard band only right after a control
+  token, so the trailing guard band reaches the packet receiver as two
+  island characters, and in a well-formed island only those two are of this
+  kind.
+
+For example, a packet whose first character carries 0x3FF on channel 1
+starts, whether it is the first packet of its island or a later one, and is
+then dropped and counted as bad.
 
 A packet is realigned into eight chunks of four characters. Each chunk brings
 four header bits and one byte of every subpacket (chunk c holds byte c), so the
@@ -553,6 +573,9 @@ Decisions and limits
 * The packer restarts at a frame start after its clock stopped.
 * The deskew keeps its delays when a window does not see all three channels
   within seven characters.
+* A packet whose first character carries a TERC4 code on neither channel 1
+  nor channel 2 looks like the trailing guard band. No packet starts there,
+  and that packet is lost without a ``packet_error`` pulse.
 * While decoding of channels 1 and 2 is stopped, an invalid character on
   them is taken as video. It could only matter at a position that the vote
   takes as blanking, which needs a deskew that is off.
