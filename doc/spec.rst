@@ -1076,6 +1076,10 @@ run of commit 33e4f54).
      - A packet whose first character was not TERC4 on one channel was
        lost without a count in ``PACKET_ERRORS``, against HDMI receive
        path, Data-island packets
+   * - The receive pacers take up to two events a clock
+     - A bad packet's verdict and the abort of a packet cut after one
+       character fell in one clock and gave one ``packet_error`` pulse,
+       against HDMI receive path, Error pulses
 
 The change of release 1.2 added two flops and six gates to the layout of
 release 1.1 as a functional change on the routed layout (Integration, Release 1.2), and

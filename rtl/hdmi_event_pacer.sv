@@ -1,16 +1,20 @@
 // Event pulses spaced four clocks apart, so that a pulse crossing sees each one
 module hdmi_event_pacer (
-    input  logic clk,
-    input  logic rst_n,
-    input  logic event_in,
-    output logic pulse
+    input  logic       clk,
+    input  logic       rst_n,
+    input  logic [1:0] events,
+    output logic       pulse
 );
 
     logic [1:0] pending;
+    logic [2:0] pending_sum;
     logic [1:0] hold;
     logic       fire;
 
     assign fire = (pending != 2'd0) & (hold == 2'd0);
+
+    // Up to two events a clock, kept to three
+    assign pending_sum = {1'b0, pending} + {1'b0, events} - {2'd0, fire};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -19,12 +23,7 @@ module hdmi_event_pacer (
             pulse <= 1'b0;
         end else begin
             pulse <= fire;
-
-            if (event_in && !fire && (pending != 2'd3)) begin
-                pending <= pending + 2'd1;
-            end else if (fire && !event_in) begin
-                pending <= pending - 2'd1;
-            end
+            pending <= pending_sum[2] ? 2'd3 : pending_sum[1:0];
 
             if (fire) begin
                 hold <= 2'd3;

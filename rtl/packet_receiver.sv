@@ -90,7 +90,7 @@ module packet_receiver (
     logic        load;
     logic        drop;
     logic        handshake;
-    logic        error_event;
+    logic [1:0]  error_events;
 
     logic        window_clk;
     logic        chunk_clk;
@@ -359,13 +359,16 @@ module packet_receiver (
     assign cfg_word = slot[0];
 
     // Error pulses
-    assign error_event = verdict_bad | drop | abort_seen;
+    // A packet cut after its first character aborts in the clock of the
+    // previous packet's verdict, so the two are counted apart. A verdict is
+    // either bad or a drop, never both.
+    assign error_events = {1'b0, verdict_bad | drop} + {1'b0, abort_seen};
 
     hdmi_event_pacer u_error_pacer (
-        .clk     (clk),
-        .rst_n   (rst_n),
-        .event_in(error_event),
-        .pulse   (packet_error)
+        .clk   (clk),
+        .rst_n (rst_n),
+        .events(error_events),
+        .pulse (packet_error)
     );
 
 endmodule

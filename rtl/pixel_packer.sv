@@ -144,10 +144,10 @@ module pixel_packer (
     assign overflow_event = pix_valid & ~pix_ready;
 
     hdmi_event_pacer u_overflow_pacer (
-        .clk     (pixel_clk),
-        .rst_n   (rst_n),
-        .event_in(overflow_event),
-        .pulse   (pixel_overflow)
+        .clk   (pixel_clk),
+        .rst_n (rst_n),
+        .events({1'b0, overflow_event}),
+        .pulse (pixel_overflow)
     );
 
 endmodule

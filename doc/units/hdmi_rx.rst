@@ -455,12 +455,14 @@ Error pulses
 ^^^^^^^^^^^^
 
 ``packet_error`` and ``pixel_overflow`` each leave through a small pacer that
-holds up to three events and spaces its pulses at least four clocks apart, so
-that ``pulse_sync`` sees every one. Verdicts are at least eight clocks apart,
-but a cut packet can be reported one clock after the verdict of the packet
-before it, and the pacer keeps both as pulses of their own. A burst of dropped
-pixel words gives one pulse per four clocks and up to three after it, which
-marks the overflow but does not count the words.
+takes up to two events a clock, holds up to three and spaces its pulses at
+least four clocks apart, so that ``pulse_sync`` sees every one. Verdicts are
+at least eight clocks apart, but a cut packet is reported when its island
+ends. A packet cut after its first character is reported in the clock of
+the verdict of the packet before it, and one cut after two to five characters
+a clock later. The pacer keeps both as pulses of their own. A burst of
+dropped pixel words gives one pulse per four clocks and up to three after
+it, which marks the overflow but does not count the words.
 
 Pixel words
 -----------
