@@ -60,6 +60,7 @@ module hdmi_source (
     logic [3:0] island_ch2 [MAX_ISLAND];
     logic [1:0] island_kind [MAX_ISLAND];
     bit guard_fault = 1'b0;
+    int bad_character = -1;
 
     // A TMDS data character in place of the first control token after each
     // active line, as a bit error would leave it, on channel 2 after even
@@ -114,6 +115,7 @@ module hdmi_source (
 
         island_length = 0;
         guard_fault = 1'b0;
+        bad_character = -1;
         if (!video_enable || y < v_active) return;
 
         room = h_total - island_start - 12 - 14;
@@ -154,6 +156,7 @@ module hdmi_source (
                 8'd2: subpacket_bits[packets[p].error_bit[7:6]][packets[p].error_bit[5:0]] ^= 1'b1;
                 8'd3: length = packets[p].error_bit;
                 8'd4: guard_fault = 1'b1;
+                8'd5: bad_character = position + int'(packets[p].error_bit);
                 default: ;
             endcase
             for (int i = 0; i < length; i++) begin
@@ -229,6 +232,7 @@ module hdmi_source (
                         character[0] = TERC4_CODE[{island_ch0[island_index][3:2], vsync, hsync}];
                         character[1] = TERC4_CODE[island_ch1[island_index]];
                         character[2] = TERC4_CODE[island_ch2[island_index]];
+                        if (island_index == bad_character) character[1] = 10'h3FF;
                     end
                 endcase
             end

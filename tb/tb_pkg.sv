@@ -281,7 +281,9 @@ package tb_pkg;
     // error_bit characters and ends its island there. Kind 4 replaces
     // channel 1's leading guard band and channel 0's second guard character
     // of the packet's island by other TERC4 codes, so the island opens on
-    // the first guard character of channels 0 and 2 alone.
+    // the first guard character of channels 0 and 2 alone. Kind 5 sends
+    // 0x3FF, a TMDS data character that is no TERC4 code, on channel 1 in
+    // character error_bit of the packet.
     typedef struct packed {
         logic [7:0]       error_kind;
         logic [7:0]       error_bit;
