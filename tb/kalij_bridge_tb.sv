@@ -4160,6 +4160,215 @@ module kalij_bridge_tb;
               $sformatf("IRQ_STATUS %08h after the slew, expected switch done and no failure", irq_status));
     endtask
 
+    // Receive-path counts
+
+    // Input 1's SOURCE1_H and miss count after the last step
+    logic [31:0] input1_timing = 32'd0;
+    logic [7:0] input1_misses = 8'd0;
+
+    // Input 1's timing from its next frame start, with the line window
+    // closed through the frame before. Both misses of the first line come
+    // before line 3. The frame before the change was steady, so SOURCE1_H
+    // then holds the timing of the step before.
+    task automatic window_step(input int h_total, input int h_active, input string change);
+        logic [31:0] counts_before;
+        logic [31:0] counts_after;
+        logic [31:0] horizontal;
+        logic [7:0] expected;
+
+        wait_source_frame(1);
+        set_source_timing(1, h_total, h_active, 24, 20);
+        read_register(REG_WINDOW, counts_before);
+        expected = counts_before[15:8] + 8'd1;
+        wait_source_line(1, 3);
+        read_register(REG_WINDOW, counts_after);
+        read_register(REG_SOURCE1_H, horizontal);
+        $display("%s: input 1 to %0d/%0d (%s), WINDOW %08h, %08h before", test_name, h_active, h_total,
+                 change, counts_after, counts_before);
+
+        check(counts_after[17:0] == {2'b10, expected, 8'd0},
+              $sformatf("WINDOW %08h after %s of input 1 to %0d/%0d, %08h before, expected %08h", counts_after, change,
+                        h_active, h_total, counts_before, {14'd0, 2'b10, expected, 8'd0}));
+        check(horizontal[29:0] == input1_timing[29:0],
+              $sformatf("SOURCE1_H %08h before the change to %0d/%0d, expected %08h", horizontal, h_active, h_total,
+                        input1_timing));
+        write_register(REG_WINDOW, 32'h0002_0000);
+        input1_timing = {2'd0, 14'(h_active), 2'd0, 14'(h_total)};
+        input1_misses = counts_after[15:8];
+        wait_source_frame(1);
+    endtask
+
+    // Line window of input 1, not shown, with 256 active pixels in lines of
+    // 384 to 403 characters and 20 of 24 lines. Each step changes the width
+    // by 8 pixels, the line by 15 or 16 characters, or both, from a frame
+    // start on, so the first line of that frame is closed and differs.
+    task automatic run_window_one_miss();
+        logic [31:0] window;
+
+        small_panel();
+        set_source_timing(1, 384, 256, 24, 20);
+        load_source(0, 0, "switch_a_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+
+        // Steady source, closed lines without a miss
+        wait_measured(1, 256, 20);
+        wait_source_frame(1);
+        wait_source_line(1, 3);
+        read_register(REG_WINDOW, window);
+        check(window[17:0] == 18'd0, $sformatf("WINDOW %08h with both sources steady", window));
+        input1_timing = {2'd0, 14'd256, 2'd0, 14'd384};
+
+        // Width and length together, up and down, with line lengths of
+        // every remainder modulo 4
+        for (int step = 0; step < 4; step++) begin
+            window_step(400 + step, 264, "width and length up");
+            if (step < 3) window_step(385 + step, 256, "width and length down");
+        end
+
+        // One of the two alone
+        window_step(403, 256, "width alone");
+        window_step(387, 256, "length alone");
+
+        // Steady again
+        wait_source_frame(1);
+        wait_source_line(1, 3);
+        read_register(REG_WINDOW, window);
+        check(window[17:0] == {2'b00, input1_misses, 8'd0},
+              $sformatf("WINDOW %08h a frame after the last change, expected %08h", window, {16'd0, input1_misses, 8'd0}));
+        expect_register(REG_SOURCE1_H, 32'h3FFF_3FFF, input1_timing, "SOURCE1_H a frame after the last change");
+        check(u_sink.frames_bad == 0, "frames of input 0 not whole while input 1 changed");
+    endtask
+
+    // A configuration packet that writes IRQ_ENABLE, with character
+    // character_index carrying 0x3FF on channel 1, starting on a lane
+    task automatic bad_character_packet(input int index, input int lane, input int character_index);
+        logic [31:0] counts_before;
+        logic [31:0] counts_after;
+        logic [11:0] addresses [3];
+        logic [31:0] values [3];
+        logic [7:0] expected;
+
+        addresses = '{REG_IRQ_ENABLE, 12'd0, 12'd0};
+        values = '{32'h0000_000F, 32'd0, 32'd0};
+        wait_source_frame(index);
+        if (index == 0) u_source0.island_start = 4 + lane;
+        else u_source1.island_start = 4 + lane;
+        read_register(REG_PACKET_ERRORS, counts_before);
+        expected = counts_before[8 * index +: 8] + 8'd1;
+        send_config(index, 1, addresses, values, 5, character_index);
+        repeat (2) wait_source_frame(index);
+        read_register(REG_PACKET_ERRORS, counts_after);
+        $display("%s: input %0d, character %0d on lane %0d, PACKET_ERRORS %08h, %08h before", test_name, index,
+                 character_index, lane, counts_after, counts_before);
+
+        check(counts_after[8 * index +: 8] == expected && counts_after[8 * (1 - index) +: 8] == counts_before[8 * (1 - index) +: 8],
+              $sformatf("PACKET_ERRORS %08h after a packet of input %0d with 0x3FF on channel 1 in character %0d on lane %0d, %08h before, expected input %0d's count %0d",
+                        counts_after, index, character_index, lane, counts_before, index, expected));
+        expect_register(REG_IRQ_ENABLE, 32'hFF, 32'hFF,
+                        $sformatf("IRQ_ENABLE after a packet of input %0d with 0x3FF on channel 1 in character %0d", index,
+                                  character_index));
+    endtask
+
+    // Packets whose first character is a TMDS data character on channel 1
+    // and TERC4 on channels 0 and 2, with channel 0 bit 3 low
+    task automatic run_packet_first_char();
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+
+        for (int index = 0; index < 2; index++) begin
+            for (int lane = 0; lane < 4; lane++) bad_character_packet(index, lane, 0);
+        end
+
+        // Later characters of the packet
+        bad_character_packet(0, 0, 1);
+        bad_character_packet(0, 0, 31);
+        u_source0.island_start = 4;
+        u_source1.island_start = 4;
+
+        // Good packets still apply
+        for (int index = 0; index < 2; index++) begin
+            wait_source_frame(index);
+            send_write(index, REG_IRQ_ENABLE, 32'(8'h30 + index));
+            repeat (2) wait_source_frame(index);
+            expect_register(REG_IRQ_ENABLE, 32'hFF, 32'(8'h30 + index),
+                            $sformatf("IRQ_ENABLE from a good packet of input %0d", index));
+        end
+        write_register(REG_IRQ_ENABLE, 32'hFF);
+        check(u_sink.frames_bad == 0, "video disturbed by packets");
+    endtask
+
+    // One island of input 0 with a configuration packet, bad or good, and
+    // then a second one cut after a few characters
+    task automatic packet_pair(input int lane, input bit first_bad, input int cut, input int counted);
+        logic [31:0] counts_before;
+        logic [31:0] counts_after;
+        logic [11:0] addresses [3];
+        logic [31:0] values [3];
+        logic [7:0] expected;
+        logic [31:0] enable;
+        bit one_island;
+        string first;
+
+        first = first_bad ? "bad" : "good";
+        addresses = '{REG_IRQ_ENABLE, 12'd0, 12'd0};
+        wait_source_frame(0);
+        u_source0.island_start = 4 + lane;
+        read_register(REG_PACKET_ERRORS, counts_before);
+        expected = counts_before[7:0] + 8'(counted);
+
+        // A bad first packet has bit 9 of subpacket 0 flipped
+        values = '{32'h0000_0011, 32'd0, 32'd0};
+        send_config(0, 1, addresses, values, first_bad ? 2 : 0, 9);
+        values = '{32'h0000_0022, 32'd0, 32'd0};
+        send_config(0, 1, addresses, values, 3, cut);
+        wait_source_line(0, u_source0.v_active);
+        one_island = u_source0.packet_queue.size() == 0 && u_source0.island_length == 10 + 32 + cut + 2;
+        check(one_island, $sformatf("the two packets left in different islands (%0d characters)", u_source0.island_length));
+
+        repeat (2) wait_source_frame(0);
+        read_register(REG_PACKET_ERRORS, counts_after);
+        read_register(REG_IRQ_ENABLE, enable);
+        $display("%s: %s packet and one cut to %0d of 32 characters on lane %0d, PACKET_ERRORS %08h, %08h before, IRQ_ENABLE %08h",
+                 test_name, first, cut, lane, counts_after, counts_before, enable);
+
+        check(counts_after[15:0] == {counts_before[15:8], expected},
+              $sformatf("PACKET_ERRORS %08h after a %s packet and one cut to %0d of 32 characters on lane %0d, %08h before, expected input 0's count %0d",
+                        counts_after, first, cut, lane, counts_before, expected));
+        check(enable[7:0] == (first_bad ? 8'hFF : 8'h11),
+              $sformatf("IRQ_ENABLE %08h after a %s packet and one cut to %0d of 32 characters", enable, first, cut));
+        write_register(REG_IRQ_ENABLE, 32'hFF);
+    endtask
+
+    // Lines of 112 characters leave room for two packets in an island
+    task automatic run_packet_cut_pair();
+        set_panel(64, 8, 112, 16, 80);
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_source0.avi_enable = 1'b0;
+        u_source1.avi_enable = 1'b0;
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+
+        for (int cut = 1; cut <= 2; cut++) begin
+            for (int lane = 0; lane < 4; lane++) packet_pair(lane, 1'b1, cut, 2);
+        end
+        packet_pair(0, 1'b0, 1, 1);
+        u_source0.island_start = 4;
+        check(u_sink.frames_bad == 0, "video disturbed by packets");
+    endtask
+
     // Sequencer state changes, for debugging a run
     initial begin
         logic [31:0] status;
@@ -4244,6 +4453,9 @@ module kalij_bridge_tb;
             "lock_low_edge": run_lock_low_edge();
             "fifo_high_fill": run_fifo_high_fill();
             "lock_after_slew": run_lock_after_slew();
+            "window_one_miss": run_window_one_miss();
+            "packet_first_char": run_packet_first_char();
+            "packet_cut_pair": run_packet_cut_pair();
             default: fail({"unknown test ", test_name});
         endcase
 
