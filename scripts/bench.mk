@@ -226,6 +226,20 @@ BENCH_SLEW_CASES = \
 bench-slew-cases:
 	$(call bench_cases,$(BENCH_SLEW_CASES),$$1_$$3)
 
+# Cases of the receive-path counts, each a copy of the RTL on which its run
+# must fail (case:file:run): a closed line's checks kept on after its first
+# miss, a packet start that needs TERC4 on every channel, and a cut packet's
+# abort merged with the verdict before it
+BENCH_RX_COUNT_CASES = \
+	bench_window_checks_to_line_start:rtl/rx_line_window.sv:window_one_miss \
+	bench_start_needs_terc4:rtl/packet_receiver.sv:packet_first_char \
+	bench_cut_joins_verdict:rtl/packet_receiver.sv:packet_cut_pair
+
+.PHONY: bench-rx-count-cases
+
+bench-rx-count-cases:
+	$(call bench_cases,$(BENCH_RX_COUNT_CASES),$$1)
+
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
 # each.
