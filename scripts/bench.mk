@@ -7,7 +7,7 @@ BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
 	nominal_resume reset_link_psr read_frame read_settle read_reset relock_never relock_switch_fail \
 	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge \
-	fifo_high_fill tall_panel lock_after_slew
+	fifo_high_fill tall_panel lock_after_slew window_one_miss packet_first_char packet_cut_pair
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -225,6 +225,20 @@ BENCH_SLEW_CASES = \
 
 bench-slew-cases:
 	$(call bench_cases,$(BENCH_SLEW_CASES),$$1_$$3)
+
+# Cases of the receive-path counts, each a copy of the RTL on which its run
+# must fail (case:file:run): a closed line's checks kept on after its first
+# miss, a packet start that needs TERC4 on every channel, and a cut packet's
+# abort merged with the verdict before it
+BENCH_RX_COUNT_CASES = \
+	bench_window_checks_to_line_start:rtl/rx_line_window.sv:window_one_miss \
+	bench_start_needs_terc4:rtl/packet_receiver.sv:packet_first_char \
+	bench_cut_joins_verdict:rtl/packet_receiver.sv:packet_cut_pair
+
+.PHONY: bench-rx-count-cases
+
+bench-rx-count-cases:
+	$(call bench_cases,$(BENCH_RX_COUNT_CASES),$$1)
 
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
