@@ -1,6 +1,6 @@
 // Applies the 3x3 matrix with offsets to every pixel of a beat, or the identity
-// for RGB beats. The programmed set is registered at the input and
-// Booth-recoded, and each output gets one constant term that holds the
+// for RGB beats. The set is taken into the input registers on load_settings
+// and Booth-recoded, and each output gets one constant term that holds the
 // rounding, the offset and the corrections of the negative partial products.
 // The input stage picks programmed or identity digits per beat, and the
 // constant a cycle later, because matrix_channel adds it in its second stage.
@@ -15,6 +15,7 @@ module color_matrix #(
     input  logic                           in_sol,
     input  logic                           in_eol,
     input  logic                           in_ycbcr,
+    input  logic                           load_settings,
     input  logic [125:0]                   coefficients,
     input  logic [41:0]                    offsets,
     output logic                           out_valid,
@@ -31,13 +32,15 @@ module color_matrix #(
         pixels_per_cycle_must_be_2_or_4 u_stop ();
     end
 
-    // Programmed set
+    // Programmed set of the frame
     logic [125:0] coefficient_q;
     logic [41:0]  offset_q;
 
     always_ff @(posedge clk) begin
-        coefficient_q <= coefficients;
-        offset_q <= offsets;
+        if (load_settings) begin
+            coefficient_q <= coefficients;
+            offset_q <= offsets;
+        end
     end
 
     // Booth digits of the programmed set and of the identity
@@ -58,9 +61,10 @@ module color_matrix #(
 
     // Constant term per output: 512 + 1024 * offset + (1 - 8192) * negatives,
     // where negatives sums neg * 4^i over the row's 21 digits (16383 at most).
-    // It takes two stages, so for one beat after a change of the set the
-    // digits are new and the term is old. The set only changes in vertical
-    // blank, when no beat is in flight.
+    // It takes two stages and lags the digits by one, so a beat in the cycle
+    // after load_settings would mix two sets. No beat may enter then. In the
+    // pipe the load comes with the frame's sof at the select output, at least
+    // three cycles before that beat arrives here.
     logic [2:0][13:0] negative_sum;
     logic [2:0][13:0] offset_delayed;
     logic [2:0][27:0] constant_term;

@@ -70,6 +70,7 @@ module config_regs (
     output logic [41:0]  offsets,
     output logic         dither_enable,
     output logic [191:0] msa,
+    output logic         copying,
 
     // Immediate controls
     output logic         psr_request,
@@ -220,7 +221,6 @@ module config_regs (
     assign input1_push = cfg1_valid && !committed[2] && is_shadowed(input1_addr);
 
     // Copy sequence
-    logic       copying;
     logic       copy_last;
     logic [2:0] copy_set;
     logic [1:0] copy_writer;

@@ -1,12 +1,14 @@
 // Ordered dither from 12 to 8 bits per component with a 4x4 Bayer threshold,
-// or plain rounding (threshold 8) when disabled. The pixel column and the line
-// in the frame are counted from the sol and sof marks. The first stage keeps
-// only the carry of the low four bits, the second adds it and saturates.
+// or plain rounding (threshold 8) when disabled. The enable is taken on
+// load_settings, with the matrix set. The pixel column and the line in the
+// frame are counted from the sol and sof marks. The first stage keeps only
+// the carry of the low four bits, the second adds it and saturates.
 module dither #(
     parameter int PIXELS_PER_CYCLE = 4
 ) (
     input  logic                           clk,
     input  logic                           rst_n,
+    input  logic                           load_settings,
     input  logic                           enable,
     input  logic                           in_valid,
     input  logic [PIXELS_PER_CYCLE*36-1:0] in_rgb,
@@ -63,7 +65,9 @@ module dither #(
             line_q <= 2'd0;
             second_beat_q <= 1'b0;
         end else begin
-            enable_q <= enable;
+            if (load_settings) begin
+                enable_q <= enable;
+            end
             if (in_valid) begin
                 line_q <= line;
                 second_beat_q <= !second_beat;

@@ -529,6 +529,7 @@ module kalij_bridge #(
     logic [41:0]  cfg_offsets;
     logic         cfg_dither;
     logic [191:0] cfg_msa;
+    logic         cfg_copying;
     logic         psr_request;
     logic         switch_request;
     logic         switch_target;
@@ -597,6 +598,7 @@ module kalij_bridge #(
         .offsets          (cfg_offsets),
         .dither_enable    (cfg_dither),
         .msa              (cfg_msa),
+        .copying          (cfg_copying),
         .psr_request      (psr_request),
         .switch_request   (switch_request),
         .switch_target    (switch_target),
@@ -612,27 +614,30 @@ module kalij_bridge #(
     logic [1:0]           sel_format;
     logic                 select_input;
     logic                 select_switched;
+    logic                 pipe_load_settings;
 
     source_select #(
         .PIXELS_PER_CYCLE(PPC)
     ) u_select (
-        .clk         (pipe_clk),
-        .rst_n       (core_rst_sync_n),
-        .select      (select_input),
-        .in0_valid   (in0_valid),
-        .in0_word    (in0_word),
-        .in0_ready   (in0_ready),
-        .in1_valid   (in1_valid),
-        .in1_word    (in1_word),
-        .in1_ready   (in1_ready),
-        .out_valid   (sel_valid),
-        .out_pixels  (sel_pixels),
-        .out_sof     (sel_sof),
-        .out_sol     (sel_sol),
-        .out_eol     (sel_eol),
-        .out_format  (sel_format),
-        .active_input(active_input),
-        .switched    (select_switched)
+        .clk          (pipe_clk),
+        .rst_n        (core_rst_sync_n),
+        .select       (select_input),
+        .hold_settings(cfg_copying),
+        .in0_valid    (in0_valid),
+        .in0_word     (in0_word),
+        .in0_ready    (in0_ready),
+        .in1_valid    (in1_valid),
+        .in1_word     (in1_word),
+        .in1_ready    (in1_ready),
+        .out_valid    (sel_valid),
+        .out_pixels   (sel_pixels),
+        .out_sof      (sel_sof),
+        .out_sol      (sel_sol),
+        .out_eol      (sel_eol),
+        .out_format   (sel_format),
+        .active_input (active_input),
+        .switched     (select_switched),
+        .load_settings(pipe_load_settings)
     );
 
     logic                 up_valid;
@@ -670,21 +675,22 @@ module kalij_bridge #(
     color_matrix #(
         .PIXELS_PER_CYCLE(PPC)
     ) u_matrix (
-        .clk         (pipe_clk),
-        .rst_n       (core_rst_sync_n),
-        .in_valid    (up_valid),
-        .in_comps    (up_comps),
-        .in_sof      (up_sof),
-        .in_sol      (up_sol),
-        .in_eol      (up_eol),
-        .in_ycbcr    (up_ycbcr),
-        .coefficients(cfg_matrix),
-        .offsets     (cfg_offsets),
-        .out_valid   (mx_valid),
-        .out_rgb     (mx_rgb),
-        .out_sof     (mx_sof),
-        .out_sol     (mx_sol),
-        .out_eol     (mx_eol)
+        .clk          (pipe_clk),
+        .rst_n        (core_rst_sync_n),
+        .in_valid     (up_valid),
+        .in_comps     (up_comps),
+        .in_sof       (up_sof),
+        .in_sol       (up_sol),
+        .in_eol       (up_eol),
+        .in_ycbcr     (up_ycbcr),
+        .load_settings(pipe_load_settings),
+        .coefficients (cfg_matrix),
+        .offsets      (cfg_offsets),
+        .out_valid    (mx_valid),
+        .out_rgb      (mx_rgb),
+        .out_sof      (mx_sof),
+        .out_sol      (mx_sol),
+        .out_eol      (mx_eol)
     );
 
     logic                 dt_valid;
@@ -696,19 +702,20 @@ module kalij_bridge #(
     dither #(
         .PIXELS_PER_CYCLE(PPC)
     ) u_dither (
-        .clk       (pipe_clk),
-        .rst_n     (core_rst_sync_n),
-        .enable    (cfg_dither),
-        .in_valid  (mx_valid),
-        .in_rgb    (mx_rgb),
-        .in_sof    (mx_sof),
-        .in_sol    (mx_sol),
-        .in_eol    (mx_eol),
-        .out_valid (dt_valid),
-        .out_pixels(dt_pixels),
-        .out_sof   (dt_sof),
-        .out_sol   (dt_sol),
-        .out_eol   (dt_eol)
+        .clk          (pipe_clk),
+        .rst_n        (core_rst_sync_n),
+        .load_settings(pipe_load_settings),
+        .enable       (cfg_dither),
+        .in_valid     (mx_valid),
+        .in_rgb       (mx_rgb),
+        .in_sof       (mx_sof),
+        .in_sol       (mx_sol),
+        .in_eol       (mx_eol),
+        .out_valid    (dt_valid),
+        .out_pixels   (dt_pixels),
+        .out_sof      (dt_sof),
+        .out_sol      (dt_sol),
+        .out_eol      (dt_eol)
     );
 
     logic        wr_valid;

@@ -2,13 +2,15 @@
 // of select, or after reset, nothing is passed until the wanted input shows a
 // word with sof, and the input that is not passed is read and dropped every
 // cycle. At two pixels per cycle each word leaves as two beats, so the passed
-// input is read every second cycle.
+// input is read every second cycle. load_settings tells the matrix and the
+// dither when to take the active set, so that a frame keeps one set.
 module source_select #(
     parameter int PIXELS_PER_CYCLE = 4
 ) (
     input  logic                           clk,
     input  logic                           rst_n,
     input  logic                           select,
+    input  logic                           hold_settings,
     input  logic                           in0_valid,
     input  logic [100:0]                   in0_word,
     output logic                           in0_ready,
@@ -22,7 +24,8 @@ module source_select #(
     output logic                           out_eol,
     output logic [1:0]                     out_format,
     output logic                           active_input,
-    output logic                           switched
+    output logic                           switched,
+    output logic                           load_settings
 );
 
     localparam int PPC = PIXELS_PER_CYCLE;
@@ -55,6 +58,14 @@ module source_select #(
             end
         end
     end
+
+    // Settings load
+    // The set is taken with every sof beat that leaves here, and followed in
+    // every cycle while nothing is passed. It is never taken while
+    // hold_settings is high, because the configuration copy then has the
+    // active set half written, so a frame that starts in a copy keeps the
+    // set of the frame before.
+    assign load_settings = !hold_settings && (out_sof || !passing);
 
     if (PPC == 4) begin : g_word
 

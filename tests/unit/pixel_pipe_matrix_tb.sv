@@ -17,6 +17,7 @@ module pixel_pipe_matrix_tb;
     logic              in_sol = 1'b0;
     logic              in_eol = 1'b0;
     logic              in_ycbcr = 1'b0;
+    logic              load_settings = 1'b0;
     logic [125:0]      coefficients = '0;
     logic [41:0]       offsets = '0;
     logic              out_valid;
@@ -26,22 +27,27 @@ module pixel_pipe_matrix_tb;
     logic              out_eol;
 
     color_matrix #(.PIXELS_PER_CYCLE(PPC)) u_matrix (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .in_valid    (in_valid),
-        .in_comps    (in_comps),
-        .in_sof      (in_sof),
-        .in_sol      (in_sol),
-        .in_eol      (in_eol),
-        .in_ycbcr    (in_ycbcr),
-        .coefficients(coefficients),
-        .offsets     (offsets),
-        .out_valid   (out_valid),
-        .out_rgb     (out_rgb),
-        .out_sof     (out_sof),
-        .out_sol     (out_sol),
-        .out_eol     (out_eol)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .in_valid     (in_valid),
+        .in_comps     (in_comps),
+        .in_sof       (in_sof),
+        .in_sol       (in_sol),
+        .in_eol       (in_eol),
+        .in_ycbcr     (in_ycbcr),
+        .load_settings(load_settings),
+        .coefficients (coefficients),
+        .offsets      (offsets),
+        .out_valid    (out_valid),
+        .out_rgb      (out_rgb),
+        .out_sof      (out_sof),
+        .out_sol      (out_sol),
+        .out_eol      (out_eol)
     );
+
+    // Set taken at the last load_settings
+    logic [125:0] loaded_coefficients;
+    logic [41:0]  loaded_offsets;
 
     function automatic logic [11:0] reference(input int k, input logic [35:0] pixel,
                                               input logic ycbcr);
@@ -54,11 +60,11 @@ module pixel_pipe_matrix_tb;
             longint x;
 
             x = longint'(pixel[24 - 12*j +: 12]);
-            coefficient = ycbcr ? longint'($signed(coefficients[14*(3*k+j) +: 14]))
+            coefficient = ycbcr ? longint'($signed(loaded_coefficients[14*(3*k+j) +: 14]))
                                 : ((j == k) ? 1024 : 0);
             sum += coefficient * x;
         end
-        result = (sum >>> 10) + (ycbcr ? longint'($signed(offsets[14*k +: 14])) : 0);
+        result = (sum >>> 10) + (ycbcr ? longint'($signed(loaded_offsets[14*k +: 14])) : 0);
         return (result < 0) ? 12'd0 : (result > 4095) ? 12'd4095 : 12'(result);
     endfunction
 
@@ -89,13 +95,17 @@ module pixel_pipe_matrix_tb;
                 end
             end
             expected.push_back(in_valid ? entry : '0);
+            if (load_settings) begin
+                loaded_coefficients = coefficients;
+                loaded_offsets = offsets;
+            end
 
             wanted = expected.pop_front();
             if (out_valid !== wanted[0]
                 || (out_valid && {out_rgb, out_sof, out_sol, out_eol} !== wanted[PPC*36+3:1])) begin
                 errors++;
                 if (errors <= 10) begin
-                    $error("%0t: got %b %h %b%b%b, expected %b %h %b", $time, out_valid, out_rgb,
+                    $error("set_loads: %0t: got %b %h %b%b%b, expected %b %h %b", $time, out_valid, out_rgb,
                            out_sof, out_sol, out_eol, wanted[0], wanted[PPC*36+3:4], wanted[3:1]);
                 end
             end
@@ -118,30 +128,31 @@ module pixel_pipe_matrix_tb;
         @(negedge clk);
         rst_n = 1'b1;
 
+        // Beats run on through every load, and only the cycle after a load
+        // stays empty. The inputs carry a new random set in every cycle,
+        // which the matrix may take only at a load.
         for (int set = 0; set < 60; set++) begin
             int range;
 
-            // A new set only while no beat is in flight
-            in_valid = 1'b0;
             range = (set % 3 == 0) ? 8192 : (set % 3 == 1) ? 2048 : 512;
-            for (int n = 0; n < 9; n++) begin
-                coefficients[14*n +: 14] = 14'($urandom_range(2 * range - 1) - range);
-            end
-            for (int k = 0; k < 3; k++) begin
-                offsets[14*k +: 14] = 14'($urandom_range(16383));
-            end
-            repeat (LATENCY + 4) @(negedge clk);
-
             for (int cycle = 0; cycle < 1000; cycle++) begin
-                in_valid = ($urandom_range(3) != 0);
+                load_settings = (cycle == 0);
+                in_valid = (cycle != 1) && (set != 0 || cycle != 0) && ($urandom_range(3) != 0);
                 in_ycbcr = ($urandom_range(7) != 0);
                 {in_sof, in_sol, in_eol} = 3'($urandom);
+                for (int n = 0; n < 9; n++) begin
+                    coefficients[14*n +: 14] = 14'($urandom_range(2 * range - 1) - range);
+                end
+                for (int k = 0; k < 3; k++) begin
+                    offsets[14*k +: 14] = 14'($urandom_range(16383));
+                end
                 for (int p = 0; p < PPC; p++) begin
                     in_comps[36*p +: 36] = {random_component(), random_component(), random_component()};
                 end
                 @(negedge clk);
             end
         end
+        load_settings = 1'b0;
         in_valid = 1'b0;
         repeat (LATENCY + 2) @(negedge clk);
 

@@ -18,9 +18,11 @@ module pixel_pipe_tb;
     logic [100:0]        in1_word = '0;
     logic                in1_ready;
     logic                select = 1'b0;
+    logic                hold_settings = 1'b0;
     logic [125:0]        cfg_matrix;
     logic [41:0]         cfg_offsets;
     logic                cfg_dither;
+    logic                load_settings;
 
     logic                sel_valid;
     logic [PPC*24-1:0]   sel_pixels;
@@ -55,23 +57,25 @@ module pixel_pipe_tb;
     logic                wr_sof;
 
     source_select #(.PIXELS_PER_CYCLE(PPC)) u_select (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .select      (select),
-        .in0_valid   (in0_valid),
-        .in0_word    (in0_word),
-        .in0_ready   (in0_ready),
-        .in1_valid   (in1_valid),
-        .in1_word    (in1_word),
-        .in1_ready   (in1_ready),
-        .out_valid   (sel_valid),
-        .out_pixels  (sel_pixels),
-        .out_sof     (sel_sof),
-        .out_sol     (sel_sol),
-        .out_eol     (sel_eol),
-        .out_format  (sel_format),
-        .active_input(active_input),
-        .switched    (switched)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .select       (select),
+        .hold_settings(hold_settings),
+        .in0_valid    (in0_valid),
+        .in0_word     (in0_word),
+        .in0_ready    (in0_ready),
+        .in1_valid    (in1_valid),
+        .in1_word     (in1_word),
+        .in1_ready    (in1_ready),
+        .out_valid    (sel_valid),
+        .out_pixels   (sel_pixels),
+        .out_sof      (sel_sof),
+        .out_sol      (sel_sol),
+        .out_eol      (sel_eol),
+        .out_format   (sel_format),
+        .active_input (active_input),
+        .switched     (switched),
+        .load_settings(load_settings)
     );
 
     chroma_upsampler #(.PIXELS_PER_CYCLE(PPC)) u_upsampler (
@@ -92,37 +96,39 @@ module pixel_pipe_tb;
     );
 
     color_matrix #(.PIXELS_PER_CYCLE(PPC)) u_matrix (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .in_valid    (up_valid),
-        .in_comps    (up_comps),
-        .in_sof      (up_sof),
-        .in_sol      (up_sol),
-        .in_eol      (up_eol),
-        .in_ycbcr    (up_ycbcr),
-        .coefficients(cfg_matrix),
-        .offsets     (cfg_offsets),
-        .out_valid   (mx_valid),
-        .out_rgb     (mx_rgb),
-        .out_sof     (mx_sof),
-        .out_sol     (mx_sol),
-        .out_eol     (mx_eol)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .in_valid     (up_valid),
+        .in_comps     (up_comps),
+        .in_sof       (up_sof),
+        .in_sol       (up_sol),
+        .in_eol       (up_eol),
+        .in_ycbcr     (up_ycbcr),
+        .load_settings(load_settings),
+        .coefficients (cfg_matrix),
+        .offsets      (cfg_offsets),
+        .out_valid    (mx_valid),
+        .out_rgb      (mx_rgb),
+        .out_sof      (mx_sof),
+        .out_sol      (mx_sol),
+        .out_eol      (mx_eol)
     );
 
     dither #(.PIXELS_PER_CYCLE(PPC)) u_dither (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .enable    (cfg_dither),
-        .in_valid  (mx_valid),
-        .in_rgb    (mx_rgb),
-        .in_sof    (mx_sof),
-        .in_sol    (mx_sol),
-        .in_eol    (mx_eol),
-        .out_valid (dt_valid),
-        .out_pixels(dt_pixels),
-        .out_sof   (dt_sof),
-        .out_sol   (dt_sol),
-        .out_eol   (dt_eol)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .load_settings(load_settings),
+        .enable       (cfg_dither),
+        .in_valid     (mx_valid),
+        .in_rgb       (mx_rgb),
+        .in_sof       (mx_sof),
+        .in_sol       (mx_sol),
+        .in_eol       (mx_eol),
+        .out_valid    (dt_valid),
+        .out_pixels   (dt_pixels),
+        .out_sof      (dt_sof),
+        .out_sol      (dt_sol),
+        .out_eol      (dt_eol)
     );
 
     word_packer #(.PIXELS_PER_CYCLE(PPC)) u_packer (
@@ -137,13 +143,23 @@ module pixel_pipe_tb;
         .out_sof  (wr_sof)
     );
 
-    int errors = 0;
+    // Error lines name the part of the run in which they were seen, and
+    // each part prints its first ten
+    int    errors = 0;
+    int    part_errors = 0;
+    string part = "reset";
 
     task automatic fail(input string message);
         errors++;
-        if (errors <= 20) begin
-            $error("%0t: %s", $time, message);
+        part_errors++;
+        if (part_errors <= 10) begin
+            $error("%s: %0t: %s", part, $time, message);
         end
+    endtask
+
+    task automatic start_part(input string name);
+        part = name;
+        part_errors = 0;
     endtask
 
     // Receive FIFO read sides
@@ -245,6 +261,10 @@ module pixel_pipe_tb;
                                        !== {expect_pixels, expect_sof, expect_sol, expect_eol, expect_format})) begin
                 fail("source select data");
             end
+            if (load_settings !== (!hold_settings && ((expect_valid && expect_sof) || !model_passing))) begin
+                fail($sformatf("load_settings %b with hold %b, sof %b, passing %b", load_settings,
+                               hold_settings, expect_valid && expect_sof, model_passing));
+            end
             if (switched) begin
                 switches_seen++;
             end
@@ -289,7 +309,7 @@ module pixel_pipe_tb;
         end
     end
 
-    // Pipe reference
+    // Pipe reference, with the set of the line being computed
     logic [125:0] ref_matrix;
     logic [41:0]  ref_offsets;
     logic         ref_dither;
@@ -347,6 +367,20 @@ module pixel_pipe_tb;
     int                lines_checked = 0;
     int                lines_cut = 0;
 
+    // Set that the matrix and the dither hold, and the set of the frame
+    // that passes
+    logic [125:0]      held_matrix;
+    logic [41:0]       held_offsets;
+    logic              held_dither;
+    logic [125:0]      frame_matrix;
+    logic [41:0]       frame_offsets;
+    logic              frame_dither;
+    logic [125:0]      line_matrix;
+    logic [41:0]       line_offsets;
+    logic              line_dither;
+    int                frames_held = 0;
+    int                frames_changed = 0;
+
     task automatic finish_line(input logic cut);
         int               width;
         logic             ycbcr;
@@ -357,6 +391,9 @@ module pixel_pipe_tb;
 
         width = line_pixels.size();
         ycbcr = (line_format != 2'd0);
+        ref_matrix = line_matrix;
+        ref_offsets = line_offsets;
+        ref_dither = line_dither;
         chroma = new[width];
         comps = new[width];
         rgb = new[width];
@@ -447,10 +484,27 @@ module pixel_pipe_tb;
                 if (line_open) begin
                     finish_line(1'b1);
                 end
+                if (sel_sof) begin
+                    if (load_settings) begin
+                        frames_changed += ({cfg_matrix, cfg_offsets, cfg_dither}
+                                           != {frame_matrix, frame_offsets, frame_dither});
+                        frame_matrix = cfg_matrix;
+                        frame_offsets = cfg_offsets;
+                        frame_dither = cfg_dither;
+                    end else begin
+                        frames_held++;
+                        frame_matrix = held_matrix;
+                        frame_offsets = held_offsets;
+                        frame_dither = held_dither;
+                    end
+                end
                 line_open = 1'b1;
                 line_sof = sel_sof;
                 line_format = sel_format;
                 line_y = sel_sof ? 0 : line_y + 1;
+                line_matrix = frame_matrix;
+                line_offsets = frame_offsets;
+                line_dither = frame_dither;
             end
             if (!line_open) begin
                 fail("beat outside a line");
@@ -461,6 +515,11 @@ module pixel_pipe_tb;
             if (sel_eol) begin
                 finish_line(1'b0);
             end
+        end
+        if (rst_n && load_settings) begin
+            held_matrix = cfg_matrix;
+            held_offsets = cfg_offsets;
+            held_dither = cfg_dither;
         end
     end
 
@@ -528,12 +587,10 @@ module pixel_pipe_tb;
 
     task automatic set_config(input logic [125:0] matrix, input logic [41:0] offsets,
                               input logic dither_enable);
+        @(negedge clk);
         cfg_matrix = matrix;
         cfg_offsets = offsets;
         cfg_dither = dither_enable;
-        ref_matrix = matrix;
-        ref_offsets = offsets;
-        ref_dither = dither_enable;
         repeat (4) @(posedge clk);
     endtask
 
@@ -586,6 +643,45 @@ module pixel_pipe_tb;
         end
     end
 
+    // Settings that change at any time, and copies that hold them for 1 to
+    // 27 cycles, as the configuration copy does
+    logic churn = 1'b0;
+    int   churn_wait = 0;
+    int   hold_left = 0;
+
+    always @(negedge clk) begin
+        if (churn) begin
+            if (churn_wait == 0) begin
+                cfg_matrix = random_matrix(($urandom_range(1) == 0) ? 1500 : 8191);
+                cfg_offsets = random_offsets(600);
+                cfg_dither = 1'($urandom);
+                churn_wait = $urandom_range(1, 40);
+            end else begin
+                churn_wait--;
+            end
+            if (hold_left == 0 && $urandom_range(19) == 0) begin
+                hold_left = $urandom_range(1, 27);
+            end
+            hold_settings = (hold_left != 0);
+            hold_left -= (hold_left != 0);
+        end else begin
+            hold_settings = 1'b0;
+            hold_left = 0;
+        end
+    end
+
+    // Frames of input 0 that follow each other after a vertical blank of at
+    // least eight cycles, counted from the last word read
+    task automatic run_frames_apart(input int frames);
+        for (int n = 0; n < frames; n++) begin
+            push_frame(0, 2'($urandom_range(2)), 4 * $urandom_range(2, 8), $urandom_range(2, 4), n % 2);
+            while (stream0.size() != 0) begin
+                @(posedge clk);
+            end
+            repeat ($urandom_range(8, 40)) @(posedge clk);
+        end
+    endtask
+
     int seed = 1;
 
     initial begin
@@ -602,14 +698,21 @@ module pixel_pipe_tb;
         repeat (5) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
-        set_config(BT709, BT709_OFFSETS, 1'b1);
         background = 1'b1;
 
-        // The tail of a frame before the first sof is dropped
+        // The tail of a frame before the first sof is dropped. The settings
+        // change from reset on, and the first frame takes the set of its sof.
+        start_part("settings_from_reset");
+        churn = 1'b1;
         push_frame(0, 2'd2, 16, 3, 0);
         void'(stream0.pop_front());
+        run_frames_apart(2);
+        churn = 1'b0;
+        drain();
+        set_config(BT709, BT709_OFFSETS, 1'b1);
 
         // The reset set with each format
+        start_part("formats");
         run_frame(2'd0, 16, 5, 0);
         run_frame(2'd2, 16, 5, 0);
         run_frame(2'd1, 16, 5, 0);
@@ -620,6 +723,7 @@ module pixel_pipe_tb;
         run_frame(2'd0, 8, 4, 1);
 
         // Programmed sets, small ones mostly in range, full-size ones clamped
+        start_part("random_sets");
         for (int n = 0; n < 24; n++) begin
             int range;
 
@@ -630,6 +734,7 @@ module pixel_pipe_tb;
         end
 
         // Extreme coefficients
+        start_part("extreme_sets");
         set_config({9{14'h1fff}}, {3{14'h1fff}}, 1'b1);
         run_frame(2'd2, 16, 3, 1);
         set_config({9{14'h2000}}, {3{14'h2000}}, 1'b1);
@@ -641,6 +746,7 @@ module pixel_pipe_tb;
         run_frame(2'd2, 16, 3, 1);
 
         // Half steps, where the rounding constant decides every odd input
+        start_part("half_steps");
         set_config({14'(512), 14'(0), 14'(0), 14'(0), 14'(512), 14'(0), 14'(0), 14'(0), 14'(512)},
                    42'd0, 1'b0);
         run_frame(2'd2, 16, 3, 0);
@@ -648,7 +754,15 @@ module pixel_pipe_tb;
                     14'(-512)}, {14'(100), 14'(2000), 14'(4000)}, 1'b0);
         run_frame(2'd2, 16, 3, 0);
 
+        // Settings changed at any time, frames apart by a blank
+        start_part("settings_any_time");
+        churn = 1'b1;
+        run_frames_apart(60);
+        churn = 1'b0;
+        drain();
+
         // Back-to-back frames of all three formats with no gaps
+        start_part("back_to_back");
         set_config(random_matrix(1200), random_offsets(600), 1'b1);
         arrival_percent = 100;
         push_frame(0, 2'd1, 16, 3, 0);
@@ -658,6 +772,7 @@ module pixel_pipe_tb;
         arrival_percent = 70;
 
         // Switches in the middle of frames, and away and back before a sof
+        start_part("switches");
         background = 1'b0;
         set_config(random_matrix(1200), random_offsets(600), 1'b1);
         for (int n = 0; n < 12; n++) begin
@@ -680,16 +795,19 @@ module pixel_pipe_tb;
         end
         drain();
 
+        start_part("end");
         if (!pipe_empty()) begin
             fail("output and reference differ in length");
         end
         if (clamped_low == 0 || clamped_high == 0 || in_range == 0 || switches_seen < 6
-            || lines_cut == 0) begin
+            || lines_cut == 0 || frames_held == 0 || frames_changed < 20) begin
             fail("a case was not reached");
         end
         $display("lines %0d (%0d cut), beats %0d, words %0d, matrix outputs in range %0d, low %0d, high %0d, switches %0d",
                  lines_checked, lines_cut, checked[2], checked[3], in_range, clamped_low,
                  clamped_high, switches_seen);
+        $display("frames with a new set %0d, frames that started in a copy %0d", frames_changed,
+                 frames_held);
         if (errors == 0) begin
             $display("PASS pixel_pipe_tb PIXELS_PER_CYCLE=%0d", PPC);
         end else begin
