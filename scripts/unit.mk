@@ -51,8 +51,8 @@ bench-unit-case:
 		|| { echo "bench-unit-case: no failed check of $(UNIT_CASE_RUN) with $(UNIT_CASE)"; exit 1; }
 	@echo "bench-unit-case: $(UNIT_CASE_RUN) of $(UNIT_CASE_BENCH) failed with $(UNIT_CASE), as it must"
 
-# Cases of the runs where requests meet (case:file:list:top:run). All are
-# tried before the verdict.
+# Cases of the runs where requests meet, and of the pipe's frame settings
+# (case:file:list:top:run). All are tried before the verdict.
 UNIT_CASES = \
 	unit_meet_write_dropped:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_shadowed_writes \
 	unit_meet_commit_order:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_shadowed_writes \
@@ -74,7 +74,12 @@ UNIT_CASES = \
 	unit_meet_resume_psr_undone:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_psr_resume \
 	unit_meet_entry_stream_stopped:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_psr_resume \
 	unit_meet_fifo_in_write_cycle:rtl/alignment_fifo.sv:core_fifo:core_fifo_tb:meet_fifo_word \
-	unit_meet_fifo_at_write_edge:rtl/alignment_fifo.sv:core_fifo:core_fifo_tb:meet_fifo_word
+	unit_meet_fifo_at_write_edge:rtl/alignment_fifo.sv:core_fifo:core_fifo_tb:meet_fifo_word \
+	unit_pipe_matrix_every_cycle:rtl/color_matrix.sv:pixel_pipe_matrix:pixel_pipe_matrix_tb:set_loads \
+	unit_pipe_matrix_every_cycle:rtl/color_matrix.sv:pixel_pipe:pixel_pipe_tb:settings_any_time \
+	unit_pipe_dither_every_cycle:rtl/dither.sv:pixel_pipe:pixel_pipe_tb:settings_any_time \
+	unit_pipe_copy_ignored:rtl/source_select.sv:pixel_pipe:pixel_pipe_tb:settings_any_time \
+	unit_pipe_idle_unloaded:rtl/source_select.sv:pixel_pipe:pixel_pipe_tb:settings_from_reset
 
 bench-unit-cases:
 	+@failed=0; for entry in $(UNIT_CASES); do \
