@@ -387,7 +387,10 @@ Registers
 Immediate registers take effect in the cycle after the write. Shadowed
 registers are written into the writer's pending set and take effect at the
 vertical-blank start after the writer's commit. A read of a shadowed register
-returns the active value.
+returns the active value. The pixel pipe settings (``MATRIX0`` to
+``MATRIX5`` and ``PIPE``) then reach the pipe at the next source frame that
+starts after the copy has ended, so every frame on the link is made with one
+whole set.
 
 .. list-table::
    :header-rows: 1

@@ -1059,6 +1059,14 @@ run of commit 33e4f54).
        2.0 mW (idle budget table, runs/idle_power.rst), and the read side
        held it in the read channels and the east strip (Power, Confined
        core branch)
+   * - The matrix set and the dither enable load once per source frame, with
+       the sof beat that leaves ``source_select``, and never during the
+       configuration copy (``load_settings``, ``copying``)
+     - With ``SETPOINT`` past the source's vertical blank, the copy at the
+       panel's vertical-blank start fell inside a source frame, and that
+       frame left the pipe with two matrix sets and one beat of neither (the
+       settings parts of ``pixel_pipe_tb`` and ``pixel_pipe_matrix_tb`` in
+       Pixel pipe, Verification)
 
 The change of release 1.2 added two flops and six gates to the layout of
 release 1.1 as a functional change on the routed layout (Integration, Release 1.2), and

@@ -197,7 +197,7 @@ Outputs
 -------
 
 The active set drives the output ports directly from its flops, and
-``line_length_loaded`` comes from a flop of its own.
+``line_length_loaded`` and ``copying`` come from flops of their own.
 
 .. list-table:: Active-set outputs
    :header-rows: 1
@@ -240,6 +240,10 @@ The active set drives the output ports directly from its flops, and
      - 192
      - ``MSA_H`` to ``MSA_MISC``, packed as the eDP transmitter's ``msa``
        table shows
+   * - ``copying``
+     - 1
+     - high while the copy sequence runs, when the active set can be half
+       written. The pixel pipe takes no settings then.
 
 The ``LOCK`` reset value, 0x0004_4056, holds the settings that the phase lock
 section derives for 2560x1600. Its four fields are set in one place at the top

@@ -191,8 +191,10 @@ Decisions and corner cases
    * - Case
      - Behaviour
    * - Settings changed mid-frame
-     - The counters wrap at or beyond their last value. Settings change at
-       vertical blank, so a streamed frame sees one set.
+     - The counters wrap at or beyond their last value. The panel settings
+       change at the panel's vertical blank, so a streamed frame sees one
+       set of them. The pipe settings change at source frame starts
+       instead (Pixel pipe, Frame settings).
    * - ``v_active`` equal to ``v_total``
      - No vertical blank, no marker and no ``vblank_start``.
    * - Stream switched off while the read branch stops

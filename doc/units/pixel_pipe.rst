@@ -16,7 +16,7 @@ alignment FIFO word. It runs on ``pipe_clk``, the gated branch of
      - Output
    * - ``source_select``
      - two 101-bit receive words, valid and ready
-     - PPC raw pixels, sof, sol, eol, colour format
+     - PPC raw pixels, sof, sol, eol, colour format, ``load_settings``
    * - ``chroma_upsampler``
      - PPC raw pixels
      - PPC pixels of three 12-bit components, ycbcr flag
@@ -119,6 +119,54 @@ a second half waits, the half is dropped.
 The first beat of a word carries its sof and sol, and the second beat its eol.
 The colour format of each beat is the word's format field.
 
+Frame settings
+--------------
+
+The matrix coefficients, the offsets and the dither enable (``PIPE`` [0])
+are taken from the active set once per source frame, so every frame on the
+link is made with one set, wherever the panel's vertical-blank copy falls in
+the source frame. ``source_select`` drives ``load_settings``, and the matrix
+input registers and the dither's enable register load from the active set in
+the cycles where it is high:
+
+* the cycle in which a sof beat leaves ``source_select``,
+* every cycle in which nothing is passed, that is after reset and after a
+  change of select until the wanted input's sof.
+
+``load_settings`` stays low in any cycle in which ``hold_settings`` is high.
+In the top ``hold_settings`` is the configuration copy's ``copying``, which is
+high through the 27 cycles in which the copy writes the active set one
+register at a time. A frame whose sof leaves ``source_select`` during a copy
+keeps the set of the frame before, and the new set applies from the next
+frame. A frame therefore never mixes registers of two commits.
+
+The set must stay in place until the frame's last beat has left the dither,
+and it must be loaded before the first beat reaches the matrix. A sof beat
+reaches the matrix input three cycles after it leaves ``source_select`` at
+the earliest, and the constant term needs the set two cycles before that
+(see Colour matrix). The last beat of the previous frame leaves the dither's
+first stage eight cycles after it left ``source_select``, so the next sof
+must follow it by at least eight cycles. Any source meets this, because
+vertical blanking puts whole lines between its frames. Only a line cut short
+at a change of input can end closer to the next sof, and its beats may then
+be computed with the next frame's set. The cut frame is never shown, because
+``select`` changes only on entry to source change, with the link off.
+
+The rule gives these outcomes.
+
+* A set committed while the link streams is copied at the next panel
+  vertical-blank start and reaches the pipe with the next source frame that
+  starts after the copy. With ``SETPOINT`` past the source's vertical blank,
+  the copy falls in the middle of a source frame, and that frame is finished
+  with the old set.
+* A set committed in self-refresh is copied at once, while ``pipe_clk`` is
+  stopped. The pipe takes it with the first frame after the clock restarts,
+  which is the first frame of video after the return.
+* A set committed after reset and before the first frame is followed while
+  nothing is passed, so the first frame uses the set that is active at its
+  sof. The same holds after a switch and for a change of colour format,
+  because the format travels with each beat.
+
 Chroma upsampler
 ----------------
 
@@ -215,15 +263,14 @@ complement, since its magnitude stays below 2^27, and bits 27:10 are the
 shifted result. For the RGB identity K is 512.
 
 Configuration path. ``coefficients`` and ``offsets`` are registered at the
-matrix input. The Booth digits are decoded from that register, and K takes two
-more register stages. Both are chosen against the identity per beat.
+matrix input when ``load_settings`` is high (see Frame settings). The Booth
+digits are decoded from that register, and K takes two more register stages.
+Both are chosen against the identity per beat.
 
-This is a known limitation. The constant term lags the Booth digits by one
-stage, so for one beat after the active set changes the digits are new and
-the term is old, and that beat is computed with mixed coefficients. The set
-changes only in the copy that follows a panel vertical-blank start. A locked
-source is then in its own vertical blank, so no beat is in flight, and during
-a switch the pipe output is not shown.
+The constant term lags the Booth digits by one stage. A beat that enters in
+the cycle after a load would get the new digits and the old term, so no beat
+may enter then. In the pipe the load comes with the sof beat at the select
+output, at least three cycles before that beat reaches the matrix.
 
 Datapath. Stage 1 forms the 21 rows and reduces them in four levels of 3:2
 carry-save adders to five rows. Stage 2 adds K as a sixth row and reduces to
@@ -272,8 +319,9 @@ and with ``enable`` clear t is 8, which rounds to nearest. x is the pixel's
 index in the active line, which at PPC = 4 gives x % 4 = the pixel's place in
 the beat. At PPC = 2 a phase bit counts the beats from sol. y is the active
 line in the frame, counted by a two-bit counter that is cleared by a sof beat
-and advanced by each further sol beat. ``enable`` is registered once inside the
-unit. Stage 1 registers the upper eight bits of each component and the carry of
+and advanced by each further sol beat. ``enable`` is registered inside the
+unit when ``load_settings`` is high, together with the matrix set. Stage 1
+registers the upper eight bits of each component and the carry of
 ``v12[3:0] + t``, and stage 2 adds the carry unless the upper bits are already
 255.
 
@@ -292,10 +340,9 @@ Reset
 ``rst_n`` clears the valid bits and marks of every stage, the pass state of
 ``source_select`` (nothing passed, ``active_input`` 0), the hold and half-word
 flags, the line counter and column phase of the dither and its registered
-enable. Datapath registers, the registered configuration included, have no
-reset. The configuration registers load in every cycle, so they hold the
-programmed set a few cycles after the clock starts, long before the first sof
-can have passed.
+enable. Datapath registers, the matrix set included, have no reset. Nothing
+is passed after reset, so the settings load in every cycle outside a copy
+and hold the active set long before the first sof can have passed.
 
 Size and timing
 ---------------
@@ -373,11 +420,21 @@ cover RGB, YCbCr 4:4:4 and 4:2:2 with the reset set and dither on and off,
 24 random sets from small to full-scale coefficients, extreme sets, sets whose
 results fall exactly on a rounding half step, frames back to back with no
 gaps, the tail of a frame before the first sof, and twelve changes of input
-in the middle of frames, some of them changed back before a sof.
+in the middle of frames, some of them changed back before a sof. In two
+parts, from reset to the end of the second frame and for 60 frames after the
+random sets, the set on the inputs changes every 1 to 40 cycles and
+``hold_settings`` rises for 1 to 27 cycles at random, as a copy does, while
+the blank between frames keeps to the rule of Frame settings. The reference takes
+each frame's set from the cycle of its sof beat, or keeps the previous
+frame's set when that cycle is in a copy, and ``load_settings`` is checked
+in every cycle.
 
 ``pixel_pipe_matrix_tb`` drives ``color_matrix`` alone with 60 random sets and
 60,000 cycles of random pixels (0 and 4095 included) and random ycbcr flags,
-and checks every output at the fixed latency of 5 cycles.
+and checks every output at the fixed latency of 5 cycles. Each set is loaded
+with one ``load_settings`` pulse while beats keep coming (only the cycle
+after the pulse stays empty), and the set inputs carry other random values
+in all other cycles, which the matrix must ignore.
 
 Both testbenches passed with the simulator and with Verilator at PPC = 4 and
 PPC = 2, with several seeds each. To see that they fail, each was run against
@@ -387,4 +444,8 @@ the line counter, a register range of the carry-save tree, a Booth digit, the
 negative-row correction, the clamp, the carry select, the half-word drop and
 the matrix latency). Every fault in a branch built at the size under test made
 ``pixel_pipe_tb`` fail, and every matrix fault made ``pixel_pipe_matrix_tb``
-fail. The testbench of the top is separate.
+fail. Four faults of the frame settings stay in the project as cases of
+``make bench-unit-cases`` (Top-level testbench, Unit testbenches): the
+matrix set or the dither enable taken in every cycle, the set taken during
+a copy, and no load while nothing is passed. The testbench of the top is
+separate.
