@@ -870,24 +870,6 @@ module kalij_bridge #(
         .last_error         (phase_error_selected)
     );
 
-    // Resume after a new nominal length
-    // A nominal length committed in self-refresh restarts the loop, and a
-    // return from self-refresh must not bring the link back before the loop
-    // has locked on it. Until then the sequencer sees self-refresh still
-    // requested. State 2 is the sequencer's self-refresh.
-    logic relock_wait;
-    logic psr_held;
-
-    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-        if (!core_rst_sync_n) begin
-            relock_wait <= 1'b0;
-        end else begin
-            relock_wait <= (cfg_line_length_loaded && (seq_state == 3'd2)) || (relock_wait && !locked);
-        end
-    end
-
-    assign psr_held = psr_request || (relock_wait && !locked);
-
     // Sequencer
     logic       link_far_in_reset;
     logic       sdp_sent;
@@ -904,7 +886,7 @@ module kalij_bridge #(
     psr_sequencer u_sequencer (
         .clk               (core_clk),
         .rst_n             (core_rst_sync_n),
-        .psr_request       (psr_held),
+        .psr_request       (psr_request),
         .switch_request    (switch_request),
         .switch_target     (switch_target),
         .source_present    (source_present),
@@ -921,9 +903,11 @@ module kalij_bridge #(
         .panel_frame_start (panel_frame_start),
         .panel_vblank_start(panel_vblank_start),
         .locked            (locked),
+        .nominal_loaded    (cfg_line_length_loaded),
         .link_in_reset     (link_far_in_reset),
         .sdp_sent          (sdp_sent),
         .select_switched   (select_switched),
+        .fifo_sof          (wr_valid && wr_sof),
         .select_input      (select_input),
         .pipe_enable       (pipe_enable),
         .read_enable       (read_enable),

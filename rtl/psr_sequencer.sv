@@ -2,8 +2,9 @@
 // source switch: the link sends the self-refresh packet and goes off, the
 // pipe takes the new input, the lock loop brings the source within a line of
 // the panel, and the link is trained again and resumes video at a panel frame
-// start. It also drives the core and receive clock gates and reports status
-// and events to the registers.
+// start. A return from self-refresh waits the same way for the loop to lock
+// on the input shown. It also drives the core and receive clock gates and
+// reports status and events to the registers.
 module psr_sequencer (
     input  logic        clk,
     input  logic        rst_n,
@@ -32,9 +33,11 @@ module psr_sequencer (
     input  logic        panel_frame_start,
     input  logic        panel_vblank_start,
     input  logic        locked,
+    input  logic        nominal_loaded,
     input  logic        link_in_reset,
     input  logic        sdp_sent,
     input  logic        select_switched,
+    input  logic        fifo_sof,
 
     // Controls
     output logic        select_input,
@@ -146,6 +149,7 @@ module psr_sequencer (
     logic        switch_pending;
     logic        pending_target;
     logic        hold;
+    logic        return_kept;
     logic        switch_resume;
     logic [7:0]  frame_count;
     logic        target_seen;
@@ -157,6 +161,28 @@ module psr_sequencer (
     logic        saved_from_source;
     logic [11:0] saved_v_total;
     logic        link_in_reset_seen;
+
+    // Lock on the input shown since the loop's latest restart. locked falls
+    // only in the cycle after a restart, so the restart's own cycle is
+    // masked here.
+    logic lock_current;
+
+    assign lock_current = locked && !lock_restart && !nominal_loaded;
+
+    // Return from self-refresh
+    // CONTROL bit 0 at 0 asks for it unless a failed switch holds the panel.
+    // It starts once the loop has been locked for 64 cycles in a row with the
+    // return asked for. A commit made just before the CONTROL write is
+    // copied and restarts the loop up to 56 cycles after it, and the wait
+    // lets that restart land while the link is still off.
+    localparam logic [5:0] RESUME_SETTLE = 6'd63;
+
+    logic       return_asked;
+    logic       resume_ready;
+    logic [5:0] settle_count;
+
+    assign return_asked = !psr_request && !hold;
+    assign resume_ready = return_asked && lock_current && (settle_count == RESUME_SETTLE);
 
     // Next state
     logic [2:0]  state_next;
@@ -208,7 +234,7 @@ module psr_sequencer (
             SELF_REFRESH: begin
                 if (switch_pending) begin
                     enter_source_change = 1'b1;
-                end else if (!psr_request && !hold) begin
+                end else if (resume_ready) begin
                     enter_resume = 1'b1;
                 end
             end
@@ -232,7 +258,7 @@ module psr_sequencer (
             PHASE_LOCK: begin
                 if (switch_pending) begin
                     enter_source_change = 1'b1;
-                end else if (locked && target_seen && target_measured && target_v_total_equal
+                end else if (lock_current && target_seen && target_measured && target_v_total_equal
                              && (pipe_input == select_input)) begin
                     lock_done = 1'b1;
                     if (psr_request) begin
@@ -246,7 +272,10 @@ module psr_sequencer (
             end
 
             LINK_RESUME: begin
-                if (link_in_reset) begin
+                if (!lock_current) begin
+                    // A restart or a lost lock takes the link off again
+                    state_next = SELF_REFRESH;
+                end else if (link_in_reset) begin
                     step_next = STEP_WAIT;
                 end else begin
                     case (step)
@@ -298,6 +327,34 @@ module psr_sequencer (
         end
     end
 
+    // Lock held for the return
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_count <= 6'd0;
+        end else if ((state != SELF_REFRESH) || !return_asked || !lock_current) begin
+            settle_count <= 6'd0;
+        end else if (settle_count != RESUME_SETTLE) begin
+            settle_count <= settle_count + 6'd1;
+        end
+    end
+
+    // Frame starts written into the alignment FIFO
+    // The packer's outputs hold while pipe_clk is stopped, so its sof word
+    // counts only in a cycle whose closing edge the pipe gate passes. That
+    // is the cycle after pipe_enable, as for the gate's own enable flop.
+    logic pipe_clocked;
+    logic frame_written;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pipe_clocked <= 1'b0;
+        end else begin
+            pipe_clocked <= pipe_enable;
+        end
+    end
+
+    assign frame_written = fifo_sof && pipe_clocked;
+
     // Sequence registers
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -309,6 +366,7 @@ module psr_sequencer (
             switch_pending <= 1'b1;
             pending_target <= 1'b0;
             hold <= 1'b0;
+            return_kept <= 1'b0;
             switch_resume <= 1'b0;
             frame_count <= 8'd0;
             target_seen <= 1'b0;
@@ -329,9 +387,17 @@ module psr_sequencer (
             end
 
             // After a failed switch the panel stays in self-refresh until
-            // the next switch, or until CONTROL asks for self-refresh again
+            // the next switch, or until CONTROL asks for self-refresh again.
+            // A return that was already asked for when the switch started
+            // is kept, and the panel resumes once the loop locks.
+            if (enter_resume || psr_request) begin
+                return_kept <= 1'b0;
+            end else if ((state == SELF_REFRESH) && !switch_pending && return_asked) begin
+                return_kept <= 1'b1;
+            end
+
             if (fail) begin
-                hold <= 1'b1;
+                hold <= !return_kept;
             end else if (switch_request || psr_request) begin
                 hold <= 1'b0;
             end
@@ -371,10 +437,11 @@ module psr_sequencer (
                 loaded <= 1'b1;
             end
 
-            // Training times and a fresh source frame before video
+            // Training times and a frame start written since link resume
+            // began
             if (enter_resume) begin
                 fresh_frame <= 1'b0;
-            end else if (target_frame) begin
+            end else if (frame_written) begin
                 fresh_frame <= 1'b1;
             end
 
@@ -388,8 +455,9 @@ module psr_sequencer (
         end
     end
 
-    // Panel total lines: from PANEL_V until the first switch loads the
-    // target's, and changed only at a panel frame start
+    // Panel total lines: from PANEL_V, except from a switch's load of the
+    // target's measured total until the next committed nominal line length,
+    // and changed only at a panel frame start while the link sends video
     logic [11:0] panel_v_total_next;
     logic        from_source_next;
 
@@ -402,8 +470,14 @@ module psr_sequencer (
         end else if (load_v_total) begin
             panel_v_total_next = target_v_total;
             from_source_next = 1'b1;
-        end else if ((starting || panel_frame_start || !link_mode[2]) && !from_source) begin
-            // Without video on the link a new frame length applies at once
+        end
+
+        if (nominal_loaded && !load_v_total) begin
+            from_source_next = 1'b0;
+        end
+
+        // Without video on the link a new frame length applies at once
+        if (!fail && !load_v_total && !from_source_next && (starting || panel_frame_start || !link_mode[2])) begin
             panel_v_total_next = v_total_config;
         end
     end
@@ -420,6 +494,8 @@ module psr_sequencer (
             if (enter_source_change && (state == SELF_REFRESH)) begin
                 saved_v_total <= panel_v_total_next;
                 saved_from_source <= from_source_next;
+            end else if (nominal_loaded) begin
+                saved_from_source <= 1'b0;
             end
         end
     end

@@ -1,5 +1,5 @@
 // Unit testbench for psr_sequencer with behavioural panel, sources, lock
-// loop, transmitter and source select around it.
+// loop, transmitter, source select and pipe around it.
 module ctrl_sequencer_tb;
 
     logic clk = 1'b0;
@@ -27,6 +27,9 @@ module ctrl_sequencer_tb;
     localparam int TPS_CYCLES   = 20;
     localparam int LOCK_FRAMES  = 3;
 
+    // A return starts after 64 cycles of lock with the request at 0
+    localparam int RETURN_CYCLES = 66;
+
     logic        psr_request = 1'b0;
     logic        switch_request = 1'b0;
     logic        switch_target = 1'b0;
@@ -44,9 +47,11 @@ module ctrl_sequencer_tb;
     logic        panel_frame_start;
     logic        panel_vblank_start;
     logic        locked;
+    logic        nominal_loaded = 1'b0;
     logic        link_in_reset;
     logic        sdp_sent;
     logic        select_switched;
+    logic        fifo_sof;
 
     logic        select_input;
     logic        pipe_enable;
@@ -82,9 +87,11 @@ module ctrl_sequencer_tb;
         .panel_frame_start   (panel_frame_start),
         .panel_vblank_start  (panel_vblank_start),
         .locked              (locked),
+        .nominal_loaded      (nominal_loaded),
         .link_in_reset       (link_in_reset),
         .sdp_sent            (sdp_sent),
         .select_switched     (select_switched),
+        .fifo_sof            (fifo_sof),
         .select_input        (select_input),
         .pipe_enable         (pipe_enable),
         .read_enable         (read_enable),
@@ -132,13 +139,15 @@ module ctrl_sequencer_tb;
     logic [51:0] timing_set [2];
     logic [1:0]  lockable = 2'b11;
 
-    // A realigned source starts its frames 20 cycles after the panel's
+    // A realigned source starts its frames realign_offset cycles after the
+    // panel's
     logic [1:0]  realign = 2'b00;
+    int          realign_offset = 20;
 
     always @(posedge clk) begin
         for (int n = 0; n < 2; n++) begin
             if (realign[n] && panel_count == 0) begin
-                source_count[n] <= source_period[n] - 20;
+                source_count[n] <= source_period[n] - realign_offset;
             end else if (source_running[n]) begin
                 source_count[n] <= (source_count[n] >= source_period[n] - 1) ? 0 : source_count[n] + 1;
             end
@@ -159,11 +168,12 @@ module ctrl_sequencer_tb;
         return {12'(v_active_lines), 12'(v_total), 14'(h_active), 14'(h_total)};
     endfunction
 
-    // Lock loop: locks after a few frame starts of a lockable input
+    // Lock loop: locks after a few frame starts of a lockable input, and
+    // restarts on the sequencer's restart and on a new nominal length
     int lock_count = 0;
 
     always @(posedge clk) begin
-        if (lock_restart) begin
+        if (lock_restart || nominal_loaded) begin
             lock_count <= 0;
         end else if (source_frame_start[select_input] && lockable[select_input]) begin
             lock_count <= lock_count + 1;
@@ -221,6 +231,23 @@ module ctrl_sequencer_tb;
 
     assign select_switched = switched_drive;
 
+    // Pipe: the sof word of a selected frame reaches the alignment FIFO a
+    // number of pipe cycles after its frame start, and the stages hold
+    // while the pipe gate is off
+    localparam int PIPE_DELAY = 12;
+
+    logic [PIPE_DELAY-1:0] pipe_stages = '0;
+    logic                  pipe_clocked = 1'b0;
+
+    always @(posedge clk) begin
+        pipe_clocked <= pipe_enable;
+        if (pipe_clocked) begin
+            pipe_stages <= {pipe_stages[PIPE_DELAY-2:0], source_frame_start[select_input]};
+        end
+    end
+
+    assign fifo_sof = pipe_stages[PIPE_DELAY-1];
+
     // Event counts
     int event_count [6] = '{0, 0, 0, 0, 0, 0};
 
@@ -257,7 +284,8 @@ module ctrl_sequencer_tb;
                 $error("stream_enable changed outside a panel frame start (cycle %0d)", cycle);
                 errors++;
             end
-            if (panel_v_total != v_total_before && !frame_start_before && v_total_before != 12'd0) begin
+            if (panel_v_total != v_total_before && !frame_start_before && v_total_before != 12'd0
+                && mode_before[2]) begin
                 $error("panel_v_total changed outside a panel frame start (cycle %0d)", cycle);
                 errors++;
             end
@@ -381,19 +409,31 @@ module ctrl_sequencer_tb;
         state_before = state;
     end
 
-    // Video resumes only after a frame start of the shown input
-    logic       source_since_resume = 1'b0;
+    // Video resumes only after the pipe has written a frame start into the
+    // FIFO since link resume began, and only while the loop is locked. The
+    // messages name the run under way.
+    string      run_name = "main";
+    logic       written_since_resume = 1'b0;
     logic [2:0] resume_state_before = 3'd0;
 
     always @(posedge clk) begin
         if (state == LINK_RESUME && resume_state_before != LINK_RESUME) begin
-            source_since_resume = 1'b0;
-        end else if (source_frame_start[select_input]) begin
-            source_since_resume = 1'b1;
+            written_since_resume = 1'b0;
+        end else if (fifo_sof && pipe_clocked) begin
+            written_since_resume = 1'b1;
         end
-        if (rst_n && started && state == NORMAL && resume_state_before == LINK_RESUME
-            && source_present[select_input] && !source_since_resume) begin
-            $error("video resumed with no source frame start since link resume (cycle %0d)", cycle);
+        if (rst_n && started && state == NORMAL && resume_state_before == LINK_RESUME) begin
+            if (source_present[select_input] && !written_since_resume) begin
+                $error("%s: video resumed with no frame start written since link resume (cycle %0d)", run_name, cycle);
+                errors++;
+            end
+            if (!locked) begin
+                $error("%s: video resumed with the loop unlocked (cycle %0d)", run_name, cycle);
+                errors++;
+            end
+        end
+        if (rst_n && state == LINK_RESUME && resume_state_before == SELF_REFRESH && !locked) begin
+            $error("%s: link resume started with the loop unlocked (cycle %0d)", run_name, cycle);
             errors++;
         end
         resume_state_before = state;
@@ -669,6 +709,196 @@ module ctrl_sequencer_tb;
         end
     endtask
 
+    // Source frames of one input realigned to start offset cycles after the
+    // panel's
+    task automatic realign_source(input logic source, input int offset);
+        realign_offset = offset;
+        realign[source] = 1'b1;
+        do begin
+            @(negedge clk);
+        end while (panel_count != 0);
+        @(negedge clk);
+        realign = 2'b00;
+    endtask
+
+    task automatic enter_psr(input string what);
+        @(negedge clk);
+        psr_request = 1'b1;
+        wait_state(SELF_REFRESH, 3 * PANEL_FRAME, what);
+        repeat (PANEL_FRAME) @(posedge clk);
+    endtask
+
+    task automatic pulse_nominal();
+        @(negedge clk);
+        nominal_loaded = 1'b1;
+        @(negedge clk);
+        nominal_loaded = 1'b0;
+    endtask
+
+    // The link stays off in self-refresh until the loop locks
+    task automatic expect_off_until_lock(input string what);
+        int waited;
+        waited = 0;
+        while (!locked && waited < (LOCK_FRAMES + 2) * PANEL_FRAME) begin
+            if (state != SELF_REFRESH || link_mode != 3'd0) begin
+                $error("%s: state %0d, link mode %0d before lock (cycle %0d)", what, state, link_mode, cycle);
+                errors++;
+                break;
+            end
+            @(negedge clk);
+            waited++;
+        end
+        check({what, ": locked again"}, int'(locked), 1);
+    endtask
+
+    // A restart that reaches the loop some cycles after CONTROL asks for the
+    // return, as the copy of a commit made just before the CONTROL write
+    // does. The link stays off until the loop has locked again.
+    task automatic return_restart_late();
+        int delays [4] = '{2, 10, 30, 56};
+        run_name = "return_restart_late";
+        foreach (delays[k]) begin
+            enter_psr({run_name, ": self-refresh"});
+            earlier = event_count;
+            @(negedge clk);
+            psr_request = 1'b0;
+            repeat (delays[k] - 1) begin
+                @(negedge clk);
+                if (state != SELF_REFRESH || link_mode != 3'd0) begin
+                    $error("%s: state %0d, link mode %0d before the restart %0d cycles after the request (cycle %0d)",
+                           run_name, state, link_mode, delays[k], cycle);
+                    errors++;
+                end
+            end
+            nominal_loaded = 1'b1;
+            @(negedge clk);
+            nominal_loaded = 1'b0;
+            expect_off_until_lock($sformatf("%s: restart %0d cycles after the request", run_name, delays[k]));
+            wait_state(NORMAL, 3 * PANEL_FRAME, {run_name, ": resume"});
+            repeat (2) @(posedge clk);
+            expect_events(run_name, earlier, 6'b10_0000);
+        end
+        run_name = "main";
+    endtask
+
+    // A restart in link resume takes the link off again, and the return
+    // starts over once the loop has locked
+    task automatic return_restart_in_resume();
+        run_name = "return_restart_in_resume";
+        enter_psr({run_name, ": self-refresh"});
+        earlier = event_count;
+        @(negedge clk);
+        psr_request = 1'b0;
+        wait_state(LINK_RESUME, RETURN_CYCLES, {run_name, ": return"});
+        repeat (TPS_CYCLES + 5) @(posedge clk);
+        @(negedge clk);
+        check({run_name, ": restart in TPS2"}, int'(link_mode), 2);
+        pulse_nominal();
+        check({run_name, ": self-refresh after the restart"}, int'(state), int'(SELF_REFRESH));
+        check({run_name, ": link off after the restart"}, int'(link_mode), 0);
+        expect_off_until_lock(run_name);
+        wait_state(NORMAL, 3 * PANEL_FRAME, {run_name, ": resume"});
+        repeat (2) @(posedge clk);
+        expect_events(run_name, earlier, 6'b10_0000);
+        run_name = "main";
+    endtask
+
+    // A switch to a stopped input started while a return waits for lock. The
+    // failure keeps the return, so the panel resumes once the loop locks.
+    task automatic return_kept_after_failure();
+        logic shown;
+        run_name = "return_kept_after_failure";
+        shown = select_input;
+        enter_psr({run_name, ": self-refresh"});
+        source_running[!shown] = 1'b0;
+        earlier = event_count;
+        pulse_nominal();
+        @(negedge clk);
+        psr_request = 1'b0;
+        repeat (4) @(negedge clk);
+        check({run_name, ": waiting in self-refresh"}, int'(state), int'(SELF_REFRESH));
+        request_switch(!shown);
+        wait_state(SOURCE_CHANGE, 4, {run_name, ": switch"});
+        wait_state(SELF_REFRESH, 4 * PANEL_FRAME, {run_name, ": source time-out"});
+        check({run_name, ": input shown"}, int'(select_input), int'(shown));
+        expect_off_until_lock(run_name);
+        wait_state(NORMAL, 3 * PANEL_FRAME, {run_name, ": resume"});
+        repeat (2) @(posedge clk);
+        expect_events(run_name, earlier, 6'b10_0010);
+        source_running[!shown] = 1'b1;
+        run_name = "main";
+    endtask
+
+    // A committed nominal length brings back PANEL_V after a switch has
+    // loaded the measured total
+    task automatic panel_total_after_commit();
+        run_name = "panel_total_after_commit";
+        request_switch(1'b1);
+        wait_state(PSR_ENTRY, 4, {run_name, ": switch request"});
+        wait_state(NORMAL, 14 * PANEL_FRAME, {run_name, ": switch"});
+        check({run_name, ": measured total"}, int'(panel_v_total), 1650);
+        enter_psr({run_name, ": self-refresh"});
+        v_total_config = 12'd1700;
+        repeat (PANEL_FRAME + 2) @(posedge clk);
+        check({run_name, ": measured total kept without a commit"}, int'(panel_v_total), 1650);
+        pulse_nominal();
+        @(negedge clk);
+        check({run_name, ": PANEL_V after the commit"}, int'(panel_v_total), 1700);
+        @(negedge clk);
+        psr_request = 1'b0;
+        wait_state(NORMAL, (LOCK_FRAMES + 4) * PANEL_FRAME, {run_name, ": resume"});
+        repeat (PANEL_FRAME) @(posedge clk);
+        check({run_name, ": PANEL_V in video"}, int'(panel_v_total), 1700);
+        run_name = "main";
+    endtask
+
+    // The source frame start falls in the first cycles of link resume, and
+    // the panel frame start a few cycles later, before the pipe has written
+    // that frame start. Video must wait for a frame start written since
+    // link resume began. Short training times put the idle step before the
+    // panel frame start.
+    task automatic resume_frame_written();
+        logic shown;
+        int   settle;
+        int   start;
+        int   target;
+        int   entered;
+        int   source_at;
+        run_name = "resume_frame_written";
+        shown = select_input;
+        tps1_cycles = 16'd8;
+        tps2_cycles = 16'd8;
+        source_period[shown] = PANEL_FRAME;
+        realign_source(shown, PANEL_FRAME - 8);
+        settle = -1;
+        for (int k = 0; k <= 14; k++) begin
+            enter_psr({run_name, ": self-refresh"});
+            wait (source_frame_start[shown]);
+            @(negedge clk);
+            start = cycle;
+            // The first pass measures the return's wait, the others place
+            // link resume k cycles before the next source frame start
+            target = (settle < 0) ? start : start + PANEL_FRAME - k - settle;
+            while (cycle < target) @(negedge clk);
+            psr_request = 1'b0;
+            start = cycle;
+            while (state != LINK_RESUME) @(negedge clk);
+            entered = cycle;
+            while (!source_frame_start[shown]) @(negedge clk);
+            source_at = cycle;
+            if (settle < 0) begin
+                settle = entered - start;
+                check({run_name, ": cycles from the request to link resume"}, settle, 64);
+            end else begin
+                $display("%s: source frame start %0d cycles into link resume", run_name, source_at - entered);
+            end
+            wait_state(NORMAL, 3 * PANEL_FRAME, {run_name, ": resume"});
+        end
+        tps1_cycles = 16'(TPS_CYCLES);
+        tps2_cycles = 16'(TPS_CYCLES);
+        run_name = "main";
+    endtask
+
     initial begin
         timing_set[0] = timing(2720, 2560, 1646, 1600);
         timing_set[1] = timing(2720, 2560, 1650, 1600);
@@ -713,7 +943,7 @@ module ctrl_sequencer_tb;
         check("holds self-refresh", int'(state), int'(SELF_REFRESH));
         @(negedge clk);
         psr_request = 1'b0;
-        wait_state(LINK_RESUME, 4, "self-refresh released");
+        wait_state(LINK_RESUME, RETURN_CYCLES, "self-refresh released");
         wait_state(NORMAL, 3 * PANEL_FRAME, "resume");
         repeat (2) @(posedge clk);
         check_resume_modes("self-refresh exit");
@@ -830,14 +1060,17 @@ module ctrl_sequencer_tb;
         check("panel_v_total kept", int'(panel_v_total), 1650);
         check("input restored after unsupported", int'(select_input), 1);
 
-        // A failed switch is left by CONTROL asking for self-refresh again
+        // A failed switch is left by CONTROL asking for self-refresh again.
+        // The failure restarted the loop, so the return waits for lock.
+        run_name = "failure_return";
         @(negedge clk);
         psr_request = 1'b1;
         repeat (5) @(posedge clk);
         check("held by the request", int'(state), int'(SELF_REFRESH));
         @(negedge clk);
         psr_request = 1'b0;
-        wait_state(NORMAL, 3 * PANEL_FRAME, "resume after a failure");
+        wait_state(NORMAL, (LOCK_FRAMES + 3) * PANEL_FRAME, "resume after a failure");
+        run_name = "main";
 
         // Self-refresh requested during a switch: it completes to self-refresh
         timing_set[0] = timing(2720, 2560, 1646, 1600);
@@ -887,7 +1120,7 @@ module ctrl_sequencer_tb;
         clear_history();
         @(negedge clk);
         psr_request = 1'b0;
-        wait_state(LINK_RESUME, 4, "resume");
+        wait_state(LINK_RESUME, RETURN_CYCLES, "resume");
         repeat (TPS_CYCLES + 5) @(posedge clk);
         @(negedge clk);
         link_reset_drive = 1'b1;
@@ -901,9 +1134,7 @@ module ctrl_sequencer_tb;
         // A source frame start just after the panel's: the resume waits a
         // frame for it
         source_period[select_input] = PANEL_FRAME;
-        realign[select_input] = 1'b1;
-        repeat (2) @(posedge clk);
-        realign = 2'b00;
+        realign_source(select_input, 20);
         @(negedge clk);
         psr_request = 1'b1;
         wait_state(SELF_REFRESH, 3 * PANEL_FRAME, "self-refresh before the late source");
@@ -911,8 +1142,10 @@ module ctrl_sequencer_tb;
         repeat (5) @(posedge clk);
         @(negedge clk);
         psr_request = 1'b0;
-        wait_state(LINK_RESUME, 4, "resume before the late source");
+        wait_state(LINK_RESUME, RETURN_CYCLES, "resume before the late source");
         wait_state(NORMAL, 3 * PANEL_FRAME, "resume with the late source");
+        @(posedge clk);
+        #1;
         if (visit_cycles[LINK_RESUME] <= PANEL_FRAME) begin
             $error("link resume took %0d cycles, so video started before the source frame",
                    visit_cycles[LINK_RESUME]);
@@ -926,6 +1159,13 @@ module ctrl_sequencer_tb;
         meet_switch_entry_end();
         meet_psr_lock_end();
         meet_psr_resume();
+
+        // Returns and restarts
+        return_restart_late();
+        return_restart_in_resume();
+        return_kept_after_failure();
+        resume_frame_written();
+        panel_total_after_commit();
 
         repeat (PANEL_FRAME) @(posedge clk);
         if (errors == 0) begin
