@@ -101,7 +101,7 @@ bench-survivor-cases:
 # fail (case:file:run). The first two undo the restart as release 1.1 had it,
 # the third restarts the loop on every register that a commit copies, the
 # fourth clears the loop's last error at a restart, and the last lets a
-# return from self-refresh go on without the relock wait.
+# return from self-refresh go on without waiting for lock.
 BENCH_NOMINAL_CASES = \
 	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_reset \
 	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_stream \
@@ -112,7 +112,7 @@ BENCH_NOMINAL_CASES = \
 	bench_nominal_loaded_tied:rtl/config_regs.sv:nominal_switch \
 	bench_nominal_any_register:rtl/config_regs.sv:nominal_stream \
 	bench_nominal_error_cleared:rtl/phase_lock.sv:nominal_stream \
-	bench_nominal_relock_removed:rtl/kalij_bridge.sv:nominal_resume
+	bench_nominal_relock_removed:rtl/psr_sequencer.sv:nominal_resume
 
 .PHONY: bench-nominal-cases
 
@@ -156,18 +156,18 @@ BENCH_READ_CASES = \
 bench-read-cases:
 	$(call bench_cases,$(BENCH_READ_CASES),$$1_$$3)
 
-# Cases of the relock wait and of far nominal lengths while streaming, each
-# a copy of the RTL on which its run must fail (case:file:run)
+# Cases of the return's wait for lock and of far nominal lengths while
+# streaming, each a copy of the RTL on which its run must fail (case:file:run)
 BENCH_SEQUENCE_CASES = \
 	bench_nominal_restart_removed:rtl/kalij_bridge.sv:relock_never \
-	bench_nominal_relock_removed:rtl/kalij_bridge.sv:relock_never \
+	bench_nominal_relock_removed:rtl/psr_sequencer.sv:relock_never \
 	bench_relock_lock_timeout:rtl/psr_sequencer.sv:relock_never \
 	bench_control_sticky:rtl/config_regs.sv:relock_never \
-	bench_relock_until_switch:rtl/kalij_bridge.sv:relock_never \
+	bench_relock_until_switch:rtl/psr_sequencer.sv:relock_never \
 	bench_relock_switch_held:rtl/psr_sequencer.sv:relock_never \
-	bench_nominal_relock_removed:rtl/kalij_bridge.sv:relock_switch_fail \
+	bench_nominal_relock_removed:rtl/psr_sequencer.sv:relock_switch_fail \
 	bench_failure_as_switch_done:rtl/psr_sequencer.sv:relock_switch_fail \
-	bench_relock_cleared_by_failure:rtl/kalij_bridge.sv:relock_switch_fail \
+	bench_relock_cleared_by_failure:rtl/psr_sequencer.sv:relock_switch_fail \
 	bench_hold_switch_only:rtl/psr_sequencer.sv:relock_switch_fail \
 	bench_control_sticky:rtl/config_regs.sv:relock_switch_fail \
 	bench_nominal_restart_removed:rtl/kalij_bridge.sv:nominal_far_stream \

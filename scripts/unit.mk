@@ -74,7 +74,21 @@ UNIT_CASES = \
 	unit_meet_resume_psr_undone:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_psr_resume \
 	unit_meet_entry_stream_stopped:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:meet_psr_resume \
 	unit_meet_fifo_in_write_cycle:rtl/alignment_fifo.sv:core_fifo:core_fifo_tb:meet_fifo_word \
-	unit_meet_fifo_at_write_edge:rtl/alignment_fifo.sv:core_fifo:core_fifo_tb:meet_fifo_word
+	unit_meet_fifo_at_write_edge:rtl/alignment_fifo.sv:core_fifo:core_fifo_tb:meet_fifo_word \
+	$(UNIT_RETURN_CASES)
+
+# Cases of the sequencer's returns, each a copy of the RTL on which its run
+# must fail: a return that leaves self-refresh before a restart on its way,
+# link resume that ignores a restart, returns that never look at the lock,
+# a failure that drops a waiting return, video before the pipe has written
+# a frame start, and panel_v_total kept after a committed nominal length
+UNIT_RETURN_CASES = \
+	unit_return_settle_removed:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_restart_late \
+	unit_resume_ignores_lock:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_restart_in_resume \
+	unit_return_without_lock:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:failure_return \
+	unit_failure_always_holds:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_kept_after_failure \
+	unit_fresh_from_receiver:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_frame_written \
+	unit_panel_total_kept:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:panel_total_after_commit
 
 bench-unit-cases:
 	+@failed=0; for entry in $(UNIT_CASES); do \

@@ -1,1 +1,3 @@
-s/assign psr_held = psr_request || (relock_wait \&\& !locked);/assign psr_held = psr_request;/
+# Neither self-refresh nor link resume looks at the lock, so a return goes on without waiting for the loop to lock
+s/assign resume_ready = return_asked \&\& lock_current \&\& (settle_count == RESUME_SETTLE);/assign resume_ready = return_asked;/
+s/^                if (!lock_current) begin$/                if (1'b0) begin/

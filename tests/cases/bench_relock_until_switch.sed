@@ -1,3 +1,2 @@
-# Holds the relock wait until the next switch request instead of until the loop locks
-s/relock_wait <= \(.*\) || (relock_wait \&\& !locked);$/relock_wait <= \1 || (relock_wait \&\& !switch_request);/
-s/^    assign psr_held = psr_request || (relock_wait \&\& !locked);$/    assign psr_held = psr_request || relock_wait;/
+# After a nominal restart the return waits for the next switch request instead of for lock
+s/^    assign lock_current = locked \&\& !lock_restart \&\& !nominal_loaded;$/    logic relock_hold;\n\n    always_ff @(posedge clk or negedge rst_n) begin\n        if (!rst_n) begin\n            relock_hold <= 1'b0;\n        end else begin\n            relock_hold <= nominal_loaded || (relock_hold \&\& !switch_request);\n        end\n    end\n\n    assign lock_current = locked \&\& !lock_restart \&\& !nominal_loaded \&\& !relock_hold;/
