@@ -408,11 +408,12 @@ returns the active value.
      - CONTROL
      - RW, immediate
      - [0] self-refresh request: 1 holds the panel in self-refresh, 0 lets
-       it resume. After a failed switch the panel stays in self-refresh
-       until the next switch, or until this bit has been 1 and returns to 0.
-       A switch that fails during the relock wait (Nominal line length)
-       is the exception: the panel resumes on the shown input once the
-       loop locks.
+       it resume. The link resumes only once the lock loop has locked on
+       the input shown since its latest restart (Nominal line length). After
+       a failed switch the panel stays in self-refresh until the next
+       switch, or until this bit has been 1 and returns to 0. A switch
+       started while a return waited for lock is the exception, and the
+       panel then resumes on the input shown once the loop locks.
      - 0
    * - 0x002
      - SWITCH
@@ -639,6 +640,13 @@ without a switch. Every committed write counts, also one of the value
 already held. A commit that carries only other registers does not restart
 the loop, and neither does a write that is never committed.
 
+The panel's total line count follows ``PANEL_V``, except that a switch
+loads the total measured on its target. That measured total holds until the
+next committed write of ``LINE_LENGTH_NOMINAL``, and from then on the panel
+follows ``PANEL_V`` again. A new panel is therefore committed with its
+``PANEL_V`` and its nominal length together, and a ``PANEL_V`` committed
+alone after a switch takes effect at the next committed nominal length.
+
 From the cycle after the restart the registers read as follows.
 
 .. list-table::
@@ -654,7 +662,8 @@ From the cycle after the restart the registers read as follows.
    * - ``PHASE_ERROR``
      - the last sample taken before the restart, until the next sample
    * - ``STATUS`` [2:0] and the other sequencer bits, ``IRQ_STATUS``
-     - unchanged. The restart starts no switch and raises no event.
+     - unchanged, except that a restart in link resume returns the state to
+       self-refresh. The restart starts no switch and raises no event.
 
 Software therefore does not write ``SWITCH`` after changing the nominal
 length, and should expect ``STATUS`` bit 4 to stay 0 for at least ``LOCK``
@@ -671,14 +680,23 @@ settings should be committed before or together with the write to
 ``SWITCH``.
 
 In self-refresh the loop has its wide range and restarts at once. A return
-from self-refresh (``CONTROL`` bit 0 back to 0) then waits until the loop
-has locked on the new length, as a switch's phase lock does, and the link
-resumes at the first panel frame start after that. ``CONTROL`` reads back
-the written value meanwhile. A source that never locks at the new length
-keeps the panel in self-refresh until it does, or until a switch locks on
-its target, with no time-out and no interrupt (Self-refresh sequencer,
-Switch sequence), so software that sees ``STATUS`` bit 4 stay 0 should
-correct the nominal length or switch.
+from self-refresh (``CONTROL`` bit 0 back to 0) waits until the loop has
+locked on the input shown after its latest restart, whatever the order of
+the commit and the ``CONTROL`` write, as a switch's phase lock does. Link
+resume (``STATUS`` state 5) starts 64 core cycles after the later of the
+``CONTROL`` write taking effect and ``STATUS`` bit 4 rising, and video
+resumes at a panel frame start once the pipe has written a new source frame
+start. A restart that reaches the loop during link resume takes the link off
+again, and the return starts over once the loop has locked. ``CONTROL``
+reads back the written value meanwhile.
+
+A source that never locks at the new length keeps the panel in self-refresh
+with the link off until it does, or until a switch locks on its target,
+with no time-out and no interrupt (Self-refresh sequencer, Returns from
+self-refresh). Software that sees ``STATUS`` bit 4 stay 0 should therefore
+correct the nominal length or switch. The same holds after a far nominal
+length committed while the link streamed video: the return waits until the
+loop has locked in the wide range.
 
 While the link streams video the copy comes at the next vertical-blank
 start, and the panel takes the new length at once. The restart also returns
@@ -766,6 +784,13 @@ testbench, sections Runs and Unit testbenches).
        Self-refresh then holds. A bit set and cleared again within link
        resume is not seen.
      - ``ctrl_sequencer_tb`` ``meet_psr_lock_end`` and ``meet_psr_resume``
+   * - A restart of the lock loop and a ``CONTROL`` write of 0 in self-refresh,
+       in either order
+     - The link resumes only once the loop has locked after the restart. A
+       restart up to 64 cycles after the write comes while the link is still
+       off, and a later one in link resume takes the link off again.
+     - ``ctrl_sequencer_tb`` ``return_restart_late`` and
+       ``return_restart_in_resume``
    * - A switch's restart of the lock loop and the restart of a committed
        ``LINE_LENGTH_NOMINAL`` in one cycle
      - One restart, on the new nominal length.

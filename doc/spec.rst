@@ -803,7 +803,7 @@ ungated branch keeps what runs in self-refresh:
 
 * the sideband port, the configuration registers, the sequencer, the phase
   lock loop and both phase compares, with their local gates;
-* release 1.2's ``line_length_loaded`` strobe and relock wait;
+* release 1.2's ``line_length_loaded`` strobe;
 * the panel timing's settings copies, accumulator, slot and line counters,
   position decode and frame start;
 * the ``core_clk`` stages of the crossings: for each input its timing,
@@ -913,6 +913,10 @@ north-west to the read channel or the east strip:
        and ``rd_req``
      - about 2.5 mm and one mux
      - the same stage, about 2.5 ns used
+   * - the packer's ``out_valid`` and ``out_sof`` (pipe branch) to the
+       sequencer's ``fresh_frame``
+     - within the west strip, a few gates
+     - a core stage of 9.2 ns, not yet measured on a layout
    * - stream-attribute, mode and SDP-sent crossings to and from the link
        domain
      - about 3 mm
@@ -1004,10 +1008,10 @@ here on an RTL change needs a reason from a report, a review or a failing
 test, and the outline stays as it is.
 
 These changes came after the freeze. Each has its reason, and the outline
-did not change. With all of them the block synthesizes to 63,431 cells
-(58,275 logic cells, 20,724 flops) at four pixels per cycle, in the
-sign-off run of commit c336c24 (63,363 cells without the last, in the flow
-run of commit 33e4f54).
+did not change. With all of them up to the read side's move, the block
+synthesizes to 63,431 cells (58,275 logic cells, 20,724 flops) at four
+pixels per cycle, in the sign-off run of commit c336c24 (63,363 cells
+without the read side's move, in the flow run of commit 33e4f54).
 
 .. list-table::
    :header-rows: 1
@@ -1045,9 +1049,7 @@ run of commit 33e4f54).
    * - A committed write of ``LINE_LENGTH_NOMINAL`` restarts the phase
        lock loop in the cycle after the copy step that loads it (the
        configuration registers' ``line_length_loaded``, ORed with the
-       sequencer's ``lock_restart``). A return from self-refresh after
-       such a restart waits for lock (the relock wait on the sequencer's
-       ``psr_request``)
+       sequencer's ``lock_restart``)
      - In release 1.1 a new nominal length reached the loop only at its
        next restart, and a panel programmed after a core reset without a
        write to ``SWITCH`` ended in a lock time-out (the core-reset part of
@@ -1061,6 +1063,26 @@ run of commit 33e4f54).
        2.0 mW (idle budget table, runs/idle_power.rst), and the read side
        held it in the read channels and the east strip (Power, Confined
        core branch)
+   * - A return from self-refresh leaves self-refresh only after 64
+       cycles of lock on the input shown with no restart since, and link
+       resume goes back to self-refresh when the loop restarts or loses
+       lock, in place of release 1.2's relock wait at the top level
+     - A return resumed video unlocked when the restart came after the
+       ``CONTROL`` write (a commit's copy, a packet's commit), after a
+       failed switch's restore, or after a far nominal length committed
+       while streaming, in a top-level simulation written from the
+       interface document
+   * - A committed ``LINE_LENGTH_NOMINAL`` ends the measured total line
+       count that a switch loads, so ``panel_v_total`` follows ``PANEL_V``
+       again
+     - A new panel with a new total line count never locked without a
+       write to ``SWITCH``, against the interface (Nominal line length)
+   * - Link resume waits for an sof word that the packer writes into the
+       alignment FIFO after link resume began, instead of the receiver's
+       frame-start pulse
+     - A return just after a source frame start showed a stale or torn
+       first frame, because the pulse came before the pixel path had
+       restarted
 
 The change of release 1.2 added two flops and six gates to the layout of
 release 1.1 as a functional change on the routed layout (Integration, Release 1.2), and

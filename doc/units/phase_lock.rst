@@ -90,17 +90,14 @@ would put the copy sequence's decode on the path into the filter gate's
 enable, which is timed against the gate's early clock. The strobe is
 therefore a register, and its path to the enable is one OR gate.
 
-The sequencer's state does not change, and no switch or failure starts.
-``locked`` falls in the cycle after the restart and stays low until
-``lock_frames`` samples in a row fall within a line of the set point, as
-after a switch. ``last_error`` keeps the last sample until the next one
-arrives. In self-refresh the new length applies at once, and link resume
-waits for ``locked`` at the new length. A switch's phase lock does so
-anyway. For a return from self-refresh without a switch, the top level keeps
-a relock flag, set by ``line_length_loaded`` in self-refresh and cleared
-when ``locked`` rises, and while it is set and ``locked`` is 0 the
-sequencer's ``psr_request`` input is held at 1 (Self-refresh sequencer,
-Switch sequence).
+No switch or failure starts. ``locked`` falls in the cycle after the
+restart and stays low until ``lock_frames`` samples in a row fall within a
+line of the set point, as after a switch. ``last_error`` keeps the last
+sample until the next one arrives. In self-refresh the new length applies at
+once. The sequencer takes ``line_length_loaded`` as well, and a return from
+self-refresh, like a switch's phase lock, waits for the loop to lock after
+its latest restart. A restart in link resume takes the link off again
+(Self-refresh sequencer, Returns from self-refresh).
 
 While the link streams, ``wide`` is 0, so a restart also moves the narrow
 window's centre from the locked length to the new nominal length. A source

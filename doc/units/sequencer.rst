@@ -5,7 +5,8 @@ Self-refresh sequencer
 switched. It sends the panel into self-refresh, switches the pipe to the new
 input, waits until the lock loop has brought that source within a line of the
 panel timing, then trains the link again and resumes video at a panel frame
-start. It also drives the root clock gates of ``core_clk`` and the pixel gates
+start. A return from self-refresh without a switch waits for the loop in the
+same way. It also drives the root clock gates of ``core_clk`` and the pixel gates
 of both receive clocks, and reports its state, status bits and events to the
 registers. It runs on the ungated ``core_clk``.
 
@@ -122,50 +123,77 @@ Neighbours). The sequencer then goes to link resume, or to self-refresh if
 ``psr_request`` is 1.
 
 Link resume sends TPS1 for ``tps1_cycles`` core cycles and TPS2 for
-``tps2_cycles`` (a value of 0 counts as 1), then the idle pattern. At the first
-panel frame start that follows a frame start of the input shown, it goes to
-normal, and the link mode becomes video at that frame start. If the input
-shown is not present, it does not wait for its frame start, and it goes to
-normal at the fourth panel frame start of link resume at the latest (the
-count starts with TPS1 and is tested at a frame start before it advances), because a receive
-clock that stops leaves the present flag at its last value. The wait keeps the
-first video frame from starting before the pipe has written a frame start of
-its own, which can happen when the pipe restarts between the source's frame
-start and the panel's.
+``tps2_cycles`` (a value of 0 counts as 1), then the idle pattern. It then
+waits for the pipe to write a frame start into the alignment FIFO, that is
+an sof word from the packer (``fifo_sof``) at an edge of ``pipe_clk`` after
+link resume began. At the first panel frame start after that it goes to
+normal, and the link mode becomes video at that frame start. The receiver's
+frame-start pulse is not enough, because it can reach the sequencer before
+the pipe gate, the receive pixel gate and the packer have restarted, and
+the first video frame would then read an older frame-start record. If the
+input shown is not present, link resume does not wait for a frame start,
+and it goes to normal at the fourth panel frame start of link resume at the
+latest (the count starts with TPS1 and is tested at a frame start before it
+advances), because a receive clock that stops leaves the present flag at
+its last value.
+
+Returns from self-refresh
+-------------------------
 
 For self-refresh without a switch, ``psr_request`` (``CONTROL`` bit 0) at 1
-moves normal to self-refresh entry, and at 0 moves self-refresh to link
-resume.
+moves normal to self-refresh entry. At 0 it asks for the return, unless a
+failed switch holds the panel (Time-outs and failure). One rule then
+decides when video comes back: the loop must be locked on the input shown
+with no restart since. We call this the current lock. ``locked`` falls in
+the cycle after a restart of the loop, so the sequencer masks ``locked``
+in the restart's own cycle, whether the restart is its own
+``lock_restart`` or a committed ``LINE_LENGTH_NOMINAL`` (``nominal_loaded``).
 
-The ``psr_request`` that the sequencer sees is ``CONTROL`` bit 0 ORed with a
-relock wait. A new nominal line length loaded in self-refresh restarts the
-lock loop, and the top level then holds the request at 1 until ``locked``
-rises, so that the link does not resume at a phase that the loop has not
-locked. The flag is set only in self-refresh (state 2) and clears when the
-loop locks, so it can be set elsewhere only in a switch started from
-self-refresh while it waits. There the held request matters only to the
-hold after a failed switch, which it clears, so after such a failure the
-panel resumes once the loop locks instead of waiting for the next request.
-A source that does not lock at the new length keeps the panel in
-self-refresh until it does or until a switch.
+* Self-refresh goes to link resume once the current lock has held for 64
+  cycles in a row with the return asked for.
+* Link resume goes to normal only with the current lock. If the loop
+  restarts or loses its lock in link resume, the sequencer goes back to
+  self-refresh at once with the link off. The stream stops at the next
+  panel frame start as on any entry to self-refresh, the wide range
+  applies again, and the return starts over once the loop has locked.
 
-The wait has no time-out of its own. The lock time-out counts only in a
-switch's phase lock, so a wait on a source that never locks lasts with the
-state at self-refresh, ``locked`` at 0, the link off and no event, while
-``CONTROL`` reads the 0 written. Two requests end it:
+The 64 cycles are there for a commit made just before the ``CONTROL``
+write. With the link off, the copy of a commit restarts the loop up to 56
+cycles after the commit when it waits behind another writer's copy, and a
+packet's immediate write of ``CONTROL`` acts in the cycle of the packet's
+commit. The wait lets such a restart land while the link is still off, so
+the link does not start training first. A restart that comes later still,
+in link resume, is handled by the second rule.
 
-* A nominal length that the source can lock to, committed in the wait. It
-  restarts the loop and sets the flag again, and the panel resumes once the
-  loop locks, with resume done alone.
-* A switch to a source that locks at the held length. The held request
-  falls as ``locked`` rises in phase lock, so the switch goes on to link
-  resume, and switch done and resume done follow as after any switch.
+The rule covers every restart alike: a nominal length committed in
+self-refresh or just before the return, the restore after a failed switch,
+and a far nominal length committed while streaming, after which the loop
+may not lock until it has the wide range in self-refresh. A switch's phase
+lock uses the current lock too.
 
-A switch that fails in the wait raises its own event and status bit and
-returns to self-refresh on the input shown, with no switch done. The loop
-then restarts on that input, and the panel resumes without a new request
-once it locks, with resume done alone. A switch whose target cannot lock
-at the held length fails in the same way, with the lock time-out.
+A source that never locks keeps the panel in self-refresh with the link
+off. There is no time-out, because the lock time-out counts only in a
+switch's phase lock, so the state stays self-refresh with ``locked`` at 0
+and no event, while ``CONTROL`` reads the 0 written. Two requests end the
+wait:
+
+* A nominal length that the source can lock to. It restarts the loop, and
+  the panel resumes once the loop locks, with resume done alone.
+* A switch to a source that locks. The switch goes on to link resume, and
+  switch done and resume done follow as after any switch.
+
+A return that waits for lock when a switch starts is kept. If that switch
+fails, it raises its own event and status bit and returns to self-refresh
+on the input shown with no switch done and no hold, so the panel resumes
+without a new request once the loop locks there, with resume done alone. A
+switch whose target cannot lock fails in the same way, with the lock
+time-out.
+
+An input shown whose receive clock has stopped gives no phase samples, so
+``locked`` keeps its last value. If the loop was locked, the return goes
+ahead and link resume ends at its fourth panel frame start, as above. If
+the loop was restarted since, the panel stays in self-refresh as for a
+source that never locks.
 
 Timing of the outputs
 ---------------------
@@ -173,11 +201,17 @@ Timing of the outputs
 ``stream_enable`` changes only at the edge that ends a ``panel_frame_start``
 cycle, so panel timing, which reads one cycle after its frame start, counts
 it for that frame. While the link sends video, ``panel_v_total`` also changes only at that
-edge, so the line counter is at line 0 when the frame length changes. Until
-a switch loads a measured value, ``panel_v_total`` follows ``PANEL_V`` at
-every panel frame start, and at once while the link sends no video; panel
-timing wraps any line at or past the new last line, so a shorter frame takes
-effect within a line.
+edge, so the line counter is at line 0 when the frame length changes.
+
+``panel_v_total`` follows the total lines of ``PANEL_V``, except from a
+switch's load of the target's measured ``v_total`` until the next committed
+``LINE_LENGTH_NOMINAL`` (``nominal_loaded``). After such a commit it takes
+``PANEL_V`` again, so a new panel with a new total line count locks without
+a switch. It follows at every panel frame start, and at once while the link
+sends no video. Panel timing wraps any line at or past the new last line,
+so a shorter frame takes effect within a line. A failed switch restores the
+value from before the switch, and a commit made during that switch still
+counts.
 
 ``shown_input`` is the input whose pixels the link sent last. It follows
 ``select_input`` while the link mode is video and holds otherwise, so after
@@ -219,8 +253,11 @@ back to their values from before the switch, and ``lock_restart`` pulses so
 the lock loop follows the input shown again. The sequencer then holds
 self-refresh, even with ``psr_request`` at 0, until the next switch request,
 or until ``psr_request`` has been 1 and falls again. The panel keeps showing
-its stored frame meanwhile, and software decides whether to switch back. The
-three status bits are cleared when the next source change starts.
+its stored frame meanwhile, and software decides whether to switch back. A
+switch started while a return waited for lock sets no hold (Returns from
+self-refresh). In either case the return waits for the loop to lock on the
+input shown after the failure's restart. The three status bits are cleared
+when the next source change starts.
 
 Requests that meet
 ------------------
@@ -256,6 +293,11 @@ Requests that meet
    * - Link reset in self-refresh entry with a switch or self-refresh
        request waiting
      - Link resume, then normal, which starts the entry again
+   * - Loop restart or lost lock in link resume (a commit of
+       ``LINE_LENGTH_NOMINAL``, or a link reset in normal while the loop is
+       unlocked)
+     - Self-refresh with the link off, then a new return once the loop has
+       locked. No event.
 
 Events and status
 -----------------
@@ -330,8 +372,19 @@ The sequencer relies on these behaviours of the units around it.
        target before it leaves phase lock. A switch to the input already
        passed needs no pulse.
    * - ``locked``
-     - Falls within a cycle of ``lock_restart``. The sequencer also requires a
-       target frame start in phase lock, so a stale ``locked`` cannot end it.
+     - Falls in the cycle after a restart of the loop (``lock_restart`` or
+       ``nominal_loaded``), and keeps its value while no phase samples come.
+       The sequencer also requires a target frame start in phase lock, so a
+       stale ``locked`` cannot end it.
+   * - ``nominal_loaded``
+     - The configuration registers' one-cycle strobe after a copy step loads
+       ``LINE_LENGTH_NOMINAL``, the strobe that restarts the loop.
+   * - ``fifo_sof``
+     - The packer's sof word at the alignment FIFO's write side
+       (``wr_valid`` and ``wr_sof``). These are ``pipe_clk`` flops, which
+       hold while the pipe gate is closed, so the sequencer counts the word
+       only in a cycle after ``pipe_enable`` was 1, when the gate passes the
+       closing edge.
    * - ``source_timing_update``
      - Comes with the new ``source{0,1}_timing``. An input counts as measured
        from its first update while ``source_present`` is 1, until
@@ -347,22 +400,29 @@ Verification
 
 ``tests/unit/ctrl_sequencer_tb.sv`` runs the sequencer with behavioural panel
 frames (300 cycles), two sources, a lock loop that locks after three target
-frames, a transmitter that sends the SDP in the next vertical blank and a
-source select model. On every cycle it checks that ``stream_enable`` and
-``panel_v_total`` change only after a panel frame start, that
-``link_mode_load`` pulses are at least eight cycles apart and follow every
-change and frame start within nine, and that the gates, ``wide_range`` and the
-link mode agree with the state. The cases are: the switch to input 0 after reset, normal
+frames and restarts on ``lock_restart`` and ``nominal_loaded``, a transmitter
+that sends the SDP in the next vertical blank, a source select model and a
+pipe that writes a frame's sof 12 pipe cycles after its frame start and
+holds while its gate is off. On every cycle it checks that ``stream_enable``
+changes only after a panel frame start, and ``panel_v_total`` too while the
+link sends video, that ``link_mode_load`` pulses are at least eight cycles
+apart and follow every change and frame start within nine, and that the
+gates, ``wide_range`` and the link mode agree with the state. At every
+return it checks that link resume starts and video resumes only with the
+loop locked, and that video follows a frame start written since link resume
+began. The cases are: the switch to input 0 after reset, normal
 to self-refresh and back, a switch with lock, a source time-out (with its
 length of two to three panel frames), a switch request during a switch, a
 request held in self-refresh entry, a lock time-out (after exactly
 ``lock_timeout`` frames), an unsupported source, leaving the hold after a
-failure, a self-refresh request during a switch, a link reset in normal, a
+failure (``failure_return``, which waits for the relock), a self-refresh
+request during a switch, a link reset in normal, a
 link reset during link resume, and a resume whose source frame starts just
 after the panel's. Each resume is checked for TPS1, TPS2, idle and video with
-the programmed training times, and for a source frame start before video. It
+the programmed training times. It
 passes in the simulator and in Verilator, and each of twelve deliberate faults
 in the RTL, tried alone, made it fail.
+
 The neighbours are models, so their timing against the real units is left
 to the top-level testbench.
 
@@ -380,4 +440,34 @@ holds for two panel frames (``meet_psr_lock_end``). ``psr_request`` rising
 in TPS2 of a switch's link resume, and again in its last cycle, lets the
 resume end in normal with switch done, and self-refresh entry follows with
 the stream on until the SDP (``meet_psr_resume``). ``make bench-unit`` runs
-the bench, and ``make bench-unit-cases`` sees eight faults fail these runs.
+the bench, and ``make bench-unit-cases`` sees eight faults fail these runs
+and six more fail the runs of the returns.
+
+Five runs cover the returns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``return_restart_late``
+     - A nominal restart 2, 10, 30 and 56 cycles after ``psr_request``
+       falls. The state stays self-refresh with the link off until the loop
+       has locked again, and the return ends with resume done alone.
+   * - ``return_restart_in_resume``
+     - A nominal restart in TPS2. Self-refresh with the link off in the
+       next cycle, and a new return once the loop has locked.
+   * - ``return_kept_after_failure``
+     - A nominal restart in self-refresh, ``psr_request`` at 0, then a
+       switch to a stopped input. After the source time-out the panel
+       resumes on the input shown once the loop locks, with the time-out and
+       resume done alone.
+   * - ``resume_frame_written``
+     - Training times of 8 cycles and a source frame start 1 to 14 cycles
+       into link resume, with the panel frame start 8 cycles after it. Link
+       resume starts 64 cycles after ``psr_request`` falls, and video waits
+       for the sof written 12 cycles after the frame start.
+   * - ``panel_total_after_commit``
+     - After a switch has loaded a measured total of 1,650 lines, a new
+       ``PANEL_V`` total of 1,700 does nothing until ``nominal_loaded``, and
+       then applies at once in self-refresh and stays in video.
