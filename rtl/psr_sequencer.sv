@@ -342,18 +342,34 @@ module psr_sequencer (
     // The packer's outputs hold while pipe_clk is stopped, so its sof word
     // counts only in a cycle whose closing edge the pipe gate passes. That
     // is the cycle after pipe_enable, as for the gate's own enable flop.
-    logic pipe_clocked;
-    logic frame_written;
+    // Words left in the receive FIFO and the pipe when it stopped, a frame's
+    // sof among them, come out in the first cycles after it opens again. The
+    // receive pixel gate therefore opens only after the pipe has run for 32
+    // cycles, which drains 8 receive words at two pixels per cycle and the
+    // pipe, and only an sof written from then on counts.
+    localparam logic [4:0] PIPE_DRAIN = 5'd31;
+
+    logic       pipe_clocked;
+    logic [4:0] drain_count;
+    logic       pipe_drained;
+    logic       frame_written;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pipe_clocked <= 1'b0;
+            drain_count <= 5'd0;
         end else begin
             pipe_clocked <= pipe_enable;
+            if (!pipe_clocked) begin
+                drain_count <= 5'd0;
+            end else if (drain_count != PIPE_DRAIN) begin
+                drain_count <= drain_count + 5'd1;
+            end
         end
     end
 
-    assign frame_written = fifo_sof && pipe_clocked;
+    assign pipe_drained = pipe_clocked && (drain_count == PIPE_DRAIN);
+    assign frame_written = fifo_sof && pipe_drained;
 
     // Sequence registers
     always_ff @(posedge clk or negedge rst_n) begin
@@ -557,7 +573,8 @@ module psr_sequencer (
             link_mode <= LINK_OFF;
         end else begin
             pipe_enable <= pipe_enable_next;
-            rx_pixel_enable <= {pipe_enable_next && select_next, pipe_enable_next && !select_next};
+            rx_pixel_enable <= {pipe_enable_next && pipe_drained && select_next,
+                                pipe_enable_next && pipe_drained && !select_next};
             stream_enable <= stream_enable_next;
             // The read gate stays open while the stream runs, so no read is
             // issued into a stopped branch

@@ -81,13 +81,15 @@ UNIT_CASES = \
 # must fail: a return that leaves self-refresh before a restart on its way,
 # link resume that ignores a restart, returns that never look at the lock,
 # a failure that drops a waiting return, video before the pipe has written
-# a frame start, and panel_v_total kept after a committed nominal length
+# a frame start, a stale sof from before the stop taken as written, and
+# panel_v_total kept after a committed nominal length
 UNIT_RETURN_CASES = \
 	unit_return_settle_removed:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_restart_late \
 	unit_resume_ignores_lock:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_restart_in_resume \
 	unit_return_without_lock:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:failure_return \
 	unit_failure_always_holds:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_kept_after_failure \
 	unit_fresh_from_receiver:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_frame_written \
+	unit_stale_sof_counted:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_stale_sof \
 	unit_panel_total_kept:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:panel_total_after_commit
 
 bench-unit-cases:

@@ -231,18 +231,27 @@ module ctrl_sequencer_tb;
 
     assign select_switched = switched_drive;
 
-    // Pipe: the sof word of a selected frame reaches the alignment FIFO a
-    // number of pipe cycles after its frame start, and the stages hold
-    // while the pipe gate is off
+    // Pipe: the sof word of a selected frame that starts while its pixel
+    // gate is open reaches the alignment FIFO a number of pipe cycles after
+    // its frame start, and the stages hold while the pipe gate is off. A
+    // tag beside each stage marks a word taken since the pipe last started,
+    // so the words held through a stop are stale.
     localparam int PIPE_DELAY = 12;
 
     logic [PIPE_DELAY-1:0] pipe_stages = '0;
+    logic [PIPE_DELAY-1:0] pipe_tags = '0;
     logic                  pipe_clocked = 1'b0;
+    int                    pipe_open_cycles = 0;
 
     always @(posedge clk) begin
         pipe_clocked <= pipe_enable;
+        pipe_open_cycles <= pipe_enable ? pipe_open_cycles + 1 : 0;
         if (pipe_clocked) begin
-            pipe_stages <= {pipe_stages[PIPE_DELAY-2:0], source_frame_start[select_input]};
+            pipe_stages <= {pipe_stages[PIPE_DELAY-2:0],
+                            source_frame_start[select_input] && rx_pixel_enable[select_input]};
+            pipe_tags <= {pipe_tags[PIPE_DELAY-2:0], 1'b1};
+        end else begin
+            pipe_tags <= '0;
         end
     end
 
@@ -324,9 +333,10 @@ module ctrl_sequencer_tb;
                 $error("read gate %b in state %0d (cycle %0d)", read_enable, state, cycle);
                 errors++;
             end
-            if (rx_pixel_enable != (pipe_enable ? (select_input ? 2'b10 : 2'b01) : 2'b00)) begin
-                $error("rx_pixel_enable %b with pipe %b select %b (cycle %0d)",
-                       rx_pixel_enable, pipe_enable, select_input, cycle);
+            // The pixel gate opens 33 cycles after the pipe gate
+            if (rx_pixel_enable != ((pipe_enable && pipe_open_cycles >= 33) ? (select_input ? 2'b10 : 2'b01) : 2'b00)) begin
+                $error("rx_pixel_enable %b with pipe %b for %0d cycles, select %b (cycle %0d)",
+                       rx_pixel_enable, pipe_enable, pipe_open_cycles, select_input, cycle);
                 errors++;
             end
             if (wide_range != (state inside {SELF_REFRESH, SOURCE_CHANGE, PHASE_LOCK})) begin
@@ -419,7 +429,7 @@ module ctrl_sequencer_tb;
     always @(posedge clk) begin
         if (state == LINK_RESUME && resume_state_before != LINK_RESUME) begin
             written_since_resume = 1'b0;
-        end else if (fifo_sof && pipe_clocked) begin
+        end else if (fifo_sof && pipe_clocked && pipe_tags[PIPE_DELAY-1]) begin
             written_since_resume = 1'b1;
         end
         if (rst_n && started && state == NORMAL && resume_state_before == LINK_RESUME) begin
@@ -829,6 +839,39 @@ module ctrl_sequencer_tb;
         run_name = "main";
     endtask
 
+    // The pipe stops for self-refresh a few cycles after a source frame
+    // start, with that frame's sof still in it, and link resume starts just
+    // after the next frame start. The stale sof comes out in the first
+    // cycles, before a panel frame start, and video must still wait for a
+    // frame start written since link resume began.
+    task automatic resume_stale_sof();
+        logic shown;
+        int   start;
+        run_name = "resume_stale_sof";
+        shown = select_input;
+        tps1_cycles = 16'd8;
+        tps2_cycles = 16'd8;
+        source_period[shown] = PANEL_FRAME;
+        realign_source(shown, PANEL_VBLANK - 6);
+        for (int k = 0; k < 3; k++) begin
+            @(negedge clk);
+            psr_request = 1'b1;
+            wait_state(SELF_REFRESH, 3 * PANEL_FRAME, {run_name, ": self-refresh"});
+            check({run_name, ": sof held in the pipe"}, int'(|pipe_stages), 1);
+            repeat (PANEL_FRAME) @(posedge clk);
+            wait (source_frame_start[shown]);
+            @(negedge clk);
+            start = cycle;
+            while (cycle < start + PANEL_FRAME - 64 + 2 * k) @(negedge clk);
+            psr_request = 1'b0;
+            wait_state(LINK_RESUME, RETURN_CYCLES, {run_name, ": return"});
+            wait_state(NORMAL, 3 * PANEL_FRAME, {run_name, ": resume"});
+        end
+        tps1_cycles = 16'(TPS_CYCLES);
+        tps2_cycles = 16'(TPS_CYCLES);
+        run_name = "main";
+    endtask
+
     // A committed nominal length brings back PANEL_V after a switch has
     // loaded the measured total
     task automatic panel_total_after_commit();
@@ -962,6 +1005,8 @@ module ctrl_sequencer_tb;
         #1;
         check("target selected", int'(select_input), 1);
         check("pipe on in source change", int'(pipe_enable), 1);
+        repeat (34) @(posedge clk);
+        #1;
         check("rx pixel gate of the target", int'(rx_pixel_enable), int'(2'b10));
         check("lock restarted", int'(restarts), 1);
         wait_state(PHASE_LOCK, 3 * PANEL_FRAME, "source change");
@@ -1165,6 +1210,7 @@ module ctrl_sequencer_tb;
         return_restart_in_resume();
         return_kept_after_failure();
         resume_frame_written();
+        resume_stale_sof();
         panel_total_after_commit();
 
         repeat (PANEL_FRAME) @(posedge clk);
