@@ -319,8 +319,8 @@ gate with no logic between them. It cuts a whole branch near the clock pin.
    * - ``u_gate_rx0_pixel``, ``u_gate_rx1_pixel``
      - ``rx0_clk``, ``rx1_clk``
      - pixel packer and receive FIFO write side
-     - the input is selected and ``u_gate_pipe`` is on, through a
-       ``sync_cell``
+     - the input is selected and ``u_gate_pipe`` has been on for 32
+       cycles, through a ``sync_cell``
    * - ``u_gate_rx0_window``, ``u_gate_rx1_window``
      - ``rx0_clk``, ``rx1_clk``
      - port registers, decoders, deskew, timing and packet logic
@@ -1079,7 +1079,9 @@ without the read side's move, in the flow run of commit 33e4f54).
        write to ``SWITCH``, against the interface (Nominal line length)
    * - Link resume waits for an sof word that the packer writes into the
        alignment FIFO after link resume began, instead of the receiver's
-       frame-start pulse
+       frame-start pulse. The receive pixel gate opens 32 cycles after the
+       pipe gate, so that words left in the pipe from before self-refresh
+       are written first and not taken for a new frame
      - A return just after a source frame start showed a stale or torn
        first frame, because the pulse came before the pixel path had
        restarted

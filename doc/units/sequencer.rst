@@ -81,8 +81,14 @@ States
 The pipe gate stays on in self-refresh while a switch request waits, because
 the sequencer moves to source change at once. The pixel gate of an input is
 on when the pipe gate is on and the input is selected, so in self-refresh
-with one input live only its decoding, timing and packet logic run. ``wide``
-is ``wide_range`` to the lock loop.
+with one input live only its decoding, timing and packet logic run. When the
+pipe gate opens, the pixel gate follows 32 cycles later (the enable is
+registered a cycle after that). Words that stayed in the receive FIFO and
+the pipe when they stopped, possibly a frame's sof among them, are written
+into the alignment FIFO in those cycles, and nothing new can join them
+while the receive side is still stopped. Eight receive words take 16 cycles
+at two pixels per cycle, and the pipe adds its 12. ``wide`` is
+``wide_range`` to the lock loop.
 
 The stream runs in every state but self-refresh. Through source change and
 phase lock the panel therefore keeps reading the alignment FIFO and writing
@@ -126,7 +132,8 @@ Link resume sends TPS1 for ``tps1_cycles`` core cycles and TPS2 for
 ``tps2_cycles`` (a value of 0 counts as 1), then the idle pattern. It then
 waits for the pipe to write a frame start into the alignment FIFO, that is
 an sof word from the packer (``fifo_sof``) at an edge of ``pipe_clk`` after
-link resume began. At the first panel frame start after that it goes to
+link resume began and after the 32 cycles in which the pipe drains. At the
+first panel frame start after that it goes to
 normal, and the link mode becomes video at that frame start. The receiver's
 frame-start pulse is not enough, because it can reach the sequencer before
 the pipe gate, the receive pixel gate and the packer have restarted, and
@@ -384,7 +391,7 @@ The sequencer relies on these behaviours of the units around it.
        (``wr_valid`` and ``wr_sof``). These are ``pipe_clk`` flops, which
        hold while the pipe gate is closed, so the sequencer counts the word
        only in a cycle after ``pipe_enable`` was 1, when the gate passes the
-       closing edge.
+       closing edge, and only once the pipe has drained.
    * - ``source_timing_update``
      - Comes with the new ``source{0,1}_timing``. An input counts as measured
        from its first update while ``source_present`` is 1, until
@@ -441,9 +448,9 @@ in TPS2 of a switch's link resume, and again in its last cycle, lets the
 resume end in normal with switch done, and self-refresh entry follows with
 the stream on until the SDP (``meet_psr_resume``). ``make bench-unit`` runs
 the bench, and ``make bench-unit-cases`` sees eight faults fail these runs
-and six more fail the runs of the returns.
+and seven more fail the runs of the returns.
 
-Five runs cover the returns:
+Six runs cover the returns:
 
 .. list-table::
    :header-rows: 1
@@ -462,6 +469,11 @@ Five runs cover the returns:
        switch to a stopped input. After the source time-out the panel
        resumes on the input shown once the loop locks, with the time-out and
        resume done alone.
+   * - ``resume_stale_sof``
+     - The pipe stops six cycles after a source frame start, with its sof
+       held in the pipe, and link resume starts just after the next source
+       frame start. Video waits for a frame start taken since the pipe
+       started again.
    * - ``resume_frame_written``
      - Training times of 8 cycles and a source frame start 1 to 14 cycles
        into link resume, with the panel frame start 8 cycles after it. Link
