@@ -79,7 +79,23 @@ UNIT_CASES = \
 	unit_pipe_matrix_every_cycle:rtl/color_matrix.sv:pixel_pipe:pixel_pipe_tb:settings_any_time \
 	unit_pipe_dither_every_cycle:rtl/dither.sv:pixel_pipe:pixel_pipe_tb:settings_any_time \
 	unit_pipe_copy_ignored:rtl/source_select.sv:pixel_pipe:pixel_pipe_tb:settings_any_time \
-	unit_pipe_idle_unloaded:rtl/source_select.sv:pixel_pipe:pixel_pipe_tb:settings_from_reset
+	unit_pipe_idle_unloaded:rtl/source_select.sv:pixel_pipe:pixel_pipe_tb:settings_from_reset \
+	$(UNIT_RETURN_CASES)
+
+# Cases of the sequencer's returns, each a copy of the RTL on which its run
+# must fail: a return that leaves self-refresh before a restart on its way,
+# link resume that ignores a restart, returns that never look at the lock,
+# a failure that drops a waiting return, video before the pipe has written
+# a frame start, a stale sof from before the stop taken as written, and
+# panel_v_total kept after a committed nominal length
+UNIT_RETURN_CASES = \
+	unit_return_settle_removed:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_restart_late \
+	unit_resume_ignores_lock:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_restart_in_resume \
+	unit_return_without_lock:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:failure_return \
+	unit_failure_always_holds:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_kept_after_failure \
+	unit_fresh_from_receiver:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_frame_written \
+	unit_stale_sof_counted:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_stale_sof \
+	unit_panel_total_kept:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:panel_total_after_commit
 
 bench-unit-cases:
 	+@failed=0; for entry in $(UNIT_CASES); do \
