@@ -236,12 +236,20 @@ check-utilization: $(FINAL_DEF)
 # Each check fails on its bad input in tests/cases.
 LAYOUT_CASES = $(RESULTS)/cases
 
+# Clock check on case $(1) of tests/cases, which must fail with FAIL $(2)
+define clock_case
+	@! $(CLOCK_CHECK_ENV) OFFSETS_TABLE=$(LAYOUT_CASES)/$(1).rst CLOCK_CASE=tests/cases/$(1).tcl \
+		$(PNR) scripts/check_clocks.tcl > $(LAYOUT_CASES)/$(1).log 2>&1 \
+		|| { echo "check-clocks passed tests/cases/$(1).tcl"; exit 1; }
+	@grep -E '^FAIL $(2)' $(LAYOUT_CASES)/$(1).log \
+		|| { echo "check-clocks failed tests/cases/$(1).tcl, but not on $(2)"; exit 1; }
+endef
+
 layout-cases: $(FINAL_DEF)
 	@mkdir -p $(LAYOUT_CASES)
-	@! $(CLOCK_CHECK_ENV) OFFSETS_TABLE=$(LAYOUT_CASES)/clock_offsets.rst CLOCK_CASE=tests/cases/clock_read_early.tcl \
-		$(PNR) scripts/check_clocks.tcl > $(LAYOUT_CASES)/clock_read_early.log 2>&1 \
-		|| { echo "check-clocks passed tests/cases/clock_read_early.tcl"; exit 1; }
-	@grep -E '^FAIL' $(LAYOUT_CASES)/clock_read_early.log
+	$(call clock_case,clock_read_early,sram read clocks)
+	$(call clock_case,clock_enable_on_root,offset u_gate_pipe)
+	$(call clock_case,clock_port_fall_at_pin,skew rx1_clk)
 	@! python3 scripts/check_hold_buffers.py tests/cases/hold_buffers_heavy.def tests/cases/hold_buffers_heavy.txt \
 		|| { echo "check-hold-buffers passed tests/cases/hold_buffers_heavy.def"; exit 1; }
 	@sed -f tests/cases/utilization_decap_counted.sed $(FINAL_DEF) > $(LAYOUT_CASES)/utilization.def

@@ -60,22 +60,38 @@ proc result {name passed text} {
     }
 }
 
-# Early and late arrival of the rising clock edge at a pin
-proc arrival {pin scene} {
+# Early and late arrival of one edge of a pin's clock, rise or fall, at the
+# pin, whichever way the tree turns it
+proc arrival {pin scene {edge rise}} {
     set listing $::env(OFFSETS_TABLE).arrival
     report_arrival -scene $scene -digits 4 $pin > $listing
     set file [open $listing]
     set text [read $file]
     close $file
     file delete $listing
-    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-        error "check_clocks: no rising clock arrival at [get_full_name $pin] in '$text'"
+    set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
+    if {![regexp "\\(\\S+ $mark\\) r (\\S+):(\\S+) f (\\S+):(\\S+)" $text -> rise_early rise_late fall_early fall_late]} {
+        error "check_clocks: no $edge clock arrival at [get_full_name $pin] in '$text'"
     }
-    list $early $late
+    if {[string is double -strict $rise_early]} {
+        return [list $rise_early $rise_late]
+    }
+    if {![string is double -strict $fall_early]} {
+        error "check_clocks: no $edge clock arrival at [get_full_name $pin] in '$text'"
+    }
+    list $fall_early $fall_late
 }
 
-proc middle {pin scene} {
-    lassign [arrival $pin $scene] early late
+# Insertion delay of one edge of a clock at a sink: its arrival after the
+# same edge at the clock's own pin
+proc insertion {pin clock scene {edge rise}} {
+    lassign [arrival $pin $scene $edge] early late
+    lassign [dict get $::edge_times $clock $scene $edge] port_early port_late
+    list [expr {$early - $port_early}] [expr {$late - $port_late}]
+}
+
+proc middle {args} {
+    lassign [insertion {*}$args] early late
     expr {($early + $late) / 2}
 }
 
@@ -104,7 +120,10 @@ proc worst_slack {args} {
 
 # Sinks by clock
 # Enable flops of the root gates are scheduled early, and the SRAM read
-# clocks late. Every other flop is unscheduled.
+# clocks late. Every other flop is unscheduled, the falling-edge HDMI port
+# registers among them, which are taken at the falling edge. The nominal
+# arrival of a clock is the mean arrival of its unscheduled flops, the same
+# set that the skew figure spans.
 set enable_flops [get_cells *u_gate_*.enable_q*]
 if {[llength $enable_flops] == 0} {
     error "check_clocks: no root-gate enable flops found"
@@ -113,60 +132,86 @@ set scheduled [lmap flop $enable_flops {get_full_name $flop}]
 set means {}
 set fast_means {}
 set clock_of {}
+set edge_times {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
+    set port [get_property $clock sources]
+    foreach scene {slow fast} {
+        foreach edge {rise fall} {
+            dict set edge_times $name $scene $edge [arrival $port $scene $edge]
+        }
+    }
     set flops {}
     set others {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set rising [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+    foreach pin $rising {
         set cell [get_full_name [get_cells -of_objects $pin]]
         if {$cell in $scheduled} {
             dict set clock_of $cell $name
         } elseif {[get_property [get_cells $cell] ref_name] eq $sram_master} {
             lappend others $pin
         } else {
-            lappend flops $pin
+            lappend flops [list $pin rise]
+        }
+    }
+    # The SRAM model times its clock pins on the falling edge only. Its write
+    # clock counts for insertion at the rising edge, and its read clock is
+    # scheduled.
+    set falling 0
+    foreach pin [all_registers -fall_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
+            if {[get_name $pin] eq "clk0" && [get_full_name $pin] ni [lmap other $others {get_full_name $other}]} {
+                lappend others $pin
+            }
+        } elseif {[get_full_name $pin] ni [lmap sink $flops {get_full_name [lindex $sink 0]}]} {
+            lappend flops [list $pin fall]
+            incr falling
         }
     }
     if {[llength $flops] == 0} {
         error "check_clocks: $name reaches no flops"
     }
 
-    set middles [lmap pin $flops {middle $pin slow}]
-    set lates [lmap pin [concat $flops $others] {lindex [arrival $pin slow] 1}]
+    set middles [lmap sink $flops {middle [lindex $sink 0] $name slow [lindex $sink 1]}]
+    set lates [concat [lmap sink $flops {lindex [insertion [lindex $sink 0] $name slow [lindex $sink 1]] 1}] \
+        [lmap pin $others {lindex [insertion $pin $name slow] 1}]]
     set insertion [tcl::mathfunc::max {*}$lates]
     set skew [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]
     dict set means $name [mean $middles]
-    dict set fast_means $name [mean [lmap pin $flops {middle $pin fast}]]
+    dict set fast_means $name [mean [lmap sink $flops {middle [lindex $sink 0] $name fast [lindex $sink 1]}]]
     set limit [dict get $insertion_limits $name]
     result "insertion $name" [expr {$insertion <= $limit - $insertion_margin}] \
-        [format "%.3f ns latest arrival over %d sinks, mean %.3f ns (limit %.1f ns, margin %.1f ns)" \
-            $insertion [llength $lates] [dict get $means $name] $limit $insertion_margin]
+        [format "%.3f ns latest arrival over %d sinks, %d of them on the falling edge and %d SRAM write clocks, mean %.3f ns (limit %.1f ns, margin %.1f ns)" \
+            $insertion [llength $lates] $falling [llength $others] [dict get $means $name] $limit $insertion_margin]
     result "skew $name" [expr {$skew <= $skew_limit}] \
-        [format "%.3f ns among %d unscheduled flops (limit %.1f ns)" $skew [llength $flops] $skew_limit]
+        [format "%.3f ns among %d unscheduled flops, %d of them on the falling edge (limit %.1f ns)" \
+            $skew [llength $flops] $falling $skew_limit]
 }
 
 # Scheduled offsets
-# An enable flop is planned to be clocked with its gate, so its nominal
-# offset is that of the gate's clock pin. Offsets count against the mean
-# arrival of the unscheduled flops, at each corner on its own.
+# Each enable flop is measured against the nominal arrival of its clock, at
+# each corner on its own. Its paths are those that it launches (the gate's
+# latch, and for a window gate the receiver's outputs) and those that it
+# captures, from the control logic.
 set rows {}
 foreach flop $enable_flops {
     set name [get_full_name $flop]
     set unit [lindex [split $name "."] 0]
-    set gate [get_cells -quiet $unit.u_gate.u_cell]
-    if {[llength $gate] != 1 || ![dict exists $clock_of $name]} {
-        error "check_clocks: no clock gate or clock for $name"
+    if {![dict exists $clock_of $name]} {
+        error "check_clocks: no clock for $name"
     }
     set clock [dict get $clock_of $name]
     set clock_pin [get_pins $name/CLK]
-    set offset [expr {[middle $clock_pin slow] - [dict get $means $clock]}]
-    set offset_fast [expr {[middle $clock_pin fast] - [dict get $fast_means $clock]}]
-    set nominal [expr {[middle [get_pins [get_full_name $gate]/CLK] slow] - [dict get $means $clock]}]
-    result "offset $name" [expr {abs($offset - $nominal) <= $offset_tolerance}] \
-        [format "%.3f ns against a nominal %.3f ns (within %.1f ns)" $offset $nominal $offset_tolerance]
-    set setup [worst_slack -from $flop -path_delay max -scene slow]
-    set hold [worst_slack -from $flop -path_delay min -scene fast]
-    lappend rows [list "$unit enable flop" $offset [expr {-$offset}] [expr {-$offset_fast}] $setup $hold]
+    set offset [expr {[middle $clock_pin $clock slow] - [dict get $means $clock]}]
+    set offset_fast [expr {[middle $clock_pin $clock fast] - [dict get $fast_means $clock]}]
+    result "offset $name" [expr {abs($offset) <= $offset_tolerance}] \
+        [format "%.3f ns against the nominal arrival of %s (within %.1f ns)" $offset $clock $offset_tolerance]
+    set launch_setup [worst_slack -from $flop -path_delay max -scene slow]
+    set launch_hold [worst_slack -from $flop -path_delay min -scene fast]
+    set capture_setup [worst_slack -to [get_pins $name/D] -path_delay max -scene slow]
+    set capture_hold [worst_slack -to [get_pins $name/D] -path_delay min -scene fast]
+    lappend rows [list "$unit enable flop" $offset [expr {-$offset}] [expr {-$offset_fast}] \
+        $launch_setup $launch_hold $capture_setup $capture_hold]
 }
 
 # SRAM read clocks
@@ -194,8 +239,8 @@ foreach sram $srams {
     if {[llength $captures] == 0} {
         error "check_clocks: no capture registers found for $name"
     }
-    set read_arrival [middle $read_clock slow]
-    set latest [tcl::mathfunc::max {*}[lmap pin $captures {middle $pin slow}]]
+    set read_arrival [middle $read_clock core_clk slow]
+    set latest [tcl::mathfunc::max {*}[lmap pin $captures {middle $pin core_clk slow}]]
     set margin [expr {$read_arrival - $latest}]
     if {$least eq "" || $margin < $least} {
         set least $margin
@@ -205,15 +250,22 @@ foreach sram $srams {
         puts [format "  %s: read clock %.3f ns before its latest capture register" $name [expr {-$margin}]]
     }
     lappend offsets [expr {$read_arrival - [dict get $means core_clk]}]
-    lappend offsets_fast [expr {[middle $read_clock fast] - [dict get $fast_means core_clk]}]
+    lappend offsets_fast [expr {[middle $read_clock core_clk fast] - [dict get $fast_means core_clk]}]
 }
 result "sram read clocks" [expr {$least >= 0}] \
     [format "%d SRAMs, each read clock at least %.3f ns after its capture registers (least at %s)" \
         [llength $srams] $least $least_name]
+set farthest [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+result "offset sram read clocks" [expr {$farthest <= $offset_tolerance}] \
+    [format "%.3f to %.3f ns against the nominal arrival of core_clk (within %.1f ns)" \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $offset_tolerance]
 set read_setup [worst_slack -from $read_clocks -path_delay max -scene slow]
 set read_hold [worst_slack -from $read_clocks -path_delay min -scene fast]
+set read_inputs [get_pins -of_objects $srams -filter "name =~ addr1* || name == csb1"]
+set read_capture_setup [worst_slack -to $read_inputs -path_delay max -scene slow]
+set read_capture_hold [worst_slack -to $read_inputs -path_delay min -scene fast]
 lappend rows [list "SRAM read clocks ([llength $srams])" [mean $offsets] [expr {-[mean $offsets]}] \
-    [expr {-[mean $offsets_fast]}] $read_setup $read_hold]
+    [expr {-[mean $offsets_fast]}] $read_setup $read_hold $read_capture_setup $read_capture_hold]
 
 # Offsets table
 set table [open $::env(OFFSETS_TABLE) w]
@@ -224,14 +276,17 @@ Scheduled clock offsets
 This table is generated by the clock check (``make check-clocks``) from the
 final layout, and ``make signoff`` writes it here again.
 
-Offsets are mean clock arrivals against the mean arrival of the unscheduled
-flops of the same clock, at ss_100C_1v60, with parasitics $parasitics.
-A negative offset is an early clock. The setup slack bought is what the
-offset gives the paths that the group launches at ss, and the hold cost is
-what it takes from them at ff_n40C_1v95. The SRAM read clocks are late, so
-their read paths lose setup slack and gain hold slack, and the address and
-control paths into the macros do the opposite. The worst slacks are those
-of the paths that each group launches, as built.
+An offset is a group's mean clock arrival against the nominal arrival of
+its clock, at ss_100C_1v60 with parasitics $parasitics. The nominal
+arrival is the mean arrival of the clock's unscheduled flops, the same
+flops that the skew figure spans, with the falling-edge HDMI port registers
+taken at the falling edge. A negative offset is an early clock. The setup
+slack bought is what the offset gives the paths that the group launches at
+ss, and the hold cost is what it takes from them at ff_n40C_1v95. The paths
+that the group captures lose that setup and gain that hold. The SRAM read
+clocks are late, so their read data paths lose setup and gain hold, and
+their read address and select paths do the opposite. The worst slacks are
+those of each group's paths as built.
 
 .. list-table::
    :header-rows: 1
@@ -240,14 +295,17 @@ of the paths that each group launches, as built.
      - Offset (ns)
      - Setup slack bought at ss (ns)
      - Hold cost at ff (ns)
-     - Worst setup slack at ss (ns)
-     - Worst hold slack at ff (ns)"
+     - Launched paths, worst setup slack at ss (ns)
+     - Launched paths, worst hold slack at ff (ns)
+     - Captured paths, worst setup slack at ss (ns)
+     - Captured paths, worst hold slack at ff (ns)"
 foreach row $rows {
-    lassign $row group offset bought cost setup hold
-    set setup [expr {$setup eq "" ? "no path" : [format %.3f $setup]}]
-    set hold [expr {$hold eq "" ? "no path" : [format %.3f $hold]}]
-    puts $table [format "   * - %s\n     - %.3f\n     - %.3f\n     - %.3f\n     - %s\n     - %s" \
-        $group $offset $bought $cost $setup $hold]
+    lassign $row group offset bought cost
+    set slacks [lmap slack [lrange $row 4 end] {expr {$slack eq "" ? "no path" : [format %.3f $slack]}}]
+    puts $table [format "   * - %s\n     - %.3f\n     - %.3f\n     - %.3f" $group $offset $bought $cost]
+    foreach slack $slacks {
+        puts $table "     - $slack"
+    }
 }
 close $table
 puts "check_clocks: offsets table in $::env(OFFSETS_TABLE)"
