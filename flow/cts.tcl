@@ -57,36 +57,106 @@ clock_tree_synthesis -max_skew 0.3 -sink_clustering_size 30
 source $::env(FLOW_DIR)/core_tree.tcl
 
 # Root-gate enable flops
-# Each enable flop moves onto its gate's own clock net, so it launches with
-# the gate and the enable has the whole cycle to the gate's latch. These are
-# the planned early offsets. The flop stands beside the net's driver and is
-# clocked through a buffer of its own, because on the gates' long nets, and
-# on a clock pin's net, its clock-pin slew read up to 207 ps at the typical
-# corner against 150.
+# Each enable flop stands beside its gate and takes its clock from the gate's
+# own clock net through a delay line that ends in a clkbuf_4 of its own. The
+# clkbuf_4 keeps the clock-pin slew under 150 ps, which on the gates' long
+# nets, and on a clock pin's net, read up to 207 ps at the typical corner.
+set enable_lines [dict create]
 foreach gate [get_cells -filter "ref_name =~ *__sdlclkp_*" *] {
     set gate_name [get_full_name $gate]
     set unit [lindex [split $gate_name "."] 0]
     set gate_inst [sta::sta_to_db_inst $gate]
     set gate_clock [[$gate_inst findITerm CLK] getNet]
-    lassign [$gate_inst getLocation] site_x site_y
-    foreach iterm [$gate_clock getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [[$iterm getInst] getLocation] site_x site_y
-        }
-    }
+    lassign [$gate_inst getLocation] gate_x gate_y
     foreach flop [get_cells -quiet $unit.enable_q*] {
+        set flop_name [get_full_name $flop]
         set flop_inst [sta::sta_to_db_inst $flop]
-        $flop_inst setLocation [expr {$site_x - [[$flop_inst getMaster] getWidth]}] $site_y
+        $flop_inst setLocation [expr {$gate_x - [[$flop_inst getMaster] getWidth]}] $gate_y
         set clock_pin [$flop_inst findITerm CLK]
         $clock_pin disconnect
         $clock_pin connect $gate_clock
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins [get_full_name $flop]/CLK] \
-            -location [list [ord::dbu_to_microns $site_x] [ord::dbu_to_microns $site_y]] \
-            -buffer_name enable_clock -net_name enable_clock
-        puts "Clock: [get_full_name $flop] clocked from [$gate_clock getName], the clock of $gate_name"
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $flop_name/CLK] \
+            -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+            -buffer_name enable_clock -net_name enable_clock]
+        dict set enable_lines $flop_name [list [get_full_name $buffer]]
+        puts "Clock: $flop_name clocked from [$gate_clock getName], the clock of $gate_name"
     }
 }
 detailed_placement
+
+# Enable flop offsets
+# The delay line puts each enable flop 0.5 ns ahead of the mean arrival of
+# the unscheduled flops of its clock. At that offset the paths from the
+# control logic into the flop lose no hold to the tree's skew, and the
+# enable still reaches the gate's latch, clocked near the root, with most of
+# the cycle to spare. Cells go in front of the line until the flop's
+# arrival, as estimated from the placement, is within 0.1 ns of its target,
+# and a cell that overshoots is taken down one size.
+set enable_offset -0.5
+set enable_tolerance 0.1
+set line_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2}
+set line_delays [dict create sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 sky130_fd_sc_hd__clkdlybuf4s25_1 0.52 \
+    sky130_fd_sc_hd__clkdlybuf4s15_1 0.38 sky130_fd_sc_hd__clkbuf_2 0.20]
+
+estimate_parasitics -placement
+set targets [dict create]
+foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[dict exists $enable_lines [get_full_name $cell]] || [get_property $cell ref_name] eq "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    set nominal [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    foreach flop [all_registers -cells -rise_clock $clock -edge_triggered] {
+        if {[dict exists $enable_lines [get_full_name $flop]]} {
+            dict set targets [get_full_name $flop] [expr {$nominal + $enable_offset}]
+        }
+    }
+    puts [format "Clock: %s nominal arrival %.3f ns over %d flops" [get_name $clock] $nominal [llength $arrivals]]
+}
+
+for {set round 0} {$round < 6} {incr round} {
+    set changes 0
+    dict for {flop line} $enable_lines {
+        set short [expr {[dict get $targets $flop] - [get_property [get_pins $flop/CLK] arrival_max_rise]}]
+        set first [lindex $line 0]
+        set first_pin [get_pins $first/A]
+        lassign [[sta::sta_to_db_inst [get_cells $first]] getLocation] x y
+        if {$short < -$enable_tolerance && [llength $line] > 1} {
+            set index [lsearch $line_cells [get_property [get_cells $first] ref_name]]
+            if {$index < [llength $line_cells] - 1} {
+                replace_cell [get_cells $first] [lindex $line_cells [expr {$index + 1}]]
+            } else {
+                remove_buffers [get_cells $first]
+                dict set enable_lines $flop [lrange $line 1 end]
+            }
+            incr changes
+        } elseif {$short > $enable_tolerance} {
+            set cell ""
+            foreach candidate $line_cells {
+                if {[dict get $line_delays $candidate] <= $short + $enable_tolerance} {
+                    set cell $candidate
+                    break
+                }
+            }
+            if {$cell eq ""} continue
+            set delay [insert_buffer -buffer_cell $cell -load_pins $first_pin -buffer_name enable_delay -net_name enable_delay \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+            dict set enable_lines $flop [linsert $line 0 [get_full_name $delay]]
+            incr changes
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    if {$changes == 0} break
+}
+dict for {flop line} $enable_lines {
+    set arrival [get_property [get_pins $flop/CLK] arrival_max_rise]
+    puts [format "Clock: %s at %.3f ns, target %.3f ns, through %s" $flop $arrival [dict get $targets $flop] \
+        [join [lmap cell $line {get_property [get_cells $cell] ref_name}] ", "]]
+}
+set_dont_touch [get_cells [concat {*}[dict values $enable_lines]]]
 
 # SRAM read clocks
 # Read data leaves the macro after the falling edge and turns unknown soon
