@@ -301,10 +301,9 @@ those of each group's paths as built.
      - Captured paths, worst hold slack at ff (ns)"
 foreach row $rows {
     lassign $row group offset bought cost
-    set slacks [lmap slack [lrange $row 4 end] {expr {$slack eq "" ? "no path" : [format %.3f $slack]}}]
     puts $table [format "   * - %s\n     - %.3f\n     - %.3f\n     - %.3f" $group $offset $bought $cost]
-    foreach slack $slacks {
-        puts $table "     - $slack"
+    foreach slack [lrange $row 4 end] {
+        puts $table "     - [if {$slack eq ""} {list no path} else {format %.3f $slack}]"
     }
 }
 close $table
