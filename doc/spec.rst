@@ -940,20 +940,24 @@ Clock trees
 Each clock has one tree from its pin. The limits are an insertion delay of at
 most 4.0 ns on ``core_clk`` and 3.5 ns on the others, skew of at most 0.6 ns
 among unscheduled flops, and scheduled offsets within 1.0 ns of nominal, all
-at the slow corner. The farthest core sinks lie about 4.5 mm of wire from the
-south-centre pin. With a ``clkbuf_16`` every millimetre (about 0.6 ns per mm at
-ss), the root gate and three leaf levels, insertion comes to 3.5 to 4.3 ns, so
-the core tree has little margin. Its trunk runs on wide met3 and met4
+at the slow corner. A sink's arrival is counted from the same clock edge at
+the pin, so the falling-edge HDMI port registers count at the falling edge.
+The nominal arrival of a clock is the mean arrival of its unscheduled flops,
+the same flops that the skew spans. The SRAM write clocks count for insertion
+but not for skew. The farthest core sinks lie about 4.5 mm of wire from the
+south-centre pin. With a ``clkbuf_16`` every millimetre (about 0.6 ns per mm
+at ss), the root gate and three leaf levels, insertion comes to 3.5 to 4.3 ns,
+so the core tree has little margin. Its trunk runs on wide met3 and met4
 (double width and spacing). The tree builder would put each branch point at
 the middle of its sinks, which on this floorplan lies inside the SRAM array,
-where tree nets crossing a bank row were routed round it. So the core trunk
-is built by script: both root gates and the start of the ungated branch sit
+where tree nets crossing a bank row were routed round it. So the core trunk is
+built by script: both root gates and the start of the ungated branch sit
 beside the south-centre pin, each branch runs as a chain of 16x inverters
-along the south strip and up the row-end zones on both sides of the array,
-and ribs feed one tap per tile or channel segment, so no net above a tap
-crosses a bank row. The builder makes the leaf trees under the taps, and
-every tap is padded to the latest. The routed layout of commit 8d68566
-measures 3.379 ns of insertion and 0.383 ns of skew on ``core_clk`` at ss.
+along the south strip and up the row-end zones on both sides of the array, and
+ribs feed one tap per tile or channel segment, so no net above a tap crosses a
+bank row. The builder makes the leaf trees under the taps, and every tap is
+padded to the latest. The routed layout of commit 8d68566 measures 3.379 ns of
+insertion and 0.383 ns of skew on ``core_clk`` at ss.
 
 The receive and link trees are built by the tree builder from their pins,
 with each window gate moved to the middle of its flops. Their insertion is
@@ -976,19 +980,49 @@ padding measures such a tap at the flops behind its gates. The equivalence
 check folds each copy back onto its original where all three inputs trace
 to the same nets through buffers.
 
-The only planned offsets are the root-gate enable flops, which are clocked
-early so that the enable meets the gate's setup. An enable flop's nominal
-offset is the arrival of its gate's clock against the mean arrival of the
-unscheduled flops, since the flop takes its clock from the gate's own clock
-net through a small buffer of its own. The SRAM read clock gets no
-early offset. Read data is launched by the falling edge, and the macro model
-drives it unknown shortly after the next rising edge, an arc that the Liberty
-does not state, so static timing would pass a capture register clocked after
-the macro. Each macro's read clock therefore arrives no earlier than its
-capture registers' clock, and a check of our own measures that difference on
-the built tree. Every offset goes into the offsets table with its register
-group, the offset, the setup slack it buys at ss and the hold it costs at ff.
-Hold is met at ff with hold buffers under 2% of cell area.
+The planned offsets are those of the root-gate enable flops and the SRAM
+read clocks. An enable flop stands beside its gate and drives the gate's
+latch with no logic between, and its D input comes from control logic on
+the nominal clock. The gate itself is clocked high in the tree, about 3.2 ns
+ahead of nominal on ``core_clk`` and 1.3 to 1.7 ns on the other clocks. We
+clock each enable flop 0.5 ns ahead of nominal, through a delay line that
+starts on the gate's own clock net and ends in a ``clkbuf_4`` beside the
+flop, which keeps its clock-pin slew under the limit. The flow sizes the
+line on the built trees from the measured nominal, so it follows any
+change of the tree. The two paths of each flop then stand as follows (worst
+of the seven flops, as built):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup slack at ss
+     - Hold slack at ff
+     - What the offset does
+   * - control logic to the enable flop
+     - 3.89 ns (``u_gate_pipe``, from the sequencer across the die)
+     - 0.50 ns
+     - costs about 0.5 ns of setup at ss and buys about 0.2 ns of hold at ff
+   * - enable flop to the gate's ``GATE`` pin
+     - 5.68 ns (``u_gate_read``)
+     - 0.41 ns
+     - the gate is clocked earlier still, so hold has the difference in
+       hand
+
+So the offset costs little either way. We plan it early rather than at nominal
+because the window gates' enable flops also tell the receiver's outputs at
+which edges it is clocked, and those paths and the gate's latch gain setup
+from an early launch. At -0.5 ns the offset also keeps 0.5 ns from the 1.0 ns
+limit for the difference between the wires that the flow estimates and the
+extracted ones, which came to under 0.16 ns here. The SRAM read clocks are
+late. Read data is launched by the falling edge, and the macro model drives it
+unknown shortly after the next rising edge, an arc that the Liberty does not
+state, so static timing would pass a capture register clocked after the macro.
+Each macro's read clock therefore arrives no earlier than its capture
+registers' clock, and a check of our own measures that difference on the built
+tree. Every offset goes into the offsets table with its register group, the
+offset against nominal, the setup slack it buys at ss and the hold it costs at
+ff. Hold is met at ff with hold buffers under 2% of cell area.
 
 RTL freeze
 ==========

@@ -15,7 +15,7 @@ below each tap, and every tap is padded with delay cells up to the latest
 one, by wires estimated from the placement. The nets above the taps have a
 non-default rule of double width and spacing on met3 and met4. After the
 tree, each root-gate enable flop is clocked from its gate's own clock net
-through a buffer of its own, and each SRAM read clock gets a delay cell.
+through a delay line of its own, and each SRAM read clock gets a delay cell.
 
 Core insertion delay
 ====================
@@ -392,3 +392,106 @@ check-clocks`` on the layout of commit 6a26cef:
 Every tree ends at least 0.33 ns under its limit, which ``make
 check-clock-margins`` holds to 0.2 ns.
 
+Enable flops against the nominal arrival
+========================================
+
+Until release 1.4 the clock check took as an enable flop's nominal offset
+the arrival at its own gate's clock pin. The flop hung on that same net
+through one ``clkbuf_4``, so the check compared the flop with itself less a
+buffer and could not fail. Measured against the nominal arrival of its
+clock (the mean arrival of the unscheduled flops), every enable flop of the
+release 1.4 layout lay outside the 1.0 ns allowed:
+
+::
+
+    FAIL offset u_gate_pipe.enable_q$_DFF_PP0_: -2.899 ns against the nominal arrival of core_clk (within 1.0 ns)
+    FAIL offset u_gate_rx1_pixel.enable_q$_DFF_PP0_: -1.101 ns against the nominal arrival of rx1_clk (within 1.0 ns)
+
+The same check collected its sinks on the rising edge only, so the 240
+falling-edge HDMI port registers were in neither insertion nor skew, and
+the SRAM clock pins, which the macro model times on the falling edge, were
+missing from insertion although the script meant to count them. The check
+now takes the port registers at their falling-edge arrival after the
+pin's falling edge, counts the SRAM write clocks for insertion, and holds
+the read clocks to the 1.0 ns offset limit. The port registers sit beside
+their pins, but the builder's rx trees reach them at 2.26 to 2.49 ns, close
+to the other flops, so the rx skew stays far under 0.6 ns and the trees
+needed no change.
+
+The flow now moves each enable flop beside its gate, not beside its clock
+net's driver (the ``u_gate_rx1_window`` flop stood 490 um from its gate),
+and puts delay cells in front of its ``clkbuf_4`` until its estimated
+arrival is within 0.1 ns of 0.5 ns ahead of nominal. The core flops got two
+``clkdlybuf4s50_1``, a ``clkdlybuf4s25_1`` and a ``clkbuf_2`` each, the
+others one or two cells. From ``make check-clocks``, with the new check on
+both layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 layout
+     - With the delay lines
+   * - Enable flop offsets, ``u_gate_pipe`` and ``u_gate_read`` (ns)
+     - -2.899, -2.896
+     - -0.655, -0.635
+   * - Enable flop offsets, rx0 pixel and window (ns)
+     - -1.056, -1.295
+     - -0.575, -0.516
+   * - Enable flop offsets, rx1 pixel and window (ns)
+     - -1.101, -1.322
+     - -0.450, -0.492
+   * - Enable flop offset, ``u_gate_tx`` (ns)
+     - -1.368
+     - -0.561
+   * - ``core_clk`` insertion / skew (ns)
+     - 3.666 / 0.446
+     - 3.659 / 0.449
+   * - ``rx0_clk`` insertion / skew with the falling edge (ns)
+     - 2.748 / 0.151
+     - 2.728 / 0.132
+   * - ``rx1_clk`` insertion / skew with the falling edge (ns)
+     - 2.487 / 0.144
+     - 2.494 / 0.150
+   * - ``link_clk`` insertion / skew (ns)
+     - 2.413 / 0.066
+     - 2.428 / 0.080
+   * - Least read-clock margin (ns)
+     - 0.158
+     - 0.172
+   * - Setup at ss into the pipe and read enable flops (ns)
+     - 1.568, 3.028
+     - 3.889, 3.971
+   * - Hold at ff into the pipe and read enable flops (ns)
+     - 2.294, 1.985
+     - 1.410, 1.353
+   * - Worst recovery slack at ss (ns)
+     - 0.746 (``u_gate_pipe.enable_q``)
+     - 1.320
+   * - Worst setup slack at ss, all groups (ns)
+     - 0.847 (``rx1_clk`` port path)
+     - 0.846 (the same)
+   * - Worst ``core_clk`` setup slack at ss (ns)
+     - 1.281 (into ``u_gate_pipe.enable_q``)
+     - 1.120
+   * - Worst hold slack at ff (ns)
+     - 0.127
+     - 0.129
+   * - Hold buffers, cells and share of cell area
+     - 603, 0.24%
+     - 642, 0.26%
+   * - Utilization
+     - 55.4%
+     - 55.4%
+   * - Idle power, input 0 and input 1 live
+     - 10.67%, 10.66%
+     - 10.71%, 10.71%
+
+With the old check the rx0 skew read 0.139 ns, without the port registers.
+The worst ``core_clk`` setup path is now ``u_lock.line_length`` to the
+``GATE`` pin of ``u_panel.u_gate_settings``, which had 1.43 ns in the
+release 1.4 layout. It moved with the placement that the flow redid from
+the clock-tree stage, not with the enable flops. The hold buffers added at
+the enable flops went down (the two on the window flops' outputs are gone),
+and the 39 more elsewhere come from the same redone repair. The sign-off
+command was not run on this layout.
