@@ -486,12 +486,20 @@ both layouts:
    * - Idle power, input 0 and input 1 live
      - 10.67%, 10.66%
      - 10.71%, 10.71%
+   * - Worst clock-pin slew at tt, enable flops and all sinks (ps)
+     - 41, 136
+     - 46, 135
 
 With the old check the rx0 skew read 0.139 ns, without the port registers.
+The slews were measured in our own session at tt_025C_1v80 with the
+maximum-rule parasitics, not by sign-off.
 The worst ``core_clk`` setup path is now ``u_lock.line_length`` to the
 ``GATE`` pin of ``u_panel.u_gate_settings``, which had 1.43 ns in the
 release 1.4 layout. It moved with the placement that the flow redid from
 the clock-tree stage, not with the enable flops. The hold buffers added at
 the enable flops went down (the two on the window flops' outputs are gone),
-and the 39 more elsewhere come from the same redone repair. The sign-off
-command was not run on this layout.
+and the 39 more elsewhere come from the same redone repair. The build at
+``PIXELS_PER_CYCLE`` 2, laid out from scratch with the same flow, puts the
+seven enable flops at -0.579 to -0.443 ns and passes every clock check,
+with no negative slack in the flow's report. The sign-off command was not
+run on either layout.
