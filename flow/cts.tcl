@@ -86,14 +86,16 @@ detailed_placement
 
 # Enable flop offsets
 # The delay line puts each enable flop 0.5 ns ahead of the mean arrival of
-# the unscheduled flops of its clock. At that offset the paths from the
-# control logic into the flop lose no hold to the tree's skew, and the
-# enable still reaches the gate's latch, clocked near the root, with most of
-# the cycle to spare. Cells go in front of the line until the flop's
-# arrival, as estimated from the placement, is within 0.1 ns of its target,
-# and a cell that overshoots is taken down one size.
+# the unscheduled flops of its clock. The gate's latch, clocked high in the
+# tree, and the window flops' receiver outputs keep some setup from the early
+# launch, and the offset keeps 0.5 ns from its 1.0 ns limit for the error of
+# the placement estimate. Cells go in front of the line until the flop's
+# estimated arrival is within 0.1 ns of its target, and a cell that
+# overshoots is taken down one size.
 set enable_offset -0.5
 set enable_tolerance 0.1
+
+# Delay cells, longest first, with their delay at ss into one cell
 set line_cells {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2}
 set line_delays [dict create sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 sky130_fd_sc_hd__clkdlybuf4s25_1 0.52 \
     sky130_fd_sc_hd__clkdlybuf4s15_1 0.38 sky130_fd_sc_hd__clkbuf_2 0.20]
