@@ -4160,6 +4160,426 @@ module kalij_bridge_tb;
               $sformatf("IRQ_STATUS %08h after the slew, expected switch done and no failure", irq_status));
     endtask
 
+    // Frames drawn by the bench for the return runs. RGB passes the pipe
+    // unchanged, so a drawn frame is its own reference.
+    function automatic logic [23:0] drawn_pixel(input int seed, input int index);
+        logic [31:0] value;
+        value = 32'(index) * 32'h9E37_79B1 + 32'(seed) * 32'h85EB_CA6B;
+        value = value ^ (value >> 15);
+        return value[23:0];
+    endfunction
+
+    task automatic draw_source(input int index, input int bank, input int seed);
+        for (int i = 0; i < panel_width * panel_height; i++) begin
+            if (index == 0) u_source0.pixels[bank][i] = drawn_pixel(seed, i);
+            else u_source1.pixels[bank][i] = drawn_pixel(seed, i);
+        end
+    endtask
+
+    task automatic draw_reference(input int slot, input int seed);
+        for (int i = 0; i < panel_width * panel_height; i++) u_sink.reference_pixels[slot][i] = drawn_pixel(seed, i);
+        u_sink.reference_valid[slot] = 1'b1;
+    endtask
+
+    // Reference that each line of the last frame on the lanes equals, "-"
+    // where none does
+    function automatic string frame_lines();
+        string lines;
+        lines = "";
+        for (int y = 0; y < panel_height; y++) begin
+            string mark;
+            mark = "-";
+            for (int r = 3; r >= 0; r--) begin
+                bit same;
+                same = u_sink.reference_valid[r];
+                for (int x = 0; x < panel_width && same; x++) begin
+                    if (u_sink.captured[y * panel_width + x] !== u_sink.reference_pixels[r][y * panel_width + x]) same = 1'b0;
+                end
+                if (same) mark = $sformatf("%0d", r);
+            end
+            lines = {lines, mark};
+        end
+        return lines;
+    endfunction
+
+    // Poll STATUS once a return from self-refresh has been asked for. The
+    // link must stay off until LOCK has read 0 and then 1 again, so that it
+    // resumes only on a lock taken after the loop's latest restart. The
+    // first frame on the lanes must then equal the sink's reference and
+    // land within a line, with resume done and no other event.
+    task automatic watch_return(input string name, input realtime timeout);
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] irq_status;
+        realtime limit;
+        int trainings;
+        int frames_before;
+        int bad_before;
+        int count_before;
+        int frames_locked;
+        bit low_seen;
+        bit relocked;
+        bit early;
+        bit streaming;
+
+        trainings = u_sink.tps1_starts;
+        frames_before = u_sink.frames;
+        bad_before = u_sink.frames_bad;
+        count_before = source_frame_count(0);
+        frames_locked = -1;
+        low_seen = 1'b0;
+        relocked = 1'b0;
+        early = 1'b0;
+        streaming = 1'b0;
+        limit = $realtime + timeout;
+        while (!streaming && $realtime < limit) begin
+            read_register(REG_STATUS, status);
+            if (!status[4]) begin
+                low_seen = 1'b1;
+            end else if (low_seen && !relocked) begin
+                relocked = 1'b1;
+                frames_locked = source_frame_count(0) - count_before;
+            end
+            if (!relocked && !early && (status[2:0] == 3'(STATE_RESUME) || status[7] || u_sink.tps1_starts != trainings)) begin
+                early = 1'b1;
+                fail($sformatf("%s: STATUS %08h and %0d trainings before LOCK returned, expected self-refresh with the link off",
+                               name, status, u_sink.tps1_starts - trainings));
+            end
+            streaming = status[2:0] == 3'(STATE_NORMAL) && status[7];
+            if (!streaming) #(200);
+        end
+        check(relocked || early, $sformatf("%s: LOCK not back within %0.0f us (STATUS %08h)", name, timeout / 1000.0, status));
+        check(streaming || !relocked, $sformatf("%s: link not streaming within %0.0f us (STATUS %08h)", name, timeout / 1000.0, status));
+        if (!streaming) return;
+
+        // First frame of video
+        read_register(REG_PHASE_ERROR, phase);
+        $display("%s: %s, %s, streaming with STATUS %08h and PHASE_ERROR %0d slots", test_name, name,
+                 relocked ? $sformatf("LOCK back after %0d frames of input 0", frames_locked) : "LOCK not back",
+                 status, $signed(phase[23:0]));
+        wait_frames(1, 3.0 * panel_frame_ns());
+        read_register(REG_STATUS, status);
+        read_register(REG_PHASE_ERROR, phase);
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(u_sink.frames > frames_before && u_sink.frames_bad == bad_before && u_sink.last_match[u_sink.expect_reference],
+              $sformatf("%s: first frame after the return not equal to the source (%0d frames, %0d bad)", name,
+                        u_sink.frames - frames_before, u_sink.frames_bad - bad_before));
+        check($signed(phase[23:0]) > -line_slots() && $signed(phase[23:0]) < line_slots(),
+              $sformatf("%s: PHASE_ERROR %0d slots at the first frame, expected within a line", name, $signed(phase[23:0])));
+        check(status[2:0] == 3'(STATE_NORMAL) && !status[3] && status[4] && status[7],
+              $sformatf("%s: STATUS %08h at the first frame, expected normal, input 0, locked and streaming", name, status));
+        check(irq_status[IRQ_RESUME_DONE] && irq_status[3:0] == 4'd0 && irq_status[7:6] == 2'd0,
+              $sformatf("%s: IRQ_STATUS %08h at the first frame, expected resume done alone", name, irq_status));
+    endtask
+
+    // In self-refresh, locked, a nominal length, COMMIT and CONTROL 0 in
+    // one burst. Writes of IRQ_ENABLE's own value fill the cycles between
+    // the COMMIT and the CONTROL write.
+    task automatic return_after_commit(input logic [31:0] nominal, input int delay, input string name);
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+
+        enter_self_refresh(1'b1);
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        addresses = {REG_LINE_NOMINAL, REG_COMMIT};
+        values = {nominal, 32'h1};
+        for (int i = 1; i < delay; i++) begin
+            addresses.push_back(REG_IRQ_ENABLE);
+            values.push_back(32'h0000_00FF);
+        end
+        addresses.push_back(REG_CONTROL);
+        values.push_back(32'h0);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        burst(addresses, values, name);
+        watch_return(name, 300_000.0);
+    endtask
+
+    // CONTROL 0 two to ten cycles after the commit of the nominal length
+    // already held
+    task automatic run_return_commit_same();
+        bring_up_input0();
+        for (int delay = 2; delay <= 10; delay++) begin
+            return_after_commit(line_nominal, delay, $sformatf("same nominal, CONTROL 0 %0d cycles after COMMIT", delay));
+        end
+    endtask
+
+    // The same with a nominal length 4% above input 0's line, and then back
+    // to input 0's own length, for each delay
+    task automatic run_return_commit_long();
+        bring_up_input0();
+        for (int delay = 2; delay <= 10; delay++) begin
+            return_after_commit(nominal_scaled(1.04), delay, $sformatf("nominal 4%% long, CONTROL 0 %0d cycles after COMMIT", delay));
+            return_after_commit(line_nominal, delay, $sformatf("nominal back, CONTROL 0 %0d cycles after COMMIT", delay));
+        end
+    endtask
+
+    // One packet from input 0 with a nominal length and then CONTROL 0, so
+    // that the immediate write acts at the packet's commit, before the copy
+    task automatic run_return_packet();
+        logic [11:0] addresses [3];
+        logic [31:0] values [3];
+        logic [31:0] nominals [3];
+        string names [3];
+
+        bring_up_input0();
+        nominals = '{nominal_scaled(1.04), line_nominal, line_nominal};
+        names = '{"packet with a nominal 4% long", "packet with the nominal back", "packet with the same nominal"};
+        foreach (nominals[i]) begin
+            enter_self_refresh(1'b1);
+            write_register(REG_IRQ_STATUS, 32'hFF);
+            addresses = '{REG_LINE_NOMINAL, REG_CONTROL, 12'd0};
+            values = '{nominals[i], 32'h0, 32'h0};
+            u_sink.next_check_mode = 1;
+            u_sink.next_reference = 0;
+            send_config(0, 2, addresses, values, 0, 0);
+            watch_return(names[i], 300_000.0);
+            expect_register(REG_CONTROL, 32'hFFFF_FFFF, 32'h0, $sformatf("CONTROL after the %s", names[i]));
+        end
+    endtask
+
+    // CONTROL 1, then CONTROL 0 a given number of cycles after it
+    task automatic control_pulse(input int delay, input string name);
+        longint first;
+        write_register(REG_CONTROL, 32'h1);
+        first = u_host.last_transfer;
+        wait_core_cycles(delay - 2);
+        write_register(REG_CONTROL, 32'h0);
+        check(u_host.last_transfer - first == longint'(delay),
+              $sformatf("%s: CONTROL 0 transferred %0d cycles after CONTROL 1, expected %0d", name,
+                        u_host.last_transfer - first, delay));
+    endtask
+
+    // A switch to input 1, whose clock runs 25% slow, far outside the wide
+    // range. After its lock time-out, CONTROL 1 and then 0 leave the hold,
+    // and the panel must resume on input 0 only once the loop has locked
+    // on it again. Lock time-outs of 4 to 7 frames, CONTROL 0 from 10 to
+    // 210 cycles after CONTROL 1.
+    task automatic run_return_after_failure();
+        logic [31:0] status;
+        bit reached;
+        int delay;
+        string name;
+
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        rx1_period = 14.8976 * 1.25;
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+
+        for (int round = 0; round < 4; round++) begin
+            lock_timeout = 4 + round;
+            delay = 10 + (200 * round + 1) / 3;
+            name = $sformatf("lock time-out of %0d frames, CONTROL 0 %0d cycles after CONTROL 1", lock_timeout, delay);
+            write_register(REG_LOCK, lock_register());
+            write_register(REG_COMMIT, 32'h1);
+            wait_copied(REG_COMMIT, 32'h1, 32'h0, "commit of LOCK while streaming");
+
+            // Failed switch
+            sink_expect(0, 0);
+            write_register(REG_IRQ_STATUS, 32'hFF);
+            write_register(REG_SWITCH, 32'h1);
+            wait_register(REG_IRQ_STATUS, 32'h0F, 32'h04, 40.0 * panel_frame_ns(), 500.0, reached);
+            check(reached, $sformatf("%s: no lock time-out alone after the switch to input 1", name));
+            wait_register(REG_STATUS, 32'h20F, 32'h200 | 32'(STATE_PSR), 1000.0, 50.0, reached);
+            read_register(REG_STATUS, status);
+            check(reached, $sformatf("%s: STATUS %08h after the lock time-out, expected self-refresh on input 0 with bit 9", name, status));
+
+            // Leave the hold
+            write_register(REG_IRQ_STATUS, 32'hFF);
+            u_sink.next_check_mode = 1;
+            u_sink.next_reference = 0;
+            control_pulse(delay, name);
+            watch_return(name, 400_000.0);
+            expect_register(REG_STATUS, 32'h200, 32'h200, $sformatf("%s: STATUS lock time-out after the return", name));
+        end
+    endtask
+
+    // While streaming, a nominal length 15% above or 13% below input 0's
+    // line, with a wide range of 28%. Three to seven frames later CONTROL 1,
+    // and CONTROL 0 as soon as STATUS shows self-refresh. The return must
+    // wait for a lock in the wide window around the new length.
+    task automatic run_return_far_nominal();
+        real factors [5];
+        bit reached;
+        string name;
+
+        bring_up_input0();
+        wide_fraction = 0.28;
+        factors = '{1.15, 0.87, 1.15, 0.87, 1.15};
+        foreach (factors[i]) begin
+            name = $sformatf("nominal %0d%% of input 0's line, CONTROL 1 after %0d frames",
+                             int'(100.0 * factors[i]), 3 + i);
+            sink_expect(0, 0);
+            write_register(REG_LINE_NOMINAL, nominal_scaled(factors[i]));
+            write_register(REG_TRIM_RANGE, trim_range_value());
+            write_register(REG_COMMIT, 32'h1);
+            wait_copied(REG_COMMIT, 32'h1, 32'h0, "commit of the far nominal while streaming");
+            repeat (3 + i) wait_source_frame(0);
+            enter_self_refresh(1'b0);
+            write_register(REG_IRQ_STATUS, 32'hFF);
+            u_sink.next_check_mode = 1;
+            u_sink.next_reference = 0;
+            write_register(REG_CONTROL, 32'h0);
+            watch_return(name, 300_000.0);
+        end
+    endtask
+
+    // In self-refresh both sources change at their frame starts to 80 x 6
+    // active pixels in 96 x 13, and the new panel is committed with its
+    // nominal length and a wide range of 12%. The old 16-line frame is 23%
+    // off the new source, so the panel locks only if panel_v_total follows
+    // PANEL_V. No write to SWITCH.
+    task automatic run_return_new_panel();
+        logic [31:0] status;
+        logic [11:0] addresses [$];
+        logic [31:0] values [$];
+        bit reached;
+
+        small_panel();
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+        enter_self_refresh(1'b1);
+        write_register(REG_IRQ_STATUS, 32'hFF);
+
+        // New source timing from each source's frame start
+        panel_width = 80;
+        panel_height = 6;
+        fork
+            begin
+                wait_source_frame(0);
+                set_source_timing(0, 96, 80, 13, 6);
+                draw_source(0, 0, 21);
+            end
+            begin
+                wait_source_frame(1);
+                set_source_timing(1, 96, 80, 13, 6);
+                draw_source(1, 0, 22);
+            end
+        join
+
+        // New panel, one commit
+        wide_fraction = 0.12;
+        set_panel(80, 6, 96, 13, 72);
+        draw_reference(0, 21);
+        u_sink.width = panel_width;
+        u_sink.height = panel_height;
+        u_sink.blank_lines = panel_v_total - panel_height;
+        msa_from_panel();
+        set_sink_msa(msa_now[0], msa_now[1], msa_now[2], msa_now[3], msa_now[4], msa_now[5], msa_now[6]);
+        panel_writes(addresses, values);
+        addresses.push_back(REG_COMMIT);
+        values.push_back(32'h1);
+        burst(addresses, values, "new panel and COMMIT in self-refresh");
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 10_000.0, 100.0, reached);
+        check(reached, "commit of the new panel not copied at once in self-refresh");
+
+        // Two frames on, the return
+        repeat (2) wait_source_frame(0);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        write_register(REG_CONTROL, 32'h0);
+        watch_return("new panel of 13 lines", 40.0 * panel_frame_ns());
+        expect_whole_frames("the return on the new panel");
+        read_register(REG_STATUS, status);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7],
+              $sformatf("STATUS %08h on the new panel, expected normal, locked and streaming", status));
+    endtask
+
+    // Returns with CONTROL 0 at offsets from -30 to +40 core cycles from the
+    // clock at which input 0 sends the first active character of a frame.
+    // Each source frame around the return has content of its own, and the
+    // first frame of video must be the source frame that its panel frame
+    // start follows, whole. The training is short, so that the panel frame
+    // start four lines after the source's falls in link resume's idle step.
+    task automatic run_return_frame_start();
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] irq_status;
+        realtime point;
+        realtime moment;
+        realtime frame_start;
+        string lines;
+        bit reached;
+        int seed;
+        int frame;
+        int slot;
+
+        tps1_cycles = READ_TRAIN_CYCLES;
+        tps2_cycles = READ_TRAIN_CYCLES;
+        small_panel();
+        seed = 100;
+        draw_source(0, 0, seed);
+        draw_reference(0, seed);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+        measure_lane_delay();
+
+        for (int offset = -30; offset <= 40; offset += 2) begin
+            enter_self_refresh(1'b1);
+            write_register(REG_IRQ_STATUS, 32'hFF);
+
+            // The frame shown before self-refresh is reference 0, the frame
+            // at the offset's point reference 1 and the one after it
+            // reference 2
+            draw_reference(0, seed);
+            wait_source_frame(0);
+            draw_source(0, 1, seed + 1);
+            draw_reference(1, seed + 1);
+            stage_source(0, 1, 2'd0);
+            frame_start = source_frame_time(0) + source_frame_ns(0);
+            point = frame_start + rx0_period;
+            fork
+                begin
+                    wait_source_frame(0);
+                    draw_source(0, 0, seed + 2);
+                    draw_reference(2, seed + 2);
+                    stage_source(0, 0, 2'd0);
+                end
+            join_none
+            u_sink.next_check_mode = 2;
+            u_sink.next_reference = 1;
+            control_at(32'h0, point, offset, moment);
+            wait_register(REG_IRQ_STATUS, 32'h20, 32'h20, 4.0 * panel_frame_ns(), 100.0, reached);
+            check(reached, $sformatf("CONTROL 0 at %0d cycles: no resume done", offset));
+            wait_frames(1, 3.0 * panel_frame_ns());
+            lines = frame_lines();
+            seed += 2;
+
+            // Source frame that the first frame on the lanes follows
+            frame = int'($floor((u_sink.frame_start_time - read_lane_delay - frame_start) / source_frame_ns(0) + 0.5));
+            slot = (frame <= 0) ? 1 : 2;
+            read_register(REG_STATUS, status);
+            read_register(REG_PHASE_ERROR, phase);
+            read_register(REG_IRQ_STATUS, irq_status);
+            $display("%s: CONTROL 0 at %0d cycles, first frame %0d source frames on, lines equal to references %s (0 before self-refresh, 1 that frame, 2 the next), STATUS %08h, PHASE_ERROR %0d slots",
+                     test_name, offset, frame, lines, status, $signed(phase[23:0]));
+            check(frame == 0 || frame == 1,
+                  $sformatf("CONTROL 0 at %0d cycles: first frame on the lanes %0d source frames from the point", offset, frame));
+            check(u_sink.last_match[slot] && !u_sink.last_match[0],
+                  $sformatf("CONTROL 0 at %0d cycles: first frame equal to references %b, expected %0d", offset,
+                            u_sink.last_match[2:0], slot));
+            check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7]
+                  && $signed(phase[23:0]) > -line_slots() && $signed(phase[23:0]) < line_slots(),
+                  $sformatf("CONTROL 0 at %0d cycles: STATUS %08h and PHASE_ERROR %0d slots after the return", offset,
+                            status, $signed(phase[23:0])));
+            check(irq_status[IRQ_RESUME_DONE] && irq_status[3:0] == 4'd0 && irq_status[7:6] == 2'd0,
+                  $sformatf("CONTROL 0 at %0d cycles: IRQ_STATUS %08h after the first frame, expected resume done alone",
+                            offset, irq_status));
+        end
+    endtask
+
     // Sequencer state changes, for debugging a run
     initial begin
         logic [31:0] status;
@@ -4244,6 +4664,13 @@ module kalij_bridge_tb;
             "lock_low_edge": run_lock_low_edge();
             "fifo_high_fill": run_fifo_high_fill();
             "lock_after_slew": run_lock_after_slew();
+            "return_commit_same": run_return_commit_same();
+            "return_commit_long": run_return_commit_long();
+            "return_packet": run_return_packet();
+            "return_after_failure": run_return_after_failure();
+            "return_far_nominal": run_return_far_nominal();
+            "return_new_panel": run_return_new_panel();
+            "return_frame_start": run_return_frame_start();
             default: fail({"unknown test ", test_name});
         endcase
 
