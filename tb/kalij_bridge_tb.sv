@@ -4496,8 +4496,10 @@ module kalij_bridge_tb;
     endtask
 
     // Returns with CONTROL 0 at offsets from -30 to +40 core cycles from the
-    // clock at which input 0 sends the first active character of a frame.
-    // Each source frame around the return has content of its own, and the
+    // clock at which input 0 sends the first active character of a frame,
+    // and every fourth cycle from -100 to -32 for a design that starts link
+    // resume some cycles after the write. Each source frame around the
+    // return has content of its own, and the
     // first frame of video must be the source frame that its panel frame
     // start follows, whole. The training is short, so that the panel frame
     // start four lines after the source's falls in link resume's idle step.
@@ -4510,6 +4512,7 @@ module kalij_bridge_tb;
         realtime frame_start;
         string lines;
         bit reached;
+        int offsets [$];
         int seed;
         int frame;
         int slot;
@@ -4526,7 +4529,11 @@ module kalij_bridge_tb;
         wait_frames(2, 100_000.0);
         measure_lane_delay();
 
-        for (int offset = -30; offset <= 40; offset += 2) begin
+        for (int offset = -100; offset < -30; offset += 4) offsets.push_back(offset);
+        for (int offset = -30; offset <= 40; offset += 2) offsets.push_back(offset);
+        foreach (offsets[i]) begin
+            int offset;
+            offset = offsets[i];
             enter_self_refresh(1'b1);
             write_register(REG_IRQ_STATUS, 32'hFF);
 
