@@ -227,6 +227,25 @@ BENCH_SLEW_CASES = \
 bench-slew-cases:
 	$(call bench_cases,$(BENCH_SLEW_CASES),$$1_$$3)
 
+# Cases of the returns from self-refresh, each a copy of the RTL on which its
+# run must fail (case:file:run): a return that leaves self-refresh on a lock
+# read before a late restart, one that never waits for the lock, a total line
+# count that a committed nominal length does not bring back to PANEL_V, and a
+# fresh frame taken from the receiver's frame-start pulse
+BENCH_RETURN_CASES = \
+	bench_return_no_settle:rtl/psr_sequencer.sv:return_commit_same \
+	bench_return_no_settle:rtl/psr_sequencer.sv:return_commit_long \
+	bench_return_no_settle:rtl/psr_sequencer.sv:return_packet \
+	bench_return_lock_ignored:rtl/psr_sequencer.sv:return_after_failure \
+	bench_return_lock_ignored:rtl/psr_sequencer.sv:return_far_nominal \
+	bench_panel_total_kept:rtl/psr_sequencer.sv:return_new_panel \
+	bench_resume_frame_pulse:rtl/psr_sequencer.sv:return_frame_start
+
+.PHONY: bench-return-cases
+
+bench-return-cases:
+	$(call bench_cases,$(BENCH_RETURN_CASES),$$1_$$3)
+
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
 # each.
