@@ -4323,7 +4323,9 @@ module kalij_bridge_tb;
         string names [3];
 
         bring_up_input0();
-        nominals = '{nominal_scaled(1.04), line_nominal, line_nominal};
+        nominals[0] = nominal_scaled(1.04);
+        nominals[1] = line_nominal;
+        nominals[2] = line_nominal;
         names = '{"packet with a nominal 4% long", "packet with the nominal back", "packet with the same nominal"};
         foreach (nominals[i]) begin
             enter_self_refresh(1'b1);
