@@ -7,7 +7,9 @@ BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
 	nominal_resume reset_link_psr read_frame read_settle read_reset relock_never relock_switch_fail \
 	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge \
-	fifo_high_fill tall_panel lock_after_slew window_one_miss packet_first_char packet_cut_pair
+	fifo_high_fill tall_panel lock_after_slew window_one_miss packet_first_char packet_cut_pair \
+	return_commit_same return_commit_long return_packet return_after_failure return_far_nominal \
+	return_new_panel return_frame_start
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -239,6 +241,25 @@ BENCH_RX_COUNT_CASES = \
 
 bench-rx-count-cases:
 	$(call bench_cases,$(BENCH_RX_COUNT_CASES),$$1)
+
+# Cases of the returns from self-refresh, each a copy of the RTL on which its
+# run must fail (case:file:run): a return that leaves self-refresh on a lock
+# read before a late restart, one that never waits for the lock, a total line
+# count that a committed nominal length does not bring back to PANEL_V, and a
+# fresh frame taken from the receiver's frame-start pulse
+BENCH_RETURN_CASES = \
+	bench_return_no_settle:rtl/psr_sequencer.sv:return_commit_same \
+	bench_return_no_settle:rtl/psr_sequencer.sv:return_commit_long \
+	bench_return_no_settle:rtl/psr_sequencer.sv:return_packet \
+	bench_return_lock_ignored:rtl/psr_sequencer.sv:return_after_failure \
+	bench_return_lock_ignored:rtl/psr_sequencer.sv:return_far_nominal \
+	bench_panel_total_kept:rtl/psr_sequencer.sv:return_new_panel \
+	bench_resume_frame_pulse:rtl/psr_sequencer.sv:return_frame_start
+
+.PHONY: bench-return-cases
+
+bench-return-cases:
+	$(call bench_cases,$(BENCH_RETURN_CASES),$$1_$$3)
 
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
