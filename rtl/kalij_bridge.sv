@@ -112,6 +112,8 @@ module kalij_bridge #(
     logic [1:0]  rx_pixel_enable_sync;
     logic        rx0_pixel_clk;
     logic        rx1_pixel_clk;
+    logic        rx0_pixel_edge;
+    logic        rx1_pixel_edge;
     logic        rx0_window_clk;
     logic        rx1_window_clk;
     logic        rx0_window_open;
@@ -171,7 +173,7 @@ module kalij_bridge #(
         .enable   (rx_pixel_enable_sync[0]),
         .scan_mode(scan_mode),
         .gclk     (rx0_pixel_clk),
-        .enabled  ()
+        .enabled  (rx0_pixel_edge)
     );
 
     root_clock_gate u_gate_rx1_pixel (
@@ -180,7 +182,7 @@ module kalij_bridge #(
         .enable   (rx_pixel_enable_sync[1]),
         .scan_mode(scan_mode),
         .gclk     (rx1_pixel_clk),
-        .enabled  ()
+        .enabled  (rx1_pixel_edge)
     );
 
     // Line windows
@@ -274,29 +276,35 @@ module kalij_bridge #(
     logic         in1_ready;
 
     rx_pixel_fifo u_rx0_fifo (
-        .wr_clk  (rx0_pixel_clk),
-        .wr_rst_n(rx0_rst_sync_n),
-        .wr_valid(rx0_pix_valid),
-        .wr_data (rx0_pix_word),
-        .wr_ready(rx0_pix_ready),
-        .rd_clk  (pipe_clk),
-        .rd_rst_n(core_rst_sync_n),
-        .rd_valid(in0_valid),
-        .rd_data (in0_word),
-        .rd_ready(in0_ready)
+        .test_enable   (scan_mode),
+        .wr_clk        (rx0_pixel_clk),
+        .wr_ungated_clk(rx0_clk),
+        .wr_rst_n      (rx0_rst_sync_n),
+        .wr_valid      (rx0_pix_valid),
+        .wr_data       (rx0_pix_word),
+        .wr_ready      (rx0_pix_ready),
+        .rd_clk        (pipe_clk),
+        .rd_ungated_clk(core_clk),
+        .rd_rst_n      (core_rst_sync_n),
+        .rd_valid      (in0_valid),
+        .rd_data       (in0_word),
+        .rd_ready      (in0_ready)
     );
 
     rx_pixel_fifo u_rx1_fifo (
-        .wr_clk  (rx1_pixel_clk),
-        .wr_rst_n(rx1_rst_sync_n),
-        .wr_valid(rx1_pix_valid),
-        .wr_data (rx1_pix_word),
-        .wr_ready(rx1_pix_ready),
-        .rd_clk  (pipe_clk),
-        .rd_rst_n(core_rst_sync_n),
-        .rd_valid(in1_valid),
-        .rd_data (in1_word),
-        .rd_ready(in1_ready)
+        .test_enable   (scan_mode),
+        .wr_clk        (rx1_pixel_clk),
+        .wr_ungated_clk(rx1_clk),
+        .wr_rst_n      (rx1_rst_sync_n),
+        .wr_valid      (rx1_pix_valid),
+        .wr_data       (rx1_pix_word),
+        .wr_ready      (rx1_pix_ready),
+        .rd_clk        (pipe_clk),
+        .rd_ungated_clk(core_clk),
+        .rd_rst_n      (core_rst_sync_n),
+        .rd_valid      (in1_valid),
+        .rd_data       (in1_word),
+        .rd_ready      (in1_ready)
     );
 
     logic        cfg0_valid;
@@ -311,17 +319,19 @@ module kalij_bridge #(
         .ADDR_BITS   (2),
         .STORAGE_GATE(1'b1)
     ) u_rx0_cfg_fifo (
-        .test_enable(scan_mode),
-        .wr_clk  (rx0_clk),
-        .wr_rst_n(rx0_rst_sync_n),
-        .wr_valid(rx0_cfg_valid),
-        .wr_data (rx0_cfg_word),
-        .wr_ready(rx0_cfg_ready),
-        .rd_clk  (core_clk),
-        .rd_rst_n(core_rst_sync_n),
-        .rd_valid(cfg0_valid),
-        .rd_data (cfg0_word),
-        .rd_ready(cfg0_ready)
+        .test_enable   (scan_mode),
+        .wr_clk        (rx0_clk),
+        .wr_ungated_clk(rx0_clk),
+        .wr_rst_n      (rx0_rst_sync_n),
+        .wr_valid      (rx0_cfg_valid),
+        .wr_data       (rx0_cfg_word),
+        .wr_ready      (rx0_cfg_ready),
+        .rd_clk        (core_clk),
+        .rd_ungated_clk(core_clk),
+        .rd_rst_n      (core_rst_sync_n),
+        .rd_valid      (cfg0_valid),
+        .rd_data       (cfg0_word),
+        .rd_ready      (cfg0_ready)
     );
 
     async_fifo #(
@@ -329,17 +339,19 @@ module kalij_bridge #(
         .ADDR_BITS   (2),
         .STORAGE_GATE(1'b1)
     ) u_rx1_cfg_fifo (
-        .test_enable(scan_mode),
-        .wr_clk  (rx1_clk),
-        .wr_rst_n(rx1_rst_sync_n),
-        .wr_valid(rx1_cfg_valid),
-        .wr_data (rx1_cfg_word),
-        .wr_ready(rx1_cfg_ready),
-        .rd_clk  (core_clk),
-        .rd_rst_n(core_rst_sync_n),
-        .rd_valid(cfg1_valid),
-        .rd_data (cfg1_word),
-        .rd_ready(cfg1_ready)
+        .test_enable   (scan_mode),
+        .wr_clk        (rx1_clk),
+        .wr_ungated_clk(rx1_clk),
+        .wr_rst_n      (rx1_rst_sync_n),
+        .wr_valid      (rx1_cfg_valid),
+        .wr_data       (rx1_cfg_word),
+        .wr_ready      (rx1_cfg_ready),
+        .rd_clk        (core_clk),
+        .rd_ungated_clk(core_clk),
+        .rd_rst_n      (core_rst_sync_n),
+        .rd_valid      (cfg1_valid),
+        .rd_data       (cfg1_word),
+        .rd_ready      (cfg1_ready)
     );
 
     logic [1:0]  source_frame_start;
@@ -406,19 +418,22 @@ module kalij_bridge #(
         .dst_pulse(source_window_miss[1])
     );
 
+    // The overflow toggles sit on the ungated receive clocks, so a core reset
+    // clears them while the pixel path is off. A pacer pulse counts only at
+    // an edge that the pixel gate passes, which its enable flop tells.
     pulse_sync u_rx0_overflow_sync (
-        .src_clk  (rx0_pixel_clk),
+        .src_clk  (rx0_clk),
         .src_rst_n(rx0_rst_sync_n),
-        .src_pulse(rx0_pixel_overflow),
+        .src_pulse(rx0_pixel_overflow & rx0_pixel_edge),
         .dst_clk  (core_clk),
         .dst_rst_n(core_rst_sync_n),
         .dst_pulse(source_pixel_overflow[0])
     );
 
     pulse_sync u_rx1_overflow_sync (
-        .src_clk  (rx1_pixel_clk),
+        .src_clk  (rx1_clk),
         .src_rst_n(rx1_rst_sync_n),
-        .src_pulse(rx1_pixel_overflow),
+        .src_pulse(rx1_pixel_overflow & rx1_pixel_edge),
         .dst_clk  (core_clk),
         .dst_rst_n(core_rst_sync_n),
         .dst_pulse(source_pixel_overflow[1])
@@ -793,16 +808,18 @@ module kalij_bridge #(
     logic        link_lf_ready;
 
     link_pixel_fifo u_link_fifo (
-        .wr_clk  (read_clk),
-        .wr_rst_n(core_rst_sync_n),
-        .wr_valid(lf_valid),
-        .wr_data (lf_word),
-        .wr_ready(lf_ready),
-        .rd_clk  (link_clk),
-        .rd_rst_n(link_rst_sync_n),
-        .rd_valid(link_lf_valid),
-        .rd_data (link_lf_word),
-        .rd_ready(link_lf_ready)
+        .test_enable   (scan_mode),
+        .wr_clk        (read_clk),
+        .wr_ungated_clk(core_clk),
+        .wr_rst_n      (core_rst_sync_n),
+        .wr_valid      (lf_valid),
+        .wr_data       (lf_word),
+        .wr_ready      (lf_ready),
+        .rd_clk        (link_clk),
+        .rd_rst_n      (link_rst_sync_n),
+        .rd_valid      (link_lf_valid),
+        .rd_data       (link_lf_word),
+        .rd_ready      (link_lf_ready)
     );
 
     // Phase compare and lock

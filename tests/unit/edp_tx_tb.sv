@@ -53,16 +53,18 @@ module edp_tx_tb;
     );
 
     link_pixel_fifo u_fifo (
-        .wr_clk  (core_clk),
-        .wr_rst_n(core_rst_n),
-        .wr_valid(fifo_wr_valid),
-        .wr_data (fifo_wr_data),
-        .wr_ready(fifo_wr_ready),
-        .rd_clk  (link_clk),
-        .rd_rst_n(link_rst_n),
-        .rd_valid(lf_valid),
-        .rd_data (lf_word),
-        .rd_ready(lf_ready)
+        .test_enable   (1'b0),
+        .wr_clk        (core_clk),
+        .wr_ungated_clk(core_clk),
+        .wr_rst_n      (core_rst_n),
+        .wr_valid      (fifo_wr_valid),
+        .wr_data       (fifo_wr_data),
+        .wr_ready      (fifo_wr_ready),
+        .rd_clk        (link_clk),
+        .rd_rst_n      (link_rst_n),
+        .rd_valid      (lf_valid),
+        .rd_data       (lf_word),
+        .rd_ready      (lf_ready)
     );
 
     edp_tx dut (
