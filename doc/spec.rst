@@ -179,10 +179,12 @@ Receive FIFOs
 
 Each receive path hands its pixel words to ``core_clk`` through an
 ``rx_pixel_fifo``, an ``async_fifo`` of eight 101-bit words. The write side
-runs on the input's gated pixel clock and the read side on ``pipe_clk``. Its
-configuration writes cross in their own ``async_fifo`` of four 45-bit words,
-from the ungated receive clock to the ungated ``core_clk``, so packets still
-arrive while the pixel branches are stopped. A packet carries at most three
+runs on the input's gated pixel clock and the read side on ``pipe_clk``, and
+each side takes the other's reset in on the ungated branch of its own clock
+(see `Crossing wrappers`_). Its configuration writes cross in their own
+``async_fifo`` of four 45-bit words, from the ungated receive clock to the
+ungated ``core_clk``, so packets still arrive while the pixel branches are
+stopped. A packet carries at most three
 writes, so one packet always fits.
 
 At four pixels per cycle the pipe reads a word in every core cycle, 100
@@ -238,9 +240,10 @@ Link FIFO
 =========
 
 ``link_pixel_fifo`` is an ``async_fifo`` of sixteen 100-bit words. The panel
-timing writes it on ``read_clk``, and the transmitter reads it on the ungated
-``link_clk``, one word per link clock at most. That is only a little faster
-than the panel timing writes during a line, and the eDP transmitter section
+timing writes it on ``read_clk``, with the link reset taken in on the ungated
+``core_clk``, and the transmitter reads it on the ungated ``link_clk``, one
+word per link clock at most. That is only a little faster than the panel
+timing writes during a line, and the eDP transmitter section
 derives and measures the FIFO level (Link buffer and FIFO level). If the FIFO
 is full when the panel timing writes, the word is dropped and not counted,
 which does not happen at the rated pixel rate.
@@ -297,7 +300,8 @@ gate with no logic between them. It cuts a whole branch near the clock pin.
      - Enabled when
    * - ``u_gate_pipe``
      - ``core_clk``
-     - receive FIFO read sides, source select, pixel pipe, FIFO write side
+     - receive FIFO read sides but for their far-reset synchronizers, source
+       select, pixel pipe, FIFO write side
      - sequencer in any state but self-refresh, or a switch waiting
    * - ``u_gate_read``
      - ``core_clk``
@@ -318,7 +322,8 @@ gate with no logic between them. It cuts a whole branch near the clock pin.
      - link mode other than off, and one edge after
    * - ``u_gate_rx0_pixel``, ``u_gate_rx1_pixel``
      - ``rx0_clk``, ``rx1_clk``
-     - pixel packer and receive FIFO write side
+     - pixel packer and receive FIFO write side, but for its far-reset
+       synchronizer
      - the input is selected and ``u_gate_pipe`` is on, through a
        ``sync_cell``
    * - ``u_gate_rx0_window``, ``u_gate_rx1_window``
@@ -436,14 +441,35 @@ Crossing wrappers
 
 Every ``pulse_sync`` and ``async_fifo`` takes the resets of both its domains.
 Each side brings the other side's reset in through a ``far_reset_sync``, a
-two-flop synchronizer that is synchronized at both assertion and release, and
-uses it as a synchronous clear. Because that synchronizer is one stage shorter
-than the three-flop data path, the clear always arrives no later than the
-first data bit that the far reset disturbed. A toggle that falls from 1 to 0
-or a Gray pointer that jumps to 0 therefore never reaches the destination
-logic as an event or a word count. A side keeps its valid and ready low while
-its own reset or the synchronized far reset is active, so no transfer is
-accepted while the logic behind either end is in reset.
+two-flop synchronizer that is synchronized at both assertion and release.
+Because that synchronizer is one stage shorter than the three-flop data path,
+the clear always arrives no later than the first data bit that the far reset
+disturbed. A toggle that falls from 1 to 0 or a Gray pointer that jumps to 0
+therefore never reaches the destination logic as an event or a word count.
+A side keeps its valid and ready low while its own reset or the synchronized
+far reset is active, so no transfer is accepted while the logic behind either
+end is in reset.
+
+The synchronizer must run on a clock that never stops, because a far reset
+can begin and end while a gated branch stands still. Both sides of every
+``pulse_sync`` and ``bus_sync`` are on ungated clocks, and these use the
+synchronized far reset as a synchronous clear. A side of an ``async_fifo``
+can be on a gated branch: both sides of each ``rx_pixel_fifo``
+(``rx0_pixel_clk`` or ``rx1_pixel_clk``, and ``pipe_clk``) and the write
+side of ``link_pixel_fifo`` (``read_clk``). Each ``async_fifo`` side
+therefore takes its far reset in on the ungated branch of its clock
+(``wr_ungated_clk``, ``rd_ungated_clk``) and ANDs it into the reset net of
+its pointers and pointer synchronizers, so they clear at once whether the
+branch runs or not. In scan mode that net follows the side's own reset only,
+so that the shifting synchronizer stages never reset a chain. The release
+comes from a flop on the same clock as the cleared flops, so recovery and
+removal are timed like any other reset, and no constraint is added.
+
+The overflow event of each receive path is the only other crossing that
+starts on a gated branch, since the packer's pacer runs on the pixel clock.
+Its ``pulse_sync`` toggle sits on the ungated receive clock and takes the
+pacer's pulse only at an edge that the pixel gate passes, which the gate's
+enable flop tells.
 
 Quasi-static values (a measured source timing, a link mode, the stream
 attributes) cross in a ``bus_sync``, a register held in the source domain and
@@ -461,7 +487,9 @@ Reset of one domain alone
      - What happens to traffic in flight
    * - ``rx0_rst_n`` or ``rx1_rst_n``
      - The receive path clears its decoders, packets and packer. Words in its
-       ``rx_pixel_fifo`` and configuration FIFO are discarded on both sides.
+       ``rx_pixel_fifo`` and configuration FIFO are discarded on both sides,
+       also while ``pipe_clk`` is stopped, so nothing written before the
+       reset is read after it.
        The configuration registers drop the input's packet writes that were
        not yet committed, and keep a committed packet's writes for the copy.
        Immediate writes already made stay. If the input was selected, the
@@ -474,10 +502,12 @@ Reset of one domain alone
    * - ``core_rst_n``
      - Everything on ``core_clk`` returns to its reset value: configuration,
        sequencer (self-refresh, link mode off), panel timing and
-       the core sides of every FIFO. The receive paths drop their pixel words
-       while the core is in reset. A configuration packet waits in its
-       receive path's write slots until the reset ends, and a further packet
-       is dropped. The transmitter sees
+       the core sides of every FIFO. The write sides of both
+       ``rx_pixel_fifo`` and the overflow toggles clear too, whether the
+       input's pixel path is running or not. The receive paths drop their
+       pixel words while the core is in reset. A configuration packet waits
+       in its receive path's write slots until the reset ends, and a further
+       packet is dropped. The transmitter sees
        link mode off and drives ``edp_tx_enable`` low. After release the
        sequencer switches to input 0 as from self-refresh: phase lock, link
        training, then video at a locked phase. The link's copy of the
@@ -490,17 +520,13 @@ Reset of one domain alone
        every word before a word with sof.
    * - ``link_rst_n``
      - The transmitter and both sides of ``link_pixel_fifo`` clear, and
-       ``edp_tx_enable`` falls. In self-refresh the write side's far-reset
-       synchronizer is behind the read gate and samples the reset as a
-       level, so the write side clears only if the reset is still asserted
-       when the gate opens. After a shorter reset the write pointer stays,
-       and the read side drains the stale words up to it while the link is
-       off. None of them reaches the lanes, so a resume after
-       such a reset trains with TPS1 and TPS2 and then sends whole frames of
-       the new stream from its first frame. The sequencer sees the reset as
-       a level through a ``far_reset_sync`` and, from any state that drives
-       the link, goes to link resume, so the link restarts with TPS1 and
-       TPS2 before any pixel is sent.
+       ``edp_tx_enable`` falls. The write side clears in self-refresh too,
+       while the read gate is closed. A resume after such a reset trains
+       with TPS1 and TPS2 and then sends whole frames of the new stream from
+       its first frame. The sequencer sees the reset as a level through a
+       ``far_reset_sync`` and, from any state that drives the link, goes to
+       link resume, so the link restarts with TPS1 and TPS2 before any pixel
+       is sent.
 
 An access in the first cycle after a reset ends is accepted or refused as the
 interface document states for each port.
@@ -806,9 +832,11 @@ ungated branch keeps what runs in self-refresh:
   position decode and frame start;
 * the ``core_clk`` stages of the crossings: for each input its timing,
   frame, error, miss and overflow pulses, its configuration FIFO's read
-  side, its far-reset synchronizer and the source-present synchronizer,
-  and toward the link the mode and stream-attribute sources, the
-  SDP-sent pulse and the link's far-reset synchronizer;
+  side, its far-reset synchronizer, the far-reset synchronizer of its
+  ``rx_pixel_fifo`` read side and the source-present synchronizer, and
+  toward the link the mode and stream-attribute sources, the SDP-sent
+  pulse, the link's far-reset synchronizer and the one of the link FIFO's
+  write side;
 * the core reset synchronizer.
 
 The overflow pulses carry no traffic in self-refresh, but they have always
@@ -866,7 +894,13 @@ core stages. On the netlist of release 1.3 the region takes 10,709 cells
 and 153,974 um2, so with 748 um of strip it is 688 um high, against the
 736 um of release 1.2. The region guides global placement only, as before.
 Only the flops and gates on the clock are placed in it, so the load muxes
-and clear gates of a crossing's core stage follow their flops.
+and clear gates of a crossing's core stage follow their flops. The far-reset
+synchronizers of the two ``rx_pixel_fifo`` read sides and of the link FIFO's
+write side are such stages. Their clears run as reset nets from the region
+to the FIFO sides on ``pipe_clk`` in the west strip (about 0.9 mm for input
+0 and 1.3 mm for input 1) and on ``read_clk`` in the transmit region (about
+3 mm), so these long wires are recovery paths of one core cycle and the
+ungated tree does not reach the FIFO sides.
 
 Two groups of registers stand elsewhere, each with both stages of its
 crossings, so that the long wires are the crossings' and not a clock
@@ -1059,6 +1093,13 @@ run of commit 33e4f54).
        2.0 mW (idle budget table, runs/idle_power.rst), and the read side
        held it in the read channels and the east strip (Power, Confined
        core branch)
+   * - Each ``async_fifo`` side takes its far reset in on the ungated branch
+       of its clock and clears through its reset net, and the receive
+       overflow toggles moved to the ungated receive clocks
+     - A receive reset while ``pipe_clk`` was stopped left the read side of
+       ``u_rx0_fifo`` at pointer 12 against a cleared write pointer, and four
+       words never written after the reset were read when the pipe
+       restarted (Reset of one domain alone)
 
 The change of release 1.2 added two flops and six gates to the layout of
 release 1.1 as a functional change on the routed layout (Integration, Release 1.2), and

@@ -393,7 +393,7 @@ tick in that clock. Otherwise the word is read and dropped.
 (buffer entries, planned symbols, key and codes) have no reset, because
 their valid flags cover them. The line index is free from a reset until
 video starts, because video starts with the line with sof, which counts
-from 0. A link reset alone also clears the read side
+from 0. A link reset alone also clears both sides
 of the link FIFO, and the words in it are lost. The sequencer then restarts
 the link with training, and video resumes at the next frame's sof.
 
