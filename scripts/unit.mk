@@ -3,7 +3,7 @@
 
 UNIT_BENCHES = ctrl_config:ctrl_config_tb ctrl_sequencer:ctrl_sequencer_tb core_fifo:core_fifo_tb \
 	core_lock:core_lock_tb core_panel:core_panel_tb edp_tx_tb:edp_tx_tb hdmi_rx_tb:hdmi_rx_tb \
-	pixel_pipe:pixel_pipe_tb pixel_pipe_matrix:pixel_pipe_matrix_tb
+	pixel_pipe:pixel_pipe_tb pixel_pipe_matrix:pixel_pipe_matrix_tb rx_fifo:rx_fifo_tb
 UNIT_DIR ?= $(BUILD)/bench_unit
 UNIT_JOBS ?= 3
 UNIT_TIMEOUT_S ?= 300
