@@ -7,7 +7,7 @@ BENCH_EXTRA ?= $(BUILD)/bench_extra
 BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_reset nominal_stream nominal_switch \
 	nominal_resume reset_link_psr read_frame read_settle read_reset relock_never relock_switch_fail \
 	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge \
-	fifo_high_fill tall_panel lock_after_slew
+	fifo_high_fill tall_panel lock_after_slew matrix_setpoint
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300

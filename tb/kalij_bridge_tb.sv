@@ -4160,6 +4160,128 @@ module kalij_bridge_tb;
               $sformatf("IRQ_STATUS %08h after the slew, expected switch done and no failure", irq_status));
     endtask
 
+    // Pipe settings committed while streaming a source of 20 active lines
+    // in 24. The receive clocks run at 20 ns, the word rate that the pipe
+    // takes at two pixels per cycle, so that build carries the lines too.
+    logic [23:0] seam_source [64 * 20];
+
+    // Reference slot from the matrix and dither of a vector's settings
+    task automatic seam_reference(input int slot, input string name);
+        int coefficients [9];
+        int offsets [3];
+        load_vector(name, "cfg");
+        for (int n = 0; n < 12; n++) begin
+            logic [31:0] word;
+            word = vector_config[1 + n / 2];
+            if (n < 9) coefficients[n] = signed14(word[16 * (n % 2) +: 14]);
+            else offsets[n - 9] = signed14(word[16 * (n % 2) +: 14]);
+        end
+        for (int i = 0; i < 64 * 20; i++) begin
+            u_sink.reference_pixels[slot][i] = pipe_pixel(seam_source[i], 1'b1, coefficients, offsets,
+                                                          vector_config[7][0], i % 64, i / 64);
+        end
+        u_sink.reference_valid[slot] = 1'b1;
+    endtask
+
+    // Commit a vector's settings while streaming. Every frame on the lanes
+    // must equal one reference whole, and the new one must follow.
+    task automatic seam_commit(input string name, input int slot, input string where);
+        int frames_before;
+        int bad_before;
+        int count_before;
+        logic [31:0] status;
+        logic [31:0] phase;
+        bit reached;
+
+        read_register(REG_STATUS, status);
+        read_register(REG_PHASE_ERROR, phase);
+        $display("%s: %s commit with SETPOINT %0d, PHASE_ERROR %0d slots, STATUS %08h", test_name, name,
+                 setpoint_slots, $signed(phase[23:0]), status);
+        check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7],
+              $sformatf("STATUS %08h before the commit %s, expected normal, locked and streaming", status, where));
+
+        sink_expect(2, slot);
+        frames_before = u_sink.frames;
+        bad_before = u_sink.frames_bad;
+        count_before = u_sink.match_count[slot];
+        wait_source_frame(0);
+        program_pipe(name);
+        write_register(REG_COMMIT, 32'h1);
+        wait_register(REG_COMMIT, 32'h1, 32'h0, 200_000.0, 1000.0, reached);
+        check(reached, $sformatf("the commit of %s %s was never copied", name, where));
+        wait_frames(4, 400_000.0);
+
+        $display("%s: %0d frames after the commit %s, %0d not whole, %0d as %s", test_name,
+                 u_sink.frames - frames_before, where, u_sink.frames_bad - bad_before,
+                 u_sink.match_count[slot] - count_before, name);
+        check(u_sink.frames_bad == bad_before,
+              $sformatf("%0d of %0d frames after the commit %s equal neither setting whole",
+                        u_sink.frames_bad - bad_before, u_sink.frames - frames_before, where));
+        check(u_sink.match_count[slot] - count_before >= 2 && u_sink.last_match[slot],
+              $sformatf("the settings of %s committed %s not shown whole", name, where));
+    endtask
+
+    // The set point starts two lines into the source frame, so the panel's
+    // vertical-blank start falls in the source's blank, and then moves to
+    // eight lines, where it falls in the source's active line 4
+    task automatic run_matrix_setpoint();
+        logic [31:0] state;
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] packet_errors;
+        logic [31:0] irq_status;
+        bit reached;
+
+        check_pipe_formulas("ycc444_64x8");
+        check_pipe_formulas("ycc444_64x8_alt");
+        rx0_period = 20.0;
+        rx1_period = 20.0;
+        set_panel(64, 20, 80, 24, 40);
+
+        // Random full-range YCbCr 4:4:4 from a fixed seed
+        state = 32'h4B42_0004;
+        for (int i = 0; i < 64 * 20; i++) begin
+            state = state * 32'd1664525 + 32'd1013904223;
+            seam_source[i] = state[31:8];
+            u_source0.pixels[0][i] = seam_source[i];
+        end
+        u_source0.avi_format = 2'd2;
+        seam_reference(0, "ycc444_64x8");
+        seam_reference(1, "ycc444_64x8_alt");
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        check_reset_switch = 1'b1;
+        place_at_switch = 1'b1;
+        bring_up(0);
+        wait_frames(2, 200_000.0);
+        check(u_sink.match_count[0] >= 2 && u_sink.last_match[0], "frames with the reset settings not as the pipe formulas");
+
+        // Set point inside the source's vertical blank
+        seam_commit("ycc444_64x8_alt", 1, "with the set point in the source's blank");
+
+        // Set point past the source's vertical blank
+        setpoint_slots = 160;
+        write_register(REG_SETPOINT, 32'(setpoint_slots));
+        write_register(REG_COMMIT, 32'h1);
+        wait_register(REG_STATUS, 32'h10, 32'h0, 5 * panel_frame_ns(), 500.0, reached);
+        check(reached, "LOCK still set five frames after SETPOINT moved by six lines");
+        wait_register(REG_STATUS, 32'h10, 32'h10, 30 * panel_frame_ns(), 2000.0, reached);
+        check(reached, "no lock within 30 frames at SETPOINT 160");
+        read_register(REG_PHASE_ERROR, phase);
+        check($signed(phase[23:0]) > -line_slots() && $signed(phase[23:0]) < line_slots(),
+              $sformatf("PHASE_ERROR %0d slots at lock with SETPOINT 160", $signed(phase[23:0])));
+        check(u_sink.last_match[1], "frames during the slew to SETPOINT 160 not whole");
+        seam_commit("ycc444_64x8", 0, "with the set point past the source's blank");
+
+        read_register(REG_PACKET_ERRORS, packet_errors);
+        read_register(REG_IRQ_STATUS, irq_status);
+        read_register(REG_STATUS, status);
+        check(fifo_counts(packet_errors) == 32'd0 && irq_status[IRQ_OVERFLOW] == 1'b0 && irq_status[IRQ_UNDERFLOW] == 1'b0,
+              $sformatf("FIFO errors (PACKET_ERRORS %08h, IRQ_STATUS %08h)", packet_errors, irq_status));
+        check(status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7],
+              $sformatf("STATUS %08h at the end, expected normal, locked and streaming", status));
+    endtask
+
     // Sequencer state changes, for debugging a run
     initial begin
         logic [31:0] status;
@@ -4244,6 +4366,7 @@ module kalij_bridge_tb;
             "lock_low_edge": run_lock_low_edge();
             "fifo_high_fill": run_fifo_high_fill();
             "lock_after_slew": run_lock_after_slew();
+            "matrix_setpoint": run_matrix_setpoint();
             default: fail({"unknown test ", test_name});
         endcase
 
