@@ -65,6 +65,7 @@ module rx_fifo_tb;
 
     logic pipe_clk;
     logic pixel_clk;
+    logic pixel_edge;
     logic pixel_enable_sync;
 
     root_clock_gate u_gate_pipe (
@@ -91,7 +92,7 @@ module rx_fifo_tb;
         .enable   (pixel_enable_sync),
         .scan_mode(1'b0),
         .gclk     (pixel_clk),
-        .enabled  ()
+        .enabled  (pixel_edge)
     );
 
     // Crossings
@@ -105,22 +106,25 @@ module rx_fifo_tb;
     logic         overflow_seen;
 
     rx_pixel_fifo dut (
-        .wr_clk  (pixel_clk),
-        .wr_rst_n(rx_rst_sync_n),
-        .wr_valid(wr_valid),
-        .wr_data (wr_data),
-        .wr_ready(wr_ready),
-        .rd_clk  (pipe_clk),
-        .rd_rst_n(core_rst_sync_n),
-        .rd_valid(rd_valid),
-        .rd_data (rd_data),
-        .rd_ready(rd_ready)
+        .test_enable   (1'b0),
+        .wr_clk        (pixel_clk),
+        .wr_ungated_clk(rx_clk),
+        .wr_rst_n      (rx_rst_sync_n),
+        .wr_valid      (wr_valid),
+        .wr_data       (wr_data),
+        .wr_ready      (wr_ready),
+        .rd_clk        (pipe_clk),
+        .rd_ungated_clk(core_clk),
+        .rd_rst_n      (core_rst_sync_n),
+        .rd_valid      (rd_valid),
+        .rd_data       (rd_data),
+        .rd_ready      (rd_ready)
     );
 
     pulse_sync u_overflow_sync (
-        .src_clk  (pixel_clk),
+        .src_clk  (rx_clk),
         .src_rst_n(rx_rst_sync_n),
-        .src_pulse(overflow),
+        .src_pulse(overflow & pixel_edge),
         .dst_clk  (core_clk),
         .dst_rst_n(core_rst_sync_n),
         .dst_pulse(overflow_seen)
