@@ -51,6 +51,7 @@ step bench-window make bench-window
 step bench-window-case make bench-window-case
 step bench-unit make bench-unit
 step bench-unit-cases make bench-unit-cases
+step bench-unit-far-reset-cases make bench-unit-far-reset-cases
 step bench-unit-rx-case make bench-unit-rx-case
 step flow make flow
 step flow-report python3 scripts/check_flow_report.py --logs "$build/kalij_bridge/logs"

@@ -76,15 +76,33 @@ UNIT_CASES = \
 	unit_meet_fifo_in_write_cycle:rtl/alignment_fifo.sv:core_fifo:core_fifo_tb:meet_fifo_word \
 	unit_meet_fifo_at_write_edge:rtl/alignment_fifo.sv:core_fifo:core_fifo_tb:meet_fifo_word
 
-bench-unit-cases:
-	+@failed=0; for entry in $(UNIT_CASES); do \
+# Recipe of a list of unit cases, one after the other, with one verdict
+define unit_cases
+	+@failed=0; for entry in $(1); do \
 		set -- $$(echo $$entry | tr ':' ' '); \
 		$(MAKE) --no-print-directory bench-unit-case UNIT_CASE=tests/cases/$$1.sed UNIT_CASE_FILE=$$2 \
 			UNIT_CASE_BENCH=$$3:$$4 UNIT_CASE_RUN=$$5 UNIT_CASE_DIR=$(BUILD)/bench_unit_case_$$1 \
 			|| failed=$$((failed + 1)); \
 	done; \
-	echo "$@: $$failed of $(words $(UNIT_CASES)) cases not seen to fail"; \
+	echo "$@: $$failed of $(words $(1)) cases not seen to fail"; \
 	test $$failed -eq 0
+endef
+
+bench-unit-cases:
+	$(call unit_cases,$(UNIT_CASES))
+
+# Cases of the far resets of the receive FIFO, each side of async_fifo
+# synchronizing the other's reset on its own gated clock again
+# (case:file:list:top:run)
+UNIT_FAR_RESET_CASES = \
+	unit_far_write_side_gated:rtl/async_fifo.sv:rx_fifo:rx_fifo_tb:far_core_reset \
+	unit_far_write_side_gated:rtl/async_fifo.sv:rx_fifo:rx_fifo_tb:far_core_reset_closing \
+	unit_far_read_side_gated:rtl/async_fifo.sv:rx_fifo:rx_fifo_tb:far_write_reset
+
+.PHONY: bench-unit-far-reset-cases
+
+bench-unit-far-reset-cases:
+	$(call unit_cases,$(UNIT_FAR_RESET_CASES))
 
 # The receive unit's pacer spaces its pulses two clocks apart in a copy of
 # the RTL, and hdmi_rx_tb must fail its spacing check
