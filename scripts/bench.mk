@@ -226,6 +226,18 @@ BENCH_SLEW_CASES = \
 bench-slew-cases:
 	$(call bench_cases,$(BENCH_SLEW_CASES),$$1_$$3)
 
+# Cases of the pipe's settings while streaming, each a copy of the RTL on
+# which matrix_setpoint must fail (case:file:run): the matrix and the dither
+# taking the active set in every cycle, and the dither alone
+BENCH_PIPE_CASES = \
+	bench_pipe_settings_every_cycle:rtl/source_select.sv:matrix_setpoint \
+	unit_pipe_dither_every_cycle:rtl/dither.sv:matrix_setpoint
+
+.PHONY: bench-pipe-cases
+
+bench-pipe-cases:
+	$(call bench_cases,$(BENCH_PIPE_CASES),$$1)
+
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread
 # each.

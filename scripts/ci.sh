@@ -47,6 +47,7 @@ step bench-sequence-cases make bench-sequence-cases
 step bench-seed2-core-cases make bench-seed2-core-cases
 step bench-seed2-rx-cases make bench-seed2-rx-cases
 step bench-slew-cases make bench-slew-cases
+step bench-pipe-cases make bench-pipe-cases
 step bench-window make bench-window
 step bench-window-case make bench-window-case
 step bench-unit make bench-unit
