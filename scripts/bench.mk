@@ -9,7 +9,7 @@ BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_
 	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge \
 	fifo_high_fill tall_panel lock_after_slew window_one_miss packet_first_char packet_cut_pair \
 	return_commit_same return_commit_long return_packet return_after_failure return_far_nominal \
-	return_new_panel return_frame_start
+	return_new_panel return_frame_start matrix_setpoint
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -260,6 +260,18 @@ BENCH_RETURN_CASES = \
 
 bench-return-cases:
 	$(call bench_cases,$(BENCH_RETURN_CASES),$$1_$$3)
+
+# Cases of the pipe's settings while streaming, each a copy of the RTL on
+# which matrix_setpoint must fail (case:file:run): the matrix and the dither
+# taking the active set in every cycle, and the dither alone
+BENCH_PIPE_CASES = \
+	bench_pipe_settings_every_cycle:rtl/source_select.sv:matrix_setpoint \
+	unit_pipe_dither_every_cycle:rtl/dither.sv:matrix_setpoint
+
+.PHONY: bench-pipe-cases
+
+bench-pipe-cases:
+	$(call bench_cases,$(BENCH_PIPE_CASES),$$1)
 
 # The runs outside the sign-off list on a gate netlist, four-state, with the
 # probe reading the netlist's strobe flops. Four runs at a time, one thread

@@ -49,10 +49,12 @@ step bench-seed2-rx-cases make bench-seed2-rx-cases
 step bench-slew-cases make bench-slew-cases
 step bench-rx-count-cases make bench-rx-count-cases
 step bench-return-cases make bench-return-cases
+step bench-pipe-cases make bench-pipe-cases
 step bench-window make bench-window
 step bench-window-case make bench-window-case
 step bench-unit make bench-unit
 step bench-unit-cases make bench-unit-cases
+step bench-unit-far-reset-cases make bench-unit-far-reset-cases
 step bench-unit-rx-case make bench-unit-rx-case
 step flow make flow
 step flow-report python3 scripts/check_flow_report.py --logs "$build/kalij_bridge/logs"
