@@ -4938,6 +4938,108 @@ module kalij_bridge_tb;
         end
     end
 
+    // Run dispatch
+    // The runs start from initial blocks of their
+    // own, a few runs to a block. The simulator inlines every task that a
+    // block calls into one coroutine, and with all runs in one block the C++
+    // compiler took more than half an hour on it.
+    logic dispatch_ready = 1'b0;
+    logic [5:0] group_done = '0;
+
+    initial begin
+        wait (dispatch_ready);
+        case (test_name)
+            "workload": run_workload();
+            "switch": run_switch();
+            "reset_rx": run_reset_rx();
+            "reset_core": run_reset_core();
+            "reset_link": run_reset_link();
+            "switch_fail": run_switch_fail();
+            "formats": run_formats();
+            default: ;
+        endcase
+        group_done[0] = 1'b1;
+    end
+
+    initial begin
+        wait (dispatch_ready);
+        case (test_name)
+            "packets": run_packets();
+            "matrix_commit": run_matrix_commit();
+            "fifo_link": run_fifo_link();
+            "phase_range": run_phase_range();
+            "requests": run_requests();
+            "gate_writes": run_gate_writes();
+            "gate_commit": run_gate_commit();
+            "relock": run_relock();
+            default: ;
+        endcase
+        group_done[1] = 1'b1;
+    end
+
+    initial begin
+        wait (dispatch_ready);
+        case (test_name)
+            "link_gate": run_link_gate();
+            "island_gap": run_island_gap();
+            "nominal_reset": run_nominal_reset();
+            "nominal_stream": run_nominal_stream();
+            "nominal_switch": run_nominal_switch();
+            "nominal_resume": run_nominal_resume();
+            "reset_link_psr": run_reset_link_psr();
+            "read_frame": run_read_frame();
+            default: ;
+        endcase
+        group_done[2] = 1'b1;
+    end
+
+    initial begin
+        wait (dispatch_ready);
+        case (test_name)
+            "read_settle": run_read_settle();
+            "read_reset": run_read_reset();
+            "relock_never": run_relock_never();
+            "relock_switch_fail": run_relock_switch_fail();
+            "nominal_far_stream": run_nominal_far_stream();
+            "nominal_far_long": run_nominal_far_long();
+            "train_long": run_train_long();
+            default: ;
+        endcase
+        group_done[3] = 1'b1;
+    end
+
+    initial begin
+        wait (dispatch_ready);
+        case (test_name)
+            "tall_panel": run_tall_panel();
+            "large_phase_input1": run_large_phase_input1();
+            "lock_low_edge": run_lock_low_edge();
+            "fifo_high_fill": run_fifo_high_fill();
+            "lock_after_slew": run_lock_after_slew();
+            "matrix_setpoint": run_matrix_setpoint();
+            "return_commit_same": run_return_commit_same();
+            "return_commit_long": run_return_commit_long();
+            default: ;
+        endcase
+        group_done[4] = 1'b1;
+    end
+
+    initial begin
+        wait (dispatch_ready);
+        case (test_name)
+            "return_packet": run_return_packet();
+            "return_after_failure": run_return_after_failure();
+            "return_far_nominal": run_return_far_nominal();
+            "return_new_panel": run_return_new_panel();
+            "return_frame_start": run_return_frame_start();
+            "window_one_miss": run_window_one_miss();
+            "packet_first_char": run_packet_first_char();
+            "packet_cut_pair": run_packet_cut_pair();
+            default: ;
+        endcase
+        group_done[5] = 1'b1;
+    end
+
     // Watchdog
     initial begin
         #1;
@@ -4968,53 +5070,19 @@ module kalij_bridge_tb;
                  test_name, core_period, rx_duty_pct,
                  u_source0.launch_at_rise ? $sformatf("%0.2f ns after the rising edge", u_source0.launch_ns) : "at the falling edge");
 
+        dispatch_ready = 1'b1;
         case (test_name)
-            "workload": run_workload();
-            "switch": run_switch();
-            "reset_rx": run_reset_rx();
-            "reset_core": run_reset_core();
-            "reset_link": run_reset_link();
-            "switch_fail": run_switch_fail();
-            "formats": run_formats();
-            "packets": run_packets();
-            "matrix_commit": run_matrix_commit();
-            "fifo_link": run_fifo_link();
-            "phase_range": run_phase_range();
-            "requests": run_requests();
-            "gate_writes": run_gate_writes();
-            "gate_commit": run_gate_commit();
-            "relock": run_relock();
-            "link_gate": run_link_gate();
-            "island_gap": run_island_gap();
-            "nominal_reset": run_nominal_reset();
-            "nominal_stream": run_nominal_stream();
-            "nominal_switch": run_nominal_switch();
-            "nominal_resume": run_nominal_resume();
-            "reset_link_psr": run_reset_link_psr();
-            "read_frame": run_read_frame();
-            "read_settle": run_read_settle();
-            "read_reset": run_read_reset();
-            "relock_never": run_relock_never();
-            "relock_switch_fail": run_relock_switch_fail();
-            "nominal_far_stream": run_nominal_far_stream();
-            "nominal_far_long": run_nominal_far_long();
-            "train_long": run_train_long();
-            "tall_panel": run_tall_panel();
-            "large_phase_input1": run_large_phase_input1();
-            "lock_low_edge": run_lock_low_edge();
-            "fifo_high_fill": run_fifo_high_fill();
-            "lock_after_slew": run_lock_after_slew();
-            "matrix_setpoint": run_matrix_setpoint();
-            "return_commit_same": run_return_commit_same();
-            "return_commit_long": run_return_commit_long();
-            "return_packet": run_return_packet();
-            "return_after_failure": run_return_after_failure();
-            "return_far_nominal": run_return_far_nominal();
-            "return_new_panel": run_return_new_panel();
-            "return_frame_start": run_return_frame_start();
-            "window_one_miss": run_window_one_miss();
-            "packet_first_char": run_packet_first_char();
-            "packet_cut_pair": run_packet_cut_pair();
+            "workload", "switch", "reset_rx", "reset_core", "reset_link", "switch_fail", "formats": wait (group_done[0]);
+            "packets", "matrix_commit", "fifo_link", "phase_range", "requests", "gate_writes", "gate_commit",
+                "relock": wait (group_done[1]);
+            "link_gate", "island_gap", "nominal_reset", "nominal_stream", "nominal_switch", "nominal_resume",
+                "reset_link_psr", "read_frame": wait (group_done[2]);
+            "read_settle", "read_reset", "relock_never", "relock_switch_fail", "nominal_far_stream",
+                "nominal_far_long", "train_long": wait (group_done[3]);
+            "tall_panel", "large_phase_input1", "lock_low_edge", "fifo_high_fill", "lock_after_slew",
+                "matrix_setpoint", "return_commit_same", "return_commit_long": wait (group_done[4]);
+            "return_packet", "return_after_failure", "return_far_nominal", "return_new_panel",
+                "return_frame_start", "window_one_miss", "packet_first_char", "packet_cut_pair": wait (group_done[5]);
             default: fail({"unknown test ", test_name});
         endcase
 
