@@ -530,13 +530,21 @@ module kalij_bridge_window_tb;
 `ifdef GATE_NETLIST
     `define RX0_WINDOW_ENABLE dut.\u_gate_rx0_window.enable_q$_DFF_PP1_ .Q
     `define RX1_WINDOW_ENABLE dut.\u_gate_rx1_window.enable_q$_DFF_PP1_ .Q
+    `define RX0_PIXEL_ENABLE dut.\u_gate_rx0_pixel.enable_q$_DFF_PP0_ .Q
+    `define RX1_PIXEL_ENABLE dut.\u_gate_rx1_pixel.enable_q$_DFF_PP0_ .Q
 `else
     `define RX0_WINDOW_ENABLE dut.u_gate_rx0_window.enable_q
     `define RX1_WINDOW_ENABLE dut.u_gate_rx1_window.enable_q
+    `define RX0_PIXEL_ENABLE dut.u_gate_rx0_pixel.enable_q
+    `define RX1_PIXEL_ENABLE dut.u_gate_rx1_pixel.enable_q
 `endif
 
     function automatic logic window_enable(input int index);
         return (index == 0) ? `RX0_WINDOW_ENABLE : `RX1_WINDOW_ENABLE;
+    endfunction
+
+    function automatic logic pixel_enable(input int index);
+        return (index == 0) ? `RX0_PIXEL_ENABLE : `RX1_PIXEL_ENABLE;
     endfunction
 
     // Line window monitor
@@ -756,8 +764,15 @@ module kalij_bridge_window_tb;
               $sformatf("%s: phase error %0d slots, expected within one line", name, $signed(phase[23:0])));
     endtask
 
-    // After the pixel enable rises the window must open at once
+    // After the pixel enable rises the window must open at once. A return
+    // first waits for lock and then for the pipe to drain, so the enable
+    // rises about 1 us after the request.
     task automatic expect_open_soon(input int index, input string name);
+        realtime from;
+        from = $realtime;
+        while (pixel_enable(index) !== 1'b1 && $realtime - from < 200_000.0) #(10);
+        check(pixel_enable(index) === 1'b1, $sformatf("%s: pixel path of input %0d not switched on within 200 us",
+                                                      name, index));
         #(300);
         check(window_enable(index) === 1'b1, $sformatf("%s: window of input %0d still closed 300 ns after its pixel path was switched on",
                                                        name, index));
