@@ -287,6 +287,10 @@ top-level testbench (tb/README.rst).
        while the link is off. Nothing shows at the ports, but the reset table's
        statement that both sides clear is not exact in self-refresh.
      - minor
-     - The reset section states when the write side clears.
+     - The write side's far-reset synchronizer now runs on the ungated
+       ``core_clk`` and clears the side through its reset pins, as every
+       ``async_fifo`` side does since release 1.5, so both sides clear in
+       self-refresh too.
      - specification, Reset of one domain alone; ``reset_link_psr``
-       checks the ports only
+       checks the ports only, ``rx_fifo_tb`` the same cause in the receive
+       FIFOs

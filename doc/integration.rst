@@ -389,6 +389,37 @@ should read them again. The idle figure is now measured with real pictures
 in the full-load window: 10.67% with input 0 live and 10.66% with input 1
 live (runs/release_1_4.rst, Idle power).
 
+Release 1.5
+===========
+
+Release 1.5 is a new layout of the RTL with eight functional mends, each
+listed with its reason in the specification (RTL freeze). What software
+and the chip see of them:
+
+- A return from self-refresh waits until the loop has held lock on the
+  input shown for 64 core cycles since its latest restart, whatever
+  restarted it (a commit, a packet, a failed switch or a nominal length
+  committed while streaming). A restart or a lost lock in link resume takes
+  the link off again. The receive pixel gate then opens 32 cycles after the
+  pipe gate, so a return takes about 1 us longer than in release 1.4.
+- A committed ``LINE_LENGTH_NOMINAL`` returns the panel's total line count
+  to ``PANEL_V``, so a new panel takes effect with no write to ``SWITCH``.
+- The matrix, offsets and dither settings of the pixel pipe change only at
+  a source frame start, so a committed setting can reach the lanes one
+  frame later than before.
+- One closed line counts at most one line-window miss, a packet whose first
+  character is not TERC4 on one channel is counted as dropped, and two
+  packet errors in one clock count two.
+- Each side of the receive and link FIFOs clears on the far domain's reset
+  even while its own clock branch is stopped.
+
+The outline, pins and power grid are unchanged. The placement, clock
+trees, hand-off views and offsets table are new. The root-gate enable flops
+are now clocked about 0.5 ns ahead of their trees' nominal arrival through
+delay lines, instead of at their gates, and the SRAM read clocks are listed
+as scheduled offsets. A chip team that budgeted the ports from release
+1.4's views should read them again.
+
 Open items
 ==========
 

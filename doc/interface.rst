@@ -180,8 +180,10 @@ subpackets pass BCH(64,56) and the checksum is right. A packet that fails any
 of these, or has n outside 1 to 3, is dropped whole and counted in
 ``PACKET_ERRORS``. A valid packet is also dropped whole and counted when the
 input's earlier writes are held back (see Configuration commit) and the
-receive path has no room left for it. A packet with another identifier or
-type is ignored. Each
+receive path has no room left for it. A packet whose first character has
+no TERC4 code on channels 1 and 2 is taken for the island's trailing guard
+band, so it is lost without a count (HDMI receive path, Data-island
+packets). A packet with another identifier or type is ignored. Each
 packet counts as one commit of its input's writes (see Configuration
 commit). The identifier is the project's own value and is not a registered
 IEEE OUI. The chip team must replace it with an OUI that it owns.
@@ -415,8 +417,11 @@ whole set.
        the input shown since its latest restart (Nominal line length). After
        a failed switch the panel stays in self-refresh until the next
        switch, or until this bit has been 1 and returns to 0. A switch
-       started while a return waited for lock is the exception, and the
-       panel then resumes on the input shown once the loop locks.
+       started in self-refresh while a return waited for lock is the
+       exception, and the panel then resumes on the input shown once the
+       loop locks. A return asked for again (1 then 0) after the switch has
+       left self-refresh is not kept, and a failure of that switch holds
+       the panel.
      - 0
    * - 0x002
      - SWITCH
@@ -671,7 +676,7 @@ From the cycle after the restart the registers read as follows.
 Software therefore does not write ``SWITCH`` after changing the nominal
 length, and should expect ``STATUS`` bit 4 to stay 0 for at least ``LOCK``
 [23:16] source frames. With the link off, in training or idle, the copy and
-the restart follow the commit within about 30 cycles. A panel programmed
+the restart follow the commit within 56 cycles. A panel programmed
 after a core reset therefore reaches the loop whether its commit comes
 before the switch out of reset reaches phase lock or during phase lock.
 
@@ -686,12 +691,17 @@ In self-refresh the loop has its wide range and restarts at once. A return
 from self-refresh (``CONTROL`` bit 0 back to 0) waits until the loop has
 locked on the input shown after its latest restart, whatever the order of
 the commit and the ``CONTROL`` write, as a switch's phase lock does. Link
-resume (``STATUS`` state 5) starts 64 core cycles after the later of the
-``CONTROL`` write taking effect and ``STATUS`` bit 4 rising, and video
+resume (``STATUS`` state 5) starts 64 core cycles after the latest of the
+``CONTROL`` write taking effect, the entry to self-refresh and ``STATUS``
+bit 4 rising, and video
 resumes at a panel frame start once the pipe has written a new source frame
 start. A restart that reaches the loop during link resume takes the link off
-again, and the return starts over once the loop has locked. ``CONTROL``
-reads back the written value meanwhile.
+again, and the return starts over once the loop has locked. A commit
+transferred in link resume within 56 cycles of the panel frame start that
+ends it is the exception: its restart can land after video has resumed, and
+the loop then behaves as after a commit while the link streams. Software
+should therefore commit the nominal length before it writes ``CONTROL``.
+``CONTROL`` reads back the written value meanwhile.
 
 A source that never locks at the new length keeps the panel in self-refresh
 with the link off until it does, or until a switch locks on its target,

@@ -952,7 +952,8 @@ north-west to the read channel or the east strip:
    * - the packer's ``out_valid`` and ``out_sof`` (pipe branch) to the
        sequencer's ``fresh_frame``
      - within the west strip, a few gates
-     - a core stage of 9.2 ns, not yet measured on a layout
+     - a core stage of 9.2 ns, timed with every other path by the
+       sign-off's slack check and not reported on its own
    * - stream-attribute, mode and SDP-sent crossings to and from the link
        domain
      - about 3 mm
@@ -1081,7 +1082,9 @@ These changes came after the freeze. Each has its reason, and the outline
 did not change. With all of them up to the read side's move, the block
 synthesizes to 63,431 cells (58,275 logic cells, 20,724 flops) at four
 pixels per cycle, in the sign-off run of commit c336c24 (63,363 cells
-without the read side's move, in the flow run of commit 33e4f54).
+without the read side's move, in the flow run of commit 33e4f54). With the
+mends of release 1.5 it synthesizes to 63,505 cells (58,488 logic cells,
+20,746 flops), in the whole sign-off run of commit 7963f03.
 
 .. list-table::
    :header-rows: 1

@@ -112,7 +112,8 @@ Copy sequence
 -------------
 
 ``config_copy_sequence`` starts when ``vblank_start`` comes while any writer is
-committed. It takes the set of committed writers and their commit order at
+committed, and while the link sends no video it starts in the cycle after a
+commit. It takes the set of committed writers and their commit order at
 that cycle, so a commit in the cycle of the vertical-blank start waits for the
 next one. It then steps through three slots, one per writer, earliest commit
 first. A sideband slot takes 21 steps, one per shadowed register, and applies
