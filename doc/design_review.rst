@@ -9,7 +9,9 @@ a reading of the change to pin-referenced ports and local clock gates added
 R12 to R18, and a reading of the second idle-power step (a receive line
 window and a core branch confined to the control region) added R19 to R22.
 A reading of the confined branch's detailed design in the specification,
-against the requirements and the RTL, added R23 to R27. Each row gives the failing case, its severity, the fix now in the specification,
+against the requirements and the RTL, added R23 to R27, and a reading of
+release 1.5's mends against the requirements, the documents and the RTL
+added R28 to R30. Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. The bench runs are those of the
 top-level testbench (tb/README.rst).
 
@@ -294,3 +296,33 @@ top-level testbench (tb/README.rst).
      - specification, Reset of one domain alone; ``reset_link_psr``
        checks the ports only, ``rx_fifo_tb`` the same cause in the receive
        FIFOs
+   * - R28
+     - A ``LINE_LENGTH_NOMINAL`` commit transferred in link resume 1 to 10
+       cycles (a packet's up to 56) before the panel frame start that ends
+       it. The copy runs because the link sends no video, and its restart
+       lands after the sequencer has gone to normal, so video resumes
+       unlocked on the new length.
+     - moderate
+     - None in release 1.5. The interface states the case and asks software
+       to commit before it writes ``CONTROL``. A copy-busy term at the end
+       of link resume would close it.
+     - none yet (testbench README, open items)
+   * - R29
+     - A return asked for again (``CONTROL`` 1 then 0) while a switch is in
+       source change, and the switch then fails. The return is not kept,
+       so the panel is held, while the sequencer document promised a
+       resume once locked.
+     - minor
+     - The interface and sequencer documents state that only a return
+       waiting in self-refresh when the switch starts is kept.
+     - ``relock_switch_fail`` for the kept return
+   * - R30
+     - The documents gave about 30 cycles from a commit to its restart with
+       the link off, left out the entry to self-refresh from the start of
+       the return's 64 cycles, and said that every packet failing BCH is
+       counted, while a first character with no TERC4 code on channels 1
+       and 2 is taken for the trailing guard band.
+     - minor
+     - The interface states 56 cycles, the entry to self-refresh and the
+       uncounted packet.
+     - ``return_commit_same``, ``return_packet``, ``packet_first_char``

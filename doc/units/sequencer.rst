@@ -189,7 +189,9 @@ wait:
 * A switch to a source that locks. The switch goes on to link resume, and
   switch done and resume done follow as after any switch.
 
-A return that waits for lock when a switch starts is kept. If that switch
+A return that waits for lock in self-refresh when a switch starts is kept.
+A return asked for again after the switch has left self-refresh is not,
+and a failure of that switch holds the panel. If that switch
 fails, it raises its own event and status bit and returns to self-refresh
 on the input shown with no switch done and no hold, so the panel resumes
 without a new request once the loop locks there, with resume done alone. A
