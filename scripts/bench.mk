@@ -9,7 +9,7 @@ BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_
 	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge \
 	fifo_high_fill tall_panel lock_after_slew window_one_miss packet_first_char packet_cut_pair \
 	return_commit_same return_commit_long return_packet return_after_failure return_far_nominal \
-	return_new_panel return_frame_start matrix_setpoint
+	return_new_panel return_frame_start return_commit_resume matrix_setpoint
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300

@@ -4798,6 +4798,95 @@ module kalij_bridge_tb;
         end
     endtask
 
+    // COMMIT written so that it is transferred a given number of core cycles
+    // before a point
+    task automatic commit_at(input realtime point, input int lead, output realtime moment);
+        realtime start;
+        start = point - lead * core_period - 10.0;
+        check(start > $realtime, $sformatf("COMMIT %0d cycles before %0.0f ns already passed", lead, point));
+        if (start > $realtime) #(start - $realtime);
+        write_register(REG_COMMIT, 32'h1);
+        moment = $realtime - core_period / 2.0;
+    endtask
+
+    // One return in which a nominal length is committed in link resume's
+    // idle step, a given number of cycles before the predicted panel frame
+    // start that ends it. CONTROL 0 goes 300 cycles ahead of that frame
+    // start, so that link resume has trained and the pipe has written the
+    // source's frame start by then.
+    task automatic commit_in_resume(input logic [31:0] nominal, input int lead, input string name, output bit late);
+        logic [31:0] status;
+        realtime frame_start;
+        realtime moment;
+        bit reached;
+
+        enter_self_refresh(1'b1);
+        write_register(REG_IRQ_STATUS, 32'hFF);
+        write_register(REG_LINE_NOMINAL, nominal);
+        write_register(REG_TRIM_RANGE, trim_range_value());
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        predict_panel_line(0, 4000.0, frame_start);
+        control_at(32'h0, frame_start, -300, moment);
+        commit_at(frame_start, lead, moment);
+
+        // A commit at or after the frame start meets a streaming link and
+        // waits for vertical blank, so LOCK still reads 1 here. Any earlier
+        // commit has restarted the loop by now.
+        wait_core_cycles(70);
+        read_register(REG_STATUS, status);
+        late = status[2:0] == 3'(STATE_NORMAL) && status[4] && status[7];
+        $display("%s: %s, transferred %0.1f cycles before the predicted frame start, STATUS %08h 70 cycles later",
+                 test_name, name, (frame_start - moment) / core_period, status);
+        if (!late) begin
+            watch_return(name, 300_000.0);
+            return;
+        end
+
+        // The narrow range may not reach the new length with the link on, so
+        // the next round's self-refresh takes the relock
+        $display("%s: %s, taken while streaming", test_name, name);
+        sink_expect(0, 0);
+        wait_register(REG_STATUS, 32'h10, 32'h0, 4.0 * panel_frame_ns(), 200.0, reached);
+        check(reached, $sformatf("%s: no restart after a commit taken while streaming", name));
+    endtask
+
+    // Nominal lengths 4% above input 0's line, or back to the line's own
+    // length, committed in link resume from 6 cycles after the predicted
+    // panel frame start to 12 before it. The latest lead whose commit was
+    // taken while streaming marks the frame start's own cycle. Then 15%
+    // above at 1 to 12 cycles before that cycle.
+    task automatic run_return_commit_resume();
+        string name;
+        bit late;
+        int boundary;
+
+        tps1_cycles = READ_TRAIN_CYCLES;
+        tps2_cycles = READ_TRAIN_CYCLES;
+        wide_fraction = 0.28;
+        bring_up_input0();
+
+        boundary = -7;
+        for (int lead = -6; lead <= 12; lead++) begin
+            if (lead % 2) name = $sformatf("nominal back, COMMIT %0d cycles ahead", lead);
+            else name = $sformatf("nominal 4%% long, COMMIT %0d cycles ahead", lead);
+            commit_in_resume((lead % 2) ? line_nominal : nominal_scaled(1.04), lead, name, late);
+            if (late) boundary = lead;
+        end
+        $display("%s: latest commit taken while streaming %0d cycles ahead of the predicted frame start", test_name,
+                 boundary);
+        check(boundary >= -6 && boundary <= 2,
+              $sformatf("commits taken while streaming up to %0d cycles ahead, expected the frame start from -6 to 2",
+                        boundary));
+
+        for (int lead = 1; lead <= 12; lead++) begin
+            if (lead % 2) name = $sformatf("nominal 15%% long, COMMIT %0d cycles before the frame start", lead);
+            else name = $sformatf("nominal back, COMMIT %0d cycles before the frame start", lead);
+            commit_in_resume((lead % 2) ? nominal_scaled(1.15) : line_nominal, boundary + lead, name, late);
+            check(!late || lead == 1, $sformatf("%s: taken while streaming", name));
+        end
+    endtask
+
     // Pipe settings committed while streaming a source of 20 active lines
     // in 24. The receive clocks run at 20 ns, the word rate that the pipe
     // takes at two pixels per cycle, so that build carries the lines too.
@@ -5035,6 +5124,7 @@ module kalij_bridge_tb;
             "window_one_miss": run_window_one_miss();
             "packet_first_char": run_packet_first_char();
             "packet_cut_pair": run_packet_cut_pair();
+            "return_commit_resume": run_return_commit_resume();
             default: ;
         endcase
         group_done[5] = 1'b1;
@@ -5082,7 +5172,8 @@ module kalij_bridge_tb;
             "tall_panel", "large_phase_input1", "lock_low_edge", "fifo_high_fill", "lock_after_slew",
                 "matrix_setpoint", "return_commit_same", "return_commit_long": wait (group_done[4]);
             "return_packet", "return_after_failure", "return_far_nominal", "return_new_panel",
-                "return_frame_start", "window_one_miss", "packet_first_char", "packet_cut_pair": wait (group_done[5]);
+                "return_frame_start", "window_one_miss", "packet_first_char", "packet_cut_pair",
+                "return_commit_resume": wait (group_done[5]);
             default: fail({"unknown test ", test_name});
         endcase
 
