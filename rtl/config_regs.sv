@@ -71,6 +71,7 @@ module config_regs (
     output logic         dither_enable,
     output logic [191:0] msa,
     output logic         copying,
+    output logic         copy_busy,
 
     // Immediate controls
     output logic         psr_request,
@@ -418,6 +419,10 @@ module config_regs (
             committed <= (committed & ~({3{copy_last}} & copy_set)) | commit;
         end
     end
+
+    // A commit made in link resume is copied at once, and the sequencer
+    // keeps the link off until the copy and any restart it brings are done
+    assign copy_busy = copying || (|committed);
 
     // Commit order, applied as sideband, input 0, input 1 within a cycle
     always_ff @(posedge clk or negedge rst_n) begin

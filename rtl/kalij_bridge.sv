@@ -545,6 +545,7 @@ module kalij_bridge #(
     logic         cfg_dither;
     logic [191:0] cfg_msa;
     logic         cfg_copying;
+    logic         cfg_copy_busy;
     logic         psr_request;
     logic         switch_request;
     logic         switch_target;
@@ -614,6 +615,7 @@ module kalij_bridge #(
         .dither_enable    (cfg_dither),
         .msa              (cfg_msa),
         .copying          (cfg_copying),
+        .copy_busy        (cfg_copy_busy),
         .psr_request      (psr_request),
         .switch_request   (switch_request),
         .switch_target    (switch_target),
@@ -924,6 +926,7 @@ module kalij_bridge #(
         .lock_timeout      (cfg_lock_timeout),
         .tps1_cycles       (cfg_tps1_cycles),
         .tps2_cycles       (cfg_tps2_cycles),
+        .copy_busy         (cfg_copy_busy),
         .panel_frame_start (panel_frame_start),
         .panel_vblank_start(panel_vblank_start),
         .locked            (locked),

@@ -28,6 +28,7 @@ module psr_sequencer (
     input  logic [7:0]  lock_timeout,
     input  logic [15:0] tps1_cycles,
     input  logic [15:0] tps2_cycles,
+    input  logic        copy_busy,
 
     // Panel, lock loop, link and pipe
     input  logic        panel_frame_start,
@@ -294,9 +295,13 @@ module psr_sequencer (
                         end
                         default: begin
                             // A receive clock that stopped leaves its present
-                            // flag stale, so the wait ends after three frames
-                            if (panel_frame_start && (fresh_frame || !source_present[select_input]
-                                                      || (frame_count >= 8'd3))) begin
+                            // flag stale, so the wait ends after three frames.
+                            // It also waits while a copy runs or is waiting,
+                            // because the copy's restart can land after this
+                            // frame start and must find the link still off.
+                            if (panel_frame_start && !copy_busy
+                                && (fresh_frame || !source_present[select_input]
+                                    || (frame_count >= 8'd3))) begin
                                 state_next = NORMAL;
                                 resume_done = 1'b1;
                             end

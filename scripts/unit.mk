@@ -86,8 +86,9 @@ UNIT_CASES = \
 # must fail: a return that leaves self-refresh before a restart on its way,
 # link resume that ignores a restart, returns that never look at the lock,
 # a failure that drops a waiting return, video before the pipe has written
-# a frame start, a stale sof from before the stop taken as written, and
-# panel_v_total kept after a committed nominal length
+# a frame start, a stale sof from before the stop taken as written,
+# panel_v_total kept after a committed nominal length, and link resume that
+# ends while a copy runs
 UNIT_RETURN_CASES = \
 	unit_return_settle_removed:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_restart_late \
 	unit_resume_ignores_lock:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_restart_in_resume \
@@ -95,7 +96,8 @@ UNIT_RETURN_CASES = \
 	unit_failure_always_holds:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_kept_after_failure \
 	unit_fresh_from_receiver:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_frame_written \
 	unit_stale_sof_counted:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_stale_sof \
-	unit_panel_total_kept:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:panel_total_after_commit
+	unit_panel_total_kept:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:panel_total_after_commit \
+	unit_resume_ignores_copy:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_commit_resume
 
 # Recipe of a list of unit cases, one after the other, with one verdict
 define unit_cases

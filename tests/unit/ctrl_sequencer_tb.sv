@@ -44,6 +44,7 @@ module ctrl_sequencer_tb;
     logic [7:0]  lock_timeout = 8'd6;
     logic [15:0] tps1_cycles = 16'(TPS_CYCLES);
     logic [15:0] tps2_cycles = 16'(TPS_CYCLES);
+    logic        copy_busy = 1'b0;
     logic        panel_frame_start;
     logic        panel_vblank_start;
     logic        locked;
@@ -84,6 +85,7 @@ module ctrl_sequencer_tb;
         .lock_timeout        (lock_timeout),
         .tps1_cycles         (tps1_cycles),
         .tps2_cycles         (tps2_cycles),
+        .copy_busy           (copy_busy),
         .panel_frame_start   (panel_frame_start),
         .panel_vblank_start  (panel_vblank_start),
         .locked              (locked),
@@ -942,6 +944,88 @@ module ctrl_sequencer_tb;
         run_name = "main";
     endtask
 
+    // A commit transferred in link resume a few cycles before the panel
+    // frame start that would end it. The copy starts at once and is busy for
+    // 28 cycles from the cycle after the commit, and a sideband
+    // LINE_LENGTH_NOMINAL restarts the loop 10 cycles into it. Video must
+    // wait for the copy, and a restart that lands after the frame start
+    // takes the link off.
+    localparam int COPY_BUSY_CYCLES = 28;
+    localparam int COPY_RESTART     = 10;
+
+    task automatic commit_at_resume_end(input int lead, input logic restart);
+        string what;
+        logic  resumed;
+        what = $sformatf("%s: commit %0d cycles before the frame start", run_name, lead);
+        if (restart) begin
+            what = {what, " with a nominal length"};
+        end
+        @(negedge clk);
+        psr_request = 1'b1;
+        wait_state(SELF_REFRESH, 3 * PANEL_FRAME, {what, ": self-refresh"});
+        repeat (PANEL_FRAME) @(posedge clk);
+        earlier = event_count;
+
+        // Return timed so that link resume starts just after a panel frame start
+        while (panel_count != PANEL_FRAME - RETURN_CYCLES + 8) @(negedge clk);
+        psr_request = 1'b0;
+        wait_state(LINK_RESUME, RETURN_CYCLES, {what, ": return"});
+
+        // Busy from the cycle after the commit
+        while (!(state == LINK_RESUME && u_sequencer.step == 2'd3 && u_sequencer.fresh_frame
+                 && panel_count == (PANEL_FRAME - lead + 1) % PANEL_FRAME)) begin
+            if (state != LINK_RESUME) begin
+                $error("%s: state %0d before the commit (cycle %0d)", what, state, cycle);
+                errors++;
+                return;
+            end
+            @(negedge clk);
+        end
+        copy_busy = 1'b1;
+        resumed = 1'b0;
+        for (int k = 1; k <= COPY_BUSY_CYCLES; k++) begin
+            @(negedge clk);
+            if (state == NORMAL && !resumed) begin
+                $error("%s: video resumed %0d cycles into the copy (cycle %0d)", what, k, cycle);
+                errors++;
+                resumed = 1'b1;
+            end
+            if (restart && k == COPY_RESTART) begin
+                nominal_loaded = 1'b1;
+            end else if (nominal_loaded) begin
+                nominal_loaded = 1'b0;
+                check({what, ": self-refresh after the restart"}, int'(state), int'(SELF_REFRESH));
+                check({what, ": link off after the restart"}, int'(link_mode), 0);
+            end
+        end
+        copy_busy = 1'b0;
+        nominal_loaded = 1'b0;
+
+        if (restart) begin
+            expect_off_until_lock(what);
+        end else begin
+            check({what, ": link resume kept"}, int'(state), int'(LINK_RESUME));
+        end
+        wait_state(NORMAL, 3 * PANEL_FRAME, {what, ": resume"});
+        repeat (2) @(posedge clk);
+        expect_events(what, earlier, 6'b10_0000);
+    endtask
+
+    // Commits from 1 to 10 cycles before the frame start, and one that
+    // changes no nominal length
+    task automatic return_commit_resume();
+        logic shown;
+        run_name = "return_commit_resume";
+        shown = select_input;
+        source_period[shown] = PANEL_FRAME;
+        realign_source(shown, 100);
+        for (int lead = 1; lead <= 10; lead++) begin
+            commit_at_resume_end(lead, 1'b1);
+        end
+        commit_at_resume_end(3, 1'b0);
+        run_name = "main";
+    endtask
+
     initial begin
         timing_set[0] = timing(2720, 2560, 1646, 1600);
         timing_set[1] = timing(2720, 2560, 1650, 1600);
@@ -1212,6 +1296,7 @@ module ctrl_sequencer_tb;
         resume_frame_written();
         resume_stale_sof();
         panel_total_after_commit();
+        return_commit_resume();
 
         repeat (PANEL_FRAME) @(posedge clk);
         if (errors == 0) begin
