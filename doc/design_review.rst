@@ -303,10 +303,11 @@ top-level testbench (tb/README.rst).
        lands after the sequencer has gone to normal, so video resumes
        unlocked on the new length.
      - moderate
-     - None in release 1.5. The interface states the case and asks software
-       to commit before it writes ``CONTROL``. A copy-busy term at the end
-       of link resume would close it.
-     - none yet (testbench README, open items)
+     - Link resume ends only at a panel frame start with no copy running
+       and no committed writer waiting for one (``copy_busy`` from the
+       configuration registers). The restart then lands in link resume,
+       which goes back to self-refresh until the loop has locked again.
+     - ``ctrl_sequencer_tb`` ``return_commit_resume``; ``return_commit_resume``
    * - R29
      - A return asked for again (``CONTROL`` 1 then 0) while a switch is in
        source change, and the switch then fails. The return is not kept,

@@ -696,11 +696,11 @@ resume (``STATUS`` state 5) starts 64 core cycles after the latest of the
 bit 4 rising, and video
 resumes at a panel frame start once the pipe has written a new source frame
 start. A restart that reaches the loop during link resume takes the link off
-again, and the return starts over once the loop has locked. A commit
-transferred in link resume within 56 cycles of the panel frame start that
-ends it is the exception: its restart can land after video has resumed, and
-the loop then behaves as after a commit while the link streams. Software
-should therefore commit the nominal length before it writes ``CONTROL``.
+again, and the return starts over once the loop has locked. This also
+holds for a commit transferred in link resume just before the panel frame
+start that would end it, because link resume ends only at a frame start with
+no copy running or waiting. A commit transferred in the cycle of that frame
+start is copied at the next vertical blank, as while the link streams.
 ``CONTROL`` reads back the written value meanwhile.
 
 A source that never locks at the new length keeps the panel in self-refresh

@@ -1190,6 +1190,13 @@ mends of release 1.5 it synthesizes to 63,505 cells (58,488 logic cells,
        ``u_rx0_fifo`` at pointer 12 against a cleared write pointer, and four
        words never written after the reset were read when the pipe
        restarted (Reset of one domain alone)
+   * - Link resume ends only at a panel frame start at which the
+       configuration registers' ``copy_busy`` (the copy running or a
+       committed writer waiting for it) is low
+     - A ``LINE_LENGTH_NOMINAL`` commit transferred in link resume just
+       before the frame start that ended it restarted the loop after video
+       had resumed, so video resumed unlocked on the new length (design
+       review R28)
 
 The change of release 1.2 added two flops and six gates to the layout of
 release 1.1 as a functional change on the routed layout (Integration, Release 1.2), and

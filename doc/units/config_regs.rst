@@ -199,6 +199,7 @@ Outputs
 
 The active set drives the output ports directly from its flops, and
 ``line_length_loaded`` and ``copying`` come from flops of their own.
+``copy_busy`` is ``copying`` ORed with the three committed flags.
 
 .. list-table:: Active-set outputs
    :header-rows: 1
@@ -245,6 +246,10 @@ The active set drives the output ports directly from its flops, and
      - 1
      - high while the copy sequence runs, when the active set can be half
        written. The pixel pipe takes no settings then.
+   * - ``copy_busy``
+     - 1
+     - high while a committed writer waits for its copy or the copy runs.
+       The sequencer ends link resume only with it low.
 
 The ``LOCK`` reset value, 0x0004_4056, holds the settings that the phase lock
 section derives for 2560x1600. Its four fields are set in one place at the top

@@ -133,8 +133,9 @@ Link resume sends TPS1 for ``tps1_cycles`` core cycles and TPS2 for
 waits for the pipe to write a frame start into the alignment FIFO, that is
 an sof word from the packer (``fifo_sof``) at an edge of ``pipe_clk`` after
 link resume began and after the 32 cycles in which the pipe drains. At the
-first panel frame start after that it goes to
-normal, and the link mode becomes video at that frame start. The receiver's
+first panel frame start after that with no configuration copy busy (Returns
+from self-refresh) it goes to normal, and the link mode becomes video at
+that frame start. The receiver's
 frame-start pulse is not enough, because it can reach the sequencer before
 the pipe gate, the receive pixel gate and the packer have restarted, and
 the first video frame would then read an older frame-start record. If the
@@ -171,6 +172,17 @@ packet's immediate write of ``CONTROL`` acts in the cycle of the packet's
 commit. The wait lets such a restart land while the link is still off, so
 the link does not start training first. A restart that comes later still,
 in link resume, is handled by the second rule.
+
+A commit transferred in link resume is copied at once too, since the link
+sends no video, and its restart can come after the panel frame start that
+would end link resume. Link resume therefore ends only at a panel frame
+start with ``copy_busy`` low, that is, with no copy running and no committed
+writer waiting for one. For example, a sideband commit of
+``LINE_LENGTH_NOMINAL`` transferred 5 cycles before that frame start holds
+link resume over it, the restart comes 6 cycles after it, and the second
+rule takes the link off. A copy that loads no nominal length only delays
+video to the next panel frame start. A commit transferred in the cycle of
+the frame start sees the link streaming and waits for vertical blank.
 
 The rule covers every restart alike: a nominal length committed in
 self-refresh or just before the return, the restore after a failed switch,
@@ -388,6 +400,10 @@ The sequencer relies on these behaviours of the units around it.
    * - ``nominal_loaded``
      - The configuration registers' one-cycle strobe after a copy step loads
        ``LINE_LENGTH_NOMINAL``, the strobe that restarts the loop.
+   * - ``copy_busy``
+     - High from the cycle after a commit until its copy has ended. The
+       strobe of a nominal length copied in link resume comes while it is
+       high or in the cycle it falls.
    * - ``fifo_sof``
      - The packer's sof word at the alignment FIFO's write side
        (``wr_valid`` and ``wr_sof``). These are ``pipe_clk`` flops, which
@@ -450,9 +466,9 @@ in TPS2 of a switch's link resume, and again in its last cycle, lets the
 resume end in normal with switch done, and self-refresh entry follows with
 the stream on until the SDP (``meet_psr_resume``). ``make bench-unit`` runs
 the bench, and ``make bench-unit-cases`` sees eight faults fail these runs
-and seven more fail the runs of the returns.
+and eight more fail the runs of the returns.
 
-Six runs cover the returns:
+Seven runs cover the returns:
 
 .. list-table::
    :header-rows: 1
@@ -485,3 +501,10 @@ Six runs cover the returns:
      - After a switch has loaded a measured total of 1,650 lines, a new
        ``PANEL_V`` total of 1,700 does nothing until ``nominal_loaded``, and
        then applies at once in self-refresh and stays in video.
+   * - ``return_commit_resume``
+     - ``copy_busy`` high for 28 cycles from 1 to 10 cycles before the panel
+       frame start that would end link resume, with ``nominal_loaded`` 10
+       cycles into it. No video while the copy is busy, self-refresh with
+       the link off in the cycle after the strobe, and a new return once the
+       loop has locked. Once more without the strobe, when link resume
+       holds over the frame start and video resumes at the next.
