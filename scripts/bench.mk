@@ -245,8 +245,9 @@ bench-rx-count-cases:
 # Cases of the returns from self-refresh, each a copy of the RTL on which its
 # run must fail (case:file:run): a return that leaves self-refresh on a lock
 # read before a late restart, one that never waits for the lock, a total line
-# count that a committed nominal length does not bring back to PANEL_V, and a
-# fresh frame taken from the receiver's frame-start pulse
+# count that a committed nominal length does not bring back to PANEL_V, a
+# fresh frame taken from the receiver's frame-start pulse, and link resume
+# ended while a copy runs or waits
 BENCH_RETURN_CASES = \
 	bench_return_no_settle:rtl/psr_sequencer.sv:return_commit_same \
 	bench_return_no_settle:rtl/psr_sequencer.sv:return_commit_long \
@@ -254,7 +255,8 @@ BENCH_RETURN_CASES = \
 	bench_return_lock_ignored:rtl/psr_sequencer.sv:return_after_failure \
 	bench_return_lock_ignored:rtl/psr_sequencer.sv:return_far_nominal \
 	bench_panel_total_kept:rtl/psr_sequencer.sv:return_new_panel \
-	bench_resume_frame_pulse:rtl/psr_sequencer.sv:return_frame_start
+	bench_resume_frame_pulse:rtl/psr_sequencer.sv:return_frame_start \
+	unit_resume_ignores_copy:rtl/psr_sequencer.sv:return_commit_resume
 
 .PHONY: bench-return-cases
 
