@@ -154,11 +154,10 @@ sideband logic sits on a tree balanced against ours.
 
 The HDMI data is captured on the falling edge of the receive clock, so the
 receive clocks must have a duty cycle between 45% and 55% at the pin. The
-worst slacks on the layout of commit c336c24 are 1.610 ns of setup at ss,
-0.426 ns of setup at ff and 5.451 ns of hold at ff through the HDMI inputs,
-and 4.582 ns of setup at ss and 1.094 ns of hold at ff through the eDP
-outputs (``make port-paths`` in the release 1.2 sign-off run), unchanged
-from release 1.1. The chip's sideband logic must see ``core_clk`` within 0.5
+worst slacks on the layout of release 1.5 (commit 3464c52) are 0.611 ns of
+setup at ss, 0.072 ns of setup at ff and 5.782 ns of hold at ff through the
+HDMI inputs, and 4.473 ns of setup at ss and 1.040 ns of hold at ff through
+the eDP outputs (``make port-paths`` in its sign-off run). The chip's sideband logic must see ``core_clk`` within 0.5
 ns of the block's mean arrival in the table below.
 
 .. list-table::
@@ -171,34 +170,37 @@ ns of the block's mean arrival in the table below.
      - Tree
    * - ``core_clk``
      - 4.0 ns
-     - 3.233 ns
-     - 1.234 ns
+     - 3.378 ns
+     - 1.284 ns
      - scripted trunk and ribs from the south-centre pin, root gates beside
        the pin, local gates copied by region on taps of their own, SRAM
        clocks
    * - ``rx0_clk``
      - 3.5 ns
-     - 3.146 ns
-     - 1.147 ns
+     - 2.377 ns
+     - 0.863 ns
      - input 0's receiver behind its window gate, its pixel gate and the
        receive side of its FIFOs
    * - ``rx1_clk``
      - 3.5 ns
-     - 3.288 ns
-     - 1.198 ns
+     - 2.088 ns
+     - 0.771 ns
      - the same for input 1
    * - ``link_clk``
      - 3.5 ns
-     - 2.485 ns
-     - 0.902 ns
+     - 2.358 ns
+     - 0.847 ns
      - the transmitter behind its gate, the link FIFO's read side, the
        synchronizers and the resume watch
 
-The arrivals are sign-off's on the layout of commit c336c24 (release 1.2
-sign-off run). The latest ``core_clk`` arrival is 3.667 ns at ss and the
-skew among unscheduled flops is 0.513 ns, within the specification's 4.0 and
-0.6 ns. The latest ``rx1_clk`` arrival, 3.405 ns, is 0.095 ns inside its
-3.5 ns.
+The arrivals are sign-off's on the layout of release 1.5 (commit 3464c52).
+The latest ``core_clk`` arrival is 3.879 ns at ss and the skew among
+unscheduled flops is 0.568 ns, within the specification's 4.0 and 0.6 ns.
+The latest receive and link arrivals are 2.450, 2.225 and 2.458 ns, with
+the falling-edge HDMI port registers counted from the falling edge.
+The setup and hold figures of the block, the SRAM read clock's margin and
+the hold-buffer share are estimates, because the kit's SRAM Liberty is
+typical only and every corner reads it with a 10% derate.
 
 The block is timed with every input driven by a ``sky130_fd_sc_hd__buf_4``
 and every output loading 20 fF, so the chip's drivers and loads must be no
@@ -423,11 +425,13 @@ as scheduled offsets. A chip team that budgeted the ports from release
 Open items
 ==========
 
-No target of the specification is missed, and the project's pending list
-is empty. Idle power keeps 2.1 mW in hand against the release target of
-13% with either input live, and 3.8 mW against the specification's 15%,
-measured against a full load of real pictures. Every clock tree ends at least 0.33 ns
-under its insertion limit. A source that changes its line timing in
+No target of the specification is missed. The project's pending list holds
+one item: the core_clk tree ends at 3.879 ns, 0.121 ns under the
+specification's 4.0 ns but over the 3.8 ns that release 1.3 asks for.
+Idle power keeps 1.9 mW in hand against the release target of 13% with
+either input live, and 3.7 mW against the specification's 15%, measured
+against a full load of real pictures. The receive and link trees end at
+least 1.04 ns under their insertion limits. A source that changes its line timing in
 self-refresh keeps its receiver's window open until the next frame start
 and through the frame that measures it again (``WINDOW`` counts these).
 Idle power is higher while the window stays open, by an amount that was not

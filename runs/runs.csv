@@ -41,3 +41,4 @@ signoff_7818a85,7818a85,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.
 release_d835848,d835848,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
 signoff_913ad74,913ad74,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
 signoff_2ba2c21,2ba2c21,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
+signoff_3464c52,3464c52,signoff,4,63562,,20746,0.085,0.000,0.115,0,0,4585555,55.4
