@@ -148,9 +148,10 @@ empty build folder.
     clock check: FAIL (1 failed)
     sign-off command exit 0, own checks exit 2
 
-The same layout built with four threads gave 3.772 ns and a skew of 0.420
-ns, so the latest sinks move with the placement and tree that the thread
-count gives. No change of the core tree was tried in this release, and the
+A four-thread flow of the RTL before the mend of R28 (commit c736d98) gave
+3.772 ns and a skew of 0.420 ns, so the latest sinks move with the
+placement and the trees that each run builds. The latest sink itself was
+not traced. No change of the core tree was tried in this release, and the
 miss stands in ``signoff/pending``.
 
 .. list-table::
