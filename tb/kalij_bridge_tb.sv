@@ -5028,12 +5028,14 @@ module kalij_bridge_tb;
     end
 
     // Run dispatch
-    // The runs start from initial blocks of their
-    // own, a few runs to a block. The simulator inlines every task that a
-    // block calls into one coroutine, and with all runs in one block the C++
-    // compiler took more than half an hour on it.
+    // The runs start from initial blocks of their own, a few runs to a
+    // block. The simulator inlines every task that a block calls into one
+    // coroutine, and with all runs in one block the C++ compiler took more
+    // than half an hour on it. The main block waits for every group, and a
+    // name that no group knows fails the run.
     logic dispatch_ready = 1'b0;
     logic [5:0] group_done = '0;
+    logic [5:0] group_missed = '0;
 
     initial begin
         wait (dispatch_ready);
@@ -5045,7 +5047,7 @@ module kalij_bridge_tb;
             "reset_link": run_reset_link();
             "switch_fail": run_switch_fail();
             "formats": run_formats();
-            default: ;
+            default: group_missed[0] = 1'b1;
         endcase
         group_done[0] = 1'b1;
     end
@@ -5061,7 +5063,7 @@ module kalij_bridge_tb;
             "gate_writes": run_gate_writes();
             "gate_commit": run_gate_commit();
             "relock": run_relock();
-            default: ;
+            default: group_missed[1] = 1'b1;
         endcase
         group_done[1] = 1'b1;
     end
@@ -5077,7 +5079,7 @@ module kalij_bridge_tb;
             "nominal_resume": run_nominal_resume();
             "reset_link_psr": run_reset_link_psr();
             "read_frame": run_read_frame();
-            default: ;
+            default: group_missed[2] = 1'b1;
         endcase
         group_done[2] = 1'b1;
     end
@@ -5092,7 +5094,7 @@ module kalij_bridge_tb;
             "nominal_far_stream": run_nominal_far_stream();
             "nominal_far_long": run_nominal_far_long();
             "train_long": run_train_long();
-            default: ;
+            default: group_missed[3] = 1'b1;
         endcase
         group_done[3] = 1'b1;
     end
@@ -5108,7 +5110,7 @@ module kalij_bridge_tb;
             "matrix_setpoint": run_matrix_setpoint();
             "return_commit_same": run_return_commit_same();
             "return_commit_long": run_return_commit_long();
-            default: ;
+            default: group_missed[4] = 1'b1;
         endcase
         group_done[4] = 1'b1;
     end
@@ -5125,7 +5127,7 @@ module kalij_bridge_tb;
             "packet_first_char": run_packet_first_char();
             "packet_cut_pair": run_packet_cut_pair();
             "return_commit_resume": run_return_commit_resume();
-            default: ;
+            default: group_missed[5] = 1'b1;
         endcase
         group_done[5] = 1'b1;
     end
@@ -5161,21 +5163,8 @@ module kalij_bridge_tb;
                  u_source0.launch_at_rise ? $sformatf("%0.2f ns after the rising edge", u_source0.launch_ns) : "at the falling edge");
 
         dispatch_ready = 1'b1;
-        case (test_name)
-            "workload", "switch", "reset_rx", "reset_core", "reset_link", "switch_fail", "formats": wait (group_done[0]);
-            "packets", "matrix_commit", "fifo_link", "phase_range", "requests", "gate_writes", "gate_commit",
-                "relock": wait (group_done[1]);
-            "link_gate", "island_gap", "nominal_reset", "nominal_stream", "nominal_switch", "nominal_resume",
-                "reset_link_psr", "read_frame": wait (group_done[2]);
-            "read_settle", "read_reset", "relock_never", "relock_switch_fail", "nominal_far_stream",
-                "nominal_far_long", "train_long": wait (group_done[3]);
-            "tall_panel", "large_phase_input1", "lock_low_edge", "fifo_high_fill", "lock_after_slew",
-                "matrix_setpoint", "return_commit_same", "return_commit_long": wait (group_done[4]);
-            "return_packet", "return_after_failure", "return_far_nominal", "return_new_panel",
-                "return_frame_start", "window_one_miss", "packet_first_char", "packet_cut_pair",
-                "return_commit_resume": wait (group_done[5]);
-            default: fail({"unknown test ", test_name});
-        endcase
+        wait (&group_done);
+        if (&group_missed) fail({"unknown test ", test_name});
 
         #(1000);
         errors += u_sink.errors + u_host.errors;
