@@ -72,6 +72,7 @@ module config_regs (
     output logic [191:0] msa,
     output logic         copying,
     output logic         copy_busy,
+    output logic         nominal_busy,
 
     // Immediate controls
     output logic         psr_request,
@@ -420,9 +421,24 @@ module config_regs (
         end
     end
 
-    // A commit made in link resume is copied at once, and the sequencer
-    // keeps the link off until the copy and any restart it brings are done
+    // A commit made in link resume is copied at once. The sequencer keeps
+    // the link off while a committed writer that holds a LINE_LENGTH_NOMINAL
+    // write waits for its copy or is being copied, until the restart that
+    // the copy brings, and defers the link for one frame start at most for
+    // any other copy. A committed writer's writes can't change until its
+    // copy ends, so both flags fall in the cycle after the copy's last step.
+    logic [2:0] nominal_held;
+    logic [2:0] input0_nominal;
+    logic [2:0] input1_nominal;
+
+    for (genvar e = 0; e < 3; e++) begin : g_nominal_entry
+        assign input0_nominal[e] = input0_valid[e] && (input0_index[e] == 5'(LINE_NOM));
+        assign input1_nominal[e] = input1_valid[e] && (input1_index[e] == 5'(LINE_NOM));
+    end
+
+    assign nominal_held = {|input1_nominal, |input0_nominal, sideband_changed[LINE_NOM]};
     assign copy_busy = copying || (|committed);
+    assign nominal_busy = |(committed & nominal_held);
 
     // Commit order, applied as sideband, input 0, input 1 within a cycle
     always_ff @(posedge clk or negedge rst_n) begin

@@ -546,6 +546,7 @@ module kalij_bridge #(
     logic [191:0] cfg_msa;
     logic         cfg_copying;
     logic         cfg_copy_busy;
+    logic         cfg_nominal_busy;
     logic         psr_request;
     logic         switch_request;
     logic         switch_target;
@@ -616,6 +617,7 @@ module kalij_bridge #(
         .msa              (cfg_msa),
         .copying          (cfg_copying),
         .copy_busy        (cfg_copy_busy),
+        .nominal_busy     (cfg_nominal_busy),
         .psr_request      (psr_request),
         .switch_request   (switch_request),
         .switch_target    (switch_target),
@@ -927,6 +929,7 @@ module kalij_bridge #(
         .tps1_cycles       (cfg_tps1_cycles),
         .tps2_cycles       (cfg_tps2_cycles),
         .copy_busy         (cfg_copy_busy),
+        .nominal_busy      (cfg_nominal_busy),
         .panel_frame_start (panel_frame_start),
         .panel_vblank_start(panel_vblank_start),
         .locked            (locked),

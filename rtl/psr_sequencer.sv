@@ -29,6 +29,7 @@ module psr_sequencer (
     input  logic [15:0] tps1_cycles,
     input  logic [15:0] tps2_cycles,
     input  logic        copy_busy,
+    input  logic        nominal_busy,
 
     // Panel, lock loop, link and pipe
     input  logic        panel_frame_start,
@@ -182,6 +183,18 @@ module psr_sequencer (
     logic       resume_ready;
     logic [5:0] settle_count;
 
+    // End of link resume
+    // A panel frame start in link resume's last step ends it once the pipe
+    // has written a source frame start, or once three frames have passed
+    // with the input gone. A configuration copy that loads no nominal length
+    // defers that end by one frame start at most, so a packet that commits
+    // in every source frame at the same phase cannot keep video off.
+    logic       resume_frame;
+    logic       copy_deferred;
+
+    assign resume_frame = panel_frame_start
+                          && (fresh_frame || !source_present[select_input] || (frame_count >= 8'd3));
+
     assign return_asked = !psr_request && !hold;
     assign resume_ready = return_asked && lock_current && (settle_count == RESUME_SETTLE);
 
@@ -296,12 +309,11 @@ module psr_sequencer (
                         default: begin
                             // A receive clock that stopped leaves its present
                             // flag stale, so the wait ends after three frames.
-                            // It also waits while a copy runs or is waiting,
-                            // because the copy's restart can land after this
-                            // frame start and must find the link still off.
-                            if (panel_frame_start && !copy_busy
-                                && (fresh_frame || !source_present[select_input]
-                                    || (frame_count >= 8'd3))) begin
+                            // A copy that loads a nominal length holds every
+                            // frame start, because its restart can land after
+                            // it and must find the link still off. Any other
+                            // copy holds one frame start at most.
+                            if (resume_frame && !nominal_busy && (!copy_busy || copy_deferred)) begin
                                 state_next = NORMAL;
                                 resume_done = 1'b1;
                             end
@@ -393,6 +405,7 @@ module psr_sequencer (
             target_seen <= 1'b0;
             loaded <= 1'b0;
             fresh_frame <= 1'b0;
+            copy_deferred <= 1'b0;
             train_count <= 16'd0;
             select_input <= 1'b0;
             saved_input <= 1'b0;
@@ -464,6 +477,12 @@ module psr_sequencer (
                 fresh_frame <= 1'b0;
             end else if (frame_written) begin
                 fresh_frame <= 1'b1;
+            end
+
+            if (enter_resume) begin
+                copy_deferred <= 1'b0;
+            end else if ((state == LINK_RESUME) && (step == STEP_IDLE) && resume_frame && copy_busy) begin
+                copy_deferred <= 1'b1;
             end
 
             if (state == LINK_RESUME && step == STEP_WAIT) begin

@@ -48,9 +48,13 @@ module video_timing #(
 
     localparam logic [2:0] KIND_ERROR = 3'd0;
     localparam logic [2:0] KIND_CONTROL = 3'd1;
+    localparam logic [2:0] KIND_VIDEO = 3'd2;
     localparam logic [2:0] KIND_TERC4 = 3'd3;
     localparam logic [2:0] KIND_VIDEO_GUARD = 3'd4;
     localparam logic [2:0] KIND_ISLAND_GUARD = 3'd5;
+
+    // Byte that the island guard-band code decodes to as a data character
+    localparam logic [7:0] ISLAND_GUARD_BYTE = 8'h55;
 
     localparam logic [1:0] PERIOD_NONE = 2'd0;
     localparam logic [1:0] PERIOD_VIDEO = 2'd1;
@@ -73,6 +77,7 @@ module video_timing #(
     logic [3:0]  sync_island_next;
     logic [3:0]  ok_next;
     logic [3:0]  guard_next;
+    logic [3:0]  trailing_guard;
     logic [3:0]  error_next;
 
     logic [1:0]  period;
@@ -170,9 +175,14 @@ module video_timing #(
         // guard band character that lost its vote still shows a guard band
         // on one channel. The trailing guard band is no guard position,
         // because the decoders take a guard code as such only after a
-        // control token, and it is the only island character with no TERC4
-        // code on channels 1 and 2.
-        assign guard_next[lane] = (|is_guard) | ((kind[1][lane] != KIND_TERC4) & (kind[2][lane] != KIND_TERC4));
+        // control token, so it comes as a data character. Its code on
+        // channels 1 and 2, 0b0100110011, is the only TMDS data character
+        // that decodes to 0x55, so both channels decoding to 0x55 mark it.
+        // Any other character that is not TERC4 there is a character error
+        // inside a packet, which the packet receiver counts.
+        assign trailing_guard[lane] = (kind[1][lane] == KIND_VIDEO) & (value[1][lane][7:0] == ISLAND_GUARD_BYTE)
+                                    & (kind[2][lane] == KIND_VIDEO) & (value[2][lane][7:0] == ISLAND_GUARD_BYTE);
+        assign guard_next[lane] = (|is_guard) | trailing_guard[lane];
 
         assign sync_always_next[lane] = is_control[0] | (kind[0][lane] == KIND_ISLAND_GUARD);
         assign sync_island_next[lane] = (kind[0][lane] == KIND_TERC4);

@@ -87,8 +87,9 @@ UNIT_CASES = \
 # link resume that ignores a restart, returns that never look at the lock,
 # a failure that drops a waiting return, video before the pipe has written
 # a frame start, a stale sof from before the stop taken as written,
-# panel_v_total kept after a committed nominal length, and link resume that
-# ends while a copy runs
+# panel_v_total kept after a committed nominal length, link resume that
+# ends while a copy runs, link resume held by a copy in every frame, and
+# link resume that passes a copy of a nominal length after one frame start
 UNIT_RETURN_CASES = \
 	unit_return_settle_removed:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_restart_late \
 	unit_resume_ignores_lock:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_restart_in_resume \
@@ -97,7 +98,9 @@ UNIT_RETURN_CASES = \
 	unit_fresh_from_receiver:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_frame_written \
 	unit_stale_sof_counted:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_stale_sof \
 	unit_panel_total_kept:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:panel_total_after_commit \
-	unit_resume_ignores_copy:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_commit_resume
+	unit_resume_ignores_copy:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:return_commit_resume \
+	unit_resume_waits_every_copy:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_copy_every_frame \
+	unit_resume_ignores_nominal:rtl/psr_sequencer.sv:ctrl_sequencer:ctrl_sequencer_tb:resume_nominal_held
 
 # Recipe of a list of unit cases, one after the other, with one verdict
 define unit_cases

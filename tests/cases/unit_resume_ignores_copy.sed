@@ -1,2 +1,2 @@
-# Link resume ends at a panel frame start while a copy runs or waits, so a restart from that copy lands in normal
-s/^                            if (panel_frame_start \&\& !copy_busy$/                            if (panel_frame_start/
+# Link resume ends at a frame start whatever copy runs or waits
+s/^\( *\)if (resume_frame && !nominal_busy && (!copy_busy || copy_deferred)) begin$/\1if (resume_frame) begin/

@@ -45,6 +45,7 @@ module ctrl_sequencer_tb;
     logic [15:0] tps1_cycles = 16'(TPS_CYCLES);
     logic [15:0] tps2_cycles = 16'(TPS_CYCLES);
     logic        copy_busy = 1'b0;
+    logic        nominal_busy = 1'b0;
     logic        panel_frame_start;
     logic        panel_vblank_start;
     logic        locked;
@@ -86,6 +87,7 @@ module ctrl_sequencer_tb;
         .tps1_cycles         (tps1_cycles),
         .tps2_cycles         (tps2_cycles),
         .copy_busy           (copy_busy),
+        .nominal_busy        (nominal_busy),
         .panel_frame_start   (panel_frame_start),
         .panel_vblank_start  (panel_vblank_start),
         .locked              (locked),
@@ -982,6 +984,7 @@ module ctrl_sequencer_tb;
             @(negedge clk);
         end
         copy_busy = 1'b1;
+        nominal_busy = restart;
         resumed = 1'b0;
         for (int k = 1; k <= COPY_BUSY_CYCLES; k++) begin
             @(negedge clk);
@@ -999,6 +1002,7 @@ module ctrl_sequencer_tb;
             end
         end
         copy_busy = 1'b0;
+        nominal_busy = 1'b0;
         nominal_loaded = 1'b0;
 
         if (restart) begin
@@ -1023,6 +1027,87 @@ module ctrl_sequencer_tb;
             commit_at_resume_end(lead, 1'b1);
         end
         commit_at_resume_end(3, 1'b0);
+        run_name = "main";
+    endtask
+
+    // A copy that loads no nominal length, busy for 28 cycles from a few
+    // cycles before every panel frame start, as a configuration packet that
+    // commits in every source frame leaves it. Link resume may pass over
+    // one frame start for it and must end at the next.
+    logic repeat_copy = 1'b0;
+    int   repeat_lead = 0;
+
+    always @(negedge clk) begin
+        if (repeat_copy && panel_count == (PANEL_FRAME - repeat_lead + 1) % PANEL_FRAME) begin
+            copy_busy = 1'b1;
+        end else if (repeat_copy && panel_count == (PANEL_FRAME - repeat_lead + 1 + COPY_BUSY_CYCLES) % PANEL_FRAME) begin
+            copy_busy = 1'b0;
+        end
+    end
+
+    task automatic resume_copy_every_frame();
+        int starts;
+        string what;
+        run_name = "resume_copy_every_frame";
+        source_period[select_input] = PANEL_FRAME;
+        realign_source(select_input, 100);
+        for (int lead = 1; lead <= 10; lead += 3) begin
+            what = $sformatf("%s: copy busy from %0d cycles before every frame start", run_name, lead);
+            @(negedge clk);
+            psr_request = 1'b1;
+            wait_state(SELF_REFRESH, 3 * PANEL_FRAME, {what, ": self-refresh"});
+            repeat (PANEL_FRAME) @(posedge clk);
+            earlier = event_count;
+            repeat_lead = lead;
+            repeat_copy = 1'b1;
+            @(negedge clk);
+            psr_request = 1'b0;
+            wait_state(LINK_RESUME, RETURN_CYCLES + PANEL_FRAME, {what, ": return"});
+
+            // Frame starts in link resume's last step with a frame written
+            starts = 0;
+            while (state == LINK_RESUME && starts < 4) begin
+                @(negedge clk);
+                if (panel_frame_start && u_sequencer.step == 2'd3 && u_sequencer.fresh_frame) begin
+                    starts++;
+                end
+            end
+            check({what, ": normal"}, int'(state), int'(NORMAL));
+            check({what, ": frame starts in link resume"}, starts, 2);
+            repeat_copy = 1'b0;
+            copy_busy = 1'b0;
+            repeat (2) @(posedge clk);
+            expect_events(what, earlier, 6'b10_0000);
+        end
+        run_name = "main";
+    endtask
+
+    // A copy that loads a nominal length holds every frame start while it is
+    // busy, however long, and video follows at the frame start after it
+    task automatic resume_nominal_held();
+        string what;
+        run_name = "resume_nominal_held";
+        what = run_name;
+        source_period[select_input] = PANEL_FRAME;
+        realign_source(select_input, 100);
+        @(negedge clk);
+        psr_request = 1'b1;
+        wait_state(SELF_REFRESH, 3 * PANEL_FRAME, {what, ": self-refresh"});
+        repeat (PANEL_FRAME) @(posedge clk);
+        earlier = event_count;
+        @(negedge clk);
+        psr_request = 1'b0;
+        wait_state(LINK_RESUME, RETURN_CYCLES, {what, ": return"});
+        copy_busy = 1'b1;
+        nominal_busy = 1'b1;
+        repeat (3 * PANEL_FRAME) @(posedge clk);
+        @(negedge clk);
+        check({what, ": link resume held"}, int'(state), int'(LINK_RESUME));
+        copy_busy = 1'b0;
+        nominal_busy = 1'b0;
+        wait_state(NORMAL, PANEL_FRAME + 2, {what, ": resume"});
+        repeat (2) @(posedge clk);
+        expect_events(what, earlier, 6'b10_0000);
         run_name = "main";
     endtask
 
@@ -1297,6 +1382,8 @@ module ctrl_sequencer_tb;
         resume_stale_sof();
         panel_total_after_commit();
         return_commit_resume();
+        resume_copy_every_frame();
+        resume_nominal_held();
 
         repeat (PANEL_FRAME) @(posedge clk);
         if (errors == 0) begin
