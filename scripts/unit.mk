@@ -51,7 +51,7 @@ bench-unit-case:
 		|| { echo "bench-unit-case: no failed check of $(UNIT_CASE_RUN) with $(UNIT_CASE)"; exit 1; }
 	@echo "bench-unit-case: $(UNIT_CASE_RUN) of $(UNIT_CASE_BENCH) failed with $(UNIT_CASE), as it must"
 
-# Cases of the runs where requests meet, and of the pipe's frame settings
+# Cases of the runs where requests meet, of the copy flags and of the pipe's frame settings
 # (case:file:list:top:run). All are tried before the verdict.
 UNIT_CASES = \
 	unit_meet_write_dropped:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:meet_shadowed_writes \
@@ -80,6 +80,8 @@ UNIT_CASES = \
 	unit_pipe_dither_every_cycle:rtl/dither.sv:pixel_pipe:pixel_pipe_tb:settings_any_time \
 	unit_pipe_copy_ignored:rtl/source_select.sv:pixel_pipe:pixel_pipe_tb:settings_any_time \
 	unit_pipe_idle_unloaded:rtl/source_select.sv:pixel_pipe:pixel_pipe_tb:settings_from_reset \
+	unit_nominal_any_copy:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:copy_nominal_flags \
+	unit_nominal_sideband_only:rtl/config_regs.sv:ctrl_config:ctrl_config_tb:copy_nominal_flags \
 	$(UNIT_RETURN_CASES)
 
 # Cases of the sequencer's returns, each a copy of the RTL on which its run

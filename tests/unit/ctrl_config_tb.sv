@@ -198,6 +198,7 @@ module ctrl_config_tb;
     localparam logic [11:0] COMMIT        = 12'h00F;
     localparam logic [11:0] PANEL_H       = 12'h010;
     localparam logic [11:0] PANEL_V       = 12'h011;
+    localparam logic [11:0] LINE_NOMINAL  = 12'h012;
     localparam logic [11:0] SETPOINT      = 12'h013;
     localparam logic [11:0] LOCK          = 12'h014;
     localparam logic [11:0] TRIM_RANGE    = 12'h015;
@@ -746,6 +747,99 @@ module ctrl_config_tb;
         expect_in(run, MATRIX1, 32'h3DDE_0000);
         pulse_vblank();
         expect_in(run, MATRIX1, 32'h0606_0606);
+    endtask
+
+    // Copy flags for the sequencer: copy_busy for every committed writer,
+    // nominal_busy only for one that holds a LINE_LENGTH_NOMINAL write, from
+    // the cycle after its commit until the copy ends. The strobe of the
+    // nominal length comes while nominal_busy is high or in the cycle it
+    // falls.
+    int nominal_strobe_cycle = -1;
+    int nominal_fall_cycle = -1;
+    logic nominal_busy_seen = 1'b0;
+
+    always @(posedge clk) begin
+        if (u_config.line_length_loaded) begin
+            nominal_strobe_cycle <= cycle;
+        end
+        if (nominal_busy_seen && !u_config.nominal_busy) begin
+            nominal_fall_cycle <= cycle;
+        end
+        nominal_busy_seen <= u_config.nominal_busy;
+    end
+
+    task automatic expect_flags(input string what, input logic copy_busy, input logic nominal_busy);
+        @(negedge clk);
+        check({what, ": copy_busy"}, {31'd0, u_config.copy_busy}, {31'd0, copy_busy});
+        check({what, ": nominal_busy"}, {31'd0, u_config.nominal_busy}, {31'd0, nominal_busy});
+    endtask
+
+    task automatic copy_nominal_flags();
+        string run = "copy_nominal_flags";
+        logic [15:0] status_before;
+
+        status_before = stimulus.seq_status;
+        stimulus.seq_status = status_before | 16'h0080;
+        repeat (2) @(posedge clk);
+        expect_flags({run, ": idle"}, 1'b0, 1'b0);
+
+        // Sideband commit without a nominal length
+        sb_write_reg(PANEL_H, 32'h0222_0200);
+        sb_write_reg(COMMIT, 32'h1);
+        expect_flags({run, ": sideband PANEL_H committed"}, 1'b1, 1'b0);
+        pulse_vblank();
+        expect_flags({run, ": sideband PANEL_H copied"}, 1'b0, 1'b0);
+
+        // Sideband commit with one, busy through the copy
+        nominal_strobe_cycle = -1;
+        sb_write_reg(LINE_NOMINAL, 32'h03F5_1000);
+        sb_write_reg(PANEL_H, 32'h02A8_0280);
+        sb_write_reg(COMMIT, 32'h1);
+        expect_flags({run, ": sideband nominal committed"}, 1'b1, 1'b1);
+        @(negedge clk);
+        stimulus.vblank_start = 1'b1;
+        @(negedge clk);
+        stimulus.vblank_start = 1'b0;
+        repeat (4) @(negedge clk);
+        expect_flags({run, ": sideband nominal copying"}, 1'b1, 1'b1);
+        repeat (COPY_WAIT) @(posedge clk);
+        expect_flags({run, ": sideband nominal copied"}, 1'b0, 1'b0);
+        check({run, ": nominal length applied"}, line_length_nominal, 32'h03F5_1000);
+        check({run, ": strobe no later than the fall"}, {31'd0, nominal_strobe_cycle >= 0 && nominal_strobe_cycle <= nominal_fall_cycle}, 32'd1);
+
+        // A nominal length written but not committed stays out of another
+        // writer's copy
+        sb_write_reg(LINE_NOMINAL, 32'h03F5_090F);
+        packet_word(0, 1'b1, PANEL_V, 32'h066E_0640);
+        wait_fifos_empty();
+        expect_flags({run, ": input 0 PANEL_V committed, sideband nominal pending"}, 1'b1, 1'b0);
+        pulse_vblank();
+        expect_flags({run, ": input 0 PANEL_V copied"}, 1'b0, 1'b0);
+        sb_write_reg(COMMIT, 32'h1);
+        expect_flags({run, ": sideband nominal committed after"}, 1'b1, 1'b1);
+        pulse_vblank();
+        expect_flags({run, ": sideband nominal copied after"}, 1'b0, 1'b0);
+
+        // Packet inputs, with the nominal length in any entry
+        for (int entry = 0; entry < 3; entry++) begin
+            for (int source = 0; source < 2; source++) begin
+                for (int k = 0; k < 3; k++) begin
+                    packet_word(source, k == 2, (k == entry) ? LINE_NOMINAL : MATRIX0,
+                                (k == entry) ? 32'h03F5_090F : 32'h04A8_072C);
+                end
+                wait_fifos_empty();
+                expect_flags($sformatf("%s: input %0d nominal in write %0d committed", run, source, entry), 1'b1, 1'b1);
+                pulse_vblank();
+                expect_flags($sformatf("%s: input %0d nominal in write %0d copied", run, source, entry), 1'b0, 1'b0);
+            end
+        end
+        packet_word(1, 1'b1, PANEL_V, 32'h066E_0640);
+        wait_fifos_empty();
+        expect_flags({run, ": input 1 PANEL_V committed"}, 1'b1, 1'b0);
+        pulse_vblank();
+        expect_flags({run, ": input 1 PANEL_V copied"}, 1'b0, 1'b0);
+
+        stimulus.seq_status = status_before;
     endtask
 
     // Reads of a shadowed register in every cycle of its copy
@@ -1356,6 +1450,7 @@ module ctrl_config_tb;
         meet_irq_clear();
         meet_read_after_write();
         meet_reset_access();
+        copy_nominal_flags();
 
         repeat (10) @(posedge clk);
         check("every read answered", accept_edges.size(), 0);
