@@ -11,7 +11,8 @@ window and a core branch confined to the control region) added R19 to R22.
 A reading of the confined branch's detailed design in the specification,
 against the requirements and the RTL, added R23 to R27, and a reading of
 release 1.5's mends against the requirements, the documents and the RTL
-added R28 to R30. Each row gives the failing case, its severity, the fix now in the specification,
+added R28 to R30. A top-level simulation of release 1.5, written from the
+interface and the specification, added R31 and R32. Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. The bench runs are those of the
 top-level testbench (tb/README.rst).
 
@@ -303,11 +304,13 @@ top-level testbench (tb/README.rst).
        lands after the sequencer has gone to normal, so video resumes
        unlocked on the new length.
      - moderate
-     - Link resume ends only at a panel frame start with no copy running
-       and no committed writer waiting for one (``copy_busy`` from the
-       configuration registers). The restart then lands in link resume,
-       which goes back to self-refresh until the loop has locked again.
-     - ``ctrl_sequencer_tb`` ``return_commit_resume``; ``return_commit_resume``
+     - Link resume ends only at a panel frame start with no committed
+       writer that holds a nominal length write, waiting or being copied
+       (``nominal_busy`` from the configuration registers). The restart
+       then lands in link resume, which goes back to self-refresh until the
+       loop has locked again. Other copies follow R31.
+     - ``ctrl_sequencer_tb`` ``return_commit_resume`` and
+       ``resume_nominal_held``; ``return_commit_resume``
    * - R29
      - A return asked for again (``CONTROL`` 1 then 0) while a switch is in
        source change, and the switch then fails. The return is not kept,
@@ -324,6 +327,29 @@ top-level testbench (tb/README.rst).
        counted, while a first character with no TERC4 code on channels 1
        and 2 is taken for the trailing guard band.
      - minor
-     - The interface states 56 cycles, the entry to self-refresh and the
-       uncounted packet.
+     - The interface states 56 cycles and the entry to self-refresh. The
+       packet is counted since R32.
      - ``return_commit_same``, ``return_packet``, ``packet_first_char``
+   * - R31
+     - A configuration packet that commits in every source frame, on a
+       source locked to the panel, with its commit 2 to 6 cycles before
+       the panel frame start (``SETPOINT`` 86 to 89 slots for a source of
+       256/384 x 20/24 with the packet at character 30 of active line 1).
+       Every copy is busy at the frame start that would end link resume,
+       so R28's wait holds video off for ever.
+     - major
+     - Only a copy that loads a nominal length holds link resume's end
+       (R28). Any other copy defers it by one panel frame start at most
+       (``copy_deferred`` in the sequencer).
+     - ``ctrl_sequencer_tb`` ``resume_copy_every_frame``,
+       ``ctrl_config_tb`` ``copy_nominal_flags``; ``return_packet_every_frame``
+   * - R32
+     - A packet whose first character carries a TMDS data character with
+       no TERC4 code (0x3FF) on channels 1 and 2. Video timing took every
+       such island character for the trailing guard band, so the packet
+       was lost without a count, and the good packet after it too.
+     - moderate
+     - Video timing marks the trailing guard band by its code on both
+       channels 1 and 2, and every other character goes to the packet
+       receiver, which counts the bad packet and takes the next one.
+     - ``packet_first_both``

@@ -180,10 +180,8 @@ subpackets pass BCH(64,56) and the checksum is right. A packet that fails any
 of these, or has n outside 1 to 3, is dropped whole and counted in
 ``PACKET_ERRORS``. A valid packet is also dropped whole and counted when the
 input's earlier writes are held back (see Configuration commit) and the
-receive path has no room left for it. A packet whose first character has
-no TERC4 code on channels 1 and 2 is taken for the island's trailing guard
-band, so it is lost without a count (HDMI receive path, Data-island
-packets). A packet with another identifier or type is ignored. Each
+receive path has no room left for it. A packet with another identifier or
+type is ignored. Each
 packet counts as one commit of its input's writes (see Configuration
 commit). The identifier is the project's own value and is not a registered
 IEEE OUI. The chip team must replace it with an OUI that it owns.
@@ -697,11 +695,15 @@ bit 4 rising, and video
 resumes at a panel frame start once the pipe has written a new source frame
 start. A restart that reaches the loop during link resume takes the link off
 again, and the return starts over once the loop has locked. This also
-holds for a commit transferred in link resume just before the panel frame
-start that would end it, because link resume ends only at a frame start with
-no copy running or waiting. A commit transferred in the cycle of that frame
-start is copied at the next vertical blank, as while the link streams.
-``CONTROL`` reads back the written value meanwhile.
+holds for a nominal length committed in link resume just before the panel
+frame start that would end it, because link resume ends only at a frame
+start with no such commit waiting for its copy or being copied. A copy of
+other registers running or waiting at that frame start delays video to the
+next panel frame start, and never longer, so configuration packets that a
+source sends in every frame do not keep the link from resuming. A commit
+transferred in the cycle of that frame start is copied at the next vertical
+blank, as while the link streams. ``CONTROL`` reads back the written value
+meanwhile.
 
 A source that never locks at the new length keeps the panel in self-refresh
 with the link off until it does, or until a switch locks on its target,

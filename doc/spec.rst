@@ -1145,11 +1145,12 @@ runs).
        (Registers, ``WINDOW``) counts one per line
    * - Packets start and follow each other on every island character but
        the guard band characters that video timing marks
-       (``island_guard``), in place of characters that are TERC4 on all
-       three channels
-     - A packet whose first character was not TERC4 on one channel was
-       lost without a count in ``PACKET_ERRORS``, against HDMI receive
-       path, Data-island packets
+       (``island_guard``): a leading guard band character, and a character
+       with the island guard-band code on both channel 1 and channel 2
+     - A packet whose first character was not TERC4 on channel 1, on
+       channel 2 or on both was lost without a count in ``PACKET_ERRORS``,
+       and with both the good packet after it too, against HDMI receive
+       path, Data-island packets (design review R32)
    * - The receive pacers take up to two events a clock
      - A bad packet's verdict and the abort of a packet cut after one
        character fell in one clock and gave one ``packet_error`` pulse,
@@ -1191,13 +1192,16 @@ runs).
        ``u_rx0_fifo`` at pointer 12 against a cleared write pointer, and four
        words never written after the reset were read when the pipe
        restarted (Reset of one domain alone)
-   * - Link resume ends only at a panel frame start at which the
-       configuration registers' ``copy_busy`` (the copy running or a
-       committed writer waiting for it) is low
+   * - Link resume ends only at a panel frame start at which no committed
+       writer holds a ``LINE_LENGTH_NOMINAL`` write (the configuration
+       registers' ``nominal_busy``). Any other copy running or waiting
+       (``copy_busy``) defers the end by one frame start at most
      - A ``LINE_LENGTH_NOMINAL`` commit transferred in link resume just
        before the frame start that ended it restarted the loop after video
        had resumed, so video resumed unlocked on the new length (design
-       review R28)
+       review R28). A wait for every copy then let a configuration packet
+       that commits in every source frame hold video off for ever (design
+       review R31)
 
 The change of release 1.2 added two flops and six gates to the layout of
 release 1.1 as a functional change on the routed layout (Integration, Release 1.2), and

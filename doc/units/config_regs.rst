@@ -200,6 +200,12 @@ Outputs
 The active set drives the output ports directly from its flops, and
 ``line_length_loaded`` and ``copying`` come from flops of their own.
 ``copy_busy`` is ``copying`` ORed with the three committed flags.
+``nominal_busy`` takes only the committed writers that hold a
+``LINE_LENGTH_NOMINAL`` write: the sideband when its changed flag for that
+register is set, and a packet input when a valid entry of its list has that
+register's index. A committed writer takes no writes until its copy ends, so
+the flag holds still and falls in the cycle after the last step of that
+writer's copy.
 
 .. list-table:: Active-set outputs
    :header-rows: 1
@@ -249,7 +255,13 @@ The active set drives the output ports directly from its flops, and
    * - ``copy_busy``
      - 1
      - high while a committed writer waits for its copy or the copy runs.
-       The sequencer ends link resume only with it low.
+       The sequencer defers the end of link resume by one frame start at
+       most for it.
+   * - ``nominal_busy``
+     - 1
+     - high while a committed writer that holds a ``LINE_LENGTH_NOMINAL``
+       write waits for its copy or is being copied. The sequencer ends link
+       resume only with it low.
 
 The ``LOCK`` reset value, 0x0004_4056, holds the settings that the phase lock
 section derives for 2560x1600. Its four fields are set in one place at the top
@@ -393,6 +405,9 @@ input 0 in the cycle that takes a packet's third word
 (``meet_receive_reset``), a clear of all eight ``IRQ_STATUS`` bits as all
 their events fire (``meet_irq_clear``), a read in the cycle after a write
 to ``IRQ_ENABLE`` and ``MATRIX1`` (``meet_read_after_write``), and a write
-presented as the reset ends (``meet_reset_access``). ``make bench-unit``
-runs the bench, and ``make bench-unit-cases`` sees eleven faults fail these
-runs.
+presented as the reset ends (``meet_reset_access``). The run
+``copy_nominal_flags`` checks ``copy_busy`` and ``nominal_busy`` after
+commits with and without a nominal length, from the sideband and in each
+entry of both packet lists, through the copy. ``make bench-unit`` runs the
+bench, and ``make bench-unit-cases`` sees eleven faults fail the meeting
+runs and two fail ``copy_nominal_flags``.

@@ -401,15 +401,21 @@ on them:
 * a character with a guard band on one channel, which is a leading guard
   band character that lost the two-of-three vote (for example the second
   guard character with a TERC4 code on channel 1);
-* a character on which neither channel 1 nor channel 2 carries a TERC4 code.
-  The decoders take a guard code as a guard band only right after a control
-  token, so the trailing guard band reaches the packet receiver as two
-  island characters, and in a well-formed island only those two are of this
-  kind.
+* a character that carries the island guard-band code 0b0100110011 on both
+  channel 1 and channel 2. The decoders take a guard code as a guard band
+  only right after a control token, so the trailing guard band reaches the
+  packet receiver as two island characters of the kind video. That code is
+  the only TMDS data character that decodes to 0x55, so ``video_timing``
+  marks a character whose channels 1 and 2 both decode to 0x55 as a guard
+  band character.
 
-For example, a packet whose first character carries 0x3FF on channel 1
-starts, whether it is the first packet of its island or a later one, and is
-then dropped and counted as bad.
+Any other character, whatever it carries on channels 1 and 2, starts or
+continues a packet. For example, a packet whose first character carries
+0x3FF on channel 1, or on channels 1 and 2, starts, whether it is the first
+packet of its island or a later one, and is then dropped and counted as bad.
+The next packet of the island still starts 32 characters later. A trailing
+guard band whose first character is corrupted on channel 1 or 2 starts a
+packet that the end of the island cuts, which counts one error.
 
 A packet is realigned into eight chunks of four characters. Each chunk brings
 four header bits and one byte of every subpacket (chunk c holds byte c), so the
@@ -575,9 +581,6 @@ Decisions and limits
 * The packer restarts at a frame start after its clock stopped.
 * The deskew keeps its delays when a window does not see all three channels
   within seven characters.
-* A packet whose first character carries a TERC4 code on neither channel 1
-  nor channel 2 looks like the trailing guard band. No packet starts there,
-  and that packet is lost without a ``packet_error`` pulse.
 * While decoding of channels 1 and 2 is stopped, an invalid character on
   them is taken as video. It could only matter at a position that the vote
   takes as blanking, which needs a deskew that is off.

@@ -174,14 +174,20 @@ the link does not start training first. A restart that comes later still,
 in link resume, is handled by the second rule.
 
 A commit transferred in link resume is copied at once too, since the link
-sends no video, and its restart can come after the panel frame start that
-would end link resume. Link resume therefore ends only at a panel frame
-start with ``copy_busy`` low, that is, with no copy running and no committed
-writer waiting for one. For example, a sideband commit of
+sends no video, and the restart of a nominal length in it can come after the
+panel frame start that would end link resume. Link resume therefore ends
+only at a panel frame start with ``nominal_busy`` low, that is, with no
+committed writer that holds a ``LINE_LENGTH_NOMINAL`` write waiting for its
+copy or being copied. For example, a sideband commit of
 ``LINE_LENGTH_NOMINAL`` transferred 5 cycles before that frame start holds
 link resume over it, the restart comes 6 cycles after it, and the second
 rule takes the link off. A copy that loads no nominal length only delays
-video to the next panel frame start. A commit transferred in the cycle of
+video to the next panel frame start. When ``copy_busy`` is high at a frame
+start that would end link resume, the sequencer sets ``copy_deferred`` and
+ends link resume at the next such frame start whatever copy runs then. A
+source that sends a configuration packet in every frame, locked to the
+panel, commits at the same phase of every panel frame, and the one frame of
+delay keeps it from holding video off. A commit transferred in the cycle of
 the frame start sees the link streaming and waits for vertical blank.
 
 The rule covers every restart alike: a nominal length committed in
@@ -401,9 +407,12 @@ The sequencer relies on these behaviours of the units around it.
      - The configuration registers' one-cycle strobe after a copy step loads
        ``LINE_LENGTH_NOMINAL``, the strobe that restarts the loop.
    * - ``copy_busy``
-     - High from the cycle after a commit until its copy has ended. The
-       strobe of a nominal length copied in link resume comes while it is
-       high or in the cycle it falls.
+     - High from the cycle after a commit until its copy has ended.
+   * - ``nominal_busy``
+     - High from the cycle after a commit of a writer that holds a
+       ``LINE_LENGTH_NOMINAL`` write until its copy has ended. The strobe
+       of a nominal length copied in link resume comes while it is high or
+       in the cycle it falls.
    * - ``fifo_sof``
      - The packer's sof word at the alignment FIFO's write side
        (``wr_valid`` and ``wr_sof``). These are ``pipe_clk`` flops, which
@@ -502,9 +511,19 @@ Seven runs cover the returns:
        ``PANEL_V`` total of 1,700 does nothing until ``nominal_loaded``, and
        then applies at once in self-refresh and stays in video.
    * - ``return_commit_resume``
-     - ``copy_busy`` high for 28 cycles from 1 to 10 cycles before the panel
-       frame start that would end link resume, with ``nominal_loaded`` 10
-       cycles into it. No video while the copy is busy, self-refresh with
-       the link off in the cycle after the strobe, and a new return once the
-       loop has locked. Once more without the strobe, when link resume
-       holds over the frame start and video resumes at the next.
+     - ``copy_busy`` and ``nominal_busy`` high for 28 cycles from 1 to 10
+       cycles before the panel frame start that would end link resume, with
+       ``nominal_loaded`` 10 cycles into it. No video while the copy is
+       busy, self-refresh with the link off in the cycle after the strobe,
+       and a new return once the loop has locked. Once more with
+       ``copy_busy`` alone and no strobe, when link resume holds over the
+       frame start and video resumes at the next.
+   * - ``resume_copy_every_frame``
+     - ``copy_busy`` alone high for 28 cycles from 1, 4, 7 and 10 cycles
+       before every panel frame start, as a packet in every source frame
+       leaves it. Link resume passes over the first frame start with a
+       frame written and ends at the second, with resume done alone.
+   * - ``resume_nominal_held``
+     - ``copy_busy`` and ``nominal_busy`` high for three panel frames in
+       link resume, with no strobe. Link resume holds over every frame
+       start and ends at the first one after both fall.
