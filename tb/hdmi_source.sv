@@ -23,6 +23,15 @@ module hdmi_source (
     int island_start = 4;
     int island_split = 0;
 
+    // Packet repeated in every frame, in an island of its own that starts
+    // at a given character of one active line's horizontal blank, and the
+    // time at which that island's last character went out
+    bit frame_packet_enable = 1'b0;
+    packet_t frame_packet = '0;
+    int frame_packet_line = 1;
+    int frame_packet_start = 0;
+    realtime frame_packet_time = 0.0;
+
     // Launch: a PHY changes its data shortly after the rising edge at the
     // pin. The falling-edge launch of the first bench is kept as an option.
     bit launch_at_rise = 1'b1;
@@ -59,8 +68,11 @@ module hdmi_source (
     logic [3:0] island_ch1 [MAX_ISLAND];
     logic [3:0] island_ch2 [MAX_ISLAND];
     logic [1:0] island_kind [MAX_ISLAND];
+    int island_at = 4;
     bit guard_fault = 1'b0;
     int bad_character = -1;
+    bit bad_both = 1'b0;
+    bit frame_island = 1'b0;
 
     // A TMDS data character in place of the first control token after each
     // active line, as a bit error would leave it, on channel 2 after even
@@ -114,19 +126,29 @@ module hdmi_source (
         int first;
 
         island_length = 0;
+        island_at = island_start;
         guard_fault = 1'b0;
         bad_character = -1;
-        if (!video_enable || y < v_active) return;
+        bad_both = 1'b0;
+        frame_island = 1'b0;
+        if (!video_enable) return;
 
-        room = h_total - island_start - 12 - 14;
-        if (island_split > 0) room -= 16;
-        if (y == v_active && avi_enable) packets.push_back(avi_packet(avi_format));
-        // A cut packet ends its island
-        while (packet_queue.size() > 0 && (packets.size() + 1) * 32 <= room && packets.size() < 18) begin
-            packets.push_back(packet_queue.pop_front());
-            if (packets[$].error_kind == 8'd3) break;
+        if (y < v_active) begin
+            if (!frame_packet_enable || y != frame_packet_line) return;
+            island_at = frame_packet_start;
+            frame_island = 1'b1;
+            packets.push_back(frame_packet);
+        end else begin
+            room = h_total - island_start - 12 - 14;
+            if (island_split > 0) room -= 16;
+            if (y == v_active && avi_enable) packets.push_back(avi_packet(avi_format));
+            // A cut packet ends its island
+            while (packet_queue.size() > 0 && (packets.size() + 1) * 32 <= room && packets.size() < 18) begin
+                packets.push_back(packet_queue.pop_front());
+                if (packets[$].error_kind == 8'd3) break;
+            end
+            if (packets.size() == 0) return;
         end
-        if (packets.size() == 0) return;
 
         // With island_split set, a second island starts after that many
         // packets, behind the shortest control period (four control
@@ -157,6 +179,10 @@ module hdmi_source (
                 8'd3: length = packets[p].error_bit;
                 8'd4: guard_fault = 1'b1;
                 8'd5: bad_character = position + int'(packets[p].error_bit);
+                8'd6: begin
+                    bad_character = position + int'(packets[p].error_bit);
+                    bad_both = 1'b1;
+                end
                 default: ;
             endcase
             for (int i = 0; i < length; i++) begin
@@ -192,7 +218,7 @@ module hdmi_source (
         next_active = (next_line == 0 ? video_enable : frame_video) && next_line < v_active;
         hsync = hsync_at(x);
         vsync = vsync_at(y);
-        island_index = x - island_start;
+        island_index = x - island_at;
 
         if (active_line && x < h_active) begin
             pixel = pixels[shown_bank][y * h_active + x];
@@ -232,9 +258,13 @@ module hdmi_source (
                         character[0] = TERC4_CODE[{island_ch0[island_index][3:2], vsync, hsync}];
                         character[1] = TERC4_CODE[island_ch1[island_index]];
                         character[2] = TERC4_CODE[island_ch2[island_index]];
-                        if (island_index == bad_character) character[1] = 10'h3FF;
+                        if (island_index == bad_character) begin
+                            character[1] = 10'h3FF;
+                            if (bad_both) character[2] = 10'h3FF;
+                        end
                     end
                 endcase
+                if (frame_island && island_index == island_length - 1) frame_packet_time = $realtime;
             end
             if (control_fault && active_line && x == h_active) begin
                 encoded = tmds_encode(8'h5A, 0);

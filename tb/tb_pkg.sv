@@ -283,7 +283,7 @@ package tb_pkg;
     // of the packet's island by other TERC4 codes, so the island opens on
     // the first guard character of channels 0 and 2 alone. Kind 5 sends
     // 0x3FF, a TMDS data character that is no TERC4 code, on channel 1 in
-    // character error_bit of the packet.
+    // character error_bit of the packet, and kind 6 on channels 1 and 2.
     typedef struct packed {
         logic [7:0]       error_kind;
         logic [7:0]       error_bit;
