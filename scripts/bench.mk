@@ -9,7 +9,7 @@ BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_
 	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge \
 	fifo_high_fill tall_panel lock_after_slew window_one_miss packet_first_char packet_cut_pair \
 	return_commit_same return_commit_long return_packet return_after_failure return_far_nominal \
-	return_new_panel return_frame_start return_commit_resume matrix_setpoint
+	return_new_panel return_frame_start return_commit_resume matrix_setpoint packet_first_both
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -230,12 +230,14 @@ bench-slew-cases:
 
 # Cases of the receive-path counts, each a copy of the RTL on which its run
 # must fail (case:file:run): a closed line's checks kept on after its first
-# miss, a packet start that needs TERC4 on every channel, and a cut packet's
-# abort merged with the verdict before it
+# miss, a packet start that needs TERC4 on every channel, a cut packet's
+# abort merged with the verdict before it, and every island character
+# without TERC4 on channels 1 and 2 taken as guard band
 BENCH_RX_COUNT_CASES = \
 	bench_window_checks_to_line_start:rtl/rx_line_window.sv:window_one_miss \
 	bench_start_needs_terc4:rtl/packet_receiver.sv:packet_first_char \
-	bench_cut_joins_verdict:rtl/packet_receiver.sv:packet_cut_pair
+	bench_cut_joins_verdict:rtl/packet_receiver.sv:packet_cut_pair \
+	bench_guard_any_non_terc4:rtl/video_timing.sv:packet_first_both
 
 .PHONY: bench-rx-count-cases
 

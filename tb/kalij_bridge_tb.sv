@@ -4369,6 +4369,88 @@ module kalij_bridge_tb;
         check(u_sink.frames_bad == 0, "video disturbed by packets");
     endtask
 
+    // One island of two configuration packets that write IRQ_ENABLE, one
+    // of them with 0x3FF on channels 1 and 2 in its first character. The
+    // good one must apply and the bad one add one to its input's count.
+    task automatic bad_first_pair(input int index, input int start, input bit second_bad);
+        logic [31:0] counts_before;
+        logic [31:0] counts_after;
+        logic [31:0] enable;
+        logic [11:0] addresses [3];
+        logic [31:0] values [3];
+        logic [7:0] expected;
+        logic [7:0] good_value;
+        int length;
+        int lane;
+        bit one_island;
+        string which;
+
+        // Lane of the receive word that carries the bad character
+        which = second_bad ? "second" : "first";
+        lane = (4 + start + 10 + (second_bad ? 32 : 0)) % 4;
+        good_value = 8'h10 + 8'(index);
+        addresses = '{REG_IRQ_ENABLE, 12'd0, 12'd0};
+        write_register(REG_IRQ_ENABLE, 32'h0);
+        wait_source_frame(index);
+        if (index == 0) u_source0.island_start = 4 + start;
+        else u_source1.island_start = 4 + start;
+        read_register(REG_PACKET_ERRORS, counts_before);
+        expected = counts_before[8 * index +: 8] + 8'd1;
+
+        values = '{second_bad ? 32'(good_value) : 32'h42, 32'd0, 32'd0};
+        send_config(index, 1, addresses, values, second_bad ? 0 : 6, 0);
+        values = '{second_bad ? 32'h42 : 32'(good_value), 32'd0, 32'd0};
+        send_config(index, 1, addresses, values, second_bad ? 6 : 0, 0);
+        wait_source_line(index, index == 0 ? u_source0.v_active : u_source1.v_active);
+        if (index == 0) begin
+            one_island = u_source0.packet_queue.size() == 0;
+            length = u_source0.island_length;
+        end else begin
+            one_island = u_source1.packet_queue.size() == 0;
+            length = u_source1.island_length;
+        end
+        check(one_island && length == 10 + 64 + 2,
+              $sformatf("the two packets of input %0d left in different islands (%0d characters)", index, length));
+
+        repeat (2) wait_source_frame(index);
+        read_register(REG_PACKET_ERRORS, counts_after);
+        read_register(REG_IRQ_ENABLE, enable);
+        $display("%s: input %0d, 0x3FF on channels 1 and 2 of the %s packet's first character on lane %0d, PACKET_ERRORS %08h, %08h before, IRQ_ENABLE %08h",
+                 test_name, index, which, lane, counts_after, counts_before, enable);
+
+        check(counts_after[8 * index +: 8] == expected && counts_after[8 * (1 - index) +: 8] == counts_before[8 * (1 - index) +: 8],
+              $sformatf("PACKET_ERRORS %08h after 0x3FF on channels 1 and 2 of the %s packet's first character, input %0d lane %0d, %08h before, expected input %0d's count %0d",
+                        counts_after, which, index, lane, counts_before, index, expected));
+        check(enable[7:0] == good_value,
+              $sformatf("IRQ_ENABLE %08h after 0x3FF on channels 1 and 2 of the %s packet's first character, input %0d lane %0d, expected %02h",
+                        enable, which, index, lane, good_value));
+    endtask
+
+    // Lines of 112 characters, so that an island holds two packets. The
+    // bad first character starts on each lane, in the first packet of the
+    // island and then in the second.
+    task automatic run_packet_first_both();
+        set_panel(64, 8, 112, 16, 80);
+        load_source(0, 0, "switch_a_64x8");
+        load_source(1, 0, "switch_b_64x8");
+        load_reference(0, "switch_a_64x8");
+        u_source0.avi_enable = 1'b0;
+        u_source1.avi_enable = 1'b0;
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        bring_up(0);
+        wait_frames(2, 100_000.0);
+
+        for (int index = 0; index < 2; index++) begin
+            for (int start = 0; start < 4; start++) bad_first_pair(index, start, 1'b0);
+            for (int start = 0; start < 4; start++) bad_first_pair(index, start, 1'b1);
+        end
+        u_source0.island_start = 4;
+        u_source1.island_start = 4;
+        write_register(REG_IRQ_ENABLE, 32'hFF);
+        check(u_sink.frames_bad == 0, "video disturbed by packets");
+    endtask
+
     // Frames drawn by the bench for the return runs. RGB passes the pipe
     // unchanged, so a drawn frame is its own reference.
     function automatic logic [23:0] drawn_pixel(input int seed, input int index);
@@ -5079,6 +5161,7 @@ module kalij_bridge_tb;
             "nominal_resume": run_nominal_resume();
             "reset_link_psr": run_reset_link_psr();
             "read_frame": run_read_frame();
+            "packet_first_both": run_packet_first_both();
             default: group_missed[2] = 1'b1;
         endcase
         group_done[2] = 1'b1;
