@@ -9,7 +9,8 @@ BENCH_EXTRA_RUNS ?= gate_writes gate_commit relock link_gate island_gap nominal_
 	nominal_far_stream nominal_far_long train_long large_phase_input1 lock_low_edge \
 	fifo_high_fill tall_panel lock_after_slew window_one_miss packet_first_char packet_cut_pair \
 	return_commit_same return_commit_long return_packet return_after_failure return_far_nominal \
-	return_new_panel return_frame_start return_commit_resume matrix_setpoint packet_first_both
+	return_new_panel return_frame_start return_commit_resume matrix_setpoint return_packet_every_frame \
+	packet_first_both
 BENCH_JOBS ?= 4
 BENCH_BUILD_TIMEOUT_S ?= 1800
 BENCH_RUN_TIMEOUT_S ?= 300
@@ -248,8 +249,9 @@ bench-rx-count-cases:
 # run must fail (case:file:run): a return that leaves self-refresh on a lock
 # read before a late restart, one that never waits for the lock, a total line
 # count that a committed nominal length does not bring back to PANEL_V, a
-# fresh frame taken from the receiver's frame-start pulse, and link resume
-# ended while a copy runs or waits
+# fresh frame taken from the receiver's frame-start pulse, link resume
+# ended while a copy runs or waits, and link resume held at every frame
+# start that finds a copy
 BENCH_RETURN_CASES = \
 	bench_return_no_settle:rtl/psr_sequencer.sv:return_commit_same \
 	bench_return_no_settle:rtl/psr_sequencer.sv:return_commit_long \
@@ -258,7 +260,8 @@ BENCH_RETURN_CASES = \
 	bench_return_lock_ignored:rtl/psr_sequencer.sv:return_far_nominal \
 	bench_panel_total_kept:rtl/psr_sequencer.sv:return_new_panel \
 	bench_resume_frame_pulse:rtl/psr_sequencer.sv:return_frame_start \
-	unit_resume_ignores_copy:rtl/psr_sequencer.sv:return_commit_resume
+	unit_resume_ignores_copy:rtl/psr_sequencer.sv:return_commit_resume \
+	unit_resume_waits_every_copy:rtl/psr_sequencer.sv:return_packet_every_frame
 
 .PHONY: bench-return-cases
 

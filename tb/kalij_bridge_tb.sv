@@ -4969,6 +4969,136 @@ module kalij_bridge_tb;
         end
     endtask
 
+    // Return from self-refresh with a configuration packet of input 0 in
+    // every source frame, in its own island after active line 1, which
+    // writes LINK_TRAIN with the value it holds. In self-refresh SETPOINT
+    // is committed and the loop settles for eight frames. CONTROL 0 goes 20
+    // cycles after a panel frame start, so the next one (F1) is the first
+    // with link resume trained and a source frame start written. Video must
+    // come at F1, or at the frame start after it when a copy was busy at F1.
+    realtime packet_lead_min = 1.0e9;
+    realtime packet_lead_max = -1.0e9;
+    int packet_deferred = 0;
+
+    task automatic packet_every_frame_return(input int setpoint);
+        logic [31:0] status;
+        logic [31:0] phase;
+        logic [31:0] irq_status;
+        realtime frame_start;
+        realtime moment;
+        realtime lead;
+        realtime first;
+        realtime limit;
+        int frames_before;
+        int bad_before;
+        bit reached;
+        bit streaming;
+        string name;
+
+        name = $sformatf("SETPOINT %0d", setpoint);
+
+        // The link goes off at the end of the line after the self-refresh
+        // packet, which on this source can be a line after STATUS shows
+        // self-refresh
+        sink_expect(0, 0);
+        write_register(REG_CONTROL, 32'h1);
+        wait_register(REG_STATUS, 32'h17, 32'h10 | 32'(STATE_PSR), 4.0 * panel_frame_ns(), 500.0, reached);
+        limit = $realtime + 2.0 * source_line_ns(0);
+        while (edp_tx_enable !== 1'b0 && $realtime < limit) #(10);
+        check(reached && edp_tx_enable === 1'b0, {name, ": self-refresh not reached locked with the link off"});
+
+        setpoint_slots = setpoint;
+        write_register(REG_SETPOINT, 32'(setpoint));
+        write_register(REG_COMMIT, 32'h1);
+        wait_copied(REG_COMMIT, 32'h1, 32'h0, {name, " in self-refresh"});
+        repeat (8) wait_source_frame(0);
+        expect_register(REG_STATUS, 32'h17, 32'h10 | 32'(STATE_PSR), {name, ": STATUS after eight frames to settle"});
+        write_register(REG_IRQ_STATUS, 32'hFF);
+
+        // Where the packet's island ends against the panel frame start
+        wait_source_line(0, 3);
+        predict_panel_line(0, 3000.0, frame_start);
+        lead = frame_start - u_source0.frame_packet_time;
+        while (lead > source_frame_ns(0) / 2.0) lead -= source_frame_ns(0);
+        if (lead < packet_lead_min) packet_lead_min = lead;
+        if (lead > packet_lead_max) packet_lead_max = lead;
+
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        frames_before = u_sink.frames;
+        bad_before = u_sink.frames_bad;
+        control_at(32'h0, frame_start, 20, moment);
+        first = frame_start + panel_frame_ns();
+        limit = first + panel_frame_ns() + 1000.0;
+        streaming = 1'b0;
+        while (!streaming && $realtime < limit) begin
+            read_register(REG_STATUS, status);
+            streaming = status[2:0] == 3'(STATE_NORMAL) && status[7];
+            if (!streaming) #(100);
+        end
+        $display("%s: %s, island ends %0.1f cycles before the panel frame start, %s", test_name, name,
+                 lead / core_period,
+                 streaming ? $sformatf("video %0.1f frames after F1", ($realtime - first) / panel_frame_ns())
+                           : $sformatf("no video by the frame start after F1, STATUS %08h", status));
+        check(streaming, $sformatf("%s: STATUS %08h by the panel frame start after F1, expected normal and streaming (island ends %0.1f cycles before the frame start)",
+                                   name, status, lead / core_period));
+
+        if (streaming && $realtime > first + panel_frame_ns() / 2.0) packet_deferred++;
+
+        // A held return is let go by stopping the packet, so that the next
+        // set point starts from normal
+        if (!streaming) begin
+            u_source0.frame_packet_enable = 1'b0;
+            wait_register(REG_STATUS, 32'h87, 32'h80 | 32'(STATE_NORMAL), 3.0 * panel_frame_ns(), 200.0, streaming);
+            read_register(REG_STATUS, status);
+            $display("%s: %s, with the packet stopped STATUS %08h", test_name, name, status);
+            u_source0.frame_packet_enable = 1'b1;
+            return;
+        end
+
+        wait_frames(1, 2.0 * panel_frame_ns());
+        read_register(REG_STATUS, status);
+        read_register(REG_PHASE_ERROR, phase);
+        read_register(REG_IRQ_STATUS, irq_status);
+        check(u_sink.frames > frames_before && u_sink.frames_bad == bad_before && u_sink.last_match[0],
+              $sformatf("%s: frames after the return not equal to the source (%0d frames, %0d bad)", name,
+                        u_sink.frames - frames_before, u_sink.frames_bad - bad_before));
+        check($signed(phase[23:0]) > -line_slots() && $signed(phase[23:0]) < line_slots(),
+              $sformatf("%s: PHASE_ERROR %0d slots after the return, expected within a line", name, $signed(phase[23:0])));
+        check(status[2:0] == 3'(STATE_NORMAL) && !status[3] && status[4] && status[7],
+              $sformatf("%s: STATUS %08h after the return, expected normal, input 0, locked and streaming", name, status));
+        check(irq_status[IRQ_RESUME_DONE] && irq_status[3:0] == 4'd0 && irq_status[7:6] == 2'd0,
+              $sformatf("%s: IRQ_STATUS %08h after the return, expected resume done alone", name, irq_status));
+    endtask
+
+    // Source 256/384 x 20/24 on input 0 with a wide range of 12%. SETPOINT
+    // sweeps the packet's commit across the panel frame start.
+    task automatic run_return_packet_every_frame();
+        logic [43:0] writes [3];
+
+        wide_fraction = 0.12;
+        set_panel(256, 20, 384, 24, 150);
+        draw_source(0, 0, 33);
+        draw_reference(0, 33);
+        u_sink.next_check_mode = 1;
+        u_sink.next_reference = 0;
+        place_at_switch = 1'b1;
+        bring_up(0);
+        wait_frames(2, 200_000.0);
+
+        writes = '{{REG_LINK_TRAIN, 16'(tps2_cycles), 16'(tps1_cycles)}, 44'd0, 44'd0};
+        u_source0.frame_packet = config_packet(1, writes);
+        u_source0.frame_packet_line = 1;
+        u_source0.frame_packet_start = panel_width + 8;
+        u_source0.frame_packet_enable = 1'b1;
+
+        for (int setpoint = 150; setpoint <= 207; setpoint += 3) packet_every_frame_return(setpoint);
+        $display("%s: islands ending from %0.1f to %0.1f cycles before the panel frame start, video a frame after F1 in %0d returns",
+                 test_name, packet_lead_min / core_period, packet_lead_max / core_period, packet_deferred);
+        u_source0.frame_packet_enable = 1'b0;
+        expect_register(REG_LINK_TRAIN, 32'hFFFF_FFFF, {16'(tps2_cycles), 16'(tps1_cycles)}, "LINK_TRAIN at the end");
+    endtask
+
     // Pipe settings committed while streaming a source of 20 active lines
     // in 24. The receive clocks run at 20 ns, the word rate that the pipe
     // takes at two pixels per cycle, so that build carries the lines too.
@@ -5177,6 +5307,7 @@ module kalij_bridge_tb;
             "nominal_far_stream": run_nominal_far_stream();
             "nominal_far_long": run_nominal_far_long();
             "train_long": run_train_long();
+            "return_packet_every_frame": run_return_packet_every_frame();
             default: group_missed[3] = 1'b1;
         endcase
         group_done[3] = 1'b1;
