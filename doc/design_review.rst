@@ -332,11 +332,12 @@ top-level testbench (tb/README.rst).
      - ``return_commit_same``, ``return_packet``, ``packet_first_char``
    * - R31
      - A configuration packet that commits in every source frame, on a
-       source locked to the panel, with its commit 2 to 6 cycles before
-       the panel frame start (``SETPOINT`` 86 to 89 slots for a source of
-       256/384 x 20/24 with the packet at character 30 of active line 1).
-       Every copy is busy at the frame start that would end link resume,
-       so R28's wait holds video off for ever.
+       source locked to the panel, whose copy runs at the panel frame
+       start that would end link resume. R28's wait then holds video off
+       for ever. In ``return_packet_every_frame`` on release 1.5's RTL
+       this held the returns at ``SETPOINT`` 174 to 189 slots, for a
+       source of 256/384 x 20/24 whose packet island ends 19 to 41 cycles
+       before the panel frame start.
      - major
      - Only a copy that loads a nominal length holds link resume's end
        (R28). Any other copy defers it by one panel frame start at most
