@@ -154,9 +154,9 @@ sideband logic sits on a tree balanced against ours.
 
 The HDMI data is captured on the falling edge of the receive clock, so the
 receive clocks must have a duty cycle between 45% and 55% at the pin. The
-worst slacks on the layout of release 1.5 (commit 3464c52) are 0.611 ns of
-setup at ss, 0.072 ns of setup at ff and 5.782 ns of hold at ff through the
-HDMI inputs, and 4.473 ns of setup at ss and 1.040 ns of hold at ff through
+worst slacks on the layout of release 1.6 (commit 8b4ab3d) are 1.084 ns of
+setup at ss, 0.224 ns of setup at ff and 5.639 ns of hold at ff through the
+HDMI inputs, and 4.399 ns of setup at ss and 1.028 ns of hold at ff through
 the eDP outputs (``make port-paths`` in its sign-off run). The chip's sideband logic must see ``core_clk`` within 0.5
 ns of the block's mean arrival in the table below.
 
@@ -170,33 +170,33 @@ ns of the block's mean arrival in the table below.
      - Tree
    * - ``core_clk``
      - 4.0 ns
-     - 3.378 ns
-     - 1.284 ns
+     - 3.246 ns
+     - 1.226 ns
      - scripted trunk and ribs from the south-centre pin, root gates beside
        the pin, local gates copied by region on taps of their own, SRAM
        clocks
    * - ``rx0_clk``
      - 3.5 ns
-     - 2.377 ns
-     - 0.863 ns
+     - 2.631 ns
+     - 0.956 ns
      - input 0's receiver behind its window gate, its pixel gate and the
        receive side of its FIFOs
    * - ``rx1_clk``
      - 3.5 ns
-     - 2.088 ns
-     - 0.771 ns
+     - 2.622 ns
+     - 0.966 ns
      - the same for input 1
    * - ``link_clk``
      - 3.5 ns
-     - 2.358 ns
-     - 0.847 ns
+     - 2.213 ns
+     - 0.809 ns
      - the transmitter behind its gate, the link FIFO's read side, the
        synchronizers and the resume watch
 
-The arrivals are sign-off's on the layout of release 1.5 (commit 3464c52).
-The latest ``core_clk`` arrival is 3.879 ns at ss and the skew among
-unscheduled flops is 0.568 ns, within the specification's 4.0 and 0.6 ns.
-The latest receive and link arrivals are 2.450, 2.225 and 2.458 ns, with
+The arrivals are sign-off's on the layout of release 1.6 (commit 8b4ab3d).
+The latest ``core_clk`` arrival is 3.689 ns at ss and the skew among
+unscheduled flops is 0.472 ns, within the specification's 4.0 and 0.6 ns.
+The latest receive and link arrivals are 2.776, 2.829 and 2.312 ns, with
 the falling-edge HDMI port registers counted from the falling edge.
 The setup and hold figures of the block, the SRAM read clock's margin and
 the hold-buffer share are estimates, because the kit's SRAM Liberty is
@@ -422,16 +422,34 @@ delay lines, instead of at their gates, and the SRAM read clocks are listed
 as scheduled offsets. A chip team that budgeted the ports from release
 1.4's views should read them again.
 
+Release 1.6
+===========
+
+Release 1.6 is a new layout of the RTL with two functional mends, each
+listed with its reason in the specification (RTL freeze):
+
+- A return from self-refresh waits at the end of link resume only for a
+  configuration copy that loads a new ``LINE_LENGTH_NOMINAL``. Any other
+  copy delays video by one panel frame start at most, so a source that
+  sends a configuration packet in every frame no longer keeps the panel
+  without video.
+- A packet whose first character carries a code other than the island
+  guard band on channels 1 and 2 is counted in ``PACKET_ERRORS``, and the
+  packets after it in the same island are received.
+
+The outline, pins, power grid and flow are unchanged. The placement, clock
+trees, hand-off views and offsets table are new, so a chip team that
+budgeted the ports from release 1.5's views should read them again.
+
 Open items
 ==========
 
-No target of the specification is missed. The project's pending list holds
-one item: the core_clk tree ends at 3.879 ns, 0.121 ns under the
-specification's 4.0 ns but over the 3.8 ns that release 1.3 asks for.
-Idle power keeps 1.9 mW in hand against the release target of 13% with
-either input live, and 3.7 mW against the specification's 15%, measured
+No target of the specification is missed, and the project's pending list
+is empty.
+Idle power keeps 1.7 mW in hand against the release target of 13% with
+either input live, and 3.5 mW against the specification's 15%, measured
 against a full load of real pictures. The receive and link trees end at
-least 1.04 ns under their insertion limits. A source that changes its line timing in
+least 0.67 ns under their insertion limits. A source that changes its line timing in
 self-refresh keeps its receiver's window open until the next frame start
 and through the frame that measures it again (``WINDOW`` counts these).
 Idle power is higher while the window stays open, by an amount that was not

@@ -1083,9 +1083,10 @@ did not change. With all of them up to the read side's move, the block
 synthesizes to 63,431 cells (58,275 logic cells, 20,724 flops) at four
 pixels per cycle, in the sign-off run of commit c336c24 (63,363 cells
 without the read side's move, in the flow run of commit 33e4f54). With the
-mends of release 1.5 it synthesizes to 63,562 cells (58,301 logic cells,
-20,746 flops), in the whole sign-off run of release 1.5 (README, Closing
-runs).
+mends of release 1.5 it synthesized to 63,562 cells (58,301 logic cells,
+20,746 flops), and with those of release 1.6 it synthesizes to 63,422
+cells (58,483 logic cells, 20,747 flops), each in the whole sign-off run
+of its release (README, Closing runs).
 
 .. list-table::
    :header-rows: 1

@@ -51,4 +51,6 @@ something has a short record beside it.
      - release 1.3's design with the testbench finished: the runs that release 1.3 left open, the unit runs of the meeting requests, the extra benches in the sign-off, two mutant draws and their answers, and the faults found in the testbench and the documents
    * - ``release_1_5.rst``
      - the eight functional mends and the one from review R28, the clock checks against nominal, the testbench split into six blocks, and the sign-off runs of release 1.5, whose core_clk tree misses release 1.3's margin
+   * - ``release_1_6.rst``
+     - the two mends of a packet in every frame and a corrupted first packet character, the new layout, and its sign-off run
 
