@@ -105,9 +105,11 @@ The sign-off command's notes that bear on this release:
   release 1.5). Timed alone on this machine with ``signoff run --only
   design,bench``, the runs took 31.5 s on release 1.5's RTL and testbench,
   38.7 s on release 1.5's RTL with this release's testbench, and 46.1 s on
-  this release, with the same simulated time in every run. The new
-  testbench runs and source model account for part of it. Why the small
-  RTL change costs the rest in the simulator was not found. The mutant
+  this release, with the same simulated time in every run. Each figure
+  comes from one check, whose runs go side by side, and single runs moved
+  by up to a second between checks. The new testbench runs and source
+  model seem to account for part of the rise, and why the small RTL change
+  would cost the rest in the simulator was not found. The mutant
   and netlist simulation checks took 30 and 25 minutes in the sign-off
   run.
 - Coverage by the design's own twelve runs is 98.1% of lines and 96.3% of
@@ -194,6 +196,11 @@ was not split by line.
      - 9.0
      - 9.80
 
+The CI rehearsal of commit a155f9f (these records before this paragraph),
+from a clean clone with an empty HOME, passed all 36 steps in 28.2
+minutes, against 25.3 minutes for release 1.5. The sign-off command's step
+(lock, design, bench and mutants) took 13.2 minutes of it.
+
 Not done
 ========
 
@@ -213,4 +220,4 @@ Not done
   not kept through that switch's failure (review R29).
 - The twelve sign-off runs take 46 s in the simulator, over the 40 s above
   which the sign-off command notes slow netlist simulation and mutants.
-  What in the RTL change slows them was not found (Sign-off run).
+  The cause of the rise since release 1.5 was not found (Sign-off run).
