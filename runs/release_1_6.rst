@@ -29,9 +29,7 @@ Faults and mends
        holds link resume (``nominal_busy`` from the configuration
        registers). Any other copy defers its end by one panel frame start
        at most (``copy_deferred`` in the sequencer)
-     - ``return_packet_every_frame``; unit runs ``resume_copy_every_frame``
-       and ``resume_nominal_held`` of ``ctrl_sequencer_tb``, and
-       ``copy_nominal_flags`` of ``ctrl_config_tb``
+     - ``return_packet_every_frame``
    * - Video timing took every island character with no TERC4 code on
        channels 1 and 2 for the trailing guard band, so a corrupted first
        packet character ended the island. That packet was not counted, and
@@ -43,9 +41,8 @@ Faults and mends
      - ``packet_first_both``
 
 On release 1.5's RTL (commit 3464c52), ``return_packet_every_frame`` failed
-6 checks. The returns at ``SETPOINT`` 174 to 189 slots stayed in link
-resume (``STATUS`` 0x875) to the end of their frames, while the others
-reached video within a frame. ``packet_first_both`` failed 24 checks. No
+6 checks, because the returns at ``SETPOINT`` 174 to 189 slots stayed in
+link resume (``STATUS`` 0x875). ``packet_first_both`` failed 24 checks. No
 bad packet of its sixteen was counted on either input, and a good packet
 behind a bad first one was lost with it:
 
@@ -54,9 +51,14 @@ behind a bad first one was lost with it:
    BENCH FAIL packet_first_both at 146985000: PACKET_ERRORS 00000000 after 0x3FF on channels 1 and 2 of the first packet's first character, input 0 lane 2, 00000000 before, expected input 0's count 1
    BENCH FAIL packet_first_both at 146985000: IRQ_ENABLE 00000000 after 0x3FF on channels 1 and 2 of the first packet's first character, input 0 lane 2, expected 10
 
-Both pass on the RTL of this release. The wait that release 1.5 added for
-a nominal length committed in link resume's last cycles stays covered by
-``return_commit_resume`` and ``resume_nominal_held``. Each new run has a
+Both pass on the RTL of this release. The unit runs
+``resume_copy_every_frame`` and ``resume_nominal_held`` of
+``ctrl_sequencer_tb`` and ``copy_nominal_flags`` of ``ctrl_config_tb``
+drive or read the new ``nominal_busy``, so they do not build on release
+1.5's RTL, and they were seen to fail only on the cases below. The wait
+that release 1.5 added for a nominal length committed in link resume's
+last cycles stays covered by ``return_commit_resume`` and
+``resume_nominal_held``. Each new run has a
 case in ``tests/cases`` that takes its mend back out of a copy of the RTL,
 and the case lists in CI see each fail (``bench-return-cases``,
 ``bench-rx-count-cases``, ``bench-unit-cases``). The sign-off's own
@@ -67,8 +69,9 @@ Layout
 ======
 
 The flow, constraints, floorplan and power grid are those of release 1.5.
-The RTL change adds a few cells and moves the placement and clock trees,
-which ``make flow`` at eight threads builds anew. The ``core_clk`` tree now
+The RTL change moves the synthesized netlist (63,422 cells against
+63,562) and with it the placement and clock trees, which ``make flow`` at
+eight threads builds anew. The ``core_clk`` tree now
 ends at 3.689 ns, under the 3.8 ns of release 1.3's margin that release
 1.5 missed at 3.879 ns. No change of the core tree was made for this: the
 latest sinks move with each placement, as release 1.5's record found, and
@@ -95,23 +98,21 @@ hold-buffer checks, the equivalence check, the four-state reset check, the
 scan shift through all 16 chains, the port paths and both idle checks.
 The sign-off command's notes that bear on this release:
 
-- The equivalence of the routed netlist with the synthesized one is not a
-  full proof for 2 of 63,140 compare points (``u_rx1.u_packets.checksum[6]``
-  and ``[7]``), which rest on 20,000 random cycles. The project's own
-  equivalence check of the synthesized netlist with the RTL proved all
-  1,039 of its compare points.
+- The sign-off's comparison of the RTL with the synthesized netlist (its
+  rtl check) is not a full proof for 2 of 63,140 compare points
+  (``u_rx1.u_packets.checksum[6]`` and ``[7]``), which rest on 20,000
+  random cycles. Its equiv check proved the routed netlist equal to the
+  synthesized one, and the project's own equivalence check proved all
+  1,039 compare points of the routed netlist against the RTL.
 - The twelve bench runs took 45 s in all, over the 40 s above which the
   command notes that netlist simulation and mutants are slow (31.7 s at
-  release 1.5). Timed alone on this machine with ``signoff run --only
-  design,bench``, the runs took 31.5 s on release 1.5's RTL and testbench,
-  38.7 s on release 1.5's RTL with this release's testbench, and 46.1 s on
-  this release, with the same simulated time in every run. Each figure
-  comes from one check, whose runs go side by side, and single runs moved
-  by up to a second between checks. The new testbench runs and source
-  model seem to account for part of the rise, and why the small RTL change
-  would cost the rest in the simulator was not found. The mutant
-  and netlist simulation checks took 30 and 25 minutes in the sign-off
-  run.
+  release 1.5). The same runs took 30.6 s in the release run below, and
+  in checks of ``--only design,bench`` made alone on this machine 31.5 s
+  on release 1.5's RTL and testbench, 38.7 s on release 1.5's RTL with
+  this release's testbench and 46.1 s on this release, always with the
+  same simulated time. Each figure comes from one check whose runs go side
+  by side, and the spread between checks of the same design was not
+  explained.
 - Coverage by the design's own twelve runs is 98.1% of lines and 96.3% of
   branches, and with the extra benches 98.2% and 96.5%. The mutant check
   caught 28 of 30 and 18 of 20 in control, one of the latter (103) only in
@@ -196,7 +197,27 @@ was not split by line.
      - 9.0
      - 9.80
 
-The CI rehearsal of commit a155f9f (these records before this paragraph),
+Release run
+===========
+
+``signoff run signoff/kalij_bridge.toml --release`` ran on commit e231f5c
+with the build of the sign-off run above, which ``make flow`` found
+unchanged. The commits between 8b4ab3d and e231f5c change documents and
+records only.
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   faults       no [[fault]] is listed for this run
+    SIGNOFF PASS kalij_bridge: 31 passed; not applicable: frozen, levels, faults
+
+It took 40 minutes, with lock and record among the checks passed. At a
+release only the design's own twelve runs count for coverage and mutants:
+98.1% of lines and 96.3% of branches, 28 of 30 mutants and 17 of 20 in
+control.
+
+The CI rehearsal of commit a155f9f, the first commit of these records,
 from a clean clone with an empty HOME, passed all 36 steps in 28.2
 minutes, against 25.3 minutes for release 1.5. The sign-off command's step
 (lock, design, bench and mutants) took 13.2 minutes of it.
@@ -218,6 +239,7 @@ Not done
   character. Only the top-level run covers it.
 - A return asked for again after a switch has left self-refresh is still
   not kept through that switch's failure (review R29).
-- The twelve sign-off runs take 46 s in the simulator, over the 40 s above
-  which the sign-off command notes slow netlist simulation and mutants.
-  The cause of the rise since release 1.5 was not found (Sign-off run).
+- The time of the twelve sign-off runs ranged from 30.6 to 46.1 s between
+  checks of this release, against the 40 s above which the sign-off
+  command notes slow netlist simulation and mutants. The spread was not
+  explained (Sign-off run).
