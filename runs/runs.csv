@@ -43,3 +43,4 @@ signoff_913ad74,913ad74,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.
 signoff_2ba2c21,2ba2c21,signoff,4,63615,,20724,0.193,0.000,0.116,0,0,4581252,55.4
 signoff_3464c52,3464c52,signoff,4,63562,,20746,0.085,0.000,0.115,0,0,4585555,55.4
 signoff_8b4ab3d,8b4ab3d,signoff,4,63422,,20747,0.262,0.000,0.118,0,0,4591595,55.5
+release_e231f5c,e231f5c,signoff,4,63422,,20747,0.262,0.000,0.118,0,0,4591595,55.5
