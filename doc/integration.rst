@@ -193,11 +193,12 @@ ns of the block's mean arrival in the table below.
      - the transmitter behind its gate, the link FIFO's read side, the
        synchronizers and the resume watch
 
-The arrivals are sign-off's on the layout of release 1.6 (commit 8b4ab3d).
-The latest ``core_clk`` arrival is 3.689 ns at ss and the skew among
-unscheduled flops is 0.472 ns, within the specification's 4.0 and 0.6 ns.
-The latest receive and link arrivals are 2.776, 2.829 and 2.312 ns, with
-the falling-edge HDMI port registers counted from the falling edge.
+The mean arrivals are sign-off's on the layout of release 1.6 (commit
+8b4ab3d). The project's clock check on the same layout gives a latest
+``core_clk`` arrival of 3.689 ns at ss and a skew among unscheduled flops
+of 0.472 ns, within the specification's 4.0 and 0.6 ns, and latest receive
+and link arrivals of 2.776, 2.829 and 2.312 ns, with the falling-edge HDMI
+port registers counted from the falling edge.
 The setup and hold figures of the block, the SRAM read clock's margin and
 the hold-buffer share are estimates, because the kit's SRAM Liberty is
 typical only and every corner reads it with a 10% derate.
