@@ -193,7 +193,9 @@ Decisions and corner cases
    * - Settings changed mid-frame
      - The counters wrap at or beyond their last value. The panel settings
        change at the panel's vertical blank, so a streamed frame sees one
-       set of them. The pipe settings change at source frame starts
+       set of them, except the first frame after a return from
+       self-refresh, in whose first line a copy started in link resume can
+       still change them. The pipe settings change at source frame starts
        instead (Pixel pipe, Frame settings).
    * - ``v_active`` equal to ``v_total``
      - No vertical blank, no marker and no ``vblank_start``.

@@ -133,7 +133,7 @@ Link resume sends TPS1 for ``tps1_cycles`` core cycles and TPS2 for
 waits for the pipe to write a frame start into the alignment FIFO, that is
 an sof word from the packer (``fifo_sof``) at an edge of ``pipe_clk`` after
 link resume began and after the 32 cycles in which the pipe drains. At the
-first panel frame start after that with no configuration copy busy (Returns
+first panel frame start after that which no configuration copy holds (Returns
 from self-refresh) it goes to normal, and the link mode becomes video at
 that frame start. The receiver's
 frame-start pulse is not enough, because it can reach the sequencer before
